@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# btb.limits.toml  specification limits of the BTB block
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x64 = 1.6, fakeram_256x128 = 2.8 }
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["fetch_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["redirect_*", "update_*", "retire_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------
+# Throughput and latency of the sustained run
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_sequential_cycles_per_prediction"
+max    = 1.0
+
+[[goal]]
+figure = "bench_bubbles_per_taken_branch"
+min    = 1.0
+max    = 1.0
+
+[[goal]]
+figure = "bench_redirect_latency_cycles"
+max    = 5
