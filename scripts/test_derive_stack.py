@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# test_derive_stack.py  derived metal stack against the installed kit
+# ------------------------------------------------------------------
+
+import argparse
+import filecmp
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+REMOVED = ("M8", "M9", "V7", "V8")
+NAMED = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
+
+TECH_LEF = "lef/asap7_tech_1x_201209.lef"
+RCX_RULES = "rcx_patterns.rules"
+
+# What the derivation must take out, written out in full
+GONE_FROM_LEF = {"LAYER V7", "LAYER M8", "LAYER V8", "LAYER M9",
+                 "VIA VIA78", "VIA VIA89", "VIA VIA9Pad",
+                 "VIARULE M8_M7", "VIARULE M9_M8", "VIARULE Pad_M9"}
+GONE_FROM_TCL = {"openRoad/make_tracks.tcl": ["M9", "M8"], "setRC.tcl": ["V7", "V8"]}
+RCX_LEVELS = {0: 0, 1: 1, 2: 2, 3: 3, 4: 4, 5: 5, 6: 6, 7: 7, 8: None, 9: None, 10: 8}
+RCX_LAYER_COUNT = 8
+DERIVED = {TECH_LEF, RCX_RULES, *GONE_FROM_TCL}
+
+
+# ------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------
+
+def lef_items(text):
+    """Top-level statements as single items, every other line as its own item."""
+    lines = text.splitlines(keepends=True)
+    items, index = [], 0
+    while index < len(lines):
+        match = re.match(r"^(LAYER|VIA|VIARULE)\s+(\S+)", lines[index])
+        if not match:
+            items.append((None, lines[index]))
+            index += 1
+            continue
+        last = index
+        while last < len(lines) and not re.match(r"^END\s+" + re.escape(match.group(2)) + r"\s*$", lines[last]):
+            last += 1
+        items.append((f"{match.group(1)} {match.group(2)}", "".join(lines[index:last + 1])))
+        index = last + 1
+    return items
+
+
+def expected_lef(kit_text):
+    kept, after_gone = [], False
+    for name, text in lef_items(kit_text):
+        if name in GONE_FROM_LEF:
+            after_gone = True
+            continue
+        if after_gone and name is None and not text.strip():
+            continue
+        after_gone = False
+        kept.append(text)
+    return "".join(kept)
+
+
+def rcx_sections(text):
+    sections = []
+    for line in text.splitlines(keepends=True):
+        if line.startswith("Metal ") or line.startswith("END DensityModel") or not sections:
+            sections.append([line])
+        else:
+            sections[-1].append(line)
+    return sections
+
+
+def expected_rcx(kit_text):
+    kept = []
+    for section in rcx_sections(kit_text):
+        header = section[0]
+        if header.startswith("Metal "):
+            words = header.split()
+            levels = [int(word) for word in words[1:] if word.isdigit()]
+            if any(RCX_LEVELS[level] is None for level in levels):
+                continue
+            words = [str(RCX_LEVELS[int(word)]) if word.isdigit() else word for word in words]
+            header = " ".join(words) + "\n"
+        kept.append(header + "".join(section[1:]))
+    text = "".join(kept)
+    return re.sub(r"(?m)^LayerCount \d+$", f"LayerCount {RCX_LAYER_COUNT}", text, count=1)
+
+
+def first_difference(expected, actual):
+    for number, (want, got) in enumerate(zip(expected.splitlines(), actual.splitlines()), start=1):
+        if want != got:
+            return f"line {number}: expected '{want.strip()}', found '{got.strip()}'"
+    return f"length differs ({len(expected.splitlines())} lines expected, {len(actual.splitlines())} found)"
+
+
+def files_of(folder):
+    return {path.relative_to(folder).as_posix() for path in folder.rglob("*") if not path.is_dir()}
+
+
+def compare(kit, copy):
+    """Faults of the copy against the kit; empty when the copy is right."""
+    faults = []
+    kit_files, copy_files = files_of(kit), files_of(copy)
+    faults += [f"missing {name}" for name in sorted(kit_files - copy_files)]
+    faults += [f"extra {name}" for name in sorted(copy_files - kit_files)]
+
+    for name in sorted((kit_files & copy_files) - DERIVED):
+        same = os.path.realpath(kit / name) == os.path.realpath(copy / name)
+        if not same and not filecmp.cmp(kit / name, copy / name, shallow=False):
+            faults.append(f"{name} differs from the kit")
+
+    for name in sorted(DERIVED & copy_files):
+        kit_text, copy_text = (kit / name).read_text(), (copy / name).read_text()
+        if name == TECH_LEF:
+            expected = expected_lef(kit_text)
+            gone = {item for item, _ in lef_items(kit_text)} - {item for item, _ in lef_items(copy_text)}
+            if gone != GONE_FROM_LEF:
+                faults.append(f"{name}: removed {sorted(gone)}, expected {sorted(GONE_FROM_LEF)}")
+        elif name == RCX_RULES:
+            expected = expected_rcx(kit_text)
+        else:
+            expected = "".join(line for line in kit_text.splitlines(keepends=True) if not NAMED.search(line))
+            removed = [NAMED.search(line).group() for line in kit_text.splitlines() if NAMED.search(line)]
+            if removed != GONE_FROM_TCL[name]:
+                faults.append(f"{name}: lines naming {removed} in the kit, expected {GONE_FROM_TCL[name]}")
+        if copy_text != expected:
+            faults.append(f"{name}: {first_difference(expected, copy_text)}")
+        if name != RCX_RULES and NAMED.search(copy_text):
+            faults.append(f"{name} still names {NAMED.search(copy_text).group()}")
+    return faults
+
+
+# ------------------------------------------------------------------
+# OpenROAD reads the technology with the cells
+# ------------------------------------------------------------------
+
+READ_SCRIPT = """
+read_lef {platform}/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob {platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {{ read_lef $lef }}
+read_lef {platform}/lef/fakeram_256x64.lef
+read_lef {platform}/lef/fakeram_256x128.lef
+set tech [[ord::get_db] getTech]
+puts "LAYERS [lmap layer [$tech getLayers] {{$layer getName}}]"
+puts "VIAS [lmap via [$tech getVias] {{$via getName}}]"
+puts "RULES [lmap rule [$tech getViaGenerateRules] {{$rule getName}}]"
+puts "MASTERS [tcl::mathop::+ {{*}}[lmap lib [[ord::get_db] getLibs] {{llength [$lib getMasters]}}]]"
+"""
+
+
+def openroad_read(platform, folder):
+    script = folder / f"read_{platform.name}.tcl"
+    script.write_text(READ_SCRIPT.format(platform=platform))
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=120)
+    log = result.stdout + result.stderr
+    found = dict(re.findall(r"(?m)^(LAYERS|VIAS|RULES|MASTERS) ?(.*)$", log))
+    problems = re.findall(r"(?m)^.*\[(?:ERROR|WARNING).*$", log)
+    if result.returncode != 0 or len(found) != 4:
+        problems.append(f"openroad exited {result.returncode} without the layer list")
+    return found, problems
+
+
+def check_openroad(kit, copy, folder):
+    faults = []
+    kit_found, kit_problems = openroad_read(kit, folder)
+    copy_found, copy_problems = openroad_read(copy, folder)
+    faults += [f"openroad on the copy: {line}" for line in copy_problems]
+    if kit_problems:
+        faults.append(f"openroad on the kit: {kit_problems[0]}")
+    if faults:
+        return faults
+    for key in ("LAYERS", "VIAS", "RULES"):
+        gone = {name.split()[1] for name in GONE_FROM_LEF if name.split()[0] == {"LAYERS": "LAYER", "VIAS": "VIA", "RULES": "VIARULE"}[key]}
+        expected = [name for name in kit_found[key].split() if name not in gone]
+        if copy_found[key].split() != expected:
+            faults.append(f"openroad reads {key.lower()} {copy_found[key]}, expected {' '.join(expected)}")
+    if copy_found["MASTERS"] != kit_found["MASTERS"]:
+        faults.append(f"openroad reads {copy_found['MASTERS']} masters, the kit {kit_found['MASTERS']}")
+    return faults
+
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+def damage_keep_v7(copy, kit):
+    """Put the V7 layer back after M7, as a derivation that missed it would."""
+    lef = copy / TECH_LEF
+    v7 = re.search(r"(?ms)^LAYER V7$.*?^END V7\n", (kit / TECH_LEF).read_text()).group()
+    text = lef.read_text().replace("END M7\n\n", "END M7\n\n" + v7 + "\n", 1)
+    lef.write_text(text)
+
+
+def damage_other_line(copy, kit):
+    """Change a line that the derivation must leave alone."""
+    target = copy / "fastroute.tcl"
+    text = target.read_text()
+    target.unlink()
+    target.write_text(text.replace("0.25", "0.30", 1))
+
+
+def main():
+    flow_home = os.environ.get("FLOW_HOME")
+    parser = argparse.ArgumentParser(description="Compare the derived stack with the kit.")
+    parser.add_argument("--kit", default=flow_home and f"{flow_home}/platforms/asap7")
+    parser.add_argument("--copy", help="also judge this existing copy (such as build/platform/asap7_m7)")
+    args = parser.parse_args()
+    if not args.kit or not Path(args.kit, TECH_LEF).is_file():
+        print("FAIL kit: no installed ASAP7 platform (set FLOW_HOME or give --kit)")
+        print("0 passed, 1 failed")
+        return 1
+    kit = Path(args.kit)
+
+    results = []
+
+    def record(name, faults, expect_faults=False):
+        passed = bool(faults) == expect_faults
+        results.append(passed)
+        note = f" ({len(faults)} fault{'' if len(faults) == 1 else 's'}, as expected)" if expect_faults and faults else ""
+        print(f"{'PASS' if passed else 'FAIL'} {name}{note}")
+        if not passed or expect_faults:
+            for fault in faults[:8]:
+                print(f"    {fault}")
+
+    with tempfile.TemporaryDirectory(prefix="stack_") as scratch:
+        scratch = Path(scratch)
+        copy = scratch / "asap7_m7"
+        run = subprocess.run([sys.executable, str(HERE / "derive_stack.py"), "--kit", str(kit), "--out", str(copy)],
+                             capture_output=True, text=True)
+        if run.returncode != 0:
+            record("derivation", [run.stderr.strip() or f"exit {run.returncode}"])
+        else:
+            record("derived copy against the kit", compare(kit, copy))
+            record("openroad reads the derived technology with the cells", check_openroad(kit, copy, scratch))
+
+            for name, damage in (("copy with V7 left in", damage_keep_v7), ("copy with an unrelated line changed", damage_other_line)):
+                bad = scratch / name.replace(" ", "_")
+                shutil.copytree(copy, bad, symlinks=True)
+                damage(bad, kit)
+                record(f"{name} is rejected", compare(kit, bad), expect_faults=True)
+
+        if args.copy:
+            record(f"{args.copy} against the kit", compare(kit, Path(args.copy)))
+
+    print(f"{results.count(True)} passed, {results.count(False)} failed")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
