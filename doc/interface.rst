@@ -23,8 +23,9 @@ the scan ports enter on the south edge.
 A transfer on a link happens at a rising edge of ``clk`` at which both valid
 and ready are high. Every input is registered at the port and every output is
 driven from a register, except ``fetch_ready`` (section 3.1). A valid output
-stays high, with its payload unchanged, until it is transferred. Ready outputs
-never depend combinationally on a valid input.
+stays high, with its payload unchanged, until it is transferred, except that
+reset clears ``fetch_valid`` (section 7). Ready outputs never depend
+combinationally on a valid input.
 
 2 Ports
 =======
@@ -181,12 +182,16 @@ at edge *t*:
   redirect is accepted, and drops every prediction whose ``fetch_epoch``
   differs. A prediction of the old epoch that is already in the fetch output
   register stays there, with ``fetch_valid`` high, until it is transferred.
+  A prediction transferred at edge *t* itself is of the old epoch too. After
+  edge *t* at most one prediction of the old epoch is offered.
 - The lookups in the pipeline and the output-queue entries behind the output
   register are discarded.
 - The blocks younger than ``redirect_id`` are discarded and their IDs freed.
   With ``redirect_keep`` at 0 the named block is discarded too, because it will
   never retire (an exception in it); with 1 it stays in flight and retires
-  later (a mispredicted branch in it).
+  later (a mispredicted branch in it). The next ID given is ``redirect_id``
+  + 1 with keep 1 and ``redirect_id`` with keep 0 (modulo 32). With no block
+  in flight the next ID is unchanged.
 - The speculative stack is restored (section 5.3).
 - The next lookup starts at ``redirect_target``. It waits only if no block
   ID is free, in which case the address is held until a retire frees one.
@@ -355,6 +360,8 @@ The update rule, with offset ``o = update_pc[2:0]``:
 6. Whenever a way is written, its nru bit becomes 0; if that leaves no valid
    way of the set with nru 1, the nru bits of the other ways become 1.
 
+An update of a reserved type (6 or 7) is dropped.
+
 6.2 Order and capacity
 ----------------------
 
@@ -391,7 +398,10 @@ payload fields are ignored.
    ``update_target[2]``   (walk after reset) 1 starts an invalidation walk
    =====================  =================  ==========================================
 
-Branch updates are applied whatever the enables are.
+A configuration packet takes effect when it reaches the head of the queue,
+after every earlier update has been written. Its enables apply to lookups
+that start two or more cycles later. Branch updates are applied whatever the
+enables are.
 
 7 Reset
 =======
@@ -449,8 +459,8 @@ is given below.
    retire and redirect naming one block              the retire applies the action; the redirect
                                                      does not apply it again
    redirect naming the oldest block                  full load from the retire-side stack
-   redirect naming the youngest block                no ID freed with keep 1; IDs are the same as
-                                                     before, and a lookup waits for a free ID
+   redirect naming the youngest block                no ID freed with keep 1; if all 32 IDs are in
+                                                     flight, the lookup waits for a retire
    redirect with no block in flight                  full load; no ID freed
    redirect while fetch is stalled                   old-epoch prediction stays valid; next redirect
                                                      waits until it has left
