@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------
+# pdn.tcl  taps, supply connections and the power grid
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings pdn.tcl]
+
+read_db $build/1_floorplan.odb
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------
+# Strap positions
+# ------------------------------------------------------------------
+
+# M7 straps sit on the feed points: VSS every m7_pitch from vss_feed and VDD
+# half a pitch away, so both 40 um feed grids land on a strap of their net.
+set feed_gap [expr {fmod(fmod($vdd_feed - $vss_feed, $m7_pitch) + $m7_pitch, $m7_pitch)}]
+if {fmod($feed_pitch, $m7_pitch) != 0 || $feed_gap != $m7_pitch / 2} {
+    error "M7 pitch $m7_pitch does not put both feed grids on straps"
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set first_vss [expr {$vss_feed - $m7_pitch * floor(($vss_feed - $core_x0 - $m7_width / 2) / $m7_pitch)}]
+set m7_offset [expr {$first_vss - $core_x0}]
+
+# ------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# ------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------
+
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
+    -voltage_domains CORE -halo $macro_halo -starts_with GROUND
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------------
+# Checks, reports and database
+# ------------------------------------------------------------------
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+set core_box [list $core_x0 [ord::dbu_to_microns [$core yMin]] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+set missed 0
+foreach {net origin} [list VDD $vdd_feed VSS $vss_feed] {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set points 0
+    for {set x $origin} {$x < [lindex $core_box 2]} {set x [expr {$x + $feed_pitch}]} {
+        for {set y $origin} {$y < [lindex $core_box 3]} {set y [expr {$y + $feed_pitch}]} {
+            if {$x <= [lindex $core_box 0] || $y <= [lindex $core_box 1]} {
+                continue
+            }
+            incr points
+            set px [ord::microns_to_dbu $x]
+            set py [ord::microns_to_dbu $y]
+            set hit 0
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {!$hit} {
+                puts "feed point $net ($x, $y) lies on no M7 strap of $net"
+                incr missed
+            }
+        }
+    }
+    puts "feed points $net: $points inside the core"
+}
+if {$missed} {
+    error "$missed feed points lie on no M7 strap of their net"
+}
+
+write_db $build/2_pdn.odb
+write_def $build/2_pdn.def

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# place.tcl  design repair and detailed placement
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings place.tcl]
+
+read_db $build/4_global.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+# ------------------------------------------------------------------
+# Repair and legalisation
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+set timing $reports/5_place_timing.rpt
+report_worst_slack -max > $timing
+report_tns >> $timing
+report_worst_slack -min >> $timing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 >> $timing
+report_design_area > $reports/5_place_area.rpt
+check_setup -verbose > $reports/5_place_setup.rpt
+
+# ------------------------------------------------------------------
+# Database and placed views
+# ------------------------------------------------------------------
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v

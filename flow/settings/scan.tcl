@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# scan.tcl  scan flop settings
+# ------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+set flop_pattern      {^DFFHQNx(\d)_ASAP7_75t_(L|SL|R)$}
+set scan_master       SDFHx%s_ASAP7_75t_%s
+set scan_match        SDFH*
