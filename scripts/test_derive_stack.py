@@ -185,6 +185,67 @@ def check_openroad(kit, copy, folder):
 
 
 # ------------------------------------------------------------------
+# Extraction on a probe layout
+# ------------------------------------------------------------------
+
+# Six nets side by side on each of M1 to M7, so that every level and its
+# neighbours above and below are read from the rules
+PROBE_LAYERS = {"M1": (False, 36), "M2": (True, 36), "M3": (False, 36), "M4": (True, 48),
+                "M5": (False, 48), "M6": (True, 64), "M7": (False, 64)}
+
+EXTRACT_SCRIPT = """
+read_lef {lef}
+read_def {probe}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file {rules}
+write_spef {spef}
+"""
+
+
+def probe_def():
+    lines = ["VERSION 5.8 ;", "DESIGN probe ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 20000 ) ;"]
+    nets = []
+    for net in range(6):
+        wires = []
+        for layer, (horizontal, pitch) in PROBE_LAYERS.items():
+            offset = 2000 + net * pitch * 2
+            ends = f"( 2000 {offset} ) ( 18000 {offset} )" if horizontal else f"( {offset} 2000 ) ( {offset} 18000 )"
+            wires.append(f"{layer} {ends}")
+        nets.append(f"- n{net}\n  + ROUTED " + "\n  NEW ".join(wires) + " ;")
+    lines += [f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def extract(folder, name, lef, rules):
+    folder.mkdir(parents=True, exist_ok=True)
+    probe = folder / "probe.def"
+    if not probe.exists():
+        probe.write_text(probe_def())
+    spef = folder / f"{name}.spef"
+    script = folder / f"extract_{name}.tcl"
+    script.write_text(EXTRACT_SCRIPT.format(lef=lef, probe=probe, rules=rules, spef=spef))
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=120)
+    if result.returncode != 0 or not spef.exists():
+        return None, f"extraction {name} exited {result.returncode}: {(result.stdout + result.stderr).strip()[-300:]}"
+    values = [line for line in spef.read_text().splitlines() if not line.startswith("*DATE")]
+    return values, None
+
+
+def check_extraction(kit, copy, folder):
+    """The derived LEF and rules must extract the probe exactly as the kit does."""
+    kit_spef, problem = extract(folder, "kit", kit / TECH_LEF, kit / RCX_RULES)
+    if problem:
+        return [problem]
+    copy_spef, problem = extract(folder, "derived", copy / TECH_LEF, copy / RCX_RULES)
+    if problem:
+        return [problem]
+    if copy_spef != kit_spef:
+        return [f"probe parasitics differ from the kit's: {first_difference(chr(10).join(kit_spef), chr(10).join(copy_spef))}"]
+    return []
+
+
+# ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
 
@@ -237,12 +298,22 @@ def main():
         else:
             record("derived copy against the kit", compare(kit, copy))
             record("openroad reads the derived technology with the cells", check_openroad(kit, copy, scratch))
+            record("derived LEF and rules extract the probe as the kit does", check_extraction(kit, copy, scratch))
 
             for name, damage in (("copy with V7 left in", damage_keep_v7), ("copy with an unrelated line changed", damage_other_line)):
                 bad = scratch / name.replace(" ", "_")
                 shutil.copytree(copy, bad, symlinks=True)
                 damage(bad, kit)
                 record(f"{name} is rejected", compare(kit, bad), expect_faults=True)
+
+            # The kit's rules index M8 and M9 at levels 8 and 9, so beside the
+            # derived LEF they must give other parasitics
+            kept_rules = scratch / "copy_with_kit_rules"
+            shutil.copytree(copy, kept_rules, symlinks=True)
+            shutil.copy(kit / RCX_RULES, kept_rules / RCX_RULES)
+            record("copy with the kit's extraction rules is rejected", compare(kit, kept_rules), expect_faults=True)
+            record("probe extraction with the kit's rules is rejected",
+                   check_extraction(kit, kept_rules, scratch / "kit_rules"), expect_faults=True)
 
         if args.copy:
             record(f"{args.copy} against the kit", compare(kit, Path(args.copy)))
