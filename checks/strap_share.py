@@ -152,6 +152,8 @@ def share(layer, rectangles, core, start):
     if not tracks:
         raise ReadError("no track inside the core")
 
+    # A track is taken where a minimum-width wire on it would break the
+    # spacing rule to the strap, not only where the strap covers it
     taken = {}
     for _, x0, y0, x1, y1 in rectangles:
         low, high, start_along, end_along = (y0, y1, x0, x1) if layer["horizontal"] else (x0, x1, y0, y1)
