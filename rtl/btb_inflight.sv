@@ -70,28 +70,27 @@ module btb_inflight
   logic [ID_WIDTH-1:0]           oldest_after_retire;
   logic [ID_WIDTH:0]             remaining;
   logic                          named_retired;
+  logic [ID_WIDTH-1:0]           distance;
+  logic                          named_in_flight;
   logic [ID_WIDTH:0]             kept;
 
   // ----------------------------------------------------------------
   // Redirect outcome
   // ----------------------------------------------------------------
 
-  // A retire accepted at the redirect's edge is applied first
+  // A retire accepted at the redirect's edge is applied first. A named
+  // block that is not in flight, or none at all, discards every block,
+  // so an ID outside the window can never corrupt the count.
   assign retire_frees        = retire_valid & (in_flight != '0);
   assign oldest              = next_id - in_flight[ID_WIDTH-1:0];
   assign oldest_after_retire = oldest + ID_WIDTH'(retire_frees);
   assign remaining           = in_flight - (ID_WIDTH+1)'(retire_frees);
   assign named_retired       = retire_frees & (retire_id == redirect_id);
+  assign distance            = redirect_id - oldest_after_retire;
+  assign named_in_flight     = ((ID_WIDTH+1)'(distance) < remaining);
 
-  always_comb begin
-    if (named_retired | (remaining == '0)) begin
-      kept = '0;
-    end else begin
-      kept = (ID_WIDTH+1)'(redirect_id - oldest_after_retire) + (ID_WIDTH+1)'(redirect_keep);
-    end
-  end
-
-  assign restore_full   = named_retired | (remaining == '0) | (oldest_after_retire == redirect_id);
+  assign kept           = named_in_flight ? (ID_WIDTH+1)'(distance) + (ID_WIDTH+1)'(redirect_keep) : '0;
+  assign restore_full   = ~named_in_flight | (distance == '0);
   assign restore_action = redirect_keep & ~named_retired;
   assign redirect_room  = ~kept[ID_WIDTH];
 
