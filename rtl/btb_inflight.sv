@@ -58,6 +58,7 @@ module btb_inflight
   logic [1:0]                    queue_write;
   logic [1:0]                    queue_read;
   logic [1:0]                    queue_count;
+  logic [PREDICTION_WIDTH-1:0]   queue_head;
   logic [PREDICTION_WIDTH-1:0]   prediction;
   logic                          output_free;
   logic                          output_load;
@@ -72,6 +73,7 @@ module btb_inflight
   logic                          named_retired;
   logic [ID_WIDTH-1:0]           distance;
   logic                          named_in_flight;
+  logic [ID_WIDTH-1:0]           youngest;
   logic [ID_WIDTH:0]             kept;
 
   // ----------------------------------------------------------------
@@ -92,7 +94,12 @@ module btb_inflight
   assign kept           = named_in_flight ? (ID_WIDTH+1)'(distance) + (ID_WIDTH+1)'(redirect_keep) : '0;
   assign restore_full   = ~named_in_flight | (distance == '0);
   assign restore_action = redirect_keep & ~named_retired;
-  assign redirect_room  = ~kept[ID_WIDTH];
+
+  // Only the youngest of 32 blocks, kept, with no retire leaves no free
+  // ID. This feeds the issue decision ahead of the bank pins, so it is
+  // taken apart from the kept count.
+  assign youngest      = next_id - 1'b1;
+  assign redirect_room = ~(in_flight[ID_WIDTH] & ~retire_valid & redirect_keep & (redirect_id == youngest));
 
   // ----------------------------------------------------------------
   // Block IDs
@@ -197,9 +204,18 @@ module btb_inflight
     .gated_clk   (output_clk)
   );
 
+  // The read pointer never reaches 3
+  always_comb begin
+    case (queue_read)
+      2'd0:    queue_head = queue[0];
+      2'd1:    queue_head = queue[1];
+      default: queue_head = queue[2];
+    endcase
+  end
+
   always_ff @(posedge output_clk) begin
     {fetch_epoch, fetch_id, fetch_start, fetch_end, fetch_taken,
-     fetch_type, fetch_next, fetch_hit, fetch_way} <= (queue_count != '0) ? queue[queue_read] : prediction;
+     fetch_type, fetch_next, fetch_hit, fetch_way} <= (queue_count != '0) ? queue_head : prediction;
   end
 
   // Drives the redirect ready register, which must stay low while an

@@ -66,6 +66,7 @@ module btb_update
   logic [1:0]                 state;
   logic [ADDRESS_WIDTH-1:0]   working_pc;
   logic [2:0]                 working_type;
+  logic                       working_insert;
   logic [TARGET_WIDTH-1:0]    working_target;
   logic                       working_taken;
   logic                       working_hit;
@@ -80,10 +81,9 @@ module btb_update
   logic [1:0]                 read_way;
 
   // Modify
-  logic [2:0]                 branch_type;
   logic [2:0]                 offset;
+  logic                       conditional;
   logic                       found;
-  logic                       insert;
   logic [SLOT_WIDTH-1:0]      slot_low;
   logic [SLOT_WIDTH-1:0]      slot_high;
   logic                       low_used;
@@ -184,7 +184,8 @@ module btb_update
   always_ff @(posedge clk) begin
     if (take) begin
       working_pc     <= head_pc;
-      working_type   <= head_type;
+      working_type   <= holds_branch(head_type) ? head_type : TYPE_EMPTY;
+      working_insert <= head[PACKET_TAKEN] & holds_branch(head_type);
       working_target <= head_target[TARGET_WIDTH-1:0];
       working_taken  <= head[PACKET_TAKEN];
       working_hit    <= head[PACKET_HIT];
@@ -235,9 +236,9 @@ module btb_update
   // ----------------------------------------------------------------
   // Modify
   // ----------------------------------------------------------------
-  assign branch_type = holds_branch(working_type) ? working_type : TYPE_EMPTY;
+  // The type is cut to 0 to 5 as the head is taken
   assign offset      = working_pc[2:0];
-  assign insert      = working_taken & (branch_type != TYPE_EMPTY);
+  assign conditional = (working_type == TYPE_CONDITIONAL);
 
   // With the hit bit set only the predicting way may be written
   assign found = (|read_hit_vector) & (~working_hit | (read_way == working_way));
@@ -252,7 +253,7 @@ module btb_update
   assign matched_counter = low_match ? slot_low[1:0] : slot_high[1:0];
 
   always_comb begin
-    if (branch_type != TYPE_CONDITIONAL) begin
+    if (~conditional) begin
       counter = 2'd3;
     end else if (working_taken) begin
       counter = (matched_counter == 2'd3) ? 2'd3 : matched_counter + 2'd1;
@@ -261,13 +262,13 @@ module btb_update
     end
   end
 
-  assign updated_slot = {offset, branch_type, working_taken ? working_target : matched_target, counter};
-  assign new_slot     = {offset, branch_type, working_target, (branch_type == TYPE_CONDITIONAL) ? 2'd2 : 2'd3};
+  assign updated_slot = {offset, working_type, working_taken ? working_target : matched_target, counter};
+  assign new_slot     = {offset, working_type, working_target, conditional ? 2'd2 : 2'd3};
 
   // Slot row, kept in offset order
   always_comb begin
     if (low_match | high_match) begin
-      if (branch_type == TYPE_EMPTY) begin
+      if (working_type == TYPE_EMPTY) begin
         new_slot_row = {{SLOT_WIDTH{1'b0}}, low_match ? slot_high : slot_low};
       end else if (low_match) begin
         new_slot_row = {slot_high, updated_slot};
@@ -298,7 +299,7 @@ module btb_update
   end
 
   assign write_way    = found ? read_way : victim_way;
-  assign write_needed = found ? (low_match | high_match | insert) : (~working_hit & insert);
+  assign write_needed = found ? (low_match | high_match | working_insert) : (~working_hit & working_insert);
 
   // Tag row with the written way marked recent
   always_comb begin
