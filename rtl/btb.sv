@@ -11,7 +11,10 @@ module btb
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  // Chains are stitched after the floorplan, so scan_in has no load in RTL
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out,
 
   // Fetch link
@@ -146,14 +149,7 @@ module btb
   // ----------------------------------------------------------------
   // Scan
   // ----------------------------------------------------------------
-
-  // Chains are stitched after the floorplan, so the scan inputs have no
-  // load until then.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] scan_in_unstitched;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign scan_in_unstitched = scan_in;
-  assign scan_out           = '0;
+  assign scan_out = '0;
 
   // ----------------------------------------------------------------
   // Redirect port
