@@ -52,7 +52,21 @@ module btb_return_stack
     return (value == LAST_ENTRY) ? '0 : value + 1'b1;
   endfunction
 
-  logic [ADDRESS_WIDTH-1:0]    entries [RAS_DEPTH];
+  // One-hot read, so that a depth below a power of two has no address
+  // past the last entry
+  function automatic logic [ADDRESS_WIDTH-1:0] read_entry(
+    input logic [RAS_DEPTH-1:0][ADDRESS_WIDTH-1:0] stack_entries,
+    input logic [POINTER_WIDTH-1:0]                address
+  );
+    logic [ADDRESS_WIDTH-1:0] value;
+    value = '0;
+    for (int i = 0; i < RAS_DEPTH; i++) begin
+      value = value | (stack_entries[i] & {ADDRESS_WIDTH{address == POINTER_WIDTH'(i)}});
+    end
+    return value;
+  endfunction
+
+  logic [RAS_DEPTH-1:0][ADDRESS_WIDTH-1:0] entries;
   logic [POINTER_WIDTH-1:0]    pointer;
   logic [OCCUPANCY_WIDTH-1:0]  occupancy;
   logic [CHECKPOINT_WIDTH-1:0] checkpoints [CHECKPOINTS];
@@ -170,8 +184,8 @@ module btb_return_stack
   // A predicted pop takes the entry two below the pointer. The read
   // addresses come from registers only, off the F2 slot select.
   assign speculative_read_address = restore_pending ? restore_read_address : step_back(step_back(pointer));
-  assign speculative_read         = entries[speculative_read_address];
-  assign retire_read              = retire_entries[restore_read_address];
+  assign speculative_read         = read_entry(entries, speculative_read_address);
+  assign retire_read              = read_entry(retire_entries, restore_read_address);
 
   always_ff @(posedge clk) begin
     if (do_push) begin
