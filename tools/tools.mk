@@ -18,7 +18,7 @@ PNR_TOOL        = laypnr
 PNR_RUN         = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
 # Warnings of the timer that mean an SDC line matched nothing
-PNR_UNMATCHED   = STA-0363|STA-0366|STA-0471|STA-0552
+PNR_UNMATCHED   = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -26,6 +26,7 @@ PNR_UNMATCHED   = STA-0363|STA-0366|STA-0471|STA-0552
 
 EQUIV_TOOL      = eqcheck
 EQUIV_RUN       = tools/equiv.sh
+EQUIV_WALL      = 900
 
 # ------------------------------------------------------------------
 # Simulation
