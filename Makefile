@@ -67,7 +67,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan global place ci-flow equiv early synth-counts \
+.PHONY: all synth floorplan pdn scan global place checks ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE
 
 all: place
@@ -90,8 +90,11 @@ synth: $(B)/synth.v
 $(B)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SETTINGS)/synth.mk $(TECH_LEF) FORCE
 	$(call stamp,$(TOP) $(RAS_DEPTH) $(SYNTH_VT) $(DONT_USE) $(CELL_LIBS))
 
+# The RTL as read is kept beside the netlist, so the proof compares the same text
 $(B)/synth.v: $(B)/synth.inputs
-	$(call run_stage,synth,env RTL_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(FUNC_SDC) \
+	@rm -rf $(B)/synth_rtl && mkdir -p $(B)/synth_rtl && cp $(RTL_FILES) $(B)/synth_rtl/
+	$(call run_stage,synth,env RTL_FILES="$(abspath $(addprefix $(B)/synth_rtl/,$(notdir $(RTL_FILES))))" \
+	    SYNTH_SDC=$(FUNC_SDC) \
 	    SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	    SYNTH_STAGES=$(B)/synth_stages SYNTH_REPORT=$(REPORT_DIR)/synth.rpt \
 	    SYNTH_STAT=$(REPORT_DIR)/synth_stat.rpt SYNTH_NETLIST=$@ $(SYNTH_RUN))
@@ -125,6 +128,7 @@ $(B)/pdn.inputs: $(B)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)/pdn.tcl flow/load
 
 $(B)/2_pdn.odb: $(B)/pdn.inputs
 	$(call run_stage,2_pdn,$(PNR_RUN) flow/pdn.tcl)
+	python3 checks/strap_share.py $(B)/2_pdn.def --lef $(TECH_LEF) | tee $(REPORT_DIR)/2_pdn_share.rpt
 
 # ------------------------------------------------------------------
 # Scan flops
@@ -158,6 +162,97 @@ $(B)/place.inputs: $(B)/4_global.odb $(FUNC_SDC) flow/place.tcl $(SETTINGS)/plac
 $(B)/5_place.odb: $(B)/place.inputs
 	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
 	@cat $(REPORT_DIR)/5_place_area.rpt; head -4 $(REPORT_DIR)/5_place_timing.rpt
+
+# ------------------------------------------------------------------
+# Placement checks
+# ------------------------------------------------------------------
+
+# The timer's own warnings show SDC lines that matched nothing
+checks: $(B)/5_checks.rpt
+
+$(B)/5_checks.rpt: $(B)/5_place.odb flow/place_checks.tcl
+	$(call run_stage,5_checks,$(PNR_RUN) flow/place_checks.tcl)
+	@if grep -E '$(PNR_UNMATCHED)' $(LOG_DIR)/4_global.log $(LOG_DIR)/5_place.log $(LOG_DIR)/5_checks.log; then \
+	    echo "constraints name objects that do not exist"; exit 1; fi
+	cp $(REPORT_DIR)/5_checks.rpt $@
+	@cat $@
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------
+
+equiv: $(B)/equiv/passed
+
+$(B)/equiv/passed: $(B)/5_place.odb $(RTL_FILES) $(EQUIV_RUN)
+	@rm -f $@
+	@for file in $(RTL_FILES); do cmp -s $$file $(B)/synth_rtl/$$(basename $$file) || \
+	    { echo "$$file changed since synthesis: run make again"; exit 1; }; done
+	$(call run_stage,equiv,env RTL_FILES="$(addprefix $(B)/synth_rtl/,$(notdir $(RTL_FILES)))" \
+	    NETLIST=$(B)/5_place.v STAGES=$(B)/synth_stages \
+	    WORK=$(B)/equiv EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN))
+	@tail -3 $(LOG_DIR)/equiv.log
+	@touch $@
+
+# ------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------
+
+CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+
+floorplan-check: $(B)/5_place.odb
+	python3 checks/floorplan_check.py --def $(B)/5_place.def --floorplan-def $(B)/1_floorplan.def \
+	    --settings $(SETTINGS) --lef $(CHECK_LEFS) | tee $(REPORT_DIR)/floorplan_check.rpt
+
+# Passes only when the check fails on a damaged copy and names every fault
+# planted in it: a turned macro, a lost keep-out, a fetch pin on the south
+# edge, a flop without its scan twin and a routing layer above M7.
+BAD = $(B)/floorplan_bad
+floorplan-check-bad: $(B)/5_place.odb
+	@rm -rf $(BAD) && mkdir -p $(BAD) && cp -r $(SETTINGS) $(BAD)/settings
+	sed -i 's/^set max_routing_layer .*/set max_routing_layer  M8/' $(BAD)/settings/place.tcl
+	sed -E -e '0,/ FN \+ HALO/s// E + HALO/' \
+	    -e '0,/ N \+ HALO [0-9 ]+;/s// N ;/' \
+	    -e '/- fetch_valid \+ NET/,/;/s/FIXED \( ([0-9]+) [0-9]+ \)/FIXED ( \1 42 )/' \
+	    -e '0,/ SDFHx1_ASAP7_75t_L /s// DFFHQNx1_ASAP7_75t_L /' \
+	    $(B)/5_place.def > $(BAD)/bad.def
+	@if python3 checks/floorplan_check.py --def $(BAD)/bad.def --floorplan-def $(B)/1_floorplan.def \
+	        --settings $(BAD)/settings --lef $(CHECK_LEFS) > $(BAD)/check.log; then \
+	    cat $(BAD)/check.log; echo "floorplan check passed a damaged layout"; exit 1; fi
+	@for fault in 'stands E' 'has no keep-out' 'fetch_valid is not on the north edge' \
+	        'flops have no scan twin' 'above M7'; do \
+	    grep -q "$$fault" $(BAD)/check.log || { cat $(BAD)/check.log; echo "missed: $$fault"; exit 1; }; done
+	@grep '^FAIL' $(BAD)/check.log
+	@echo "floorplan check failed on the damaged layout, as it must"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The flow through placement with its checks, then the proof of the placed
+# netlist against the RTL; the placed DEF is left for the early sign-off.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory THREADS=8 checks floorplan-check floorplan-check-bad equiv && \
+	echo "ci-flow passed in $$(( $$(date +%s) - start )) s; placed DEF $(B)/5_place.def"
+
+early: $(B)/5_place.odb
+	signoff run signoff/btb.toml --early $(B)/5_place.def
+
+# ------------------------------------------------------------------
+# Cell counts over the return stack depth
+# ------------------------------------------------------------------
+
+RAS_DEPTHS = 24 32 40
+
+synth-counts:
+	@for depth in $(RAS_DEPTHS); do \
+	    $(MAKE) --no-print-directory synth RAS_DEPTH=$$depth BUILD_DIR=$(B)/ras$$depth || exit 1; \
+	done
+	@{ printf '%-10s %8s %10s %10s\n' RAS_DEPTH cells registers area_um2; \
+	  for depth in $(RAS_DEPTHS); do \
+	    awk -v depth=$$depth '/^cells/ {c=$$2} /^registers/ {r=$$2} /^area/ {a=$$2} \
+	        END {printf "%-10s %8s %10s %10s\n", depth, c, r, a}' $(B)/ras$$depth/reports/synth.rpt; \
+	  done; } | tee $(REPORT_DIR)/synth_counts.rpt
 
 clean:
 	rm -rf $(B)

@@ -103,14 +103,19 @@ def outline(settings, logic_area, macro_area):
 # Macro columns
 # ------------------------------------------------------------------
 
+def numbered_part(name, words):
+    for part in re.split(r"[./]", name):
+        number = re.search(r"\d+", part)
+        if number and any(word in part for word in words):
+            return int(number.group())
+    return None
+
+
 def bank_and_way(name, settings):
-    bank = re.search(settings["bank_pattern"], name)
-    way = re.search(settings["way_pattern"], name)
-    if not bank:
-        raise SystemExit(f"macro {name}: no bank number in its name ({settings['bank_pattern']})")
-    bank_number = int(next(group for group in bank.groups() if group is not None))
-    way_number = int(next(group for group in way.groups() if group is not None)) if way else None
-    return bank_number, way_number
+    bank = numbered_part(name, read_settings.words(settings, "bank_words"))
+    if bank is None:
+        raise SystemExit(f"macro {name}: no numbered bank in its name")
+    return bank, numbered_part(name, read_settings.words(settings, "way_words"))
 
 
 def columns(settings, plan, instances, sizes):
@@ -140,14 +145,14 @@ def columns(settings, plan, instances, sizes):
     if tag_height > core_y1 - core_y0 or 2 * slot_height > core_y1 - core_y0:
         raise SystemExit("core is lower than a macro column")
     channel = read_settings.number(settings, "bank_channel")
-    back_halo = read_settings.number(settings, "back_side_halo")
+    gap = read_settings.number(settings, "column_gap")
     row = read_settings.number(settings, "row_height")
     bottom = core_y0 + snap_down((core_y1 - core_y0 - tag_height) / 2, row)
 
     # west half, pins on the master's left edge: MY faces them east
     west_slots = core_x0
     west_tag = west_slots + slot_width + channel
-    centre_slots = west_tag + tag_width + 2 * back_halo
+    centre_slots = west_tag + tag_width + gap
     west = [
         (0, "slot", (0, 1), west_slots, "MY"),
         (0, "tag", None, west_tag, "R0"),
@@ -190,8 +195,8 @@ def pin_places(settings, plan, ports, centre):
     if clock not in south:
         raise SystemExit(f"clock port {clock} is not on the south edge")
 
-    pin_side_halo = read_settings.number(settings, "pin_side_halo")
-    low, high = centre[0] + pin_side_halo, centre[1] - pin_side_halo
+    halo = read_settings.number(settings, "halo_x")
+    low, high = centre[0] + halo, centre[1] - halo
     middle = (plan["die"][2]) / 2
     die_top = plan["die"][3]
     track = read_settings.number(settings, "pin_track_pitch")
@@ -238,8 +243,9 @@ def main():
     placed, centre = columns(settings, plan, macros, sizes)
     pins, north_count, south_count = pin_places(settings, plan, ports, centre)
 
-    pin_halo = read_settings.number(settings, "pin_side_halo")
-    back_halo = read_settings.number(settings, "back_side_halo")
+    # A halo box must be ordered, so the pin side cannot be wider than the back
+    halo_x = read_settings.number(settings, "halo_x")
+    halo_y = read_settings.number(settings, "halo_y")
     layer = settings["pin_layer"]
     die, core = plan["die"], plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -256,8 +262,8 @@ def main():
     lines.append("")
     for name, *_ in placed:
         lines.append(f"odb::dbBox_create [[ord::get_db_block] findInst {{{name}}}] "
-                     f"[ord::microns_to_dbu {pin_halo}] [ord::microns_to_dbu {back_halo}] "
-                     f"[ord::microns_to_dbu {back_halo}] [ord::microns_to_dbu {back_halo}]")
+                     f"[ord::microns_to_dbu {halo_x}] [ord::microns_to_dbu {halo_y}] "
+                     f"[ord::microns_to_dbu {halo_x}] [ord::microns_to_dbu {halo_y}]")
     lines.append("")
     for name, x, y in pins:
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")

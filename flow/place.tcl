@@ -41,4 +41,13 @@ check_setup -verbose > $reports/5_place_setup.rpt
 
 write_db $build/5_place.odb
 write_def $build/5_place.def
-write_verilog $build/5_place.v
+# Taps and end caps have no function, so the netlist leaves them out
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match *WELLTAP* [$master getType]] || [string match ENDCAP* [$master getType]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/5_place.v

@@ -12,12 +12,13 @@ set site              asap7sc7p5t
 
 set slot_macro        fakeram_256x64
 set tag_macro         fakeram_256x128
-set bank_pattern      {bank\D{0,2}(\d+)}
-set way_pattern       {(?:way|slot)\D{0,2}(\d+)}
+set bank_words        {bank}
+set way_words         {way slot}
 
-set pin_side_halo     4.0
-set back_side_halo    1.0
+set halo_x            4.0
+set halo_y            1.0
 set bank_channel      18.0
+set column_gap        2.0
 
 set pin_layer         M5
 set pin_track_pitch   0.048
