@@ -84,9 +84,10 @@ module btb_lookup
   logic                       f2_branch_taken;
   logic [2:0]                 f2_offset;
   logic [2:0]                 f2_type;
-  logic [TARGET_WIDTH-1:0]    f2_target_low;
   logic                       f2_push;
   logic                       f2_pop;
+  logic                       stack_usable;
+  logic [1:0][ADDRESS_WIDTH-1:0] f2_slot_next;
   logic [ADDRESS_WIDTH-1:0]   f2_target;
 
   // ----------------------------------------------------------------
@@ -190,15 +191,22 @@ module btb_lookup
   assign f2_branch_taken = |f2_slot_taken;
   assign f2_taken        = f2_valid & f2_branch_taken;
 
-  assign f2_offset     = f2_slot_taken[0] ? f2_slot_offset[0] : f2_slot_offset[1];
-  assign f2_type       = f2_slot_taken[0] ? f2_slot_type[0]   : f2_slot_type[1];
-  assign f2_target_low = f2_slot_taken[0] ? f2_slot_target[0] : f2_slot_target[1];
-  assign f2_push       = f2_slot_taken[0] ? f2_slot_push[0]   : f2_slot_push[1];
-  assign f2_pop        = f2_slot_taken[0] ? f2_slot_pop[0]    : f2_slot_pop[1];
+  assign f2_offset = f2_slot_taken[0] ? f2_slot_offset[0] : f2_slot_offset[1];
+  assign f2_type   = f2_slot_taken[0] ? f2_slot_type[0]   : f2_slot_type[1];
+  assign f2_push   = f2_slot_taken[0] ? f2_slot_push[0]   : f2_slot_push[1];
+  assign f2_pop    = f2_slot_taken[0] ? f2_slot_pop[0]    : f2_slot_pop[1];
 
-  assign f2_target = (f2_pop & stack_enable & stack_filled)
-                   ? stack_top
-                   : {f2_address[45:24], f2_target_low};
+  // Each slot's target is settled from registers first, so the taken
+  // bit of slot 0 is the last select ahead of the next-fetch mux
+  assign stack_usable = stack_enable & stack_filled;
+
+  for (genvar k = 0; k < 2; k++) begin : slot_next
+    assign f2_slot_next[k] = (f2_slot_pop[k] & stack_usable)
+                           ? stack_top
+                           : {f2_address[45:24], f2_slot_target[k]};
+  end
+
+  assign f2_target = f2_slot_taken[0] ? f2_slot_next[0] : f2_slot_next[1];
 
   assign f2_next_block = f2_address[45:3] + 1'b1;
 

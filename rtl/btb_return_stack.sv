@@ -162,20 +162,23 @@ module btb_return_stack
   assign after_pop_pointer   = restore_pending ? restore_after_pop_pointer : predicted_after_pop_pointer;
   assign after_pop_occupancy = restore_pending ? restore_after_pop_occupancy : predicted_after_pop_occupancy;
 
+  // The non-empty flag is kept as a register of its own because it
+  // selects the stack top in F2, at the head of the taken-branch loop.
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer   <= '0;
       occupancy <= '0;
+      filled    <= 1'b0;
     end else if (do_push) begin
       pointer   <= step_forward(after_pop_pointer);
       occupancy <= (after_pop_occupancy == FULL) ? FULL : after_pop_occupancy + 1'b1;
+      filled    <= 1'b1;
     end else if (restore_pending | pop) begin
       pointer   <= after_pop_pointer;
       occupancy <= after_pop_occupancy;
+      filled    <= (after_pop_occupancy != '0);
     end
   end
-
-  assign filled = (occupancy != '0);
 
   // ----------------------------------------------------------------
   // Top of stack
