@@ -67,7 +67,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan global place checks ci-flow equiv early synth-counts \
+.PHONY: all synth floorplan pdn scan global place checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE
 
 all: place
@@ -230,10 +230,19 @@ floorplan-check-bad: $(B)/5_place.odb
 
 # The flow through placement with its checks, then the proof of the placed
 # netlist against the RTL; the placed DEF is left for the early sign-off.
+CI_FLOW_STEPS = checks floorplan-check floorplan-check-bad equiv
+
 ci-flow:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory THREADS=8 checks floorplan-check floorplan-check-bad equiv && \
-	echo "ci-flow passed in $$(( $$(date +%s) - start )) s; placed DEF $(B)/5_place.def"
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
+	    if $(MAKE) --no-print-directory THREADS=8 $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci-flow: $$step failed"; fi; \
+	done; \
+	echo "ci-flow took $$(( $$(date +%s) - start )) s; placed DEF $(B)/5_place.def"; \
+	echo "flow: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci: ci-flow
 
 early: $(B)/5_place.odb
 	signoff run signoff/btb.toml --early $(B)/5_place.def
