@@ -259,6 +259,7 @@ def main():
     ]
     for name, x, y, orientation in placed:
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
+        lines.append(f"[[ord::get_db_block] findInst {{{name}}}] setPlacementStatus FIRM")
     lines.append("")
     for name, *_ in placed:
         lines.append(f"odb::dbBox_create [[ord::get_db_block] findInst {{{name}}}] "

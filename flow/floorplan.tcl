@@ -14,12 +14,6 @@ link_design $::env(TOP)
 set tracks_file $::env(TRACKS_TCL)
 source $::env(FLOORPLAN_PLAN)
 
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-
 # Rows under each macro and its keep-out go, so no cell lands in a pin channel
 cut_rows
 

@@ -16,7 +16,7 @@ set_dont_use $::env(DONT_USE)
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 global_connect
 check_placement -verbose
