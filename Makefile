@@ -106,7 +106,7 @@ $(B)/synth.v: $(B)/synth.inputs
 
 floorplan: $(B)/1_floorplan.odb
 
-$(B)/floorplan.inputs: $(B)/synth.v $(SETTINGS)/floorplan.tcl flow/floorplan.py flow/read_settings.py \
+$(B)/floorplan.inputs: $(B)/synth.v $(SETTINGS)/floorplan.tcl flow/floorplan.py flow/read_settings.py $(MACRO_LEFS) \
                        flow/floorplan.tcl flow/load.tcl FORCE
 	$(call stamp,$(MACRO_LEFS))
 
