@@ -2,7 +2,7 @@
 # synth.mk  synthesis settings
 # ------------------------------------------------------------------
 
-RAS_DEPTH      ?= 32
+RAS_DEPTH      ?= 40
 SYNTH_VT       ?= LVT
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN; RVT is read only
