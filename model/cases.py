@@ -173,6 +173,11 @@ def far_target_drop(w):
     w.update(block(7, 6), 6, block(20))
     w.update(block(8, 7), 7, block(20))
     w.update(block(10, 1), JUMP, block(40))
+    w.update(block(11, 2), CONDITIONAL, block(41))
+    w.update(block(11, 5), CALL, block(42))
+    w.update(block(10, 1), 7, block(43))
+    w.update(block(11, 2), 6, block(44), taken=False)
+    w.update(block(11, 5), 7, block(45), hit=True, way=0)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(2))
     w.expect(9)
@@ -182,6 +187,11 @@ def far_target_drop(w):
     w.retire_older()
     w.redirect_to(block(10))
     w.expect(2)
+    w.retire_older()
+    w.redirect_to(block(11))
+    w.expect(1)
+    w.redirect_to(block(11, 3))
+    w.expect(1)
 
 
 def update_hit_rule(w):

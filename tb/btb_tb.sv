@@ -1,0 +1,1501 @@
+// ------------------------------------------------------------------
+// btb_tb.sv  self-checking top-level testbench of btb
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module btb_tb;
+  import btb_tb_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Settings
+  // ----------------------------------------------------------------
+
+  localparam int  UPDATE_CYCLES  = 12;
+  localparam int  QUEUE_ENTRIES  = 10;
+  localparam int  WALK_CYCLES    = 1000;
+  localparam int  WALK_WAIT      = 300;
+  localparam int  TAINT_REACH    = 6;
+  localparam int  MAX_ERRORS     = 10;
+  localparam int  POOL_BLOCKS    = 24;
+  localparam int  POOL_PAGES     = 3;
+
+  localparam logic [45:0] POOL_BASE       = 46'h00_0123_4000;
+  localparam logic [45:0] SEQUENTIAL_BASE = 46'h00_0040_0000;
+  localparam logic [45:0] PROGRAM_BASE    = 46'h00_0001_0000;
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  longint  cycle_limit;
+
+  // ----------------------------------------------------------------
+  // Clock and design
+  // ----------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic        fetch_valid;
+  logic        fetch_epoch;
+  logic [4:0]  fetch_id;
+  logic [45:0] fetch_start;
+  logic [2:0]  fetch_end;
+  logic        fetch_taken;
+  logic [2:0]  fetch_type;
+  logic [45:0] fetch_next;
+  logic        fetch_hit;
+  logic [1:0]  fetch_way;
+  logic        fetch_ready;
+
+  logic        redirect_valid;
+  logic [4:0]  redirect_id;
+  logic [45:0] redirect_target;
+  logic [1:0]  redirect_action;
+  logic [45:0] redirect_return;
+  logic        redirect_keep;
+  logic        redirect_ready;
+
+  logic        update_valid;
+  logic        update_config;
+  logic [45:0] update_pc;
+  logic [2:0]  update_type;
+  logic [45:0] update_target;
+  logic        update_taken;
+  logic        update_hit;
+  logic [1:0]  update_way;
+  logic        update_ready;
+
+  logic        retire_valid;
+  logic [4:0]  retire_id;
+  logic [1:0]  retire_action;
+  logic [45:0] retire_return;
+  logic        retire_ready;
+
+  btb dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .fetch_valid     (fetch_valid),
+    .fetch_epoch     (fetch_epoch),
+    .fetch_id        (fetch_id),
+    .fetch_start     (fetch_start),
+    .fetch_end       (fetch_end),
+    .fetch_taken     (fetch_taken),
+    .fetch_type      (fetch_type),
+    .fetch_next      (fetch_next),
+    .fetch_hit       (fetch_hit),
+    .fetch_way       (fetch_way),
+    .fetch_ready     (fetch_ready),
+    .redirect_valid  (redirect_valid),
+    .redirect_id     (redirect_id),
+    .redirect_target (redirect_target),
+    .redirect_action (redirect_action),
+    .redirect_return (redirect_return),
+    .redirect_keep   (redirect_keep),
+    .redirect_ready  (redirect_ready),
+    .update_valid    (update_valid),
+    .update_config   (update_config),
+    .update_pc       (update_pc),
+    .update_type     (update_type),
+    .update_target   (update_target),
+    .update_taken    (update_taken),
+    .update_hit      (update_hit),
+    .update_way      (update_way),
+    .update_ready    (update_ready),
+    .retire_valid    (retire_valid),
+    .retire_id       (retire_id),
+    .retire_action   (retire_action),
+    .retire_return   (retire_return),
+    .retire_ready    (retire_ready)
+  );
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  typedef struct packed {
+    logic [4:0]  id;
+    logic [1:0]  action;
+    logic [45:0] value;
+  } block_t;
+
+  typedef struct packed {
+    logic        epoch;
+    logic [4:0]  id;
+    logic [45:0] start;
+    logic [2:0]  end_offset;
+    logic        taken;
+    logic [2:0]  kind;
+    logic [45:0] next;
+    logic        hit;
+    logic [1:0]  way;
+  } prediction_t;
+
+  typedef struct packed {
+    logic [4:0]  id;
+    logic [45:0] target;
+    logic [1:0]  action;
+    logic [45:0] value;
+    logic        keep;
+  } redirect_t;
+
+  longint      edge_count;
+  int          errors;
+  bit          reset_seen;
+  bit          in_reset;
+  bit          just_released;
+  bit          reset_pending_release;
+
+  // requests from the stimulus
+  bit          reset_request;
+  bit          redirect_pending;
+  redirect_t   redirect_request;
+  bit          retire_pending;
+  bit          retire_same_edge;
+  block_t      retire_request;
+  bit          update_pending;
+  update_t     update_request;
+  logic [7:0]  fetch_mask;
+  int          fetch_percent;
+  int          fetch_budget;
+
+  // transfers decided for the coming edge
+  bit          take_fetch;
+  bit          take_redirect;
+  bit          take_retire;
+  bit          take_update;
+  bit          sampled_reset;
+  prediction_t sampled_prediction;
+
+  // output checks
+  bit          last_fetch_valid;
+  prediction_t last_prediction;
+  bit          last_fetch_taken;
+
+  // model of the branch table
+  row_t        rows [512];
+  bit          btb_enable;
+  update_t     events [$];
+  longint      event_accept [$];
+  longint      event_sure [$];
+  longint      last_sure;
+  longint      last_walk_sure;
+
+  // model of the stacks
+  logic [45:0] speculative_entry [RAS_DEPTH];
+  bit          speculative_taint [RAS_DEPTH];
+  int          speculative_pointer;
+  int          speculative_occupancy;
+  logic [45:0] retired_entry [RAS_DEPTH];
+  int          retired_pointer;
+  int          retired_occupancy;
+  int          checkpoint_pointer [ID_COUNT];
+  int          checkpoint_occupancy [ID_COUNT];
+  bit          stack_enable;
+
+  // blocks, epochs and the fetch chain
+  block_t      flight [$];
+  int          next_id;
+  bit          epoch;
+  bit          lookups_started;
+  logic [45:0] expected_start;
+  longint      epoch_start_edge;
+  longint      epoch_edges [$];
+  longint      redirect_edge;
+  bit          old_allowed;
+  bit          old_window_open;
+  bit          old_epoch;
+  logic [45:0] old_expected_start;
+  longint      consumed;
+  longint      consumed_taken;
+  longint      last_consume_edge;
+  prediction_t last_consumed;
+  int          resolve_percent;
+
+  // random traffic
+  logic        pool_hit [POOL_PAGES * POOL_BLOCKS];
+  logic [1:0]  pool_way [POOL_PAGES * POOL_BLOCKS];
+  int          update_percent;
+  int          redirect_permille;
+  int          retire_percent;
+  int          config_permille;
+  int          gap_left;
+
+  // ----------------------------------------------------------------
+  // Reporting
+  // ----------------------------------------------------------------
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR edge %0d (%0t): %s", edge_count, $time, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("%0d edges, %0d predictions checked, %0d of them taken", edge_count, consumed, consumed_taken);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches in test %s", errors, test_name);
+      $display("BENCH FAIL");
+      $error("btb_tb: %0d mismatches in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic string show(prediction_t prediction);
+    return $sformatf("id %0d start %h end %0d taken %0d type %0d next %h hit %0d way %0d epoch %0d",
+                     prediction.id, prediction.start, prediction.end_offset, prediction.taken,
+                     prediction.kind, prediction.next, prediction.hit, prediction.way,
+                     prediction.epoch);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Model: reset, stacks and events
+  // ----------------------------------------------------------------
+
+  task automatic reset_model();
+    for (int index = 0; index < 512; index++)
+      rows[index] = walk_row(rows[index]);
+    btb_enable = 1'b1;
+    stack_enable = 1'b1;
+    events.delete();
+    event_accept.delete();
+    event_sure.delete();
+    last_sure = 0;
+    last_walk_sure = 0;
+    speculative_pointer = 0;
+    speculative_occupancy = 0;
+    retired_pointer = 0;
+    retired_occupancy = 0;
+    for (int index = 0; index < RAS_DEPTH; index++)
+      speculative_taint[index] = 1'b0;
+    flight.delete();
+    next_id = 0;
+    epoch = 1'b0;
+    lookups_started = 1'b0;
+    epoch_edges.delete();
+    old_allowed = 1'b0;
+    old_window_open = 1'b0;
+    redirect_edge = -100;
+  endtask
+
+  function automatic int wrap(int pointer);
+    return (pointer + RAS_DEPTH) % RAS_DEPTH;
+  endfunction
+
+  task automatic speculative_apply(logic [1:0] action, logic [45:0] value);
+    if (action == ACTION_POP || action == ACTION_POP_PUSH)
+      if (speculative_occupancy > 0) begin
+        speculative_pointer = wrap(speculative_pointer - 1);
+        speculative_occupancy--;
+      end
+    if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
+      speculative_entry[speculative_pointer] = value;
+      speculative_taint[speculative_pointer] = 1'b0;
+      speculative_pointer = wrap(speculative_pointer + 1);
+      if (speculative_occupancy < RAS_DEPTH)
+        speculative_occupancy++;
+    end
+  endtask
+
+  task automatic retired_apply(logic [1:0] action, logic [45:0] value);
+    if (action == ACTION_POP || action == ACTION_POP_PUSH)
+      if (retired_occupancy > 0) begin
+        retired_pointer = wrap(retired_pointer - 1);
+        retired_occupancy--;
+      end
+    if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
+      retired_entry[retired_pointer] = value;
+      retired_pointer = wrap(retired_pointer + 1);
+      if (retired_occupancy < RAS_DEPTH)
+        retired_occupancy++;
+    end
+  endtask
+
+  function automatic row_t apply_event(row_t row, int index, update_t event_word);
+    if (event_word.is_config) begin
+      if (event_word.target[2])
+        return walk_row(row);
+      return row;
+    end
+    if (row_index(event_word.pc) == index)
+      return apply_update(row, event_word);
+    return row;
+  endfunction
+
+  update_t history [$];
+  longint  history_edge [$];
+
+  task automatic add_event(update_t event_word);
+    longint sure;
+    history.push_back(event_word);
+    history_edge.push_back(edge_count);
+    sure = edge_count + QUEUE_ENTRIES * UPDATE_CYCLES;
+    if (last_walk_sure + QUEUE_ENTRIES * UPDATE_CYCLES > sure)
+      sure = last_walk_sure + QUEUE_ENTRIES * UPDATE_CYCLES;
+    if (event_word.is_config && event_word.target[2]) begin
+      sure += WALK_CYCLES;
+      last_walk_sure = sure;
+    end
+    if (sure < last_sure)
+      sure = last_sure;
+    last_sure = sure;
+    events.push_back(event_word);
+    event_accept.push_back(edge_count);
+    event_sure.push_back(sure);
+    if (event_word.is_config)
+      stack_enable = event_word.target[1];
+  endtask
+
+  task automatic add_reset_walk();
+    update_t walk;
+    walk = '0;
+    walk.is_config = 1'b1;
+    walk.target = 46'h7;
+    last_walk_sure = edge_count + WALK_CYCLES;
+    last_sure = last_walk_sure;
+    events.push_back(walk);
+    event_accept.push_back(edge_count);
+    event_sure.push_back(last_walk_sure);
+  endtask
+
+  function automatic longint lookup_floor();
+    if (!lookups_started)
+      return edge_count;
+    if (epoch_edges.size() >= 5)
+      return epoch_edges[epoch_edges.size() - 5];
+    return epoch_start_edge;
+  endfunction
+
+  task automatic settle_events();
+    longint floor_edge;
+    update_t event_word;
+    floor_edge = lookup_floor();
+    while (events.size() > 0 && event_sure[0] <= floor_edge) begin
+      event_word = events.pop_front();
+      void'(event_accept.pop_front());
+      void'(event_sure.pop_front());
+      if (event_word.is_config) begin
+        btb_enable = event_word.target[0];
+        if (event_word.target[2])
+          for (int index = 0; index < 512; index++)
+            rows[index] = walk_row(rows[index]);
+      end else begin
+        rows[row_index(event_word.pc)] = apply_update(rows[row_index(event_word.pc)], event_word);
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Model: prediction check
+  // ----------------------------------------------------------------
+
+  function automatic bit outcome_matches(outcome_t expected, prediction_t seen);
+    logic [45:0] next;
+    next = expected.next;
+    if (expected.taken && (expected.kind == KIND_RETURN || expected.kind == KIND_TAIL_CALL)
+        && stack_enable && speculative_occupancy > 0) begin
+      if (speculative_taint[wrap(speculative_pointer - 1)])
+        next = seen.next;
+      else
+        next = speculative_entry[wrap(speculative_pointer - 1)];
+    end
+    return expected.hit == seen.hit && expected.way == seen.way && expected.taken == seen.taken
+        && expected.end_offset == seen.end_offset && expected.kind == seen.kind && next == seen.next;
+  endfunction
+
+  // Every row version that the lookup may have read is tried: the settled
+  // row, then each later event in queue order, from the last one certainly
+  // applied before the lookup to the last one accepted before the transfer.
+  task automatic check_prediction(prediction_t seen);
+    int       index;
+    row_t     row;
+    bit       enabled;
+    bit       walk_possible;
+    bit       matched;
+    longint   earliest;
+    int       first;
+    int       last;
+    outcome_t expected;
+    string    expectations;
+
+    index = row_index(seen.start);
+    row = rows[index];
+    enabled = btb_enable;
+    earliest = lookup_floor();
+    first = 0;
+    while (first < events.size() && event_sure[first] <= earliest) begin
+      row = apply_event(row, index, events[first]);
+      if (events[first].is_config)
+        enabled = events[first].target[0];
+      first++;
+    end
+    last = first;
+    while (last < events.size() && event_accept[last] < edge_count)
+      last++;
+
+    matched = 1'b0;
+    walk_possible = 1'b0;
+    expectations = "";
+    for (int position = first; position <= last; position++) begin
+      for (int alternative = 0; alternative < 2; alternative++) begin
+        expected = predict_row(row, seen.start, enabled, alternative[0]);
+        if (outcome_matches(expected, seen))
+          matched = 1'b1;
+        if (alternative == 0 && position == last)
+          expectations = {expectations, $sformatf(" [taken %0d end %0d type %0d next %h hit %0d way %0d]",
+                                                  expected.taken, expected.end_offset, expected.kind,
+                                                  expected.next, expected.hit, expected.way)};
+      end
+      if (position < last) begin
+        if (events[position].is_config) begin
+          enabled = events[position].target[0];
+          if (events[position].target[2])
+            walk_possible = 1'b1;
+        end
+        row = apply_event(row, index, events[position]);
+      end
+    end
+    if (walk_possible && outcome_matches(miss_outcome(seen.start), seen))
+      matched = 1'b1;
+    if (!matched) begin
+      fail($sformatf("prediction %s differs from the model:%s", show(seen), expectations));
+      foreach (history[position])
+        if (history[position].is_config || row_index(history[position].pc) == index)
+          $display("  update at edge %0d: config %0d pc %h type %0d target %h taken %0d hit %0d way %0d",
+                   history_edge[position], history[position].is_config, history[position].pc,
+                   history[position].kind, history[position].target, history[position].taken,
+                   history[position].hit, history[position].way);
+      for (int way = 0; way < 4; way++)
+        $display("  settled way %0d: valid %0d nru %0d tag %h slot0 %0d/%0d/%h/%0d slot1 %0d/%0d/%h/%0d",
+                 way, rows[index][way].valid, rows[index][way].nru, rows[index][way].tag,
+                 rows[index][way].slots[0].offset, rows[index][way].slots[0].kind,
+                 rows[index][way].slots[0].target, rows[index][way].slots[0].counter,
+                 rows[index][way].slots[1].offset, rows[index][way].slots[1].kind,
+                 rows[index][way].slots[1].target, rows[index][way].slots[1].counter);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Output checks before each edge
+  // ----------------------------------------------------------------
+
+  function automatic prediction_t offered();
+    prediction_t prediction;
+    prediction.epoch      = fetch_epoch;
+    prediction.id         = fetch_id;
+    prediction.start      = fetch_start;
+    prediction.end_offset = fetch_end;
+    prediction.taken      = fetch_taken;
+    prediction.kind       = fetch_type;
+    prediction.next       = fetch_next;
+    prediction.hit        = fetch_hit;
+    prediction.way        = fetch_way;
+    return prediction;
+  endfunction
+
+  task automatic observe();
+    bit expected_ready;
+    if (!reset_seen)
+      return;
+
+    if ($isunknown({fetch_valid, redirect_ready, update_ready, retire_ready}))
+      fail($sformatf("unknown control output: fetch_valid %b redirect_ready %b update_ready %b retire_ready %b",
+                     fetch_valid, redirect_ready, update_ready, retire_ready));
+    if (fetch_valid === 1'b1 && $isunknown(offered()))
+      fail($sformatf("unknown fetch payload: %s", show(offered())));
+
+    if (in_reset) begin
+      if (redirect_ready !== 1'b0 || update_ready !== 1'b0 || retire_ready !== 1'b0 || fetch_valid !== 1'b0)
+        fail("a ready or fetch_valid is high during reset");
+      return;
+    end
+
+    if (just_released) begin
+      if (redirect_ready !== 1'b1 || update_ready !== 1'b1 || retire_ready !== 1'b1)
+        fail($sformatf("readies %b%b%b in the first cycle after reset",
+                       redirect_ready, update_ready, retire_ready));
+      just_released = 1'b0;
+    end
+
+    if (retire_ready !== 1'b1)
+      fail("retire_ready low outside reset");
+
+    if (old_window_open) begin
+      old_window_open = 1'b0;
+      if (!(fetch_valid === 1'b1 && fetch_epoch == old_epoch))
+        old_allowed = 1'b0;
+    end
+    if (fetch_valid === 1'b1 && fetch_epoch != epoch && !old_allowed)
+      fail($sformatf("old-epoch prediction offered: %s", show(offered())));
+
+    expected_ready = (edge_count - redirect_edge >= 2) && !(fetch_valid === 1'b1 && fetch_epoch != epoch);
+    if (redirect_ready !== expected_ready)
+      fail($sformatf("redirect_ready %b, expected %b", redirect_ready, expected_ready));
+
+    if (last_fetch_valid && fetch_valid !== 1'b1)
+      fail("fetch_valid fell without a transfer");
+    else if (last_fetch_valid && offered() != last_prediction)
+      fail($sformatf("fetch payload changed without a transfer: %s", show(offered())));
+
+    if (fetch_valid === 1'b1 && !lookups_started && fetch_epoch == epoch)
+      fail("prediction before the first redirect");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Inputs for the coming edge
+  // ----------------------------------------------------------------
+
+  task automatic drive();
+    bit pattern_bit;
+    bit stale;
+
+    rst_n = !reset_request;
+    sampled_reset = reset_request;
+
+    if (gap_left > 0) begin
+      pattern_bit = 1'b0;
+      gap_left--;
+    end else if (fetch_percent > 0) begin
+      pattern_bit = $urandom_range(99) < fetch_percent;
+    end else begin
+      pattern_bit = fetch_mask[edge_count % 8];
+    end
+    stale = fetch_valid === 1'b1 && fetch_epoch != epoch;
+    fetch_ready = pattern_bit && (stale || fetch_budget != 0);
+
+    redirect_valid  = redirect_pending;
+    redirect_id     = redirect_request.id;
+    redirect_target = redirect_request.target;
+    redirect_action = redirect_request.action;
+    redirect_return = redirect_request.value;
+    redirect_keep   = redirect_request.keep;
+
+    retire_valid  = retire_pending && (!retire_same_edge || (redirect_pending && redirect_ready === 1'b1));
+    retire_id     = retire_request.id;
+    retire_action = retire_request.action;
+    retire_return = retire_request.value;
+
+    update_valid  = update_pending;
+    update_config = update_request.is_config;
+    update_pc     = update_request.pc;
+    update_type   = update_request.kind;
+    update_target = update_request.target;
+    update_taken  = update_request.taken;
+    update_hit    = update_request.hit;
+    update_way    = update_request.way;
+
+    take_fetch    = fetch_valid === 1'b1 && fetch_ready;
+    take_redirect = redirect_valid && redirect_ready === 1'b1;
+    take_retire   = retire_valid && retire_ready === 1'b1;
+    take_update   = update_valid && update_ready === 1'b1;
+    sampled_prediction = offered();
+    last_prediction = offered();
+    last_fetch_valid = fetch_valid === 1'b1 && !take_fetch;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Model update at the edge
+  // ----------------------------------------------------------------
+
+  task automatic consume(prediction_t seen);
+    block_t    entry;
+    logic [1:0] action;
+    int        pool;
+    if (!lookups_started) begin
+      fail($sformatf("prediction before the first redirect: %s", show(seen)));
+      return;
+    end
+    if (seen.start != expected_start)
+      fail($sformatf("prediction starts at %h, expected %h: %s", seen.start, expected_start, show(seen)));
+    if (int'(seen.id) != next_id)
+      fail($sformatf("prediction has ID %0d, expected %0d", seen.id, next_id));
+    foreach (flight[index])
+      if (flight[index].id == seen.id)
+        fail($sformatf("ID %0d given while in flight", seen.id));
+    if (flight.size() >= ID_COUNT)
+      fail("more than 32 blocks in flight");
+
+    check_prediction(seen);
+
+    checkpoint_pointer[seen.id] = speculative_pointer;
+    checkpoint_occupancy[seen.id] = speculative_occupancy;
+    action = action_of(seen.taken, seen.kind);
+    if (stack_enable)
+      speculative_apply(action, return_of(seen.start, seen.end_offset));
+
+    entry.id = seen.id;
+    entry.action = action;
+    entry.value = return_of(seen.start, seen.end_offset);
+    if ($urandom_range(99) >= resolve_percent) begin
+      entry.action = 2'($urandom_range(3));
+      entry.value = POOL_BASE + 46'($urandom_range(POOL_BLOCKS * 8 - 1));
+    end
+    flight.push_back(entry);
+
+    pool = pool_index(seen.start);
+    if (pool >= 0) begin
+      pool_hit[pool] = seen.hit;
+      pool_way[pool] = seen.way;
+    end
+
+    next_id = (int'(seen.id) + 1) % ID_COUNT;
+    expected_start = seen.next;
+    epoch_edges.push_back(edge_count);
+    if (epoch_edges.size() > 5)
+      void'(epoch_edges.pop_front());
+    consumed++;
+    if (seen.taken)
+      consumed_taken++;
+    last_consume_edge = edge_count;
+    last_consumed = seen;
+    if (fetch_budget > 0)
+      fetch_budget--;
+  endtask
+
+  task automatic accept_redirect(redirect_t request, int position, bit named_before, bit named_retired);
+    int last_pointer;
+    if (position > 0) begin
+      last_pointer = speculative_pointer;
+      speculative_pointer = checkpoint_pointer[request.id];
+      speculative_occupancy = checkpoint_occupancy[request.id];
+      for (int offset = -TAINT_REACH; offset < TAINT_REACH; offset++)
+        speculative_taint[wrap(last_pointer + offset)] = 1'b1;
+    end else begin
+      for (int index = 0; index < RAS_DEPTH; index++) begin
+        speculative_entry[index] = retired_entry[index];
+        speculative_taint[index] = 1'b0;
+      end
+      speculative_pointer = retired_pointer;
+      speculative_occupancy = retired_occupancy;
+    end
+    if (request.keep && !named_retired)
+      speculative_apply(request.action, request.value);
+
+    if (named_before) begin
+      if (request.keep) begin
+        while (flight.size() > position + 1)
+          void'(flight.pop_back());
+        if (position >= 0)
+          flight[position].action = request.action;
+        if (position >= 0)
+          flight[position].value = request.value;
+      end else begin
+        while (flight.size() > position)
+          void'(flight.pop_back());
+      end
+      next_id = request.keep ? (int'(request.id) + 1) % ID_COUNT : int'(request.id);
+    end
+
+    old_epoch = epoch;
+    old_expected_start = expected_start;
+    old_allowed = 1'b1;
+    old_window_open = 1'b1;
+    epoch = !epoch;
+    expected_start = request.target;
+    lookups_started = 1'b1;
+    epoch_start_edge = edge_count;
+    epoch_edges.delete();
+    redirect_edge = edge_count;
+  endtask
+
+  task automatic commit();
+    int position;
+    bit named_before;
+    bit named_retired;
+    block_t oldest;
+
+    if (sampled_reset) begin
+      if (!in_reset)
+        reset_model();
+      in_reset = 1'b1;
+      reset_seen = 1'b1;
+      if (take_redirect) redirect_pending = 1'b0;
+      if (take_retire) retire_pending = 1'b0;
+      if (take_update) update_pending = 1'b0;
+      last_fetch_valid = 1'b0;
+      return;
+    end
+    if (!reset_seen)
+      return;
+    if (in_reset) begin
+      in_reset = 1'b0;
+      just_released = 1'b1;
+      add_reset_walk();
+      redirect_edge = -100;
+      return;
+    end
+
+    if (take_fetch) begin
+      if (sampled_prediction.epoch == epoch) begin
+        consume(sampled_prediction);
+      end else begin
+        if (sampled_prediction.start != old_expected_start)
+          fail($sformatf("old-epoch prediction starts at %h, expected %h",
+                         sampled_prediction.start, old_expected_start));
+        old_allowed = 1'b0;
+      end
+    end
+
+    named_before = 1'b0;
+    position = 0;
+    if (take_redirect)
+      foreach (flight[index])
+        if (flight[index].id == redirect_request.id) begin
+          named_before = 1'b1;
+          position = index;
+        end
+    if (take_redirect && flight.size() > 0 && !named_before)
+      fail($sformatf("bench error: redirect names block %0d, not in flight", redirect_request.id));
+
+    named_retired = 1'b0;
+    if (take_retire) begin
+      retire_pending = 1'b0;
+      retire_same_edge = 1'b0;
+      if (flight.size() > 0) begin
+        oldest = flight.pop_front();
+        if (oldest.id != retire_request.id)
+          fail($sformatf("bench error: retire of %0d while %0d is oldest", retire_request.id, oldest.id));
+        if (take_redirect && named_before) begin
+          position--;
+          named_retired = oldest.id == redirect_request.id;
+        end
+      end
+      retired_apply(retire_request.action, retire_request.value);
+    end
+
+    if (take_redirect) begin
+      redirect_pending = 1'b0;
+      accept_redirect(redirect_request, position, named_before, named_retired);
+    end
+
+    if (take_update) begin
+      update_pending = 1'b0;
+      add_event(update_request);
+    end
+
+    settle_events();
+  endtask
+
+  // ----------------------------------------------------------------
+  // One clock cycle
+  // ----------------------------------------------------------------
+
+  // The checks and the model run once per edge in these two blocks, and
+  // the stimulus only waits for edge_done. Verilator inlines every task
+  // that waits at each of its call sites, so the waiting task is kept tiny.
+  bit   bench_running;
+  event edge_done;
+
+  always @(negedge clk)
+    if (bench_running) begin
+      observe();
+      drive();
+    end
+
+  always @(posedge clk)
+    if (bench_running) begin
+      edge_count++;
+      commit();
+      if (edge_count > cycle_limit) begin
+        fail("watchdog: cycle limit reached");
+        finish_run();
+      end
+      -> edge_done;
+    end
+
+  task automatic cycle();
+    @(edge_done);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      cycle();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Requests
+  // ----------------------------------------------------------------
+
+  task automatic apply_reset(int length);
+    reset_request = 1'b1;
+    redirect_pending = 1'b0;
+    retire_pending = 1'b0;
+    update_pending = 1'b0;
+    repeat (length)
+      cycle();
+    reset_request = 1'b0;
+    cycle();
+  endtask
+
+  task automatic wait_redirect_done(string what);
+    int waited;
+    waited = 0;
+    while (redirect_pending) begin
+      cycle();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: redirect not accepted", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_redirect(logic [4:0] id, logic [45:0] target, logic [1:0] action,
+                               logic [45:0] value, logic keep);
+    redirect_request.id = id;
+    redirect_request.target = target;
+    redirect_request.action = action;
+    redirect_request.value = value;
+    redirect_request.keep = keep;
+    redirect_pending = 1'b1;
+    wait_redirect_done("send_redirect");
+  endtask
+
+  // Names the youngest block with its own resolved action, or no block.
+  task automatic redirect_to(logic [45:0] target);
+    block_t named;
+    named = '0;
+    if (flight.size() > 0)
+      named = flight[flight.size() - 1];
+    send_redirect(named.id, target, named.action, named.value, 1'b1);
+  endtask
+
+  task automatic send_retire(logic [4:0] id, logic [1:0] action, logic [45:0] value);
+    retire_request.id = id;
+    retire_request.action = action;
+    retire_request.value = value;
+    retire_pending = 1'b1;
+    retire_same_edge = 1'b0;
+    while (retire_pending)
+      cycle();
+  endtask
+
+  task automatic retire_oldest();
+    if (flight.size() > 0)
+      send_retire(flight[0].id, flight[0].action, flight[0].value);
+  endtask
+
+  task automatic retire_older();
+    while (flight.size() > 1)
+      retire_oldest();
+  endtask
+
+  task automatic send_update(update_t request);
+    int waited;
+    update_request = request;
+    update_pending = 1'b1;
+    waited = 0;
+    while (update_pending) begin
+      cycle();
+      waited++;
+      if (waited > 5000) begin
+        fail("update not accepted");
+        return;
+      end
+    end
+  endtask
+
+  function automatic update_t branch(logic [45:0] pc, logic [2:0] kind, logic [45:0] target,
+                                     logic taken);
+    update_t request;
+    request = '0;
+    request.pc = pc;
+    request.kind = kind;
+    request.target = target;
+    request.taken = taken;
+    return request;
+  endfunction
+
+  function automatic update_t configuration(logic [2:0] value);
+    update_t request;
+    request = '0;
+    request.is_config = 1'b1;
+    request.target = 46'(value);
+    return request;
+  endfunction
+
+  // Takes count current-epoch predictions with fetch_ready from the mask.
+  task automatic take(int count, string what);
+    longint goal;
+    int     waited;
+    goal = consumed + count;
+    fetch_budget = count;
+    waited = 0;
+    while (consumed < goal) begin
+      cycle();
+      waited++;
+      if (waited > 400 + 40 * count) begin
+        fail($sformatf("%s: %0d of %0d predictions taken", what, count - (goal - consumed), count));
+        break;
+      end
+    end
+    fetch_budget = 0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Random traffic
+  // ----------------------------------------------------------------
+
+  function automatic logic [45:0] pool_block(int index);
+    return POOL_BASE + 46'((index / POOL_BLOCKS) * 'h1000 + (index % POOL_BLOCKS) * 8);
+  endfunction
+
+  function automatic int pool_index(logic [45:0] address);
+    logic [45:0] distance;
+    int page;
+    int number;
+    distance = address - POOL_BASE;
+    if (address < POOL_BASE || distance >= 46'(POOL_PAGES * 'h1000))
+      return -1;
+    page = int'(distance >> 12);
+    number = int'(distance[11:3]);
+    if (number >= POOL_BLOCKS)
+      return -1;
+    return page * POOL_BLOCKS + number;
+  endfunction
+
+  function automatic logic [45:0] pool_address();
+    return pool_block($urandom_range(POOL_PAGES * POOL_BLOCKS - 1)) + 46'($urandom_range(7));
+  endfunction
+
+  function automatic update_t random_update();
+    update_t request;
+    int      roll;
+    int      pool;
+    request = '0;
+    request.pc = pool_address();
+    roll = $urandom_range(99);
+    if (roll < 35)      request.kind = KIND_CONDITIONAL;
+    else if (roll < 55) request.kind = KIND_JUMP;
+    else if (roll < 70) request.kind = KIND_CALL;
+    else if (roll < 83) request.kind = KIND_RETURN;
+    else if (roll < 90) request.kind = KIND_TAIL_CALL;
+    else if (roll < 98) request.kind = KIND_EMPTY;
+    else                request.kind = 3'(6 + $urandom_range(1));
+    if (request.kind == KIND_CONDITIONAL)
+      request.taken = $urandom_range(99) < 60;
+    else
+      request.taken = request.kind != KIND_EMPTY && $urandom_range(99) < 92;
+    request.target = pool_address();
+    if (request.taken && $urandom_range(99) < 5)
+      request.target = request.target + 46'h100_0000;
+    roll = $urandom_range(99);
+    pool = pool_index(request.pc);
+    if (roll < 25 && pool >= 0) begin
+      request.hit = pool_hit[pool];
+      request.way = pool_way[pool];
+    end else if (roll < 45) begin
+      request.hit = 1'b1;
+      request.way = 2'($urandom_range(3));
+    end
+    return request;
+  endfunction
+
+  task automatic random_requests();
+    int    choice;
+    block_t named;
+
+    if (gap_left == 0 && $urandom_range(999) < 8)
+      gap_left = 20;
+
+    if (!update_pending && $urandom_range(99) < update_percent) begin
+      if ($urandom_range(999) < config_permille)
+        update_request = configuration({$urandom_range(99) < 8, 1'b1, $urandom_range(99) < 75});
+      else
+        update_request = random_update();
+      update_pending = 1'b1;
+    end
+
+    if (!redirect_pending && !retire_pending && flight.size() > 0
+        && $urandom_range(999) < redirect_permille) begin
+      choice = $urandom_range(9);
+      if (choice < 3)
+        named = flight[0];
+      else if (choice < 6)
+        named = flight[flight.size() - 1];
+      else
+        named = flight[$urandom_range(flight.size() - 1)];
+      redirect_request.id = named.id;
+      redirect_request.keep = $urandom_range(99) < 80;
+      redirect_request.target = $urandom_range(99) < 90 ? pool_address()
+                                                        : SEQUENTIAL_BASE + 46'($urandom_range(4095));
+      redirect_request.action = redirect_request.keep ? named.action : 2'($urandom_range(3));
+      redirect_request.value = redirect_request.keep ? named.value : pool_address();
+      redirect_pending = 1'b1;
+    end
+
+    if (!retire_pending && flight.size() > 0 && $urandom_range(99) < retire_percent) begin
+      if (!redirect_pending || flight[0].id != redirect_request.id) begin
+        retire_request = flight[0];
+        retire_pending = 1'b1;
+        retire_same_edge = 1'b0;
+      end else if (redirect_request.keep && $urandom_range(99) < 50) begin
+        retire_request = flight[0];
+        retire_pending = 1'b1;
+        retire_same_edge = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic random_traffic(int cycles);
+    longint last_consumed_count;
+    longint quiet;
+    last_consumed_count = consumed;
+    quiet = 0;
+    repeat (cycles) begin
+      random_requests();
+      cycle();
+      if (consumed != last_consumed_count) begin
+        last_consumed_count = consumed;
+        quiet = 0;
+      end else if (lookups_started) begin
+        quiet++;
+        if (quiet > 3000) begin
+          fail($sformatf("watchdog: no prediction for 3000 cycles (in flight %0d, next ID %0d, pending %0d%0d%0d, fetch_valid %b, epoch %b/%b, readies %b%b%b)",
+                         flight.size(), next_id, redirect_pending, retire_pending, update_pending,
+                         fetch_valid, fetch_epoch, epoch, redirect_ready, update_ready, retire_ready));
+          quiet = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic settle_requests();
+    int waited;
+    waited = 0;
+    while ((redirect_pending || retire_pending || update_pending) && waited < 3000) begin
+      if (retire_pending && retire_same_edge && !redirect_pending)
+        retire_pending = 1'b0;
+      cycle();
+      waited++;
+    end
+    if (waited >= 3000)
+      fail("requests still pending");
+  endtask
+
+  task automatic start_after_reset();
+    apply_reset(3);
+    wait_cycles(WALK_WAIT);
+  endtask
+
+  task automatic test_random();
+    fetch_budget = -1;
+    fetch_percent = 70;
+    update_percent = 30;
+    redirect_permille = 40;
+    retire_percent = 45;
+    config_permille = 15;
+    resolve_percent = 85;
+    start_after_reset();
+    send_redirect(5'd0, pool_block(0), ACTION_NONE, '0, 1'b1);
+    random_traffic(12000);
+    settle_requests();
+    update_percent = 0;
+    redirect_permille = 0;
+    fetch_percent = 100;
+    random_traffic(200);
+    settle_requests();
+    $display("random: %0d predictions, %0d taken", consumed, consumed_taken);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Streaming helpers
+  // ----------------------------------------------------------------
+
+  update_t feed [$];
+  int      retire_lag;
+  longint  updates_accepted;
+
+  // One cycle of a fetch unit that keeps retire_lag blocks in flight and
+  // offers the next update of feed in every cycle.
+  task automatic stream_cycle();
+    if (!update_pending && feed.size() > 0) begin
+      update_request = feed.pop_front();
+      update_pending = 1'b1;
+    end
+    if (!retire_pending && !redirect_pending && flight.size() > retire_lag) begin
+      retire_request = flight[0];
+      retire_pending = 1'b1;
+      retire_same_edge = 1'b0;
+    end
+    cycle();
+    if (take_update)
+      updates_accepted++;
+  endtask
+
+  task automatic stream(int cycles);
+    repeat (cycles)
+      stream_cycle();
+  endtask
+
+  task automatic stream_until(longint count, string what);
+    int waited;
+    waited = 0;
+    while (consumed < count) begin
+      stream_cycle();
+      waited++;
+      if (waited > 20 * (count - consumed) + 2000) begin
+        fail($sformatf("%s: predictions stopped at %0d of %0d", what, consumed, count));
+        return;
+      end
+    end
+  endtask
+
+  // Redirect naming the youngest block, with the cycles to its first prediction.
+  task automatic timed_redirect(logic [45:0] target, output longint latency);
+    longint accepted;
+    longint count_before;
+    block_t named;
+    named = flight[flight.size() - 1];
+    redirect_request.id = named.id;
+    redirect_request.target = target;
+    redirect_request.action = named.action;
+    redirect_request.value = named.value;
+    redirect_request.keep = 1'b1;
+    redirect_pending = 1'b1;
+    while (redirect_pending)
+      stream_cycle();
+    accepted = edge_count;
+    count_before = consumed;
+    while (consumed == count_before && edge_count < accepted + 50)
+      stream_cycle();
+    latency = last_consume_edge - accepted;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Programs
+  // ----------------------------------------------------------------
+
+  function automatic logic [45:0] program_block(int number, int offset);
+    return PROGRAM_BASE + 46'(number * 8 + offset);
+  endfunction
+
+  localparam int CHAIN_BLOCKS = 64;
+  localparam int LOOP_START   = 80;
+
+  // A chain of 64 blocks, each ending in a jump to the next, leads into a
+  // loop of eleven taken branches of every type with balanced calls and
+  // returns (block numbers relative to PROGRAM_BASE).
+  task automatic load_program();
+    logic [45:0] loop;
+    for (int number = 0; number < CHAIN_BLOCKS; number++)
+      feed.push_back(branch(program_block(number, 7), KIND_JUMP,
+                            program_block(number + 1 < CHAIN_BLOCKS ? number + 1 : LOOP_START, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START, 3), KIND_CALL, program_block(LOOP_START + 10, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START, 7), KIND_JUMP, program_block(LOOP_START + 2, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 10, 6), KIND_CONDITIONAL, program_block(LOOP_START + 12, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 12, 1), KIND_RETURN, program_block(LOOP_START, 4), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 2, 2), KIND_CALL, program_block(LOOP_START + 14, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 2, 6), KIND_JUMP, program_block(LOOP_START + 4, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 14, 5), KIND_JUMP, program_block(LOOP_START + 16, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 16, 0), KIND_TAIL_CALL, program_block(LOOP_START + 2, 3), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 16, 4), KIND_JUMP, program_block(LOOP_START + 6, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 4, 1), KIND_RETURN, program_block(LOOP_START + 16, 1), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 6, 7), KIND_JUMP, program_block(LOOP_START, 0), 1'b1));
+    feed.push_back(branch(program_block(LOOP_START + 10, 6), KIND_CONDITIONAL, program_block(LOOP_START + 12, 0), 1'b1));
+  endtask
+
+  task automatic refresh_program(int count);
+    for (int index = 0; index < count; index++) begin
+      int number;
+      number = index % CHAIN_BLOCKS;
+      feed.push_back(branch(program_block(number, 7), KIND_JUMP,
+                            program_block(number + 1 < CHAIN_BLOCKS ? number + 1 : LOOP_START, 0), 1'b1));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Sustained workload
+  // ----------------------------------------------------------------
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_edge;
+    longint window_taken;
+    longint latency;
+    longint worst_latency;
+    real    sequential_figure;
+    real    bubble_figure;
+
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    retire_lag = 8;
+    start_after_reset();
+
+    // sequential code, one update offered per block
+    load_program();
+    refresh_program(200);
+    send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
+    stream_until(consumed + 64, "sequential stream");
+    window_start = consumed;
+    window_edge = last_consume_edge;
+    stream_until(window_start + 512, "sequential stream");
+    sequential_figure = real'(last_consume_edge - window_edge) / real'(consumed - window_start);
+    $display("sequential window: %0d predictions in %0d cycles, %0d updates accepted",
+             consumed - window_start, last_consume_edge - window_edge, updates_accepted);
+    if (last_consume_edge - window_edge != consumed - window_start)
+      fail("sequential code does not stream at one prediction per cycle");
+    feed.delete();
+    stream(300);
+
+    // taken-branch code
+    refresh_program(400);
+    redirect_to(program_block(0, 0));
+    stream_until(consumed + CHAIN_BLOCKS + 22, "taken stream");
+    // the gap after each prediction of the window counts, so the taken
+    // flag of the first one is in and that of the last one is out
+    window_start = consumed;
+    window_edge = last_consume_edge;
+    window_taken = consumed_taken - (last_consumed.taken ? 1 : 0);
+    stream_until(window_start + 220, "taken stream");
+    window_taken = consumed_taken - window_taken - (last_consumed.taken ? 1 : 0);
+    bubble_figure = real'(last_consume_edge - window_edge - (consumed - window_start)) / real'(window_taken);
+    $display("taken window: %0d predictions, %0d taken, in %0d cycles",
+             consumed - window_start, window_taken, last_consume_edge - window_edge);
+    if (window_taken != consumed - window_start)
+      fail("taken window holds predictions that are not taken");
+    if (last_consume_edge - window_edge != 2 * window_taken)
+      fail("a taken branch does not cost exactly one bubble");
+
+    // redirect latency
+    worst_latency = 0;
+    for (int count = 0; count < 6; count++) begin
+      stream(20 + 7 * count);
+      timed_redirect(program_block(LOOP_START, 0), latency);
+      $display("redirect latency %0d cycles", latency);
+      if (latency != 4)
+        fail($sformatf("redirect latency %0d cycles, 4 specified", latency));
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+
+    // configuration packets and a walk with the loop running
+    stream(100);
+    feed.push_back(configuration(3'b010));
+    stream(150);
+    feed.push_back(configuration(3'b011));
+    refresh_program(60);
+    stream(150);
+    feed.push_back(configuration(3'b111));
+    refresh_program(200);
+    redirect_to(program_block(0, 0));
+    stream(1200);
+    feed.delete();
+    stream(200);
+
+    $display("FIGURE sequential_cycles_per_prediction %0.3f", sequential_figure);
+    $display("FIGURE bubbles_per_taken_branch %0.3f", bubble_figure);
+    $display("FIGURE redirect_latency_cycles %0d", worst_latency);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Directed cases from the model
+  // ----------------------------------------------------------------
+
+  task automatic run_case_file(string path);
+    int          file;
+    int          count;
+    string       line;
+    string       word;
+    logic [63:0] field [9];
+    int          cases;
+    update_t     request;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    cases = 0;
+    fetch_mask = 8'hFF;
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0)
+        break;
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      for (int index = 0; index < 9; index++)
+        field[index] = '0;
+      count = $sscanf(line, "%s %h %h %h %h %h %h %h %h", word, field[0], field[1], field[2],
+                      field[3], field[4], field[5], field[6], field[7]);
+      case (word)
+        "case": begin
+          cases++;
+          $display("case %s", line.substr(5, line.len() - 2));
+          fetch_mask = 8'hFF;
+          start_after_reset();
+        end
+        "U": begin
+          request = branch(field[0][45:0], field[1][2:0], field[2][45:0], field[3][0]);
+          request.hit = field[4][0];
+          request.way = field[5][1:0];
+          send_update(request);
+        end
+        "C": send_update(configuration(field[0][2:0]));
+        "W": wait_cycles(int'(field[0]));
+        "Q": fetch_mask = field[0][7:0];
+        "R": send_redirect(field[0][4:0], field[1][45:0], field[2][1:0], field[3][45:0], field[4][0]);
+        "B": begin
+          if (flight.size() == 0) begin
+            fail("case file: B with no block in flight");
+          end else begin
+            retire_request = flight[0];
+            retire_pending = 1'b1;
+            retire_same_edge = 1'b1;
+            redirect_request.id = field[0][4:0];
+            redirect_request.target = field[1][45:0];
+            redirect_request.action = field[2][1:0];
+            redirect_request.value = field[3][45:0];
+            redirect_request.keep = field[4][0];
+            redirect_pending = 1'b1;
+            wait_redirect_done("case file B");
+            if (retire_pending)
+              fail("case file: retire not taken with its redirect");
+            retire_pending = 1'b0;
+          end
+        end
+        "T": begin
+          if (flight.size() == 0 || flight[0].id != field[0][4:0])
+            fail($sformatf("case file: retire of %0d is not the oldest block", field[0][4:0]));
+          send_retire(field[0][4:0], field[1][1:0], field[2][45:0]);
+        end
+        "P": begin
+          take(1, "case file P");
+          if (last_consumed.id != field[0][4:0] || last_consumed.start != field[1][45:0]
+              || last_consumed.end_offset != field[2][2:0] || last_consumed.taken != field[3][0]
+              || last_consumed.kind != field[4][2:0] || last_consumed.next != field[5][45:0]
+              || last_consumed.hit != field[6][0] || last_consumed.way != field[7][1:0])
+            fail($sformatf("case prediction %s, the model gives:%s", show(last_consumed),
+                           line.substr(1, line.len() - 2)));
+        end
+        "N": begin
+          count = int'(consumed);
+          fetch_budget = 1;
+          wait_cycles(int'(field[0]));
+          fetch_budget = 0;
+          if (consumed != count)
+            fail("case file: prediction where none may start");
+        end
+        default: fail($sformatf("case file: unknown line '%s'", line));
+      endcase
+    end
+    $fclose(file);
+    if (cases == 0)
+      fail($sformatf("no case in %s", path));
+    $display("%0d cases from %s", cases, path);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    void'($urandom(seed));
+    cycle_limit = 200000;
+
+    clk = 1'b0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fetch_ready = 1'b0;
+    redirect_valid = 1'b0;
+    redirect_id = '0;
+    redirect_target = '0;
+    redirect_action = '0;
+    redirect_return = '0;
+    redirect_keep = 1'b0;
+    update_valid = 1'b0;
+    update_config = 1'b0;
+    update_pc = '0;
+    update_type = '0;
+    update_target = '0;
+    update_taken = 1'b0;
+    update_hit = 1'b0;
+    update_way = '0;
+    retire_valid = 1'b0;
+    retire_id = '0;
+    retire_action = '0;
+    retire_return = '0;
+
+    bench_running = 1'b0;
+    edge_count = 0;
+    errors = 0;
+    reset_seen = 1'b0;
+    in_reset = 1'b0;
+    just_released = 1'b0;
+    reset_request = 1'b0;
+    redirect_pending = 1'b0;
+    retire_pending = 1'b0;
+    retire_same_edge = 1'b0;
+    update_pending = 1'b0;
+    redirect_request = '0;
+    retire_request = '0;
+    update_request = '0;
+    fetch_mask = 8'hFF;
+    fetch_percent = 0;
+    fetch_budget = 0;
+    gap_left = 0;
+    last_fetch_valid = 1'b0;
+    consumed = 0;
+    consumed_taken = 0;
+    last_consume_edge = 0;
+    last_consumed = '0;
+    resolve_percent = 100;
+    retire_lag = 8;
+    updates_accepted = 0;
+    update_percent = 0;
+    redirect_permille = 0;
+    retire_percent = 0;
+    config_permille = 0;
+    expected_start = '0;
+    epoch_start_edge = 0;
+    old_epoch = 1'b0;
+    old_expected_start = '0;
+    for (int index = 0; index < POOL_PAGES * POOL_BLOCKS; index++) begin
+      pool_hit[index] = 1'b0;
+      pool_way[index] = 2'd0;
+    end
+    for (int index = 0; index < 512; index++)
+      rows[index] = '0;
+    for (int index = 0; index < RAS_DEPTH; index++) begin
+      speculative_entry[index] = '0;
+      retired_entry[index] = '0;
+    end
+    for (int index = 0; index < ID_COUNT; index++) begin
+      checkpoint_pointer[index] = 0;
+      checkpoint_occupancy[index] = 0;
+    end
+    reset_model();
+
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    bench_running = 1'b1;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "directed": run_case_file("tests/cases/directed.txt");
+      "stack":    run_case_file("tests/cases/stack.txt");
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# run_bench.sh  builds the testbench in Verilator and runs it
+# ------------------------------------------------------------------
+#
+# Usage: tb/run_bench.sh [PLUSARGS ...]
+# With no arguments every run below is made. Outputs go to build/tb/.
+
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/tb
+mkdir -p "$out/logs"
+
+runs=(
+  "+test=workload"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=directed"
+  "+test=stack"
+  "+test=reset"
+  "+test=ids"
+  "+test=epoch"
+  "+test=update"
+)
+if [ $# -gt 0 ]; then
+  runs=("$*")
+fi
+
+# ------------------------------------------------------------------
+# Clock gate cell
+# ------------------------------------------------------------------
+
+# The design instantiates the LVT clock gate. The kit ships a simulation
+# model of the RVT cell only, with the same function, so a renamed copy
+# is made here and never committed.
+kit_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cells="$out/icg_cells.v"
+if [ ! -f "$kit_cells" ]; then
+  echo "missing kit cell model $kit_cells" >&2
+  exit 1
+fi
+{
+  sed -n '/^`ifdef _udp_def_altos_latch_$/,/^`endif/p' "$kit_cells"
+  echo '`timescale 1ns/10ps'
+  sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$kit_cells" \
+    | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'
+} > "$cells"
+grep -q "module ICGx1_ASAP7_75t_L" "$cells"
+
+# ------------------------------------------------------------------
+# File list
+# ------------------------------------------------------------------
+
+python3 - "$out/files.f" "$cells" <<'EOF'
+import json
+import sys
+
+design = json.load(open("design.json"))
+files = design["files"] + [sys.argv[2], "tb/fakeram_256x64.sv", "tb/fakeram_256x128.sv",
+                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv"]
+open(sys.argv[1], "w").write("\n".join(files) + "\n")
+EOF
+
+# ------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module btb_tb --Mdir "$out/obj" -o btb_tb -f "$out/files.f" \
+  > "$out/logs/build.log" 2>&1 || { tail -40 "$out/logs/build.log"; exit 1; }
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+passed=0
+failed=0
+start_all=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  log="$out/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/btb_tb" $run +period_ns=1.176 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator adds its own report lines, which start with "- ", after $finish.
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    passed=$((passed + 1))
+    printf "pass  %-24s %6.2f s\n" "$run" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-24s %6.2f s  (%s)\n" "$run" "$seconds" "$log"
+    grep -m 5 "ERROR\|%Error" "$log" || true
+  fi
+  grep "^FIGURE" "$log" || true
+done
+printf "all runs %.2f s\n" "$(echo "$(date +%s.%N) - $start_all" | bc)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
