@@ -236,6 +236,7 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"clock skew: {'FAIL' if failures else 'PASS'} against {arguments.limit:g} ps")
+    print(f"{0 if failures else 1} passed, {1 if failures else 0} failed")
     return 1 if failures else 0
 
 

@@ -371,6 +371,7 @@ def main():
         return damaged_test(arguments)
     failures = check(arguments.netlist, arguments.chains, arguments.top, Path(arguments.work),
                      arguments.timeout, f"scan shift of {arguments.netlist}")
+    print(f"{0 if failures else 1} passed, {1 if failures else 0} failed")
     return 1 if failures else 0
 
 
