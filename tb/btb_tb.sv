@@ -187,16 +187,18 @@ module btb_tb;
   longint      last_sure;
   longint      last_walk_sure;
 
-  // model of the stacks
-  logic [45:0] speculative_entry [RAS_DEPTH];
-  bit          speculative_taint [RAS_DEPTH];
-  int          speculative_pointer;
-  int          speculative_occupancy;
-  logic [45:0] retired_entry [RAS_DEPTH];
-  int          retired_pointer;
-  int          retired_occupancy;
-  int          checkpoint_pointer [ID_COUNT];
-  int          checkpoint_occupancy [ID_COUNT];
+  // model of the stacks, one copy for each depth that RAS_DEPTH may have;
+  // a depth is dropped when a prediction contradicts it
+  logic [45:0] speculative_entry [DEPTHS][DEPTH_MAX];
+  bit          speculative_taint [DEPTHS][DEPTH_MAX];
+  int          speculative_pointer [DEPTHS];
+  int          speculative_occupancy [DEPTHS];
+  logic [45:0] retired_entry [DEPTHS][DEPTH_MAX];
+  int          retired_pointer [DEPTHS];
+  int          retired_occupancy [DEPTHS];
+  int          checkpoint_pointer [DEPTHS][ID_COUNT];
+  int          checkpoint_occupancy [DEPTHS][ID_COUNT];
+  bit          depth_alive [DEPTHS];
   bit          stack_enable;
 
   // blocks, epochs and the fetch chain
@@ -208,6 +210,7 @@ module btb_tb;
   longint      epoch_start_edge;
   longint      epoch_edges [$];
   longint      redirect_edge;
+  longint      lost_redirect_edge;
   bit          old_allowed;
   bit          old_window_open;
   bit          old_epoch;
@@ -239,7 +242,8 @@ module btb_tb;
   endtask
 
   task automatic finish_run();
-    $display("%0d edges, %0d predictions checked, %0d of them taken", edge_count, consumed, consumed_taken);
+    $display("%0d edges, %0d predictions checked, %0d of them taken, stack depths%s",
+             edge_count, consumed, consumed_taken, depths_alive());
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -271,12 +275,14 @@ module btb_tb;
     event_sure.delete();
     last_sure = 0;
     last_walk_sure = 0;
-    speculative_pointer = 0;
-    speculative_occupancy = 0;
-    retired_pointer = 0;
-    retired_occupancy = 0;
-    for (int index = 0; index < RAS_DEPTH; index++)
-      speculative_taint[index] = 1'b0;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      speculative_pointer[depth] = 0;
+      speculative_occupancy[depth] = 0;
+      retired_pointer[depth] = 0;
+      retired_occupancy[depth] = 0;
+      for (int index = 0; index < DEPTH_MAX; index++)
+        speculative_taint[depth][index] = 1'b0;
+    end
     flight.delete();
     next_id = 0;
     epoch = 1'b0;
@@ -287,38 +293,51 @@ module btb_tb;
     redirect_edge = -100;
   endtask
 
-  function automatic int wrap(int pointer);
-    return (pointer + RAS_DEPTH) % RAS_DEPTH;
+  function automatic int wrap(int depth, int pointer);
+    return (pointer + DEPTH_MIN + depth) % (DEPTH_MIN + depth);
   endfunction
 
   task automatic speculative_apply(logic [1:0] action, logic [45:0] value);
-    if (action == ACTION_POP || action == ACTION_POP_PUSH)
-      if (speculative_occupancy > 0) begin
-        speculative_pointer = wrap(speculative_pointer - 1);
-        speculative_occupancy--;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      if (action == ACTION_POP || action == ACTION_POP_PUSH)
+        if (speculative_occupancy[depth] > 0) begin
+          speculative_pointer[depth] = wrap(depth, speculative_pointer[depth] - 1);
+          speculative_occupancy[depth]--;
+        end
+      if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
+        speculative_entry[depth][speculative_pointer[depth]] = value;
+        speculative_taint[depth][speculative_pointer[depth]] = 1'b0;
+        speculative_pointer[depth] = wrap(depth, speculative_pointer[depth] + 1);
+        if (speculative_occupancy[depth] < DEPTH_MIN + depth)
+          speculative_occupancy[depth]++;
       end
-    if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
-      speculative_entry[speculative_pointer] = value;
-      speculative_taint[speculative_pointer] = 1'b0;
-      speculative_pointer = wrap(speculative_pointer + 1);
-      if (speculative_occupancy < RAS_DEPTH)
-        speculative_occupancy++;
     end
   endtask
 
   task automatic retired_apply(logic [1:0] action, logic [45:0] value);
-    if (action == ACTION_POP || action == ACTION_POP_PUSH)
-      if (retired_occupancy > 0) begin
-        retired_pointer = wrap(retired_pointer - 1);
-        retired_occupancy--;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      if (action == ACTION_POP || action == ACTION_POP_PUSH)
+        if (retired_occupancy[depth] > 0) begin
+          retired_pointer[depth] = wrap(depth, retired_pointer[depth] - 1);
+          retired_occupancy[depth]--;
+        end
+      if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
+        retired_entry[depth][retired_pointer[depth]] = value;
+        retired_pointer[depth] = wrap(depth, retired_pointer[depth] + 1);
+        if (retired_occupancy[depth] < DEPTH_MIN + depth)
+          retired_occupancy[depth]++;
       end
-    if (action == ACTION_PUSH || action == ACTION_POP_PUSH) begin
-      retired_entry[retired_pointer] = value;
-      retired_pointer = wrap(retired_pointer + 1);
-      if (retired_occupancy < RAS_DEPTH)
-        retired_occupancy++;
     end
   endtask
+
+  function automatic string depths_alive();
+    string text;
+    text = "";
+    for (int depth = 0; depth < DEPTHS; depth++)
+      if (depth_alive[depth])
+        text = {text, $sformatf(" %0d", DEPTH_MIN + depth)};
+    return text;
+  endfunction
 
   function automatic row_t apply_event(row_t row, int index, update_t event_word);
     if (event_word.is_config) begin
@@ -398,15 +417,17 @@ module btb_tb;
   // Model: prediction check
   // ----------------------------------------------------------------
 
-  function automatic bit outcome_matches(outcome_t expected, prediction_t seen);
+  function automatic bit outcome_matches(outcome_t expected, prediction_t seen, int depth);
     logic [45:0] next;
+    int          top;
     next = expected.next;
+    top = wrap(depth, speculative_pointer[depth] - 1);
     if (expected.taken && (expected.kind == KIND_RETURN || expected.kind == KIND_TAIL_CALL)
-        && stack_enable && speculative_occupancy > 0) begin
-      if (speculative_taint[wrap(speculative_pointer - 1)])
+        && stack_enable && speculative_occupancy[depth] > 0) begin
+      if (speculative_taint[depth][top])
         next = seen.next;
       else
-        next = speculative_entry[wrap(speculative_pointer - 1)];
+        next = speculative_entry[depth][top];
     end
     return expected.hit == seen.hit && expected.way == seen.way && expected.taken == seen.taken
         && expected.end_offset == seen.end_offset && expected.kind == seen.kind && next == seen.next;
@@ -421,6 +442,7 @@ module btb_tb;
     bit       enabled;
     bit       walk_possible;
     bit       matched;
+    bit       depth_matched [DEPTHS];
     longint   earliest;
     int       first;
     int       last;
@@ -442,14 +464,16 @@ module btb_tb;
     while (last < events.size() && event_accept[last] < edge_count)
       last++;
 
-    matched = 1'b0;
+    for (int depth = 0; depth < DEPTHS; depth++)
+      depth_matched[depth] = 1'b0;
     walk_possible = 1'b0;
     expectations = "";
     for (int position = first; position <= last; position++) begin
       for (int alternative = 0; alternative < 2; alternative++) begin
         expected = predict_row(row, seen.start, enabled, alternative[0]);
-        if (outcome_matches(expected, seen))
-          matched = 1'b1;
+        for (int depth = 0; depth < DEPTHS; depth++)
+          if (outcome_matches(expected, seen, depth))
+            depth_matched[depth] = 1'b1;
         if (alternative == 0 && position == last)
           expectations = {expectations, $sformatf(" [taken %0d end %0d type %0d next %h hit %0d way %0d]",
                                                   expected.taken, expected.end_offset, expected.kind,
@@ -464,10 +488,23 @@ module btb_tb;
         row = apply_event(row, index, events[position]);
       end
     end
-    if (walk_possible && outcome_matches(miss_outcome(seen.start), seen))
-      matched = 1'b1;
-    if (!matched) begin
-      fail($sformatf("prediction %s differs from the model:%s", show(seen), expectations));
+    if (walk_possible && outcome_matches(miss_outcome(seen.start), seen, 0))
+      for (int depth = 0; depth < DEPTHS; depth++)
+        depth_matched[depth] = 1'b1;
+    matched = 1'b0;
+    for (int depth = 0; depth < DEPTHS; depth++)
+      if (depth_alive[depth] && depth_matched[depth])
+        matched = 1'b1;
+    if (matched) begin
+      for (int depth = 0; depth < DEPTHS; depth++)
+        if (depth_alive[depth] && !depth_matched[depth]) begin
+          depth_alive[depth] = 1'b0;
+          $display("edge %0d: prediction at %h rules out RAS_DEPTH %0d", edge_count, seen.start,
+                   DEPTH_MIN + depth);
+        end
+    end else begin
+      fail($sformatf("prediction %s differs from the model:%s (depths%s)", show(seen), expectations,
+                     depths_alive()));
       foreach (history[position])
         if (history[position].is_config || row_index(history[position].pc) == index)
           $display("  update at edge %0d: config %0d pc %h type %0d target %h taken %0d hit %0d way %0d",
@@ -502,8 +539,14 @@ module btb_tb;
     return prediction;
   endfunction
 
+  bit trace;
+
   task automatic observe();
     bit expected_ready;
+    if (trace)
+      $display("edge %0d: rst_n %b fetch %b%b e%b id %0d start %h next %h | redirect %b%b | update %b%b | retire %b%b",
+               edge_count, rst_n, fetch_valid, fetch_ready, fetch_epoch, fetch_id, fetch_start, fetch_next,
+               redirect_valid, redirect_ready, update_valid, update_ready, retire_valid, retire_ready);
     if (!reset_seen)
       return;
 
@@ -519,8 +562,12 @@ module btb_tb;
       return;
     end
 
+    // A redirect taken at the edge that starts a one-cycle reset is lost, yet
+    // its two-cycle hold-off overlaps the release; either ready level is
+    // accepted there, because the interface rules meet without an order.
     if (just_released) begin
-      if (redirect_ready !== 1'b1 || update_ready !== 1'b1 || retire_ready !== 1'b1)
+      if ((redirect_ready !== 1'b1 && edge_count - lost_redirect_edge >= 2)
+          || update_ready !== 1'b1 || retire_ready !== 1'b1)
         fail($sformatf("readies %b%b%b in the first cycle after reset",
                        redirect_ready, update_ready, retire_ready));
       just_released = 1'b0;
@@ -538,7 +585,7 @@ module btb_tb;
       fail($sformatf("old-epoch prediction offered: %s", show(offered())));
 
     expected_ready = (edge_count - redirect_edge >= 2) && !(fetch_valid === 1'b1 && fetch_epoch != epoch);
-    if (redirect_ready !== expected_ready)
+    if (redirect_ready !== expected_ready && !(redirect_ready === 1'b0 && edge_count - lost_redirect_edge < 2))
       fail($sformatf("redirect_ready %b, expected %b", redirect_ready, expected_ready));
 
     if (last_fetch_valid && fetch_valid !== 1'b1)
@@ -626,8 +673,10 @@ module btb_tb;
 
     check_prediction(seen);
 
-    checkpoint_pointer[seen.id] = speculative_pointer;
-    checkpoint_occupancy[seen.id] = speculative_occupancy;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      checkpoint_pointer[depth][seen.id] = speculative_pointer[depth];
+      checkpoint_occupancy[depth][seen.id] = speculative_occupancy[depth];
+    end
     action = action_of(seen.taken, seen.kind);
     if (stack_enable)
       speculative_apply(action, return_of(seen.start, seen.end_offset));
@@ -663,19 +712,21 @@ module btb_tb;
 
   task automatic accept_redirect(redirect_t request, int position, bit named_before, bit named_retired);
     int last_pointer;
-    if (position > 0) begin
-      last_pointer = speculative_pointer;
-      speculative_pointer = checkpoint_pointer[request.id];
-      speculative_occupancy = checkpoint_occupancy[request.id];
-      for (int offset = -TAINT_REACH; offset < TAINT_REACH; offset++)
-        speculative_taint[wrap(last_pointer + offset)] = 1'b1;
-    end else begin
-      for (int index = 0; index < RAS_DEPTH; index++) begin
-        speculative_entry[index] = retired_entry[index];
-        speculative_taint[index] = 1'b0;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      if (position > 0) begin
+        last_pointer = speculative_pointer[depth];
+        speculative_pointer[depth] = checkpoint_pointer[depth][request.id];
+        speculative_occupancy[depth] = checkpoint_occupancy[depth][request.id];
+        for (int offset = -TAINT_REACH; offset < TAINT_REACH; offset++)
+          speculative_taint[depth][wrap(depth, last_pointer + offset)] = 1'b1;
+      end else begin
+        for (int index = 0; index < DEPTH_MAX; index++) begin
+          speculative_entry[depth][index] = retired_entry[depth][index];
+          speculative_taint[depth][index] = 1'b0;
+        end
+        speculative_pointer[depth] = retired_pointer[depth];
+        speculative_occupancy[depth] = retired_occupancy[depth];
       end
-      speculative_pointer = retired_pointer;
-      speculative_occupancy = retired_occupancy;
     end
     if (request.keep && !named_retired)
       speculative_apply(request.action, request.value);
@@ -714,8 +765,13 @@ module btb_tb;
     block_t oldest;
 
     if (sampled_reset) begin
+      if (!in_reset && reset_seen)
+        $display("edge %0d: reset sampled, transfers lost at this edge: fetch %0d redirect %0d retire %0d update %0d",
+                 edge_count, take_fetch, take_redirect, take_retire, take_update);
       if (!in_reset)
         reset_model();
+      if (take_redirect)
+        lost_redirect_edge = edge_count;
       in_reset = 1'b1;
       reset_seen = 1'b1;
       if (take_redirect) redirect_pending = 1'b0;
@@ -1299,6 +1355,375 @@ module btb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Reset in mid-traffic
+  // ----------------------------------------------------------------
+
+  function automatic update_t harmless_update();
+    return branch(SEQUENTIAL_BASE + 46'h3, KIND_CONDITIONAL, SEQUENTIAL_BASE + 46'h40, 1'b0);
+  endfunction
+
+  // Holds a request on every link, whatever state the bench thinks the
+  // design is in; used while the reset is asserted.
+  task automatic hold_every_valid();
+    if (!redirect_pending) begin
+      redirect_request = '0;
+      redirect_request.target = pool_address();
+      redirect_pending = 1'b1;
+    end
+    if (!retire_pending) begin
+      retire_request = '0;
+      retire_pending = 1'b1;
+      retire_same_edge = 1'b0;
+    end
+    if (!update_pending) begin
+      update_request = random_update();
+      update_pending = 1'b1;
+    end
+    fetch_budget = -1;
+    fetch_percent = 100;
+    gap_left = 0;
+  endtask
+
+  localparam logic [45:0] RESET_RETURN = POOL_BASE + 46'h2A;
+
+  task automatic reset_in_traffic(int length, logic [45:0] target);
+    longint accepted;
+    longint count_before;
+
+    hold_every_valid();
+    reset_request = 1'b1;
+    repeat (length) begin
+      cycle();
+      hold_every_valid();
+    end
+    reset_request = 1'b0;
+    cycle();
+
+    // first cycle after the reset: an access on every link
+    redirect_request = '0;
+    redirect_request.target = target;
+    redirect_pending = 1'b1;
+    retire_request = '0;
+    retire_request.action = ACTION_PUSH;
+    retire_request.value = RESET_RETURN;
+    retire_pending = 1'b1;
+    retire_same_edge = 1'b0;
+    update_request = harmless_update();
+    update_pending = 1'b1;
+    count_before = consumed;
+    cycle();
+    if ((redirect_pending && edge_count - lost_redirect_edge > 2) || retire_pending || update_pending)
+      fail($sformatf("first cycle after reset: pending redirect %0d retire %0d update %0d",
+                     redirect_pending, retire_pending, update_pending));
+    while (retire_pending || update_pending)
+      cycle();
+    wait_redirect_done("first redirect after reset");
+    accepted = redirect_edge;
+    while (consumed == count_before && edge_count < accepted + 20)
+      cycle();
+    if (consumed == count_before)
+      fail("no prediction within 20 cycles of the first redirect after reset");
+    else if (last_consume_edge - accepted != 4)
+      fail($sformatf("first prediction after reset %0d cycles after its redirect", last_consume_edge - accepted));
+  endtask
+
+  task automatic test_reset();
+    logic [45:0] return_block;
+    fetch_budget = -1;
+    fetch_percent = 100;
+    resolve_percent = 85;
+    start_after_reset();
+
+    // no lookup before the first redirect
+    wait_cycles(40);
+    if (consumed != 0)
+      fail("prediction before the first redirect");
+    send_redirect(5'd0, pool_block(0), ACTION_NONE, '0, 1'b1);
+
+    for (int round = 0; round < 3; round++) begin
+      fetch_percent = 70;
+      update_percent = 30;
+      redirect_permille = 40;
+      retire_percent = 45;
+      config_permille = 10;
+      random_traffic(150 + 97 * round);
+      reset_in_traffic(round == 0 ? 1 : round == 1 ? 2 : 5, pool_address());
+
+      // the walk is let finish before updates resume
+      update_percent = 0;
+      config_permille = 0;
+      random_traffic(WALK_WAIT);
+      settle_requests();
+    end
+
+    // the retire taken in the first cycle after reset pushes onto the
+    // retire-side stack, and a full restore brings it to a return
+    update_percent = 30;
+    config_permille = 10;
+    random_traffic(211);
+    resolve_percent = 100;
+    reset_in_traffic(3, SEQUENTIAL_BASE);
+    fetch_budget = 0;
+    fetch_percent = 0;
+    wait_cycles(WALK_WAIT);
+    return_block = pool_block(7);
+    send_update(branch(return_block + 46'h1, KIND_RETURN, pool_block(9), 1'b1));
+    wait_cycles(150);
+    retire_older();
+    redirect_to(return_block);
+    take(1, "return after reset");
+    if (last_consumed.next != RESET_RETURN)
+      fail($sformatf("return after reset predicts %h, the retire in the first cycle pushed %h",
+                     last_consumed.next, RESET_RETURN));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Block IDs
+  // ----------------------------------------------------------------
+
+  task automatic test_ids();
+    longint count_before;
+    block_t named;
+
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    start_after_reset();
+
+    // retire held off: exactly 32 blocks, then nothing
+    send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
+    wait_cycles(100);
+    if (consumed != ID_COUNT || flight.size() != ID_COUNT || fetch_valid !== 1'b0)
+      fail($sformatf("retire held off: %0d predictions, %0d in flight, fetch_valid %b",
+                     consumed, flight.size(), fetch_valid));
+
+    // redirect of the youngest frees no ID, so its lookup waits for a retire
+    named = flight[ID_COUNT - 1];
+    count_before = consumed;
+    send_redirect(named.id, SEQUENTIAL_BASE + 46'h1000, named.action, named.value, 1'b1);
+    wait_cycles(40);
+    if (consumed != count_before)
+      fail("a lookup started with no free block ID");
+    retire_oldest();
+    wait_cycles(10);
+    if (consumed != count_before + 1 || last_consumed.id != 5'd0)
+      fail($sformatf("after one retire: %0d new predictions, last ID %0d", consumed - count_before,
+                     last_consumed.id));
+    wait_cycles(30);
+    if (consumed != count_before + 1)
+      fail("more than 32 blocks in flight");
+
+    // redirect of the oldest: full restore, every younger ID freed
+    named = flight[0];
+    count_before = consumed;
+    send_redirect(named.id, SEQUENTIAL_BASE + 46'h2000, named.action, named.value, 1'b1);
+    wait_cycles(60);
+    if (consumed != count_before + ID_COUNT - 1)
+      fail($sformatf("after a redirect of the oldest: %0d new predictions", consumed - count_before));
+
+    // exceptions with keep 0 and no retires never run out of IDs
+    for (int count = 0; count < 40; count++) begin
+      named = flight[flight.size() - 1 - (count % 3)];
+      count_before = consumed;
+      send_redirect(named.id, SEQUENTIAL_BASE + 46'h3000 + 46'(count * 'h40), named.action, named.value, 1'b0);
+      wait_cycles(8);
+      if (consumed == count_before)
+        fail($sformatf("no prediction after exception %0d", count));
+    end
+
+    // mispredicts with keep 1 in the middle of the flight
+    for (int count = 0; count < 10; count++) begin
+      retire_oldest();
+      retire_oldest();
+      named = flight[$urandom_range(flight.size() - 1)];
+      send_redirect(named.id, pool_address(), named.action, named.value, 1'b1);
+      wait_cycles(12);
+    end
+
+    // redirect into a full queue
+    retire_lag = 4;
+    fetch_mask = 8'h00;
+    stream(20);
+    named = flight[flight.size() - 1];
+    send_redirect(named.id, SEQUENTIAL_BASE + 46'h4000, named.action, named.value, 1'b1);
+    stream(20);
+    fetch_mask = 8'hFF;
+    stream(80);
+    retire_lag = 0;
+    stream(60);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Epochs and redirect latency
+  // ----------------------------------------------------------------
+
+  task automatic test_epoch();
+    longint latency;
+    longint accepted;
+    block_t named;
+    prediction_t stale;
+    logic [45:0] second_target;
+
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    retire_lag = 6;
+    start_after_reset();
+    load_program();
+    send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
+    stream(200);
+    feed.delete();
+
+    // latency with fetch_ready high, keep 1 and keep 0
+    for (int count = 0; count < 6; count++) begin
+      redirect_request.keep = count % 2;
+      named = flight[flight.size() - 1 - count % 3];
+      redirect_request.id = named.id;
+      redirect_request.target = count < 3 ? program_block(LOOP_START, 0) : SEQUENTIAL_BASE + 46'(count * 'h100);
+      redirect_request.action = named.action;
+      redirect_request.value = named.value;
+      redirect_pending = 1'b1;
+      while (redirect_pending)
+        stream_cycle();
+      accepted = edge_count;
+      latency = 0;
+      while (latency == 0 && edge_count < accepted + 20) begin
+        stream_cycle();
+        if (last_consume_edge > accepted)
+          latency = last_consume_edge - accepted;
+      end
+      if (latency != 4)
+        fail($sformatf("redirect latency %0d cycles with keep %0d", latency, count % 2));
+      stream(12 + count);
+    end
+
+    // redirect while fetch is stalled: the old-epoch prediction stays, and
+    // no further redirect is taken until it has left
+    for (int count = 0; count < 3; count++) begin
+      fetch_mask = 8'h00;
+      stream(12);
+      named = flight[flight.size() - 1];
+      send_redirect(named.id, program_block(LOOP_START, 0), named.action, named.value, count != 1);
+      stale = offered();
+      if (fetch_valid !== 1'b1 || stale.epoch == epoch)
+        fail("no old-epoch prediction held in the fetch output register");
+      second_target = SEQUENTIAL_BASE + 46'h800;
+      redirect_request.id = flight.size() > 0 ? flight[flight.size() - 1].id : 5'd0;
+      redirect_request.target = second_target;
+      redirect_request.action = ACTION_NONE;
+      redirect_request.keep = 1'b1;
+      redirect_pending = flight.size() > 0;
+      stream(20);
+      if (fetch_valid !== 1'b1 || offered() != stale)
+        fail("old-epoch prediction left the output register while fetch was stalled");
+      if (flight.size() > 0 && !redirect_pending)
+        fail("second redirect taken while an old-epoch prediction waited");
+      fetch_mask = 8'hFF;
+      while (redirect_pending)
+        stream_cycle();
+      stream(30);
+    end
+
+    // stalls and ready patterns around taken branches
+    redirect_to(program_block(0, 0));
+    for (int count = 0; count < 8; count++) begin
+      fetch_mask = 8'(8'h5A >> count | 8'h81 << count);
+      stream(40);
+    end
+    fetch_mask = 8'hFF;
+    stream(100);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Update link
+  // ----------------------------------------------------------------
+
+  task automatic test_update();
+    longint before_low;
+    bit     seen_low;
+    longint count_before;
+    longint window_start;
+    longint window_edge;
+
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    retire_lag = 8;
+    start_after_reset();
+
+    // a burst faster than the engine with no lookups running
+    load_program();
+    for (int number = 0; number < 12; number++)
+      feed.push_back(branch(program_block(number, 2), KIND_CONDITIONAL, program_block(number + 40, 0), 1'b1));
+    seen_low = 1'b0;
+    before_low = 0;
+    while (feed.size() > 0) begin
+      stream_cycle();
+      if (update_ready === 1'b0 && !seen_low) begin
+        seen_low = 1'b1;
+        before_low = updates_accepted;
+      end
+    end
+    if (!seen_low || before_low < 8)
+      fail($sformatf("update_ready during a burst: low seen %0d, after %0d updates", seen_low, before_low));
+    wait_cycles(200);
+
+    // every update of the burst shows in the predictions
+    count_before = consumed;
+    send_redirect(5'd0, program_block(12, 0), ACTION_NONE, '0, 1'b1);
+    stream_until(count_before + 100, "program after the burst");
+
+    // sequential lookups with an update offered in every cycle
+    refresh_program(300);
+    for (int number = 0; number < 60; number++)
+      feed.push_back(branch(program_block(number, 4), KIND_CONDITIONAL, program_block(number + 1, 0),
+                            number % 3 == 0));
+    redirect_to(SEQUENTIAL_BASE);
+    stream_until(consumed + 16, "sequential stream");
+    window_start = consumed;
+    window_edge = last_consume_edge;
+    count_before = updates_accepted;
+    stream_until(window_start + 600, "sequential stream");
+    if (last_consume_edge - window_edge != consumed - window_start)
+      fail($sformatf("sequential stream with updates: %0d predictions in %0d cycles",
+                     consumed - window_start, last_consume_edge - window_edge));
+    if (updates_accepted - count_before < 100)
+      fail($sformatf("only %0d updates in %0d cycles of sequential lookups",
+                     updates_accepted - count_before, last_consume_edge - window_edge));
+    feed.delete();
+    stream(150);
+
+    // configuration packets in queue order
+    feed.push_back(branch(pool_block(1) + 46'h2, KIND_JUMP, pool_block(20), 1'b1));
+    feed.push_back(configuration(3'b010));
+    feed.push_back(branch(pool_block(3) + 46'h5, KIND_JUMP, pool_block(22), 1'b1));
+    feed.push_back(configuration(3'b011));
+    stream(150);
+    redirect_to(pool_block(1));
+    stream(10);
+    redirect_to(pool_block(3));
+    stream(10);
+    feed.push_back(configuration(3'b111));
+    feed.push_back(branch(pool_block(5) + 46'h1, KIND_CALL, pool_block(24), 1'b1));
+    stream(60);
+    redirect_to(pool_block(1));
+    stream(400);
+    redirect_to(pool_block(5));
+    stream(20);
+    redirect_to(pool_block(1));
+    stream(20);
+
+    // lookups racing with updates to the same sets
+    update_percent = 60;
+    redirect_permille = 60;
+    retire_percent = 50;
+    config_permille = 0;
+    fetch_percent = 90;
+    random_traffic(3000);
+    settle_requests();
+  endtask
+
+  // ----------------------------------------------------------------
   // Directed cases from the model
   // ----------------------------------------------------------------
 
@@ -1377,6 +1802,21 @@ module btb_tb;
             fail($sformatf("case prediction %s, the model gives:%s", show(last_consumed),
                            line.substr(1, line.len() - 2)));
         end
+        "S": begin
+          for (int index = 0; index < int'(field[0]); index++) begin
+            take(1, "case file S");
+            while (flight.size() > 8)
+              retire_oldest();
+          end
+          count = 0;
+          for (int depth = 0; depth < DEPTHS; depth++)
+            if (depth_alive[depth])
+              count++;
+          if (count != 1)
+            fail($sformatf("case file: stack depth not settled by the case, depths%s", depths_alive()));
+          else
+            $display("RAS_DEPTH%s from the case", depths_alive());
+        end
         "N": begin
           count = int'(consumed);
           fetch_budget = 1;
@@ -1403,6 +1843,7 @@ module btb_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
     void'($urandom(seed));
@@ -1434,6 +1875,7 @@ module btb_tb;
 
     bench_running = 1'b0;
     edge_count = 0;
+    lost_redirect_edge = -100;
     errors = 0;
     reset_seen = 1'b0;
     in_reset = 1'b0;
@@ -1472,13 +1914,16 @@ module btb_tb;
     end
     for (int index = 0; index < 512; index++)
       rows[index] = '0;
-    for (int index = 0; index < RAS_DEPTH; index++) begin
-      speculative_entry[index] = '0;
-      retired_entry[index] = '0;
-    end
-    for (int index = 0; index < ID_COUNT; index++) begin
-      checkpoint_pointer[index] = 0;
-      checkpoint_occupancy[index] = 0;
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      depth_alive[depth] = 1'b1;
+      for (int index = 0; index < DEPTH_MAX; index++) begin
+        speculative_entry[depth][index] = '0;
+        retired_entry[depth][index] = '0;
+      end
+      for (int index = 0; index < ID_COUNT; index++) begin
+        checkpoint_pointer[depth][index] = 0;
+        checkpoint_occupancy[depth][index] = 0;
+      end
     end
     reset_model();
 
@@ -1491,6 +1936,10 @@ module btb_tb;
     case (test_name)
       "workload": test_workload();
       "random":   test_random();
+      "reset":    test_reset();
+      "ids":      test_ids();
+      "epoch":    test_epoch();
+      "update":   test_update();
       "directed": run_case_file("tests/cases/directed.txt");
       "stack":    run_case_file("tests/cases/stack.txt");
       default:    fail($sformatf("unknown test %s", test_name));

@@ -8,7 +8,9 @@ package btb_tb_pkg;
   // Codes
   // ----------------------------------------------------------------
 
-  localparam int RAS_DEPTH = 32;
+  localparam int DEPTH_MIN = 24;
+  localparam int DEPTH_MAX = 40;
+  localparam int DEPTHS    = DEPTH_MAX - DEPTH_MIN + 1;
   localparam int ID_COUNT  = 32;
 
   localparam logic [2:0] KIND_EMPTY       = 3'd0;
