@@ -86,4 +86,6 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    status = main()
+    print("1 passed, 0 failed" if status == 0 else "0 passed, 1 failed")
+    sys.exit(status)
