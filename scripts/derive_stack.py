@@ -33,7 +33,7 @@ STATEMENT = re.compile(r"^(LAYER|VIA|VIARULE)\s+(\S+)")
 
 
 def lef_statements(lines):
-    """Yield (name, first, last) of every top-level LAYER, VIA and VIARULE."""
+    """Yield (kind, name, first line, END line) of every top-level LAYER, VIA and VIARULE."""
     index = 0
     while index < len(lines):
         match = STATEMENT.match(lines[index])
