@@ -60,6 +60,7 @@ module btb_update
   logic [2:0]                 head_type;
   logic [ADDRESS_WIDTH-1:0]   head_target;
   logic                       head_far_target;
+  logic                       head_reserved;
   logic                       head_reads;
 
   // Engine
@@ -157,10 +158,12 @@ module btb_update
   assign head_type   = head[PACKET_TYPE +: 3];
   assign head_target = head[PACKET_TARGET +: ADDRESS_WIDTH];
 
-  // A slot keeps only the low 24 target bits
+  // A slot keeps only the low 24 target bits, and the reserved types 6
+  // and 7 name no branch, so both kinds of update are dropped unread
   assign head_far_target = ((head_type == TYPE_CONDITIONAL) | (head_type == TYPE_JUMP) | (head_type == TYPE_CALL))
                          & (head_target[45:24] != head_pc[45:24]);
-  assign head_reads      = ~head_config & ~head_far_target;
+  assign head_reserved   = (head_type > TYPE_TAIL_CALL);
+  assign head_reads      = ~head_config & ~head_far_target & ~head_reserved;
   assign walk_start      = take & head_config & head_target[2];
 
   // ----------------------------------------------------------------
@@ -184,8 +187,8 @@ module btb_update
   always_ff @(posedge clk) begin
     if (take) begin
       working_pc     <= head_pc;
-      working_type   <= holds_branch(head_type) ? head_type : TYPE_EMPTY;
-      working_insert <= head[PACKET_TAKEN] & holds_branch(head_type);
+      working_type   <= head_type;
+      working_insert <= head[PACKET_TAKEN] & (head_type != TYPE_EMPTY);
       working_target <= head_target[TARGET_WIDTH-1:0];
       working_taken  <= head[PACKET_TAKEN];
       working_hit    <= head[PACKET_HIT];
@@ -236,7 +239,6 @@ module btb_update
   // ----------------------------------------------------------------
   // Modify
   // ----------------------------------------------------------------
-  // The type is cut to 0 to 5 as the head is taken
   assign offset      = working_pc[2:0];
   assign conditional = (working_type == TYPE_CONDITIONAL);
 
