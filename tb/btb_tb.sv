@@ -228,6 +228,7 @@ module btb_tb;
   int          redirect_permille;
   int          retire_percent;
   int          config_permille;
+  int          reserved_percent;
   int          gap_left;
 
   // ----------------------------------------------------------------
@@ -1035,8 +1036,9 @@ module btb_tb;
     else if (roll < 70) request.kind = KIND_CALL;
     else if (roll < 83) request.kind = KIND_RETURN;
     else if (roll < 90) request.kind = KIND_TAIL_CALL;
-    else if (roll < 98) request.kind = KIND_EMPTY;
-    else                request.kind = 3'(6 + $urandom_range(1));
+    else                request.kind = KIND_EMPTY;
+    if ($urandom_range(99) < reserved_percent)
+      request.kind = 3'(6 + $urandom_range(1));
     if (request.kind == KIND_CONDITIONAL)
       request.taken = $urandom_range(99) < 60;
     else
@@ -1150,6 +1152,7 @@ module btb_tb;
     redirect_permille = 40;
     retire_percent = 45;
     config_permille = 15;
+    reserved_percent = 2;
     resolve_percent = 85;
     start_after_reset();
     send_redirect(5'd0, pool_block(0), ACTION_NONE, '0, 1'b1);
@@ -1669,9 +1672,13 @@ module btb_tb;
     wait_cycles(200);
 
     // every update of the burst shows in the predictions
-    count_before = consumed;
-    send_redirect(5'd0, program_block(12, 0), ACTION_NONE, '0, 1'b1);
-    stream_until(count_before + 100, "program after the burst");
+    send_redirect(5'd0, program_block(0, 0), ACTION_NONE, '0, 1'b1);
+    for (int number = 1; number < 12; number++) begin
+      stream(6);
+      redirect_to(program_block(number, 0));
+    end
+    redirect_to(program_block(12, 0));
+    stream_until(consumed + 100, "program after the burst");
 
     // sequential lookups with an update offered in every cycle
     refresh_program(300);
@@ -1904,6 +1911,7 @@ module btb_tb;
     redirect_permille = 0;
     retire_percent = 0;
     config_permille = 0;
+    reserved_percent = 0;
     expected_start = '0;
     epoch_start_edge = 0;
     old_epoch = 1'b0;
