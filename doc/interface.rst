@@ -128,8 +128,10 @@ encoded as below.
 
 One prediction is offered per cycle. ``fetch_valid`` and the payload come from
 the fetch output register, the head of a four-entry output queue. ``fetch_ready``
-is the one input that is not registered. It drives only the queue's read
-pointer and the output register's load enable, and reaches no other logic.
+is the one input that is not registered. It drives the queue's read pointer,
+the output register's load enable and the next state of the
+``redirect_ready`` register (which rises once an old-epoch prediction has
+left), and reaches nothing in the lookup pipeline.
 
 Every prediction starts where the previous prediction of the same epoch said
 the next block starts: ``fetch_start`` equals the earlier ``fetch_next``. The
@@ -379,7 +381,8 @@ The walk writes a zero tag row into all 256 sets of both banks, using bank
 cycles that lookups leave free. It runs after every reset and when a
 configuration packet asks for it. Lookups made while it runs miss. Queue
 entries behind the packet that started it wait until it ends. With no
-lookups running it takes 256 to 260 cycles.
+lookups running it takes 256 to 260 cycles; while sequential lookups stream,
+each bank is free every other cycle and the walk takes about 512 cycles.
 
 6.4 Configuration packet
 ------------------------
