@@ -17,6 +17,10 @@ SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL        = laypnr
 PNR_RUN         = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
+# repair_design leaves the nets of ports under case analysis unbuffered
+# unless told; scan_en is one and reaches every scan flop
+PNR_CASE_PORTS  = -case_ports
+
 # Warnings of the timer that mean an SDC line matched nothing
 PNR_UNMATCHED   = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 
