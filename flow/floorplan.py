@@ -142,12 +142,18 @@ def columns(settings, plan, instances, sizes):
     slot_width, slot_height = sizes[slot_master]
     tag_width, tag_height = sizes[tag_master]
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
-    if tag_height > core_y1 - core_y0 or 2 * slot_height > core_y1 - core_y0:
+    stack_gap = read_settings.number(settings, "stack_gap")
+    if tag_height > core_y1 - core_y0 or 2 * slot_height + stack_gap > core_y1 - core_y0 + 1e-9:
         raise SystemExit("core is lower than a macro column")
     channel = read_settings.number(settings, "bank_channel")
     gap = read_settings.number(settings, "column_gap")
     row = read_settings.number(settings, "row_height")
     bottom = core_y0 + snap_down((core_y1 - core_y0 - tag_height) / 2, row)
+
+    # The lowest pins of a slot macro sit 48 nm above its edge, too close to
+    # the obstruction of an abutting macro below for the wide-metal spacing
+    # of M4, so stacked slot macros stand stack_gap apart.
+    slot_bottom = core_y0 + snap_down((core_y1 - core_y0 - 2 * slot_height - stack_gap) / 2, row)
 
     # west half, pins on the master's left edge: MY faces them east
     west_slots = core_x0
@@ -171,7 +177,7 @@ def columns(settings, plan, instances, sizes):
             else:
                 for level, way in enumerate(ways):
                     name = dict(entry["slot"])[way]
-                    placed.append((name, this_x, bottom + level * slot_height, this_orientation))
+                    placed.append((name, this_x, slot_bottom + level * (slot_height + stack_gap), this_orientation))
     centre = (centre_slots + slot_width, core_x0 + core_x1 - centre_slots - slot_width)
     return placed, centre
 

@@ -19,6 +19,7 @@ set halo_x            4.0
 set halo_y            1.0
 set bank_channel      18.0
 set column_gap        2.0
+set stack_gap         0.24
 
 set pin_layer         M5
 set pin_track_pitch   0.048
