@@ -27,6 +27,7 @@ LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 MACROS          = fakeram_256x64 fakeram_256x128
 MACRO_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS      = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -39,8 +40,10 @@ CELL_LIBS       = $(foreach vt,$(SYNTH_VT), \
                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-export TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL CELL_LEFS CELL_LIBS MACRO_LEFS MACRO_LIBS
-export DONT_USE FUNC_SDC
+FAST_CELL_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
+
+export TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS
+export DONT_USE FUNC_SDC PNR_CASE_PORTS
 export BUILD_DIR := $(B)
 export REPORT_DIR LOG_DIR
 
@@ -67,7 +70,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan global place checks ci ci-flow equiv early synth-counts \
+.PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE
 
 all: place
@@ -154,14 +157,133 @@ $(B)/global.inputs: $(B)/3_scan.odb $(FUNC_SDC) flow/global_place.tcl $(SETTINGS
 $(B)/4_global.odb: $(B)/global.inputs
 	$(call run_stage,4_global,$(PNR_RUN) flow/global_place.tcl)
 
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+stitch: $(B)/4_stitch.odb
+
+$(B)/stitch.inputs: $(B)/4_global.odb flow/scan_stitch.tcl $(SETTINGS)/scan.tcl flow/load.tcl FORCE
+	$(call stamp)
+
+$(B)/4_stitch.odb: $(B)/stitch.inputs
+	$(call run_stage,4_stitch,$(PNR_RUN) flow/scan_stitch.tcl)
+	@cat $(REPORT_DIR)/4_stitch.rpt
+
+# ------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------
+
 place: $(B)/5_place.odb
 
-$(B)/place.inputs: $(B)/4_global.odb $(FUNC_SDC) flow/place.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE))
+$(B)/place.inputs: $(B)/4_stitch.odb $(FUNC_SDC) flow/place.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
+	$(call stamp,$(DONT_USE) $(PNR_CASE_PORTS))
 
 $(B)/5_place.odb: $(B)/place.inputs
 	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
 	@cat $(REPORT_DIR)/5_place_area.rpt; head -4 $(REPORT_DIR)/5_place_timing.rpt
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+cts: $(B)/6_cts.odb
+
+$(B)/cts.inputs: $(B)/5_place.odb $(FUNC_SDC) flow/cts.tcl flow/report.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl \
+                 $(SETTINGS)/floorplan.tcl flow/load.tcl FORCE
+	$(call stamp,$(DONT_USE) $(FAST_CELL_LIBS))
+
+$(B)/6_cts.odb: $(B)/cts.inputs
+	$(call run_stage,6_cts,$(PNR_RUN) flow/cts.tcl)
+	@head -4 $(REPORT_DIR)/6_cts_timing.rpt; head -1 $(REPORT_DIR)/6_cts_macro_hold.rpt
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+groute: $(B)/7_groute.odb
+
+$(B)/groute.inputs: $(B)/6_cts.odb $(FUNC_SDC) flow/global_route.tcl flow/report.tcl $(SETTINGS)/route.tcl \
+                    $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
+	$(call stamp,$(DONT_USE))
+
+$(B)/7_groute.odb: $(B)/groute.inputs
+	$(call run_stage,7_groute,$(PNR_RUN) flow/global_route.tcl)
+	@head -4 $(REPORT_DIR)/7_groute_timing.rpt
+
+route: $(B)/8_route.odb
+
+$(B)/route.inputs: $(B)/7_groute.odb $(FUNC_SDC) flow/detail_route.tcl flow/report.tcl $(SETTINGS)/route.tcl \
+                   $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
+	$(call stamp,$(RCX_RULES))
+
+$(B)/8_route.odb: $(B)/route.inputs
+	$(call run_stage,8_route,$(PNR_RUN) flow/detail_route.tcl)
+	@head -4 $(REPORT_DIR)/8_route_timing.rpt; cat $(REPORT_DIR)/8_route_summary.rpt
+
+# ------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------
+
+eco: $(B)/final.odb
+
+$(B)/eco.inputs: $(B)/8_route.odb $(FUNC_SDC) flow/eco.tcl flow/report.tcl $(SETTINGS)/route.tcl \
+                 $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
+	$(call stamp,$(DONT_USE) $(RCX_RULES))
+
+$(B)/final.odb: $(B)/eco.inputs
+	$(call run_stage,9_eco,$(PNR_RUN) flow/eco.tcl)
+	@head -4 $(REPORT_DIR)/9_eco_timing.rpt; cat $(REPORT_DIR)/9_eco_summary.rpt
+
+# ------------------------------------------------------------------
+# Scan chains of the final netlist
+# ------------------------------------------------------------------
+
+chains: $(B)/scan_chains.json
+
+$(B)/scan_chains.json: $(B)/final.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
+	$(call run_stage,9_chains,env CHAIN_DATABASE=$(B)/final.odb CHAIN_FILE=$@ $(PNR_RUN) flow/scan_trace.tcl)
+	@grep '^scan chains' $(LOG_DIR)/9_chains.log
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+PYTHON_EXE     ?= python3
+LYT             = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+BLACK_BOXES     = ^fakeram_
+
+gds: $(B)/final.gds
+
+$(B)/final.gds: $(B)/final.odb flow/gds.py
+	$(call run_stage,10_gds,$(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top $(TOP) --lyt $(LYT) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box '$(BLACK_BOXES)' --out $@)
+	@tail -1 $(LOG_DIR)/10_gds.log
+	$(PYTHON_EXE) checks/gds_layers.py $@ --lyt $(LYT) | tee $(REPORT_DIR)/10_gds_layers.rpt
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+PICTURE_TOOL    = openroad -exit -no_init -no_splash
+
+pictures: $(B)/placed.png $(B)/routed.png
+
+$(B)/placed.png: $(B)/5_place.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/5_place.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
+	    PICTURE_RESOLUTION=0.3 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/placed_picture.log 2>&1
+
+$(B)/routed.png: $(B)/final.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	    PICTURE_RESOLUTION=0.4 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Whole flow
+# ------------------------------------------------------------------
+
+final: gds chains pictures
+	@cat $(LOG_DIR)/times.txt
 
 # ------------------------------------------------------------------
 # Placement checks

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 
-read_db $build/4_global.odb
+read_db $build/4_stitch.odb
 read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -15,8 +15,10 @@ set_dont_use $::env(DONT_USE)
 # Repair and legalisation
 # ------------------------------------------------------------------
 
+# The scan enable is held by case analysis, and repair leaves such a port
+# unbuffered unless given PNR_CASE_PORTS, so it gets its buffer tree here
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(PNR_CASE_PORTS)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# eco.tcl  repair on extracted wires of the routed database
+# ------------------------------------------------------------------
+
+set both_corners 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] settings cts.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_db $build/8_route.odb
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/9_eco_routed.spef
+read_tree_constraints [list read_spef $build/9_eco_routed.spef]
+report_timing_summary $reports/9_eco_routed_timing.rpt
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Each cell and the pins of each net are noted, so that the nets whose
+# pins change or move afterwards lose their wires and are routed again.
+proc layout_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set nets [$net getName] [lsort [lmap pin [$net getITerms] {
+            list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+    }
+    return [list $cells $nets]
+}
+
+remove_fillers
+lassign [layout_snapshot $block] cells_before nets_before
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+lassign [layout_snapshot $block] cells_after nets_after
+
+set moved [dict create]
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set moved $name 1
+    }
+}
+set touched {}
+dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $moved [lindex $pin 0]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        lappend touched $name
+    }
+}
+set unrouted 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+
+# Fill goes back ahead of routing, so the router sees it
+filler_placement $filler_cells
+global_connect
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# ------------------------------------------------------------------
+# Detailed route of the touched nets
+# ------------------------------------------------------------------
+
+if {[llength $touched]} {
+    detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $detail_iterations -verbose 1
+}
+set antennas [check_antennas -report_file $reports/9_eco_antenna.rpt]
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_routed_netlists $build/final
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_timing_summary $reports/9_eco_timing.rpt
+set report [open $reports/9_eco_clock_tree.rpt w]
+report_clock_tree $report $skew_limit $port_register_gap
+close $report
+report_design_area > $reports/9_eco_area.rpt
+report_macro_hold $reports/9_eco_macro_hold.rpt $before_hold
+set report [open $reports/9_eco_summary.rpt w]
+puts $report "cells changed       [dict size $moved]"
+puts $report "nets touched        [llength $touched]"
+puts $report "nets routed again   $unrouted"
+puts $report "antenna violations  $antennas"
+close $report

@@ -1,0 +1,251 @@
+# ------------------------------------------------------------------
+# report.tcl  timing, clock tree and hold buffer reports
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clock sinks and arrivals
+# ------------------------------------------------------------------
+
+# Clock pins of the registers or of the macros
+proc clock_sinks {kind} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock] == ($kind eq "macros")} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Early and late rising arrival at each pin, by full pin name
+proc sink_arrivals {pins corner} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    set arrivals [dict create]
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            dict set arrivals [get_full_name $pin] [list $early $late]
+        }
+    }
+    return $arrivals
+}
+
+# Mean of the midpoints between early and late
+proc mean_arrival {arrivals} {
+    if {![dict size $arrivals]} {
+        error "no clock arrivals to average"
+    }
+    set sum 0.0
+    dict for {pin times} $arrivals {
+        set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+    }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+
+# Registers on a path from an input or to an output, by instance name
+proc port_registers {} {
+    set names [dict create]
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set names [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set names [get_full_name [$pin instance]] 1
+    }
+    return $names
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Skew is the latest late arrival less the earliest early one over every
+# sink, macros included, so the derates count in it.
+proc report_clock_tree {channel skew_limit gap_limit} {
+    set registers [clock_sinks registers]
+    set macros [clock_sinks macros]
+    set on_ports [port_registers]
+    foreach corner {slow fast} {
+        set register_times [sink_arrivals $registers $corner]
+        set macro_times [sink_arrivals $macros $corner]
+        if {[dict size $register_times] != [llength $registers] || [dict size $macro_times] != [llength $macros]} {
+            puts $channel "FAIL $corner: [expr {[llength $registers] + [llength $macros] - [dict size $register_times] - [dict size $macro_times]}] sinks have no clock arrival"
+        }
+        set mean [mean_arrival $register_times]
+        set earliest 1e9
+        set latest -1e9
+        set low 1e9
+        set high -1e9
+        dict for {pin times} [dict merge $register_times $macro_times] {
+            lassign $times early late
+            set middle [expr {($early + $late) / 2}]
+            set earliest [expr {min($earliest, $early)}]
+            set latest [expr {max($latest, $late)}]
+            set low [expr {min($low, $middle)}]
+            set high [expr {max($high, $middle)}]
+        }
+        set register_low 1e9
+        set register_high -1e9
+        dict for {pin times} $register_times {
+            set middle [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+            set register_low [expr {min($register_low, $middle)}]
+            set register_high [expr {max($register_high, $middle)}]
+        }
+        set worst_gap 0
+        set worst_register ""
+        dict for {pin times} $register_times {
+            if {![dict exists $on_ports [string range $pin 0 [string last / $pin]-1]]} {
+                continue
+            }
+            set gap [expr {abs(([lindex $times 0] + [lindex $times 1]) / 2 - $mean)}]
+            if {$gap > $worst_gap} {
+                set worst_gap $gap
+                set worst_register $pin
+            }
+        }
+        set skew [expr {$latest - $earliest}]
+        puts $channel [format "%-5s mean register arrival   %7.1f ps (%d registers)" $corner $mean [dict size $register_times]]
+        puts $channel [format "%-5s register spread         %7.1f ps (midpoints, %.1f to %.1f)" $corner \
+            [expr {$register_high - $register_low}] $register_low $register_high]
+        puts $channel [format "%-5s sink spread             %7.1f ps (midpoints, macros too, %.1f to %.1f)" $corner \
+            [expr {$high - $low}] $low $high]
+        puts $channel [format "%-5s skew with derates       %7.1f ps (limit %.1f)" $corner $skew $skew_limit]
+        puts $channel [format "%-5s port registers off mean %7.1f ps (limit %.1f, %d registers, worst %s)" \
+            $corner $worst_gap $gap_limit [dict size $on_ports] $worst_register]
+        set macro_low 1e9
+        set macro_high -1e9
+        dict for {pin times} $macro_times {
+            set offset [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $mean}]
+            set macro_low [expr {min($macro_low, $offset)}]
+            set macro_high [expr {max($macro_high, $offset)}]
+        }
+        puts $channel [format "%-5s macros against mean     %7.1f to %.1f ps" $corner $macro_low $macro_high]
+        if {$skew > $skew_limit} {
+            puts $channel "FAIL $corner skew $skew ps over $skew_limit ps"
+        }
+        if {$worst_gap > $gap_limit} {
+            puts $channel "FAIL $corner port register $worst_register $worst_gap ps off the mean"
+        }
+        if {$macro_high > 0} {
+            puts $channel "FAIL $corner a macro clock arrives after the mean register arrival"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+proc report_timing_summary {path} {
+    set out [open $path w]
+    foreach corner {slow fast} {
+        foreach {side name} {max setup min hold} {
+            set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+            set slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+            set negative 0.0
+            set failing 0
+            foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                             -endpoint_path_count 1 -slack_max 0] {
+                set negative [expr {$negative + [get_property $end slack]}]
+                incr failing
+            }
+            puts $out [format "%-5s %-5s worst slack %8s ps  total negative %9.1f ps  failing endpoints %d" \
+                $corner $name $slack $negative $failing]
+        }
+    }
+    close $out
+    foreach {side corner} {max slow min fast} {
+        report_checks -path_delay $side -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap input_pin fanout} -digits 1 >> $path
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $path
+}
+
+# ------------------------------------------------------------------
+# Hold buffers at the macros
+# ------------------------------------------------------------------
+
+# Buffers that hold repair added in front of each macro input pin, counted
+# back along the chain of buffers to the first other cell.
+proc report_macro_hold {path before} {
+    set block [ord::get_db_block]
+    set counts {}
+    set out [open $path w]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set added 0
+            set net [$pin getNet]
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq ""} {
+                    break
+                }
+                set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+                if {$cell eq "" || ![$cell is_buffer]} {
+                    break
+                }
+                if {![dict exists $before [$driver getName]]} {
+                    incr added
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            dict incr counts $added
+            puts $out [format "%-60s %d" "[$inst getName]/[[$pin getMTerm] getName]" $added]
+        }
+    }
+    close $out
+    set pins 0
+    set total 0
+    set most 0
+    foreach {added count} $counts {
+        incr pins $count
+        incr total [expr {$added * $count}]
+        set most [expr {max($most, $added)}]
+    }
+    set summary [format "macro input pins %d, hold buffers %d, %.2f a pin, at most %d" $pins $total \
+        [expr {$pins ? double($total) / $pins : 0}] $most]
+    set text [read [set file [open $path]]]
+    close $file
+    set out [open $path w]
+    puts $out $summary
+    puts $out "pins by buffer count: [lsort -integer -stride 2 $counts]\n"
+    puts -nonewline $out $text
+    close $out
+    return $summary
+}
+
+# ------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------
+
+# Taps and fill have no function, so the netlist leaves them out. The
+# second netlist also carries the supply pins.
+proc write_routed_netlists {stem} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set type [$master getType]
+            if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $stem.v
+    write_verilog -include_pwr_gnd -remove_cells $physical ${stem}_power.v
+}
