@@ -34,6 +34,7 @@ from model.btb_model import (
 )
 
 DRAIN_CYCLES = 0x40
+DEPTH_FLOOR = 24
 DEPTH_LIMIT = 40
 WALK_CYCLES = 0x190
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -41,6 +42,8 @@ CASE_DIR = ROOT / "tests" / "cases"
 
 BASE = 0x0A5_0000
 FAR = BASE + (1 << 24)
+PATTERN_ONE = 0x1555_5555_4000
+PATTERN_TWO = 0x2AAA_AAAA_8000
 
 
 def block(number, offset=0):
@@ -125,6 +128,13 @@ class CaseWriter:
         self.emit("T", block_id, action, value)
         self.model.retire(action, value)
 
+    def retire_free(self, action, value):
+        """Retire with no block in flight, allowed only before the first redirect."""
+        if self.model.in_flight or self.model.fetch_address is not None:
+            raise CaseError("retire_free after lookups started")
+        self.emit("T", 0, action, value)
+        self.model.retire(action, value)
+
     def retire_older(self):
         """Retire all but the youngest block, which a later redirect can name."""
         while len(self.model.in_flight) > 1:
@@ -166,7 +176,7 @@ def conditional_counter(w):
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(2))
     w.expect(2)
-    for taken in (False, False, True, True, True, False, False):
+    for taken in (False, False, False, True, True, True, True, False, False, False, False, True):
         w.update(block(4, 3), CONDITIONAL, block(9), taken)
         w.wait(DRAIN_CYCLES)
         w.redirect_to(block(4))
@@ -490,6 +500,43 @@ def full_restore_oldest(w):
     w.expect(4)
 
 
+def checkpoint_every_id(w):
+    w.case("checkpoint_every_id")
+    w.update(block(2, 3), CALL, block(16))
+    w.update(block(16, 2), CALL, block(30))
+    w.update(block(16, 5), RETURN, block(97))
+    w.update(block(30, 1), CALL, block(44))
+    w.update(block(60, 0), RETURN, block(98))
+    w.wait(DRAIN_CYCLES)
+    named = set()
+    for iteration in range(40):
+        w.redirect_to(block(2))
+        blocks = w.expect(4 + iteration % 5)
+        named.add(blocks[1].id)
+        w.redirect(blocks[1].id, block(60), ACTION_PUSH, return_address(block(16), 2))
+        w.expect(3)
+        w.retire_older()
+    if len(named) != 32:
+        raise CaseError("checkpoint_every_id names %d of 32 IDs" % len(named))
+
+
+def retire_stack_bits(w, name, swap):
+    """Fills the retire-side stack before the first redirect with words of
+    alternating bit patterns, then pops them all through a full restore."""
+    w.case(name)
+    patterns = (PATTERN_ONE, PATTERN_TWO)
+    values = [patterns[(index + swap) % 2] + index * 8 for index in range(DEPTH_LIMIT)]
+    for value in values:
+        w.update(value + 1, RETURN, value + 0x400)
+    w.update(block(2, 0), RETURN, block(99))
+    w.wait(DRAIN_CYCLES)
+    for value in values:
+        w.retire_free(ACTION_PUSH, value)
+    w.redirect_to(block(2))
+    w.expect(DEPTH_FLOOR)
+    w.depth_dependent(DEPTH_LIMIT - DEPTH_FLOOR + 4)
+
+
 def return_empty_stack(w):
     w.case("return_empty_stack")
     w.update(block(8, 4), RETURN, block(26))
@@ -509,7 +556,9 @@ GROUPS = {
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
-              full_restore_oldest, return_empty_stack],
+              full_restore_oldest, return_empty_stack, checkpoint_every_id,
+              lambda w: retire_stack_bits(w, "retire_stack_bits", 0),
+              lambda w: retire_stack_bits(w, "retire_stack_bits_swapped", 1)],
 }
 
 

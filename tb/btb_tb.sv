@@ -18,9 +18,12 @@ module btb_tb;
   localparam int  TAINT_REACH    = 6;
   localparam int  MAX_ERRORS     = 10;
   localparam int  POOL_BLOCKS    = 24;
-  localparam int  POOL_PAGES     = 3;
+  localparam int  POOL_PAGES     = 4;
 
-  localparam logic [45:0] POOL_BASE       = 46'h00_0123_4000;
+  // Two regions whose upper address bits are complements of each other,
+  // with two pages each, give every pool set four tags.
+  localparam logic [45:0] POOL_BASE       = 46'h1555_5555_5000;
+  localparam logic [45:0] POOL_OTHER      = 46'h2AAA_AAAA_A000;
   localparam logic [45:0] SEQUENTIAL_BASE = 46'h00_0040_0000;
   localparam logic [45:0] PROGRAM_BASE    = 46'h00_0001_0000;
 
@@ -33,7 +36,7 @@ module btb_tb;
   // Clock and design
   // ----------------------------------------------------------------
 
-  logic        clk;
+  logic        clk = 1'b0;
   logic        rst_n;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -217,6 +220,8 @@ module btb_tb;
   logic [45:0] old_expected_start;
   longint      consumed;
   longint      consumed_taken;
+  int          ready_run;
+  int          stream_flight;
   longint      last_consume_edge;
   prediction_t last_consumed;
   int          resolve_percent;
@@ -641,6 +646,7 @@ module btb_tb;
     update_hit    = update_request.hit;
     update_way    = update_request.way;
 
+    ready_run = fetch_ready ? ready_run + 1 : 0;
     take_fetch    = fetch_valid === 1'b1 && fetch_ready;
     take_redirect = redirect_valid && redirect_ready === 1'b1;
     take_retire   = retire_valid && retire_ready === 1'b1;
@@ -687,7 +693,7 @@ module btb_tb;
     entry.value = return_of(seen.start, seen.end_offset);
     if ($urandom_range(99) >= resolve_percent) begin
       entry.action = 2'($urandom_range(3));
-      entry.value = POOL_BASE + 46'($urandom_range(POOL_BLOCKS * 8 - 1));
+      entry.value = {$urandom, $urandom};
     end
     flight.push_back(entry);
 
@@ -707,6 +713,7 @@ module btb_tb;
       consumed_taken++;
     last_consume_edge = edge_count;
     last_consumed = seen;
+    stream_flight = flight.size();
     if (fetch_budget > 0)
       fetch_budget--;
   endtask
@@ -840,6 +847,23 @@ module btb_tb;
     end
 
     settle_events();
+    check_stream();
+  endtask
+
+  // With fetch_ready high for a while, no redirect for a while and at least
+  // STREAM_FREE block IDs free, a prediction follows a not-taken one at the
+  // next edge and a taken one after one bubble.
+  localparam int STREAM_FREE = 8;
+
+  task automatic check_stream();
+    longint gap;
+    if (!lookups_started || in_reset || ready_run < 10 || edge_count - redirect_edge < 10
+        || last_consume_edge <= redirect_edge || stream_flight > ID_COUNT - STREAM_FREE)
+      return;
+    gap = edge_count - last_consume_edge;
+    if (gap >= (last_consumed.taken ? 2 : 1))
+      fail($sformatf("no prediction %0d cycles after %s, with fetch_ready high and %0d blocks in flight",
+                     gap, show(last_consumed), stream_flight));
   endtask
 
   // ----------------------------------------------------------------
@@ -849,7 +873,7 @@ module btb_tb;
   // The checks and the model run once per edge in these two blocks, and
   // the stimulus only waits for edge_done. Verilator inlines every task
   // that waits at each of its call sites, so the waiting task is kept tiny.
-  bit   bench_running;
+  bit   bench_running = 1'b0;
   event edge_done;
 
   always @(negedge clk)
@@ -1002,26 +1026,33 @@ module btb_tb;
   // Random traffic
   // ----------------------------------------------------------------
 
+  function automatic logic [45:0] pool_page(int page);
+    return (page < 2 ? POOL_BASE : POOL_OTHER) + 46'((page % 2) * 'h1000);
+  endfunction
+
   function automatic logic [45:0] pool_block(int index);
-    return POOL_BASE + 46'((index / POOL_BLOCKS) * 'h1000 + (index % POOL_BLOCKS) * 8);
+    return pool_page(index / POOL_BLOCKS) + 46'((index % POOL_BLOCKS) * 8);
   endfunction
 
   function automatic int pool_index(logic [45:0] address);
     logic [45:0] distance;
-    int page;
-    int number;
-    distance = address - POOL_BASE;
-    if (address < POOL_BASE || distance >= 46'(POOL_PAGES * 'h1000))
-      return -1;
-    page = int'(distance >> 12);
-    number = int'(distance[11:3]);
-    if (number >= POOL_BLOCKS)
-      return -1;
-    return page * POOL_BLOCKS + number;
+    for (int page = 0; page < POOL_PAGES; page++) begin
+      distance = address - pool_page(page);
+      if (address >= pool_page(page) && distance < 46'(POOL_BLOCKS * 8))
+        return page * POOL_BLOCKS + int'(distance >> 3);
+    end
+    return -1;
   endfunction
 
   function automatic logic [45:0] pool_address();
     return pool_block($urandom_range(POOL_PAGES * POOL_BLOCKS - 1)) + 46'($urandom_range(7));
+  endfunction
+
+  // A pool address in the 64 MiB region of the given one.
+  function automatic logic [45:0] near_address(logic [45:0] address);
+    int page;
+    page = (address[45:24] == POOL_BASE[45:24] ? 0 : 2) + $urandom_range(1);
+    return pool_page(page) + 46'($urandom_range(POOL_BLOCKS * 8 - 1));
   endfunction
 
   function automatic update_t random_update();
@@ -1043,9 +1074,9 @@ module btb_tb;
       request.taken = $urandom_range(99) < 60;
     else
       request.taken = request.kind != KIND_EMPTY && $urandom_range(99) < 92;
-    request.target = pool_address();
-    if (request.taken && $urandom_range(99) < 5)
-      request.target = request.target + 46'h100_0000;
+    request.target = near_address(request.pc);
+    if ((request.taken && $urandom_range(99) < 5) || (request.kind == KIND_EMPTY && $urandom_range(99) < 30))
+      request.target = request.target ^ POOL_BASE ^ POOL_OTHER;
     roll = $urandom_range(99);
     pool = pool_index(request.pc);
     if (roll < 25 && pool >= 0) begin
@@ -1492,6 +1523,10 @@ module btb_tb;
     fetch_mask = 8'hFF;
     resolve_percent = 100;
     start_after_reset();
+    load_program();
+    while (feed.size() > 0)
+      stream_cycle();
+    wait_cycles(150);
 
     // retire held off: exactly 32 blocks, then nothing
     send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
@@ -1541,6 +1576,17 @@ module btb_tb;
       named = flight[$urandom_range(flight.size() - 1)];
       send_redirect(named.id, pool_address(), named.action, named.value, 1'b1);
       wait_cycles(12);
+    end
+
+    // retires that hold 30 to 32 blocks in flight, on sequential and on
+    // taken-branch code, with fetch stalls
+    for (int count = 0; count < 12; count++) begin
+      retire_lag = 29 + count % 4;
+      fetch_mask = count < 4 ? 8'hFF : count < 8 ? 8'hB7 : 8'h3C;
+      named = flight[flight.size() - 1];
+      send_redirect(named.id, count % 2 ? program_block(0, 0) : SEQUENTIAL_BASE + 46'h6000,
+                    named.action, named.value, 1'b1);
+      stream(120);
     end
 
     // redirect into a full queue
@@ -1796,7 +1842,7 @@ module btb_tb;
           end
         end
         "T": begin
-          if (flight.size() == 0 || flight[0].id != field[0][4:0])
+          if (flight.size() > 0 && flight[0].id != field[0][4:0])
             fail($sformatf("case file: retire of %0d is not the oldest block", field[0][4:0]));
           send_retire(field[0][4:0], field[1][1:0], field[2][45:0]);
         end
@@ -1902,6 +1948,8 @@ module btb_tb;
     last_fetch_valid = 1'b0;
     consumed = 0;
     consumed_taken = 0;
+    ready_run = 0;
+    stream_flight = 0;
     last_consume_edge = 0;
     last_consumed = '0;
     resolve_percent = 100;
