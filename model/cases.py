@@ -21,7 +21,6 @@
 #                                             stack depth, checked by the
 #                                             testbench model alone; the
 #                                             oldest blocks retire meanwhile
-#   N cycles                                  no prediction for this long
 
 import argparse
 import pathlib

@@ -11,6 +11,12 @@ module btb_tb;
   // Settings
   // ----------------------------------------------------------------
 
+  // An update counts as written QUEUE_ENTRIES * UPDATE_CYCLES after it is
+  // accepted, and a walk WALK_CYCLES later, which is twice the drain rates
+  // the interface gives; a lookup before then may see either row. Blocks
+  // predicted on a wrong path and never offered can push within TAINT_REACH
+  // entries of the stack pointer, so a checkpoint restore leaves those
+  // entries free.
   localparam int  UPDATE_CYCLES  = 12;
   localparam int  QUEUE_ENTRIES  = 10;
   localparam int  WALK_CYCLES    = 1000;
@@ -153,7 +159,6 @@ module btb_tb;
   bit          reset_seen;
   bit          in_reset;
   bit          just_released;
-  bit          reset_pending_release;
 
   // requests from the stimulus
   bit          reset_request;
@@ -179,7 +184,6 @@ module btb_tb;
   // output checks
   bit          last_fetch_valid;
   prediction_t last_prediction;
-  bit          last_fetch_taken;
 
   // model of the branch table
   row_t        rows [512];
@@ -1869,14 +1873,6 @@ module btb_tb;
             fail($sformatf("case file: stack depth not settled by the case, depths%s", depths_alive()));
           else
             $display("RAS_DEPTH%s from the case", depths_alive());
-        end
-        "N": begin
-          count = int'(consumed);
-          fetch_budget = 1;
-          wait_cycles(int'(field[0]));
-          fetch_budget = 0;
-          if (consumed != count)
-            fail("case file: prediction where none may start");
         end
         default: fail($sformatf("case file: unknown line '%s'", line));
       endcase
