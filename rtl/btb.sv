@@ -4,7 +4,7 @@
 module btb
   import btb_pkg::*;
 #(
-  parameter  int RAS_DEPTH       = 32,
+  parameter  int RAS_DEPTH       = 40,
   localparam int POINTER_WIDTH   = $clog2(RAS_DEPTH),
   localparam int OCCUPANCY_WIDTH = $clog2(RAS_DEPTH + 1)
 ) (
