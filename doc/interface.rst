@@ -167,10 +167,12 @@ stalled link loses no next address: the block waits and resumes from it.
 Each prediction takes a 5-bit block ID, given in order modulo 32 when the
 prediction leaves the last lookup stage. An ID is in flight from then until
 its block retires or a redirect discards it, so at most 32 blocks are in
-flight. A lookup starts only when, counted from registered state, the free
-IDs and the free output-queue entries are each at least one more than the
-lookups already in the pipeline. The block therefore never gives out a live
-ID, and never overfills the output queue.
+flight. A lookup starts in every cycle in which the block has an address to
+fetch and, counted from registered state, the free IDs and the free
+output-queue entries are each at least one more than the lookups already in
+the pipeline, and in no other cycle. The block therefore never gives out a
+live ID and never overfills the output queue, and with retires held off it
+gives out exactly 32 IDs.
 
 3.3 Redirect link
 -----------------
