@@ -230,6 +230,19 @@ module btb_tb;
   prediction_t last_consumed;
   int          resolve_percent;
 
+  // lookup issue model: pipeline stages, output queue entries (each
+  // marked when its taken bit was unseen while a lookup followed it) and
+  // the IDs given, all as registered after the last edge
+  bit          issue_address;
+  bit          issue_first;
+  bit          issue_second;
+  bit          issue_entries [$];
+  bit          issue_old;
+  int          issue_flight;
+  bit          retire_freed;
+  bit          issue_synced;
+  longint      issue_checked;
+
   // random traffic
   logic        pool_hit [POOL_PAGES * POOL_BLOCKS];
   logic [1:0]  pool_way [POOL_PAGES * POOL_BLOCKS];
@@ -254,6 +267,7 @@ module btb_tb;
   task automatic finish_run();
     $display("%0d edges, %0d predictions checked, %0d of them taken, stack depths%s",
              edge_count, consumed, consumed_taken, depths_alive());
+    $display("%0d cycles checked against the issue rule", issue_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -532,6 +546,82 @@ module btb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Lookup issue model
+  // ----------------------------------------------------------------
+
+  task automatic issue_reset();
+    issue_address = 1'b0;
+    issue_first = 1'b0;
+    issue_second = 1'b0;
+    issue_entries.delete();
+    issue_old = 1'b0;
+    issue_flight = 0;
+    issue_synced = 1'b1;
+  endtask
+
+  // Replays the last edge from the transfers made at it and the outputs
+  // seen after it. A lookup starts when free IDs and free queue entries,
+  // registered, each exceed the lookups in the two stages. The taken bit of
+  // a block that leaves the pipeline behind other queue entries is seen
+  // only later; if it turns out taken while a lookup followed it, the model
+  // waits for the next redirect to line up again.
+  task automatic issue_step();
+    int pipeline;
+    bit start;
+    bit visible;
+    bit squash;
+    if (!reset_seen)
+      return;
+    if (sampled_reset) begin
+      issue_reset();
+      return;
+    end
+
+    pipeline = int'(issue_first) + int'(issue_second);
+    start = issue_address && ID_COUNT - issue_flight >= pipeline + 1
+            && QUEUE_SIZE - issue_entries.size() >= pipeline + 1;
+
+    if (take_redirect) begin
+      issue_first = 1'b0;
+      issue_second = 1'b0;
+      issue_entries.delete();
+      issue_old = fetch_valid === 1'b1 && fetch_epoch != epoch;
+      if (issue_old)
+        issue_entries.push_back(1'b0);
+      issue_address = 1'b1;
+      issue_synced = 1'b1;
+    end else begin
+      if (take_fetch && issue_entries.size() > 0) begin
+        void'(issue_entries.pop_front());
+        issue_old = 1'b0;
+      end
+      squash = 1'b0;
+      if (issue_second) begin
+        visible = issue_entries.size() == 0;
+        squash = visible && issue_first && fetch_valid === 1'b1 && fetch_taken === 1'b1;
+        issue_entries.push_back(!visible && issue_first);
+      end
+      issue_second = issue_first && !squash;
+      issue_first = start;
+    end
+    issue_flight = flight.size() + issue_entries.size() - int'(issue_old) + int'(retire_freed && !take_redirect);
+    if (trace)
+      $display("  issue: start %b stages %b%b queued %0d old %b flight %0d synced %b", start, issue_first,
+               issue_second, issue_entries.size(), issue_old, issue_flight, issue_synced);
+
+    if (!issue_synced)
+      return;
+    if (issue_entries.size() > 0 && issue_entries[0] && fetch_valid === 1'b1 && fetch_taken === 1'b1) begin
+      issue_synced = 1'b0;
+      return;
+    end
+    issue_checked++;
+    if (fetch_valid !== (issue_entries.size() > 0))
+      fail($sformatf("fetch_valid %b, the issue rule gives %0d queued (%0d in flight, stages %b%b)",
+                     fetch_valid, issue_entries.size(), issue_flight, issue_first, issue_second));
+  endtask
+
+  // ----------------------------------------------------------------
   // Output checks before each edge
   // ----------------------------------------------------------------
 
@@ -557,6 +647,7 @@ module btb_tb;
       $display("edge %0d: rst_n %b fetch %b%b e%b id %0d start %h next %h | redirect %b%b | update %b%b | retire %b%b",
                edge_count, rst_n, fetch_valid, fetch_ready, fetch_epoch, fetch_id, fetch_start, fetch_next,
                redirect_valid, redirect_ready, update_valid, update_ready, retire_valid, retire_ready);
+    issue_step();
     if (!reset_seen)
       return;
 
@@ -776,6 +867,7 @@ module btb_tb;
     bit named_retired;
     block_t oldest;
 
+    retire_freed = 1'b0;
     if (sampled_reset) begin
       if (!in_reset && reset_seen)
         $display("edge %0d: reset sampled, transfers lost at this edge: fetch %0d redirect %0d retire %0d update %0d",
@@ -829,6 +921,7 @@ module btb_tb;
       retire_pending = 1'b0;
       retire_same_edge = 1'b0;
       if (flight.size() > 0) begin
+        retire_freed = 1'b1;
         oldest = flight.pop_front();
         if (oldest.id != retire_request.id)
           fail($sformatf("bench error: retire of %0d while %0d is oldest", retire_request.id, oldest.id));
@@ -1978,6 +2071,8 @@ module btb_tb;
       end
     end
     reset_model();
+    issue_reset();
+    issue_checked = 0;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     bench_running = 1'b1;

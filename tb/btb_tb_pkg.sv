@@ -12,6 +12,7 @@ package btb_tb_pkg;
   localparam int DEPTH_MAX = 40;
   localparam int DEPTHS    = DEPTH_MAX - DEPTH_MIN + 1;
   localparam int ID_COUNT  = 32;
+  localparam int QUEUE_SIZE = 4;
 
   localparam logic [2:0] KIND_EMPTY       = 3'd0;
   localparam logic [2:0] KIND_CONDITIONAL = 3'd1;
