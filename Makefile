@@ -327,7 +327,8 @@ floorplan-check: $(B)/5_place.odb
 
 # Passes only when the check fails on a damaged copy and names every fault
 # planted in it: a turned macro, a lost keep-out, a fetch pin on the south
-# edge, a flop without its scan twin and a routing layer above M7.
+# edge, a flop without its scan twin, a scan input cut from its chain and a
+# routing layer above M7.
 BAD = $(B)/floorplan_bad
 floorplan-check-bad: $(B)/5_place.odb
 	@rm -rf $(BAD) && mkdir -p $(BAD) && cp -r $(SETTINGS) $(BAD)/settings
@@ -336,12 +337,13 @@ floorplan-check-bad: $(B)/5_place.odb
 	    -e '0,/ N \+ HALO [0-9 ]+;/s// N ;/' \
 	    -e '/- fetch_valid \+ NET/,/;/s/FIXED \( ([0-9]+) [0-9]+ \)/FIXED ( \1 42 )/' \
 	    -e '0,/ SDFHx1_ASAP7_75t_L /s// DFFHQNx1_ASAP7_75t_L /' \
+	    -e '0,/ SI \)/s// SE )/' \
 	    $(B)/5_place.def > $(BAD)/bad.def
 	@if python3 checks/floorplan_check.py --def $(BAD)/bad.def --floorplan-def $(B)/1_floorplan.def \
 	        --settings $(BAD)/settings --lef $(CHECK_LEFS) > $(BAD)/check.log; then \
 	    cat $(BAD)/check.log; echo "floorplan check passed a damaged layout"; exit 1; fi
 	@for fault in 'stands E' 'has no keep-out' 'fetch_valid is not on the north edge' \
-	        'flops have no scan twin' 'above M7'; do \
+	        'flops have no scan twin' 'breaks after' 'above M7'; do \
 	    grep -q "$$fault" $(BAD)/check.log || { cat $(BAD)/check.log; echo "missed: $$fault"; exit 1; }; done
 	@grep '^FAIL' $(BAD)/check.log
 	@echo "floorplan check failed on the damaged layout, as it must"

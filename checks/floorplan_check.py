@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -31,6 +32,21 @@ def lef_sizes(paths):
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["PIN"] and name:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and name and pin:
+                outputs.setdefault(name, set()).add(pin)
+    return outputs
 
 
 def section(text, name):
@@ -82,8 +98,14 @@ def read_def(path):
             "box": box,
             "use": use.group(1) if use else "SIGNAL",
         })
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match:
+            nets[match.group(1)] = [(inst.replace("\\", ""), pin)
+                                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
     layers = set(re.findall(r"\b(M\d|V\d)\b", section(text, "SPECIALNETS") + section(text, "NETS")))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "layers": layers}
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "layers": layers}
 
 
 # Rows are cut around the macros, and the outer columns stand on the core
@@ -99,6 +121,64 @@ def core_box(layout, row_height, sizes):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# Scan loads reached from a net through buffers and inverters: a scan input
+# of a flop or a scan output port.
+def chain_loads(net, layout, outputs, scan, seen):
+    masters = layout["masters"]
+    found = []
+    for inst, pin in layout["nets"].get(net, []):
+        if inst == "PIN":
+            if pin.startswith(scan["scan_out_port"] + "["):
+                found.append(("port", pin))
+            continue
+        master = masters.get(inst, "")
+        if pin in outputs.get(master, ()):
+            continue
+        if fnmatch.fnmatch(master, scan["scan_match"]):
+            if pin == "SI":
+                found.append(("flop", inst))
+        elif any(fnmatch.fnmatch(master, pattern) for pattern in read_settings.words(scan, "chain_cell_match")):
+            for output in outputs.get(master, ()):
+                next_net = layout["driven"].get((inst, output))
+                if next_net and next_net not in seen:
+                    seen.add(next_net)
+                    found += chain_loads(next_net, layout, outputs, scan, seen)
+    return found
+
+
+def trace_chains(layout, outputs, scan):
+    layout["masters"] = {part["name"]: part["master"] for part in layout["components"]}
+    layout["driven"] = {}
+    ports = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                ports[pin] = net
+            else:
+                layout["driven"][(inst, pin)] = net
+    chains, faults = [], []
+    for index in range(int(read_settings.number(scan, "chain_count"))):
+        net = ports.get(f"{scan['scan_in_port']}[{index}]")
+        flops = []
+        while True:
+            loads = chain_loads(net, layout, outputs, scan, {net}) if net else []
+            if len(loads) != 1:
+                faults.append(f"chain {index} breaks after {len(flops)} flops ({len(loads)} scan loads)")
+                break
+            kind, name = loads[0]
+            if kind == "port":
+                if name != f"{scan['scan_out_port']}[{index}]":
+                    faults.append(f"chain {index} ends at {name}")
+                break
+            if name in flops:
+                faults.append(f"chain {index} loops at {name}")
+                break
+            flops.append(name)
+            net = layout["driven"].get((name, "QN"))
+        chains.append(flops)
+    return chains, faults
 
 
 # ------------------------------------------------------------------
@@ -236,6 +316,18 @@ def main():
         failures.append("no scan flops")
     if plain_flops:
         failures.append(f"{plain_flops} flops have no scan twin")
+
+    # Scan chains: each from its scan input to its scan output, balanced
+    chains, faults = trace_chains(placed, lef_outputs(arguments.lef), scan)
+    failures += faults
+    lengths = [len(chain) for chain in chains]
+    on_chains = [flop for chain in chains for flop in chain]
+    lines.append(f"scan chains    {len(chains)}, {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+                 f"{len(set(on_chains))} of {scan_flops} scan flops")
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+    if len(set(on_chains)) != scan_flops:
+        failures.append(f"{scan_flops - len(set(on_chains))} scan flops are on no chain")
 
     for line in lines:
         print(line)

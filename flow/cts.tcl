@@ -145,7 +145,7 @@ foreach group $groups {
         $pin connect $pin_net
     }
     set net [odb::dbNet_create $block "macro_clock_${index}_feed"]
-    add_stage $feed_buffer "macro_clock_$index" $feed_x $feed_y $net $pin_net
+    add_stage $feed_buffer "macro_feed_$index" $feed_x $feed_y $net $pin_net
     set distance [ord::dbu_to_microns [expr {abs($feed_x - $source_x) + abs($feed_y - $source_y)}]]
     set count [expr {max(1, int(ceil($distance / $feed_stage_reach)))}]
     set stages {}
@@ -155,7 +155,7 @@ foreach group $groups {
         } else {
             set input [odb::dbNet_create $block "macro_clock_${index}_stage_$stage"]
         }
-        set stages [linsert $stages 0 [add_stage $delay_buffer "macro_clock_${index}_stage_$stage" $feed_x $feed_y $input $net]]
+        set stages [linsert $stages 0 [add_stage $delay_buffer "macro_feed_${index}_stage_$stage" $feed_x $feed_y $input $net]]
         set net $input
     }
     spread_stages $stages $source_x $source_y $feed_x $feed_y
@@ -182,11 +182,11 @@ while {1} {
         break
     }
     incr root_stages
-    set net [odb::dbNet_create $block "clock_root_stage_$root_stages"]
+    set net [odb::dbNet_create $block "clock_root_$root_stages"]
     set root_inst [$register_root getInst]
     $register_root disconnect
     $register_root connect $net
-    set register_root [[add_stage $delay_buffer "clock_root_stage_$root_stages" \
+    set register_root [[add_stage $delay_buffer "clock_root_delay_$root_stages" \
         {*}[$root_inst getLocation] $clock_net $net] findITerm A]
 }
 
@@ -202,7 +202,7 @@ dict for {index feed} $feeds {
         set net [odb::dbNet_create $block "macro_clock_${index}_head_[llength $stages]"]
         [$head findITerm A] disconnect
         [$head findITerm A] connect $net
-        set stages [linsert $stages 0 [add_stage $delay_buffer "macro_clock_${index}_head_[llength $stages]" \
+        set stages [linsert $stages 0 [add_stage $delay_buffer "macro_feed_${index}_head_[llength $stages]" \
             $source_x $source_y $clock_net $net]]
         spread_stages $stages $source_x $source_y [dict get $feed feed_x] [dict get $feed feed_y]
         estimate_parasitics -placement
@@ -346,6 +346,7 @@ report_clock_tree $report $skew_limit $port_register_gap
 close $report
 
 report_macro_hold $reports/6_cts_macro_hold.rpt $before_hold
+report_design_area > $reports/6_cts_area.rpt
 
 # ------------------------------------------------------------------
 # Database
