@@ -21,6 +21,9 @@ PNR_RUN         = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # unless told; scan_en is one and reaches every scan flop
 PNR_CASE_PORTS  = -case_ports
 
+# The global router's tables of track use by layer, taken from its log
+PNR_CONGESTION  = sed -n '/Final congestion report/,/Total wirelength/p'
+
 # Warnings of the timer that mean an SDC line matched nothing
 PNR_UNMATCHED   = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 
