@@ -46,8 +46,9 @@ The derived technology is made at build time from the installed kit:
 
 The script removes the M8, M9, V7 and V8 layers, their vias and via rules
 from the technology LEF, and their lines from the routing and extraction
-set-up, and copies every other file unchanged. ``scripts/test_derive_stack.py``
-compares the copy with the kit.
+set-up, and copies every other file unchanged. It also removes V9 and the pad
+layer, which stand on M9 and would otherwise leave the router a cut layer
+without vias. ``scripts/test_derive_stack.py`` compares the copy with the kit.
 
 3 Pins
 ======

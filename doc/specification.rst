@@ -381,6 +381,16 @@ The macros block M1 to M4 over their whole area. Wires that cross a macro
 column therefore use M5 to M7, and the horizontal buses from the centre to
 the outer columns run on M6.
 
+The kit's cut layer V9 and the pad layer above it stand on M9. With M9 gone
+they would have no layer below them, no via could be defined on V9, and the
+router refuses a cut layer without vias. The script therefore removes V9 and
+Pad as well. A block never uses the pad layer. In the extraction rules M8, M9
+and Pad are levels 8 to 10, so their tables are removed and the layer count
+becomes 7, while M1 to M7 keep their level numbers and every other line stays
+as shipped. The script's test extracts a probe layout and runs the router's
+DRC checker on it, and both give the same results with the derived files as
+with the kit's.
+
 11 Floorplan
 ============
 

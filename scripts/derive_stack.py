@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# derive_stack.py  ASAP7 platform copy without M8, M9, V7, V8
+# derive_stack.py  ASAP7 platform copy without the layers above M7
 # ------------------------------------------------------------------
 
 import argparse
@@ -10,8 +10,16 @@ import shutil
 import sys
 from pathlib import Path
 
+# Layers of the cost-down stack
 REMOVED = ("M8", "M9", "V7", "V8")
-NAMED = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
+
+# V9 and Pad stand on M9. Without it no via can be defined on V9, and the
+# router refuses a cut layer that has none, so both go with M9. A block
+# never uses the pad layer.
+ABOVE_M9 = ("V9", "Pad")
+
+DROPPED = REMOVED + ABOVE_M9
+NAMED = re.compile(r"\b(" + "|".join(DROPPED) + r")\b")
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 TCL_SETUP = ("openRoad/make_tracks.tcl", "setRC.tcl")
@@ -51,13 +59,30 @@ def lef_statements(lines):
         index = last + 1
 
 
-def routing_layers(lines):
-    layers = []
+def layer_types(lines):
+    layers = {}
     for kind, name, first, last in lef_statements(lines):
-        body = "".join(lines[first:last])
-        if kind == "LAYER" and re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
-            layers.append(name)
+        if kind == "LAYER":
+            match = re.search(r"^\s*TYPE\s+(\w+)\s*;", "".join(lines[first:last]), re.M)
+            layers[name] = match.group(1) if match else None
     return layers
+
+
+def routing_layers(lines):
+    return [name for name, kind in layer_types(lines).items() if kind == "ROUTING"]
+
+
+def check_vias(lines):
+    """Every cut layer above the first routing layer needs a via, or the router stops."""
+    named = set()
+    for kind, name, first, last in lef_statements(lines):
+        if kind == "VIA":
+            named.update(re.findall(r"^\s*LAYER\s+(\S+)\s*;", "".join(lines[first:last]), re.M))
+    above_first = False
+    for name, kind in layer_types(lines).items():
+        above_first = above_first or kind == "ROUTING"
+        if above_first and kind == "CUT" and name not in named:
+            raise DeriveError(f"technology LEF keeps cut layer {name} with no via on it")
 
 
 def derive_lef(text):
@@ -65,8 +90,8 @@ def derive_lef(text):
     dropped = [False] * len(lines)
     for kind, name, first, last in lef_statements(lines):
         body = "".join(lines[first:last + 1])
-        own = kind == "LAYER" and name in REMOVED
-        uses = re.search(r"^\s*LAYER\s+(" + "|".join(REMOVED) + r")\s*;", body, re.M)
+        own = kind == "LAYER" and name in DROPPED
+        uses = re.search(r"^\s*LAYER\s+(" + "|".join(DROPPED) + r")\s*;", body, re.M)
         if not (own or uses):
             continue
         # The blank lines after a statement go with it
@@ -79,6 +104,7 @@ def derive_lef(text):
     left = [line for line in kept if NAMED.search(line)]
     if left:
         raise DeriveError(f"technology LEF still names a removed layer: {left[0].strip()}")
+    check_vias(kept)
     return "".join(kept)
 
 
@@ -101,12 +127,12 @@ def derive_tcl(text, name):
 # Extraction rules
 # ------------------------------------------------------------------
 
-# The rules index metals by routing level, so the levels above the removed
-# ones move down (Pad becomes level 8).
+# The rules index metals by routing level. M8, M9 and Pad are levels 8 to 10
+# of the kit, so M1 to M7 keep their numbers and only LayerCount changes.
 def level_map(kit_layers):
     mapping, shift = {0: 0}, 0
     for level, name in enumerate(kit_layers, start=1):
-        if name in REMOVED:
+        if name in DROPPED:
             mapping[level] = None
             shift += 1
         else:
@@ -153,10 +179,15 @@ def derive(kit, out):
         raise DeriveError(f"no technology LEF at {kit / TECH_LEF}")
 
     kit_lef = (kit / TECH_LEF).read_text()
-    kit_layers = routing_layers(kit_lef.splitlines(keepends=True))
+    kit_lines = kit_lef.splitlines(keepends=True)
+    kit_layers = routing_layers(kit_lines)
     missing = [name for name in REMOVED if name.startswith("M") and name not in kit_layers]
     if missing:
         raise DeriveError(f"the kit has no routing layer {', '.join(missing)}")
+    order = list(layer_types(kit_lines))
+    above = order[order.index("M9") + 1:]
+    if above != list(ABOVE_M9):
+        raise DeriveError(f"the kit has {', '.join(above) or 'nothing'} above M9, not {', '.join(ABOVE_M9)}")
 
     derived = {TECH_LEF: derive_lef(kit_lef),
                RCX_RULES: derive_rcx((kit / RCX_RULES).read_text(), kit_layers)}
@@ -187,7 +218,8 @@ def derive(kit, out):
 
 def main():
     flow_home = os.environ.get("FLOW_HOME")
-    parser = argparse.ArgumentParser(description="Copy the ASAP7 platform without M8, M9, V7 and V8.")
+    parser = argparse.ArgumentParser(description="Copy the ASAP7 platform without M8, M9, V7 and V8, "
+                                                 "and without V9 and Pad, which stand on M9.")
     parser.add_argument("--kit", default=flow_home and f"{flow_home}/platforms/asap7",
                         help="installed platform (default: $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--out", default="build/platform/asap7_m7", help="folder of the copy")

@@ -14,19 +14,20 @@ import tempfile
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-REMOVED = ("M8", "M9", "V7", "V8")
+# The cost-down stack's layers, and V9 and Pad, which stand on M9
+REMOVED = ("M8", "M9", "V7", "V8", "V9", "Pad")
 NAMED = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 RCX_RULES = "rcx_patterns.rules"
 
 # What the derivation must take out, written out in full
-GONE_FROM_LEF = {"LAYER V7", "LAYER M8", "LAYER V8", "LAYER M9",
+GONE_FROM_LEF = {"LAYER V7", "LAYER M8", "LAYER V8", "LAYER M9", "LAYER V9", "LAYER Pad",
                  "VIA VIA78", "VIA VIA89", "VIA VIA9Pad",
                  "VIARULE M8_M7", "VIARULE M9_M8", "VIARULE Pad_M9"}
-GONE_FROM_TCL = {"openRoad/make_tracks.tcl": ["M9", "M8"], "setRC.tcl": ["V7", "V8"]}
-RCX_LEVELS = {0: 0, 1: 1, 2: 2, 3: 3, 4: 4, 5: 5, 6: 6, 7: 7, 8: None, 9: None, 10: 8}
-RCX_LAYER_COUNT = 8
+GONE_FROM_TCL = {"openRoad/make_tracks.tcl": ["Pad", "M9", "M8"], "setRC.tcl": ["V7", "V8"]}
+RCX_LEVELS = {0: 0, 1: 1, 2: 2, 3: 3, 4: 4, 5: 5, 6: 6, 7: 7, 8: None, 9: None, 10: None}
+RCX_LAYER_COUNT = 7
 DERIVED = {TECH_LEF, RCX_RULES, *GONE_FROM_TCL}
 
 
@@ -202,18 +203,30 @@ write_spef {spef}
 """
 
 
-def probe_def():
-    lines = ["VERSION 5.8 ;", "DESIGN probe ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 20000 ) ;"]
+def wire(layer, horizontal, offset, start, end):
+    ends = f"( {start} {offset} ) ( {end} {offset} )" if horizontal else f"( {offset} {start} ) ( {offset} {end} )"
+    return f"{layer} {ends}"
+
+
+def probe_nets():
     nets = []
     for net in range(6):
-        wires = []
-        for layer, (horizontal, pitch) in PROBE_LAYERS.items():
-            offset = 2000 + net * pitch * 2
-            ends = f"( 2000 {offset} ) ( 18000 {offset} )" if horizontal else f"( {offset} 2000 ) ( {offset} 18000 )"
-            wires.append(f"{layer} {ends}")
+        wires = [wire(layer, horizontal, 2000 + net * pitch * 2, 2000, 18000)
+                 for layer, (horizontal, pitch) in PROBE_LAYERS.items()]
         nets.append(f"- n{net}\n  + ROUTED " + "\n  NEW ".join(wires) + " ;")
+    return nets
+
+
+def layout_def(nets, grid=False):
+    lines = ["VERSION 5.8 ;", "DESIGN probe ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 20000 ) ;"]
+    if grid:
+        lines += ["GCELLGRID X 0 DO 11 STEP 2000 ;", "GCELLGRID Y 0 DO 11 STEP 2000 ;"]
     lines += [f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN"]
     return "\n".join(lines) + "\n"
+
+
+def probe_def():
+    return layout_def(probe_nets())
 
 
 def extract(folder, name, lef, rules):
@@ -246,6 +259,86 @@ def check_extraction(kit, copy, folder):
 
 
 # ------------------------------------------------------------------
+# Router's checker on the probe
+# ------------------------------------------------------------------
+
+# The probe gets a via stack from M1 to M7, and on every layer one short wire
+# a quarter pitch too close to n5. The kit's technology must then give one
+# spacing marker per layer, so agreeing with it is more than two empty reports.
+VIA_STACK = """- stack
+  + ROUTED M1 ( 10000 9000 ) ( 10000 10000 ) VIA12
+  NEW M2 ( 9000 10000 ) ( 10000 10000 ) VIA23
+  NEW M3 ( 10000 9000 ) ( 10000 10000 ) VIA34
+  NEW M4 ( 9000 10000 ) ( 10000 10000 ) VIA45
+  NEW M5 ( 10000 9000 ) ( 10000 10000 ) VIA56
+  NEW M6 ( 9000 10000 ) ( 10000 10000 ) VIA67
+  NEW M7 ( 10000 10000 ) ( 10000 11000 ) ;"""
+
+
+def router_probe_def():
+    near = []
+    for layer, (horizontal, pitch) in PROBE_LAYERS.items():
+        offset = 2000 + 5 * pitch * 2 + pitch * 3 // 4
+        near.append(f"- near_{layer}\n  + ROUTED {wire(layer, horizontal, offset, 4000, 6000)} ;")
+    return layout_def(probe_nets() + near + [VIA_STACK], grid=True)
+
+
+CHECK_SCRIPT = """
+read_lef {platform}/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob {platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {{ read_lef $lef }}
+read_lef {platform}/lef/fakeram_256x64.lef
+read_lef {platform}/lef/fakeram_256x128.lef
+read_def {probe}
+drt::check_drc -output_file {report} -marker_name probe
+puts "MARKERS [[[ord::get_db_block] findMarkerCategory probe] getMarkerCount]"
+"""
+
+MARKER = re.compile(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = (.+) on Layer (\S+)")
+
+
+def router_check(platform, folder, name):
+    """Markers of the router's checker on the probe, or a problem."""
+    folder.mkdir(parents=True, exist_ok=True)
+    probe = folder / "router_probe.def"
+    if not probe.exists():
+        probe.write_text(router_probe_def())
+    report = folder / f"drc_{name}.rpt"
+    report.unlink(missing_ok=True)
+    script = folder / f"drc_{name}.tcl"
+    script.write_text(CHECK_SCRIPT.format(platform=platform, probe=probe, report=report))
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=300)
+    log = result.stdout + result.stderr
+    errors = re.findall(r"(?m)^.*\[ERROR.*$", log)
+    count = re.search(r"(?m)^MARKERS (\d+)$", log)
+    if result.returncode != 0 or errors or not count:
+        return None, f"router's checker on {name} exited {result.returncode}: {(errors or [log.strip()[-300:]])[0]}"
+    markers = sorted(MARKER.findall(report.read_text())) if report.exists() else []
+    if len(markers) != int(count.group(1)):
+        return None, f"router's checker on {name}: {count.group(1)} markers, {len(markers)} read from {report.name}"
+    return markers, None
+
+
+def check_router(kit, copy, folder):
+    """The router's checker must accept the copy and mark the probe exactly as on the kit."""
+    kit_markers, problem = router_check(kit, folder, "kit")
+    if problem:
+        return [problem]
+    marked = {layer for kind, sources, box, layer in kit_markers if kind == "Metal Spacing" and "near_" in sources}
+    if marked != set(PROBE_LAYERS):
+        return [f"router's checker on kit marks the close wires on {sorted(marked)}, not on {sorted(PROBE_LAYERS)}"]
+    copy_markers, problem = router_check(copy, folder, "copy")
+    if problem:
+        return [problem]
+    if copy_markers != kit_markers:
+        extra = [marker for marker in copy_markers if marker not in kit_markers]
+        missing = [marker for marker in kit_markers if marker not in copy_markers]
+        return [f"router's checker gives {len(copy_markers)} markers on the copy, {len(kit_markers)} on the kit; "
+                f"first extra {extra[:1]}, first missing {missing[:1]}"]
+    return []
+
+
+# ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
 
@@ -255,6 +348,25 @@ def damage_keep_v7(copy, kit):
     v7 = re.search(r"(?ms)^LAYER V7$.*?^END V7\n", (kit / TECH_LEF).read_text()).group()
     text = lef.read_text().replace("END M7\n\n", "END M7\n\n" + v7 + "\n", 1)
     lef.write_text(text)
+
+
+def damage_keep_pad(copy, kit):
+    """Put V9 and Pad back above M7, as a copy that removes only M8, M9, V7 and V8 has them."""
+    lef = copy / TECH_LEF
+    above = re.search(r"(?ms)^LAYER V9$.*?^END Pad\n", (kit / TECH_LEF).read_text()).group()
+    text = lef.read_text().replace("END M7\n\n", "END M7\n\n" + above + "\n", 1)
+    lef.write_text(text)
+
+
+def kit_without_via67(kit, folder):
+    """A kit whose technology LEF lacks VIA67, so that V6 keeps no via."""
+    (folder / "lef").mkdir(parents=True)
+    lef = (kit / TECH_LEF).read_text()
+    lef = re.sub(r"(?ms)^VIA VIA67 .*?^END VIA67\n\n", "", lef, count=1)
+    (folder / TECH_LEF).write_text(lef)
+    for name in ("rcx_patterns.rules", "setRC.tcl", "openRoad"):
+        (folder / name).symlink_to(kit / name)
+    return folder
 
 
 def damage_other_line(copy, kit):
@@ -279,6 +391,11 @@ def main():
 
     results = []
 
+    def record_rejected(name, faults, kit_side):
+        # A run that fails on the kit proves nothing about the damaged copy
+        on_kit = [fault for fault in faults if fault.startswith(kit_side)]
+        record(name, on_kit or faults, expect_faults=not on_kit)
+
     def record(name, faults, expect_faults=False):
         passed = bool(faults) == expect_faults
         results.append(passed)
@@ -299,12 +416,31 @@ def main():
             record("derived copy against the kit", compare(kit, copy))
             record("openroad reads the derived technology with the cells", check_openroad(kit, copy, scratch))
             record("derived LEF and rules extract the probe as the kit does", check_extraction(kit, copy, scratch))
+            record("router's checker takes the derived LEF and marks the probe as on the kit",
+                   check_router(kit, copy, scratch / "router"))
 
-            for name, damage in (("copy with V7 left in", damage_keep_v7), ("copy with an unrelated line changed", damage_other_line)):
+            # The router's checker skips a cut layer with no routing layer above
+            # it, so only the comparison catches a V7 left on top of M7
+            damages = (("copy with V7 left in", damage_keep_v7, False),
+                       ("copy with V9 and Pad left above M7", damage_keep_pad, True),
+                       ("copy with an unrelated line changed", damage_other_line, False))
+            for name, damage, routed in damages:
                 bad = scratch / name.replace(" ", "_")
                 shutil.copytree(copy, bad, symlinks=True)
                 damage(bad, kit)
                 record(f"{name} is rejected", compare(kit, bad), expect_faults=True)
+                if routed:
+                    record_rejected(f"router's checker rejects the {name}",
+                                    check_router(kit, bad, scratch / f"router_{bad.name}"), "router's checker on kit")
+
+            no_via = kit_without_via67(kit, scratch / "kit_without_via67")
+            run = subprocess.run([sys.executable, str(HERE / "derive_stack.py"), "--kit", str(no_via),
+                                  "--out", str(scratch / "from_kit_without_via67")], capture_output=True, text=True)
+            refused = run.returncode == 1 and "cut layer V6 with no via" in run.stderr
+            record("derivation refuses a kit whose V6 has no via",
+                   [] if refused else [f"exit {run.returncode}: {(run.stderr or run.stdout).strip()}"])
+            if refused:
+                print(f"    {run.stderr.strip()}")
 
             # The kit's rules index M8 and M9 at levels 8 and 9, so beside the
             # derived LEF they must give other parasitics
@@ -312,11 +448,14 @@ def main():
             shutil.copytree(copy, kept_rules, symlinks=True)
             shutil.copy(kit / RCX_RULES, kept_rules / RCX_RULES)
             record("copy with the kit's extraction rules is rejected", compare(kit, kept_rules), expect_faults=True)
-            record("probe extraction with the kit's rules is rejected",
-                   check_extraction(kit, kept_rules, scratch / "kit_rules"), expect_faults=True)
+            record_rejected("probe extraction with the kit's rules is rejected",
+                            check_extraction(kit, kept_rules, scratch / "kit_rules"), "extraction kit")
 
         if args.copy:
-            record(f"{args.copy} against the kit", compare(kit, Path(args.copy)))
+            given = Path(args.copy)
+            record(f"{args.copy} against the kit", compare(kit, given))
+            record(f"router's checker on {args.copy}", check_router(kit, given, scratch / "router_given"))
+            record(f"{args.copy} extracts the probe as the kit does", check_extraction(kit, given, scratch / "given"))
 
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1
