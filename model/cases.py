@@ -519,6 +519,34 @@ def checkpoint_every_id(w):
         raise CaseError("checkpoint_every_id names %d of 32 IDs" % len(named))
 
 
+def checkpoint_named_twice(w):
+    """A block kept by one redirect is named again by a second one, whose
+    restore must still use the pointer saved when the block was predicted."""
+    w.case("checkpoint_named_twice")
+    w.update(block(2, 3), CALL, block(16))
+    w.update(block(16, 2), CALL, block(30))
+    w.update(block(16, 5), RETURN, block(97))
+    w.update(block(30, 1), CALL, block(44))
+    w.update(block(60, 0), RETURN, block(98))
+    w.update(block(70, 0), CALL, block(80))
+    w.update(block(80, 4), CALL, block(90))
+    w.wait(DRAIN_CYCLES)
+    named = set()
+    for iteration in range(36):
+        w.redirect_to(block(2))
+        blocks = w.expect(4 + iteration % 5)
+        kept = blocks[1]
+        named.add(kept.id)
+        value = return_address(block(16), 2)
+        w.redirect(kept.id, block(70), ACTION_PUSH, value)
+        w.expect(2 + iteration % 3)
+        w.redirect(kept.id, block(60), ACTION_PUSH, value)
+        w.expect(3)
+        w.retire_older()
+    if len(named) != 32:
+        raise CaseError("checkpoint_named_twice names %d of 32 IDs" % len(named))
+
+
 def retire_stack_bits(w, name, swap):
     """Fills the retire-side stack before the first redirect with words of
     alternating bit patterns, then pops them all through a full restore."""
@@ -556,6 +584,7 @@ GROUPS = {
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
               full_restore_oldest, return_empty_stack, checkpoint_every_id,
+              checkpoint_named_twice,
               lambda w: retire_stack_bits(w, "retire_stack_bits", 0),
               lambda w: retire_stack_bits(w, "retire_stack_bits_swapped", 1)],
 }
