@@ -1298,19 +1298,26 @@ module btb_tb;
   // Streaming helpers
   // ----------------------------------------------------------------
 
-  update_t feed [$];
-  int      retire_lag;
-  longint  updates_accepted;
+  update_t     feed [$];
+  int          retire_lag;
+  longint      updates_accepted;
+  bit          retire_pushes_only;
+  logic [45:0] retire_mask;
 
   // One cycle of a fetch unit that keeps retire_lag blocks in flight and
-  // offers the next update of feed in every cycle.
+  // offers the next update of feed in every cycle. A pushed return address
+  // retires XORed with retire_mask, so the retire-side stack can be made to
+  // differ from the speculative one.
   task automatic stream_cycle();
     if (!update_pending && feed.size() > 0) begin
       update_request = feed.pop_front();
       update_pending = 1'b1;
     end
-    if (!retire_pending && !redirect_pending && flight.size() > retire_lag) begin
+    if (!retire_pending && !redirect_pending && flight.size() > retire_lag
+        && (!retire_pushes_only || flight[0].action == ACTION_PUSH)) begin
       retire_request = flight[0];
+      if (retire_request.action[0])
+        retire_request.value ^= retire_mask;
       retire_pending = 1'b1;
       retire_same_edge = 1'b0;
     end
@@ -1874,6 +1881,111 @@ module btb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Deep return stacks
+  // ----------------------------------------------------------------
+
+  // Return addresses of the deep call chain: every bit is flipped between
+  // the two polarities, and bits [11:3] give each level its own set.
+  localparam logic [21:0] DEEP_REGION = 22'h25_A5C3;
+  localparam logic [45:0] DEEP_MASK   = 46'h1E1_E1E1_E000;
+  localparam int          DEEP_SPARE  = 60;
+
+  function automatic logic [45:0] deep_value(int level, bit polarity);
+    logic [45:0] value;
+    value[45:24] = DEEP_REGION;
+    value[23:12] = 12'(level * 'h9E3 + 'h5A7);
+    value[11:3]  = 9'(level * 37 + 11);
+    value[2:0]   = 3'(level * 3 + 1);
+    return polarity ? ~value : value;
+  endfunction
+
+  function automatic logic [45:0] deep_block(int level, bit polarity);
+    logic [45:0] call;
+    call = deep_value(level, polarity) - 46'd1;
+    return {call[45:3], 3'b000};
+  endfunction
+
+  // Level k calls from deep_value(k) - 1 into the block of level k + 1 and
+  // returns at deep_value(k); the same address XOR DEEP_MASK also returns,
+  // for the chain that a full restore brings back from the retire side.
+  task automatic load_deep_program(int levels, bit polarity);
+    logic [45:0] value;
+    logic [45:0] spare;
+    logic [45:0] next;
+    logic [45:0] places [$];
+    logic [29:0] tags [$];
+    spare = deep_block(DEEP_SPARE, polarity);
+    for (int level = 0; level < levels; level++) begin
+      value = deep_value(level, polarity);
+      next = level + 1 < levels ? deep_block(level + 1, polarity) : spare;
+      send_update(branch(value - 46'd1, KIND_CALL, next, 1'b1));
+      send_update(branch(value, KIND_RETURN, spare + 46'h10, 1'b1));
+      send_update(branch(value ^ DEEP_MASK, KIND_RETURN, (spare ^ DEEP_MASK) + 46'h10, 1'b1));
+      places.push_back(value - 46'd1);
+      places.push_back(value);
+      places.push_back(value ^ DEEP_MASK);
+    end
+    send_update(branch(spare, KIND_RETURN, spare + 46'h10, 1'b1));
+    send_update(branch(spare + 46'h8, KIND_RETURN, spare + 46'h10, 1'b1));
+    places.push_back(spare);
+    places.push_back(spare + 46'h8);
+
+    // no set may need more than its four ways
+    foreach (places[index]) begin
+      tags.delete();
+      foreach (places[other])
+        if (row_index(places[other]) == row_index(places[index])
+            && !(tag_of(places[other]) inside {tags}))
+          tags.push_back(tag_of(places[other]));
+      if (tags.size() > 4)
+        fail($sformatf("bench error: deep program needs %0d ways at %h", tags.size(), places[index]));
+    end
+    wait_cycles(QUEUE_ENTRIES * UPDATE_CYCLES);
+  endtask
+
+  // First the speculative stack alone holds the chain while its returns
+  // read every level back; then the retire-side copy, which differs in every
+  // entry, is loaded by a full restore and read back to the bottom. Chains
+  // of 40 and 41 levels let every entry be read from the array.
+  task automatic test_deep_stack();
+    logic [45:0] spare;
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    retire_mask = DEEP_MASK;
+    for (int round = 0; round < 8; round++) begin
+      int  levels;
+      bit  polarity;
+      bit  restore;
+      polarity = round[0];
+      levels = DEPTH_MAX + int'(round[1]);
+      restore = round[2];
+      spare = deep_block(DEEP_SPARE, polarity);
+      $display("deep stack: %0d levels, polarity %0d, %s", levels, polarity,
+               restore ? "full restore" : "speculative");
+      start_after_reset();
+      load_deep_program(levels, polarity);
+
+      retire_pushes_only = restore;
+      retire_lag = restore ? 4 : 20;
+      send_redirect(5'd0, deep_block(0, polarity), ACTION_NONE, '0, 1'b1);
+      if (!restore) begin
+        stream_until(consumed + 2 * levels + 6, "deep returns");
+      end else begin
+        stream_until(consumed + levels + 2, "deep calls");
+        while (flight.size() == 0 || flight[0].action == ACTION_PUSH || retire_pending)
+          stream_cycle();
+        send_redirect(flight[0].id, spare + 46'h8, flight[0].action, flight[0].value, 1'b0);
+        retire_pushes_only = 1'b0;
+        retire_lag = 20;
+        stream_until(consumed + levels + 6, "restored returns");
+      end
+    end
+    retire_mask = '0;
+    retire_pushes_only = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
   // Directed cases from the model
   // ----------------------------------------------------------------
 
@@ -2043,6 +2155,8 @@ module btb_tb;
     last_consumed = '0;
     resolve_percent = 100;
     retire_lag = 8;
+    retire_pushes_only = 1'b0;
+    retire_mask = '0;
     updates_accepted = 0;
     update_percent = 0;
     redirect_permille = 0;
@@ -2088,7 +2202,10 @@ module btb_tb;
       "epoch":    test_epoch();
       "update":   test_update();
       "directed": run_case_file("tests/cases/directed.txt");
-      "stack":    run_case_file("tests/cases/stack.txt");
+      "stack": begin
+        run_case_file("tests/cases/stack.txt");
+        test_deep_stack();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
