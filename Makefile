@@ -110,7 +110,7 @@ $(B)/synth.v: $(B)/synth.inputs
 floorplan: $(B)/1_floorplan.odb
 
 $(B)/floorplan.inputs: $(B)/synth.v $(SETTINGS)/floorplan.tcl flow/floorplan.py flow/read_settings.py $(MACRO_LEFS) \
-                       flow/floorplan.tcl flow/load.tcl FORCE
+                       $(TECH_LEF) $(CELL_LEFS) flow/floorplan.tcl flow/load.tcl FORCE
 	$(call stamp,$(MACRO_LEFS))
 
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
@@ -209,6 +209,8 @@ $(B)/groute.inputs: $(B)/6_cts.odb $(FUNC_SDC) flow/global_route.tcl flow/report
 
 $(B)/7_groute.odb: $(B)/groute.inputs
 	$(call run_stage,7_groute,$(PNR_RUN) flow/global_route.tcl)
+	@$(PNR_CONGESTION) $(LOG_DIR)/7_groute.log > $(REPORT_DIR)/7_groute_usage.rpt
+	@grep -E '^Total|wirelength' $(REPORT_DIR)/7_groute_usage.rpt | tail -2
 	@head -4 $(REPORT_DIR)/7_groute_timing.rpt
 
 route: $(B)/8_route.odb
@@ -266,13 +268,15 @@ $(B)/final.gds: $(B)/final.odb flow/gds.py
 # Pictures
 # ------------------------------------------------------------------
 
+# The picture tool drew no standard cell at 0.3 um a pixel, so the placed
+# view is drawn at 0.25
 PICTURE_TOOL    = openroad -exit -no_init -no_splash
 
 pictures: $(B)/placed.png $(B)/routed.png
 
 $(B)/placed.png: $(B)/5_place.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/5_place.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
-	    PICTURE_RESOLUTION=0.3 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/placed_picture.log 2>&1
+	    PICTURE_RESOLUTION=0.25 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/placed_picture.log 2>&1
 
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
