@@ -339,6 +339,35 @@ def stack_enable(w):
     w.expect(3)
 
 
+def stack_disabled_nonempty(w):
+    """Returns and tail calls with the stack disabled while it holds an entry
+    use their slot targets, and the entry is still there once it is enabled."""
+    w.case("stack_disabled_nonempty")
+    w.update(block(4, 1), CALL, block(30))
+    w.update(block(30, 2), RETURN, block(50))
+    w.update(block(30, 5), TAIL_CALL, block(52))
+    w.update(block(56, 3), CALL, block(60))
+    w.wait(DRAIN_CYCLES)
+    w.redirect_to(block(4))
+    w.expect(1)
+    w.retire()
+    w.config(CONFIG_BTB)
+    w.wait(DRAIN_CYCLES)
+    w.redirect_to(block(30))
+    w.expect(2)
+    w.redirect_to(block(30, 3))
+    w.expect(2)
+    w.redirect_to(block(56))
+    w.expect(2)
+    w.retire_older()
+    w.config(CONFIG_BTB | CONFIG_STACK)
+    w.wait(DRAIN_CYCLES)
+    w.redirect_to(block(30))
+    w.expect(2)
+    w.redirect_to(block(30, 3))
+    w.expect(2)
+
+
 def invalidation_walk(w):
     w.case("invalidation_walk")
     w.update(block(24, 2), JUMP, block(44))
@@ -579,7 +608,8 @@ def return_empty_stack(w):
 
 GROUPS = {
     "directed": [conditional_counter, far_target_drop, update_hit_rule, slot_insert_remove,
-                 victim_choice, btb_enable, stack_enable, invalidation_walk,
+                 victim_choice, btb_enable, stack_enable, stack_disabled_nonempty,
+                 invalidation_walk,
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
