@@ -1565,6 +1565,33 @@ module btb_tb;
       fail($sformatf("first prediction after reset %0d cycles after its redirect", last_consume_edge - accepted));
   endtask
 
+  // One-cycle resets while the update queue is full: the internal reset
+  // reaches the queue only at the release edge, at which update_ready must
+  // already rise.
+  task automatic test_reset_queue();
+    fetch_budget = -1;
+    fetch_percent = 100;
+    resolve_percent = 100;
+    retire_lag = 8;
+    start_after_reset();
+    for (int round = 0; round < 3; round++) begin
+      int length;
+      length = round == 2 ? 2 : 1;
+      send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
+      while (update_ready === 1'b1) begin
+        if (!update_pending) begin
+          update_request = harmless_update();
+          update_pending = 1'b1;
+        end
+        stream_cycle();
+      end
+      $display("reset of %0d cycles with the update queue full", length);
+      reset_in_traffic(length, SEQUENTIAL_BASE + 46'h100);
+      wait_cycles(WALK_WAIT);
+      settle_requests();
+    end
+  endtask
+
   task automatic test_reset();
     logic [45:0] return_block;
     fetch_budget = -1;
@@ -2198,6 +2225,7 @@ module btb_tb;
       "workload": test_workload();
       "random":   test_random();
       "reset":    test_reset();
+      "reset_queue": test_reset_queue();
       "ids":      test_ids();
       "epoch":    test_epoch();
       "update":   test_update();

@@ -5,6 +5,8 @@
 #
 # Usage: tb/run_bench.sh [PLUSARGS ...]
 # With no arguments every run below is made. Outputs go to build/tb/.
+# The reset_queue run fails on the RTL as it stands: update_ready stays low
+# in the first cycle after a one-cycle reset taken with the update queue full.
 
 set -euo pipefail
 
@@ -19,6 +21,7 @@ runs=(
   "+test=directed"
   "+test=stack"
   "+test=reset"
+  "+test=reset_queue"
   "+test=ids"
   "+test=epoch"
   "+test=update"
