@@ -296,6 +296,26 @@ def victim_choice(w):
         w.retire_older()
 
 
+def victim_rotation(w):
+    """A fixed pseudo-random run of allocations and slot updates over twelve
+    blocks of one set, probed every few steps, so that the not-recently-used
+    bits of every way are set and cleared in each way of the update rule."""
+    w.case("victim_rotation")
+    copies = 12
+    state = 14
+    for step in range(48):
+        state = (state * 1103515245 + 12345) % (1 << 31)
+        copy = (state >> 16) % copies
+        offset = (state >> 8) % 4
+        w.update(alias(14, copy, 3), JUMP, alias(14, copy) + 0x300 + 8 * offset)
+        if step % 4 == 3:
+            w.wait(DRAIN_CYCLES)
+            for probe in range(copies):
+                w.redirect_to(alias(14, probe))
+                w.expect(1)
+            w.retire_older()
+
+
 def btb_enable(w):
     w.case("btb_enable")
     w.update(block(20, 4), JUMP, block(40))
@@ -608,7 +628,7 @@ def return_empty_stack(w):
 
 GROUPS = {
     "directed": [conditional_counter, far_target_drop, update_hit_rule, slot_insert_remove,
-                 victim_choice, btb_enable, stack_enable, stack_disabled_nonempty,
+                 victim_choice, victim_rotation, btb_enable, stack_enable, stack_disabled_nonempty,
                  invalidation_walk,
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
