@@ -604,7 +604,11 @@ module btb_tb;
       issue_second = issue_first && !squash;
       issue_first = start;
     end
-    issue_flight = flight.size() + issue_entries.size() - int'(issue_old) + int'(retire_freed && !take_redirect);
+
+    // A retire is registered at the port, so its ID counts as free one edge
+    // after it is accepted; at a redirect edge it is applied first.
+    issue_flight = flight.size() + issue_entries.size() - int'(issue_old)
+                   + int'(retire_freed && !take_redirect);
     if (trace)
       $display("  issue: start %b stages %b%b queued %0d old %b flight %0d synced %b", start, issue_first,
                issue_second, issue_entries.size(), issue_old, issue_flight, issue_synced);
@@ -1569,6 +1573,7 @@ module btb_tb;
   // reaches the queue only at the release edge, at which update_ready must
   // already rise.
   task automatic test_reset_queue();
+    int waited;
     fetch_budget = -1;
     fetch_percent = 100;
     resolve_percent = 100;
@@ -1578,13 +1583,17 @@ module btb_tb;
       int length;
       length = round == 2 ? 2 : 1;
       send_redirect(5'd0, SEQUENTIAL_BASE, ACTION_NONE, '0, 1'b1);
-      while (update_ready === 1'b1) begin
+      waited = 0;
+      while (update_ready === 1'b1 && waited < 500) begin
         if (!update_pending) begin
           update_request = harmless_update();
           update_pending = 1'b1;
         end
         stream_cycle();
+        waited++;
       end
+      if (update_ready === 1'b1)
+        fail("update queue not full after 500 cycles of updates");
       $display("reset of %0d cycles with the update queue full", length);
       reset_in_traffic(length, SEQUENTIAL_BASE + 46'h100);
       wait_cycles(WALK_WAIT);
