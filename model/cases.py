@@ -278,6 +278,38 @@ def slot_insert_remove(w):
     probe(0, 2)
 
 
+def slot_select_ways(w):
+    """Every way of both banks, with a not-taken conditional in slot 0 and
+    slot 1 first empty, then a jump, probed from offsets before, between
+    and after the two slots."""
+    w.case("slot_select_ways")
+    for number in (18, 19):
+        for copy in range(4):
+            w.update(alias(number, copy, copy), CONDITIONAL, alias(number, copy) + 0x200)
+            w.update(alias(number, copy, copy), CONDITIONAL, alias(number, copy) + 0x200, taken=False)
+    w.wait(DRAIN_CYCLES)
+
+    def probe(*starts):
+        for number in (18, 19):
+            for copy in range(4):
+                for start in starts:
+                    w.redirect_to(alias(number, copy, start(copy)))
+                    w.expect(1)
+                w.retire_older()
+
+    probe(lambda copy: 0)
+    for number in (18, 19):
+        for copy in range(4):
+            w.update(alias(number, copy, copy + 2), JUMP, alias(number, copy) + 0x280)
+    w.wait(DRAIN_CYCLES)
+    probe(lambda copy: 0, lambda copy: copy + 1, lambda copy: copy + 3)
+    for number in (18, 19):
+        for copy in range(4):
+            w.update(alias(number, copy, copy), CONDITIONAL, alias(number, copy) + 0x200)
+    w.wait(DRAIN_CYCLES)
+    probe(lambda copy: 0, lambda copy: copy + 1)
+
+
 def victim_choice(w):
     w.case("victim_choice")
     for copy in range(4):
@@ -628,7 +660,7 @@ def return_empty_stack(w):
 
 GROUPS = {
     "directed": [conditional_counter, far_target_drop, update_hit_rule, slot_insert_remove,
-                 victim_choice, victim_rotation, btb_enable, stack_enable, stack_disabled_nonempty,
+                 slot_select_ways, victim_choice, victim_rotation, btb_enable, stack_enable, stack_disabled_nonempty,
                  invalidation_walk,
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
