@@ -1,0 +1,14 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+2026-12-20-clock-tree,ef16ff8+,cts,25.9,0,2.6,,,,,own trunk with tap and gated nets as -clk_nets: skew 191.9 ps slow; hold repair stopped at 4467 buffers
+2026-12-20-clock-tree,ef16ff8+,cts,171.0,0,9.8,,,,,one tree from the clock pin; macros fed from level 1 arrive up to 28.9 ps after the mean
+2026-12-20-first-route,ef16ff8+,groute,161.0,0,6.2,0,,,,first global route
+2026-12-20-first-route,ef16ff8+,route,141.4,0,1.1,0,4,,,4 M4 spacing violations at abutting slot macros; 379524 fill cells; trunk rule written as taper
+2026-12-20-back-end,17ba40b,place,90.0,0,12.5,,,12076,18958,ideal clocks; hold at the slow corner only
+2026-12-20-back-end,17ba40b,cts,119.8,0,5.8,,,,21647,skew with derates 58.8 ps slow; 2348 hold buffers
+2026-12-20-back-end,17ba40b,groute,103.2,0,5.5,0,,12413,22516,860 hold buffers
+2026-12-20-back-end,17ba40b,route,110.0,0,5.3,0,0,12413,22516,54729 fill and decap cells
+2026-12-20-back-end,17ba40b,eco,110.0,0,8.2,0,0,12481,23419,903 hold buffers padded; skew with derates 73.3 ps slow
+2026-12-20-signoff-timing,17ba40b,signoff,121.2,0,7.6,,,,,slack electrical clocks PASS; clock skew 17.6 ps; port skew 8.9 ps
+2026-12-20-signoff,17ba40b,signoff,121.2,0,7.6,,,,,whole run FAIL: instance and net names shared (rtl equiv gatesim power ir parasitics); routing check stops on V9 without vias; drc lvs slack clocks PASS
+2026-12-20-signoff,433ebcc,signoff,121.2,0,7.6,,,,,names apart: slack electrical clocks parasitics PASS
+2026-12-20-signoff,899f9fd,signoff,121.2,0,7.6,,0,,,stack without V9 and Pad: routing equiv gatesim power PASS; ir FAIL VDD 9.24% (feed points at x 20 and 300 missing) VSS 5.08%
