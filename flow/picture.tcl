@@ -8,8 +8,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply grid would hide everything below it
-set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+# The supply grid would hide everything below it, and the names add nothing
+# at this scale
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false}]
 if {!$::env(PICTURE_WIRES)} {
     foreach layer [[[ord::get_db] getTech] getLayers] {
         if {[$layer getType] in {ROUTING CUT}} {
