@@ -111,7 +111,10 @@ the VSS drop fell from 34.0 mV to 7.8 (M6), 20.4 (M7), 29.1 (M5) and
 30.9 mV (V4 to V6), so the straps of M6 and M7 carry the drop. Halving
 their resistance together, about what straps over the 25% share limit
 would give, still left 19.6 mV (2.80%), and the share allowed now (about
-1.25 times the present straps) 28.1 mV (4.0%).
+1.25 times the present straps) 28.1 mV (4.0%). Most of the drop is the
+spread of each bump's current out of one 0.544 um strap: with the feed taken
+at nine points on the VSS straps under a 16 um pad at each bump, the same
+hand run gave 18.3 mV (2.62%).
 
 5 Hold buffers
 ==============
