@@ -40,3 +40,5 @@ EQUIV_WALL      = 900
 # ------------------------------------------------------------------
 
 SIM_TOOL        = poppy
+SIM_RUN         = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top
+
