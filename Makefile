@@ -71,7 +71,9 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
-        floorplan-check floorplan-check-bad platform clean FORCE
+        floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
+        signoff-validate signoff-function power-sources own-checks reset-x reset-x-damaged scan-shift-test \
+        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers
 
 all: place
 
@@ -370,10 +372,102 @@ ci-flow:
 	echo "flow: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci: ci-flow
-
 early: $(B)/5_place.odb
-	signoff run signoff/btb.toml --early $(B)/5_place.def
+	signoff run signoff/btb.toml --early $(B)/5_place.def --out build/signoff/early -j $(THREADS)
+
+# ------------------------------------------------------------------
+# Own checks and their seen-to-fail cases
+# ------------------------------------------------------------------
+
+SIM             = env SIM_RUN="$(SIM_RUN)"
+PNR             = env PNR_RUN="$(PNR_RUN)"
+
+stack-test: platform
+	python3 scripts/test_derive_stack.py --copy $(PLATFORM_DIR)
+
+model-test:
+	python3 -m model.selftest
+	python3 -m model.cases --check
+
+checks-test:
+	python3 checks/test_checks.py
+
+signoff-validate:
+	signoff validate signoff/btb.toml
+
+# Bench, coverage and mutants of the RTL
+signoff-function:
+	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# The committed feed points must still match the floorplan
+power-sources: $(B)/1_floorplan.odb
+	python3 scripts/power_sources.py $(B)/1_floorplan.def --out $(B)/power_sources.toml
+	diff $(B)/power_sources.toml signoff/btb.power.toml
+
+own-checks: $(B)/5_place.odb
+	python3 checks/slvt_share.py $(B)/synth.v
+	python3 checks/slvt_share.py $(B)/5_place.def
+	python3 checks/strap_share.py $(B)/5_place.def
+
+reset-x: $(B)/synth.v
+	$(SIM) python3 checks/xprop/reset_x.py --rtl $(RTL_FILES) --ras-depth 24 32 40 --netlist $(B)/synth.v --work $(B)/reset_x
+
+reset-x-damaged:
+	$(SIM) python3 checks/xprop/reset_x.py --damaged --rtl $(RTL_FILES) --ras-depth 40 --work $(B)/reset_x_damaged
+
+scan-shift-test:
+	$(SIM) python3 checks/scan_shift.py --self-test --work $(B)/scan_shift_test
+
+scan-shift: $(B)/scan_chains.json
+	$(SIM) python3 checks/scan_shift.py --netlist $(B)/final.v --chains $(B)/scan_chains.json --work $(B)/scan_shift
+
+scan-shift-damaged: $(B)/scan_chains.json
+	$(SIM) python3 checks/scan_shift.py --damaged --netlist $(B)/final.v --chains $(B)/scan_chains.json --work $(B)/scan_shift_damaged
+
+clock-skew: $(B)/final.odb
+	$(PNR) python3 checks/clock_skew.py --database $(B)/final.odb \
+	    --spef ss=$(B)/final.spef tt=$(B)/final.spef ff=$(B)/final.spef --work $(B)/clock_skew
+
+clock-skew-damaged: $(B)/5_place.odb
+	$(PNR) python3 checks/clock_skew.py --damaged --ideal --database $(B)/5_place.def --work $(B)/clock_skew_damaged
+
+gds-layers: $(B)/final.gds
+	python3 checks/gds_layers.py $(B)/final.gds
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, so one log shows all
+CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function ci-flow early \
+           power-sources own-checks reset-x reset-x-damaged scan-shift-test clock-skew-damaged
+
+ci:
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== ci: $$step"; \
+	    if $(MAKE) --no-print-directory THREADS=8 $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Sign-off of the routed block
+# ------------------------------------------------------------------
+
+# The whole sign-off on the final layout, then the checks it leaves to the
+# project. Outside CI: about half an hour and much memory.
+SIGNOFF_CHECKS = gds-layers scan-shift scan-shift-damaged clock-skew reset-x own-checks floorplan-check
+
+signoff: final
+	@status=0; \
+	signoff run signoff/btb.toml --out build/signoff/btb -j $(THREADS) || status=1; \
+	python3 checks/strap_share.py $(B)/final.def || status=1; \
+	python3 checks/slvt_share.py $(B)/final.def || status=1; \
+	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Cell counts over the return stack depth
