@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import glob
 import re
 import sys
 from pathlib import Path
@@ -15,14 +16,52 @@ LAYER = "M7"
 UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
 DIEAREA = re.compile(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", re.M)
 ROW = re.compile(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;", re.M)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", re.M)
+PLACEMENT = re.compile(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)\b")
+LEF_MACRO = re.compile(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", re.M | re.S)
+LEF_SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", re.M)
+LEF_BLOCK = re.compile(r"^\s*CLASS\s+BLOCK\b", re.M)
+MACRO_LEFS = "build/platform/asap7_m7/lef/fakeram*.lef"
 
 
 class DefError(Exception):
     pass
 
 
-def outline(text):
-    """Die and core boxes in um; the core is the box around the rows."""
+def block_sizes(lef_files):
+    """Width and height in um of every CLASS BLOCK macro in the LEFs."""
+    sizes = {}
+    for path in lef_files:
+        for name, body in LEF_MACRO.findall(Path(path).read_text()):
+            size = LEF_SIZE.search(body)
+            if LEF_BLOCK.search(body) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def placed_blocks(text, sizes, scale):
+    """Boxes in um of the placed blocks of the DEF's COMPONENTS."""
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    boxes = []
+    for name, master, attributes in COMPONENT.findall(section.group(1) if section else ""):
+        place = PLACEMENT.search(attributes)
+        if master not in sizes:
+            # Only a block carries a halo here, so one without a LEF would shrink the core unseen
+            if "HALO" in attributes:
+                raise DefError(f"{name} has a halo but its master {master} is in no LEF given")
+            continue
+        if not place:
+            raise DefError(f"block {name} is not placed")
+        x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
+        width, height = sizes[master]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
+def outline(text, sizes):
+    """Die and core boxes in um; the core is the box around the rows and the placed blocks."""
     units, die = UNITS.search(text), DIEAREA.search(text)
     if not units or not die:
         raise DefError("no UNITS DISTANCE MICRONS or rectangular DIEAREA")
@@ -36,10 +75,13 @@ def outline(text):
     # Rows abut, so the row height is the least spacing between them
     heights = sorted({y for _, y, _, _ in rows})
     height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-    core_box = (min(x for x, _, _, _ in rows) / scale,
-                min(y for _, y, _, _ in rows) / scale,
-                max(x + count * step for x, _, count, step in rows) / scale,
-                (max(y for _, y, _, _ in rows) + height) / scale)
+    boxes = [(x / scale, y / scale, (x + count * step) / scale, (y + height) / scale) for x, y, count, step in rows]
+    boxes += placed_blocks(text, sizes, scale)
+    core_box = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+    if not (die_box[0] <= core_box[0] and die_box[1] <= core_box[1]
+            and core_box[2] <= die_box[2] and core_box[3] <= die_box[3]):
+        raise DefError("rows or blocks reach outside the die")
     return die_box, core_box
 
 
@@ -78,11 +120,13 @@ def fragment(points, source):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the M7 feed points inside the core as a TOML fragment.")
-    parser.add_argument("def_file", help="floorplan DEF, with its rows")
+    parser.add_argument("def_file", help="floorplan DEF, with its rows and placed macros")
+    parser.add_argument("--lef", nargs="+", help=f"LEFs of the macros (default: {MACRO_LEFS})")
     parser.add_argument("--out", help="file to write (default: print)")
     args = parser.parse_args()
     try:
-        die_box, core_box = outline(Path(args.def_file).read_text())
+        lef_files = args.lef or sorted(glob.glob(MACRO_LEFS))
+        die_box, core_box = outline(Path(args.def_file).read_text(), block_sizes(lef_files))
         points = feed_points(die_box, core_box)
         empty = [net for net, found in points.items() if not found]
         if empty:
