@@ -22,21 +22,65 @@ BTB: Specification*.
 2 Views handed over
 ===================
 
-The views that chip integration receives are listed below. They are built
-from a clean checkout and are never kept in the repository. The README says
-which of them the current build produces.
+The views that chip integration receives are built by ``make handoff`` from
+the final database into ``build/btb/handoff/``. They are never kept in the
+repository. Each is rebuilt whenever the final database changes, and the
+target runs the flow first when its inputs have changed. The files are listed
+below.
 
-============================  ==============================================
-View                          Contents
-============================  ==============================================
-GDS                           the routed block, cells as instances, M1 to M7
-LEF abstract                  outline, pins on M5, obstructions on M1 to M7
-Liberty timing model          one file per corner (SS, TT, FF)
-netlist                       the final Verilog netlist with scan stitched
-SPEF                          parasitics of the final layout, per corner
-SDC                           the func and shift constraints
-stack-derivation script       ``scripts/derive_stack.py``
-============================  ==============================================
+=====================================  ==============================================
+File                                   Contents
+=====================================  ==============================================
+``btb.gds``                            the routed block, cells as instances, M1 to M7
+``btb.lef``                            outline, signal pins on M5, supply pins on M7,
+                                       obstructions on M1 to M7
+``btb_SS.lib``                         timing model at PVT_0P63V_100C
+``btb_TT.lib``                         timing model at PVT_0P7V_25C
+``btb_FF.lib``                         timing model at PVT_0P77V_0C
+``btb.v``                              the final netlist with scan stitched, without
+                                       taps and fill
+``btb_SS.spef``, ``_TT``, ``_FF``      parasitics of the final layout, per corner
+``btb_func.sdc``, ``btb_shift.sdc``    the func and shift constraints as committed
+``derive_stack.py``                    the stack-derivation script
+=====================================  ==============================================
+
+Each timing model is written in a run of its own with only that corner's cell
+libraries loaded, because with several corners loaded the fast model would
+carry the slow clock-to-output and hide hold misses at the top. The run
+extracts the corner's parasitics with the derived stack's rules, propagates
+the built clock tree, and reads a copy of the func constraints without the
+``set_driving_cell`` lines, since the driving cell of the clock port would
+otherwise be counted into every arc. The models therefore describe func mode
+only, and ``scan_en``, which that mode holds at 0, has no arcs. The model
+writer gives no operating conditions, so the group of the kit's cell
+libraries for the corner is copied into each model under the kit's name.
+
+The SRAM macros have only a typical Liberty view, which serves all three
+corners with the 10% derate of the constraints, so the macro arcs in every
+model are estimates. The derived rules hold one process model, so the three
+SPEF files carry the same parasitics apart from rounding. The GDS holds the
+ten SRAM instances as empty cells named ``fakeram_256x64`` and
+``fakeram_256x128``, which the memory layouts fill at chip assembly. The SDC
+files source the sign-off command's helper for the port budgets against the
+mean register clock arrival (section 4).
+
+``checks/handoff_check.py`` runs at the end of ``make handoff`` and fails the
+target on any of the following:
+
+* the LEF size differs from the die of the final DEF,
+* the LEF signal pins are not exactly the netlist's ports with the same
+  directions, on M5, the ``fetch_`` pins on the north edge and the rest on
+  the south edge,
+* a layer above M7 is named in the LEF or a SPEF, or M1 to M7 lack an
+  obstruction,
+* a Liberty model lacks the kit's operating conditions for its corner
+  (0.63 V, 0.7 V and 0.77 V), a port as a pin, a setup and hold arc on an
+  input that reaches a register, or a clock-to-output arc,
+* the clock insertion delay and the mean clock-to-output delay do not fall
+  from SS to TT to FF.
+
+``make handoff-check-damaged`` runs the check on damaged copies of the views
+with eleven planted faults and passes only when every fault is named.
 
 The derived technology is made at build time from the installed kit:
 
