@@ -459,7 +459,7 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = gds-layers scan-shift scan-shift-damaged clock-skew reset-x own-checks floorplan-check
+SIGNOFF_CHECKS = handoff handoff-check-damaged gds-layers scan-shift scan-shift-damaged clock-skew reset-x own-checks floorplan-check
 
 signoff: final
 	@status=0; \
@@ -487,3 +487,5 @@ synth-counts:
 
 clean:
 	rm -rf $(B)
+
+include flow/handoff.mk
