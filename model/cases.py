@@ -101,7 +101,8 @@ class CaseWriter:
     def pattern(self, mask):
         self.emit("Q", mask)
 
-    def redirect(self, block_id, target, action=ACTION_NONE, value=0, keep=True, retire=False):
+    def redirect(self, block_id, target, action=ACTION_NONE, value=0, keep=True, retire=False,
+                 unseen=None):
         same = None
         if retire:
             oldest = self.model.in_flight[0]
@@ -109,7 +110,10 @@ class CaseWriter:
             self.emit("B", block_id, target, action, value, keep)
         else:
             self.emit("R", block_id, target, action, value, keep)
-        self.model.redirect(block_id, target, action, value, keep, retire=same)
+        if unseen is None:
+            self.model.redirect(block_id, target, action, value, keep, retire=same)
+        else:
+            self.model.redirect(block_id, target, action, value, keep, retire=same, unseen=unseen)
         if keep and block_id in self.resolved:
             self.resolved[block_id] = (action, value)
         if self.state == "drained":
@@ -600,6 +604,32 @@ def checkpoint_every_id(w):
         raise CaseError("checkpoint_every_id names %d of 32 IDs" % len(named))
 
 
+def redirect_back_to_back(w):
+    """A second redirect three cycles after the first, while the first one's
+    second lookup is in the last stage. That lookup is discarded, so its
+    call, return or tail call must not touch the entry that becomes the top
+    when the second redirect restores the checkpoint of a return."""
+    w.case("redirect_back_to_back")
+    w.update(block(2, 3), CALL, block(16))
+    w.update(block(16, 2), CALL, block(30))
+    w.update(block(30, 1), RETURN, block(99))
+    w.update(block(60, 0), RETURN, block(98))
+    w.update(block(41, 1), CALL, block(50))
+    w.update(block(43, 1), RETURN, block(51))
+    w.update(block(45, 1), TAIL_CALL, block(52))
+    w.wait(DRAIN_CYCLES)
+    for start in (40, 42, 44):
+        for keep in (True, False):
+            w.redirect_to(block(2))
+            blocks = w.expect(4)
+            w.redirect(blocks[3].id, block(start), ACTION_NONE, 0, keep=False)
+            # Only the first lookup of the previous epoch, which has no
+            # branch, can have left the pipeline three cycles later.
+            w.redirect(blocks[2].id, block(60), ACTION_NONE, 0, keep, unseen=1)
+            w.expect(3)
+            w.retire_older()
+
+
 def checkpoint_named_twice(w):
     """A block kept by one redirect is named again by a second one, whose
     restore must still use the pointer saved when the block was predicted."""
@@ -666,7 +696,7 @@ GROUPS = {
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
               full_restore_oldest, return_empty_stack, checkpoint_every_id,
-              checkpoint_named_twice,
+              checkpoint_named_twice, redirect_back_to_back,
               lambda w: retire_stack_bits(w, "retire_stack_bits", 0),
               lambda w: retire_stack_bits(w, "retire_stack_bits_swapped", 1)],
 }
