@@ -14,9 +14,10 @@ module btb_tb;
   // An update counts as written QUEUE_ENTRIES * UPDATE_CYCLES after it is
   // accepted, and a walk WALK_CYCLES later, which is twice the drain rates
   // the interface gives; a lookup before then may see either row. Blocks
-  // predicted on a wrong path and never offered can push within TAINT_REACH
-  // entries of the stack pointer, so a checkpoint restore leaves those
-  // entries free.
+  // predicted on a wrong path and never offered can push near the stack
+  // pointer, so a checkpoint restore leaves those entries free: one entry
+  // either side for each such block when the issue model counts them, else
+  // TAINT_REACH entries.
   localparam int  UPDATE_CYCLES  = 12;
   localparam int  QUEUE_ENTRIES  = 10;
   localparam int  WALK_CYCLES    = 1000;
@@ -817,14 +818,27 @@ module btb_tb;
       fetch_budget--;
   endtask
 
+  // Blocks given an ID at or before this edge and never offered: the queue
+  // entries of this epoch that were not taken at it, and the block leaving
+  // the last lookup stage at it.
+  function automatic int unseen_blocks();
+    if (!issue_synced)
+      return TAINT_REACH;
+    return issue_entries.size() - int'(issue_old) - int'(take_fetch && !issue_old) + int'(issue_second);
+  endfunction
+
   task automatic accept_redirect(redirect_t request, int position, bit named_before, bit named_retired);
     int last_pointer;
+    int reach;
+    reach = unseen_blocks();
+    if (trace)
+      $display("  redirect of %0d at position %0d, %0d unseen blocks, keep %0d action %0d target %h", request.id, position, reach, request.keep, request.action, request.target);
     for (int depth = 0; depth < DEPTHS; depth++) begin
       if (position > 0) begin
         last_pointer = speculative_pointer[depth];
         speculative_pointer[depth] = checkpoint_pointer[depth][request.id];
         speculative_occupancy[depth] = checkpoint_occupancy[depth][request.id];
-        for (int offset = -TAINT_REACH; offset < TAINT_REACH; offset++)
+        for (int offset = -reach; offset < reach; offset++)
           speculative_taint[depth][wrap(depth, last_pointer + offset)] = 1'b1;
       end else begin
         for (int index = 0; index < DEPTH_MAX; index++) begin
@@ -1979,12 +1993,34 @@ module btb_tb;
     wait_cycles(QUEUE_ENTRIES * UPDATE_CYCLES);
   endtask
 
+  // Position in flight of the first block with the given action, and with
+  // the given return address unless that is zero.
+  function automatic int flight_find(logic [1:0] action, logic [45:0] value);
+    foreach (flight[index])
+      if (flight[index].action == action && (value == '0 || flight[index].value == value))
+        return index;
+    return -1;
+  endfunction
+
+  task automatic redirect_found(int position, logic [45:0] target, bit keep, string what);
+    if (position < 1) begin
+      fail($sformatf("bench error: %s not in flight behind an older block", what));
+      return;
+    end
+    send_redirect(flight[position].id, target, flight[position].action, flight[position].value, keep);
+  endtask
+
   // First the speculative stack alone holds the chain while its returns
-  // read every level back; then the retire-side copy, which differs in every
-  // entry, is loaded by a full restore and read back to the bottom. Chains
-  // of 40 and 41 levels let every entry be read from the array.
+  // read every level back. Two checkpoint restores come in while returns
+  // stream: one of the first return, whose saved pointer is at the top of
+  // the ring, and one of a call twelve levels down, after which the chain
+  // climbs again. Then the retire-side copy, which differs in every entry,
+  // is loaded by a full restore, with the pop of the named return on the
+  // 40-level chain, and read back to the bottom. Chains of 40 and 41 levels
+  // let every entry be read from the array.
   task automatic test_deep_stack();
     logic [45:0] spare;
+    int          lower;
     fetch_budget = -1;
     fetch_mask = 8'hFF;
     resolve_percent = 100;
@@ -1997,8 +2033,10 @@ module btb_tb;
       levels = DEPTH_MAX + int'(round[1]);
       restore = round[2];
       spare = deep_block(DEEP_SPARE, polarity);
-      $display("deep stack: %0d levels, polarity %0d, %s", levels, polarity,
-               restore ? "full restore" : "speculative");
+      if (restore)
+        $display("deep stack: %0d levels, polarity %0d, full restore", levels, polarity);
+      else
+        $display("deep stack: %0d levels, polarity %0d, speculative", levels, polarity);
       start_after_reset();
       load_deep_program(levels, polarity);
 
@@ -2006,12 +2044,18 @@ module btb_tb;
       retire_lag = restore ? 4 : 20;
       send_redirect(5'd0, deep_block(0, polarity), ACTION_NONE, '0, 1'b1);
       if (!restore) begin
-        stream_until(consumed + 2 * levels + 6, "deep returns");
+        lower = levels - 12;
+        stream_until(consumed + levels + 4, "deep calls");
+        redirect_found(flight_find(ACTION_POP, '0), deep_value(levels - 1, polarity), 1'b1, "first return");
+        stream_until(consumed + 3, "deep returns");
+        redirect_found(flight_find(ACTION_PUSH, deep_value(lower, polarity)), deep_block(lower + 1, polarity),
+                       1'b1, "lower call");
+        stream_until(consumed + 2 * levels - lower + 6, "deep returns");
       end else begin
         stream_until(consumed + levels + 2, "deep calls");
         while (flight.size() == 0 || flight[0].action == ACTION_PUSH || retire_pending)
           stream_cycle();
-        send_redirect(flight[0].id, spare + 46'h8, flight[0].action, flight[0].value, 1'b0);
+        send_redirect(flight[0].id, spare + 46'h8, flight[0].action, flight[0].value, !round[1]);
         retire_pushes_only = 1'b0;
         retire_lag = 20;
         stream_until(consumed + levels + 6, "restored returns");
@@ -2019,6 +2063,65 @@ module btb_tb;
     end
     retire_mask = '0;
     retire_pushes_only = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Checkpoint sweep
+  // ----------------------------------------------------------------
+
+  localparam logic [45:0] SWEEP_BASE  = 46'h0E_3C00_0000;
+  localparam int          SWEEP_JUMPS = ID_COUNT - 1;
+  localparam int          SWEEP_CALLS = DEPTH_MAX;
+
+  function automatic logic [45:0] sweep_block(int number);
+    return SWEEP_BASE + 46'(number * 8);
+  endfunction
+
+  // A jump chain of up to 31 blocks leads into a call chain whose level k
+  // calls at offset 3 and returns at offset 4 of its own block.
+  task automatic load_sweep_program();
+    for (int jump = 0; jump < SWEEP_JUMPS; jump++)
+      send_update(branch(sweep_block(jump) + 46'h7, KIND_JUMP,
+                         jump + 1 < SWEEP_JUMPS ? sweep_block(jump + 1) : sweep_block(SWEEP_JUMPS), 1'b1));
+    for (int level = 0; level < SWEEP_CALLS; level++) begin
+      send_update(branch(sweep_block(SWEEP_JUMPS + level) + 46'h3, KIND_CALL,
+                         sweep_block(SWEEP_JUMPS + level + 1), 1'b1));
+      send_update(branch(sweep_block(SWEEP_JUMPS + level) + 46'h4, KIND_RETURN, sweep_block(200), 1'b1));
+    end
+    send_update(branch(sweep_block(120), KIND_RETURN, sweep_block(200), 1'b1));
+    wait_cycles(QUEUE_ENTRIES * UPDATE_CYCLES);
+  endtask
+
+  // Every ID is named by a checkpoint restore while its saved pointer and
+  // occupancy are 26 and then 37, which between them set and clear every
+  // bit, and the returns that follow run the stack down to empty.
+  task automatic test_checkpoint_sweep();
+    int          jumps;
+    int          position;
+    logic [45:0] value;
+    fetch_budget = -1;
+    fetch_mask = 8'hFF;
+    resolve_percent = 100;
+    retire_lag = 8;
+    start_after_reset();
+    load_sweep_program();
+    send_redirect(5'd0, sweep_block(200), ACTION_NONE, '0, 1'b1);
+    stream(20);
+    for (int round = 0; round < 2 * ID_COUNT; round++) begin
+      int id;
+      int level;
+      id = round / 2;
+      level = round % 2 ? 37 : 26;
+      jumps = (id - level - next_id + 3 * ID_COUNT) % ID_COUNT;
+      redirect_to(sweep_block(SWEEP_JUMPS - jumps));
+      stream_until(consumed + jumps + level + 3, "sweep calls");
+      value = sweep_block(SWEEP_JUMPS + level) + 46'h4;
+      position = flight_find(ACTION_PUSH, value);
+      if (position >= 0 && int'(flight[position].id) != id)
+        fail($sformatf("bench error: sweep names ID %0d, not %0d", flight[position].id, id));
+      redirect_found(position, sweep_block(120), 1'b1, "sweep call");
+      stream_until(consumed + level + 5, "sweep returns");
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -2242,6 +2345,7 @@ module btb_tb;
       "stack": begin
         run_case_file("tests/cases/stack.txt");
         test_deep_stack();
+        test_checkpoint_sweep();
       end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
