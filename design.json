@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=ids",
       "+test=epoch",
-      "+test=update"
+      "+test=update",
+      "+test=reset_queue"
     ]
   },
   "spec": "doc/specification.rst",

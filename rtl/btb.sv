@@ -156,8 +156,10 @@ module btb
   // ----------------------------------------------------------------
   assign redirect_accept = redirect_valid & redirect_ready;
 
+  // The port register and the output register are cleared at the edge that
+  // ends the reset, so the ready rises there whatever they held.
   always_ff @(posedge clk) begin
-    redirect_ready <= rst_n & ~redirect_accept & ~port_redirect_valid & ~old_epoch_held;
+    redirect_ready <= rst_n & (internal_reset | (~redirect_accept & ~port_redirect_valid & ~old_epoch_held));
   end
 
   always_ff @(posedge clk) begin
@@ -188,8 +190,9 @@ module btb
   // ----------------------------------------------------------------
   assign update_accept = update_valid & update_ready;
 
+  // The queue is emptied at the edge that ends the reset
   always_ff @(posedge clk) begin
-    update_ready <= rst_n & update_ready_next;
+    update_ready <= rst_n & (internal_reset | update_ready_next);
   end
 
   always_ff @(posedge clk) begin

@@ -5,8 +5,6 @@
 #
 # Usage: tb/run_bench.sh [PLUSARGS ...]
 # With no arguments every run below is made. Outputs go to build/tb/.
-# The reset_queue run fails on the RTL as it stands: update_ready stays low
-# in the first cycle after a one-cycle reset taken with the update queue full.
 
 set -euo pipefail
 
