@@ -172,7 +172,9 @@ fetch and, counted from registered state, the free IDs and the free
 output-queue entries are each at least one more than the lookups already in
 the pipeline, and in no other cycle. The block therefore never gives out a
 live ID and never overfills the output queue, and with retires held off it
-gives out exactly 32 IDs.
+gives out exactly 32 IDs. Because the retire link is registered at the port,
+an ID freed by a retire accepted at edge *t* is counted as free from edge
+*t* + 1; at a redirect's own edge the retire counts at once (section 5.3).
 
 3.3 Redirect link
 -----------------
@@ -282,7 +284,7 @@ The upper bits of a predicted target come from the fetch block's own address.
 -------------
 
 The speculative stack and the retire-side stack each hold ``RAS_DEPTH``
-entries of 46 bits (24 to 40; 32 as built), a pointer and an occupancy count
+entries of 46 bits (24 to 40; 40 as built), a pointer and an occupancy count
 from 0 to ``RAS_DEPTH``. The entries form a ring. A push writes the entry at
 the pointer, advances the pointer and raises the occupancy unless it is
 already full, so a push onto a full stack overwrites the oldest entry. A pop

@@ -33,7 +33,7 @@ Prediction rate                 one 32-byte block per cycle on sequential code
 Taken-branch cost               one bubble
 Redirect to first prediction    4 cycles
 BTB capacity                    2 banks x 256 sets x 4 ways x 2 slots
-Return stacks                   ``RAS_DEPTH`` entries each (32 as built)
+Return stacks                   ``RAS_DEPTH`` entries each (40 as built)
 Blocks in flight                32 at most
 SRAM macros                     2 x ``fakeram_256x128``, 8 x ``fakeram_256x64``
 Placed instances                about 50,000 (section 15)
@@ -236,8 +236,8 @@ so stack operations come at most in alternate cycles. A tail call pops and
 then pushes in the same block.
 
 ``RAS_DEPTH`` is a parameter that may lie anywhere from 24 to 40 without
-changing throughput. It is 32 as built, unless the first synthesis calls for
-more (section 15).
+changing throughput. It is 40 as built, because the first synthesis came in
+far below the planned size even at that depth (section 15).
 
 6.2 Restore
 -----------
