@@ -28,12 +28,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps sit on the feed points: VSS every m7_pitch from vss_feed and VDD
 # half a pitch away, so both 40 um feed grids land on a strap of their net.
+# M6 straps of each net run through its feed rows in the same way.
 set feed_gap [expr {fmod(fmod($vdd_feed - $vss_feed, $m7_pitch) + $m7_pitch, $m7_pitch)}]
 if {fmod($feed_pitch, $m7_pitch) != 0 || $feed_gap != $m7_pitch / 2} {
     error "M7 pitch $m7_pitch does not put both feed grids on straps"
 }
+if {fmod($feed_pitch, $m6_vss_pitch) != 0 || fmod($feed_pitch, $m6_vdd_pitch) != 0} {
+    error "M6 pitches $m6_vss_pitch and $m6_vdd_pitch do not put the feed rows on straps"
+}
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
 set first_vss [expr {$vss_feed - $m7_pitch * floor(($vss_feed - $core_x0 - $m7_width / 2) / $m7_pitch)}]
 set m7_offset [expr {$first_vss - $core_x0}]
 
@@ -45,7 +50,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_vss_pitch -nets VSS \
+    -offset [expr {fmod($vss_feed - $core_y0, $m6_vss_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_vdd_pitch -nets VDD \
+    -offset [expr {fmod($vdd_feed - $core_y0, $m6_vdd_pitch)}]
+foreach {net feed deltas} [list VSS $vss_feed $vss_row_straps VDD $vdd_feed $vdd_row_straps] {
+    foreach delta $deltas {
+        add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $feed_pitch -nets $net \
+            -offset [expr {fmod($feed + $delta - $core_y0, $feed_pitch)}]
+    }
+}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

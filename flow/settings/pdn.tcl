@@ -12,9 +12,14 @@ set m5_width            0.12
 set m5_pitch            5.4
 set m5_offset           0.3
 
+# M6 runs through the feed rows, with more straps beside the VSS rows, because
+# the VSS feeds lie 21 to 38 um from the outer slot columns and their current
+# crosses to them on M6
 set m6_width            0.544
-set m6_pitch            7.2
-set m6_offset           1.8
+set m6_vss_pitch        8.0
+set m6_vdd_pitch        40.0
+set vss_row_straps      {-2.4 -1.2 1.2 2.4}
+set vdd_row_straps      {-1.2 1.2}
 
 set m7_width            0.544
 set m7_pitch            8.0
@@ -22,8 +27,8 @@ set feed_pitch          40.0
 set vdd_feed            20.0
 set vss_feed            40.0
 
-set macro_m5_width      0.12
-set macro_m5_pitch      6.0
+set macro_m5_width      0.984
+set macro_m5_pitch      3.0
 set macro_m5_offset     2.0
 set macro_halo          1.0
 
