@@ -19,7 +19,7 @@ set m6_width            0.544
 set m6_vss_pitch        8.0
 set m6_vdd_pitch        40.0
 set vss_row_straps      {-2.4 -1.2 1.2 2.4}
-set vdd_row_straps      {-1.2 1.2}
+set vdd_row_straps      {1.2}
 
 set m7_width            0.544
 set m7_pitch            8.0
