@@ -10,10 +10,10 @@ This table records the faults that were found before design work by working
 concrete cases through the implementation plan, its budgets and its hazards.
 Every row gives the failing case, its severity, the fix now in *Jarnsaxa BTB:
 Specification* or *Jarnsaxa BTB: Interface*, and the testbench run
-(``+test=NAME``) or run record that is to show the case. The last column
-names where the case is checked, not that the check has passed. The runs
-table in runs/ records the results. A later change to the architecture is
-worked through in the same way and adds its rows here.
+(``+test=NAME``), own check or run record that covers the case. Every
+testbench run named passed in sign-off's bench check at ce477e8
+(*Jarnsaxa BTB: Specification*, section 16). A later change to the architecture is worked
+through in the same way and adds its rows here.
 
 .. list-table:: Faults found in the plan
    :header-rows: 1
@@ -23,16 +23,18 @@ worked through in the same way and adds its rows here.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - With ``fetch_ready`` registered, a taken prediction is seen one edge
        late, so it is sent twice or ``fetch_valid`` drops every other cycle
        (0.5 predictions per cycle).
      - high
      - ``fetch_ready`` alone is unregistered and drives only the queue read
-       pointer and the output register enable (Specification 4.1 and 14.2).
-     - ``+test=workload`` (1.0 cycles per prediction), ``+test=random`` (no
-       lost or repeated ID), ``func`` timing report in runs/
+       pointer, the output register enable and the ``redirect_ready``
+       register (Specification 4.1 and 14.2).
+     - ``+test=workload`` (1.0 cycles per prediction), ``+test=random``,
+       ``+test=epoch`` (stalls around taken branches), sign-off timing in
+       *Run record: sign-off of the first routed layout*
    * - 2
      - With retires held off, nothing stops new lookups at 32 blocks in
        flight. The 33rd block reuses ID 0 and overwrites its checkpoint.
@@ -49,8 +51,8 @@ worked through in the same way and adds its rows here.
      - Held next address with a valid bit, mux priority redirect, taken
        target, held address, sequential. A redirect flushes the pipeline and
        the queue (Specification 3.2).
-     - ``+test=random``, ``+test=directed`` (ready dropped with a taken
-       branch in F2, 20-cycle ready gap, redirect into a full queue)
+     - ``+test=directed`` (``fetch_ready`` patterns, 20-cycle ready gaps),
+       ``+test=ids`` (redirect into a full queue), ``+test=random``
    * - 4
      - The ready outputs stay high in the first cycle of internal reset, so
        a transfer is acknowledged at the edge that clears its state.
@@ -59,7 +61,8 @@ worked through in the same way and adds its rows here.
        starts the internal reset, and set no earlier than its release
        (Specification 8.2, Interface 7).
      - ``+test=reset`` (reset mid-traffic with every valid high, an access on
-       each link in the first cycle after reset)
+       each link in the first cycle after reset), ``+test=reset_queue``
+       (one-cycle resets with the update queue full)
    * - 5
      - Restore took the entries from the retire-side stack and the pointer
        from a checkpoint. A call not yet retired loses its return address on
@@ -69,7 +72,8 @@ worked through in the same way and adds its rows here.
      - Full copy from the retire-side stack only when no older block is in
        flight, else pointer from the checkpoint with the entries kept, and a
        retire at the same edge first (Specification 6.2, Interface 5.3).
-     - ``+test=stack``, four-state run after reset at ``RAS_DEPTH`` 24, 32
+     - ``+test=stack`` (redirect inside the callee, both restores at depth,
+       every checkpoint ID), four-state reset check at ``RAS_DEPTH`` 24, 32
        and 40
    * - 6
      - The update engine took lookup cycles when its queue filled. At one
@@ -79,7 +83,8 @@ worked through in the same way and adds its rows here.
      - No stolen cycles. ``update_ready`` falls while the queue is full, and
        a bank is free once in three cycles, so updates progress
        (Specification 7, Interface 6.2).
-     - ``+test=workload`` with one update per block, ``+test=update``
+     - ``+test=workload`` (1.0 cycles per prediction with one update per
+       block), ``+test=update`` (burst faster than the engine)
    * - 7
      - A tail call defined as pop, push, slot target mispredicts the return
        of the tail-called function.
@@ -87,41 +92,42 @@ worked through in the same way and adds its rows here.
      - The tail call is the return-and-link branch. A plain compiler tail
        call is a jump (Specification 6.1, Interface table 4).
      - ``+test=stack`` (call, tail call, return, call through the return
-       register, against the reference model)
+       register, cases of the reference model)
    * - 8
      - The size estimate of 18,200 cells is far below 50,000 instances, and
        a core sized from it at 48% would be lower than the 84.24 um macro
        height.
      - medium
      - Outline from the first synthesized area at 48%, core not below 312
-       rows, estimate corrected by the first synthesis (Specification 11.1
-       and 15).
-     - run record in runs/ (first synthesis and placed counts), floorplan
-       check in CI
+       rows. Built at ``RAS_DEPTH`` 40, and the shortfall is listed
+       (Specification 11.1 and 15).
+     - ``make synth-counts`` and the runs table (Specification 15), floorplan
+       check
    * - 9
      - The 80 ps skew is at risk with about 110 clock gates and ten macro
        clock pins, and with late macro clocks five hold buffers per macro
        input fall about 20 ps short at FF.
      - medium
-     - Every gated net balanced by the tree builder, 55 ps spread plus 25 ps
-       OCV, macro clocks no later than the mean register arrival
-       (Specification 12).
-     - run record in runs/ (skew at every corner with the macros, FF hold,
-       hold buffers per macro pin)
+     - One tree from the clock pin balances every gated branch, and the
+       macro clocks hang on feed chains that arrive before the mean
+       register arrival (Specification 12).
+     - *Run record: clock tree and macro clocks* (73.3 ps slow, no hold
+       buffer at any macro input), clock skew check
    * - 10
      - VDD feed points on a 40 um grid from the die origin fall on the die
        edge, where no strap runs, so the IR drop check cannot run.
      - low
      - VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um,
        each on an M7 strap of its net inside the core (Specification 13).
-     - run record in runs/ (static IR drop on the first routed layout)
+     - *Run record: static IR drop* (16 VDD and 14 VSS points, 2.24% and
+       2.42%)
    * - 11
      - With 32 blocks in flight, a redirect for the youngest frees no ID, yet
        its lookup starts and hands out ID 0 while block 0 is still live.
      - high
      - A redirect's lookup waits in the held next address until an ID is
        free (Specification 4.2, Interface 3.3).
-     - ``+test=ids``
+     - ``+test=ids`` (redirect of the youngest waits for a retire)
    * - 12
      - A wrong-path prediction stalled in the fetch output register is sent
        after the redirect, and fetch cannot tell it from the new path, whose
@@ -130,7 +136,7 @@ worked through in the same way and adds its rows here.
      - Epoch bit on ``fetch_epoch``. Fetch drops old-epoch predictions, and
        no further redirect is taken until the old one has left
        (Specification 4.2, Interface 3.3).
-     - ``+test=epoch``
+     - ``+test=epoch`` (redirect while fetch is stalled), ``+test=random``
    * - 13
      - Whether a redirect frees the named block's ID is open. Keeping it
        hangs the block after 32 faulting blocks that never retire, and
@@ -145,7 +151,8 @@ worked through in the same way and adds its rows here.
      - high
      - No lookup starts after reset until the first redirect, which names no
        block (Specification 4.2, Interface 3.3 and 7).
-     - ``+test=reset``, four-state run after reset
+     - ``+test=reset`` (no lookup before the first redirect), four-state
+       reset check
    * - 15
      - A block whose retire and redirect come at one edge has its stack
        action applied by both, so the speculative stack holds its return
@@ -154,4 +161,4 @@ worked through in the same way and adds its rows here.
      - The retire is applied first and the redirect then skips the action. A
        retire never comes before its own redirect (Specification 4.2,
        Interface 5.3).
-     - ``+test=stack``
+     - ``+test=stack`` (retire and redirect at one edge)

@@ -36,8 +36,10 @@ BTB capacity                    2 banks x 256 sets x 4 ways x 2 slots
 Return stacks                   ``RAS_DEPTH`` entries each (40 as built)
 Blocks in flight                32 at most
 SRAM macros                     2 x ``fakeram_256x128``, 8 x ``fakeram_256x64``
-Placed instances                about 50,000 (section 15)
-Outline                         3.5:1, long edges north and south
+Placed instances                23,419 without taps and fill, against
+                                about 50,000 stated (section 15)
+Outline                         309.96 x 88.56 um (3.5:1), long edges
+                                north and south
 ==============================  ==============================================
 
 The ports, the link rules and the word formats are given in *Jarnsaxa BTB:
@@ -59,8 +61,11 @@ Module                        Unit
 ``btb_inflight``              block IDs in flight and the output queue
 ``btb_update``                update queue, read-modify-write engine,
                               configuration and invalidation walk
-``sram_tag``, ``sram_slot``   wrappers of the two macro types
-``clock_gate``                wrapper of the integrated clock gate
+``sram_tag`` (2),             wrappers of the two macro types
+``sram_slot`` (8)
+``clock_gate``                wrapper of the integrated clock gate (127 in the
+                              synthesized netlist)
+``btb_pkg``                   package of widths, word formats and encodings
 ============================  =====================================================
 
 3 Lookup pipeline
@@ -169,10 +174,11 @@ overflow. The rule as seen at the ports is in *Jarnsaxa BTB: Interface*,
 section 3.2.
 
 ``fetch_ready`` is the one input that is not registered at the port. It drives
-only the read pointer of the output queue and the load enable of the fetch
-output register. The start rule reads the registered pointers, so no path
-runs from ``fetch_ready`` into the loop or to another output. Its timing is
-given in section 14.2.
+only the read pointer of the output queue, the load enable of the fetch
+output register and the next state of the ``redirect_ready`` register, as
+*Jarnsaxa BTB: Interface*, section 3.1 gives. The start rule reads the
+registered pointers, so no path runs from ``fetch_ready`` into the loop or
+combinationally to an output. Its timing is given in section 14.2.
 
 4.2 Redirects
 -------------
@@ -250,11 +256,13 @@ the pointer and the occupancy are copied from the retire-side stack. Otherwise
 only the pointer and occupancy come from the checkpoint, and the top register
 is reloaded from the entry below the pointer.
 
-The full copy loads every speculative-stack bit at once (1,472 entry bits at
-``RAS_DEPTH`` 32, with the pointer and the occupancy). It is started from
-registered state, and its enable is driven from register copies, one per four
-entries, so the net has a whole cycle and no copy drives more than 184 flop
-enables.
+The full copy loads every speculative-stack bit at once (1,840 entry bits at
+``RAS_DEPTH`` 40, with the pointer and the occupancy). Each entry has a clock
+gate of its own, and the copy opens the gates of all entries. Its enable is
+registered in one copy per group of eight entries and reaches the gates one
+cycle after the redirect, so the net has a whole cycle and no copy drives
+more than eight gate enables. The first block of the new epoch reaches F2 one
+cycle later, and F2 is empty in between.
 
 7 Update engine
 ===============
@@ -321,7 +329,8 @@ Every flop is a scan flop. The flops are stitched by location into 16 chains,
 from ``scan_in[15:0]`` to ``scan_out[15:0]``, after a first global placement.
 The macros are not part of the chains. Each clock gate has its test pin tied
 to ``scan_en``, so all gated clocks run during shift. In ``shift`` mode each
-port has 4.0 ns of input and output delay against ``scan_clk``.
+port has 4.0 ns of input and output delay against ``scan_clk``. As built, the
+6,187 scan flops stand in chains of 386 and 387 flops.
 
 9 Ports
 =======
@@ -360,8 +369,8 @@ Ports                                                               Input delay 
 The cost-down variant of the SoC has no M8 and M9 masks. A build-time script
 derives the block's technology from the installed kit by removing M8, M9, V7
 and V8 from the technology LEF, the routing tracks, the layer RC set-up and
-the extraction rules, and changes nothing else. The kit's DRC and LVS decks
-therefore apply as shipped. The derived files are written to the build area
+the extraction rules. The cut and pad layers that stand on M9 go with them,
+and nothing else changes, so the kit's DRC and LVS decks apply as shipped. The derived files are written to the build area
 and are not committed. Signals and the power grid share M1 to M7, as listed
 below.
 
@@ -379,12 +388,12 @@ M7     vertical    64 nm    straps with the feed points, routing
 
 The macros block M1 to M4 over their whole area. Wires that cross a macro
 column therefore use M5 to M7, and the horizontal buses from the centre to
-the outer columns run on M6.
+the outer columns run on M6, the only horizontal layer above the macros.
 
 The kit's cut layer V9 and the pad layer above it stand on M9. With M9 gone
 they would have no layer below them, no via could be defined on V9, and the
 router refuses a cut layer without vias. The script therefore removes V9 and
-Pad as well. A block never uses the pad layer. In the extraction rules M8, M9
+Pad as well, and no block uses the pad layer. In the extraction rules M8, M9
 and Pad are levels 8 to 10, so their tables are removed and the layer count
 becomes 7, while M1 to M7 keep their level numbers and every other line stays
 as shipped. The script's test extracts a probe layout and runs the router's
@@ -418,103 +427,213 @@ the sizes below (areas in um2, lengths in um).
    D       = (9 m + sqrt(25 m^2 + 14 A_core)) / 7
 
 The core height is then rounded up to whole rows and not set below 312
-rows, and the core width is rounded to whole sites of 0.054 um. At the height
-floor the die is 309.96 x 88.56 um and the core 305.64 x 84.24 um (25,747
-um2). That core reaches 48% at about 3,930 um2 of cells, and below that cell
-area the core stays at the floor with a lower utilization. The design is not
-padded to fill it. The first synthesized cell area fixes the outline, and
-the resulting die and core sizes are kept with that run (see runs/). The
-outline joins the sign-off limits at RTL freeze.
+rows, and the core width is rounded to whole sites of 0.054 um. The first
+synthesis at ``RAS_DEPTH`` 40 gave 2,942.7 um2 of cells (section 15), for
+which the formula asks for a core of only 80.7 um. The core is therefore
+held at the height floor, and the outline as built is listed below (floorplan
+stage of the build of ce477e8, whose cells come from the present synthesis).
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+die                                   309.96 x 88.56 um, aspect 3.500
+core                                  305.64 x 84.24 um from (2.16, 2.16) um,
+                                      312 rows, 25,747 um2
+macro area                            8,426.9 um2
+synthesized cell area                 2,940.9 um2
+cell area that would fill 48%         3,931.7 um2
+utilization at the floorplan          44.2%
+shortfall against 48%                 990.8 um2 of cells (3.8 points)
+====================================  ==========================================
+
+The starting utilization of 48% is not reached, because the core cannot be
+lower than the macro columns and the design is not padded with logic to fill
+it. Placement repair, the clock tree and hold repair add buffers later, and
+in the routed layout the cells and macros take 48.5% of the core with the tap
+cells (12,481 um2, runs table, 17ba40b). The outline joins the sign-off
+limits at RTL freeze.
 
 11.2 Macro columns
 ------------------
 
 The ten macros stand in six columns of 84 um along the long axis. Each slot
-column holds two ``fakeram_256x64`` macros stacked. Bank 1 mirrors bank 0
-about the vertical centre line. The columns of bank 0 are listed below from
-west to east.
+column holds two ``fakeram_256x64`` macros, ways 0 and 2 below and ways 1
+and 3 above. Bank 1 mirrors bank 0 about the vertical centre line. The
+positions as built are listed below, as the lower left corner of each macro
+in die coordinates.
 
-=====================  ==============  ===========  ==============================
-Column                 Macros          Orientation  Pin edge
-=====================  ==============  ===========  ==============================
-slot, ways 0 and 1     2 x 256x64      MY           east, into the bank channel
-bank channel           cells           (18.36 um)
-tag                    1 x 256x128     R0           west, into the bank channel
-slot, ways 2 and 3     2 x 256x64      MY           east, into the centre
-=====================  ==============  ===========  ==============================
+=========================  ==========  ========  =============  ===========  ==========
+Column                     Macros      x (um)    y (um)         Orientation  Pin edge
+=========================  ==========  ========  =============  ===========  ==========
+bank 0 slot, ways 0 and 1  2 x 256x64  2.16      2.16, 44.40    MY           east
+bank 0 tag                 256x128     36.88     2.16           R0           west
+bank 0 slot, ways 2 and 3  2 x 256x64  55.60     2.16, 44.40    MY           east
+bank 1 slot, ways 2 and 3  2 x 256x64  237.64    2.16, 44.40    R0           west
+bank 1 tag                 256x128     256.36    2.16           MY           east
+bank 1 slot, ways 0 and 1  2 x 256x64  291.08    2.16, 44.40    R0           west
+=========================  ==========  ========  =============  ===========  ==========
 
-The outer slot column stands against the core edge. The tag column and the
-inner slot column stand back to back, abutting or with their gap under a
-placement keep-out, so no short row is left between them. A keep-out of
-2.16 um runs along the pin edge of each macro for the pin escapes on M4 and
-M5. Each bank channel is 18.36 um (340 sites) wide, which leaves 14.04 um of
-rows between its two keep-outs. Tap insertion leaves row segments shorter
-than 14 um beside a macro without taps, and cells placed there would be out
-of a tap's reach. Macros and channels take 137.04 um of the core width, and the centre
-takes the rest (168.6 um at the height floor).
+The outer slot column stands against the core edge, and its pins face the
+bank channel, as do the pins of the tag. The tag column and the inner slot
+column stand back to back, 2.0 um apart. Every macro carries a placement
+keep-out of 4.0 um on its east and west sides and 1.0 um above and below,
+which holds the pin escapes on M4. The keep-out is the same on both sides, so
+the gap between the tag and the inner slot column lies wholly under it and
+leaves no short rows. The spans across the long axis are listed below from
+west to east, and bank 1 repeats them in mirror image.
 
-The centre holds the loop logic, the top-of-stack register, the return
-stacks, the output queue against the north edge, and the port registers and
-update engine against the south edge. The bank channels hold the tag compare
-and the way select of ways 0 and 1, next to the macro pins that they read.
+=========================  ================  ==========  ===========================
+Span                       x (um)            Width (um)  Rows between keep-outs (um)
+=========================  ================  ==========  ===========================
+bank 0 outer slot column   2.16 to 18.88     16.72
+bank 0 channel             18.88 to 36.88    18.00       10.00
+bank 0 tag column          36.88 to 53.60    16.72
+column gap                 53.60 to 55.60    2.00        none
+bank 0 inner slot column   55.60 to 72.32    16.72
+centre                     72.32 to 237.64   165.32      157.32
+bank 1                     237.64 to 307.80  70.16
+=========================  ================  ==========  ===========================
 
-The pins are on M5. The fetch pins lie on the north edge above the output
-queue, and the south pins lie below their port registers, both within the
-span of the centre. ``clk`` enters at the middle of the south edge.
+The two slot macros of a column stand 0.24 um apart, the upper one flush
+with the top of the core, which is what the 84.24 um core leaves. The lowest
+pins of a slot macro sit 48 nm above its edge. Against an abutting macro
+below, the wire into such a pin faces that macro's M4 obstruction, which the
+wide-metal spacing table holds to 72 nm, so the router could not reach the
+pin. The gap of five M4 tracks removes the four spacing violations of the
+first routed layout (*Run record: first routed database*, sections 2 and 3).
+
+The centre holds the loop logic, the return stacks, the output queue, the
+in-flight unit, the update engine and the port registers. As built, the
+placer puts nearly all logic there. The bank channels hold 45 and 61 cells
+beside the 624 tap cells of each (build of ce477e8), so the tag compare and
+way select stand in the centre, not in the channels.
+
+The pins are on M5, within the span of the centre less its keep-outs. The
+110 fetch pins lie on the north edge from x = 79.1 to 230.8 um at 1.392 um
+pitch, and the 294 south pins from x = 77.9 to 232.6 um at 0.528 um pitch.
+``clk`` enters at x = 154.96 um, the middle of the south edge.
 
 12 Clock tree
 =============
 
-The clock tree is built from a trunk that runs from ``clk`` to mid-height and
-then east and west along the long axis. Its upper levels use a non-default
-rule of double width and double spacing. The tree builder is given all
-gated nets below the trunk taps, so the branches of all clock gates (about
-110) are balanced together. The macro clock pins hang on the register tree,
-not on a separate tree, and arrive no later than the mean register
-arrival. An early macro clock keeps hold into the macros within about five
-buffers per pin. The targets of the tree are listed below.
+12.1 Structure
+--------------
 
-===========================================  =====================
-Target                                       Value
-===========================================  =====================
-spread of arrivals over all sinks            55 ps
-OCV allowance                                25 ps
-skew, macros included                        80 ps at most
-macro clock pins                             no later than the mean
-                                             register arrival
-port registers                               within 58.8 ps (5% of
-                                             the period) of the mean
-===========================================  =====================
+The clock tree is one tree, built by the tree builder from the ``clk`` pin
+over the 6,187 registers and 127 clock gates, so the branches behind the
+clock gates are balanced against each other and against the registers on
+the free clock. A trunk of its own along the long axis, with separately
+built trees below its taps, was tried first. The tree builder then built
+each tap net and gated net as a tree of its own, with latencies that were
+never matched, and the skew with derates came to 191.9 ps (*Run record:
+clock tree and macro clocks*, section 2). The registers fill the centre and
+only the macros stand at the ends, so no long register trunk is needed.
 
-The shift clock uses the same tree.
+The ten macro clock pins are taken off the clock net before the tree is
+built and hung on it afterwards through feed chains. Macro pins within 25 um
+of each other along the long axis share a feed buffer, which gives four
+groups of two or three pins, and each feed buffer hangs on the clock pin
+through a chain of stages, one per 80 um of the way. The far groups, 150 to
+200 um from the clock pin, cannot arrive before the mean register arrival
+from any level of the tree, so the register tree is delayed at its root by
+two stages. The nearer groups then take delay stages until they arrive
+within 20 ps before the mean, with a guard of 4 ps for legalizing and
+routing. Because every macro is clocked before the registers that feed it,
+none of the 868 macro input pins needs a hold buffer, and none has one.
+
+The trunk is the part of the tree that drives only buffers, which is the
+clock pin's net, the root delay stages, the first level of the tree and the
+feed chains (26 nets). It takes a non-default rule of double spacing at the
+least width. The router drew a rule of double width as tapers of least width
+on every layer (852 um of trunk wire), so the rule doubles the spacing alone,
+and 2 um of trunk wire remain tapered at pins. Clock wires use M4 to M7. The
+shift clock uses the same tree.
+
+12.2 Skew
+---------
+
+Skew is measured over every register and macro clock pin as the latest late
+arrival less the earliest early one, so the 5% derates are part of it. The
+figures of the routed layout of 17ba40b after the ECO stage are listed below
+against their limits (*Run record: clock tree and macro clocks*, section 5).
+
+==================================  ===================  =============  =============
+Figure                              Limit                Slow           Fast
+==================================  ===================  =============  =============
+skew with derates, macros included  80 ps                73.3 ps        42.8 ps
+register spread                                          17.6 ps        10.5 ps
+mean register arrival                                    247.2 ps       142.7 ps
+port registers off the mean         58.8 ps (5% of the   9.1 ps         5.8 ps
+                                    period)
+macros against the mean             before the mean      -28.3 to       -19.1 to
+                                                         -7.9 ps        -4.3 ps
+==================================  ===================  =============  =============
+
+The macros drift about 10 ps earlier from the clock tree stage to the routed
+layout, which takes 10 to 15 ps of the skew limit. Sign-off's clock check
+passed on the same layout with 17.6 ps of clock skew and 8.9 ps of port
+register skew (*Run record: sign-off of the first routed layout*, section 3).
+The project's clock skew check (section 16.3) gave 69.3, 51.3 and 41.6 ps at
+SS, TT and FF on the routed layout of ce477e8.
 
 13 Power grid
 =============
 
 The grid uses M1 and M2 followpins on the rows, M5 vertical straps, M6
-horizontal straps and M7 vertical straps. The macros' M4 power pins join the
-M5 straps over each macro in a macro grid. Power arrives at M7 feed points on
-the chip's 40 um pitch, offset so that each point falls on a strap of its
-net inside the core. The points are listed below, with *i* and *j* counting
-from 0 and the coordinates measured from the die origin.
+horizontal straps and M7 vertical straps. Power arrives at M7 feed points on
+the chip's 40 um pitch, offset so that each point falls on a crossing of an
+M6 and an M7 strap of its net inside the core. The points are listed below,
+with *i* and *j* counting from 0 and the coordinates measured from the die
+origin.
 
-====  =================================  ====================================
-Net   Feed point (um)                    M7 straps
-====  =================================  ====================================
-VDD   (20 + 40 *i*, 20 + 40 *j*)         at *x* = 20 + 40 *i*
-VSS   (40 + 40 *i*, 40 + 40 *j*)         at *x* = 40 + 40 *i*
-====  =================================  ====================================
+====  ===========================  ======  ====================  ==============================
+Net   Feed point (um)              Points  M7 straps at x (um)   M6 straps at y (um)
+====  ===========================  ======  ====================  ==============================
+VDD   (20 + 40 *i*, 20 + 40 *j*)   16      4 + 8 *k*             20 + 40 *k*, 21.2 + 40 *k*
+VSS   (40 + 40 *i*, 40 + 40 *j*)   14      8 *k*                 8 *k*, 40 *k* +/- 1.2,
+                                                                 40 *k* +/- 2.4
+====  ===========================  ======  ====================  ==============================
 
-Only the points inside the core are used, and sign-off is given exactly
-these as its power sources. At the height floor there are 16 VDD points and
-14 VSS points. The straps take at most 25% of the M6 and of the M7 tracks,
-because the fetch-to-macro buses need the rest, and the target is 20%. At the
-target, the straps of both nets together block 8 um of tracks in each 40 um
-of M7 width and of M6 height, counting the spacing that each strap blocks.
+Here *k* is any integer that puts a strap inside the core. Only the points
+inside the core (2.16 to 307.80 um by 2.16 to 86.40 um) are used, and
+sign-off is given exactly these 16 VDD and 14 VSS points as its power
+sources. The straps as built are listed below, with widths and the pitch of
+one net in um.
+
+==================  =======  ==============  =============================================
+Straps              Width    Pitch           Placement
+==================  =======  ==============  =============================================
+M1, M2 followpins   0.018    0.54            on the row boundaries
+M5 in the core      0.12     5.4             VDD and VSS alternate 2.7 um apart
+M5 over the macros  0.984    3.0             macro grid, 17 cuts at each M4 power pin
+M6                  0.544    VSS 8, VDD 40   through the feed rows, with the extra
+                                             straps of the table above
+M7                  0.544    8               VSS and VDD alternate 4 um apart
+==================  =======  ==============  =============================================
+
+The M6 straps stand where the feed current spreads. In the layout of 899f9fd
+most of the drop lay on the way from the feed points to the outer slot
+columns, 21 to 38 um from the nearest VSS points. It built up on M7 and M6,
+and 8 to 10 mV of it in a macro grid of 0.12 um M5 at 6 um pitch (*Run
+record: static IR drop*, section 3). The wide M5 is kept to the macro grid,
+because in the core it would need M3 and M4 via pads at every rail, which
+would close most M3 tracks over the cells.
+
+The straps take at most 25% of the M6 and of the M7 tracks, because the
+fetch-to-macro buses need the rest, and the target is 20%. The strap share
+check (section 16.3) on the routed layout of ce477e8 gives 19.22% on M6 and
+17.59% on M7. It measures over the box around the rows, which leaves out the
+outer slot columns, and over the whole core the shares are 18.99% and
+17.27%.
 
 Static IR drop is held within 3% of the supply on each rail. The block is one
-flat level, so the whole 3% belongs to it. The macros are uncharacterized, and
-their power is estimated as listed below.
+flat level, so the whole 3% belongs to it. Sign-off's drop check on the
+routed layout of ce477e8 gave 2.24% (15.6 mV) on VDD, at the east inner slot
+column, and 2.42% (17.0 mV) on VSS, at the west outer slot column (*Run
+record: static IR drop*, section 4). The check takes the supplies as ideal at
+the feed points. The block draws 46.02 mW on the workload run at TT, most of
+it in the macros, whose power is estimated as listed below because they are
+uncharacterized. The drop figures are therefore estimates.
 
 =====================  =====  =============  ==========
 Macro                  Count  Each           Total
@@ -522,9 +641,6 @@ Macro                  Count  Each           Total
 ``fakeram_256x64``     8      1.6 mW         12.8 mW
 ``fakeram_256x128``    2      2.8 mW         5.6 mW
 =====================  =====  =============  ==========
-
-The cell power comes from the sustained workload's activity on the final
-netlist.
 
 14 Timing budget
 ================
@@ -536,7 +652,7 @@ Both stages of the taken-branch loop must close in one cycle. The budget of
 each is derived below at SS with 5% OCV. The macro figures carry the 10%
 derate of a typical-only view (218 ps clock-to-output becomes 240 ps and
 50 ps setup becomes 55 ps). The logic and wire figures are estimates made
-before synthesis.
+before synthesis, and section 14.3 gives the figures as built.
 
 ==============================================  ========  ========
 Item (ps)                                       F1        F2
@@ -553,10 +669,11 @@ path estimate                                   600       600
 margin                                          461       461
 ==============================================  ========  ========
 
-The index fan-out runs about 190 um from the centre to the address pins of
-the outer slot columns, over the macro columns on M6. The macro inputs need
-about 50 ps of hold at each corner, and up to five hold buffers per macro
-input are allowed for.
+The index fan-out runs from the centre to the address pins of the outer slot
+columns at x = 18.88 and 291.08 um, about 136 um from the middle of the die,
+over the macro columns on M5 to M7. The macro inputs need about 50 ps of hold
+at each corner, for which up to five hold buffers per macro input were
+allowed.
 
 14.2 Ports
 ----------
@@ -573,58 +690,169 @@ north                     470           671                612
 south                     590           551                492
 ========================  ============  =================  ===================
 
-The registered ports use these budgets for the wire between pin and register,
-which is short because each register stands next to its pin. ``fetch_ready``
-runs from its pin above the output queue through a buffer tree to the read
-pointer of the output queue and to the load enable of the 109 flops of the
-fetch output register, which stands against the north edge. That path has the
-612 ps of the north edge and no other load.
+The registered ports use these budgets for the wire between pin and register.
+``fetch_ready`` runs from its pin to the read pointer of the output queue,
+the load enable of the 109 flops of the fetch output register and the
+``redirect_ready`` register, and these paths have the 612 ps of the north
+edge.
 
-15 Size estimate
-================
+14.3 As built
+-------------
 
-The estimate by unit at ``RAS_DEPTH`` 32 is listed below. It was made before
-synthesis and falls well below the stated 50,000 placed instances. The first
-synthesis corrects it, and runs/ holds the synthesized count and the placed
-count with hold buffers and taps (see runs/).
+The routed layout of 17ba40b meets setup with 121.2 ps of slack at SS and
+hold with 7.6 ps at FF in sign-off's timing with extracted parasitics
+(*Run record: sign-off of the first routed layout*, section 3).
+The flow's own figures for the routed layout of ce477e8 are 136.0 ps and
+7.2 ps, and its worst setup path runs from the in-flight count to the next
+block ID, not through the taken-branch loop. Paths that touch the macros are
+estimates, because their timing view is typical only. No hold buffer stands
+in front of a macro input (section 12.1). The layout of 17ba40b carries about
+4,100 hold buffers, mostly on scan inputs, where a chain stitched by location
+crosses gated clock branches whose common path is only the root (*Run
+record: sign-off of the first routed layout*, section 5).
 
-================================  ======  =======
-Unit                              Flops   Cells
-================================  ======  =======
-return stacks and checkpoints     3,140   9,500
-update engine                     1,150   3,500
-lookup, banks, next-fetch         400     3,000
-output queue and IDs in flight    450     1,300
-port registers and control        350     900
-total                             5,490   18,200
-================================  ======  =======
+15 Size
+=======
 
-``RAS_DEPTH`` moves about 2,200 cells over its range. If the synthesized cell
-area falls short of the 3,930 um2 that fills the core at the height floor,
-``RAS_DEPTH`` is raised to 40 and any remaining shortfall is listed with its
-figure.
+The synthesized counts at the three allowed return stack depths are listed
+below (``make synth-counts`` at dead784). Cells include the ten macros, and
+the cell area leaves them out.
 
-16 Sign-off and status
+=============  ========  =========  =================
+``RAS_DEPTH``  Cells     Registers  Cell area (um2)
+=============  ========  =========  =================
+24             12,651    4,643      2,230.9
+32             15,046    5,415      2,596.9
+40             17,022    6,187      2,942.7
+=============  ========  =========  =================
+
+Each eight entries of depth add about 2,000 to 2,400 cells and 350 um2. The
+plan had estimated 18,200 cells at a depth of 32. The block is built at
+``RAS_DEPTH`` 40, the top of the allowed range, because even there it falls
+far below the planned size. Its cell area fills the core at the height floor
+to 44.2% instead of 48% (section 11.1), and its cell count is a third of the
+stated instances. The present synthesis (RTL of 74c5359) gives 16,992 cells,
+6,187 registers and 2,940.9 um2.
+
+The placed counts of the routed layout, with the buffers of placement repair,
+the clock tree and hold repair, are listed below.
+
+======================================  =========================  ================
+Instances                               17ba40b (runs table, ECO)  ce477e8 (build)
+======================================  =========================  ================
+synthesized cells with macros           17,022                     16,992
+placed, without taps and fill           23,419                     23,187
+tap cells                                                          2,814
+fill and decap cells                    54,729                     54,686
+======================================  =========================  ================
+
+The stated size of about 50,000 placed instances is not reached. The routed
+layout of 17ba40b holds 23,419 instances without taps and fill, 26,581 fewer
+than stated (47% of it), and with the 2,814 tap cells about 26,200. The
+shortfall stands, because the design is not padded with logic to reach a
+size.
+
+16 Verification
+===============
+
+16.1 Testbench runs
+-------------------
+
+The self-checking testbench drives ``btb`` from the specification and
+*Jarnsaxa BTB: Interface*. It checks every prediction against its own model
+of the branch table and the stacks, checks ``fetch_valid`` in every cycle
+against the lookup start rule, and keeps one stack model for each depth
+from 24 to 40, dropping a depth when a prediction contradicts it. The runs
+are listed below by their ``+test`` argument.
+
+=================  ==============================================================
+Run                Covers
+=================  ==============================================================
+``workload``       sequential code with one update offered per block, a loop of
+                   taken branches of every type, six timed redirects, and
+                   configuration packets and a walk while the loop runs
+``random``         12,000 cycles of random traffic on all links with stalls,
+(seeds 1 and 2)    redirects, retires, updates, configuration packets and
+                   reserved types, then a drain
+``directed``       the twelve cases of the update rule, the configuration and
+                   the fetch link that the reference model writes, among them
+                   ``fetch_ready`` patterns and 20-cycle stalls
+``stack``          the fourteen return stack cases of the reference model, call
+                   chains of 40 and 41 levels read back through both kinds of
+                   restore, and a checkpoint restore of every block ID
+``reset``          reset in mid-traffic with a request held on every link, an
+                   access on every link in the first cycle after it, and no
+                   lookup before the first redirect
+``reset_queue``    one-cycle resets while the update queue is full
+``ids``            retires held off (exactly 32 blocks), redirects of the
+                   youngest and the oldest block, exceptions with keep 0,
+                   mispredicts with keep 1, and a redirect into a full queue
+``epoch``          redirect latency with keep 1 and 0, a redirect while fetch
+                   is stalled, and stalls around taken branches
+``update``         a burst faster than the engine, an update in every cycle
+                   during sequential lookups, configuration packets in queue
+                   order, and lookups racing updates to the same sets
+=================  ==============================================================
+
+The workload run reports the figures below. Sign-off's bench check passed
+every run with them at ce477e8.
+
+======================================  ========================  ========
+Figure                                  Target                    Measured
+======================================  ========================  ========
+``sequential_cycles_per_prediction``    1.0                       1.0
+``bubbles_per_taken_branch``            1.0                       1.0
+``redirect_latency_cycles``             5 at most (4 by design)   4
+======================================  ========================  ========
+
+16.2 Reference model, coverage and mutants
+------------------------------------------
+
+A reference model of the block in Python, with its own self-test, writes the
+directed and stack cases into the test cases folder, and ``make model-test``
+fails when the committed cases differ from what the model writes. Sign-off's
+function checks at ce477e8 measured 100% of lines (345) and of branches
+(188) covered. At the default draw they caught 30 of 30 mutants of the whole
+design and 19 of 20 of the control logic. The surviving mutant holds the
+checkpoint write enable at 1 in the clock gate enable of checkpoint 25, and
+it stays listed as a miss.
+
+16.3 Own checks
+---------------
+
+The project's own checks cover what sign-off does not measure. Each fails on
+a damaged input of its own, and ``make ci`` or ``make signoff`` runs it. They
+are listed below with their results.
+
+=====================  ===================================================  ===================================
+Check                  Holds                                                Result
+=====================  ===================================================  ===================================
+reset four-state       no control output is unknown after reset, over       pass, 999 edges, no unknown
+                       1,000 cycles of traffic, on the RTL at depths 24,    output (ce477e8)
+                       32 and 40 and on the synthesized netlist
+scan shift             a pattern shifted through all 16 chains of the       pass, 386 and 387 flops
+                       final netlist, each chain's length and inversion     (ce477e8)
+                       against the chain list of the layout
+clock skew             arrival at every register and macro clock pin at     69.3, 51.3 and 41.6 ps
+                       SS, TT and FF with derates, within 80 ps             (ce477e8)
+SLVT share             SLVT cells at most 32% of the standard cells         0.00%, all LVT (ce477e8)
+strap share            power straps on at most 25% of the M6 and of the     19.22% and 17.59% (ce477e8)
+                       M7 tracks
+GDS layers             no shape on M8, M9, V7 or V8 in the final GDS        0 shapes (ce477e8)
+floorplan check        aspect, core height floor, utilization, upright      pass (ce477e8)
+                       macros with keep-outs that no cell enters, pin
+                       edges and layer, routing layers up to M7, every
+                       flop a scan flop, 16 chains traced and balanced
+hand-off check         the hand-off views against the layout, the           pass, 478 items (1bc3839)
+                       netlist and the kit (*Jarnsaxa BTB: Integration
+                       Notes*, section 2)
+=====================  ===================================================  ===================================
+
+17 Sign-off and status
 ======================
 
 The sign-off command judges ``btb`` in both modes against the targets given
-here.
-Short scripts of the project check the targets that it does not measure:
-the SLVT share (at most 32% of cells), the skew of section 12 with the macro
-clock pins, the strap share of section 13, the absence of shapes on M8, M9,
-V7 and V8 in the GDS, the outline, pin edges and utilization of section 11,
-a scan shift through each chain, and a four-state simulation in which no
-control output is unknown after reset.
-
-The sustained testbench run reports the figures below.
-
-======================================  ======
-Figure                                  Target
-======================================  ======
-``sequential_cycles_per_prediction``    1.0
-``bubbles_per_taken_branch``            1.0
-``redirect_latency_cycles``             5 at most (4 by design)
-======================================  ======
-
-RTL freeze is not yet declared. The results of each run are recorded in
-runs/.
+here, and ``make signoff`` runs it on the routed block together with the
+checks of section 16.3. What is signed off and what is open is kept in the
+README. RTL freeze is not yet declared. The results of each run are recorded
+in runs/.
