@@ -27,8 +27,8 @@ set feed_pitch          40.0
 set vdd_feed            20.0
 set vss_feed            40.0
 
-set macro_m5_width      0.984
-set macro_m5_pitch      3.0
+set macro_m5_width      0.408
+set macro_m5_pitch      1.5
 set macro_m5_offset     2.0
 set macro_halo          1.0
 
