@@ -119,8 +119,8 @@ through in the same way and adds its rows here.
      - low
      - VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um,
        each on an M7 strap of its net inside the core (Specification 13).
-     - *Run record: static IR drop* (16 VDD and 14 VSS points, 2.24% and
-       2.42%)
+     - *Run record: static IR drop* (16 VDD and 14 VSS points, 2.30% and
+       2.45%)
    * - 11
      - With 32 blocks in flight, a redirect for the youngest frees no ID, yet
        its lookup starts and hands out ID 0 while block 0 is still live.

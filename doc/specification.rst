@@ -605,7 +605,8 @@ Straps              Width    Pitch           Placement
 ==================  =======  ==============  =============================================
 M1, M2 followpins   0.018    0.54            on the row boundaries
 M5 in the core      0.12     5.4             VDD and VSS alternate 2.7 um apart
-M5 over the macros  0.984    3.0             macro grid, 17 cuts at each M4 power pin
+M5 over the macros  0.408    1.5             macro grid, 7 cuts at each crossing of an
+                                             M4 power pin
 M6                  0.544    VSS 8, VDD 40   through the feed rows, with the extra
                                              straps of the table above
 M7                  0.544    8               VSS and VDD alternate 4 um apart
@@ -615,23 +616,25 @@ The M6 straps stand where the feed current spreads. In the layout of 899f9fd
 most of the drop lay on the way from the feed points to the outer slot
 columns, 21 to 38 um from the nearest VSS points. It built up on M7 and M6,
 and 8 to 10 mV of it in a macro grid of 0.12 um M5 at 6 um pitch (*Run
-record: static IR drop*, section 3). The wide M5 is kept to the macro grid,
-because in the core it would need M3 and M4 via pads at every rail, which
-would close most M3 tracks over the cells.
+record: static IR drop*, sections 3 and 4). Macro straps of 0.984 um at
+3 um pitch (ce477e8) broke the kit's DRC rule that holds M5 to at most
+480 nm (M5.W.2), so the macro grid now takes 0.408 um at 1.5 um pitch.
+Wider M5 is kept out of the core, because there it would need M3 and M4 via
+pads at every rail, which would close most M3 tracks over the cells.
 
 The straps take at most 25% of the M6 and of the M7 tracks, because the
 fetch-to-macro buses need the rest, and the target is 20%. The strap share
-check (section 16.3) on the routed layout of ce477e8 gives 19.22% on M6 and
+check (section 16.3) on the routed layout of db603e0 gives 19.22% on M6 and
 17.59% on M7. It measures over the box around the rows, which leaves out the
-outer slot columns, and over the whole core the shares are 18.99% and
+outer slot columns, and over the whole core the shares are 19.05% and
 17.27%.
 
 Static IR drop is held within 3% of the supply on each rail. The block is one
 flat level, so the whole 3% belongs to it. Sign-off's drop check on the
-routed layout of ce477e8 gave 2.24% (15.6 mV) on VDD, at the east inner slot
-column, and 2.42% (17.0 mV) on VSS, at the west outer slot column (*Run
+routed layout of db603e0 gave 2.30% (16.1 mV) on VDD, at the east inner slot
+column, and 2.45% (17.1 mV) on VSS, at the west outer slot column (*Run
 record: static IR drop*, section 4). The check takes the supplies as ideal at
-the feed points. The block draws 46.02 mW on the workload run at TT, most of
+the feed points. The block draws 46.06 mW on the workload run at TT, most of
 it in the macros, whose power is estimated as listed below because they are
 uncharacterized. The drop figures are therefore estimates.
 
