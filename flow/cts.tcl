@@ -255,7 +255,8 @@ lappend feed_report "register tree root delayed by $root_stages stages"
 
 # Every net of the tree that drives only buffers, from the clock pin down
 # to the last level above the registers, gates and macros, is trunk and
-# takes double width and spacing.
+# takes double spacing. The router draws a double-width rule at least width
+# as tapers, so the rule asks for spacing alone.
 proc buffer_loads {net} {
     set found {}
     foreach pin [$net getITerms] {
