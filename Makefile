@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 TOP            ?= btb
-THREADS        ?= 4
+THREADS        ?= 8
 BUILD_DIR      ?= build/btb
 PLATFORM_DIR   ?= build/platform/asap7_m7
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
