@@ -12,3 +12,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-signoff,17ba40b,signoff,121.2,0,7.6,,,,,whole run FAIL: instance and net names shared (rtl equiv gatesim power ir parasitics); routing check stops on V9 without vias; drc lvs slack clocks PASS
 2026-12-20-signoff,433ebcc,signoff,121.2,0,7.6,,,,,names apart: slack electrical clocks parasitics PASS
 2026-12-20-signoff,899f9fd,signoff,121.2,0,7.6,,0,,,stack without V9 and Pad: routing equiv gatesim power PASS; ir FAIL VDD 9.24% (feed points at x 20 and 300 missing) VSS 5.08%
+2026-12-20-ir-drop,05612fc,signoff,,,,,,,,feed points from the core with its macros: 16 VDD points; ir FAIL VDD 3.21% (22.5 mV) VSS 5.08% (35.5 mV) on the 899f9fd layout
+2026-12-20-ir-drop,b7c2661,eco,112.3,0,8.4,0,,,,M6 through the feed rows with 4 VSS and 2 VDD straps beside them; macro M5 0.984 um at 3 um; M6 share 21.05% M7 17.59%
+2026-12-20-ir-drop,b7c2661,signoff,,,,,,,,ir PASS VDD 1.62% (11.4 mV) VSS 2.43% (17.0 mV); power 46.10 mW
+2026-12-20-ir-drop,ce477e8,eco,136.0,0,7.2,0,,12458,,one VDD strap beside each VDD row; M6 share 19.22% M7 17.59%; netlist of 74c5359
+2026-12-20-ir-drop,ce477e8,signoff,147.1,0,6.9,,0,,,ir PASS VDD 2.24% VSS 2.42%; routing drc lvs grid slack PASS; 19 M5.W.2 markers (M5 over 480 nm) on the macro grid are not judged
+2026-12-20-ir-drop,db603e0,eco,135.3,0,7.3,0,,12458,,macro M5 0.408 um at 1.5 um; M6 share 19.22% M7 17.59%
+2026-12-20-ir-drop,db603e0,signoff,146.3,0,6.9,,0,,,ir PASS VDD 2.30% (16.1 mV) VSS 2.45% (17.1 mV); routing drc lvs grid slack PASS; no M5.W.2 marker
