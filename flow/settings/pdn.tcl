@@ -27,6 +27,7 @@ set feed_pitch          40.0
 set vdd_feed            20.0
 set vss_feed            40.0
 
+# The kit's DRC deck holds M5 to 480 nm, though the LEF allows up to 0.984
 set macro_m5_width      0.408
 set macro_m5_pitch      1.5
 set macro_m5_offset     2.0
