@@ -857,5 +857,6 @@ hand-off check         the hand-off views against the layout, the           pass
 The sign-off command judges ``btb`` in both modes against the targets given
 here, and ``make signoff`` runs it on the routed block together with the
 checks of section 16.3. What is signed off and what is open is kept in the
-README. RTL freeze is not yet declared. The results of each run are recorded
+README. RTL freeze is declared at commit 74c5359, after which an RTL change needs
+a reason from a report, a review or a failing test. The results of each run are recorded
 in runs/.
