@@ -162,3 +162,43 @@ through in the same way and adds its rows here.
        retire never comes before its own redirect (Specification 4.2,
        Interface 5.3).
      - ``+test=stack`` (retire and redirect at one edge)
+
+The layout work changed three parts of the architecture. Each change was
+worked through in the same way, and its rows are listed below.
+
+.. list-table:: Faults found in the layout's changes to the plan
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The clock trunk along the long axis with its taps given to the tree
+       builder as separate nets gives trees that are never balanced against
+       each other: 191.9 ps of skew at SS against the 80 ps limit.
+     - high
+     - One tree from the clock pin, the macros on feed chains that arrive
+       before the mean register arrival, and a trunk rule of double spacing
+       (Specification 12).
+     - clock skew check (69.3 ps at SS), *Run record: clock tree*,
+       *Run record: whole sign-off, first pass*
+   * - 17
+     - The derived stack keeps V9 and Pad above M7 once M9 is removed. No via
+       can be defined on V9, and the router's checker stops with DRT-0233,
+       so no routing check can run.
+     - high
+     - V9 and Pad are removed with M9, and the extraction rules end at M7
+       (Specification 10).
+     - stack test (router's checker on a probe), sign-off routing check
+   * - 18
+     - Feed points taken only over the rows leave out the VDD points above
+       the outer macro columns, and the grid carries the feed current
+       sideways on thin M6: the drop reaches 9.24% on VDD and 5.08% on VSS.
+     - high
+     - Feed points over the whole core, M6 straps along the feed rows and a
+       denser macro grid within the M5 width rule (Specification 13).
+     - sign-off ir (2.30% and 2.45%), strap share check,
+       *Run record: static IR drop*
