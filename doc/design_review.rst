@@ -183,7 +183,7 @@ worked through in the same way, and its rows are listed below.
      - One tree from the clock pin, the macros on feed chains that arrive
        before the mean register arrival, and a trunk rule of double spacing
        (Specification 12).
-     - clock skew check (69.3 ps at SS), *Run record: clock tree*,
+     - clock skew check (69.3 ps at SS), *Run record: clock tree and macro clocks*,
        *Run record: whole sign-off, first pass*
    * - 17
      - The derived stack keeps V9 and Pad above M7 once M9 is removed. No via
