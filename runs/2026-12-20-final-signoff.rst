@@ -70,7 +70,26 @@ The project's own checks gave the figures below.
    floorplan check                  passed                         all
    ===============================  =============================  =======
 
-3 Not checked or open
+3 From a clean checkout
+=======================
+
+``make signoff THREADS=4`` was run in a fresh clone of ecc14c5 with an empty
+HOME, from synthesis to the whole sign-off and the own checks, in about 40
+minutes. Every sign-off check passed except record, which failed because
+the clone predates the committed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   ERROR record  0 of 1 items passed
+         error run: runs/signoff.csv has no row for btb
+   SIGNOFF FAIL btb (not signed off): 27 passed; failed: record
+
+The own checks all passed there, and each damaged case failed as it must.
+The layout of that run was built at 4 threads, so its figures are not the
+recorded ones, which come from 8 threads, the Makefile's default since
+38fb0fe.
+
+4 Not checked or open
 =====================
 
 The DRC deck ran on 56 of the die's 279 windows, as sign-off draws them,
