@@ -73,7 +73,7 @@ The project's own checks gave the figures below.
 3 From a clean checkout
 =======================
 
-``make signoff THREADS=4`` was run in a fresh clone of ecc14c5 with an empty
+``make signoff THREADS=4`` was run in a fresh clone of 38b5e87 with an empty
 HOME, from synthesis to the whole sign-off and the own checks, in about 40
 minutes. Every sign-off check passed except record, which failed because
 the clone predates the committed ``runs/signoff.csv``:

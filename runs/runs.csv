@@ -20,4 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-ir-drop,db603e0,eco,135.3,0,7.3,0,,12458,,macro M5 0.408 um at 1.5 um; M6 share 19.22% M7 17.59%
 2026-12-20-ir-drop,db603e0,signoff,146.3,0,6.9,,0,,,ir PASS VDD 2.30% (16.1 mV) VSS 2.45% (17.1 mV); routing drc lvs grid slack PASS; no M5.W.2 marker
 2026-12-20-final-signoff,38b5e87,signoff,146.3,0,6.9,0,0,3949,23172,whole run SIGNOFF PASS in func and shift at SS TT FF; ir VDD 2.30% VSS 2.45%; skew 69.3 ps with macros; recorded in runs/signoff.csv
-2026-12-20-final-signoff,ecc14c5,signoff,,,,,,,,make signoff THREADS=4 from a clean clone: 27 checks PASS; record ERROR (clone predates runs/signoff.csv); own checks PASS
+2026-12-20-final-signoff,38b5e87,signoff,,,,,,,,make signoff THREADS=4 from a clean clone: 27 checks PASS; record ERROR (clone predates runs/signoff.csv); own checks PASS
