@@ -396,14 +396,14 @@ payload fields are ignored.
 
 .. table:: Configuration fields
 
-   =====================  =================  ==========================================
-   Field                  Reset value        Effect
-   =====================  =================  ==========================================
-   ``update_target[0]``   1                  BTB enable; 0 makes every lookup miss
-   ``update_target[1]``   1                  stack enable; 0 stops speculative pushes
-                                             and pops, and returns use the slot target
-   ``update_target[2]``   (walk after reset) 1 starts an invalidation walk
-   =====================  =================  ==========================================
+   =====================  ===================  ==========================================
+   Field                  Reset value          Effect
+   =====================  ===================  ==========================================
+   ``update_target[0]``   1                    BTB enable; 0 makes every lookup miss
+   ``update_target[1]``   1                    stack enable; 0 stops speculative pushes
+                                               and pops, and returns use the slot target
+   ``update_target[2]``   (walk after reset)   1 starts an invalidation walk
+   =====================  ===================  ==========================================
 
 A configuration packet takes effect when it reaches the head of the queue,
 after every earlier update has been written. Its enables apply to lookups
