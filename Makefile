@@ -72,7 +72,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function power-sources own-checks reset-x reset-x-damaged scan-shift-test \
+        signoff-validate signoff-function power-sources power-sources-bad own-checks reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers
 
 all: place
@@ -404,6 +404,15 @@ power-sources: $(B)/1_floorplan.odb
 	python3 scripts/power_sources.py $(B)/1_floorplan.def --out $(B)/power_sources.toml
 	diff $(B)/power_sources.toml signoff/btb.power.toml
 
+# Passes only when the generator refuses a floorplan without rows, whose
+# core it cannot know
+power-sources-bad: $(B)/1_floorplan.odb
+	@mkdir -p $(B)/power_sources_bad
+	grep -v '^ROW ' $(B)/1_floorplan.def > $(B)/power_sources_bad/no_rows.def
+	@if python3 scripts/power_sources.py $(B)/power_sources_bad/no_rows.def --out $(B)/power_sources_bad/out.toml; then \
+	    echo "feed-point generator accepted a floorplan without rows"; exit 1; fi
+	@echo "feed-point generator refused the floorplan without rows, as it must"
+
 own-checks: $(B)/5_place.odb
 	python3 checks/slvt_share.py $(B)/synth.v
 	python3 checks/slvt_share.py $(B)/5_place.def
@@ -440,7 +449,7 @@ gds-layers: $(B)/final.gds
 
 # Each step runs even when an earlier one failed, so one log shows all
 CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function ci-flow early \
-           power-sources own-checks reset-x reset-x-damaged scan-shift-test clock-skew-damaged
+           power-sources power-sources-bad own-checks reset-x reset-x-damaged scan-shift-test clock-skew-damaged
 
 ci:
 	@start=$$(date +%s); passed=0; failed=0; \
