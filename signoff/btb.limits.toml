@@ -4,7 +4,11 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+
+# Planned size, corrected after the first synthesis: 16,982 cells at
+# RAS_DEPTH 40, the top of the accepted depth, against an estimate of about
+# 50,000 instances. The bound is twice the measured count.
+cells = 34000
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +88,14 @@ max    = 1.0
 [[goal]]
 figure = "bench_redirect_latency_cycles"
 max    = 5
+
+# ------------------------------------------------------------------
+# Outline, from RTL freeze
+# ------------------------------------------------------------------
+
+# 48% of a 3.5:1 core would be 80.7 um high, below the 84.0 um tag macros.
+# The bound is the smallest 3.5:1 die that holds them upright (309.96 x
+# 88.56 um). The 48% starting utilization stays an open item.
+[[goal]]
+figure = "die_area_um2"
+max    = 27451
