@@ -1,16 +1,28 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# run_bench.sh  builds the testbench in Verilator and runs it
+# run_bench.sh  builds the testbench and runs it
 # ------------------------------------------------------------------
 #
-# Usage: tb/run_bench.sh [PLUSARGS ...]
-# With no arguments every run below is made. Outputs go to build/tb/.
+# Usage: tb/run_bench.sh [--simulator] [PLUSARGS ...]
+# With no plusargs every run below is made. The bench is built in Verilator,
+# or with --simulator run by the command in SIM_RUN, which takes the top
+# and a file list. Outputs go to build/tb/, or to BENCH_OUT when it is set.
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out/logs"
+
+engine=verilator
+if [ "${1:-}" = "--simulator" ]; then
+  engine=simulator
+  shift
+  if [ -z "${SIM_RUN:-}" ]; then
+    echo "SIM_RUN is not set; it names the simulator command that takes a top" >&2
+    exit 1
+  fi
+fi
 
 runs=(
   "+test=workload"
@@ -53,13 +65,16 @@ grep -q "module ICGx1_ASAP7_75t_L" "$cells"
 # File list
 # ------------------------------------------------------------------
 
+# The checkpoint check is bound inside the design, so it is compiled here
+# on the RTL only. The sign-off bench also runs on netlists and must not
+# reach inside the design, so design.json does not list it.
 python3 - "$out/files.f" "$cells" <<'EOF'
 import json
 import sys
 
 design = json.load(open("design.json"))
 files = design["files"] + [sys.argv[2], "tb/fakeram_256x64.sv", "tb/fakeram_256x128.sv",
-                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv"]
+                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv", "tb/btb_checkpoint_check.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 EOF
 
@@ -67,9 +82,15 @@ EOF
 # Build
 # ------------------------------------------------------------------
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module btb_tb --Mdir "$out/obj" -o btb_tb -f "$out/files.f" \
-  > "$out/logs/build.log" 2>&1 || { tail -40 "$out/logs/build.log"; exit 1; }
+if [ "$engine" = verilator ]; then
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module btb_tb --Mdir "$out/obj" -o btb_tb -f "$out/files.f" \
+    > "$out/logs/build.log" 2>&1 || { tail -40 "$out/logs/build.log"; exit 1; }
+  bench=("$out/obj/btb_tb")
+else
+  # shellcheck disable=SC2206
+  bench=($SIM_RUN btb_tb -f "$out/files.f")
+fi
 
 # ------------------------------------------------------------------
 # Runs
@@ -82,17 +103,18 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
+  status=0
   # shellcheck disable=SC2086
-  "$out/obj/btb_tb" $run +period_ns=1.176 > "$log" 2>&1 || true
+  "${bench[@]}" $run +period_ns=1.176 > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator adds its own report lines, which start with "- ", after $finish.
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
     printf "pass  %-24s %6.2f s\n" "$run" "$seconds"
   else
     failed=$((failed + 1))
-    printf "FAIL  %-24s %6.2f s  (%s)\n" "$run" "$seconds" "$log"
+    printf "FAIL  %-24s %6.2f s  exit %d  (%s)\n" "$run" "$seconds" "$status" "$log"
     grep -m 5 "ERROR\|%Error" "$log" || true
   fi
   grep "^FIGURE" "$log" || true
