@@ -21,3 +21,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-ir-drop,db603e0,signoff,146.3,0,6.9,,0,,,ir PASS VDD 2.30% (16.1 mV) VSS 2.45% (17.1 mV); routing drc lvs grid slack PASS; no M5.W.2 marker
 2026-12-20-final-signoff,38b5e87,signoff,146.3,0,6.9,0,0,3949,23172,whole run SIGNOFF PASS in func and shift at SS TT FF; ir VDD 2.30% VSS 2.45%; skew 69.3 ps with macros; recorded in runs/signoff.csv
 2026-12-20-final-signoff,38b5e87,signoff,,,,,,,,make signoff THREADS=4 from a clean clone: 27 checks PASS; record ERROR (clone predates runs/signoff.csv); own checks PASS
+2026-12-20-placement-balance,5fe4376,global,46.5,0,,,,,,as built at 4 threads: placer HPWL 255487 um; cells centred at x 172.6 um against 155.0; worst read slack bank 0 268.5 bank 1 46.5
+2026-12-20-placement-balance,5fe4376,cts,135.8,0,5.8,,,,,as built; skew with derates 55.9 ps slow
+2026-12-20-placement-balance,5fe4376,eco,135.3,0,7.3,0,0,12458,23172,as built; routed 304307 um; skew 69.3 ps slow; bank 0 into address pins 281.1 ps and bank 1 247.1
+2026-12-20-placement-balance,5fe4376+,global,47.0,0,,,,,,south pins mirrored: cells at x 135.1 um; worst read slack bank 0 47.0 bank 1 250.2
+2026-12-20-placement-balance,5fe4376+,global,79.2,0,,,,,,scan ports of chains 8 to 15 at the east end: placer HPWL 256531 um; cells at x 169.2 um
+2026-12-20-placement-balance,5fe4376+,cts,137.3,0,4.4,,,,,same candidate; skew with derates 58.9 ps slow
+2026-12-20-placement-balance,5fe4376+,eco,136.5,0,9.2,0,0,12483,23502,same candidate; routed 305536 um; skew 72.4 ps slow; bank 0 into address pins 268.6 ps; not kept
