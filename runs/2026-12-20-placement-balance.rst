@@ -170,8 +170,11 @@ placed picture of the block.
 Each placement was drawn once, with the placer's default seed, so
 differences of a few picoseconds were not checked against other draws.
 The unit of each combinational cell is an estimate from its neighbours,
-so the unit centroids are approximate. Sign-off was not run on the
-candidate, and the clock skew was measured by ``make clock-skew``. The
+so the unit centroids are approximate. The pins of every changed run were
+moved on the scan database ahead of global placement, not in the floorplan
+script, so the floorplan check was not run on them. Sign-off was not run
+on the candidate, and its skew comes from ``checks/clock_skew.py`` on its
+final database, as ``make clock-skew`` runs it for the layout as built. The
 length of the scan wiring to the ports was not measured. Whether the
 stacks could stand north of the lookup and the update engine, off the
 line between the banks, was not tried, since an order of the pins moves
