@@ -21,3 +21,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-ir-drop,db603e0,signoff,146.3,0,6.9,,0,,,ir PASS VDD 2.30% (16.1 mV) VSS 2.45% (17.1 mV); routing drc lvs grid slack PASS; no M5.W.2 marker
 2026-12-20-final-signoff,38b5e87,signoff,146.3,0,6.9,0,0,3949,23172,whole run SIGNOFF PASS in func and shift at SS TT FF; ir VDD 2.30% VSS 2.45%; skew 69.3 ps with macros; recorded in runs/signoff.csv
 2026-12-20-final-signoff,38b5e87,signoff,,,,,,,,make signoff THREADS=4 from a clean clone: 27 checks PASS; record ERROR (clone predates runs/signoff.csv); own checks PASS
+2026-12-20-tag-macro-r90,5fe4376+,groute,112.6,0,6.6,0,,12402,,macros turned (R270 MYR90 MXR90 R90) with pins on M4 and M5 tracks; die 298.62 x 85.32 um at 47.7% start; M6 macro grid written for the run
+2026-12-20-tag-macro-r90,5fe4376+,route,,,,,,,,pins on M5 tracks only: no access point on any of the 1646 macro signal pins; routing stops
+2026-12-20-tag-macro-r90,5fe4376+,route,,,,,3579,,,pins on M4 and M5 tracks: each V4 landing shorts to the macro M4 obstruction (1646 shorts) and the macro supply pins; no routed database
+2026-12-20-tag-macro-r90,5fe4376+,signoff,,,,,1,,,drc on the unfinished route: V4.S.1-2-3 in a slot channel; the macros are black boxes so the pin shorts are not seen; 54 of 270 windows
