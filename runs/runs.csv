@@ -28,3 +28,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-placement-balance,5fe4376+,global,79.2,0,,,,,,scan ports of chains 8 to 15 at the east end: placer HPWL 256531 um; cells at x 169.2 um
 2026-12-20-placement-balance,5fe4376+,cts,137.3,0,4.4,,,,,same candidate; skew with derates 58.9 ps slow
 2026-12-20-placement-balance,5fe4376+,eco,136.5,0,9.2,0,0,12483,23502,same candidate; routed 305536 um; skew 72.4 ps slow; bank 0 into address pins 268.6 ps; not kept
+2026-12-20-tag-macro-r90,5fe4376+,groute,112.6,0,6.6,0,,12402,,macros turned (R270 MYR90 MXR90 R90) with pins on M4 and M5 tracks; die 298.62 x 85.32 um at 47.7% start; M6 macro grid written for the run
+2026-12-20-tag-macro-r90,5fe4376+,route,,,,,,,,pins on M5 tracks only: no access point on any of the 1646 macro signal pins; routing stops
+2026-12-20-tag-macro-r90,5fe4376+,route,,,,,3579,,,pins on M4 and M5 tracks: each V4 landing shorts to the macro M4 obstruction (1646 shorts) and the macro supply pins; no routed database
+2026-12-20-tag-macro-r90,5fe4376+,signoff,,,,,1,,,drc on the unfinished route: V4.S.1-2-3 in a slot channel; the macros are black boxes so the pin shorts are not seen; 54 of 270 windows
