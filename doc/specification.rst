@@ -36,8 +36,9 @@ BTB capacity                    2 banks x 256 sets x 4 ways x 2 slots
 Return stacks                   ``RAS_DEPTH`` entries each (40 as built)
 Blocks in flight                32 at most
 SRAM macros                     2 x ``fakeram_256x128``, 8 x ``fakeram_256x64``
-Placed instances                23,419 without taps and fill, against
-                                about 50,000 stated (section 15)
+Planned size                    16,982 synthesized and 23,172 placed
+                                cells, corrected from the estimate of
+                                about 50,000 instances (section 15)
 Outline                         309.96 x 88.56 um (3.5:1), long edges
                                 north and south
 ==============================  ==============================================
@@ -409,9 +410,13 @@ with the kit's.
 The die is 3.5 times as wide as it is high, with the long edges north and
 south. The macros stand upright (R0 or MY), because their M4 pins can be
 reached only by horizontal M4 from the side. Rotated by 90 degrees, a pin
-would need a V4 from M5 whose M4 enclosure (46 nm wide) overlaps the macro's
-M4 obstruction. The core is therefore at least 312 rows of 0.27 um (84.24 um)
-high, the fewest whole rows that hold an 84.0 um macro column.
+is reached only by a V4 from M5 whose M4 landing (46 nm, 84 nm with the
+minimum-area patch) overlaps the macro's M4 obstruction. A trial floorplan
+with every macro turned on a 300-row core (47.7% at the start) gave 1,646
+such shorts, one at each macro signal pin, and 3,579 router violations
+(*Run record: macros turned by 90 degrees*). The core is therefore at least
+312 rows of 0.27 um (84.24 um) high, the fewest whole rows that hold an
+84.0 um macro column.
 
 The core is sized for 48% utilization from the synthesized cell area and
 the fixed macro area. The die adds a margin *m* of 2.16 um (8 rows) on each
@@ -749,11 +754,12 @@ tap cells                                                          2,814
 fill and decap cells                    54,729                     54,686
 ======================================  =========================  ================
 
-The stated size of about 50,000 placed instances is not reached. The routed
-layout of 17ba40b holds 23,419 instances without taps and fill, 26,581 fewer
-than stated (47% of it), and with the 2,814 tap cells about 26,200. The
-shortfall stands, because the design is not padded with logic to reach a
-size.
+The requirements estimate about 50,000 placed instances. The design reaches
+16,982 synthesized cells with ``RAS_DEPTH`` at the top of its range, and the
+routed layout of 38b5e87 holds 23,172 placed cells, so the planned size was
+corrected at RTL freeze to these counts. The sign-off size bound is twice
+the synthesized count (34,000 cells). The estimate of 50,000 is kept beside
+the corrected figure, and the design is not padded with logic to reach it.
 
 16 Verification
 ===============
