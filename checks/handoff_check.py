@@ -17,6 +17,8 @@ BLOCK_METALS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 PIN_LAYER = "M5"
 SUPPLY_LAYER = "M7"
 NORTH_PREFIXES = ("fetch_",)
+MODE_PORT = "scan_en"
+MODE_VALUES = {"func": "0", "shift": "1"}
 ABOVE_M7_WORD = re.compile(r"(?<![\w$.\\])(" + "|".join(ABOVE_M7) + r")(?![\w$\[])")
 
 
@@ -358,6 +360,150 @@ def sdc_ports(path):
     return clocks, held
 
 
+# The commands of SDC 2.1 and the Tcl commands that it allows
+SDC_COMMANDS = set("""
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins
+    get_ports group_path sdc_version set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
+    set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+    set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+    set_ideal_transition set_input_delay set_input_transition set_level_shifter_strategy
+    set_level_shifter_threshold set_load set_logic_dc set_logic_one set_logic_zero set_max_area
+    set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout set_max_leakage_power
+    set_max_time_borrow set_max_transition set_min_capacitance set_min_delay set_min_porosity
+    set_min_pulse_width set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number
+    set_propagated_clock set_resistance set_sense set_timing_derate set_units set_voltage
+    set_wire_load_min_block_size set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+    set list expr proc
+""".split())
+
+
+class Word:
+    def __init__(self, text, braced):
+        self.text = text
+        self.braced = braced
+        self.commands = []
+        self.variables = []
+
+
+class TclReader:
+    """Commands of a Tcl file as lists of words, with command substitutions and variables."""
+
+    def __init__(self, text, where):
+        self.text = text.replace("\\\n", " ")
+        self.where = where
+        self.position = 0
+
+    def fail(self, message):
+        line = self.text.count("\n", 0, self.position) + 1
+        raise ReadError(f"{self.where}, line {line}: {message}")
+
+    def commands(self, closing=None):
+        found = []
+        words = []
+        while True:
+            self.skip(" \t\r")
+            if self.position >= len(self.text):
+                if closing:
+                    self.fail(f"no closing '{closing}'")
+                break
+            character = self.text[self.position]
+            if closing and character == closing:
+                self.position += 1
+                break
+            if character in "\n;":
+                self.position += 1
+                if words:
+                    found.append(words)
+                    words = []
+                continue
+            if character == "#" and not words:
+                while self.position < len(self.text) and self.text[self.position] != "\n":
+                    self.position += 1
+                continue
+            words.append(self.word(closing))
+        if words:
+            found.append(words)
+        return found
+
+    def skip(self, characters):
+        while self.position < len(self.text) and self.text[self.position] in characters:
+            self.position += 1
+
+    def word(self, closing):
+        if self.text.startswith("{*}", self.position) and self.position + 3 < len(self.text) \
+                and not self.text[self.position + 3].isspace():
+            self.position += 3
+        start = self.position
+        if self.text[self.position] == "{":
+            depth = 0
+            while self.position < len(self.text):
+                character = self.text[self.position]
+                if character == "\\":
+                    self.position += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(character, 0)
+                self.position += 1
+                if depth == 0:
+                    return Word(self.text[start + 1:self.position - 1], True)
+            self.fail("no closing '}'")
+        word = Word("", False)
+        quoted = self.text[self.position] == '"'
+        if quoted:
+            self.position += 1
+        while self.position < len(self.text):
+            character = self.text[self.position]
+            if quoted and character == '"':
+                self.position += 1
+                break
+            if not quoted and (character in " \t\r\n;" or character == closing):
+                break
+            if character == "\\":
+                self.position += 2
+                continue
+            if character == "[":
+                self.position += 1
+                word.commands += self.commands("]")
+                continue
+            if character == "$":
+                name = re.match(r"\$(\{[^}]*\}|(?:::)?[A-Za-z_][\w:]*(?:\([^)]*\))?)", self.text[self.position:])
+                if not name:
+                    self.fail("unread variable")
+                word.variables.append(re.sub(r"\(.*\)$", "", name.group(1).strip("{}")))
+                self.position += len(name.group(0))
+                continue
+            self.position += 1
+        word.text = self.text[start:self.position]
+        return word
+
+
+def read_sdc(path):
+    return TclReader(read_text(path), path).commands()
+
+
+def port_matches(pattern, ports):
+    expression = re.compile("^" + re.escape(pattern).replace("\\*", ".*").replace("\\?", ".") + "$")
+    return {port for port in ports if expression.match(port)}
+
+
+def named_ports(words, ports, inputs, outputs):
+    """Ports named by the get_ports, all_inputs and all_outputs calls among the words."""
+    found = set()
+    for word in words:
+        for command in word.commands:
+            name = command[0].text
+            if name == "get_ports":
+                for argument in command[1:]:
+                    if not argument.text.startswith("-"):
+                        for pattern in argument.text.split():
+                            found |= port_matches(pattern, ports)
+            elif name == "all_inputs":
+                found |= inputs
+            elif name == "all_outputs":
+                found |= outputs
+    return found
+
+
 # ------------------------------------------------------------------
 # Registered inputs
 # ------------------------------------------------------------------
@@ -523,6 +669,84 @@ def check_liberty(findings, corner, library, kit, ports, registered, held, clock
             "to_output": sum(to_output) / len(to_output) if to_output else None}
 
 
+def check_sdc(findings, mode, path, ports, clocks):
+    commands = read_sdc(path)
+    text = read_text(path)
+    label = " ".join(line.lstrip("# ") for line in text.splitlines()[:12] if line.startswith("#"))
+    findings.check(re.search(r"Generated by \S+ from \S+ and the final database \S+", label),
+                   f"{mode} SDC is not labelled as generated, by which script and from which database")
+
+    defined = set()
+    assigned = set()
+    called = []
+    sourced = []
+    used = []
+
+    def walk(commands):
+        for words in commands:
+            name = words[0].text
+            if name == "proc" and len(words) == 4:
+                defined.add(words[1].text)
+                walk(TclReader(words[3].text, path).commands())
+                continue
+            if name == "set" and len(words) >= 2:
+                assigned.add(words[1].text.lstrip(":"))
+            if name == "source":
+                sourced.append(" ".join(word.text for word in words[1:]))
+            called.append(name)
+            for word in words:
+                used.extend(variable.lstrip(":") for variable in word.variables)
+                walk(word.commands)
+
+    walk(commands)
+    unresolved = sorted({name for name in called if name not in SDC_COMMANDS and name not in defined} - {"source"})
+    unset = sorted(set(used) - assigned)
+    findings.check(not sourced, f"{mode} SDC sources {', '.join(sourced)}")
+    findings.check(not unresolved, f"{mode} SDC calls commands it does not define: {short_list(unresolved)}")
+    findings.check(not unset, f"{mode} SDC uses variables it does not set: {short_list(unset)}")
+
+    inputs = {port for port, direction in ports.items() if direction == "input"}
+    outputs = {port for port, direction in ports.items() if direction == "output"}
+    clock_ports = {port for port in inputs if re.sub(r"\[\d+\]$", "", port) in clocks}
+    delays = {}
+    created = set()
+    held = {}
+    derates = set()
+    for words in commands:
+        name = words[0].text
+        flags = {word.text for word in words[1:] if word.text.startswith("-")}
+        named = named_ports(words, ports, inputs, outputs)
+        if name in ("set_input_delay", "set_output_delay"):
+            for side in ("-max", "-min"):
+                if side in flags or not flags & {"-max", "-min"}:
+                    delays.setdefault((name, side), set()).update(named)
+        elif name == "create_clock":
+            created |= named
+        elif name == "set_case_analysis" and len(words) >= 3:
+            for port in named:
+                held[port] = words[1].text
+        elif name == "set_timing_derate" and not any(word.commands for word in words[1:]):
+            for kind in ("-cell_delay", "-net_delay"):
+                for side in ("-early", "-late"):
+                    if kind in flags and side in flags:
+                        derates.add((kind, side))
+
+    findings.check(clock_ports <= created, f"{mode} SDC creates no clock on {short_list(clock_ports - created)}")
+    expected = MODE_VALUES.get(mode)
+    findings.check(expected is not None and held.get(MODE_PORT) == expected,
+                   f"{mode} SDC does not hold {MODE_PORT} at {expected}")
+    for kind in ("-cell_delay", "-net_delay"):
+        for side in ("-early", "-late"):
+            findings.check((kind, side) in derates, f"{mode} SDC lacks the {side[1:]} derate on {kind[1:].replace('_', ' ')}s")
+    for name, wanted, label in (("set_input_delay", inputs - clock_ports, "input"),
+                                ("set_output_delay", outputs, "output")):
+        for side in ("-max", "-min"):
+            lacking = wanted - delays.get((name, side), set())
+            findings.check(not lacking, f"{mode} SDC has no {label} delay {side} on {short_list(lacking)}")
+    print(f"{mode} SDC: {len(commands)} commands, clocks on {', '.join(sorted(created)) or 'no port'}, "
+          f"{MODE_PORT} held at {held.get(MODE_PORT, 'nothing')}")
+
+
 def check_corner_order(findings, figures):
     for kind, label in (("insertion", "clock insertion"), ("to_output", "mean clock-to-output")):
         values = [(corner, figures[corner][kind]) for corner in CORNER_ORDER
@@ -576,6 +800,9 @@ def check_views(views, arguments):
     findings.check(not unregistered, f"inputs that reach no register: {short_list(unregistered)}")
 
     check_lef(findings, read_abstract(Path(views) / f"{top}.lef"), read_die(arguments.def_file), ports, top)
+
+    for mode in MODE_VALUES:
+        check_sdc(findings, mode, Path(views) / f"{top}_{mode}.sdc", ports, clocks)
 
     kit = dict(item.split("=", 1) for item in arguments.kit_lib)
     figures = {}
@@ -646,11 +873,24 @@ def damage(views, work, top):
             if line.startswith("*DESIGN_FLOW"):
                 target.write("// routed on M8\n")
 
+    sdc = (work / f"{top}_func.sdc").read_text()
+    sdc = replace_once(sdc, r"^(current_design [^\n]*)$", r"\1\nsource /opt/signoff/sdc.tcl", "helper sourced")
+    sdc = replace_once(sdc, r"Generated by", "Written by", "label lost")
+    (work / f"{top}_func.sdc").write_text(sdc)
+    sdc = (work / f"{top}_shift.sdc").read_text()
+    sdc = replace_once(sdc, r"^set_case_analysis [^\n]*\n", "", "mode lost")
+    sdc = replace_once(sdc, r"\brst_n\b ?", "", "rst_n unconstrained", count=0)
+    sdc += "set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {scan_out[*]}]\n"
+    (work / f"{top}_shift.sdc").write_text(sdc)
+
     faults = ["LEF size", "LEF names layers above M7: M8", "LEF pins not on M5 alone: fetch_valid",
               "LEF pin fetch_hit is not on the north edge", "LEF lacks the ports rst_n",
               "direction from the netlist: scan_en", "TT Liberty names operating conditions PVT_0P63V_100C",
               "TT Liberty lacks the ports update_valid", "no setup_rising arc to clk on registered inputs redirect_valid",
-              "at FF", "SS SPEF names layers above M7: M8"]
+              "at FF", "SS SPEF names layers above M7: M8",
+              "func SDC sources /opt/signoff/sdc.tcl", "func SDC is not labelled as generated",
+              "shift SDC calls commands it does not define: at_mean_arrival",
+              "shift SDC does not hold scan_en at 1", "shift SDC has no input delay -max on rst_n"]
     return work, faults
 
 

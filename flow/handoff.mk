@@ -32,7 +32,7 @@ handoff-check-damaged: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) --views $(HANDOFF) --damaged --work $(HANDOFF_WORK)/damaged
 
 # ------------------------------------------------------------------
-# Copies of the final layout, netlist and constraints
+# Copies of the final layout and netlist
 # ------------------------------------------------------------------
 
 $(HANDOFF)/$(TOP).gds: $(B)/final.gds
@@ -43,10 +43,6 @@ $(HANDOFF)/$(TOP).gds: $(B)/final.gds
 $(HANDOFF)/$(TOP).v: $(B)/final.odb
 	@mkdir -p $(@D)
 	cp $(B)/final.v $@
-
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF)/derive_stack.py: scripts/derive_stack.py
 	@mkdir -p $(@D)
@@ -80,3 +76,23 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(B)/final.odb $(HANDOFF_WORK)
 	    HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$* $(PNR_RUN) flow/handoff_timing.tcl)
 	mv $(HANDOFF_WORK)/$*/$(TOP).spef $(HANDOFF)/$(TOP)_$*.spef
 	mv $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF)/$(TOP)_$*.lib
+
+# ------------------------------------------------------------------
+# Stand-alone constraints of each mode
+# ------------------------------------------------------------------
+
+# The committed constraints call the sign-off helper for the mean register
+# clock arrival. The hand-off copy is written from them as the timer holds
+# them, with the helper's reference pin, and timed against them.
+HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(B)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR) $(REPORT_DIR) $(@D)
+	@rm -f $(HANDOFF_WORK)/$(TOP)_$*.sdc
+	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" \
+	        HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_WORK)/$(TOP)_$*.sdc \
+	    HANDOFF_REPORT=$(REPORT_DIR)/handoff_sdc_$*.rpt $(PNR_RUN) flow/handoff_sdc.tcl)
+	@cat $(REPORT_DIR)/handoff_sdc_$*.rpt
+	mv $(HANDOFF_WORK)/$(TOP)_$*.sdc $@
