@@ -19,6 +19,7 @@ SUPPLY_LAYER = "M7"
 NORTH_PREFIXES = ("fetch_",)
 MODE_PORT = "scan_en"
 MODE_VALUES = {"func": "0", "shift": "1"}
+MODEL_TOLERANCE = 0.05
 ABOVE_M7_WORD = re.compile(r"(?<![\w$.\\])(" + "|".join(ABOVE_M7) + r")(?![\w$\[])")
 
 
@@ -615,7 +616,7 @@ def check_lef(findings, lef, die, ports, top):
     findings.check(not off_supply, f"LEF supply pins not on {SUPPLY_LAYER} alone: {short_list(off_supply)}")
 
 
-def check_liberty(findings, corner, library, kit, ports, registered, held, clocks, top):
+def check_liberty(findings, corner, library, kit, ports, registered, clocks, top):
     cells = library.find("cell")
     if not findings.check(len(cells) == 1 and cells[0].name() == top,
                           f"{corner} Liberty holds cells {short_list(cell.name() for cell in cells)}, not {top} alone"):
@@ -649,10 +650,11 @@ def check_liberty(findings, corner, library, kit, ports, registered, held, clock
         return {(group.attributes.get("timing_type"), group.attributes.get("related_pin"))
                 for group in pins[name].find("timing")} if name in pins else set()
 
+    # Ports held by case analysis in one mode are timed in the other, so
+    # every registered input needs its checks
     clock = sorted(clocks)[0]
-    checked = sorted(port for port in registered if re.sub(r"\[\d+\]$", "", port) not in held)
     for kind in ("setup_rising", "hold_rising"):
-        lacking = [port for port in checked if (kind, clock) not in arcs(port)]
+        lacking = [port for port in sorted(registered) if (kind, clock) not in arcs(port)]
         findings.check(not lacking, f"{corner} Liberty has no {kind} arc to {clock} on registered inputs {short_list(lacking)}")
     outputs = [port for port, direction in ports.items() if direction == "output"]
     lacking = [port for port in outputs if ("rising_edge", clock) not in arcs(port)]
@@ -747,6 +749,52 @@ def check_sdc(findings, mode, path, ports, clocks):
           f"{MODE_PORT} held at {held.get(MODE_PORT, 'nothing')}")
 
 
+def arc_tables(library):
+    """Each timing group of the single cell, by pin, kind and related pin, with its table values."""
+    cells = library.find("cell")
+    arcs = {}
+    for name, pin in liberty_pins(cells[0]).items() if len(cells) == 1 else ():
+        for group in pin.find("timing"):
+            key = (name, group.attributes.get("timing_type"), group.attributes.get("related_pin"),
+                   group.attributes.get("sdf_cond"))
+            tables = {table.kind: table_values(group, table.kind) for table in group.groups}
+            arcs.setdefault(key, []).append(tables)
+    return arcs
+
+
+def check_mode_model(findings, corner, library, shift_library):
+    handed = arc_tables(library)
+    shift = arc_tables(shift_library)
+    def label(key):
+        return f"{key[0]} {key[1]}"
+
+    lacking = {label(key) for key in shift if key not in handed}
+    extra = {label(key) for key in handed if key not in shift}
+    findings.check(bool(shift), f"{corner} model of the shift constraints has no arc")
+    findings.check(not lacking, f"{corner} Liberty lacks arcs of the shift-constraint model: {short_list(lacking)}")
+    findings.check(not extra, f"{corner} Liberty has arcs that the shift-constraint model lacks: {short_list(extra)}")
+    largest, where = 0.0, None
+    for key in sorted(set(handed) & set(shift), key=str):
+        if len(handed[key]) != len(shift[key]):
+            largest, where = float("inf"), key
+            continue
+        for ours, theirs in zip(handed[key], shift[key]):
+            for kind in set(ours) | set(theirs):
+                first, second = ours.get(kind, []), theirs.get(kind, [])
+                if len(first) != len(second):
+                    largest, where = float("inf"), key
+                    continue
+                for value, other in zip(first, second):
+                    if abs(value - other) > largest:
+                        largest, where = abs(value - other), key
+    if largest == float("inf"):
+        findings.check(False, f"{corner} Liberty differs from the shift-constraint model in the tables of {label(where)}")
+        return
+    print(f"{corner} Liberty against the shift-constraint model: {len(shift)} arcs, largest difference {largest:.2f} ps")
+    findings.check(largest <= MODEL_TOLERANCE, f"{corner} Liberty differs from the shift-constraint model by "
+                   f"{largest:.2f} ps at {label(where) if where else 'no arc'}")
+
+
 def check_corner_order(findings, figures):
     for kind, label in (("insertion", "clock insertion"), ("to_output", "mean clock-to-output")):
         values = [(corner, figures[corner][kind]) for corner in CORNER_ORDER
@@ -805,13 +853,15 @@ def check_views(views, arguments):
         check_sdc(findings, mode, Path(views) / f"{top}_{mode}.sdc", ports, clocks)
 
     kit = dict(item.split("=", 1) for item in arguments.kit_lib)
+    shift = dict(item.split("=", 1) for item in arguments.shift_lib)
     figures = {}
     for corner in CORNER_ORDER:
-        if corner not in kit:
-            raise ReadError(f"no kit library given for {corner}")
+        if corner not in kit or corner not in shift:
+            raise ReadError(f"no kit library or shift-constraint model given for {corner}")
         library = read_liberty(Path(views) / f"{top}_{corner}.lib")
         figures[corner] = check_liberty(findings, corner, library, kit_conditions(kit[corner]), ports,
-                                        registered, held, clocks, top)
+                                        registered, clocks, top)
+        check_mode_model(findings, corner, library, read_liberty(shift[corner]))
         check_spef(findings, corner, Path(views) / f"{top}_{corner}.spef", ports, top)
     check_corner_order(findings, figures)
     return findings
@@ -828,8 +878,16 @@ def replace_once(text, pattern, replacement, what, count=1):
     return changed
 
 
-def damage(views, work, top):
-    """Copies of the views with known faults, and the messages that must name them."""
+def pin_block(text, pin, edit, what):
+    """The text with one pin group of a Liberty model changed by edit."""
+    found = re.search(r'^\s*pin\("' + re.escape(pin) + r'"\).*?(?=^\s*(?:pin|bus)\()', text, re.M | re.S)
+    if not found:
+        raise ReadError(f"cannot plant the fault '{what}': pin {pin} not found")
+    return text[:found.start()] + edit(found.group(0)) + text[found.end():]
+
+
+def damage(views, work, top, shift):
+    """Copies of the views with known faults, the messages that must name them and the shift models to use."""
     work = Path(work)
     if work.exists():
         shutil.rmtree(work)
@@ -857,6 +915,14 @@ def damage(views, work, top):
                            "redirect_valid setup arc lost")
     (work / f"{top}_TT.lib").write_text(liberty)
 
+    # A typical model that no longer matches the one of the shift constraints
+    shifted = dict(shift)
+    shifted["TT"] = str(work / f"{top}_shift_TT.lib")
+    model = Path(shift["TT"]).read_text()
+    model = pin_block(model, "scan_in[0]", lambda block: re.sub(r'values\("([\d.]+)',
+                      lambda match: f'values("{float(match.group(1)) + 1:.2f}', block, count=1), "scan_in[0] moved")
+    Path(shifted["TT"]).write_text(model)
+
     # The fast view built with the slow libraries loaded as well: slow arcs
     # under the fast corner's name
     slow = (work / f"{top}_SS.lib").read_text()
@@ -864,6 +930,16 @@ def damage(views, work, top):
     head = re.search(r"^.*?(?=^\s*lu_table_template)", fast, re.M | re.S).group(0)
     body = re.search(r"^\s*lu_table_template.*", slow, re.M | re.S).group(0)
     (work / f"{top}_FF.lib").write_text(head + body)
+
+    # The scan ports' arcs lost from the slow model
+    liberty = (work / f"{top}_SS.lib").read_text()
+    liberty = pin_block(liberty, "scan_en", lambda block: re.sub(r"^\s*timing\(\).*", "    }\n", block, flags=re.M | re.S),
+                        "scan_en arcs removed")
+    liberty = pin_block(liberty, "scan_in[3]", lambda block: block.replace("hold_rising", "removal_rising"),
+                        "scan_in[3] hold arc lost")
+    liberty = pin_block(liberty, "scan_out[5]", lambda block: block.replace("rising_edge", "falling_edge"),
+                        "scan_out[5] clock-to-output lost")
+    (work / f"{top}_SS.lib").write_text(liberty)
 
     spef = work / f"{top}_SS.spef"
     spef.unlink()
@@ -888,10 +964,15 @@ def damage(views, work, top):
               "direction from the netlist: scan_en", "TT Liberty names operating conditions PVT_0P63V_100C",
               "TT Liberty lacks the ports update_valid", "no setup_rising arc to clk on registered inputs redirect_valid",
               "at FF", "SS SPEF names layers above M7: M8",
+              "SS Liberty has no setup_rising arc to clk on registered inputs scan_en",
+              "SS Liberty has no hold_rising arc to clk on registered inputs scan_en, scan_in[3]",
+              "SS Liberty has no clock-to-output arc on scan_out[5]",
+              "SS Liberty lacks arcs of the shift-constraint model: scan_en hold_rising, scan_en setup_rising",
+              "TT Liberty differs from the shift-constraint model by 1.00 ps at scan_in[0]",
               "func SDC sources /opt/signoff/sdc.tcl", "func SDC is not labelled as generated",
               "shift SDC calls commands it does not define: at_mean_arrival",
               "shift SDC does not hold scan_en at 1", "shift SDC has no input delay -max on rst_n"]
-    return work, faults
+    return work, faults, shifted
 
 
 # ------------------------------------------------------------------
@@ -906,6 +987,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
     parser.add_argument("--sdc", required=True, help="functional constraints, for clocks and held ports")
     parser.add_argument("--kit-lib", nargs="+", required=True, help="CORNER=PATH of a kit cell library per corner")
+    parser.add_argument("--shift-lib", nargs="+", required=True,
+                        help="CORNER=PATH of the model written from the shift constraints per corner")
     parser.add_argument("--damaged", action="store_true", help="check damaged copies and expect every fault named")
     parser.add_argument("--work", help="folder for the damaged copies")
     arguments = parser.parse_args()
@@ -916,7 +999,9 @@ def main():
         else:
             if not arguments.work:
                 raise ReadError("--damaged needs --work")
-            work, faults = damage(arguments.views, arguments.work, arguments.top)
+            shift = dict(item.split("=", 1) for item in arguments.shift_lib)
+            work, faults, shifted = damage(arguments.views, arguments.work, arguments.top, shift)
+            arguments.shift_lib = [f"{corner}={path}" for corner, path in shifted.items()]
             findings = check_views(work, arguments)
             missed = [fault for fault in faults if not any(fault in failure for failure in findings.failures)]
             for fault in missed:

@@ -14,13 +14,16 @@ HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.s
                      $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
                    $(HANDOFF)/derive_stack.py
 
+HANDOFF_SHIFT    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
+
 HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(B)/final.def \
                      --lef $(CELL_LEFS) $(MACRO_LEFS) --sdc $(FUNC_SDC) \
-                     --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner))))
+                     --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
+                     --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
 
 .PHONY: handoff handoff-check-damaged
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
 	@mkdir -p $(REPORT_DIR)
 	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) > $(REPORT_DIR)/handoff_check.rpt || status=$$?; \
 	cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
@@ -28,7 +31,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # Passes only when the check fails on damaged copies of the views and names
 # every fault planted in them
-handoff-check-damaged: $(HANDOFF_VIEWS)
+handoff-check-damaged: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
 	$(HANDOFF_CHECK) --views $(HANDOFF) --damaged --work $(HANDOFF_WORK)/damaged
 
 # ------------------------------------------------------------------
@@ -63,17 +66,23 @@ $(HANDOFF)/$(TOP).lef: $(B)/final.odb flow/handoff_abstract.tcl
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the model is written from a copy of the constraints without it.
-$(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
+# scan_en is left free as well, so that the model also carries its setup
+# and hold. One model then serves both modes, and the check holds it to
+# a model written from the shift constraints in the same way.
+$(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc flow/handoff.mk
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -n set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis.*scan_en/d' $< > $@
+	@if grep -n -e set_driving_cell -e 'set_case_analysis.*scan_en' $@; then \
+	    echo "$@ still sets a driving cell or holds scan_en"; exit 1; fi
 
 # One session a corner, so that no other corner's libraries are loaded
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(B)/final.odb $(HANDOFF_WORK)/func_model.sdc flow/handoff_timing.tcl
-	@mkdir -p $(HANDOFF_WORK)/$* $(LOG_DIR) $(@D)
-	@rm -f $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF_WORK)/$*/$(TOP).spef
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.lib: $(B)/final.odb \
+        $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/shift_model.sdc flow/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)/$* $(LOG_DIR) $(HANDOFF)
+	@rm -f $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF_WORK)/$*/$(TOP)_shift.lib $(HANDOFF_WORK)/$*/$(TOP).spef
 	$(call run_stage,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	    HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$* $(PNR_RUN) flow/handoff_timing.tcl)
+	    HANDOFF_SDC_FUNC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SDC_SHIFT=$(HANDOFF_WORK)/shift_model.sdc \
+	    HANDOFF_OUT=$(HANDOFF_WORK)/$* $(PNR_RUN) flow/handoff_timing.tcl)
 	mv $(HANDOFF_WORK)/$*/$(TOP).spef $(HANDOFF)/$(TOP)_$*.spef
 	mv $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF)/$(TOP)_$*.lib
 

@@ -27,21 +27,33 @@ read_db $::env(BUILD_DIR)/final.odb
 # written after it.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$top.spef
-read_spef $out/$top.spef
+read_spef -name $corner $out/$top.spef
 
 # ------------------------------------------------------------------
 # Constraints behind the built tree
 # ------------------------------------------------------------------
 
+# Each mode gets its scene only once the one before has been read, so
+# that the port budgets of each count from its own clock. The model takes
+# its nominal voltage and temperature from the scene's last library, so
+# the corner's cell libraries are listed after the macros' typical view.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -spef $corner \
+        -liberty [concat $::env(MACRO_LIBS) $::env(HANDOFF_LIBS)]
+    read_sdc -mode $mode $::env(HANDOFF_SDC_[string toupper $mode])
+    set_propagated_clock [all_clocks]
+}
 
 # ------------------------------------------------------------------
-# Timing model
+# Timing models
 # ------------------------------------------------------------------
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/$top.lib
+# The model of the shift constraints is only compared with the hand-off
+# model, which is written from the func constraints.
+write_timing_model -scene func_$corner -library_name ${top}_$corner -cell_name $top $out/$top.lib
+write_timing_model -scene shift_$corner -library_name ${top}_shift_$corner -cell_name $top $out/${top}_shift.lib
 
 # The model is written without operating conditions, so the group of the
 # corner's first cell library that has one is copied in, with its name.
