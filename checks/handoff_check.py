@@ -378,6 +378,14 @@ SDC_COMMANDS = set("""
     set list expr proc
 """.split())
 
+# Tcl's own commands, which every reader of SDC runs; file and process
+# commands are left out, so that a file that reads others still fails
+TCL_COMMANDS = set("""
+    append apply array break catch concat continue dict error eval for foreach format global if incr info join
+    lappend lassign lindex linsert llength lmap lrange lrepeat lreplace lreverse lsearch lset lsort namespace
+    regexp regsub return scan split string subst switch unset uplevel upvar variable while
+""".split())
+
 
 class Word:
     def __init__(self, text, braced):
@@ -671,6 +679,28 @@ def check_liberty(findings, corner, library, kit, ports, registered, clocks, top
             "to_output": sum(to_output) / len(to_output) if to_output else None}
 
 
+def script_words(words):
+    """The braced words of a loop or branch that are scripts, not conditions or lists."""
+    name = words[0].text
+    if name in ("foreach", "lmap", "while", "for") and len(words) >= 3:
+        return [words[-1]] if words[-1].braced else []
+    if name != "if":
+        return []
+    bodies = []
+    position = 2
+    while position < len(words):
+        if words[position].text == "then":
+            position += 1
+        if position < len(words) and words[position].braced:
+            bodies.append(words[position])
+        position += 1
+        if position < len(words) and words[position].text == "elseif":
+            position += 2
+        elif position < len(words) and words[position].text == "else":
+            position += 1
+    return bodies
+
+
 def check_sdc(findings, mode, path, ports, clocks):
     commands = read_sdc(path)
     text = read_text(path)
@@ -689,10 +719,16 @@ def check_sdc(findings, mode, path, ports, clocks):
             name = words[0].text
             if name == "proc" and len(words) == 4:
                 defined.add(words[1].text)
+                assigned.update(argument.strip("{}").split()[0] for argument in words[2].text.split() if argument.strip("{}"))
                 walk(TclReader(words[3].text, path).commands())
                 continue
             if name == "set" and len(words) >= 2:
                 assigned.add(words[1].text.lstrip(":"))
+            if name in ("foreach", "lmap") and len(words) >= 4:
+                for variables in words[1:-1:2]:
+                    assigned.update(variables.text.split())
+            for body in script_words(words):
+                walk(TclReader(body.text, path).commands())
             if name == "source":
                 sourced.append(" ".join(word.text for word in words[1:]))
             called.append(name)
@@ -701,7 +737,8 @@ def check_sdc(findings, mode, path, ports, clocks):
                 walk(word.commands)
 
     walk(commands)
-    unresolved = sorted({name for name in called if name not in SDC_COMMANDS and name not in defined} - {"source"})
+    unresolved = sorted({name for name in called
+                         if name not in SDC_COMMANDS | TCL_COMMANDS and name not in defined} - {"source"})
     unset = sorted(set(used) - assigned)
     findings.check(not sourced, f"{mode} SDC sources {', '.join(sourced)}")
     findings.check(not unresolved, f"{mode} SDC calls commands it does not define: {short_list(unresolved)}")
