@@ -17,6 +17,9 @@ BLOCK_METALS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 PIN_LAYER = "M5"
 SUPPLY_LAYER = "M7"
 NORTH_PREFIXES = ("fetch_",)
+MODE_PORT = "scan_en"
+MODE_VALUES = {"func": "0", "shift": "1"}
+MODEL_TOLERANCE = 0.05
 ABOVE_M7_WORD = re.compile(r"(?<![\w$.\\])(" + "|".join(ABOVE_M7) + r")(?![\w$\[])")
 
 
@@ -358,6 +361,158 @@ def sdc_ports(path):
     return clocks, held
 
 
+# The commands of SDC 2.1 and the Tcl commands that it allows
+SDC_COMMANDS = set("""
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins
+    get_ports group_path sdc_version set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
+    set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+    set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+    set_ideal_transition set_input_delay set_input_transition set_level_shifter_strategy
+    set_level_shifter_threshold set_load set_logic_dc set_logic_one set_logic_zero set_max_area
+    set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout set_max_leakage_power
+    set_max_time_borrow set_max_transition set_min_capacitance set_min_delay set_min_porosity
+    set_min_pulse_width set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number
+    set_propagated_clock set_resistance set_sense set_timing_derate set_units set_voltage
+    set_wire_load_min_block_size set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+    set list expr proc
+""".split())
+
+# Tcl's own commands, which every reader of SDC runs; file and process
+# commands are left out, so that a file that reads others still fails
+TCL_COMMANDS = set("""
+    append apply array break catch concat continue dict error eval for foreach format global if incr info join
+    lappend lassign lindex linsert llength lmap lrange lrepeat lreplace lreverse lsearch lset lsort namespace
+    regexp regsub return scan split string subst switch unset uplevel upvar variable while
+""".split())
+
+
+class Word:
+    def __init__(self, text, braced):
+        self.text = text
+        self.braced = braced
+        self.commands = []
+        self.variables = []
+
+
+class TclReader:
+    """Commands of a Tcl file as lists of words, with command substitutions and variables."""
+
+    def __init__(self, text, where):
+        self.text = text.replace("\\\n", " ")
+        self.where = where
+        self.position = 0
+
+    def fail(self, message):
+        line = self.text.count("\n", 0, self.position) + 1
+        raise ReadError(f"{self.where}, line {line}: {message}")
+
+    def commands(self, closing=None):
+        found = []
+        words = []
+        while True:
+            self.skip(" \t\r")
+            if self.position >= len(self.text):
+                if closing:
+                    self.fail(f"no closing '{closing}'")
+                break
+            character = self.text[self.position]
+            if closing and character == closing:
+                self.position += 1
+                break
+            if character in "\n;":
+                self.position += 1
+                if words:
+                    found.append(words)
+                    words = []
+                continue
+            if character == "#" and not words:
+                while self.position < len(self.text) and self.text[self.position] != "\n":
+                    self.position += 1
+                continue
+            words.append(self.word(closing))
+        if words:
+            found.append(words)
+        return found
+
+    def skip(self, characters):
+        while self.position < len(self.text) and self.text[self.position] in characters:
+            self.position += 1
+
+    def word(self, closing):
+        if self.text.startswith("{*}", self.position) and self.position + 3 < len(self.text) \
+                and not self.text[self.position + 3].isspace():
+            self.position += 3
+        start = self.position
+        if self.text[self.position] == "{":
+            depth = 0
+            while self.position < len(self.text):
+                character = self.text[self.position]
+                if character == "\\":
+                    self.position += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(character, 0)
+                self.position += 1
+                if depth == 0:
+                    return Word(self.text[start + 1:self.position - 1], True)
+            self.fail("no closing '}'")
+        word = Word("", False)
+        quoted = self.text[self.position] == '"'
+        if quoted:
+            self.position += 1
+        while self.position < len(self.text):
+            character = self.text[self.position]
+            if quoted and character == '"':
+                self.position += 1
+                break
+            if not quoted and (character in " \t\r\n;" or character == closing):
+                break
+            if character == "\\":
+                self.position += 2
+                continue
+            if character == "[":
+                self.position += 1
+                word.commands += self.commands("]")
+                continue
+            if character == "$":
+                name = re.match(r"\$(\{[^}]*\}|(?:::)?[A-Za-z_][\w:]*(?:\([^)]*\))?)", self.text[self.position:])
+                if not name:
+                    self.fail("unread variable")
+                word.variables.append(re.sub(r"\(.*\)$", "", name.group(1).strip("{}")))
+                self.position += len(name.group(0))
+                continue
+            self.position += 1
+        word.text = self.text[start:self.position]
+        return word
+
+
+def read_sdc(path):
+    return TclReader(read_text(path), path).commands()
+
+
+def port_matches(pattern, ports):
+    expression = re.compile("^" + re.escape(pattern).replace("\\*", ".*").replace("\\?", ".") + "$")
+    return {port for port in ports if expression.match(port)}
+
+
+def named_ports(words, ports, inputs, outputs):
+    """Ports named by the get_ports, all_inputs and all_outputs calls among the words."""
+    found = set()
+    for word in words:
+        for command in word.commands:
+            name = command[0].text
+            if name == "get_ports":
+                for argument in command[1:]:
+                    if not argument.text.startswith("-"):
+                        for pattern in argument.text.split():
+                            found |= port_matches(pattern, ports)
+            elif name == "all_inputs":
+                found |= inputs
+            elif name == "all_outputs":
+                found |= outputs
+    return found
+
+
 # ------------------------------------------------------------------
 # Registered inputs
 # ------------------------------------------------------------------
@@ -469,7 +624,7 @@ def check_lef(findings, lef, die, ports, top):
     findings.check(not off_supply, f"LEF supply pins not on {SUPPLY_LAYER} alone: {short_list(off_supply)}")
 
 
-def check_liberty(findings, corner, library, kit, ports, registered, held, clocks, top):
+def check_liberty(findings, corner, library, kit, ports, registered, clocks, top):
     cells = library.find("cell")
     if not findings.check(len(cells) == 1 and cells[0].name() == top,
                           f"{corner} Liberty holds cells {short_list(cell.name() for cell in cells)}, not {top} alone"):
@@ -503,10 +658,11 @@ def check_liberty(findings, corner, library, kit, ports, registered, held, clock
         return {(group.attributes.get("timing_type"), group.attributes.get("related_pin"))
                 for group in pins[name].find("timing")} if name in pins else set()
 
+    # Ports held by case analysis in one mode are timed in the other, so
+    # every registered input needs its checks
     clock = sorted(clocks)[0]
-    checked = sorted(port for port in registered if re.sub(r"\[\d+\]$", "", port) not in held)
     for kind in ("setup_rising", "hold_rising"):
-        lacking = [port for port in checked if (kind, clock) not in arcs(port)]
+        lacking = [port for port in sorted(registered) if (kind, clock) not in arcs(port)]
         findings.check(not lacking, f"{corner} Liberty has no {kind} arc to {clock} on registered inputs {short_list(lacking)}")
     outputs = [port for port, direction in ports.items() if direction == "output"]
     lacking = [port for port in outputs if ("rising_edge", clock) not in arcs(port)]
@@ -521,6 +677,159 @@ def check_liberty(findings, corner, library, kit, ports, registered, held, clock
     findings.check(bool(insertion) and bool(to_output), f"{corner} Liberty has no clock insertion or clock-to-output table")
     return {"insertion": min(insertion) if insertion else None,
             "to_output": sum(to_output) / len(to_output) if to_output else None}
+
+
+def script_words(words):
+    """The braced words of a loop or branch that are scripts, not conditions or lists."""
+    name = words[0].text
+    if name in ("foreach", "lmap", "while", "for") and len(words) >= 3:
+        return [words[-1]] if words[-1].braced else []
+    if name != "if":
+        return []
+    bodies = []
+    position = 2
+    while position < len(words):
+        if words[position].text == "then":
+            position += 1
+        if position < len(words) and words[position].braced:
+            bodies.append(words[position])
+        position += 1
+        if position < len(words) and words[position].text == "elseif":
+            position += 2
+        elif position < len(words) and words[position].text == "else":
+            position += 1
+    return bodies
+
+
+def check_sdc(findings, mode, path, ports, clocks):
+    commands = read_sdc(path)
+    text = read_text(path)
+    label = " ".join(line.lstrip("# ") for line in text.splitlines()[:12] if line.startswith("#"))
+    findings.check(re.search(r"Generated by \S+ from \S+ and the final database \S+", label),
+                   f"{mode} SDC is not labelled as generated, by which script and from which database")
+
+    defined = set()
+    assigned = set()
+    called = []
+    sourced = []
+    used = []
+
+    def walk(commands):
+        for words in commands:
+            name = words[0].text
+            if name == "proc" and len(words) == 4:
+                defined.add(words[1].text)
+                assigned.update(argument.strip("{}").split()[0] for argument in words[2].text.split() if argument.strip("{}"))
+                walk(TclReader(words[3].text, path).commands())
+                continue
+            if name == "set" and len(words) >= 2:
+                assigned.add(words[1].text.lstrip(":"))
+            if name in ("foreach", "lmap") and len(words) >= 4:
+                for variables in words[1:-1:2]:
+                    assigned.update(variables.text.split())
+            for body in script_words(words):
+                walk(TclReader(body.text, path).commands())
+            if name == "source":
+                sourced.append(" ".join(word.text for word in words[1:]))
+            called.append(name)
+            for word in words:
+                used.extend(variable.lstrip(":") for variable in word.variables)
+                walk(word.commands)
+
+    walk(commands)
+    unresolved = sorted({name for name in called
+                         if name not in SDC_COMMANDS | TCL_COMMANDS and name not in defined} - {"source"})
+    unset = sorted(set(used) - assigned)
+    findings.check(not sourced, f"{mode} SDC sources {', '.join(sourced)}")
+    findings.check(not unresolved, f"{mode} SDC calls commands it does not define: {short_list(unresolved)}")
+    findings.check(not unset, f"{mode} SDC uses variables it does not set: {short_list(unset)}")
+
+    inputs = {port for port, direction in ports.items() if direction == "input"}
+    outputs = {port for port, direction in ports.items() if direction == "output"}
+    clock_ports = {port for port in inputs if re.sub(r"\[\d+\]$", "", port) in clocks}
+    delays = {}
+    created = set()
+    held = {}
+    derates = set()
+    for words in commands:
+        name = words[0].text
+        flags = {word.text for word in words[1:] if word.text.startswith("-")}
+        named = named_ports(words, ports, inputs, outputs)
+        if name in ("set_input_delay", "set_output_delay"):
+            for side in ("-max", "-min"):
+                if side in flags or not flags & {"-max", "-min"}:
+                    delays.setdefault((name, side), set()).update(named)
+        elif name == "create_clock":
+            created |= named
+        elif name == "set_case_analysis" and len(words) >= 3:
+            for port in named:
+                held[port] = words[1].text
+        elif name == "set_timing_derate" and not any(word.commands for word in words[1:]):
+            for kind in ("-cell_delay", "-net_delay"):
+                for side in ("-early", "-late"):
+                    if kind in flags and side in flags:
+                        derates.add((kind, side))
+
+    findings.check(clock_ports <= created, f"{mode} SDC creates no clock on {short_list(clock_ports - created)}")
+    expected = MODE_VALUES.get(mode)
+    findings.check(expected is not None and held.get(MODE_PORT) == expected,
+                   f"{mode} SDC does not hold {MODE_PORT} at {expected}")
+    for kind in ("-cell_delay", "-net_delay"):
+        for side in ("-early", "-late"):
+            findings.check((kind, side) in derates, f"{mode} SDC lacks the {side[1:]} derate on {kind[1:].replace('_', ' ')}s")
+    for name, wanted, label in (("set_input_delay", inputs - clock_ports, "input"),
+                                ("set_output_delay", outputs, "output")):
+        for side in ("-max", "-min"):
+            lacking = wanted - delays.get((name, side), set())
+            findings.check(not lacking, f"{mode} SDC has no {label} delay {side} on {short_list(lacking)}")
+    print(f"{mode} SDC: {len(commands)} commands, clocks on {', '.join(sorted(created)) or 'no port'}, "
+          f"{MODE_PORT} held at {held.get(MODE_PORT, 'nothing')}")
+
+
+def arc_tables(library):
+    """Each timing group of the single cell, by pin, kind and related pin, with its table values."""
+    cells = library.find("cell")
+    arcs = {}
+    for name, pin in liberty_pins(cells[0]).items() if len(cells) == 1 else ():
+        for group in pin.find("timing"):
+            key = (name, group.attributes.get("timing_type"), group.attributes.get("related_pin"),
+                   group.attributes.get("sdf_cond"))
+            tables = {table.kind: table_values(group, table.kind) for table in group.groups}
+            arcs.setdefault(key, []).append(tables)
+    return arcs
+
+
+def check_mode_model(findings, corner, library, shift_library):
+    handed = arc_tables(library)
+    shift = arc_tables(shift_library)
+    def label(key):
+        return f"{key[0]} {key[1]}"
+
+    lacking = {label(key) for key in shift if key not in handed}
+    extra = {label(key) for key in handed if key not in shift}
+    findings.check(bool(shift), f"{corner} model of the shift constraints has no arc")
+    findings.check(not lacking, f"{corner} Liberty lacks arcs of the shift-constraint model: {short_list(lacking)}")
+    findings.check(not extra, f"{corner} Liberty has arcs that the shift-constraint model lacks: {short_list(extra)}")
+    largest, where = 0.0, None
+    for key in sorted(set(handed) & set(shift), key=str):
+        if len(handed[key]) != len(shift[key]):
+            largest, where = float("inf"), key
+            continue
+        for ours, theirs in zip(handed[key], shift[key]):
+            for kind in set(ours) | set(theirs):
+                first, second = ours.get(kind, []), theirs.get(kind, [])
+                if len(first) != len(second):
+                    largest, where = float("inf"), key
+                    continue
+                for value, other in zip(first, second):
+                    if abs(value - other) > largest:
+                        largest, where = abs(value - other), key
+    if largest == float("inf"):
+        findings.check(False, f"{corner} Liberty differs from the shift-constraint model in the tables of {label(where)}")
+        return
+    print(f"{corner} Liberty against the shift-constraint model: {len(shift)} arcs, largest difference {largest:.2f} ps")
+    findings.check(largest <= MODEL_TOLERANCE, f"{corner} Liberty differs from the shift-constraint model by "
+                   f"{largest:.2f} ps at {label(where) if where else 'no arc'}")
 
 
 def check_corner_order(findings, figures):
@@ -577,14 +886,19 @@ def check_views(views, arguments):
 
     check_lef(findings, read_abstract(Path(views) / f"{top}.lef"), read_die(arguments.def_file), ports, top)
 
+    for mode in MODE_VALUES:
+        check_sdc(findings, mode, Path(views) / f"{top}_{mode}.sdc", ports, clocks)
+
     kit = dict(item.split("=", 1) for item in arguments.kit_lib)
+    shift = dict(item.split("=", 1) for item in arguments.shift_lib)
     figures = {}
     for corner in CORNER_ORDER:
-        if corner not in kit:
-            raise ReadError(f"no kit library given for {corner}")
+        if corner not in kit or corner not in shift:
+            raise ReadError(f"no kit library or shift-constraint model given for {corner}")
         library = read_liberty(Path(views) / f"{top}_{corner}.lib")
         figures[corner] = check_liberty(findings, corner, library, kit_conditions(kit[corner]), ports,
-                                        registered, held, clocks, top)
+                                        registered, clocks, top)
+        check_mode_model(findings, corner, library, read_liberty(shift[corner]))
         check_spef(findings, corner, Path(views) / f"{top}_{corner}.spef", ports, top)
     check_corner_order(findings, figures)
     return findings
@@ -601,8 +915,16 @@ def replace_once(text, pattern, replacement, what, count=1):
     return changed
 
 
-def damage(views, work, top):
-    """Copies of the views with known faults, and the messages that must name them."""
+def pin_block(text, pin, edit, what):
+    """The text with one pin group of a Liberty model changed by edit."""
+    found = re.search(r'^\s*pin\("' + re.escape(pin) + r'"\).*?(?=^\s*(?:pin|bus)\()', text, re.M | re.S)
+    if not found:
+        raise ReadError(f"cannot plant the fault '{what}': pin {pin} not found")
+    return text[:found.start()] + edit(found.group(0)) + text[found.end():]
+
+
+def damage(views, work, top, shift):
+    """Copies of the views with known faults, the messages that must name them and the shift models to use."""
     work = Path(work)
     if work.exists():
         shutil.rmtree(work)
@@ -630,6 +952,14 @@ def damage(views, work, top):
                            "redirect_valid setup arc lost")
     (work / f"{top}_TT.lib").write_text(liberty)
 
+    # A typical model that no longer matches the one of the shift constraints
+    shifted = dict(shift)
+    shifted["TT"] = str(work / f"{top}_shift_TT.lib")
+    model = Path(shift["TT"]).read_text()
+    model = pin_block(model, "scan_in[0]", lambda block: re.sub(r'values\("([\d.]+)',
+                      lambda match: f'values("{float(match.group(1)) + 1:.2f}', block, count=1), "scan_in[0] moved")
+    Path(shifted["TT"]).write_text(model)
+
     # The fast view built with the slow libraries loaded as well: slow arcs
     # under the fast corner's name
     slow = (work / f"{top}_SS.lib").read_text()
@@ -637,6 +967,16 @@ def damage(views, work, top):
     head = re.search(r"^.*?(?=^\s*lu_table_template)", fast, re.M | re.S).group(0)
     body = re.search(r"^\s*lu_table_template.*", slow, re.M | re.S).group(0)
     (work / f"{top}_FF.lib").write_text(head + body)
+
+    # The scan ports' arcs lost from the slow model
+    liberty = (work / f"{top}_SS.lib").read_text()
+    liberty = pin_block(liberty, "scan_en", lambda block: re.sub(r"^\s*timing\(\).*", "    }\n", block, flags=re.M | re.S),
+                        "scan_en arcs removed")
+    liberty = pin_block(liberty, "scan_in[3]", lambda block: block.replace("hold_rising", "removal_rising"),
+                        "scan_in[3] hold arc lost")
+    liberty = pin_block(liberty, "scan_out[5]", lambda block: block.replace("rising_edge", "falling_edge"),
+                        "scan_out[5] clock-to-output lost")
+    (work / f"{top}_SS.lib").write_text(liberty)
 
     spef = work / f"{top}_SS.spef"
     spef.unlink()
@@ -646,12 +986,30 @@ def damage(views, work, top):
             if line.startswith("*DESIGN_FLOW"):
                 target.write("// routed on M8\n")
 
+    sdc = (work / f"{top}_func.sdc").read_text()
+    sdc = replace_once(sdc, r"^(current_design [^\n]*)$", r"\1\nsource /opt/signoff/sdc.tcl", "helper sourced")
+    sdc = replace_once(sdc, r"Generated by", "Written by", "label lost")
+    (work / f"{top}_func.sdc").write_text(sdc)
+    sdc = (work / f"{top}_shift.sdc").read_text()
+    sdc = replace_once(sdc, r"^set_case_analysis [^\n]*\n", "", "mode lost")
+    sdc = replace_once(sdc, r"\brst_n\b ?", "", "rst_n unconstrained", count=0)
+    sdc += "set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {scan_out[*]}]\n"
+    (work / f"{top}_shift.sdc").write_text(sdc)
+
     faults = ["LEF size", "LEF names layers above M7: M8", "LEF pins not on M5 alone: fetch_valid",
               "LEF pin fetch_hit is not on the north edge", "LEF lacks the ports rst_n",
               "direction from the netlist: scan_en", "TT Liberty names operating conditions PVT_0P63V_100C",
               "TT Liberty lacks the ports update_valid", "no setup_rising arc to clk on registered inputs redirect_valid",
-              "at FF", "SS SPEF names layers above M7: M8"]
-    return work, faults
+              "at FF", "SS SPEF names layers above M7: M8",
+              "SS Liberty has no setup_rising arc to clk on registered inputs scan_en",
+              "SS Liberty has no hold_rising arc to clk on registered inputs scan_en, scan_in[3]",
+              "SS Liberty has no clock-to-output arc on scan_out[5]",
+              "SS Liberty lacks arcs of the shift-constraint model: scan_en hold_rising, scan_en setup_rising",
+              "TT Liberty differs from the shift-constraint model by 1.00 ps at scan_in[0]",
+              "func SDC sources /opt/signoff/sdc.tcl", "func SDC is not labelled as generated",
+              "shift SDC calls commands it does not define: at_mean_arrival",
+              "shift SDC does not hold scan_en at 1", "shift SDC has no input delay -max on rst_n"]
+    return work, faults, shifted
 
 
 # ------------------------------------------------------------------
@@ -666,6 +1024,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
     parser.add_argument("--sdc", required=True, help="functional constraints, for clocks and held ports")
     parser.add_argument("--kit-lib", nargs="+", required=True, help="CORNER=PATH of a kit cell library per corner")
+    parser.add_argument("--shift-lib", nargs="+", required=True,
+                        help="CORNER=PATH of the model written from the shift constraints per corner")
     parser.add_argument("--damaged", action="store_true", help="check damaged copies and expect every fault named")
     parser.add_argument("--work", help="folder for the damaged copies")
     arguments = parser.parse_args()
@@ -676,7 +1036,9 @@ def main():
         else:
             if not arguments.work:
                 raise ReadError("--damaged needs --work")
-            work, faults = damage(arguments.views, arguments.work, arguments.top)
+            shift = dict(item.split("=", 1) for item in arguments.shift_lib)
+            work, faults, shifted = damage(arguments.views, arguments.work, arguments.top, shift)
+            arguments.shift_lib = [f"{corner}={path}" for corner, path in shifted.items()]
             findings = check_views(work, arguments)
             missed = [fault for fault in faults if not any(fault in failure for failure in findings.failures)]
             for fault in missed:
