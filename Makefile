@@ -73,7 +73,7 @@ endef
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
         signoff-validate signoff-function power-sources power-sources-bad own-checks reset-x reset-x-damaged scan-shift-test \
-        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers
+        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged
 
 all: place
 
@@ -442,6 +442,35 @@ clock-skew-damaged: $(B)/5_place.odb
 
 gds-layers: $(B)/final.gds
 	python3 checks/gds_layers.py $(B)/final.gds
+
+# ------------------------------------------------------------------
+# Hold buffers by path class
+# ------------------------------------------------------------------
+
+HOLD_RUN        = $(PNR_RUN) flow/hold_classes.tcl
+HOLD_STAGES     = cts $(B)/6_cts.def groute $(B)/7_groute.def eco $(B)/final.def
+
+hold-classes: $(B)/final.odb flow/hold_classes.tcl
+	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(B)/6_cts.odb HOLD_SPEF= HOLD_STAGES="cts $(B)/6_cts.def" \
+	    HOLD_REPORT=$(REPORT_DIR)/6_cts_hold_classes.rpt $(HOLD_RUN))
+	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(B)/final.odb HOLD_SPEF=$(B)/final.spef \
+	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(REPORT_DIR)/9_eco_hold_classes.rpt $(HOLD_RUN))
+	@sed -n '3,/^hold buffers/p' $(REPORT_DIR)/6_cts_hold_classes.rpt
+	@sed -n '3,/^hold buffers/p' $(REPORT_DIR)/9_eco_hold_classes.rpt
+
+# Passes only when the classes fail on a copy in which a clock tree buffer
+# bears a hold buffer's name, since it serves no hold path
+hold-classes-damaged: $(B)/final.odb flow/hold_classes.tcl
+	@mkdir -p $(B)/hold_classes_damaged
+	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(B)/final.def > $(B)/hold_classes_damaged/final.def
+	@if env HOLD_DATABASE=$(B)/hold_classes_damaged/final.def HOLD_SPEF= \
+	        HOLD_STAGES="cts $(B)/6_cts.def eco $(B)/hold_classes_damaged/final.def" \
+	        HOLD_REPORT=$(B)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(B)/hold_classes_damaged/run.log 2>&1; then \
+	    echo "hold classes accepted a clock buffer as a hold buffer"; exit 1; fi
+	@grep -q '^FAIL hold_damaged: no hold path into' $(B)/hold_classes_damaged/classes.rpt || \
+	    { tail -5 $(B)/hold_classes_damaged/run.log; echo "hold classes failed for another reason"; exit 1; }
+	@grep '^FAIL' $(B)/hold_classes_damaged/classes.rpt | head -3
+	@echo "hold classes failed on the damaged copy, as they must"
 
 # ------------------------------------------------------------------
 # Continuous integration

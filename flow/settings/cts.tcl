@@ -20,6 +20,7 @@ set feed_max_stages    12
 
 set setup_margin       10.0
 set hold_margin        5.0
+set hold_cell_match    hold*
 
 set skew_limit         80.0
 set port_register_gap  58.8

@@ -12,3 +12,4 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 set port_buffer_match BUF*
 set chain_cell_match  {BUF* INV*}
+set clock_gate_match  ICG*
