@@ -10,59 +10,103 @@ read_db $build/4_global.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Flops by location
+# Flops by clock gate
 # ------------------------------------------------------------------
 
-set flops {}
+# The clock gate behind a flop, found through any buffers on its clock net,
+# or "free" for a flop on the ungated clock
+proc clock_group {inst} {
+    global clock_gate_match
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return free
+        }
+        if {[string match $clock_gate_match [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            error "clock of [$inst getName] comes from [$driver getName], neither a buffer nor a clock gate"
+        }
+        set net [$input getNet]
+    }
+}
+
+set groups [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
     if {![string match $scan_match [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend groups [clock_group $inst] \
+        [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr flop_count
 }
-set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
     error "$flop_count scan flops for $chain_count chains"
 }
-set flops [lsort -integer -index 1 $flops]
 
 # ------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------
 
-# The die is cut along its long axis into one strip a chain, each strip
-# holding the same number of flops to within one. A strip is walked as a
-# serpentine of an even number of columns, so that its chain starts and ends
-# at the south edge, where the scan ports are. The column count minimises
-# the column length plus the sideways steps within a column.
+# The flops behind each clock gate follow one another in a chain, so that
+# a shift hop between two gated branches, whose clocks share only the top
+# of the tree, comes only where one group ends. Such hops needed hold
+# buffers on most of them. The groups run west to east by their mean x. A
+# group is walked as a serpentine of an even number of columns, so that it
+# starts and ends at its south side. The column count minimises the column
+# length plus the sideways steps within a column.
+proc serpentine {flops} {
+    set length [llength $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set columns [expr {2 * max(1, round(sqrt($length * $width / (3.0 * $height)) / 2))}]
+    set columns [expr {max(1, min($columns, 2 * ($length / 2)))}]
+
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set from [expr {$column * $length / $columns}]
+        set to [expr {($column + 1) * $length / $columns - 1}]
+        set part [lsort -integer -index 2 [lrange $flops $from $to]]
+        if {$column % 2} {
+            set part [lreverse $part]
+        }
+        lappend order {*}[lmap flop $part {lindex $flop 0}]
+    }
+    return $order
+}
+
+set placed {}
+dict for {group flops} $groups {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
+    lappend placed [list $group $mean_x]
+}
+set sequence {}
+foreach entry [lsort -real -index 1 $placed] {
+    lappend sequence {*}[serpentine [dict get $groups [lindex $entry 0]]]
+}
+
+# The sequence is cut into chains of the same length to within one flop
 set base [expr {$flop_count / $chain_count}]
 set longer [expr {$flop_count % $chain_count}]
 set chains {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$base + ($chain < $longer ? 1 : 0)}]
-    set strip [lrange $flops $first [expr {$first + $length - 1}]]
+    lappend chains [lrange $sequence $first [expr {$first + $length - 1}]]
     incr first $length
-
-    set xs [lmap flop $strip {lindex $flop 1}]
-    set ys [lmap flop $strip {lindex $flop 2}]
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set columns [expr {2 * max(1, round(sqrt($length * $width / (3.0 * $height)) / 2))}]
-    set columns [expr {min($columns, 2 * ($length / 2))}]
-
-    set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set from [expr {$column * $length / $columns}]
-        set to [expr {($column + 1) * $length / $columns - 1}]
-        set part [lsort -integer -index 2 [lrange $strip $from $to]]
-        if {$column % 2} {
-            set part [lreverse $part]
-        }
-        lappend order {*}[lmap flop $part {lindex $flop 0}]
-    }
-    lappend chains $order
 }
 
 # ------------------------------------------------------------------
@@ -81,6 +125,7 @@ proc output_net {block inst} {
 
 set tie_nets {}
 set wire_length 0
+set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
     set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
@@ -100,6 +145,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $scan_input connect $net
         set net [output_net $block $inst]
         if {$previous ne ""} {
+            incr crossings [expr {[clock_group $inst] ne [clock_group $previous]}]
             set wire_length [expr {$wire_length + abs([lindex [$inst getLocation] 0] - [lindex [$previous getLocation] 0])
                                    + abs([lindex [$inst getLocation] 1] - [lindex [$previous getLocation] 1])}]
         }
@@ -157,6 +203,8 @@ set report [open $reports/4_stitch.rpt w]
 puts $report "scan flops         $flop_count"
 puts $report "chains             $chain_count"
 puts $report "chain lengths      [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts $report "clock groups       [dict size $groups]"
+puts $report "group crossings    $crossings"
 puts $report "flop to flop wire  [format %.0f [ord::dbu_to_microns $wire_length]] um (Manhattan)"
 puts $report "ties removed       $removed_ties"
 close $report
