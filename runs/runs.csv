@@ -21,3 +21,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-ir-drop,db603e0,signoff,146.3,0,6.9,,0,,,ir PASS VDD 2.30% (16.1 mV) VSS 2.45% (17.1 mV); routing drc lvs grid slack PASS; no M5.W.2 marker
 2026-12-20-final-signoff,38b5e87,signoff,146.3,0,6.9,0,0,3949,23172,whole run SIGNOFF PASS in func and shift at SS TT FF; ir VDD 2.30% VSS 2.45%; skew 69.3 ps with macros; recorded in runs/signoff.csv
 2026-12-20-final-signoff,38b5e87,signoff,,,,,,,,make signoff THREADS=4 from a clean clone: 27 checks PASS; record ERROR (clone predates runs/signoff.csv); own checks PASS
+2026-12-20-hold-repair,5fe4376,cts,135.8,0,5.8,,,12307,21252,chains by location: 1933 hold buffers at the clock stage of which 1154 on shift hops across clock gates; skew with derates 55.9 ps slow
+2026-12-20-hold-repair,5fe4376,eco,135.3,0,7.3,0,0,12458,23182,3863 hold buffers: 2880 shift across clock gates 25 within 953 ports 5 register to register; own skew 69.3 ps SS
+2026-12-20-hold-repair,5fe4376,signoff,146.3,0,6.9,,,,,slack electrical clocks PASS; clock skew 14.2 ps; port skew 3.5 ps
+2026-12-20-hold-repair,96d8f3c,cts,134.2,0,6.3,,,12224,20083,chains by clock gate (127 hops across gates): 764 hold buffers at the clock stage of which 7 across gates; skew with derates 56.6 ps slow; 3 root delay stages
+2026-12-20-hold-repair,96d8f3c,eco,132.4,0,9.3,0,0,12250,20272,953 hold buffers: 39 shift across clock gates 35 within 868 ports 11 register to register; own skew 70.0 ps SS; scan wire 22747 um against 7987
+2026-12-20-hold-repair,96d8f3c,signoff,144.2,0,8.9,,,,,slack electrical clocks PASS; clock skew 13.2 ps; port skew 7.6 ps
