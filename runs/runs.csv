@@ -32,3 +32,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-tag-macro-r90,5fe4376+,route,,,,,,,,pins on M5 tracks only: no access point on any of the 1646 macro signal pins; routing stops
 2026-12-20-tag-macro-r90,5fe4376+,route,,,,,3579,,,pins on M4 and M5 tracks: each V4 landing shorts to the macro M4 obstruction (1646 shorts) and the macro supply pins; no routed database
 2026-12-20-tag-macro-r90,5fe4376+,signoff,,,,,1,,,drc on the unfinished route: V4.S.1-2-3 in a slot channel; the macros are black boxes so the pin shorts are not seen; 54 of 270 windows
+2026-12-20-hold-repair,5fe4376,cts,135.8,0,5.8,,,12307,21252,chains by location: 1933 hold buffers at the clock stage of which 1154 on shift hops across clock gates; skew with derates 55.9 ps slow
+2026-12-20-hold-repair,5fe4376,eco,135.3,0,7.3,0,0,12458,23182,3863 hold buffers: 2880 shift across clock gates 25 within 953 ports 5 register to register; own skew 69.3 ps SS
+2026-12-20-hold-repair,5fe4376,signoff,146.3,0,6.9,,,,,slack electrical clocks PASS; clock skew 14.2 ps; port skew 3.5 ps
+2026-12-20-hold-repair,96d8f3c,cts,134.2,0,6.3,,,12224,20083,chains by clock gate (127 hops across gates): 764 hold buffers at the clock stage of which 7 across gates; skew with derates 56.6 ps slow; 3 root delay stages
+2026-12-20-hold-repair,96d8f3c,eco,132.4,0,9.3,0,0,12250,20272,953 hold buffers: 39 shift across clock gates 35 within 868 ports 11 register to register; own skew 70.0 ps SS; scan wire 22747 um against 7987
+2026-12-20-hold-repair,96d8f3c,signoff,144.2,0,8.9,,,,,slack electrical clocks PASS; clock skew 13.2 ps; port skew 7.6 ps
