@@ -507,7 +507,8 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = handoff handoff-check-damaged gds-layers scan-shift scan-shift-damaged clock-skew reset-x own-checks floorplan-check
+SIGNOFF_CHECKS = handoff handoff-check-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes reset-x own-checks \
+                 floorplan-check
 
 signoff: final
 	@status=0; \

@@ -9,12 +9,8 @@ source [file join [file dirname [info script]] settings place.tcl]
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_db $build/5_place.odb
+open_stage $build/5_place.odb
 read_sdc $::env(FUNC_SDC)
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]

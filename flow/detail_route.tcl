@@ -9,11 +9,8 @@ source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_db $build/7_groute.odb
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $clock_wire_layer
+open_stage $build/7_groute.odb
 read_tree_constraints {estimate_parasitics -global_routing}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # ------------------------------------------------------------------
 # Fill and supplies

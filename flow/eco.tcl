@@ -9,11 +9,7 @@ source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_db $build/8_route.odb
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_dont_use $::env(DONT_USE)
+open_stage $build/8_route.odb
 
 set block [ord::get_db_block]
 

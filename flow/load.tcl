@@ -29,6 +29,22 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 
 # ------------------------------------------------------------------
+# Stage database
+# ------------------------------------------------------------------
+
+# Stages before the clock tree have no clock wire layer in their settings,
+# and keep the platform's clock wire values
+proc open_stage {database} {
+    read_db $database
+    source $::env(SET_RC_TCL)
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
+    set_dont_use $::env(DONT_USE)
+}
+
+# ------------------------------------------------------------------
 # Constraints behind a built tree
 # ------------------------------------------------------------------
 

@@ -5,11 +5,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 
-read_db $build/4_stitch.odb
+open_stage $build/4_stitch.odb
 read_sdc $::env(FUNC_SDC)
-source $::env(SET_RC_TCL)
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_dont_use $::env(DONT_USE)
 
 # ------------------------------------------------------------------
 # Repair and legalisation
