@@ -11,7 +11,7 @@ concrete cases through the implementation plan, its budgets and its hazards.
 Every row gives the failing case, its severity, the fix now in *Jarnsaxa BTB:
 Specification* or *Jarnsaxa BTB: Interface*, and the testbench run
 (``+test=NAME``), own check or run record that covers the case. Every
-testbench run named passed in sign-off's bench check at ce477e8
+testbench run named passed in sign-off's bench check at 2ee4596
 (*Jarnsaxa BTB: Specification*, section 16). A later change to the architecture is worked
 through in the same way and adds its rows here.
 
@@ -202,3 +202,78 @@ worked through in the same way, and its rows are listed below.
        denser macro grid within the M5 width rule (Specification 13).
      - sign-off ir (2.30% and 2.45%), strap share check,
        *Run record: static IR drop*
+
+The frozen design and its first signed-off layout were worked through again
+for the outline, the repair load, the placement and the hand-off views. The
+findings are listed below.
+
+.. list-table:: Findings on the frozen design and its views
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The planned size of about 50,000 instances cannot be reached: with
+       ``RAS_DEPTH`` at 40 the design has 16,982 synthesized and 23,172
+       placed cells.
+     - medium
+     - The planned size is corrected to the measured counts, and the size
+       bound is twice the synthesized count (Specification 15). Nothing is
+       padded.
+     - sign-off size check, ``make synth-counts``
+   * - 20
+     - The 84.24 um height floor, which keeps the start at 44.2% instead of
+       48%, rested on reasoning about turned macros, not on a run.
+     - medium
+     - None possible. Turned macros reach their pins only by a V4 whose M4
+       landing shorts to the macro obstruction (1,646 shorts), so the
+       macros stay upright and the miss stays listed (Specification 11.1).
+     - *Run record: macros turned by 90 degrees*, floorplan check
+   * - 21
+     - Chains stitched by location change clock gate at 4,568 of 6,171
+       shift hops. Each such hop sees the derated clock paths of two gated
+       branches, and 2,880 of the 3,863 hold buffers of the routed block
+       serve them.
+     - medium
+     - The chains are stitched group by group of clock gate, west to east,
+       and cut into the 16 balanced chains (Specification 8.3). 127 hops
+       change gate.
+     - ``make hold-classes``, scan shift check, *Run record: hold buffers
+       and scan chain order*
+   * - 22
+     - The centre logic stands east of the middle, so the rows beside bank
+       0's inner slot column are nearly empty and bank 0's data nets at the
+       macro pins are longer.
+     - low
+     - None. The return stacks follow the retire pins at the east end of the
+       south edge, and bank 0 loses no slack by it. A centred pin order
+       gained nothing after the clock stage.
+     - *Run record: placement balance of the centre*
+   * - 23
+     - The surviving mutant (checkpoint 25's write enable held at 1) was
+       argued harmless, but no run checked the argument.
+     - low
+     - A bound check in every bench run asserts that a cycle without a
+       checkpoint write names a free ID or the oldest block, and that a
+       redirect restores in full exactly when it names the oldest block.
+       The mutant stays listed.
+     - ``make bench-checkpoint``, ``make bench-checkpoint-damaged``
+   * - 24
+     - The hand-off constraints source the sign-off command's helper from a
+       path on the build machine, which an integrator does not have.
+     - medium
+     - The hand-off SDC files are written from the final database with the
+       port delays against a reference pin of the built tree, and need no
+       other file (Integration Notes 2).
+     - hand-off check and its damaged copies
+   * - 25
+     - The timing models describe func mode only, so ``scan_en`` has no arc
+       and top-level shift timing cannot be checked.
+     - medium
+     - Each corner's model is written with ``scan_en`` free and serves both
+       modes (Integration Notes 2).
+     - hand-off check, against a model written from the shift constraints

@@ -24,45 +24,90 @@ BTB: Specification*.
 
 The views that chip integration receives are built by ``make handoff`` from
 the final database into ``build/btb/handoff/``. They are never kept in the
-repository. Each is rebuilt whenever the final database changes, and the
-target runs the flow first when its inputs have changed. The files are listed
-below.
+repository. Each is rebuilt whenever the final database changes. The files
+and the way each is made are listed below.
 
-=====================================  ==============================================
-File                                   Contents
-=====================================  ==============================================
-``btb.gds``                            the routed block, cells as instances, M1 to M7
-``btb.lef``                            outline, signal pins on M5, supply pins on M7,
-                                       obstructions on M1 to M7
-``btb_SS.lib``                         timing model at PVT_0P63V_100C
-``btb_TT.lib``                         timing model at PVT_0P7V_25C
-``btb_FF.lib``                         timing model at PVT_0P77V_0C
-``btb.v``                              the final netlist with scan stitched, without
-                                       taps and fill
-``btb_SS.spef``, ``_TT``, ``_FF``      parasitics of the final layout, per corner
-``btb_func.sdc``, ``btb_shift.sdc``    the func and shift constraints as committed
-``derive_stack.py``                    the stack-derivation script
-=====================================  ==============================================
+.. table:: Hand-off views
 
-Each timing model is written in a run of its own with only that corner's cell
-libraries loaded, because with several corners loaded the fast model would
-carry the slow clock-to-output and hide hold misses at the top. The run
-extracts the corner's parasitics with the derived stack's rules, propagates
-the built clock tree, and reads a copy of the func constraints without the
-``set_driving_cell`` lines, since the driving cell of the clock port would
-otherwise be counted into every arc. The models therefore describe func mode
-only, and ``scan_en``, which that mode holds at 0, has no arcs. The model
-writer gives no operating conditions, so the group of the kit's cell
-libraries for the corner is copied into each model under the kit's name.
+   =====================================  ===============================================  =====================================
+   File                                   Contents                                         Made by
+   =====================================  ===============================================  =====================================
+   ``btb.gds``                            the routed block, cells as instances, M1 to M7   the flow's GDS stage, a copy
+   ``btb.lef``                            outline, signal pins on M5, supply pins on M7,   abstract writer on the final database
+                                          obstructions on M1 to M7
+   ``btb_SS.lib``                         timing model at PVT_0P63V_100C                   model writer, one session a corner
+   ``btb_TT.lib``                         timing model at PVT_0P7V_25C                     model writer, one session a corner
+   ``btb_FF.lib``                         timing model at PVT_0P77V_0C                     model writer, one session a corner
+   ``btb.v``                              the final netlist with scan stitched, without    the ECO stage, a copy
+                                          taps and fill
+   ``btb_SS.spef``, ``_TT``, ``_FF``      parasitics of the final layout, per corner       extraction with the derived rules
+   ``btb_func.sdc``, ``btb_shift.sdc``    stand-alone constraints of each mode             ``flow/handoff_sdc.tcl``
+   ``derive_stack.py``                    the stack-derivation script                      a copy of ``scripts/derive_stack.py``
+   =====================================  ===============================================  =====================================
+
+2.1 Timing models
+-----------------
+
+Each corner's model is written in a run of its own with only that corner's
+cell libraries loaded, because with several corners loaded the fast model
+would carry the slow clock-to-output and hide hold misses at the top. The
+run extracts the corner's parasitics with the derived stack's rules,
+propagates the built clock tree, and reads a copy of the constraints without
+the ``set_driving_cell`` lines, since the driving cell of the clock port
+would otherwise be counted into every arc. ``scan_en`` is left free in that
+copy, so one model serves both modes. It carries setup and hold on every
+input that reaches a register (``scan_en`` and ``scan_in`` included) and
+clock-to-output on every output (``scan_out`` included). The top must hold
+``scan_en`` at 0 in func mode and at 1 in shift mode. The ``scan_en`` hold
+requirement is large, because ``scan_en`` reaches every scan flop through a
+buffer tree that starts after the clock insertion. The model writer gives no
+operating conditions, so the group of the kit's cell libraries for the
+corner is copied into each model under the kit's name.
+
+The clock insertion delay and mean clock-to-output delay of the models are
+listed below (``make handoff`` on the layout of 2ee4596).
+
+.. table:: Clock figures of the timing models
+
+   ======  =================  ========================  ==========================
+   Corner  Clock insertion    Mean clock-to-output      Mean register clock arrival
+   ======  =================  ========================  ==========================
+   SS      220.3 ps           342.7 ps                  245.1 ps
+   TT      164.3 ps           248.5 ps                  177.4 ps
+   FF      132.9 ps           194.7 ps                  140.5 ps
+   ======  =================  ========================  ==========================
+
+2.2 Constraints
+---------------
+
+``btb_func.sdc`` and ``btb_shift.sdc`` are written by ``make handoff`` from
+the committed constraints of each mode and the final database, and need no
+other file. Each holds the clock and its uncertainties, the case analysis on
+``scan_en``, the derates, the driving cell and load, and the port delays.
+The port delays count from the clock arrival at a reference pin, the
+register clock pin of the built tree nearest the mean register arrival at
+all three corners. The header names that pin, gives the mean arrival and
+the pin's arrival at each corner, and names the database with its checksum.
+The session that writes them reads them back and fails when any port slack
+differs from that of the committed constraints by more than 0.001 ps.
+
+Note that the reference pin is one register for all three corners, while
+the sign-off command, which loads one corner at a time, takes the register
+nearest the mean at each corner. Output setup slacks of the hand-off files
+therefore differ from sign-off's by up to 8.3 ps at SS, on the optimistic
+side. The shift reference pin lies behind a clock gate whose test enable is
+held at 1 in shift mode, and a timer that passes no clock edge through such
+a gate times no port in ``btb_shift.sdc``.
+
+2.3 Other views and the check
+-----------------------------
 
 The SRAM macros have only a typical Liberty view, which serves all three
 corners with the 10% derate of the constraints, so the macro arcs in every
 model are estimates. The derived rules hold one process model, so the three
 SPEF files carry the same parasitics apart from rounding. The GDS holds the
 ten SRAM instances as empty cells named ``fakeram_256x64`` and
-``fakeram_256x128``, which the memory layouts fill at chip assembly. The SDC
-files source the sign-off command's helper for the port budgets against the
-mean register clock arrival (section 4).
+``fakeram_256x128``, which the memory layouts fill at chip assembly.
 
 ``checks/handoff_check.py`` runs at the end of ``make handoff`` and fails the
 target on any of the following:
@@ -74,13 +119,22 @@ target on any of the following:
 * a layer above M7 is named in the LEF or a SPEF, or M1 to M7 lack an
   obstruction,
 * a Liberty model lacks the kit's operating conditions for its corner
-  (0.63 V, 0.7 V and 0.77 V), a port as a pin, a setup and hold arc on an
-  input that reaches a register, or a clock-to-output arc,
+  (0.63 V, 0.7 V and 0.77 V), a port as a pin, a setup or hold arc on an
+  input that reaches a register, or a clock-to-output arc on an output,
+* a model differs by more than 0.05 ps from one written from the shift
+  constraints,
 * the clock insertion delay and the mean clock-to-output delay do not fall
-  from SS to TT to FF.
+  from SS to TT to FF,
+* an SDC file sources a file, calls a command or uses a variable that it
+  does not define, lacks its generated label, its clock, the mode's
+  ``scan_en`` value or a derate, or leaves a port without an input or
+  output delay.
 
 ``make handoff-check-damaged`` runs the check on damaged copies of the views
-with eleven planted faults and passes only when every fault is named.
+with 21 planted faults and passes only when every fault is named.
+
+2.4 Derived stack
+-----------------
 
 The derived technology is made at build time from the installed kit:
 
@@ -97,12 +151,36 @@ without vias. ``scripts/test_derive_stack.py`` compares the copy with the kit.
 3 Pins
 ======
 
-The fetch link's 110 pins lie on M5 along the north edge above the block's
-centre, where the output queue sits. The 294 pins of the redirect, update and
-retire links, the reset and the scan ports lie on M5 along the south edge,
-and ``clk`` enters at the middle of the south edge. The pin order follows the
-port order of *Jarnsaxa BTB: Interface*, section 2, so the fetch and decode
-neighbours can route their buses straight across.
+Every signal pin is a 48 nm wide M5 stub on the die edge, on the M5 track
+grid. The fetch link's pins lie along the north edge above the block's
+centre, where the output queue sits. The pins of the redirect, update and
+retire links, the reset and the scan ports lie along the south edge, and
+``clk`` enters near the middle of the south edge. The order follows the port
+order of *Jarnsaxa BTB: Interface*, section 2, so the neighbours can route
+their buses straight across. The pin groups are listed below with their x
+range from the block's origin (final layout of 2ee4596).
+
+.. table:: Pins by edge
+
+   ======  =====================================================  =====  ===================
+   Edge    Ports                                                  Pins   x (um)
+   ======  =====================================================  =====  ===================
+   north   ``fetch_valid``, ``fetch_epoch``, ``fetch_id``         7      79.116 to 87.468
+   north   ``fetch_start``                                        46     88.860 to 151.500
+   north   ``fetch_end``, ``fetch_taken``, ``fetch_type``         7      152.892 to 161.244
+   north   ``fetch_next``                                         46     162.636 to 225.276
+   north   ``fetch_hit``, ``fetch_way``, ``fetch_ready``          4      226.668 to 230.844
+   south   ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      34     77.868 to 95.292
+   south   ``redirect_*`` and ``redirect_ready``                  102    95.820 to 149.148
+   south   ``update_valid``, ``update_config``, ``update_pc``     48     149.676 to 175.020
+   south   ``clk``                                                1      154.956
+   south   ``update_type``, ``update_target``, ``update_taken``,  55     175.548 to 203.532
+           ``update_hit``, ``update_way``, ``update_ready``
+   south   ``retire_*`` and ``retire_ready``                      55     204.060 to 232.572
+   ======  =====================================================  =====  ===================
+
+The supply pins ``VDD`` and ``VSS`` are the M7 straps of the block's grid
+(section 6).
 
 4 Timing at the boundary
 ========================
@@ -123,24 +201,34 @@ every port                                     4000 ps      4000 ps       shift
 
 ``fetch_ready`` reaches the fetch output register's load enable, the output
 queue's read pointer and the ``redirect_ready`` register, so the fetch unit
-must drive it early enough to meet the 470 ps input budget.
+must drive it early enough to meet the 470 ps input budget. The minimum
+input delay is 0, so the inputs carry hold buffers that make up for the
+derated clock paths between the reference and the port registers.
 
 5 Clock, reset and scan
 =======================
 
 ``clk`` carries the core clock (1176 ps) in functional mode and the scan
-shift clock (10000 ps) in shift mode. The core's clock controller selects
-between them upstream, so the two never run together. The block's tree
-starts at the ``clk`` pin, and the Liberty model gives its insertion delay.
+shift clock (10000 ps) in shift mode, on the same pin at x 154.956 um of the
+south edge. The core's clock controller selects between them upstream, so
+the two never run together. The block's tree starts at the ``clk`` pin, and
+its insertion delay is given by the timing models (section 2.1). The core's
+clock tree must balance the block at that insertion delay, and the skew
+inside the block, macros included, is 70.0 ps at SS against the 80 ps limit.
 
-``rst_n`` is synchronous and active low, and one rising edge of ``clk`` with
-it low resets the block. After it rises, the block runs its invalidation walk
-and starts no lookup until the first redirect, so the core must send a
-redirect to the reset address to start fetching.
+``rst_n`` is synchronous and active low. It is registered at the port like
+every input and has the 590 ps input budget of the south edge. One rising
+edge of ``clk`` with it low resets the block. After it rises, the block runs
+its invalidation walk and starts no lookup until the first redirect, so the
+core must send a redirect to the reset address to start fetching.
 
-``scan_en`` selects shift mode. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location and balanced to within one flop. The
-chain order and the inversion of each chain are written with the netlist.
+``scan_en`` selects shift mode and must be held at 0 in func mode. The 16
+chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 386 or 387 flops
+each (6,187 in all). They are stitched group by group of clock gate and
+balanced to within one flop. The scan flops have only an inverted output,
+so a chain inverts or not according to its length of inverting stages. The
+order of every chain and whether it inverts are written by ``make chains``
+to ``build/btb/scan_chains.json``.
 
 6 Power
 =======
@@ -149,12 +237,14 @@ VDD and VSS are fed at M7 points on the chip's 40 um pitch: VDD at
 (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um from the block's
 origin. Every such point inside the core lies on an M7 strap of its net, so
 the chip's grid connects by vias from above M7 or by abutting M7 straps. The
-straps take at most 25% of the M6 and M7 tracks, and the remaining tracks are
+block needs 0.7 V at TT (0.63 V at SS) at these points. The straps take
+19.22% of the M6 and 17.59% of the M7 tracks, and the remaining tracks are
 free for routing over the block.
 
 The block's own static IR drop must stay within its share of the chip's
 budget, because the drops of the levels add. The block's own limit is 3% per
-rail, with its feed points as the sources.
+rail, with its feed points as the sources. The block draws about 46 mW on
+the sustained workload, of which the ten macros' estimated 18.4 mW is part.
 
 7 Fetch-side obligations
 ========================
@@ -165,3 +255,20 @@ differs. A redirect must name a block that fetch has received, and must set
 ``redirect_keep`` to 1 when that block will still retire and to 0 when it
 is discarded. Retires must come in program order and never before the same
 block's redirect.
+
+8 Estimates and open items
+==========================
+
+The figures below rest on estimates and must be checked again when the
+real memories arrive:
+
+* every path into or out of a macro, because the macros have only a
+  typical timing view,
+* the power and static IR drop, because the macros' power is the estimate
+  of 1.6 mW per 256x64 and 2.8 mW per 256x128 macro,
+* the skew and hold at the macro clock pins, which use the same view.
+
+The open items of the release are listed in the README with their figures.
+The starting utilization is 44.2% against 48%, because the core cannot be
+lower than the upright tag macros, and the block holds 20,272 placed cells
+against the estimate of about 50,000 instances.

@@ -326,9 +326,17 @@ whole block.
 8.3 Scan
 --------
 
-Every flop is a scan flop. The flops are stitched by location into 16 chains,
-from ``scan_in[15:0]`` to ``scan_out[15:0]``, after a first global placement.
-The macros are not part of the chains. Each clock gate has its test pin tied
+Every flop is a scan flop. The flops are stitched into 16 chains, from
+``scan_in[15:0]`` to ``scan_out[15:0]``, after a first global placement. The
+flops are grouped by the clock gate behind their clock pin (128 groups with
+the free clock), each group is walked as a serpentine that starts and ends
+at its south side, and the groups follow one another west to east. The
+sequence is then cut into the 16 chains, so that a shift hop changes clock
+gate only where one group ends and the next begins. A hop between two gated
+branches sees the derated clock paths of both, which made three quarters of
+the hold buffers when the chains were stitched by location alone (*Run
+record: hold buffers and scan chain order*). The macros are not part of the
+chains. Each clock gate has its test pin tied
 to ``scan_en``, so all gated clocks run during shift. In ``shift`` mode each
 port has 4.0 ns of input and output delay against ``scan_clk``. As built, the
 6,187 scan flops stand in chains of 386 and 387 flops.
@@ -579,7 +587,8 @@ layout, which takes 10 to 15 ps of the skew limit. Sign-off's clock check
 passed on the same layout with 17.6 ps of clock skew and 8.9 ps of port
 register skew (*Run record: sign-off of the first routed layout*, section 3).
 The project's clock skew check (section 16.3) gave 69.3, 51.3 and 41.6 ps at
-SS, TT and FF on the routed layout of ce477e8.
+SS, TT and FF on the routed layout of ce477e8, and 70.0, 51.9 and 42.2 ps on
+that of 2ee4596.
 
 13 Power grid
 =============
@@ -707,17 +716,17 @@ edge.
 14.3 As built
 -------------
 
-The routed layout of 17ba40b meets setup with 121.2 ps of slack at SS and
-hold with 7.6 ps at FF in sign-off's timing with extracted parasitics
-(*Run record: sign-off of the first routed layout*, section 3).
-The flow's own figures for the routed layout of ce477e8 are 136.0 ps and
-7.2 ps, and its worst setup path runs from the in-flight count to the next
-block ID, not through the taken-branch loop. Paths that touch the macros are
-estimates, because their timing view is typical only. No hold buffer stands
-in front of a macro input (section 12.1). The layout of 17ba40b carries about
-4,100 hold buffers, mostly on scan inputs, where a chain stitched by location
-crosses gated clock branches whose common path is only the root (*Run
-record: sign-off of the first routed layout*, section 5).
+The routed layout of 2ee4596 meets setup with 144.2 ps of slack at SS and
+hold with 8.9 ps at FF in sign-off's timing with extracted parasitics
+(*Run record: sign-off with the frozen outline*). The flow's own figures
+for the same layout are 132.4 ps and 9.3 ps, and the worst setup path runs
+from the in-flight count to the next block ID, not through the taken-branch
+loop. Paths that touch the macros are estimates, because their timing view
+is typical only. No hold buffer stands in front of a macro input (section
+12.1). The layout carries 953 hold buffers, 847 of them on the input ports,
+whose minimum input delay of 0 counts from the reference register's early
+clock while the port register's clock is taken late (*Run record: hold
+buffers and scan chain order*).
 
 15 Size
 =======
@@ -742,22 +751,24 @@ to 44.2% instead of 48% (section 11.1), and its cell count is a third of the
 stated instances. The present synthesis (RTL of 74c5359) gives 16,992 cells,
 6,187 registers and 2,940.9 um2.
 
-The placed counts of the routed layout, with the buffers of placement repair,
-the clock tree and hold repair, are listed below.
+The placed counts of the routed layout of 2ee4596, with the buffers of
+placement repair, the clock tree and hold repair, are listed below.
 
-======================================  =========================  ================
-Instances                               17ba40b (runs table, ECO)  ce477e8 (build)
-======================================  =========================  ================
-synthesized cells with macros           17,022                     16,992
-placed, without taps and fill           23,419                     23,187
-tap cells                                                          2,814
-fill and decap cells                    54,729                     54,686
-======================================  =========================  ================
+======================================  ========
+Instances                               2ee4596
+======================================  ========
+synthesized cells with macros           16,982
+placed, without taps and fill           20,272
+hold buffers among them                 953
+tap cells                               2,814
+fill and decap cells                    53,447
+======================================  ========
 
 The requirements estimate about 50,000 placed instances. The design reaches
 16,982 synthesized cells with ``RAS_DEPTH`` at the top of its range, and the
-routed layout of 38b5e87 holds 23,172 placed cells, so the planned size was
-corrected at RTL freeze to these counts. The sign-off size bound is twice
+routed layout of 38b5e87 held 23,172 placed cells, so the planned size was
+corrected at RTL freeze to these counts. With the chains stitched by clock
+gate, the layout of 2ee4596 holds 20,272. The sign-off size bound is twice
 the synthesized count (34,000 cells). The estimate of 50,000 is kept beside
 the corrected figure, and the design is not padded with logic to reach it.
 
@@ -820,11 +831,19 @@ Figure                                  Target                    Measured
 A reference model of the block in Python, with its own self-test, writes the
 directed and stack cases into the test cases folder, and ``make model-test``
 fails when the committed cases differ from what the model writes. Sign-off's
-function checks at ce477e8 measured 100% of lines (345) and of branches
+function checks at 2ee4596 measured 100% of lines (345) and of branches
 (188) covered. At the default draw they caught 30 of 30 mutants of the whole
 design and 19 of 20 of the control logic. The surviving mutant holds the
 checkpoint write enable at 1 in the clock gate enable of checkpoint 25, and
-it stays listed as a miss.
+it stays listed as a miss. Such a write is harmless when the written
+checkpoint belongs to a free ID or to the oldest block in flight, because a
+redirect that names the oldest block restores from the retire-side stack.
+A check bound into every bench run (``tb/btb_checkpoint_check.sv``, run by
+``make bench-checkpoint``) asserts in every cycle that the checkpoint ID
+names a free ID or the oldest block whenever no checkpoint is written, and
+that a redirect restores in full exactly when it names the oldest block.
+``make bench-checkpoint-damaged`` shows it stopping runs of two damaged RTL
+copies. The sign-off command's bench runs do not include this check.
 
 16.3 Own checks
 ---------------
@@ -834,25 +853,30 @@ a damaged input of its own, and ``make ci`` or ``make signoff`` runs it. They
 are listed below with their results.
 
 =====================  ===================================================  ===================================
-Check                  Holds                                                Result
+Check                  Holds                                                Result (layout of 2ee4596)
 =====================  ===================================================  ===================================
-reset four-state       no control output is unknown after reset, over       pass, 999 edges, no unknown
-                       1,000 cycles of traffic, on the RTL at depths 24,    output (ce477e8)
+reset four-state       no control output is unknown after reset, over       pass, no unknown output
+                       1,000 cycles of traffic, on the RTL at depths 24,
                        32 and 40 and on the synthesized netlist
 scan shift             a pattern shifted through all 16 chains of the       pass, 386 and 387 flops
-                       final netlist, each chain's length and inversion     (ce477e8)
+                       final netlist, each chain's length and inversion
                        against the chain list of the layout
-clock skew             arrival at every register and macro clock pin at     69.3, 51.3 and 41.6 ps
-                       SS, TT and FF with derates, within 80 ps             (ce477e8)
-SLVT share             SLVT cells at most 32% of the standard cells         0.00%, all LVT (ce477e8)
-strap share            power straps on at most 25% of the M6 and of the     19.22% and 17.59% (ce477e8)
+clock skew             arrival at every register and macro clock pin at     70.0, 51.9 and 42.2 ps
+                       SS, TT and FF with derates, within 80 ps
+SLVT share             SLVT cells at most 32% of the standard cells         0.00%, all LVT
+strap share            power straps on at most 25% of the M6 and of the     19.22% and 17.59%
                        M7 tracks
-GDS layers             no shape on M8, M9, V7 or V8 in the final GDS        0 shapes (ce477e8)
-floorplan check        aspect, core height floor, utilization, upright      pass (ce477e8)
+GDS layers             no shape on M8, M9, V7 or V8 in the final GDS        0 shapes
+floorplan check        aspect, core height floor, utilization, upright      pass
                        macros with keep-outs that no cell enters, pin
                        edges and layer, routing layers up to M7, every
                        flop a scan flop, 16 chains traced and balanced
-hand-off check         the hand-off views against the layout, the           pass, 478 items (1bc3839)
+hold classes           every hold buffer of the final database is placed    pass, 953 of 953 classified
+                       in a class by the hold path it serves
+checkpoint check       no checkpoint of a live block other than the         pass in all 10 bench runs
+                       oldest is written without a write, and a redirect
+                       restores in full exactly when it names the oldest
+hand-off check         the hand-off views against the layout, the           pass, 518 items
                        netlist and the kit (*Jarnsaxa BTB: Integration
                        Notes*, section 2)
 =====================  ===================================================  ===================================
