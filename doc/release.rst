@@ -13,7 +13,9 @@ Release 1.0 is the routed ``btb`` block at ``RAS_DEPTH`` 40, closed flat on
 the ASAP7 kit with M8, M9, V7 and V8 removed, at 850 MHz. It is tagged
 ``v1.0``. The layout is that of commit 2ee4596, which later commits rebuild
 byte for byte, and it passes the whole sign-off run in func and shift mode at
-SS, TT and FF (*Run record: sign-off with the frozen outline*).
+SS, TT and FF (*Run record: sign-off with the frozen outline*). From a clean
+checkout of the tag, ``make signoff``, ``make handoff`` and the sign-off
+command's release run passed (*Run record: release 1.0 run*).
 
 2 Contents
 ==========

@@ -40,3 +40,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-hold-repair,96d8f3c,signoff,144.2,0,8.9,,,,,slack electrical clocks PASS; clock skew 13.2 ps; port skew 7.6 ps
 2026-12-20-closure-signoff,2ee4596,eco,132.4,0,9.3,0,0,12250,20272,chains by clock gate at 8 threads; byte-identical to 0e22460; 953 hold buffers
 2026-12-20-closure-signoff,2ee4596,signoff,144.2,0,8.9,,0,,,whole run SIGNOFF PASS with the limits of RTL freeze (34000 cells; die 27450 of 27451 um2); ir VDD 2.30% VSS 2.45%; own skew 70.0 ps; recorded in runs/signoff.csv
+2026-12-20-release,af43d81,signoff,144.2,0,8.9,,0,,,clean checkout of v1.0 with an empty HOME: make signoff SIGNOFF PASS 29 passed with lock and record; make handoff 518 items; --release SIGNOFF PASS
