@@ -152,8 +152,8 @@ without vias. ``scripts/test_derive_stack.py`` compares the copy with the kit.
 ======
 
 Every signal pin is an M5 stub 24 nm wide and 84 nm deep on the die edge,
-centred on an M5 track. The fetch link's pins lie along the north edge above the block's
-centre, where the output queue sits. The pins of the redirect, update and
+centred on an M5 track. The fetch link's pins lie along the north edge
+above the block's centre, where the output queue sits. The pins of the redirect, update and
 retire links, the reset and the scan ports lie along the south edge, and
 ``clk`` enters near the middle of the south edge. The order follows the port
 order of *Jarnsaxa BTB: Interface*, section 2, so the neighbours can route
