@@ -65,16 +65,18 @@ grep -q "module ICGx1_ASAP7_75t_L" "$cells"
 # File list
 # ------------------------------------------------------------------
 
-# The checkpoint check is bound inside the design, so it is compiled here
-# on the RTL only. The sign-off bench also runs on netlists and must not
-# reach inside the design, so design.json does not list it.
+# The checkpoint, clock gate and one-hot hit checks are bound inside the
+# design, so they are compiled here on the RTL only. The sign-off bench also
+# runs on netlists and must not reach inside the design, so design.json does
+# not list them.
 python3 - "$out/files.f" "$cells" <<'EOF'
 import json
 import sys
 
 design = json.load(open("design.json"))
 files = design["files"] + [sys.argv[2], "tb/fakeram_256x64.sv", "tb/fakeram_256x128.sv",
-                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv", "tb/btb_checkpoint_check.sv"]
+                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv", "tb/btb_checkpoint_check.sv",
+                           "tb/btb_structure_check.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 EOF
 
