@@ -72,7 +72,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function bench-checkpoint bench-checkpoint-damaged power-sources power-sources-bad own-checks \
+        signoff-validate signoff-function bench-bound-checks bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged
 
@@ -425,13 +425,13 @@ reset-x: $(B)/synth.v
 reset-x-damaged:
 	$(SIM) python3 checks/xprop/reset_x.py --damaged --rtl $(RTL_FILES) --ras-depth 40 --work $(B)/reset_x_damaged
 
-# Every bench run in the simulator with the checkpoint check bound in, and
-# the check seen to stop runs of damaged RTL copies
-bench-checkpoint:
-	BENCH_OUT=$(B)/tb_checkpoint $(SIM) tb/run_bench.sh --simulator
+# Every bench run in the simulator with the bound checks (checkpoints,
+# clock gates, one-hot hits), and each check seen to stop a run of damaged RTL
+bench-bound-checks:
+	BENCH_OUT=$(B)/tb_bound_checks $(SIM) tb/run_bench.sh --simulator
 
-bench-checkpoint-damaged:
-	$(SIM) tb/checkpoint_check_damaged.sh --simulator
+bench-bound-checks-damaged:
+	DAMAGED_OUT=$(B)/tb_damaged $(SIM) tb/bound_checks_damaged.sh --simulator
 
 scan-shift-test:
 	$(SIM) python3 checks/scan_shift.py --self-test --work $(B)/scan_shift_test
@@ -486,8 +486,8 @@ hold-classes-damaged: $(B)/final.odb flow/hold_classes.tcl
 # ------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so one log shows all
-CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function bench-checkpoint \
-           bench-checkpoint-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
+CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function bench-bound-checks \
+           bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 
 ci:

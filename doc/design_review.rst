@@ -261,7 +261,7 @@ findings are listed below.
        checkpoint write names a free ID or the oldest block, and that a
        redirect restores in full exactly when it names the oldest block.
        The mutant stays listed.
-     - ``make bench-checkpoint``, ``make bench-checkpoint-damaged``
+     - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``
    * - 24
      - The hand-off constraints source the sign-off command's helper from a
        path on the build machine, which an integrator does not have.
@@ -277,3 +277,22 @@ findings are listed below.
      - Each corner's model is written with ``scan_en`` free and serves both
        modes (Integration Notes 2).
      - hand-off check, against a model written from the shift constraints
+   * - 26
+     - A second draw of mutants inverts the clock at one clock gate. Its
+       registers load at the falling edge with the values of the next
+       rising edge, so no port of the bench sees a difference.
+     - low
+     - A bound check asserts that every gated clock rises only while
+       ``clk`` is high and is low while ``clk`` is low. The sign-off bench
+       cannot run it, so the mutant survives there.
+     - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``,
+       *Run record: review draws of mutants and DRC windows*
+   * - 27
+     - The same draw holds a bank's way-select priority open, which matters
+       only when two ways of a set hit at once.
+     - low
+     - None in the design: the update rule writes the way that the read
+       finds and allocates only when none is found, so a tag is never held
+       twice. A bound check asserts at most one hit at every use of the tag
+       compare. The mutant stays listed.
+     - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``

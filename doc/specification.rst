@@ -838,12 +838,26 @@ checkpoint write enable at 1 in the clock gate enable of checkpoint 25, and
 it stays listed as a miss. Such a write is harmless when the written
 checkpoint belongs to a free ID or to the oldest block in flight, because a
 redirect that names the oldest block restores from the retire-side stack.
-A check bound into every bench run (``tb/btb_checkpoint_check.sv``, run by
-``make bench-checkpoint``) asserts in every cycle that the checkpoint ID
-names a free ID or the oldest block whenever no checkpoint is written, and
-that a redirect restores in full exactly when it names the oldest block.
-``make bench-checkpoint-damaged`` shows it stopping runs of two damaged RTL
-copies. The sign-off command's bench runs do not include this check.
+A check bound into every bench run of the project's own script
+(``tb/btb_checkpoint_check.sv``) asserts in every cycle that the checkpoint
+ID names a free ID or the oldest block whenever no checkpoint is written,
+and that a redirect restores in full exactly when it names the oldest
+block.
+
+A second draw of mutants (``--seed 2``) left two more survivors: the clock
+of one clock gate inverted, whose registers then load at the falling edge
+with the values of the next rising edge, and the way-select priority of a
+bank that matters only when two ways of a set hit at once. Two more bound
+checks (``tb/btb_structure_check.sv``) cover them. Every gated clock must
+rise only while ``clk`` is high and be low while ``clk`` is low, which
+stops the first mutant. At most one way of a bank may hit whenever a lookup
+or an update read uses the tag compare, which is the invariant that makes
+the second harmless, so that mutant still survives. ``make
+bench-bound-checks`` runs every bench run with the three checks, and
+``make bench-bound-checks-damaged`` shows each check stopping a run of a
+damaged RTL copy. The sign-off command's bench runs do not include these
+checks, because they reach inside the design (*Run record: review draws of
+mutants and DRC windows*).
 
 16.3 Own checks
 ---------------
@@ -873,9 +887,11 @@ floorplan check        aspect, core height floor, utilization, upright      pass
                        flop a scan flop, 16 chains traced and balanced
 hold classes           every hold buffer of the final database is placed    pass, 953 of 953 classified
                        in a class by the hold path it serves
-checkpoint check       no checkpoint of a live block other than the         pass in all 10 bench runs
-                       oldest is written without a write, and a redirect
-                       restores in full exactly when it names the oldest
+bound checks           no checkpoint of a live block other than the         pass in all 10 bench runs
+                       oldest is written without a write, a redirect
+                       restores in full exactly when it names the
+                       oldest, every gated clock rises only with ``clk``,
+                       and at most one way of a bank hits
 hand-off check         the hand-off views against the layout, the           pass, 518 items
                        netlist and the kit (*Jarnsaxa BTB: Integration
                        Notes*, section 2)

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# checkpoint_check_damaged.sh  bound checks on damaged RTL
+# bound_checks_damaged.sh  bound checks on damaged RTL
 # ------------------------------------------------------------------
 #
-# Usage: tb/checkpoint_check_damaged.sh [--simulator]
+# Usage: tb/bound_checks_damaged.sh [--simulator]
 # Passes only when each damaged copy of the RTL below fails its bench run
 # with the message of the bound check that it is meant to trip. Verilator
 # builds each copy, or with --simulator the command in SIM_RUN runs it.
