@@ -57,7 +57,8 @@ with the check that each passed.
 
 The starting utilization is 44.2% against 48%, because the core cannot be
 lower than the upright tag macros. It is listed in ``signoff/pending``. The
-other known limits (one surviving mutant, the clock tree structure, the
-derived stack's removal of V9 and Pad, the reach of the DRC deck, the
-hand-off SDC reference pin and the hold buffers at the input ports) are
-listed in the README with their figures.
+other known limits are listed in the README with their figures: one
+surviving mutant of the default draw and one more of a review draw, the
+clock tree structure, the derived stack's removal of V9 and Pad, the reach
+of the DRC deck, the hand-off SDC reference pin and the hold buffers at the
+input ports.
