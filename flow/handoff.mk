@@ -21,7 +21,7 @@ HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(B)/final
                      --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
                      --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
 
-.PHONY: handoff handoff-check-damaged
+.PHONY: handoff handoff-check-damaged handoff-sdc-damaged
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
 	@mkdir -p $(REPORT_DIR)
@@ -105,3 +105,23 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(B)/final.odb $(HANDOFF_SPEFS) flow/
 	    HANDOFF_REPORT=$(REPORT_DIR)/handoff_sdc_$*.rpt $(PNR_RUN) flow/handoff_sdc.tcl)
 	@cat $(REPORT_DIR)/handoff_sdc_$*.rpt
 	mv $(HANDOFF_WORK)/$(TOP)_$*.sdc $@
+
+# Passes only when the generator's own comparison stops a copy of it that
+# writes the north input delay 1 ps too long
+HANDOFF_SDC_BAD = $(HANDOFF_WORK)/sdc_damaged
+
+handoff-sdc-damaged: $(B)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	sed 's/^set file \[open $$out w\]$$/regsub {set_input_delay 470 } $$text {set_input_delay 471 } text\n&/' \
+	    flow/handoff_sdc.tcl > $(HANDOFF_SDC_BAD)/handoff_sdc.tcl
+	@grep -q 'set_input_delay 471' $(HANDOFF_SDC_BAD)/handoff_sdc.tcl || { echo "damage not planted"; exit 1; }
+	@if env HANDOFF_MODE=func HANDOFF_CONSTRAINTS=constraints/func.sdc HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" \
+	        HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
+	    HANDOFF_WORK=$(HANDOFF_SDC_BAD) HANDOFF_OUT=$(HANDOFF_SDC_BAD)/$(TOP)_func.sdc \
+	    HANDOFF_REPORT=$(HANDOFF_SDC_BAD)/report.rpt $(PNR_RUN) $(HANDOFF_SDC_BAD)/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC_BAD)/run.log 2>&1; then \
+	    echo "the constraint generator passed a copy that writes a wrong input delay"; exit 1; fi
+	@grep -m 1 'changes a port slack' $(HANDOFF_SDC_BAD)/run.log || \
+	    { tail -20 $(HANDOFF_SDC_BAD)/run.log; echo "the copy failed for another reason"; exit 1; }
+	@echo "the constraint generator stopped the damaged copy, as it must"
