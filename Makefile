@@ -507,7 +507,7 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = handoff handoff-check-damaged handoff-sdc-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes reset-x own-checks \
+SIGNOFF_CHECKS = handoff handoff-check-damaged handoff-sdc-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
                  floorplan-check
 
 signoff: final
