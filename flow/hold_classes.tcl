@@ -62,27 +62,10 @@ proc is_repeater {inst} {
     return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
 
-proc output_pin {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
-proc input_pin {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
-proc net_driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
+# First of the pins that passes the test, such as isOutputSignal
+proc first_pin {pins test} {
+    foreach pin $pins {
+        if {[$pin $test]} {
             return $pin
         }
     }
@@ -99,7 +82,7 @@ proc clock_group {inst} {
     global clock_gate_match
     set net [[$inst findITerm CLK] getNet]
     while {1} {
-        set driver [net_driver $net]
+        set driver [first_pin [$net getITerms] isOutputSignal]
         if {$driver eq ""} {
             return free
         }
@@ -110,7 +93,7 @@ proc clock_group {inst} {
         if {![is_repeater $source]} {
             error "clock of [$inst getName] comes from [$source getName], neither a buffer nor a clock gate"
         }
-        set net [[input_pin $source] getNet]
+        set net [[first_pin [$source getITerms] isInputSignal] getNet]
     }
 }
 
@@ -132,7 +115,7 @@ proc end_loads {net} {
         }
         set inst [$pin getInst]
         if {[is_repeater $inst]} {
-            lappend found {*}[end_loads [[output_pin $inst] getNet]]
+            lappend found {*}[end_loads [[first_pin [$inst getITerms] isOutputSignal] getNet]]
         } else {
             lappend found [list pin "[$inst getName]/[[$pin getMTerm] getName]"]
         }
@@ -151,7 +134,7 @@ foreach inst [$block getInsts] {
 set end_pins {}
 set cell_ends [dict create]
 foreach inst $hold_cells {
-    set ends [lsort -unique [end_loads [[output_pin $inst] getNet]]]
+    set ends [lsort -unique [end_loads [[first_pin [$inst getITerms] isOutputSignal] getNet]]]
     dict set cell_ends [$inst getName] $ends
     foreach end $ends {
         lassign $end kind name
