@@ -403,12 +403,21 @@ payload fields are ignored.
    ``update_target[1]``   1                    stack enable; 0 stops speculative pushes
                                                and pops, and returns use the slot target
    ``update_target[2]``   (walk after reset)   1 starts an invalidation walk
+   ``update_target[3]``   1                    conditional-branch enable; 0 predicts
+                                               every conditional slot not taken
    =====================  ===================  ==========================================
 
 A configuration packet takes effect when it reaches the head of the queue,
 after every earlier update has been written. Its enables apply to lookups
 that start two or more cycles later. Branch updates are applied whatever the
-enables are.
+enables are, so conditional counters go on training while the
+conditional-branch enable is 0.
+
+With the conditional-branch enable at 0, a conditional slot is treated as a
+slot whose counter is below 2, whatever its counter holds. Selection goes on
+to the next slot of the block, or to the sequential block when no later slot
+is taken. Jumps, calls, returns and tail calls are predicted as before.
+Firmware clears the enable to work around core errata.
 
 7 Reset
 =======

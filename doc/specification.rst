@@ -284,10 +284,13 @@ that the link guarantees are given in *Jarnsaxa BTB: Interface*, section 6.2.
 ``update_ready`` is low while the queue is full.
 
 Configuration packets travel in the same queue and take effect in queue
-order. They set the BTB enable and the stack enable and can start an
-invalidation walk, which writes a zero tag row into all 256 sets of both
-banks in free bank cycles. The walk also runs after each reset, and lookups
-miss while it runs.
+order. They set the BTB enable, the stack enable and the conditional-branch
+enable, and can start an invalidation walk, which writes a zero tag row into
+all 256 sets of both banks in free bank cycles. The walk also runs after each
+reset, and lookups miss while it runs. The conditional-branch enable (added
+in release 1.1) is applied in F1 beside the BTB enable: a conditional slot
+that it suppresses is not taken at F2, so the next-fetch select and the
+stacks see a block without that branch.
 
 8 Clocks, reset, modes and scan
 ===============================
