@@ -5,6 +5,7 @@
 TOP            ?= btb
 THREADS        ?= 8
 BUILD_DIR      ?= build/btb
+LAYOUT_DIR     ?= $(BUILD_DIR)
 PLATFORM_DIR   ?= build/platform/asap7_m7
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC       ?= constraints/func.sdc
@@ -13,6 +14,7 @@ include tools/tools.mk
 include flow/settings/synth.mk
 
 B               = $(BUILD_DIR)
+L               = $(LAYOUT_DIR)
 REPORT_DIR      = $(B)/reports
 LOG_DIR         = $(B)/logs
 SETTINGS        = flow/settings
@@ -45,7 +47,7 @@ FAST_CELL_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
 export TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS
 export DONT_USE FUNC_SDC PNR_CASE_PORTS
 export BUILD_DIR := $(B)
-export REPORT_DIR LOG_DIR
+export REPORT_DIR LOG_DIR LAYOUT_DIR
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -436,21 +438,21 @@ bench-bound-checks-damaged:
 scan-shift-test:
 	$(SIM) python3 checks/scan_shift.py --self-test --work $(B)/scan_shift_test
 
-scan-shift: $(B)/scan_chains.json
-	$(SIM) python3 checks/scan_shift.py --netlist $(B)/final.v --chains $(B)/scan_chains.json --work $(B)/scan_shift
+scan-shift: $(L)/scan_chains.json
+	$(SIM) python3 checks/scan_shift.py --netlist $(L)/final.v --chains $(L)/scan_chains.json --work $(L)/scan_shift
 
-scan-shift-damaged: $(B)/scan_chains.json
-	$(SIM) python3 checks/scan_shift.py --damaged --netlist $(B)/final.v --chains $(B)/scan_chains.json --work $(B)/scan_shift_damaged
+scan-shift-damaged: $(L)/scan_chains.json
+	$(SIM) python3 checks/scan_shift.py --damaged --netlist $(L)/final.v --chains $(L)/scan_chains.json --work $(L)/scan_shift_damaged
 
-clock-skew: $(B)/final.odb
-	$(PNR) python3 checks/clock_skew.py --database $(B)/final.odb \
-	    --spef ss=$(B)/final.spef tt=$(B)/final.spef ff=$(B)/final.spef --work $(B)/clock_skew
+clock-skew: $(L)/final.odb
+	$(PNR) python3 checks/clock_skew.py --database $(L)/final.odb \
+	    --spef ss=$(L)/final.spef tt=$(L)/final.spef ff=$(L)/final.spef --work $(L)/clock_skew
 
 clock-skew-damaged: $(B)/5_place.odb
 	$(PNR) python3 checks/clock_skew.py --damaged --ideal --database $(B)/5_place.def --work $(B)/clock_skew_damaged
 
-gds-layers: $(B)/final.gds
-	python3 checks/gds_layers.py $(B)/final.gds
+gds-layers: $(L)/final.gds
+	python3 checks/gds_layers.py $(L)/final.gds
 
 # ------------------------------------------------------------------
 # Hold buffers by path class
@@ -513,8 +515,8 @@ SIGNOFF_CHECKS = handoff handoff-check-damaged handoff-sdc-damaged gds-layers sc
 signoff: final
 	@status=0; \
 	signoff run signoff/btb.toml --out build/signoff/btb -j $(THREADS) || status=1; \
-	python3 checks/strap_share.py $(B)/final.def || status=1; \
-	python3 checks/slvt_share.py $(B)/final.def || status=1; \
+	python3 checks/strap_share.py $(L)/final.def || status=1; \
+	python3 checks/slvt_share.py $(L)/final.def || status=1; \
 	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 

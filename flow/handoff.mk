@@ -2,8 +2,8 @@
 # handoff.mk  views handed to chip integration
 # ------------------------------------------------------------------
 
-HANDOFF          = $(B)/handoff
-HANDOFF_WORK     = $(B)/handoff_work
+HANDOFF          = $(L)/handoff
+HANDOFF_WORK     = $(L)/handoff_work
 HANDOFF_CORNERS  = SS TT FF
 
 HANDOFF_LIBS_SS  = $(CELL_LIBS)
@@ -16,7 +16,7 @@ HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.s
 
 HANDOFF_SHIFT    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
 
-HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(B)/final.def \
+HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(L)/final.def \
                      --lef $(CELL_LEFS) $(MACRO_LEFS) --sdc $(FUNC_SDC) \
                      --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
                      --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
@@ -38,14 +38,14 @@ handoff-check-damaged: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
 # Copies of the final layout and netlist
 # ------------------------------------------------------------------
 
-$(HANDOFF)/$(TOP).gds: $(B)/final.gds
+$(HANDOFF)/$(TOP).gds: $(L)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The netlist is written beside the final database by the same stage
-$(HANDOFF)/$(TOP).v: $(B)/final.odb
+$(HANDOFF)/$(TOP).v: $(L)/final.odb
 	@mkdir -p $(@D)
-	cp $(B)/final.v $@
+	cp $(L)/final.v $@
 
 $(HANDOFF)/derive_stack.py: scripts/derive_stack.py
 	@mkdir -p $(@D)
@@ -55,7 +55,7 @@ $(HANDOFF)/derive_stack.py: scripts/derive_stack.py
 # LEF abstract
 # ------------------------------------------------------------------
 
-$(HANDOFF)/$(TOP).lef: $(B)/final.odb flow/handoff_abstract.tcl
+$(HANDOFF)/$(TOP).lef: $(L)/final.odb flow/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR) $(@D)
 	$(call run_stage,handoff_lef,env HANDOFF_LEF=$(HANDOFF_WORK)/$(TOP).lef $(PNR_RUN) flow/handoff_abstract.tcl)
 	mv $(HANDOFF_WORK)/$(TOP).lef $@
@@ -76,7 +76,7 @@ $(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc flow/handoff.mk
 	    echo "$@ still sets a driving cell or holds scan_en"; exit 1; fi
 
 # One session a corner, so that no other corner's libraries are loaded
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.lib: $(B)/final.odb \
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.lib: $(L)/final.odb \
         $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/shift_model.sdc flow/handoff_timing.tcl
 	@mkdir -p $(HANDOFF_WORK)/$* $(LOG_DIR) $(HANDOFF)
 	@rm -f $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF_WORK)/$*/$(TOP)_shift.lib $(HANDOFF_WORK)/$*/$(TOP).spef
@@ -95,7 +95,7 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.
 # them, with the helper's reference pin, and timed against them.
 HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(B)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(L)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR) $(REPORT_DIR) $(@D)
 	@rm -f $(HANDOFF_WORK)/$(TOP)_$*.sdc
 	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
@@ -110,7 +110,7 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(B)/final.odb $(HANDOFF_SPEFS) flow/
 # writes the north input delay 1 ps too long
 HANDOFF_SDC_BAD = $(HANDOFF_WORK)/sdc_damaged
 
-handoff-sdc-damaged: $(B)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+handoff-sdc-damaged: $(L)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
 	sed 's/^set file \[open $$out w\]$$/regsub {set_input_delay 470 } $$text {set_input_delay 471 } text\n&/' \
 	    flow/handoff_sdc.tcl > $(HANDOFF_SDC_BAD)/handoff_sdc.tcl

@@ -6,7 +6,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(LAYOUT_DIR)/final.odb
 
 # Every layer that the block uses, M1 to M7, is blocked over the whole
 # outline, so the top routes over the block only above M7.

@@ -4,7 +4,7 @@
 
 set mode $::env(HANDOFF_MODE)
 set constraints $::env(HANDOFF_CONSTRAINTS)
-set database $::env(BUILD_DIR)/final.odb
+set database $::env(LAYOUT_DIR)/final.odb
 set corners $::env(HANDOFF_CORNERS)
 set out $::env(HANDOFF_OUT)
 

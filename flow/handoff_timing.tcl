@@ -17,7 +17,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env(HANDOFF_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(LAYOUT_DIR)/final.odb
 
 # ------------------------------------------------------------------
 # Parasitics
