@@ -5,7 +5,8 @@
 TOP            ?= btb
 THREADS        ?= 8
 BUILD_DIR      ?= build/btb
-LAYOUT_DIR     ?= $(BUILD_DIR)
+ECO_DIR        ?= build/eco
+LAYOUT_DIR     ?= $(ECO_DIR)
 PLATFORM_DIR   ?= build/platform/asap7_m7
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC       ?= constraints/func.sdc
@@ -79,6 +80,9 @@ endef
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged
 
 all: place
+
+# A stage that fails leaves no output behind for the next run to trust
+.DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------
 # Platform
@@ -249,7 +253,8 @@ $(B)/final.odb: $(B)/eco.inputs
 chains: $(B)/scan_chains.json
 
 $(B)/scan_chains.json: $(B)/final.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
-	$(call run_stage,9_chains,env CHAIN_DATABASE=$(B)/final.odb CHAIN_FILE=$@ $(PNR_RUN) flow/scan_trace.tcl)
+	$(call run_stage,9_chains,env CHAIN_DATABASE=$(B)/final.odb CHAIN_PLAN=$(B)/4_stitch_chains.txt CHAIN_FILE=$@ \
+	    $(PNR_RUN) flow/scan_trace.tcl)
 	@grep '^scan chains' $(LOG_DIR)/9_chains.log
 
 # ------------------------------------------------------------------
@@ -263,9 +268,11 @@ BLACK_BOXES     = ^fakeram_
 
 gds: $(B)/final.gds
 
+GDS_RUN         = $(PYTHON_EXE) flow/gds.py --top $(TOP) --lyt $(LYT) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+                    --gds $(CELL_GDS) --black-box '$(BLACK_BOXES)'
+
 $(B)/final.gds: $(B)/final.odb flow/gds.py
-	$(call run_stage,10_gds,$(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top $(TOP) --lyt $(LYT) \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box '$(BLACK_BOXES)' --out $@)
+	$(call run_stage,10_gds,$(GDS_RUN) --def $(B)/final.def --out $@)
 	@tail -1 $(LOG_DIR)/10_gds.log
 	$(PYTHON_EXE) checks/gds_layers.py $@ --lyt $(LYT) | tee $(REPORT_DIR)/10_gds_layers.rpt
 
@@ -283,15 +290,18 @@ $(B)/placed.png: $(B)/5_place.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/5_place.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
 	    PICTURE_RESOLUTION=0.25 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/placed_picture.log 2>&1
 
+ROUTED_PICTURE  = env QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_RESOLUTION=0.4 $(PICTURE_TOOL) flow/picture.tcl
+
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
-	    PICTURE_RESOLUTION=0.4 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+	env PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(ROUTED_PICTURE) > $(LOG_DIR)/routed_picture.log 2>&1
 
 # ------------------------------------------------------------------
 # Whole flow
 # ------------------------------------------------------------------
 
-final: gds chains pictures
+# The full flow of the current RTL; the signed-off layout of release 1.1 is
+# the ECO on release 1.0 (make final)
+rebuild: gds chains pictures
 	@cat $(LOG_DIR)/times.txt
 
 # ------------------------------------------------------------------
@@ -459,28 +469,33 @@ gds-layers: $(L)/final.gds
 # ------------------------------------------------------------------
 
 HOLD_RUN        = $(PNR_RUN) flow/hold_classes.tcl
-HOLD_STAGES     = cts $(B)/6_cts.def groute $(B)/7_groute.def eco $(B)/final.def
 
-hold-classes: $(B)/final.odb flow/hold_classes.tcl
-	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(B)/6_cts.odb HOLD_SPEF= HOLD_STAGES="cts $(B)/6_cts.def" \
-	    HOLD_REPORT=$(REPORT_DIR)/6_cts_hold_classes.rpt $(HOLD_RUN))
-	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(B)/final.odb HOLD_SPEF=$(B)/final.spef \
-	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(REPORT_DIR)/9_eco_hold_classes.rpt $(HOLD_RUN))
-	@sed -n '3,/^hold buffers/p' $(REPORT_DIR)/6_cts_hold_classes.rpt
-	@sed -n '3,/^hold buffers/p' $(REPORT_DIR)/9_eco_hold_classes.rpt
+# The stages of the layout judged: the full flow's own, or those of release
+# 1.0 followed by the ECO
+HOLD_FLOW       = $(if $(filter $(E),$(L)),$(R10),$(L))
+HOLD_STAGES     = cts $(HOLD_FLOW)/6_cts.def groute $(HOLD_FLOW)/7_groute.def eco $(HOLD_FLOW)/final.def \
+                  $(if $(filter $(E),$(L)),patch $(E)/final.def)
+
+hold-classes: $(L)/final.odb flow/hold_classes.tcl
+	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(HOLD_FLOW)/6_cts.odb HOLD_SPEF= \
+	    HOLD_STAGES="cts $(HOLD_FLOW)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
+	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(L)/final.odb HOLD_SPEF=$(L)/final.spef \
+	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(L)/reports/final_hold_classes.rpt $(HOLD_RUN))
+	@sed -n '3,/^hold buffers/p' $(L)/reports/6_cts_hold_classes.rpt
+	@sed -n '3,/^hold buffers/p' $(L)/reports/final_hold_classes.rpt
 
 # Passes only when the classes fail on a copy in which a clock tree buffer
 # bears a hold buffer's name, since it serves no hold path
-hold-classes-damaged: $(B)/final.odb flow/hold_classes.tcl
-	@mkdir -p $(B)/hold_classes_damaged
-	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(B)/final.def > $(B)/hold_classes_damaged/final.def
-	@if env HOLD_DATABASE=$(B)/hold_classes_damaged/final.def HOLD_SPEF= \
-	        HOLD_STAGES="cts $(B)/6_cts.def eco $(B)/hold_classes_damaged/final.def" \
-	        HOLD_REPORT=$(B)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(B)/hold_classes_damaged/run.log 2>&1; then \
+hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
+	@mkdir -p $(L)/hold_classes_damaged
+	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(L)/final.def > $(L)/hold_classes_damaged/final.def
+	@if env HOLD_DATABASE=$(L)/hold_classes_damaged/final.def HOLD_SPEF= \
+	        HOLD_STAGES="cts $(HOLD_FLOW)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
+	        HOLD_REPORT=$(L)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(L)/hold_classes_damaged/run.log 2>&1; then \
 	    echo "hold classes accepted a clock buffer as a hold buffer"; exit 1; fi
-	@grep -q '^FAIL hold_damaged: no hold path into' $(B)/hold_classes_damaged/classes.rpt || \
-	    { tail -5 $(B)/hold_classes_damaged/run.log; echo "hold classes failed for another reason"; exit 1; }
-	@grep '^FAIL' $(B)/hold_classes_damaged/classes.rpt | head -3
+	@grep -q '^FAIL hold_damaged: no hold path into' $(L)/hold_classes_damaged/classes.rpt || \
+	    { tail -5 $(L)/hold_classes_damaged/run.log; echo "hold classes failed for another reason"; exit 1; }
+	@grep '^FAIL' $(L)/hold_classes_damaged/classes.rpt | head -3
 	@echo "hold classes failed on the damaged copy, as they must"
 
 # ------------------------------------------------------------------
@@ -509,7 +524,7 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = handoff handoff-check-damaged handoff-sdc-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
+SIGNOFF_CHECKS = eco-equiv eco-except eco-except-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
                  floorplan-check
 
 signoff: final
@@ -535,6 +550,114 @@ synth-counts:
 	    awk -v depth=$$depth '/^cells/ {c=$$2} /^registers/ {r=$$2} /^area/ {a=$$2} \
 	        END {printf "%-10s %8s %10s %10s\n", depth, c, r, a}' $(B)/ras$$depth/reports/synth.rpt; \
 	  done; } | tee $(REPORT_DIR)/synth_counts.rpt
+
+# ------------------------------------------------------------------
+# Release 1.0
+# ------------------------------------------------------------------
+
+# The released layout is rebuilt from its own commit and must match the
+# released DEF byte for byte. The variables this Makefile exports are
+# cleared, so that the older Makefile sets its own.
+RELEASE_1_0        = af43d81
+RELEASE_1_0_SHA256 = 4786e59bb7637d3c4d87005b80b5193f10ed84535a9f0f91528dc728bb63dcee
+RELEASE_1_0_DIR    = build/release-1.0
+R10                = $(RELEASE_1_0_DIR)/src/build/btb
+RELEASE_CLEAR      = MAKEFLAGS MAKELEVEL MFLAGS TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES \
+                     CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS DONT_USE FUNC_SDC PNR_CASE_PORTS \
+                     BUILD_DIR REPORT_DIR LOG_DIR LAYOUT_DIR
+
+release-1.0: $(R10)/final.def
+
+$(R10)/final.def:
+	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	cd $(RELEASE_1_0_DIR)/src && env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final THREADS=8
+	echo "$(RELEASE_1_0_SHA256)  $@" | sha256sum --check
+
+# ------------------------------------------------------------------
+# Release 1.1: functional ECO on the released layout
+# ------------------------------------------------------------------
+
+E                 = $(ECO_DIR)
+ECO_ENV           = env ECO_DIR=$(E) REPORT_DIR=$(E)/reports LOG_DIR=$(E)/logs
+
+define eco_stage
+	@mkdir -p $(E)/reports $(E)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(E)/logs/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(E)/logs/times.txt; \
+	else \
+	    tail -40 $(E)/logs/$(1).log; echo "$(1) failed, see $(E)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+eco-patch: $(E)/11_patch.odb
+eco-spares: $(E)/12_spares.odb
+eco-route: $(E)/final.odb
+
+# Patch from the released and the resynthesised netlist
+$(E)/derive.inputs: $(R10)/final.def $(B)/synth.v flow/eco_patch.py FORCE
+	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(E)/11_patch.tcl: $(E)/derive.inputs
+	$(call eco_stage,11_derive,python3 flow/eco_patch.py --old $(R10)/final.v --new $(B)/synth.v \
+	    --def $(R10)/final.def --lib $(CELL_LIBS) $(MACRO_LIBS) --out $@ --report $(E)/reports/11_derive.rpt)
+	@sed -n '1,/^cells added/p' $(E)/reports/11_derive.rpt; grep '^cells swept' $(E)/reports/11_derive.rpt
+
+$(E)/patch.inputs: $(E)/11_patch.tcl flow/eco_patch.tcl flow/load.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
+                   $(SETTINGS)/route.tcl $(SETTINGS)/scan.tcl FORCE
+	$(call stamp,$(DONT_USE))
+
+$(E)/11_patch.odb: $(E)/patch.inputs
+	$(call eco_stage,11_patch,$(ECO_ENV) ECO_START=$(R10)/final.odb ECO_PATCH=$(E)/11_patch.tcl \
+	    ECO_CHAINS_IN=$(R10)/4_stitch_chains.txt $(PNR_RUN) flow/eco_patch.tcl)
+	@head -4 $(E)/reports/11_patch.rpt
+
+ECO_ROUTE_IN      = $(E)/11_patch.odb
+
+$(E)/route.inputs: $(ECO_ROUTE_IN) flow/eco_route.tcl flow/report.tcl flow/load.tcl $(SETTINGS)/place.tcl \
+                   $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl FORCE
+	$(call stamp,$(DONT_USE) $(RCX_RULES))
+
+$(E)/final.odb: $(E)/route.inputs
+	$(call eco_stage,13_route,$(ECO_ENV) ECO_ROUTE_IN=$(ECO_ROUTE_IN) $(PNR_RUN) flow/eco_route.tcl)
+	@head -4 $(E)/reports/13_route_timing.rpt; head -4 $(E)/reports/13_route_patch_timing.rpt
+
+# Scan chains, GDS and picture of the patched layout
+$(E)/scan_chains.json: $(E)/final.odb $(E)/11_patch.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
+	$(call eco_stage,14_chains,env CHAIN_DATABASE=$(E)/final.odb CHAIN_PLAN=$(E)/11_patch_chains.txt CHAIN_FILE=$@ \
+	    $(PNR_RUN) flow/scan_trace.tcl)
+	@grep '^scan chains' $(E)/logs/14_chains.log
+
+$(E)/final.gds: $(E)/final.odb flow/gds.py
+	$(call eco_stage,15_gds,$(GDS_RUN) --def $(E)/final.def --out $@)
+	@tail -1 $(E)/logs/15_gds.log
+	$(PYTHON_EXE) checks/gds_layers.py $@ --lyt $(LYT) | tee $(E)/reports/15_gds_layers.rpt
+
+$(E)/routed.png: $(E)/final.odb flow/picture.tcl
+	env PICTURE_DEF=$(E)/final.def PICTURE_PNG=$@ PICTURE_HIGHLIGHT='$(ECO_HIGHLIGHT)' $(ROUTED_PICTURE) \
+	    > $(E)/logs/routed_picture.log 2>&1
+
+ECO_HIGHLIGHT     = eco_* spare_*
+
+# The patched netlist proved against the changed RTL, and the frozen
+# exceptions held to the cells the patch added and removed
+eco-equiv: $(E)/final.odb $(B)/synth.v
+	$(call eco_stage,eco_equiv,env RTL_FILES="$(addprefix $(B)/synth_rtl/,$(notdir $(RTL_FILES)))" \
+	    NETLIST=$(E)/final.v STAGES=$(B)/synth_stages WORK=$(E)/equiv EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN))
+	@tail -1 $(E)/logs/eco_equiv.log
+
+eco-except: $(E)/11_patch.tcl
+	python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt
+
+eco-except-damaged: $(E)/11_patch.tcl
+	python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt --damaged
+
+final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
+	@cat $(E)/logs/times.txt
+
+.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged
 
 clean:
 	rm -rf $(B)

@@ -26,24 +26,6 @@ report_timing_summary $reports/9_eco_routed_timing.rpt
 # Repair
 # ------------------------------------------------------------------
 
-# Each cell and the pins of each net are noted, so that the nets whose
-# pins change or move afterwards lose their wires and are routed again.
-proc layout_snapshot {block} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set nets [$net getName] [lsort [lmap pin [$net getITerms] {
-            list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-    }
-    return [list $cells $nets]
-}
-
 remove_fillers
 lassign [layout_snapshot $block] cells_before nets_before
 global_route -start_incremental
@@ -58,24 +40,8 @@ detailed_placement
 check_placement -verbose
 lassign [layout_snapshot $block] cells_after nets_after
 
-set moved [dict create]
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        dict set moved $name 1
-    }
-}
-set touched {}
-dict for {name pins} $nets_after {
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $moved [lindex $pin 0]]} {
-            set changed 1
-        }
-    }
-    if {$changed} {
-        lappend touched $name
-    }
-}
+set moved [changed_cells $cells_before $cells_after]
+set touched [touched_nets $cells_before $nets_before $cells_after $nets_after]
 set unrouted 0
 foreach name $touched {
     set net [$block findNet $name]

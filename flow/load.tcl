@@ -60,3 +60,68 @@ proc read_tree_constraints {parasitics} {
     set_propagated_clock [all_clocks]
     {*}$parasitics
 }
+
+# ------------------------------------------------------------------
+# Changes on a routed database
+# ------------------------------------------------------------------
+
+# Each cell and the pins of each net are noted, so that the nets whose
+# pins change or move afterwards lose their wires and are routed again.
+proc layout_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set nets [$net getName] [lsort [lmap pin [$net getITerms] {
+            list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+    }
+    return [list $cells $nets]
+}
+
+# Nets whose pins changed, or whose cells moved or changed size, lose their
+# wires and are routed again
+proc changed_cells {cells_before cells_after} {
+    set moved [dict create]
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            dict set moved $name 1
+        }
+    }
+    return $moved
+}
+
+proc touched_nets {cells_before nets_before cells_after nets_after} {
+    set moved [changed_cells $cells_before $cells_after]
+    set touched {}
+    dict for {name pins} $nets_after {
+        set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $moved [lindex $pin 0]]} {
+                set changed 1
+            }
+        }
+        if {$changed} {
+            lappend touched $name
+        }
+    }
+    return $touched
+}
+
+# Wire of each signal net by length, segment count and corner, to tell
+# which nets a router run changed
+proc wire_state {block} {
+    set wires [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            set box [$wire getBBox]
+            dict set wires [$net getName] [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $wires
+}

@@ -81,7 +81,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ------------------------------------------------------------------
 
 set planned {}
-set plan [open $build/4_stitch_chains.txt]
+set plan [open $::env(CHAIN_PLAN)]
 foreach line [split [string trim [read $plan]] "\n"] {
     set words [split $line]
     dict set planned [lindex $words 0] [lrange $words 2 end]
@@ -96,7 +96,9 @@ foreach {chain flops inverting} [concat {*}$chains] {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    incr scan_flops [string match $scan_match [[$inst getMaster] getName]]
+    if {![string match $spare_match [$inst getName]]} {
+        incr scan_flops [string match $scan_match [[$inst getMaster] getName]]
+    }
 }
 if {$stitched != $scan_flops} {
     lappend failures "$stitched of $scan_flops scan flops are on a chain"

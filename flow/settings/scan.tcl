@@ -13,3 +13,6 @@ set scan_out_port     scan_out
 set port_buffer_match BUF*
 set chain_cell_match  {BUF* INV*}
 set clock_gate_match  ICG*
+
+# Spare flops of an ECO stand off the chains until a fix uses them
+set spare_match       spare_*
