@@ -5,10 +5,44 @@
 include = ["signoff/btb.limits.toml", "signoff/btb.power.toml"]
 design  = "design.json"
 
+# Release 1.1 is a functional ECO on the layout of release 1.0: the
+# netlist synthesised from the changed RTL, and the patched layout
 [files]
 synth = "build/btb/synth.v"
-def   = "build/btb/final.def"
-gds   = "build/btb/final.gds"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
+
+# ------------------------------------------------------------------
+# Released layout
+# ------------------------------------------------------------------
+
+[frozen]
+start  = "build/release-1.0/src/build/btb/final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+# The register is what the change adds, a new sink of the clock tree. The
+# other names are the cells of the old slot-taken logic that the patch left
+# without a load and removed, as listed in the derivation report
+# (make eco-except compares the two lists).
+except = ["update.conditional_enable$_DFFE_PP_",
+          "_20048_",
+          "_20078_",
+          "_20079_",
+          "_20080_",
+          "_20081_",
+          "_20082_",
+          "_20090_",
+          "_20112_",
+          "_20117_",
+          "_20118_",
+          "_20119_",
+          "_20120_",
+          "_20121_",
+          "_20122_",
+          "_20137_",
+          "_20138_",
+          "_20139_",
+          "_20141_"]
+reason = "release 1.1 adds the register update.conditional_enable (configuration field update_target[3]) on the clock leaf net of its neighbour, and removes 18 cells of the old F1 slot-taken logic that the functional patch left without a load"
 
 # ------------------------------------------------------------------
 # Modes
