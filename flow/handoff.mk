@@ -5,33 +5,48 @@
 HANDOFF          = $(L)/handoff
 HANDOFF_WORK     = $(L)/handoff_work
 HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MODES    = func shift
 
 HANDOFF_LIBS_SS  = $(CELL_LIBS)
 HANDOFF_LIBS_TT  = $(subst _SS_,_TT_,$(CELL_LIBS))
 HANDOFF_LIBS_FF  = $(FAST_CELL_LIBS)
 
-HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
-                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v \
+                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+                         $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
                    $(HANDOFF)/derive_stack.py
 
 HANDOFF_SHIFT    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
 
+# Port slacks of the committed constraints, one corner a session, which
+# the generator writes beside each stand-alone file
+HANDOFF_FIGURES  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+                     $(HANDOFF_WORK)/figures/$(TOP)_$(mode)_$(corner).tsv))
+
+# The check times each stand-alone file in a session of its own with this
+# command, given HANDOFF_CORNER, HANDOFF_SDC and HANDOFF_FIGURES
+HANDOFF_TIMER    = env $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(strip $(HANDOFF_LIBS_$(corner)))" \
+                     HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) $(PNR_RUN) flow/handoff_slack.tcl
+
 HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(L)/final.def \
                      --lef $(CELL_LEFS) $(MACRO_LEFS) --sdc $(FUNC_SDC) \
                      --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
-                     --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
+                     --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib) \
+                     --figures $(HANDOFF_WORK)/figures --timer '$(HANDOFF_TIMER)'
+
+HANDOFF_CHECKED  = $(HANDOFF_VIEWS) $(HANDOFF_SHIFT) $(HANDOFF_FIGURES) flow/handoff_slack.tcl flow/handoff_ports.tcl
 
 .PHONY: handoff handoff-check-damaged handoff-sdc-damaged
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
+handoff: $(HANDOFF_CHECKED)
 	@mkdir -p $(REPORT_DIR)
-	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) > $(REPORT_DIR)/handoff_check.rpt || status=$$?; \
-	cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
+	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check > $(REPORT_DIR)/handoff_check.rpt \
+	    || status=$$?; cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
 	@ls -l $(HANDOFF)
 
 # Passes only when the check fails on damaged copies of the views and names
 # every fault planted in them
-handoff-check-damaged: $(HANDOFF_VIEWS) $(HANDOFF_SHIFT)
+handoff-check-damaged: $(HANDOFF_CHECKED)
 	$(HANDOFF_CHECK) --views $(HANDOFF) --damaged --work $(HANDOFF_WORK)/damaged
 
 # ------------------------------------------------------------------
@@ -87,38 +102,48 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.
 	mv $(HANDOFF_WORK)/$*/$(TOP).lib $(HANDOFF)/$(TOP)_$*.lib
 
 # ------------------------------------------------------------------
-# Stand-alone constraints of each mode
+# Stand-alone constraints of each mode and corner
 # ------------------------------------------------------------------
 
 # The committed constraints call the sign-off helper for the mean register
-# clock arrival. The hand-off copy is written from them as the timer holds
-# them, with the helper's reference pin, and timed against them.
-HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+# clock arrival. Each hand-off file is written from them as the timer holds
+# them with one corner loaded, with the helper's reference pin for that
+# corner, and timed against them.
+define handoff_sdc
+	@mkdir -p $(HANDOFF_WORK)/figures $(LOG_DIR) $(REPORT_DIR) $(HANDOFF)
+	@rm -f $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc
+	$(call run_stage,handoff_sdc_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	    HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
+	    HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_OUT=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/figures/$(TOP)_$(1)_$(2).tsv \
+	    HANDOFF_REPORT=$(REPORT_DIR)/handoff_sdc_$(1)_$(2).rpt $(PNR_RUN) flow/handoff_sdc.tcl)
+	@cat $(REPORT_DIR)/handoff_sdc_$(1)_$(2).rpt
+	mv $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc $(HANDOFF)/$(TOP)_$(1)_$(2).sdc
+endef
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(L)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR) $(REPORT_DIR) $(@D)
-	@rm -f $(HANDOFF_WORK)/$(TOP)_$*.sdc
-	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" \
-	        HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
-	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_WORK)/$(TOP)_$*.sdc \
-	    HANDOFF_REPORT=$(REPORT_DIR)/handoff_sdc_$*.rpt $(PNR_RUN) flow/handoff_sdc.tcl)
-	@cat $(REPORT_DIR)/handoff_sdc_$*.rpt
-	mv $(HANDOFF_WORK)/$(TOP)_$*.sdc $@
+HANDOFF_SDC_INPUTS = $(L)/final.odb flow/handoff_sdc.tcl flow/handoff_ports.tcl
+
+$(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_func_%.tsv: constraints/func.sdc \
+        $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,func,$*)
+
+$(HANDOFF)/$(TOP)_shift_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_shift_%.tsv: constraints/shift.sdc \
+        $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,shift,$*)
 
 # Passes only when the generator's own comparison stops a copy of it that
 # writes the north input delay 1 ps too long
 HANDOFF_SDC_BAD = $(HANDOFF_WORK)/sdc_damaged
 
-handoff-sdc-damaged: $(L)/final.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+handoff-sdc-damaged: $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF_SDC_INPUTS)
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	cp flow/handoff_ports.tcl $(HANDOFF_SDC_BAD)/
 	sed 's/^set file \[open $$out w\]$$/regsub {set_input_delay 470 } $$text {set_input_delay 471 } text\n&/' \
 	    flow/handoff_sdc.tcl > $(HANDOFF_SDC_BAD)/handoff_sdc.tcl
 	@grep -q 'set_input_delay 471' $(HANDOFF_SDC_BAD)/handoff_sdc.tcl || { echo "damage not planted"; exit 1; }
-	@if env HANDOFF_MODE=func HANDOFF_CONSTRAINTS=constraints/func.sdc HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" \
-	        HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
-	    HANDOFF_WORK=$(HANDOFF_SDC_BAD) HANDOFF_OUT=$(HANDOFF_SDC_BAD)/$(TOP)_func.sdc \
+	@if env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_CONSTRAINTS=constraints/func.sdc \
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_SS)" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef HANDOFF_WORK=$(HANDOFF_SDC_BAD) \
+	    HANDOFF_OUT=$(HANDOFF_SDC_BAD)/$(TOP)_func_SS.sdc HANDOFF_FIGURES=$(HANDOFF_SDC_BAD)/figures.tsv \
 	    HANDOFF_REPORT=$(HANDOFF_SDC_BAD)/report.rpt $(PNR_RUN) $(HANDOFF_SDC_BAD)/handoff_sdc.tcl \
 	    > $(HANDOFF_SDC_BAD)/run.log 2>&1; then \
 	    echo "the constraint generator passed a copy that writes a wrong input delay"; exit 1; fi
