@@ -29,21 +29,22 @@ and the way each is made are listed below.
 
 .. table:: Hand-off views
 
-   =====================================  ===============================================  =====================================
-   File                                   Contents                                         Made by
-   =====================================  ===============================================  =====================================
-   ``btb.gds``                            the routed block, cells as instances, M1 to M7   the flow's GDS stage, a copy
-   ``btb.lef``                            outline, signal pins on M5, supply pins on M7,   abstract writer on the final database
-                                          obstructions on M1 to M7
-   ``btb_SS.lib``                         timing model at PVT_0P63V_100C                   model writer, one session a corner
-   ``btb_TT.lib``                         timing model at PVT_0P7V_25C                     model writer, one session a corner
-   ``btb_FF.lib``                         timing model at PVT_0P77V_0C                     model writer, one session a corner
-   ``btb.v``                              the final netlist with scan stitched, without    the ECO stage, a copy
-                                          taps and fill
-   ``btb_SS.spef``, ``_TT``, ``_FF``      parasitics of the final layout, per corner       extraction with the derived rules
-   ``btb_func.sdc``, ``btb_shift.sdc``    stand-alone constraints of each mode             ``flow/handoff_sdc.tcl``
-   ``derive_stack.py``                    the stack-derivation script                      a copy of ``scripts/derive_stack.py``
-   =====================================  ===============================================  =====================================
+   ======================================  ===============================================  =====================================
+   File                                    Contents                                         Made by
+   ======================================  ===============================================  =====================================
+   ``btb.gds``                             the routed block, cells as instances, M1 to M7   the flow's GDS stage, a copy
+   ``btb.lef``                             outline, signal pins on M5, supply pins on M7,   abstract writer on the final database
+                                           obstructions on M1 to M7
+   ``btb_SS.lib``                          timing model at PVT_0P63V_100C                   model writer, one session a corner
+   ``btb_TT.lib``                          timing model at PVT_0P7V_25C                     model writer, one session a corner
+   ``btb_FF.lib``                          timing model at PVT_0P77V_0C                     model writer, one session a corner
+   ``btb.v``                               the final netlist with scan stitched, without    the ECO stage, a copy
+                                           taps and fill
+   ``btb_SS.spef``, ``_TT``, ``_FF``       parasitics of the final layout, per corner       extraction with the derived rules
+   ``btb_func_SS.sdc``, ``_TT``, ``_FF``   stand-alone constraints of each mode, per        ``flow/handoff_sdc.tcl``, one
+   ``btb_shift_SS.sdc``, ``_TT``, ``_FF``  corner                                           session a mode and corner
+   ``derive_stack.py``                     the stack-derivation script                      a copy of ``scripts/derive_stack.py``
+   ======================================  ===============================================  =====================================
 
 2.1 Timing models
 -----------------
@@ -80,24 +81,37 @@ listed below (``make handoff`` on the layout of 2ee4596).
 2.2 Constraints
 ---------------
 
-``btb_func.sdc`` and ``btb_shift.sdc`` are written by ``make handoff`` from
-the committed constraints of each mode and the final database, and need no
-other file. Each holds the clock and its uncertainties, the case analysis on
-``scan_en``, the derates, the driving cell and load, and the port delays.
-The port delays count from the clock arrival at a reference pin, the
-register clock pin of the built tree nearest the mean register arrival at
-all three corners. The header names that pin, gives the mean arrival and
-the pin's arrival at each corner, and names the database with its checksum.
-The session that writes them reads them back and fails when any port slack
-differs from that of the committed constraints by more than 0.001 ps.
+The constraint files ``btb_MODE_CORNER.sdc`` are written by ``make
+handoff`` from the committed constraints of each mode and the final
+database, and need no other file. Each holds the clock and its
+uncertainties, the case analysis on ``scan_en``, the derates, the driving
+cell and load, and the port delays. The port delays count from the clock
+arrival at a reference pin, the register clock pin of the built tree nearest
+the mean register arrival at the file's corner. The header names that pin,
+gives the mean arrival and the pin's arrival at that corner, and names the
+database with its checksum. Each file must be used at its own corner only.
 
-Note that the reference pin is one register for all three corners, while
-the sign-off command, which loads one corner at a time, takes the register
-nearest the mean at each corner. Output setup slacks of the hand-off files
-therefore differ from sign-off's by up to 8.3 ps at SS, on the optimistic
-side. The shift reference pin lies behind a clock gate whose test enable is
-held at 1 in shift mode, and a timer that passes no clock edge through such
-a gate times no port in ``btb_shift.sdc``.
+The files are per corner because the sign-off command loads one corner a
+session and takes the register nearest the mean at that corner, which is a
+different register at each corner. A single file with one register for all
+three corners read some output setup and hold slacks up to 7.8 ps kinder
+than the committed constraints at SS, and up to 4.8 ps at FF, in
+one-corner sessions of the layout tool (*Run record: hand-off constraints
+per corner*). Each file is written in a session with only its corner
+loaded, from the reference pin that the committed constraints take there.
+The session reads the file back and fails when any port slack differs from
+that of the committed constraints by more than 0.001 ps, and it keeps the
+committed constraints' port slacks for the hand-off check.
+
+The sign-off command extracts the layout itself, and from its own parasitics
+it may take another register near the mean. On the layout of release 1.0,
+the open-source timer with sign-off's parasitics read the per-corner files
+within 1.5 ps of sign-off's port slacks, kinder by at most 0.45 ps on output
+setup (TT) and 1.49 ps on input hold (SS). The shift files were not timed
+that way. In shift mode the test enable of every clock gate is held at 1,
+and a timer that passes no clock edge through such a gate times no port in
+a shift file whose reference pin lies behind a gate, as those of TT and FF
+do on release 1.0.
 
 2.3 Other views and the check
 -----------------------------
@@ -128,10 +142,15 @@ target on any of the following:
 * an SDC file sources a file, calls a command or uses a variable that it
   does not define, lacks its generated label, its clock, the mode's
   ``scan_en`` value or a derate, or leaves a port without an input or
-  output delay.
+  output delay,
+* an SDC file, timed by the check in a session of the layout tool with only
+  its corner loaded, times other ports than the committed constraints, or
+  reads any port's setup or hold slack more than 0.001 ps kinder than the
+  committed constraints did at that corner when the file was written.
 
 ``make handoff-check-damaged`` runs the check on damaged copies of the views
-with 21 planted faults and passes only when every fault is named.
+with 22 planted faults and passes only when every fault is named. One of
+them is a typical-corner func file whose north output delay is 1 ps short.
 
 2.4 Derived stack
 -----------------
