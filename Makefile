@@ -76,7 +76,8 @@ endef
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
         signoff-validate signoff-function bench-bound-checks bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
-        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged
+        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged \
+        clock-tree-damaged
 
 all: place
 
@@ -454,6 +455,18 @@ clock-skew-damaged: $(B)/5_place.odb
 gds-layers: $(L)/final.gds
 	python3 checks/gds_layers.py $(L)/final.gds
 
+# Passes only when the clock tree stage's report fails a copy of its
+# database in which one macro group is clocked eight buffers late
+clock-tree-damaged: $(L)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
+	@mkdir -p $(B)/clock_tree_damaged
+	@if env CLOCK_DATABASE=$(L)/6_cts.odb CLOCK_REPORT=$(B)/clock_tree_damaged/clock_tree.rpt \
+	        $(PNR_RUN) flow/clock_tree_damaged.tcl > $(B)/clock_tree_damaged/run.log 2>&1; then \
+	    echo "the clock tree report passed a macro group clocked late"; exit 1; fi
+	@grep -q '^FAIL .* macro clock .* after the mean register arrival, over the' $(B)/clock_tree_damaged/clock_tree.rpt || \
+	    { tail -5 $(B)/clock_tree_damaged/run.log; echo "the clock tree report failed for another reason"; exit 1; }
+	@grep -e '^FAIL' -e 'macros against mean' $(B)/clock_tree_damaged/clock_tree.rpt
+	@echo "the clock tree report failed on the damaged copy, as it must"
+
 # ------------------------------------------------------------------
 # Hold buffers by path class
 # ------------------------------------------------------------------
@@ -510,7 +523,7 @@ ci:
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
 SIGNOFF_CHECKS = handoff handoff-check-damaged handoff-sdc-damaged gds-layers scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
-                 floorplan-check
+                 floorplan-check clock-tree-damaged
 
 signoff: final
 	@status=0; \

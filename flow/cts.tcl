@@ -299,9 +299,14 @@ detailed_placement
 
 read_tree_constraints {estimate_parasitics -placement}
 
+# Before routing, the feed chains are estimated from placement and come
+# out slower than routed, so a macro may clock after the mean as far as
+# the hold at its inputs allows without a hold buffer. The reports of the
+# routed stages hold every macro before the mean. The stage stops on any
+# failure of its report.
 set report [open $reports/6_cts_clock_tree.rpt w]
 puts $report "Clock tree before repair\n"
-report_clock_tree $report $skew_limit $port_register_gap
+set failures [report_clock_tree $report $skew_limit $port_register_gap $hold_margin]
 puts $report "\nTrunk nets\n"
 foreach entry $trunk_nets {
     lassign $entry level net
@@ -313,6 +318,9 @@ foreach entry $trunk_nets {
 puts $report "\nMacro clock feeds\n"
 puts $report [join $feed_report "\n"]
 close $report
+if {[llength $failures]} {
+    error "clock tree before repair: [join $failures {; }]"
+}
 
 # ------------------------------------------------------------------
 # Repair
@@ -339,8 +347,11 @@ report_timing_summary $timing
 
 set report [open $reports/6_cts_clock_tree.rpt a]
 puts $report "\nClock tree after repair\n"
-report_clock_tree $report $skew_limit $port_register_gap
+set failures [report_clock_tree $report $skew_limit $port_register_gap $hold_margin]
 close $report
+if {[llength $failures]} {
+    error "clock tree after repair: [join $failures {; }]"
+}
 
 report_macro_hold $reports/6_cts_macro_hold.rpt $before_hold
 report_design_area > $reports/6_cts_area.rpt

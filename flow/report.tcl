@@ -64,17 +64,46 @@ proc port_registers {} {
 # Clock tree
 # ------------------------------------------------------------------
 
+# Least hold slack at the data inputs of each macro, by instance name
+proc macro_input_hold {macros corner} {
+    set pins {}
+    foreach clock_pin $macros {
+        foreach pin [get_pins -of_objects [$clock_pin instance] -filter "direction == input"] {
+            if {![sta::is_clock $pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    set slacks [dict create]
+    foreach end [find_timing_paths -to $pins -path_delay min -scenes $corner -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        set name [get_full_name [[get_property $end endpoint] instance]]
+        set slack [get_property $end slack]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+            dict set slacks $name $slack
+        }
+    }
+    return $slacks
+}
+
 # Skew is the latest late arrival less the earliest early one over every
-# sink, macros included, so the derates count in it.
-proc report_clock_tree {channel skew_limit gap_limit} {
+# sink, macros included, so the derates count in it. A macro must clock
+# before the mean register arrival. Where a hold margin is given, one may
+# clock later by as much as the hold slack at its inputs exceeds that
+# margin, since up to there hold repair adds no buffer in front of it.
+# The report returns its failures.
+proc report_clock_tree {channel skew_limit gap_limit {hold_margin ""}} {
     set registers [clock_sinks registers]
     set macros [clock_sinks macros]
     set on_ports [port_registers]
+    set failures {}
     foreach corner {slow fast} {
         set register_times [sink_arrivals $registers $corner]
         set macro_times [sink_arrivals $macros $corner]
         if {[dict size $register_times] != [llength $registers] || [dict size $macro_times] != [llength $macros]} {
-            puts $channel "FAIL $corner: [expr {[llength $registers] + [llength $macros] - [dict size $register_times] - [dict size $macro_times]}] sinks have no clock arrival"
+            set missing [expr {[llength $registers] + [llength $macros] - [dict size $register_times] - [dict size $macro_times]}]
+            puts $channel "FAIL $corner $missing sinks have no clock arrival"
+            lappend failures "$corner $missing sinks have no clock arrival"
         }
         set mean [mean_arrival $register_times]
         set earliest 1e9
@@ -117,24 +146,53 @@ proc report_clock_tree {channel skew_limit gap_limit} {
         puts $channel [format "%-5s skew with derates       %7.1f ps (limit %.1f)" $corner $skew $skew_limit]
         puts $channel [format "%-5s port registers off mean %7.1f ps (limit %.1f, %d registers, worst %s)" \
             $corner $worst_gap $gap_limit [dict size $on_ports] $worst_register]
+        set offsets [dict create]
         set macro_low 1e9
         set macro_high -1e9
+        set latest ""
         dict for {pin times} $macro_times {
             set offset [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $mean}]
+            dict set offsets $pin $offset
             set macro_low [expr {min($macro_low, $offset)}]
-            set macro_high [expr {max($macro_high, $offset)}]
+            if {$offset > $macro_high} {
+                set macro_high $offset
+                set latest $pin
+            }
         }
-        puts $channel [format "%-5s macros against mean     %7.1f to %.1f ps" $corner $macro_low $macro_high]
+
+        # Lateness each macro may have
+        set allowed [dict map {pin offset} $offsets {expr {0.0}}]
+        set rule "limit 0.0 ps"
+        if {$hold_margin ne ""} {
+            set hold [macro_input_hold $macros $corner]
+            dict for {pin offset} $offsets {
+                set name [string range $pin 0 [string last / $pin]-1]
+                set slack [expr {[dict exists $hold $name] ? [dict get $hold $name] : 0.0}]
+                dict set allowed $pin [expr {max(0.0, $offset + $slack - $hold_margin)}]
+            }
+            set rule [format "limit %.1f ps for the latest, from the hold slack at its inputs" [dict get $allowed $latest]]
+        }
+        puts $channel [format "%-5s macros against mean     %7.1f to %.1f ps (%s)" $corner $macro_low $macro_high $rule]
+
+        set found {}
         if {$skew > $skew_limit} {
-            puts $channel "FAIL $corner skew $skew ps over $skew_limit ps"
+            lappend found [format "%s skew %.1f ps over %.1f ps" $corner $skew $skew_limit]
         }
         if {$worst_gap > $gap_limit} {
-            puts $channel "FAIL $corner port register $worst_register $worst_gap ps off the mean"
+            lappend found [format "%s port register %s %.1f ps off the mean" $corner $worst_register $worst_gap]
         }
-        if {$macro_high > 0} {
-            puts $channel "FAIL $corner a macro clock arrives after the mean register arrival"
+        dict for {pin offset} $offsets {
+            if {$offset > [dict get $allowed $pin]} {
+                lappend found [format "%s macro clock %s arrives %.1f ps after the mean register arrival, over the %.1f ps allowed" \
+                    $corner $pin $offset [dict get $allowed $pin]]
+            }
         }
+        foreach failure $found {
+            puts $channel "FAIL $failure"
+        }
+        lappend failures {*}$found
     }
+    return $failures
 }
 
 # ------------------------------------------------------------------
