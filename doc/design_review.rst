@@ -296,3 +296,25 @@ findings are listed below.
        twice. A bound check asserts at most one hit at every use of the tag
        compare. The mutant stays listed.
      - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``
+   * - 28
+     - The hand-off constraints take one reference register for all three
+       corners, while sign-off takes the register nearest the mean at each
+       corner. In one-corner sessions on the layout of release 1.0, that
+       file read some output setup and hold slacks up to 7.8 ps kinder
+       than the committed constraints.
+     - medium
+     - One hand-off file per mode and corner, each written with only its
+       corner loaded from the register that the committed constraints take
+       there (Integration Notes 2.2).
+     - hand-off check, which times each file at its corner against the
+       committed constraints, and its damaged copies; *Run record: hand-off
+       constraints per corner*
+   * - 29
+     - The clock tree stage report printed a FAIL line for a macro 1.9 ps
+       after the mean at FF, a state that the flow accepted and released.
+     - low
+     - Before routing, a macro may clock after the mean as far as the hold
+       slack at its inputs exceeds the hold repair margin, and the stage
+       stops on any failure of its report (Specification 12.2).
+     - ``make clock-tree-damaged``; *Run record: clock tree stage verdict on
+       the macros*

@@ -593,6 +593,17 @@ The project's clock skew check (section 16.3) gave 69.3, 51.3 and 41.6 ps at
 SS, TT and FF on the routed layout of ce477e8, and 70.0, 51.9 and 42.2 ps on
 that of 2ee4596.
 
+The clock tree stage judges the macros on wires estimated from placement,
+so it holds them to the hold budget at their inputs rather than to the
+mean. A macro may clock after the mean register arrival by as much as the
+least hold slack at its inputs exceeds the 5 ps margin of hold repair,
+because up to there no hold buffer is placed in front of it. The stage stops
+on any failure of its clock report, and the reports of the routed stages
+hold every macro before the mean. At the clock tree stage of release 1.0,
+the latest macro clocked 1.9 ps after the mean at FF with 44.5 ps allowed,
+and on the final layout every macro clocked at least 4.8 ps before the mean
+(*Run record: clock tree stage verdict on the macros*).
+
 13 Power grid
 =============
 
@@ -895,7 +906,7 @@ bound checks           no checkpoint of a live block other than the         pass
                        restores in full exactly when it names the
                        oldest, every gated clock rises only with ``clk``,
                        and at most one way of a bank hits
-hand-off check         the hand-off views against the layout, the           pass, 518 items
+hand-off check         the hand-off views against the layout, the           pass, 644 items
                        netlist and the kit (*Jarnsaxa BTB: Integration
                        Notes*, section 2)
 =====================  ===================================================  ===================================
