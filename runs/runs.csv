@@ -43,3 +43,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-release,af43d81,signoff,144.2,0,8.9,,0,,,clean checkout of v1.0 with an empty HOME: make signoff SIGNOFF PASS 29 passed with lock and record; make handoff 518 items; --release SIGNOFF PASS
 2026-12-21-review-draws,2ee4596,signoff,,,,,0,,,drc at seeds 1 and 2 pass (56 windows each); mutants seed 1 30 of 30 and 20 of 20; seed 2 28 of 30 (survivors 7 clock gate clock inverted and 21 way-select priority) and 20 of 20
 2026-12-20-handoff-views,2ee4596,handoff,,,,,,,,stand-alone SDC per mode equal to the committed port slacks at SS TT FF; two-mode Liberty per corner; hand-off check 518 items; 21 planted faults named; damaged generator stopped at 1.000 ps
+2026-12-21-handoff-corners,051052d,handoff,,,,,,,,stand-alone SDC per mode and corner equal to the committed port slacks one corner a session (single files of 50ae3dd up to 7.76 ps kinder on output setup at SS); hand-off check 644 items; 22 planted faults named
+2026-12-21-clock-verdict,c3d8d9c,cts,138.6,0,6.2,,,,,current RTL: macros -7.5 to -0.7 ps at fast against a limit of 44.2 from the hold at their inputs; 1.0 clock tree judged again passes (1.9 ps late and 44.5 allowed); damaged copy fails
