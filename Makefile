@@ -16,6 +16,15 @@ include flow/settings/synth.mk
 
 B               = $(BUILD_DIR)
 L               = $(LAYOUT_DIR)
+E               = $(ECO_DIR)
+
+# Release 1.0 is rebuilt from its own commit, below its source copy
+RELEASE_1_0_DIR = build/release-1.0
+R10             = $(RELEASE_1_0_DIR)/src/build/btb
+
+# Stage databases behind the layout judged: the full flow's own, or those
+# of release 1.0 when the layout is its ECO
+LAYOUT_STAGES   = $(if $(filter $(E),$(L)),$(R10),$(L))
 REPORT_DIR      = $(B)/reports
 LOG_DIR         = $(B)/logs
 SETTINGS        = flow/settings
@@ -467,9 +476,9 @@ gds-layers: $(L)/final.gds
 
 # Passes only when the clock tree stage's report fails a copy of its
 # database in which one macro group is clocked eight buffers late
-clock-tree-damaged: $(L)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
+clock-tree-damaged: $(LAYOUT_STAGES)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
 	@mkdir -p $(B)/clock_tree_damaged
-	@if env CLOCK_DATABASE=$(L)/6_cts.odb CLOCK_REPORT=$(B)/clock_tree_damaged/clock_tree.rpt \
+	@if env CLOCK_DATABASE=$(LAYOUT_STAGES)/6_cts.odb CLOCK_REPORT=$(B)/clock_tree_damaged/clock_tree.rpt \
 	        $(PNR_RUN) flow/clock_tree_damaged.tcl > $(B)/clock_tree_damaged/run.log 2>&1; then \
 	    echo "the clock tree report passed a macro group clocked late"; exit 1; fi
 	@grep -q '^FAIL .* macro clock .* after the mean register arrival, over the' $(B)/clock_tree_damaged/clock_tree.rpt || \
@@ -483,15 +492,12 @@ clock-tree-damaged: $(L)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
 
 HOLD_RUN        = $(PNR_RUN) flow/hold_classes.tcl
 
-# The stages of the layout judged: the full flow's own, or those of release
-# 1.0 followed by the ECO
-HOLD_FLOW       = $(if $(filter $(E),$(L)),$(R10),$(L))
-HOLD_STAGES     = cts $(HOLD_FLOW)/6_cts.def groute $(HOLD_FLOW)/7_groute.def eco $(HOLD_FLOW)/final.def \
+HOLD_STAGES     = cts $(LAYOUT_STAGES)/6_cts.def groute $(LAYOUT_STAGES)/7_groute.def eco $(LAYOUT_STAGES)/final.def \
                   $(if $(filter $(E),$(L)),patch $(E)/final.def)
 
 hold-classes: $(L)/final.odb flow/hold_classes.tcl
-	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(HOLD_FLOW)/6_cts.odb HOLD_SPEF= \
-	    HOLD_STAGES="cts $(HOLD_FLOW)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
+	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(LAYOUT_STAGES)/6_cts.odb HOLD_SPEF= \
+	    HOLD_STAGES="cts $(LAYOUT_STAGES)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
 	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(L)/final.odb HOLD_SPEF=$(L)/final.spef \
 	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(L)/reports/final_hold_classes.rpt $(HOLD_RUN))
 	@sed -n '3,/^hold buffers/p' $(L)/reports/6_cts_hold_classes.rpt
@@ -503,7 +509,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 	@mkdir -p $(L)/hold_classes_damaged
 	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(L)/final.def > $(L)/hold_classes_damaged/final.def
 	@if env HOLD_DATABASE=$(L)/hold_classes_damaged/final.def HOLD_SPEF= \
-	        HOLD_STAGES="cts $(HOLD_FLOW)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
+	        HOLD_STAGES="cts $(LAYOUT_STAGES)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
 	        HOLD_REPORT=$(L)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(L)/hold_classes_damaged/run.log 2>&1; then \
 	    echo "hold classes accepted a clock buffer as a hold buffer"; exit 1; fi
 	@grep -q '^FAIL hold_damaged: no hold path into' $(L)/hold_classes_damaged/classes.rpt || \
@@ -574,8 +580,6 @@ synth-counts:
 # cleared, so that the older Makefile sets its own.
 RELEASE_1_0        = af43d81
 RELEASE_1_0_SHA256 = 4786e59bb7637d3c4d87005b80b5193f10ed84535a9f0f91528dc728bb63dcee
-RELEASE_1_0_DIR    = build/release-1.0
-R10                = $(RELEASE_1_0_DIR)/src/build/btb
 RELEASE_CLEAR      = MAKEFLAGS MAKELEVEL MFLAGS TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES \
                      CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS DONT_USE FUNC_SDC PNR_CASE_PORTS \
                      BUILD_DIR REPORT_DIR LOG_DIR LAYOUT_DIR
@@ -592,7 +596,6 @@ $(R10)/final.def:
 # Release 1.1: functional ECO on the released layout
 # ------------------------------------------------------------------
 
-E                 = $(ECO_DIR)
 ECO_ENV           = env ECO_DIR=$(E) REPORT_DIR=$(E)/reports LOG_DIR=$(E)/logs
 
 define eco_stage

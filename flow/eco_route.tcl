@@ -58,11 +58,13 @@ proc report_patch_paths {path} {
     }
     set pins [get_pins -quiet -of_objects $cells -filter "direction == input"]
     set out [open $path w]
+    set slacks [dict create]
     foreach corner {slow fast} {
         foreach {side name} {max setup min hold} {
             set worst [find_timing_paths -path_delay $side -scenes $corner -through $pins -group_path_count 1]
             set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
             puts $out [format "%-5s %-5s worst slack through the patch %8s ps" $corner $name $slack]
+            dict set slacks $corner $name $slack
         }
     }
     close $out
@@ -70,6 +72,7 @@ proc report_patch_paths {path} {
         report_checks -path_delay $side -scenes $corner -through $pins -group_path_count 3 \
             -fields {slew cap input_pin fanout} -digits 1 >> $path
     }
+    return $slacks
 }
 
 set patch_endpoints {}
@@ -78,7 +81,19 @@ foreach line [split [string trim [read $list]] "\n"] {
     lappend patch_endpoints $line
 }
 close $list
-report_patch_paths $reports/13_route_patch_timing.rpt
+set slacks [report_patch_paths $reports/13_route_patch_timing.rpt]
+
+# Repair is confined to the patch: released paths were signed off as they
+# are. The patch paths of this release meet both margins once routed, so
+# the stage only stops if a later patch misses one.
+set setup_slack [dict get $slacks slow setup]
+set hold_slack [dict get $slacks fast hold]
+if {$setup_slack eq "none" || $hold_slack eq "none"} {
+    error "no timed path runs through the patch"
+}
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+    error "patch paths miss the repair margins: setup $setup_slack ps, hold $hold_slack ps"
+}
 
 # ------------------------------------------------------------------
 # Fill

@@ -4,6 +4,7 @@
 
 HANDOFF          = $(L)/handoff
 HANDOFF_WORK     = $(L)/handoff_work
+HANDOFF_REPORTS  = $(L)/reports
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 
@@ -39,9 +40,9 @@ HANDOFF_CHECKED  = $(HANDOFF_VIEWS) $(HANDOFF_SHIFT) $(HANDOFF_FIGURES) flow/han
 .PHONY: handoff handoff-check-damaged handoff-sdc-damaged
 
 handoff: $(HANDOFF_CHECKED)
-	@mkdir -p $(REPORT_DIR)
-	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check > $(REPORT_DIR)/handoff_check.rpt \
-	    || status=$$?; cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
+	@mkdir -p $(HANDOFF_REPORTS)
+	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check > $(HANDOFF_REPORTS)/handoff_check.rpt \
+	    || status=$$?; cat $(HANDOFF_REPORTS)/handoff_check.rpt; exit $$status
 	@ls -l $(HANDOFF)
 
 # Passes only when the check fails on damaged copies of the views and names
@@ -110,14 +111,14 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.
 # them with one corner loaded, with the helper's reference pin for that
 # corner, and timed against them.
 define handoff_sdc
-	@mkdir -p $(HANDOFF_WORK)/figures $(LOG_DIR) $(REPORT_DIR) $(HANDOFF)
+	@mkdir -p $(HANDOFF_WORK)/figures $(LOG_DIR) $(HANDOFF_REPORTS) $(HANDOFF)
 	@rm -f $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc
 	$(call run_stage,handoff_sdc_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	    HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_OUT=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/figures/$(TOP)_$(1)_$(2).tsv \
-	    HANDOFF_REPORT=$(REPORT_DIR)/handoff_sdc_$(1)_$(2).rpt $(PNR_RUN) flow/handoff_sdc.tcl)
-	@cat $(REPORT_DIR)/handoff_sdc_$(1)_$(2).rpt
+	    HANDOFF_REPORT=$(HANDOFF_REPORTS)/handoff_sdc_$(1)_$(2).rpt $(PNR_RUN) flow/handoff_sdc.tcl)
+	@cat $(HANDOFF_REPORTS)/handoff_sdc_$(1)_$(2).rpt
 	mv $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc $(HANDOFF)/$(TOP)_$(1)_$(2).sdc
 endef
 
