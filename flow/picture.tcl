@@ -19,4 +19,20 @@ if {!$::env(PICTURE_WIRES)} {
         }
     }
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
+set image [list save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)]
+
+# Highlights exist only in the viewer, so a picture with one is drawn in a
+# viewer that closes once the image is saved. Highlight group 1 is yellow,
+# which stands out against the wires.
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    gui::show {
+        set count [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 1]
+        puts "highlighted $count instances matching $::env(PICTURE_HIGHLIGHT)"
+        if {!$count} {
+            error "no instance matches $::env(PICTURE_HIGHLIGHT)"
+        }
+        {*}$image
+    } false
+} else {
+    {*}$image
+}
