@@ -631,7 +631,16 @@ $(E)/11_patch.odb: $(E)/patch.inputs
 	    ECO_CHAINS_IN=$(R10)/4_stitch_chains.txt $(PNR_RUN) flow/eco_patch.tcl)
 	@head -4 $(E)/reports/11_patch.rpt
 
-ECO_ROUTE_IN      = $(E)/11_patch.odb
+# Spare groups for later metal-only fixes
+$(E)/spares.inputs: $(E)/11_patch.odb flow/eco_spares.tcl flow/load.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl FORCE
+	$(call stamp,$(DONT_USE))
+
+$(E)/12_spares.odb: $(E)/spares.inputs
+	$(call eco_stage,12_spares,$(ECO_ENV) ECO_SPARES_IN=$(E)/11_patch.odb ECO_SPARES_OUT=$@ \
+	    ECO_SPARES_REPORT=$(E)/reports/12_spares.rpt $(PNR_RUN) flow/eco_spares.tcl)
+	@head -5 $(E)/reports/12_spares.rpt
+
+ECO_ROUTE_IN      = $(E)/12_spares.odb
 
 $(E)/route.inputs: $(ECO_ROUTE_IN) flow/eco_route.tcl flow/report.tcl flow/load.tcl $(SETTINGS)/place.tcl \
                    $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl FORCE

@@ -152,18 +152,16 @@ class Cell:
         self.kind = "logic"
 
 
+BRACE = re.compile(r"[{}]")
+
+
 def liberty_groups(text, start, end):
+    """Index of the brace that closes the group opened at start"""
     depth = 0
-    index = start
-    while index < end:
-        char = text[index]
-        if char == "{":
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth == 0:
-                return index
-        index += 1
+    for match in BRACE.finditer(text, start, end):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return match.start()
     return end
 
 

@@ -26,10 +26,12 @@ set image [list save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $:
 # which stands out against the wires.
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     gui::show {
-        set count [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 1]
-        puts "highlighted $count instances matching $::env(PICTURE_HIGHLIGHT)"
-        if {!$count} {
-            error "no instance matches $::env(PICTURE_HIGHLIGHT)"
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            set count [select -type Inst -name $pattern -highlight 1]
+            puts "highlighted $count instances matching $pattern"
+            if {!$count} {
+                error "no instance matches $pattern"
+            }
         }
         {*}$image
     } false
