@@ -674,11 +674,14 @@ eco-equiv: $(E)/final.odb $(B)/synth.v
 	    NETLIST=$(E)/final.v STAGES=$(B)/synth_stages WORK=$(E)/equiv EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN))
 	@tail -1 $(E)/logs/eco_equiv.log
 
-eco-except: $(E)/11_patch.tcl
-	python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt
+ECO_EXCEPT        = python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt \
+                      --spares $(E)/reports/12_spares.rpt
 
-eco-except-damaged: $(E)/11_patch.tcl
-	python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt --damaged
+eco-except: $(E)/12_spares.odb
+	$(ECO_EXCEPT)
+
+eco-except-damaged: $(E)/12_spares.odb
+	$(ECO_EXCEPT) --damaged
 
 final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
 	@cat $(E)/logs/times.txt

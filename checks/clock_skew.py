@@ -99,6 +99,7 @@ def parse_table(path):
     sinks = {"register": [], "macro": []}
     unclocked = []
     direct = 0
+    spares = 0
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
@@ -115,12 +116,16 @@ def parse_table(path):
             direct += words[4] == "1"
         elif words[0] == "unclocked" and len(words) == 3:
             unclocked.append(f"{words[1]} {words[2]}")
+        elif words[0] == "spare" and len(words) == 3:
+            spares += 1
         elif words[0] == "end" and len(words) == 3:
             ended = True
         else:
             raise CheckError(f"{path}:{number}: line not understood: {line}")
     if not ended:
         raise CheckError(f"{path} ends early")
+    if spares:
+        print(f"    {path.name}: {spares} spare flops with their clock tied left out")
     return sinks, unclocked, direct
 
 

@@ -62,6 +62,7 @@ foreach pin [get_pins -of_objects $port_net] {
 set out [open $::env(SKEW_OUT) w]
 puts $out "corner $::env(SKEW_CORNER) clock $clock_name ideal $ideal"
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -73,6 +74,13 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set head "($clock_name ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        # Spare flops keep their clock tied until a fix joins them to the
+        # tree, so they are no sinks of it
+        if {[string match spare_* $name]} {
+            puts $out "spare $kind $name"
+            incr spares
+            continue
+        }
         puts $out "unclocked $kind $name"
         incr unclocked
         continue

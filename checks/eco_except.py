@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser(description="compare [frozen] except with the cells the ECO added and removed")
     parser.add_argument("--config", required=True)
     parser.add_argument("--derive", required=True, help="report of the patch derivation")
+    parser.add_argument("--spares", required=True, help="report of the spare stage")
     parser.add_argument("--damaged", action="store_true", help="drop one name from the list, which must fail")
     args = parser.parse_args()
 
@@ -25,6 +26,18 @@ def main():
     expected |= {line.strip() for line in swept.group(2).splitlines()}
     if len(expected) != int(registers.group(1)) + int(swept.group(1)):
         sys.exit("FAIL the derivation report's counts do not match its lists")
+    # Spare flops are excepted by one pattern, which must name flops that
+    # the spare stage placed
+    flops = re.search(r"^total\s.*?(\d+)\s+\d+\s*$", open(args.spares).read(), re.M)
+    header = re.search(r"^group\s.*$", open(args.spares).read(), re.M)
+    if not flops or not header or header.group().split()[-2] != "flop":
+        sys.exit("FAIL the spare report has no total of spare flops")
+    patterns = {name for name in listed if "*" in name}
+    if patterns != {"spare_g*_flop_*"} or int(flops.group(1)) == 0:
+        print(f"FAIL the spare flops are excepted as {sorted(patterns)}, with {flops.group(1)} placed")
+        listed -= patterns
+        patterns = set()
+    listed -= patterns
     if args.damaged:
         listed.discard(sorted(listed)[0])
 
@@ -32,7 +45,8 @@ def main():
     failures += [f"FAIL {name} is excepted but the patch neither removes nor adds it" for name in sorted(listed - expected)]
     for failure in failures:
         print(failure)
-    print(f"frozen exceptions: {len(listed)} listed, {len(expected)} from the patch")
+    print(f"frozen exceptions: {len(listed)} listed, {len(expected)} from the patch, "
+          f"and the {flops.group(1)} spare flops by pattern")
     if args.damaged:
         if not failures:
             sys.exit("FAIL the comparison passed a list with a name taken out")

@@ -19,11 +19,13 @@ gds   = "build/eco/final.gds"
 [frozen]
 start  = "build/release-1.0/src/build/btb/final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-# The register is what the change adds, a new sink of the clock tree. The
+# The register is what the change adds, a new sink of the clock tree, and
+# the spare flops are added beside the tree with their clock tied. The
 # other names are the cells of the old slot-taken logic that the patch left
 # without a load and removed, as listed in the derivation report
-# (make eco-except compares the two lists).
+# (make eco-except compares the lists).
 except = ["update.conditional_enable$_DFFE_PP_",
+          "spare_g*_flop_*",
           "_20048_",
           "_20078_",
           "_20079_",
@@ -42,7 +44,7 @@ except = ["update.conditional_enable$_DFFE_PP_",
           "_20138_",
           "_20139_",
           "_20141_"]
-reason = "release 1.1 adds the register update.conditional_enable (configuration field update_target[3]) on the clock leaf net of its neighbour, and removes 18 cells of the old F1 slot-taken logic that the functional patch left without a load"
+reason = "release 1.1 adds the register update.conditional_enable (configuration field update_target[3]) on the clock leaf net of its neighbour, adds 64 spare flops whose clock is tied high until a metal-only fix joins one to the tree, and removes 18 cells of the old F1 slot-taken logic that the functional patch left without a load"
 
 # ------------------------------------------------------------------
 # Modes
