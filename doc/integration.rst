@@ -19,11 +19,20 @@ The ports and the behaviour of each link are given in *Jarnsaxa BTB:
 Interface*. The sizes, the floorplan and the clocking are given in *Jarnsaxa
 BTB: Specification*.
 
+Release 1.1 adds one configuration field, the conditional-branch enable in
+``update_target[3]`` of a configuration packet (*Jarnsaxa BTB: Interface*,
+section 6.4). Its reset value of 1 keeps the behaviour of release 1.0, so a
+core that never clears it sees no change. Firmware clears it to stop
+conditional branches from being predicted taken. The change was made as an
+ECO on the layout of release 1.0, so the outline, the pins and their order,
+the placement of every released cell and the clock tree are unchanged, and
+the views below replace those of release 1.0 one for one.
+
 2 Views handed over
 ===================
 
 The views that chip integration receives are built by ``make handoff`` from
-the final database into ``build/btb/handoff/``. They are never kept in the
+the final database into ``build/eco/handoff/``. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
 
@@ -243,11 +252,12 @@ core must send a redirect to the reset address to start fetching.
 
 ``scan_en`` selects shift mode and must be held at 0 in func mode. The 16
 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 386 or 387 flops
-each (6,187 in all). They are stitched group by group of clock gate and
+each (6,188 in all). They are stitched group by group of clock gate and
 balanced to within one flop. The scan flops have only an inverted output,
 so a chain inverts or not according to its length of inverting stages. The
 order of every chain and whether it inverts are written by ``make chains``
-to ``build/btb/scan_chains.json``.
+to ``build/eco/scan_chains.json``. Release 1.1 added one register, the
+conditional-branch enable, to chain 11, which had 386 flops.
 
 6 Power
 =======
@@ -275,7 +285,58 @@ differs. A redirect must name a block that fetch has received, and must set
 is discarded. Retires must come in program order and never before the same
 block's redirect.
 
-8 Estimates and open items
+8 Spare cells
+=============
+
+Release 1.1 places 32 groups of spare cells in the standard-cell rows, so
+that a later functional fix can be made in the metal layers alone. Each
+group holds 17 cells named ``spare_gNN_<kind>_<n>``, with its own tie cells
+``spare_gNN_tielo_0`` and ``spare_gNN_tiehi_0`` driving the nets
+``spare_gNN_low`` and ``spare_gNN_high``. The contents of a group are listed
+below.
+
+.. table:: Cells of one spare group
+
+   =======  ====================  =====  ======================
+   Kind     Cell                  Count  Inputs tied high
+   =======  ====================  =====  ======================
+   inv      INVx1_ASAP7_75t_L     2      none
+   buf      BUFx2_ASAP7_75t_L     1      A
+   nand2    NAND2x1_ASAP7_75t_L   2      none
+   nor2     NOR2x1_ASAP7_75t_L    2      A, B
+   and2     AND2x2_ASAP7_75t_L    1      none
+   or2      OR2x2_ASAP7_75t_L     1      A, B
+   aoi21    AOI21x1_ASAP7_75t_L   1      A1, A2, B
+   oai21    OAI21x1_ASAP7_75t_L   1      none
+   xor2     XOR2x1_ASAP7_75t_L    1      none
+   ao22     AO22x1_ASAP7_75t_L    1      A1, A2, B1, B2
+   flop     SDFHx1_ASAP7_75t_L    2      CLK
+   tielo    TIELOx1_ASAP7_75t_L   1      -
+   tiehi    TIEHIx1_ASAP7_75t_L   1      -
+   =======  ====================  =====  ======================
+
+Every other input is tied low, which puts each cell in its state of least
+leakage, and every output is left open. The kit has no mux cell, so the AO22
+with a spare inverter on its select serves as one. The spare flops are on
+neither the clock tree nor a scan chain. Their clock is tied high, so the
+tree and its skew are those of release 1.0.
+
+The groups are placed where the logic is. The rows are divided into regions
+of about 28 by 28 um, and each region that holds 10 or more logic cells gets
+one group for every started 1,000 of them, at the centroid of that logic.
+This gives 22 groups over the dense logic between x = 135 and 203 um, eight
+over the sparser logic on either side, and one in each macro channel. The
+544 spare cells are 2.7% of the logic cells and 1.7% of the cell area (65.3
+um2). A logic cell lies 9.3 um from its nearest group on average, and 99% lie
+within 18.5 um. An x1 spare driving 40 um of wire takes about 55 ps at SS,
+well inside the worst setup slack.
+
+A fix takes cells from the groups nearest its logic. It clears dont_touch on
+those cells and nets, moves their inputs from the tie nets to the functional
+nets, and joins a flop's clock to the nearest leaf net of the clock tree.
+Only the touched nets are routed again, so the base layers stay as they are.
+
+9 Estimates and open items
 ==========================
 
 The figures below rest on estimates and must be checked again when the
@@ -289,5 +350,6 @@ real memories arrive:
 
 The open items of the release are listed in the README with their figures.
 The starting utilization is 44.2% against 48%, because the core cannot be
-lower than the upright tag macros, and the block holds 20,272 placed cells
+lower than the upright tag macros, and the block holds 20,280 placed logic
+cells and 544 spare cells
 against the estimate of about 50,000 instances.
