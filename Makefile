@@ -543,7 +543,7 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = eco-equiv eco-except eco-except-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
+SIGNOFF_CHECKS = eco-equiv eco-except eco-except-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
                  scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
                  floorplan-check clock-tree-damaged
 
@@ -650,6 +650,21 @@ $(E)/final.odb: $(E)/route.inputs
 	$(call eco_stage,13_route,$(ECO_ENV) ECO_ROUTE_IN=$(ECO_ROUTE_IN) $(PNR_RUN) flow/eco_route.tcl)
 	@head -4 $(E)/reports/13_route_timing.rpt; head -4 $(E)/reports/13_route_patch_timing.rpt
 
+# Passes only when the route stage stops on patch paths that miss their
+# margins, here a setup margin raised to 1000 ps in a copy of the settings
+ECO_MARGIN_BAD    = $(E)/margin_damaged
+
+eco-route-margin-damaged: $(E)/final.odb
+	@rm -rf $(ECO_MARGIN_BAD) && mkdir -p $(ECO_MARGIN_BAD)/reports && cp -r flow $(ECO_MARGIN_BAD)/flow
+	cp $(E)/11_released_wires.txt $(E)/11_patch_endpoints.txt $(ECO_MARGIN_BAD)/
+	sed -i 's/^set eco_setup_margin .*/set eco_setup_margin    1000.0/' $(ECO_MARGIN_BAD)/flow/settings/route.tcl
+	@if env ECO_DIR=$(ECO_MARGIN_BAD) REPORT_DIR=$(ECO_MARGIN_BAD)/reports ECO_ROUTE_IN=$(ECO_ROUTE_IN) \
+	        $(PNR_RUN) $(ECO_MARGIN_BAD)/flow/eco_route.tcl > $(ECO_MARGIN_BAD)/run.log 2>&1; then \
+	    echo "the route stage passed patch paths that miss the margin"; exit 1; fi
+	@grep 'patch paths miss the repair margins' $(ECO_MARGIN_BAD)/run.log || \
+	    { tail -5 $(ECO_MARGIN_BAD)/run.log; echo "the route stage failed for another reason"; exit 1; }
+	@echo "the route stage stopped on the raised margin, as it must"
+
 # Scan chains, GDS and picture of the patched layout
 $(E)/scan_chains.json: $(E)/final.odb $(E)/11_patch.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
 	$(call eco_stage,14_chains,env CHAIN_DATABASE=$(E)/final.odb CHAIN_PLAN=$(E)/11_patch_chains.txt CHAIN_FILE=$@ \
@@ -686,7 +701,7 @@ eco-except-damaged: $(E)/12_spares.odb
 final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
 	@cat $(E)/logs/times.txt
 
-.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged
+.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged eco-route-margin-damaged
 
 clean:
 	rm -rf $(B)
