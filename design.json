@@ -47,7 +47,9 @@
       "+test=ids",
       "+test=epoch",
       "+test=update",
-      "+test=reset_queue"
+      "+test=reset_queue",
+      "+test=conditional",
+      "+test=enable_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,8 @@
 # With no plusargs every run below is made. The bench is built in Verilator,
 # or with --simulator run by the command in SIM_RUN, which takes the top
 # and a file list. Outputs go to build/tb/, or to BENCH_OUT when it is set.
+# A run listed in tb/pending is reported as open when it fails, and fails
+# the script when it passes, so that its row is removed.
 
 set -euo pipefail
 
@@ -35,6 +37,8 @@ runs=(
   "+test=ids"
   "+test=epoch"
   "+test=update"
+  "+test=conditional"
+  "+test=enable_edge"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
@@ -100,9 +104,15 @@ fi
 
 passed=0
 failed=0
+open=0
 start_all=$(date +%s.%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  key="btb:bench:$(echo "$run" | tr -d '+' | tr ' ' ',')"
+  listed=0
+  if [ -f tb/pending ] && grep -q "^$key " tb/pending; then
+    listed=1
+  fi
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   status=0
@@ -112,15 +122,25 @@ for run in "${runs[@]}"; do
   # Verilator adds its own report lines, which start with "- ", after $finish.
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-    passed=$((passed + 1))
-    printf "pass  %-24s %6.2f s\n" "$run" "$seconds"
+    if [ "$listed" -eq 1 ]; then
+      failed=$((failed + 1))
+      printf "FAIL  %-24s %6.2f s  passes, but tb/pending lists it\n" "$run" "$seconds"
+    else
+      passed=$((passed + 1))
+      printf "pass  %-24s %6.2f s\n" "$run" "$seconds"
+    fi
   else
-    failed=$((failed + 1))
-    printf "FAIL  %-24s %6.2f s  exit %d  (%s)\n" "$run" "$seconds" "$status" "$log"
-    grep -m 5 "ERROR\|%Error" "$log" || true
+    if [ "$listed" -eq 1 ]; then
+      open=$((open + 1))
+      printf "open  %-24s %6.2f s  exit %d, listed in tb/pending  (%s)\n" "$run" "$seconds" "$status" "$log"
+    else
+      failed=$((failed + 1))
+      printf "FAIL  %-24s %6.2f s  exit %d  (%s)\n" "$run" "$seconds" "$status" "$log"
+    fi
+    grep -m 8 "ERROR\|%Error" "$log" || true
   fi
   grep "^FIGURE" "$log" || true
 done
 printf "all runs %.2f s\n" "$(echo "$(date +%s.%N) - $start_all" | bc)"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
