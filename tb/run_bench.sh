@@ -7,8 +7,8 @@
 # With no plusargs every run below is made. The bench is built in Verilator,
 # or with --simulator run by the command in SIM_RUN, which takes the top
 # and a file list. Outputs go to build/tb/, or to BENCH_OUT when it is set.
-# A run listed in tb/pending is reported as open when it fails, and fails
-# the script when it passes, so that its row is removed.
+# A run listed in signoff/pending is reported as open when it fails, and
+# fails the script when it passes, so that its row is removed.
 
 set -euo pipefail
 
@@ -110,7 +110,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   key="btb:bench:$(echo "$run" | tr -d '+' | tr ' ' ',')"
   listed=0
-  if [ -f tb/pending ] && grep -q "^$key " tb/pending; then
+  if [ -f signoff/pending ] && grep -q "^$key " signoff/pending; then
     listed=1
   fi
   log="$out/logs/$name.log"
@@ -124,7 +124,7 @@ for run in "${runs[@]}"; do
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     if [ "$listed" -eq 1 ]; then
       failed=$((failed + 1))
-      printf "FAIL  %-24s %6.2f s  passes, but tb/pending lists it\n" "$run" "$seconds"
+      printf "FAIL  %-24s %6.2f s  passes, but signoff/pending lists it\n" "$run" "$seconds"
     else
       passed=$((passed + 1))
       printf "pass  %-24s %6.2f s\n" "$run" "$seconds"
@@ -132,7 +132,7 @@ for run in "${runs[@]}"; do
   else
     if [ "$listed" -eq 1 ]; then
       open=$((open + 1))
-      printf "open  %-24s %6.2f s  exit %d, listed in tb/pending  (%s)\n" "$run" "$seconds" "$status" "$log"
+      printf "open  %-24s %6.2f s  exit %d, listed in signoff/pending  (%s)\n" "$run" "$seconds" "$status" "$log"
     else
       failed=$((failed + 1))
       printf "FAIL  %-24s %6.2f s  exit %d  (%s)\n" "$run" "$seconds" "$status" "$log"
