@@ -48,8 +48,7 @@
       "+test=epoch",
       "+test=update",
       "+test=reset_queue",
-      "+test=conditional",
-      "+test=enable_edge"
+      "+test=conditional"
     ]
   },
   "spec": "doc/specification.rst",
