@@ -748,6 +748,30 @@ def retire_stack_bits(w, name, swap):
     w.depth_dependent(DEPTH_LIMIT - DEPTH_FLOOR + 4)
 
 
+def full_restore_every_entry(w):
+    """The retire-side stack grows by one call per step, 1 to 41 entries, and
+    a full restore after each step is followed by a return, which must
+    predict the restored top. The top is thus read back from every entry
+    position of the ring. The calls stand eight blocks apart, so the blocks
+    fetched behind a discarded return reach no call."""
+    w.case("full_restore_every_entry")
+    steps = DEPTH_LIMIT + 1
+    ret = block(500)
+    for step in range(steps):
+        w.update(block(8 * step + 1, 3), CALL, block(8 * step + 4))
+    w.update(ret, RETURN, block(502))
+    w.wait(DRAIN_CYCLES)
+    w.redirect_to(block(1))
+    for step in range(steps):
+        if step > 0:
+            discarded = w.model.in_flight[-1]
+            w.redirect(discarded, block(8 * step + 1), ACTION_NONE, 0, keep=False)
+        w.expect(2)
+        w.retire_older()
+        w.redirect_to(ret)
+        w.expect(1)
+
+
 def return_empty_stack(w):
     w.case("return_empty_stack")
     w.update(block(8, 4), RETURN, block(26))
@@ -768,7 +792,7 @@ GROUPS = {
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
-              full_restore_oldest, return_empty_stack, checkpoint_every_id,
+              full_restore_oldest, full_restore_every_entry, return_empty_stack, checkpoint_every_id,
               checkpoint_named_twice, redirect_back_to_back,
               lambda w: retire_stack_bits(w, "retire_stack_bits", 0),
               lambda w: retire_stack_bits(w, "retire_stack_bits_swapped", 1)],
