@@ -409,9 +409,14 @@ payload fields are ignored.
 
 A configuration packet takes effect when it reaches the head of the queue,
 after every earlier update has been written. Its enables apply to lookups
-that start two or more cycles later. Branch updates are applied whatever the
-enables are, so conditional counters go on training while the
-conditional-branch enable is 0.
+that start two or more cycles later. With the queue empty and no walk
+running, a packet is at the head from the edge *t* at which it is accepted.
+The lookups that start in the cycles after edge *t* + 2 and later then use
+its enables, and those that start in the cycles after *t* + 1 and earlier
+use the previous ones (the lookup of a redirect accepted at edge *t* starts
+in the cycle after *t*). Branch updates are applied whatever the enables
+are, so conditional counters go on training while the conditional-branch
+enable is 0.
 
 With the conditional-branch enable at 0, a conditional slot is treated as a
 slot whose counter is below 2, whatever its counter holds. Selection goes on
@@ -441,7 +446,8 @@ state.
    epoch                           0
    both stacks                     empty, pointer 0
    update queue                    empty
-   BTB and stack enables           1
+   BTB, stack and                  1
+   conditional-branch enables
    invalidation walk               started
    ``redirect_ready``,             set at the edge at which ``rst_n`` is first
    ``update_ready``,               sampled high, so the first transfer can come

@@ -292,6 +292,16 @@ in release 1.1) is applied in F1 beside the BTB enable: a conditional slot
 that it suppresses is not taken at F2, so the next-fetch select and the
 stacks see a block without that branch.
 
+The configuration fields, their reset values and the rule for the lookups
+that see a change are given in *Jarnsaxa BTB: Interface*, section 6.4. With
+the queue empty, a packet accepted at edge *t* must leave the lookups that
+start after edges *t* and *t* + 1 with the previous settings, and every
+later lookup uses the new ones. As built, the settings registers load at
+edge *t* + 2 and are read in F1, so the lookup that starts after edge
+*t* + 1 already uses the new settings. This holds for the BTB enable since
+release 1.0 and for the conditional-branch enable alike, and it stays open
+(section 16.1).
+
 8 Clocks, reset, modes and scan
 ===============================
 
@@ -795,13 +805,19 @@ Run                Covers
                    taken branches of every type, six timed redirects, and
                    configuration packets and a walk while the loop runs
 ``random``         12,000 cycles of random traffic on all links with stalls,
-(seeds 1 and 2)    redirects, retires, updates, configuration packets and
+(seeds 1 and 2)    redirects, retires, updates, configuration packets (the
+                   conditional-branch enable at 0 in about 30% of them) and
                    reserved types, then a drain
-``directed``       the twelve cases of the update rule, the configuration and
+``directed``       the fifteen cases of the update rule, the configuration and
                    the fetch link that the reference model writes, among them
-                   ``fetch_ready`` patterns and 20-cycle stalls
-``stack``          the fourteen return stack cases of the reference model, call
-                   chains of 40 and 41 levels read back through both kinds of
+                   ``fetch_ready`` patterns, 20-cycle stalls and three cases of
+                   the conditional-branch enable: both values with
+                   conditionals alone, in both slots and before a jump or a
+                   call, counters trained while it is 0, and a reset after
+                   it was cleared
+``stack``          the fifteen return stack cases of the reference model, among
+                   them a full restore from every entry position, call chains
+                   of 40 and 41 levels read back through both kinds of
                    restore, and a checkpoint restore of every block ID
 ``reset``          reset in mid-traffic with a request held on every link, an
                    access on every link in the first cycle after it, and no
@@ -815,10 +831,32 @@ Run                Covers
 ``update``         a burst faster than the engine, an update in every cycle
                    during sequential lookups, configuration packets in queue
                    order, and lookups racing updates to the same sets
+``conditional``    the conditional-branch enable while blocks stream: its reset
+                   value with no configuration packet, conditionals falling
+                   through at 0 while jumps stay predicted, a reset in
+                   mid-stream with the enable at 0, and flips in both
+                   directions checked at the lookups that start two and three
+                   cycles after the packet
+``enable_edge``    flips of the conditional-branch enable and of the BTB enable
+                   in both directions, checked at the lookups that start at
+                   and one cycle after the packet
 =================  ==============================================================
 
+The sign-off command makes every run above but ``enable_edge``, which
+fails on the RTL of 5d776b3 and which the bench script ``tb/run_bench.sh``
+makes with the others. In its trials a configuration packet is accepted at
+edge *t* into an empty queue while the blocks stream, and the lookup that
+starts after edge *t* + 1 already uses the new value, where *Jarnsaxa BTB:
+Interface*, section 6.4, keeps the previous one (section 7). The trials
+fail in the same way for the BTB enable on the RTL of release 1.0 (af43d81),
+so the conditional-branch enable follows the other enables, and the miss
+stays open until the interface or the RTL is changed (*Run record:
+conditional-branch enable in the testbench*). While any run fails, the
+sign-off measures no coverage and draws no mutant, so ``enable_edge`` joins
+the sign-off's runs only once it passes.
+
 The workload run reports the figures below. Sign-off's bench check passed
-every run with them at ce477e8.
+every run of its list with them at a3754e6.
 
 ======================================  ========================  ========
 Figure                                  Target                    Measured
@@ -834,11 +872,12 @@ Figure                                  Target                    Measured
 A reference model of the block in Python, with its own self-test, writes the
 directed and stack cases into the test cases folder, and ``make model-test``
 fails when the committed cases differ from what the model writes. Sign-off's
-function checks at 2ee4596 measured 100% of lines (345) and of branches
-(188) covered. At the default draw they caught 30 of 30 mutants of the whole
-design and 19 of 20 of the control logic. The surviving mutant holds the
-checkpoint write enable at 1 in the clock gate enable of checkpoint 25, and
-it stays listed as a miss. Such a write is harmless when the written
+function checks at a3754e6 (RTL of 5d776b3) measured 100% of lines (347) and
+of branches (188) covered. At the default draw they caught 30 of 30 mutants
+of the whole design and 19 of 20 of the control logic. One of them holds the
+load of the conditional-branch enable at 1, and the ``conditional`` run
+catches it. The surviving mutant holds the checkpoint write enable at 1 in
+the clock gate enable of checkpoint 25, and it stays listed as a miss. Such a write is harmless when the written
 checkpoint belongs to a free ID or to the oldest block in flight, because a
 redirect that names the oldest block restores from the retire-side stack.
 A check bound into every bench run of the project's own script
@@ -856,11 +895,20 @@ rise only while ``clk`` is high and be low while ``clk`` is low, which
 stops the first mutant. At most one way of a bank may hit whenever a lookup
 or an update read uses the tag compare, which is the invariant that makes
 the second harmless, so that mutant still survives. ``make
-bench-bound-checks`` runs every bench run with the three checks, and
-``make bench-bound-checks-damaged`` shows each check stopping a run of a
-damaged RTL copy. The sign-off command's bench runs do not include these
-checks, because they reach inside the design (*Run record: review draws of
-mutants and DRC windows*).
+bench-bound-checks`` runs every bench run, ``enable_edge`` included, with the
+three checks, and ``make bench-bound-checks-damaged`` shows each check
+stopping a run of a damaged RTL copy. The sign-off command's bench runs do
+not include these checks, because they reach inside the design (*Run
+record: review draws of mutants and DRC windows*).
+
+On the RTL of 5d776b3 the second draw also held a mutant that leaves the
+read select of retire-side entry 19 open, so that a full restore with 20
+entries on the retire side loads 0 into the top register. The stack case
+``full_restore_every_entry`` restores in full after 1 to 41 retired calls
+and predicts a return after each, and it catches the mutant. With it, the
+second draw caught 28 of 30 mutants of the whole design (one proved
+equivalent) and 20 of 20 of the control logic at a3754e6, and the two
+survivors above remain.
 
 16.3 Own checks
 ---------------
@@ -890,8 +938,8 @@ floorplan check        aspect, core height floor, utilization, upright      pass
                        flop a scan flop, 16 chains traced and balanced
 hold classes           every hold buffer of the final database is placed    pass, 953 of 953 classified
                        in a class by the hold path it serves
-bound checks           no checkpoint of a live block other than the         pass in all 10 bench runs
-                       oldest is written without a write, a redirect
+bound checks           no checkpoint of a live block other than the         no check fires in the 12 bench
+                       oldest is written without a write, a redirect        runs (RTL of 5d776b3)
                        restores in full exactly when it names the
                        oldest, every gated clock rises only with ``clk``,
                        and at most one way of a bank hits
