@@ -296,3 +296,77 @@ findings are listed below.
        twice. A bound check asserts at most one hit at every use of the tag
        compare. The mutant stays listed.
      - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``
+
+Release 1.1 adds the conditional-branch enable, ``update_target[3]``. The
+change and what it can break were worked through in the same way, with the
+RTL of 5d776b3 and the testbench of a3754e6 (*Run record: conditional-branch
+enable in the testbench*). Every run named passed in sign-off's bench check
+there, except ``+test=enable_edge``, which only the bench script makes and
+which fails (row 30). The findings are listed below.
+
+.. list-table:: Findings on the conditional-branch enable
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 28
+     - A configuration packet written for release 1.0 carries 0 in
+       ``update_target[3]``, so it now also stops every conditional from
+       being predicted taken. The release 1.0 testbench sends such packets,
+       and four of its ten runs failed on the new RTL.
+     - medium
+     - None in the design, because the reset value keeps the old
+       behaviour until the first packet. A packet that keeps conditionals
+       predicted must carry bit 3 at 1 (Interface 6.4), and the
+       testbench's packets now set it.
+     - ``+test=workload``, ``+test=update``, ``+test=random`` (seeds 1
+       and 2, bit 3 drawn at 0 in 9 and 16 packets)
+   * - 29
+     - The enable acts on the cycle-two loop. Gated at the F2 slot select,
+       it would add a level between the first-taken select and the
+       next-fetch mux. A suppressed slot 0 must still let slot 1, the stack
+       action and the sequential block through, at one block per cycle.
+     - medium
+     - The enable gates the conditional slots in F1 beside the BTB enable,
+       ahead of the F2 register, so the F2 select and the next-fetch mux
+       are unchanged (Specification 7).
+     - ``+test=directed`` (conditional before a jump, before a call whose
+       callee returns past a conditional, conditionals in both slots),
+       ``+test=conditional`` (each prediction transferred four edges after
+       its lookup starts). Timing of the changed loop is not yet run.
+   * - 30
+     - The enables apply to lookups that start two or more cycles after
+       the packet reaches the head (Interface 6.4). A packet accepted at
+       edge *t* into an empty queue is already used by the lookup that
+       starts after edge *t* + 1, for the conditional-branch enable and for
+       the BTB enable of release 1.0 alike.
+     - low
+     - Open. Either the interface gives the edge as built, or the settings
+       reach F1 one cycle later. Lookups two or more cycles after the
+       packet use the new value.
+     - ``+test=enable_edge`` fails in 6 of 8 trials, ``+test=conditional``
+       passes; the same trials fail on the RTL of af43d81 for the BTB
+       enable
+   * - 31
+     - Firmware that cleared the enable must not keep conditionals off
+       after a core reset until it writes another packet.
+     - medium
+     - Reset value 1 (Interface 6.4 and 7).
+     - ``+test=conditional`` (reset in mid-stream with the enable at 0,
+       conditionals taken with no packet), ``+test=directed`` (case
+       ``conditional_reset``)
+   * - 32
+     - The second mutant draw (``--seed 2``) of the changed RTL holds the
+       read select of retire-side entry 19 open. A full restore with 20
+       entries on the retire side then loads 0 into the top register, and
+       no run restored in full at that depth before a return.
+     - low
+     - None in the design. A stack case of the reference model restores in
+       full after 1 to 41 retired calls and predicts a return after each,
+       so the top is read from every entry position.
+     - ``+test=stack`` (case ``full_restore_every_entry``), sign-off
+       mutants ``--seed 2`` at a3754e6 (mutant 26 caught)
