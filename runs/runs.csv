@@ -43,3 +43,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-release,af43d81,signoff,144.2,0,8.9,,0,,,clean checkout of v1.0 with an empty HOME: make signoff SIGNOFF PASS 29 passed with lock and record; make handoff 518 items; --release SIGNOFF PASS
 2026-12-21-review-draws,2ee4596,signoff,,,,,0,,,drc at seeds 1 and 2 pass (56 windows each); mutants seed 1 30 of 30 and 20 of 20; seed 2 28 of 30 (survivors 7 clock gate clock inverted and 21 way-select priority) and 20 of 20
 2026-12-20-handoff-views,2ee4596,handoff,,,,,,,,stand-alone SDC per mode equal to the committed port slacks at SS TT FF; two-mode Liberty per corner; hand-off check 518 items; 21 planted faults named; damaged generator stopped at 1.000 ps
+2026-12-21-conditional-enable-bench,a3754e6,bench,,,,,,,,RTL 5d776b3 with the conditional-branch enable: sign-off bench 11 of 11; lines 347 of 347 and branches 188 of 188; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21; new survivor 26 caught by a full-restore stack case); enable_edge fails 6 of 8 trials as the lookup one cycle after the packet uses the new enable (BTB enable of af43d81 alike)
