@@ -47,7 +47,8 @@
       "+test=ids",
       "+test=epoch",
       "+test=update",
-      "+test=reset_queue"
+      "+test=reset_queue",
+      "+test=conditional"
     ]
   },
   "spec": "doc/specification.rst",
