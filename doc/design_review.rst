@@ -367,9 +367,11 @@ which fails (row 32). The findings are listed below.
        starts after edge *t* + 1, for the conditional-branch enable and for
        the BTB enable of release 1.0 alike.
      - low
-     - Open. Either the interface gives the edge as built, or the settings
-       reach F1 one cycle later. Lookups two or more cycles after the
-       packet use the new value.
+     - None in the design, which keeps the timing of the release 1.0
+       enables. The interface now states the edge as built: lookups two or
+       more cycles after the packet use its enables, the lookup one cycle
+       after can use either (Interface 6.4). The run still asserts the
+       previous value there and stays in as a listed miss.
      - ``+test=enable_edge`` fails in 6 of 8 trials, ``+test=conditional``
        passes; the same trials fail on the RTL of af43d81 for the BTB
        enable

@@ -411,10 +411,11 @@ A configuration packet takes effect when it reaches the head of the queue,
 after every earlier update has been written. Its enables apply to lookups
 that start two or more cycles later. With the queue empty and no walk
 running, a packet is at the head from the edge *t* at which it is accepted.
-The lookups that start in the cycles after edge *t* + 2 and later then use
-its enables, and those that start in the cycles after *t* + 1 and earlier
-use the previous ones (the lookup of a redirect accepted at edge *t* starts
-in the cycle after *t*). Branch updates are applied whatever the enables
+The lookups that start in the cycles after edge *t* + 2 and later use its
+enables, and the lookup that starts in the cycle after edge *t* uses the
+previous ones (the lookup of a redirect accepted at edge *t* starts in the
+cycle after *t*). The lookup that starts in the cycle after edge *t* + 1 can
+use either, and firmware must not rely on which. Branch updates are applied whatever the enables
 are, so conditional counters go on training while the conditional-branch
 enable is 0.
 
