@@ -17,7 +17,7 @@ from simulation import CheckError, macro_models, netlist_vt_tags, simulate, writ
 
 REPOSITORY = HERE.parent
 DEMO = REPOSITORY / "tests" / "cases" / "scan_shift"
-SCAN_CELL = re.compile(r"^\s*(SDF\w*_ASAP7_75t_\w+)\s+\S+\s*\(", re.M)
+SCAN_CELL = re.compile(r"^\s*(SDF\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(", re.M)
 SAMPLE = re.compile(r"^SCAN (\d+) ([01xzXZ]+)$", re.M)
 
 # Bits shifted beyond the longest chain; every chain is compared over them
@@ -189,10 +189,14 @@ def run_check(netlist, chains_file, top, work, timeout):
     if len(chains) != ports[in_port][1] or len(chains) != ports[out_port][1]:
         failures.append(f"{len(chains)} chains for {ports[in_port][1]} scan inputs and {ports[out_port][1]} outputs")
 
-    scan_flops = len(SCAN_CELL.findall(text))
+    # Spare flops of an ECO stand off the chains until a fix uses them
+    instances = [name for _, name in SCAN_CELL.findall(text)]
+    spares = [name for name in instances if name.lstrip("\\").startswith("spare_")]
+    scan_flops = len(instances) - len(spares)
     on_chains = sum(chain["length"] for chain in chains)
     figures["scan_chains"] = len(chains)
     figures["scan_flops"] = scan_flops
+    figures["spare_flops"] = len(spares)
     figures["scan_flops_on_chains"] = on_chains
     if scan_flops != on_chains:
         failures.append(f"the chain file holds {on_chains} flops, the netlist {scan_flops} scan flops")
