@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. 2026-12-20-release.rst  release run from a clean checkout of v1.0
+.. 2026-12-20-release.rst  release run from a clean checkout of af43d81
 .. ------------------------------------------------------------------
 
 ==============================
@@ -9,7 +9,7 @@ Run record: release 1.0 run
 1 Run
 =====
 
-The release commit af43d81 (tag ``v1.0``) was cloned into a new folder
+The release commit af43d81 was cloned into a new folder
 beside the locked limits and checked out with no build folder. With an
 empty ``HOME`` and the machine's tools, three commands were run one after
 the other on 8 threads:

@@ -40,7 +40,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-hold-repair,96d8f3c,signoff,144.2,0,8.9,,,,,slack electrical clocks PASS; clock skew 13.2 ps; port skew 7.6 ps
 2026-12-20-closure-signoff,2ee4596,eco,132.4,0,9.3,0,0,12250,20272,chains by clock gate at 8 threads; byte-identical to 0e22460; 953 hold buffers
 2026-12-20-closure-signoff,2ee4596,signoff,144.2,0,8.9,,0,,,whole run SIGNOFF PASS with the limits of RTL freeze (34000 cells; die 27450 of 27451 um2); ir VDD 2.30% VSS 2.45%; own skew 70.0 ps; recorded in runs/signoff.csv
-2026-12-20-release,af43d81,signoff,144.2,0,8.9,,0,,,clean checkout of v1.0 with an empty HOME: make signoff SIGNOFF PASS 29 passed with lock and record; make handoff 518 items; --release SIGNOFF PASS
+2026-12-20-release,af43d81,signoff,144.2,0,8.9,,0,,,clean checkout of af43d81 with an empty HOME: make signoff SIGNOFF PASS 29 passed with lock and record; make handoff 518 items; --release SIGNOFF PASS
 2026-12-21-review-draws,2ee4596,signoff,,,,,0,,,drc at seeds 1 and 2 pass (56 windows each); mutants seed 1 30 of 30 and 20 of 20; seed 2 28 of 30 (survivors 7 clock gate clock inverted and 21 way-select priority) and 20 of 20
 2026-12-20-handoff-views,2ee4596,handoff,,,,,,,,stand-alone SDC per mode equal to the committed port slacks at SS TT FF; two-mode Liberty per corner; hand-off check 518 items; 21 planted faults named; damaged generator stopped at 1.000 ps
 2026-12-21-handoff-corners,051052d,handoff,,,,,,,,stand-alone SDC per mode and corner equal to the committed port slacks one corner a session (single files of 50ae3dd up to 7.76 ps kinder on output setup at SS); hand-off check 644 items; 22 planted faults named
