@@ -907,8 +907,8 @@ def time_sdc(timer, corner, path, work):
     return read_port_slacks(figures), log
 
 
-def check_slacks(findings, mode, corner, path, committed, timed, log):
-    """The stand-alone file's port slacks against the committed constraints' at one corner."""
+def check_slacks(findings, mode, corner, path, committed, timed, log, guard):
+    """The stand-alone file's port slacks against the committed constraints' less the guard at one corner."""
     title = f"{mode} {corner}"
     if not findings.check(timed is not None, f"{title} SDC could not be timed, see {log}"):
         return
@@ -925,13 +925,13 @@ def check_slacks(findings, mode, corner, path, committed, timed, log):
             keys = [key for key in reference if key[1:] == (direction, check) and key in slacks]
             if not findings.check(bool(keys), f"{title} SDC times no {direction} for {check}"):
                 continue
-            kinder, port = max((slacks[key] - reference[key], key[0]) for key in keys)
-            harsher = max(reference[key] - slacks[key] for key in keys)
+            kinder, port = max((slacks[key] - reference[key] + guard, key[0]) for key in keys)
+            harsher = max(reference[key] - guard - slacks[key] for key in keys)
             print(f"{title} SDC {direction} {check}: worst slack {min(reference[key] for key in keys):.3f} committed, "
-                  f"{min(slacks[key] for key in keys):.3f} stand-alone, {len(keys)} ports, "
-                  f"kinder by at most {max(kinder, 0.0):.3f}, harsher by at most {max(harsher, 0.0):.3f}")
+                  f"{min(slacks[key] for key in keys):.3f} stand-alone, {len(keys)} ports, against the committed "
+                  f"less {guard:g} kinder by at most {max(kinder, 0.0):.3f}, harsher by at most {max(harsher, 0.0):.3f}")
             findings.check(kinder <= SLACK_TOLERANCE, f"{title} SDC reads {direction} {check} slack {kinder:.3f} ps "
-                           f"kinder than the committed constraints, at {port}")
+                           f"kinder than the committed constraints less the {guard:g} ps guard, at {port}")
 
 
 def check_views(views, arguments):
@@ -967,7 +967,7 @@ def check_views(views, arguments):
             check_sdc(findings, mode, corner, path, ports, clocks)
             committed = read_port_slacks(Path(arguments.figures) / f"{top}_{mode}_{corner}.tsv")
             timed, log = time_sdc(arguments.timer, corner, path, Path(arguments.work) / "timing")
-            check_slacks(findings, mode, corner, path, committed, timed, log)
+            check_slacks(findings, mode, corner, path, committed, timed, log, arguments.guard)
 
     kit = dict(item.split("=", 1) for item in arguments.kit_lib)
     shift = dict(item.split("=", 1) for item in arguments.shift_lib)
@@ -1003,7 +1003,7 @@ def pin_block(text, pin, edit, what):
     return text[:found.start()] + edit(found.group(0)) + text[found.end():]
 
 
-def damage(views, work, top, shift):
+def damage(views, work, top, shift, guard):
     """Copies of the views with known faults, the messages that must name them and the shift models to use."""
     work = Path(work)
     if work.exists():
@@ -1076,11 +1076,19 @@ def damage(views, work, top, shift):
     sdc += "set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {scan_out[*]}]\n"
     (work / f"{top}_shift_SS.sdc").write_text(sdc)
 
-    # A typical file that reads the north outputs 1 ps kinder than the
-    # committed constraints
+    # A typical file whose north output max delay is 1 ps short of its guard
     sdc = (work / f"{top}_func_TT.sdc").read_text()
-    sdc = replace_once(sdc, r"^set_output_delay 470 ", "set_output_delay 469 ", "north output delay shortened")
+    sdc = replace_once(sdc, r"^(set_output_delay )(\S+)(?= -clock \S+ \S+ -max\b)",
+                       lambda match: f"{match.group(1)}{float(match.group(2)) - 1:g}", "north output delay shortened")
     (work / f"{top}_func_TT.sdc").write_text(sdc)
+
+    # A fast shift file written without the guard
+    sdc = (work / f"{top}_shift_FF.sdc").read_text()
+    unguarded = {"max": -guard, "min": guard}
+    sdc = replace_once(sdc, r"^(set_(?:input|output)_delay )(\S+)(?=[^\n]* -(max|min)\b)",
+                       lambda match: f"{match.group(1)}{float(match.group(2)) + unguarded[match.group(3)]:g}",
+                       "guard left off", count=0)
+    (work / f"{top}_shift_FF.sdc").write_text(sdc)
 
     faults = ["LEF size", "LEF names layers above M7: M8", "LEF pins not on M5 alone: fetch_valid",
               "LEF pin fetch_hit is not on the north edge", "LEF lacks the ports rst_n",
@@ -1095,7 +1103,11 @@ def damage(views, work, top, shift):
               "func SS SDC sources /opt/signoff/sdc.tcl", "func SS SDC is not labelled as generated",
               "shift SS SDC calls commands it does not define: at_mean_arrival",
               "shift SS SDC does not hold scan_en at 1", "shift SS SDC has no input delay -max on rst_n",
-              "func TT SDC reads output setup slack 1.000 ps kinder than the committed constraints"]
+              "func TT SDC reads output setup slack 1.000 ps kinder than the committed constraints",
+              f"shift FF SDC reads input setup slack {guard:.3f} ps kinder",
+              f"shift FF SDC reads input hold slack {guard:.3f} ps kinder",
+              f"shift FF SDC reads output setup slack {guard:.3f} ps kinder",
+              f"shift FF SDC reads output hold slack {guard:.3f} ps kinder"]
     return work, faults, shifted
 
 
@@ -1115,6 +1127,8 @@ def main():
                         help="CORNER=PATH of the model written from the shift constraints per corner")
     parser.add_argument("--figures", required=True,
                         help="folder of the committed constraints' port slacks, TOP_MODE_CORNER.tsv")
+    parser.add_argument("--guard", type=float, required=True,
+                        help="ps by which every port delay is moved to the harsh side, max later and min earlier")
     parser.add_argument("--timer", required=True,
                         help="command that writes the port slacks of HANDOFF_SDC at HANDOFF_CORNER to HANDOFF_FIGURES")
     parser.add_argument("--damaged", action="store_true", help="check damaged copies and expect every fault named")
@@ -1122,11 +1136,13 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        if arguments.guard < 0:
+            raise ReadError(f"a guard of {arguments.guard:g} ps would make the constraints kinder")
         if not arguments.damaged:
             findings = check_views(arguments.views, arguments)
         else:
             shift = dict(item.split("=", 1) for item in arguments.shift_lib)
-            work, faults, shifted = damage(arguments.views, arguments.work, arguments.top, shift)
+            work, faults, shifted = damage(arguments.views, arguments.work, arguments.top, shift, arguments.guard)
             arguments.shift_lib = [f"{corner}={path}" for corner, path in shifted.items()]
             findings = check_views(work, arguments)
             missed = [fault for fault in faults if not any(fault in failure for failure in findings.failures)]

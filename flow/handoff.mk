@@ -17,6 +17,13 @@ HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v \
                          $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
                    $(HANDOFF)/derive_stack.py
 
+# Every max port delay of the stand-alone constraints is written this much
+# longer and every min delay this much shorter, in ps. Another timer takes
+# another reference register near the mean and credits the shared clock
+# path otherwise, and read the unguarded files up to 1.5 ps kinder than
+# sign-off. The guard is derived in the integration notes.
+HANDOFF_GUARD    = 2
+
 HANDOFF_SHIFT    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib)
 
 # Port slacks of the committed constraints, one corner a session, which
@@ -33,7 +40,7 @@ HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(L)/final
                      --lef $(CELL_LEFS) $(MACRO_LEFS) --sdc $(FUNC_SDC) \
                      --kit-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
                      --shift-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/$(TOP)_shift.lib) \
-                     --figures $(HANDOFF_WORK)/figures --timer '$(HANDOFF_TIMER)'
+                     --figures $(HANDOFF_WORK)/figures --guard $(HANDOFF_GUARD) --timer '$(HANDOFF_TIMER)'
 
 HANDOFF_CHECKED  = $(HANDOFF_VIEWS) $(HANDOFF_SHIFT) $(HANDOFF_FIGURES) flow/handoff_slack.tcl flow/handoff_ports.tcl
 
@@ -113,7 +120,7 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.
 define handoff_sdc
 	@mkdir -p $(HANDOFF_WORK)/figures $(LOG_DIR) $(HANDOFF_REPORTS) $(HANDOFF)
 	@rm -f $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc
-	$(call run_stage,handoff_sdc_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	$(call run_stage,handoff_sdc_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_GUARD=$(HANDOFF_GUARD) \
 	    HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_OUT=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/figures/$(TOP)_$(1)_$(2).tsv \
@@ -122,7 +129,7 @@ define handoff_sdc
 	mv $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc $(HANDOFF)/$(TOP)_$(1)_$(2).sdc
 endef
 
-HANDOFF_SDC_INPUTS = $(L)/final.odb flow/handoff_sdc.tcl flow/handoff_ports.tcl
+HANDOFF_SDC_INPUTS = $(L)/final.odb flow/handoff_sdc.tcl flow/handoff_ports.tcl flow/handoff.mk
 
 $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_func_%.tsv: constraints/func.sdc \
         $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC_INPUTS)
@@ -133,21 +140,22 @@ $(HANDOFF)/$(TOP)_shift_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_shift_%.tsv: constr
 	$(call handoff_sdc,shift,$*)
 
 # Passes only when the generator's own comparison stops a copy of it that
-# writes the north input delay 1 ps too long
+# writes the north input max delay 1 ps short of its guard
 HANDOFF_SDC_BAD = $(HANDOFF_WORK)/sdc_damaged
+HANDOFF_SDC_FAULT = regsub "set_input_delay [trim_number [expr {470 + $$guard}]] " $$text \
+                    "set_input_delay [trim_number [expr {469 + $$guard}]] " text
 
 handoff-sdc-damaged: $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF_SDC_INPUTS)
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
 	cp flow/handoff_ports.tcl $(HANDOFF_SDC_BAD)/
-	sed 's/^set file \[open $$out w\]$$/regsub {set_input_delay 470 } $$text {set_input_delay 471 } text\n&/' \
-	    flow/handoff_sdc.tcl > $(HANDOFF_SDC_BAD)/handoff_sdc.tcl
-	@grep -q 'set_input_delay 471' $(HANDOFF_SDC_BAD)/handoff_sdc.tcl || { echo "damage not planted"; exit 1; }
-	@if env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_CONSTRAINTS=constraints/func.sdc \
+	sed 's/^set file \[open $$out w\]$$/$(HANDOFF_SDC_FAULT)\n&/' flow/handoff_sdc.tcl > $(HANDOFF_SDC_BAD)/handoff_sdc.tcl
+	@grep -q 'expr {469 + $$guard}' $(HANDOFF_SDC_BAD)/handoff_sdc.tcl || { echo "damage not planted"; exit 1; }
+	@if env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_GUARD=$(HANDOFF_GUARD) HANDOFF_CONSTRAINTS=constraints/func.sdc \
 	    HANDOFF_LIBS="$(HANDOFF_LIBS_SS)" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef HANDOFF_WORK=$(HANDOFF_SDC_BAD) \
 	    HANDOFF_OUT=$(HANDOFF_SDC_BAD)/$(TOP)_func_SS.sdc HANDOFF_FIGURES=$(HANDOFF_SDC_BAD)/figures.tsv \
 	    HANDOFF_REPORT=$(HANDOFF_SDC_BAD)/report.rpt $(PNR_RUN) $(HANDOFF_SDC_BAD)/handoff_sdc.tcl \
 	    > $(HANDOFF_SDC_BAD)/run.log 2>&1; then \
 	    echo "the constraint generator passed a copy that writes a wrong input delay"; exit 1; fi
-	@grep -m 1 'changes a port slack' $(HANDOFF_SDC_BAD)/run.log || \
+	@grep -m 1 'reads a port slack .* off that of' $(HANDOFF_SDC_BAD)/run.log || \
 	    { tail -20 $(HANDOFF_SDC_BAD)/run.log; echo "the copy failed for another reason"; exit 1; }
 	@echo "the constraint generator stopped the damaged copy, as it must"

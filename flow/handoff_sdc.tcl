@@ -9,6 +9,10 @@ set corner $::env(HANDOFF_CORNER)
 set constraints $::env(HANDOFF_CONSTRAINTS)
 set database $::env(LAYOUT_DIR)/final.odb
 set out $::env(HANDOFF_OUT)
+set guard $::env(HANDOFF_GUARD)
+if {![string is double -strict $guard] || $guard < 0} {
+    error "the port delay guard '$guard' is not a time of 0 or more"
+}
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -82,6 +86,26 @@ proc trim_number {word} {
     return $word
 }
 
+# A max delay moves later and a min delay earlier by the guard. A delay
+# without -max or -min is written as one of each.
+proc guarded {line} {
+    global guard
+    set words [split $line]
+    set both [expr {"-max" ni $words && "-min" ni $words}]
+    set moved {}
+    foreach {flag sign} {-max 1 -min -1} {
+        if {$flag in $words || $both} {
+            set delay [trim_number [format %.4f [expr {[lindex $words 1] + $sign * $guard}]]]
+            set changed [lreplace $words 1 1 $delay]
+            if {$both} {
+                set changed [linsert $changed 2 $flag]
+            }
+            lappend moved [join $changed]
+        }
+    }
+    return $moved
+}
+
 proc port_list {ports} {
     global bus_width
     set bits [dict create]
@@ -127,6 +151,9 @@ foreach line [split [read $file] \n] {
     set variants [list $line]
     if {$command eq "set_timing_derate" && ![regexp -- {-cell_delay|-net_delay|-cell_check} $line]} {
         set variants [list "$line -cell_delay" "$line -net_delay"]
+    }
+    if {$command in {set_input_delay set_output_delay}} {
+        set variants [guarded $line]
     }
     foreach variant $variants {
         dict lappend groups $command $variant $ports
@@ -245,6 +272,11 @@ append text "# with this corner loaded alone, as sign-off does. The arrivals fro
 append text "# clock port at $corner, midway between early and late:\n#\n"
 append text [format "#   %-10s %15s %14s\n" clock "mean arrival" "reference pin"]
 append text "[join $arrival_table \n]\n#\n[join $reference_pins \n]\n\n"
+set guard_time "[trim_number $guard] $time_unit"
+append text "# Every max port delay is $guard_time longer and every min port delay $guard_time\n"
+append text "# shorter than in the committed constraints. The guard covers a timer\n"
+append text "# that takes another register near the mean as the reference, so that\n"
+append text "# no port slack here reads kinder than sign-off's.\n\n"
 append text "current_design $design\n"
 
 dict for {title commands} $sections {
@@ -282,7 +314,8 @@ puts "wrote $out"
 # ------------------------------------------------------------------
 
 # The committed figures are kept for the hand-off check, which holds the
-# file to them as the check's own timer reads it.
+# file to them less the guard as the check's own timer reads it. Here
+# every port must read exactly the guard below them.
 add_scene handoff
 read_sdc -mode handoff $out
 
@@ -302,7 +335,7 @@ if {[llength $unmatched]} {
 }
 
 set report [open $::env(HANDOFF_REPORT) w]
-set heading [format "%-6s %-6s %-8s %10s %12s %14s" corner check ports committed stand-alone "largest change"]
+set heading [format "%-6s %-6s %-8s %10s %12s %8s %12s" corner check ports committed stand-alone guard "largest miss"]
 puts $report $heading
 puts $heading
 set largest 0.0
@@ -320,9 +353,12 @@ foreach check {setup hold} {
         }
         set before [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
         set after [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 1}]]
-        set change [tcl::mathfunc::max {*}[lmap pair $pairs {expr {abs([lindex $pair 1] - [lindex $pair 0])}}]]
-        set largest [expr {max($largest, $change)}]
-        set line [format "%-6s %-6s %-8s %10.3f %12.3f %14.3f" $corner $check ${direction}s $before $after $change]
+        set miss [tcl::mathfunc::max {*}[lmap pair $pairs {
+            expr {abs([lindex $pair 1] - [lindex $pair 0] + $guard)}
+        }]]
+        set largest [expr {max($largest, $miss)}]
+        set line [format "%-6s %-6s %-8s %10.3f %12.3f %8.3f %12.3f" $corner $check ${direction}s $before $after \
+                      $guard $miss]
         puts $report $line
         puts $line
     }
@@ -330,5 +366,5 @@ foreach check {setup hold} {
 close $report
 
 if {$largest > 0.001} {
-    error "$out changes a port slack by [format %.3f $largest] $time_unit against $constraints"
+    error "$out reads a port slack [format %.3f $largest] $time_unit off that of $constraints less the guard"
 }
