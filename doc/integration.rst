@@ -87,9 +87,10 @@ database, and need no other file. Each holds the clock and its
 uncertainties, the case analysis on ``scan_en``, the derates, the driving
 cell and load, and the port delays. The port delays count from the clock
 arrival at a reference pin, the register clock pin of the built tree nearest
-the mean register arrival at the file's corner. The header names that pin,
-gives the mean arrival and the pin's arrival at that corner, and names the
-database with its checksum. Each file must be used at its own corner only.
+the mean register arrival at the file's corner, and carry a guard of 2 ps.
+The header names that pin, gives the mean arrival and the pin's arrival at
+that corner, states the guard, and names the database with its checksum.
+Each file must be used at its own corner only.
 
 The files are per corner because the sign-off command loads one corner a
 session and takes the register nearest the mean at that corner, which is a
@@ -99,19 +100,52 @@ than the committed constraints at SS, and up to 4.8 ps at FF, in
 one-corner sessions of the layout tool (*Run record: hand-off constraints
 per corner*). Each file is written in a session with only its corner
 loaded, from the reference pin that the committed constraints take there.
-The session reads the file back and fails when any port slack differs from
-that of the committed constraints by more than 0.001 ps, and it keeps the
-committed constraints' port slacks for the hand-off check.
 
-The sign-off command extracts the layout itself, and from its own parasitics
-it may take another register near the mean. On the layout of release 1.0,
-the open-source timer with sign-off's parasitics read the per-corner files
-within 1.5 ps of sign-off's port slacks, kinder by at most 0.45 ps on output
-setup (TT) and 1.49 ps on input hold (SS). The shift files were not timed
-that way. In shift mode the test enable of every clock gate is held at 1,
-and a timer that passes no clock edge through such a gate times no port in
-a shift file whose reference pin lies behind a gate, as those of TT and FF
-do on release 1.0.
+The sign-off command extracts the layout itself and times it in the
+open-source timer, which may take another register near the mean. Without
+a guard, that timer with sign-off's parasitics read the files kinder than
+sign-off's own figures for the committed constraints by up to 1.49 ps on
+the layout of release 1.0 (input hold, SS) and 0.90 ps on that of release
+1.1 (output hold, SS). On release 1.1 the difference was the same at every
+port of a corner and check. It is the clock arrival of one reference
+register less that of the other, late for setup and early for hold,
+because that timer gives a port delay no credit for a shared clock path.
+The early and late arrivals do not move together: at TT the file's
+register arrived 0.49 ps later than sign-off's at the late edge and
+0.69 ps earlier at the early edge.
+
+Every max port delay is therefore written 2 ps longer and every min port
+delay 2 ps shorter than the committed constraints give (``HANDOFF_GUARD``
+in ``flow/handoff.mk``). The guard is 0.5 ps above the largest difference
+seen, and it takes 2 ps from every port slack that the top sees. The
+guard rests on these two layouts, not on a bound, so the comparison is
+made again for each release. The largest amounts by which the files read
+kinder than sign-off on the release 1.1 layout, in both modes, are listed
+below in ps (*Run record: hand-off constraint guard*). A negative amount
+is harsher than sign-off.
+
+.. table:: Hand-off files against sign-off's figures, open-source timer
+
+   ======  ============  =============  ============  =============
+   Corner  Input setup   Input hold     Output setup  Output hold
+   ======  ============  =============  ============  =============
+   SS      0.55, -1.45   -0.90, -2.90   -0.55, -2.55  0.90, -1.10
+   TT      -0.49, -2.49  -0.69, -2.69   0.49, -1.51   0.69, -1.31
+   FF      0.44, -1.56   0.08, -1.92    -0.44, -2.44  -0.08, -2.08
+   ======  ============  =============  ============  =============
+
+Each entry gives the amount without the guard and then with it.
+
+The session that writes a file reads it back and fails unless every port
+slack, for setup and hold, equals that of the committed constraints less
+the guard within 0.001 ps. It keeps the committed constraints' port slacks
+for the hand-off check, which times each file in the layout tool at its
+corner and fails when any port reads more than 0.001 ps kinder than those
+slacks less the guard. On release 1.1 the worst port slack that the files
+leave in the layout tool is 10.1 ps, input hold at FF. In shift mode the
+test enable of every clock gate is held at 1, and the reference pins of the
+shift files lie behind such a gate. Both timers time every port of them on
+release 1.1.
 
 2.3 Other views and the check
 -----------------------------
