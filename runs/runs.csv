@@ -45,3 +45,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-handoff-views,2ee4596,handoff,,,,,,,,stand-alone SDC per mode equal to the committed port slacks at SS TT FF; two-mode Liberty per corner; hand-off check 518 items; 21 planted faults named; damaged generator stopped at 1.000 ps
 2026-12-21-handoff-corners,051052d,handoff,,,,,,,,stand-alone SDC per mode and corner equal to the committed port slacks one corner a session (single files of 50ae3dd up to 7.76 ps kinder on output setup at SS); hand-off check 644 items; 22 planted faults named
 2026-12-21-clock-verdict,c3d8d9c,cts,138.6,0,6.2,,,,,current RTL: macros -7.5 to -0.7 ps at fast against a limit of 44.2 from the hold at their inputs; 1.0 clock tree judged again passes (1.9 ps late and 44.5 allowed); damaged copy fails
+2026-12-21-handoff-guard,d4ebf8c,handoff,,,,,,,,port delays guarded by 2 ps; against sign-off in its own timer on release 1.1 the files read kinder by at most 0.90 ps before (output hold SS) and -1.10 ps after; hand-off check 644 items; 26 planted faults named (a file without the guard at every check kind)
