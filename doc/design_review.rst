@@ -305,7 +305,9 @@ findings are listed below.
      - medium
      - One hand-off file per mode and corner, each written with only its
        corner loaded from the register that the committed constraints take
-       there (Integration Notes 2.2).
+       there, and every port delay moved 2 ps to the harsh side, since
+       another timer can take another register near the mean (Integration
+       Notes 2.2).
      - hand-off check, which times each file at its corner against the
        committed constraints, and its damaged copies; *Run record: hand-off
        constraints per corner*

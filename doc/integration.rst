@@ -189,11 +189,13 @@ target on any of the following:
 * an SDC file, timed by the check in a session of the layout tool with only
   its corner loaded, times other ports than the committed constraints, or
   reads any port's setup or hold slack more than 0.001 ps kinder than the
-  committed constraints did at that corner when the file was written.
+  committed constraints, less the 2 ps guard of section 2.2, did at that
+  corner when the file was written.
 
 ``make handoff-check-damaged`` runs the check on damaged copies of the views
-with 22 planted faults and passes only when every fault is named. One of
-them is a typical-corner func file whose north output delay is 1 ps short.
+with 26 planted faults and passes only when every fault is named. Among them
+are a typical-corner func file whose north output delay is 1 ps short and a
+fast-corner shift file written without the guard.
 
 2.4 Derived stack
 -----------------
