@@ -98,6 +98,7 @@ foreach entry $patch_cells {
 
 set new_flops {}
 set scan_neighbours {}
+set isolating {}
 foreach entry $patch_flops {
     lassign $entry name master data output sibling_name
     set sibling [find_object Inst $sibling_name]
@@ -117,6 +118,41 @@ foreach entry $patch_rewires {
     $iterm disconnect
     $iterm connect [patch_net $net]
 }
+
+# A released register that the patch reads keeps the load it was timed
+# with: the patch's pins on its output move behind a buffer of their own
+set isolated 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match $scan_match [[$driver getMaster] getName]]} {
+            continue
+        }
+        set buffer_name eco_isolate_[$net getName]
+        set buffer [$block findInst $buffer_name]
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block [$db findMaster $isolate_buffer] $buffer_name]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect [odb::dbNet_create $block ${buffer_name}_y]
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            lappend isolating $buffer
+            incr isolated
+        }
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+    }
+}
+set added [concat $added $isolating]
 
 # Old logic left without loads
 set swept {}

@@ -9,3 +9,6 @@ set filler_cells        {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_
 
 set eco_setup_margin    5.0
 set eco_hold_margin     2.0
+
+# Buffer between a released register and the ECO patch cells that read it
+set isolate_buffer      BUFx2_ASAP7_75t_L
