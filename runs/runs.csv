@@ -47,3 +47,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-clock-verdict,c3d8d9c,cts,138.6,0,6.2,,,,,current RTL: macros -7.5 to -0.7 ps at fast against a limit of 44.2 from the hold at their inputs; 1.0 clock tree judged again passes (1.9 ps late and 44.5 allowed); damaged copy fails
 2026-12-21-conditional-enable-bench,a3754e6,bench,,,,,,,,RTL 5d776b3 with the conditional-branch enable: sign-off bench 11 of 11; lines 347 of 347 and branches 188 of 188; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21; new survivor 26 caught by a full-restore stack case); enable_edge fails 6 of 8 trials as the lookup one cycle after the packet uses the new enable (BTB enable of af43d81 alike)
 2026-12-21-handoff-guard,d4ebf8c,handoff,,,,,,,,port delays guarded by 2 ps; against sign-off in its own timer on release 1.1 the files read kinder by at most 0.90 ps before (output hold SS) and -1.10 ps after; hand-off check 644 items; 26 planted faults named (a file without the guard at every check kind)
+2026-12-21-eco-release-1.1,82d24f0,eco,132.6,0,9.3,0,0,3808,20821,release 1.0 rebuilt byte-identical from af43d81; patch from the resynthesised netlist: 2 changed registers and 1 new; 33 patch cells and 544 spares added; 18 removed; none moved or resized; 257 nets routed again
+2026-12-21-eco-release-1.1,82d24f0,signoff,144.2,0,8.9,,0,,,whole run SIGNOFF PASS 29 with [frozen] placement pins pin_order outline clock_tree against release 1.0; ir VDD 2.30% VSS 2.45%; power 46.09 mW; own skew 70.0 ps; recorded in runs/signoff.csv
