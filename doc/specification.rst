@@ -352,7 +352,10 @@ record: hold buffers and scan chain order*). The macros are not part of the
 chains. Each clock gate has its test pin tied
 to ``scan_en``, so all gated clocks run during shift. In ``shift`` mode each
 port has 4.0 ns of input and output delay against ``scan_clk``. As built, the
-6,187 scan flops stand in chains of 386 and 387 flops.
+6,188 scan flops of release 1.1 stand in chains of 386 and 387 flops. The
+register that release 1.1 added joined chain 11 at the nearest hop, because
+that chain was one of the four with 386 flops. The 64 spare flops of section
+17.1 stand off the chains.
 
 9 Ports
 =======
@@ -742,7 +745,10 @@ edge.
 
 The routed layout of 2ee4596 meets setup with 144.2 ps of slack at SS and
 hold with 8.9 ps at FF in sign-off's timing with extracted parasitics
-(*Run record: sign-off with the frozen outline*). The flow's own figures
+(*Run record: sign-off with the frozen outline*). The ECO layout of release
+1.1 gives the same two figures on the same paths (*Run record: release 1.1
+ECO*), and the paths through its patch have 157.8 ps of setup and 15.3 ps
+of hold slack in the flow's timing. The flow's own figures
 for the same layout are 132.4 ps and 9.3 ps, and the worst setup path runs
 from the in-flight count to the next block ID, not through the taken-branch
 loop. Paths that touch the macros are estimates, because their timing view
@@ -787,6 +793,11 @@ hold buffers among them                 953
 tap cells                               2,814
 fill and decap cells                    53,447
 ======================================  ========
+
+Release 1.1 resynthesises to 16,886 cells with 6,188 registers (RTL of
+5d776b3). Its ECO layout keeps the 20,272 released cells less the 18 that
+the patch removed, adds 33 patch cells and 544 spare cells, and holds 20,821
+placed cells in sign-off's count.
 
 The requirements estimate about 50,000 placed instances. The design reaches
 16,982 synthesized cells with ``RAS_DEPTH`` at the top of its range, and the
@@ -965,6 +976,46 @@ hand-off check         the hand-off views against the layout, the           pass
 The sign-off command judges ``btb`` in both modes against the targets given
 here, and ``make signoff`` runs it on the routed block together with the
 checks of section 16.3. What is signed off and what is open is kept in the
-README. RTL freeze is declared at commit 74c5359, after which an RTL change needs
-a reason from a report, a review or a failing test. The results of each run are recorded
-in runs/.
+README. RTL freeze is declared at commit 74c5359, after which an RTL change
+needs a reason from a report, a review or a failing test. The only such
+change is the conditional-branch enable of release 1.1 (commit 5d776b3). The
+results of each run are recorded in runs/.
+
+17.1 Release 1.1 ECO
+--------------------
+
+Release 1.1 is made as a functional ECO on the layout of release 1.0, which
+``make release-1.0`` rebuilds from commit af43d81 and holds to the released
+DEF byte for byte. The ECO keeps every released cell in its place, the pins,
+their order, the outline and the clock tree. Its stages are listed below.
+
+=================  ============================================================
+Stage              Work
+=================  ============================================================
+derivation         The changed RTL is synthesised as before. Both netlists are
+                   simulated on random patterns, registers, macro outputs and
+                   ports being matched by name. An endpoint whose values differ,
+                   or whose logic reads a new register, has changed. Its logic
+                   is copied from the new netlist, reusing every old net with
+                   the same values and leaves. Old cells left without a load
+                   are removed.
+patch              The patch cells and the new register are added with every
+                   released cell locked. The register takes the clock leaf
+                   net and scan enable of a neighbouring register and joins
+                   the nearest hop of a chain with the fewest flops. A
+                   released register that the patch reads drives the patch
+                   through a buffer of its own, so its released paths keep
+                   their load.
+spares             32 groups of 17 spare cells are placed near the logic with
+                   the released cells locked (*Jarnsaxa BTB: Integration
+                   Notes*, section 8).
+route              Only the nets without wires are routed. The stage stops if
+                   a path through the patch misses the repair margins of 5 ps
+                   (setup) and 2 ps (hold); otherwise no repair is run. Fill
+                   is placed again.
+=================  ============================================================
+
+The patched netlist is proved equal to the RTL (``make eco-equiv``), and
+sign-off's ``frozen`` check compares the layout with the released DEF. The
+new register, the spare flops and the 18 removed cells are the only
+exceptions. The figures are given in *Run record: release 1.1 ECO*.
