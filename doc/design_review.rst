@@ -361,7 +361,8 @@ which fails (row 32). The findings are listed below.
      - ``+test=directed`` (conditional before a jump, before a call whose
        callee returns past a conditional, conditionals in both slots),
        ``+test=conditional`` (each prediction transferred four edges after
-       its lookup starts). Timing of the changed loop is not yet run.
+       its lookup starts); in the ECO layout the paths through the patch
+       have 157.8 ps of setup slack at SS (*Run record: release 1.1 ECO*).
    * - 32
      - The enables apply to lookups that start two or more cycles after
        the packet reaches the head (Interface 6.4). A packet accepted at
@@ -396,3 +397,52 @@ which fails (row 32). The findings are listed below.
        so the top is read from every entry position.
      - ``+test=stack`` (case ``full_restore_every_entry``), sign-off
        mutants ``--seed 2`` at a3754e6 (mutant 26 caught)
+
+The ECO that put the change into the layout of release 1.0 was reviewed on
+its own runs (*Run record: release 1.1 ECO*). The findings are listed below.
+
+.. list-table:: Findings on the release 1.1 ECO
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 35
+     - Random values on the two netlists never showed the changed slot
+       registers, because a suppressed slot needs a hit, a taken counter
+       and the enable at 0 together. A patch derived from values alone
+       would have left them unchanged.
+     - high
+     - An endpoint whose logic reads a new register is taken as changed,
+       and nets are reused only where their leaves match as well.
+     - derivation report (2 endpoints seen by their leaves);
+       ``make eco-equiv``, sign-off ``equiv`` and ``rtl``
+   * - 36
+     - The first patch removed an old cell whose output the patch itself
+       read, leaving the net undriven.
+     - high
+     - Old cells that feed the patch are kept.
+     - the equivalence run stopped on the undriven net; it passed after
+       the fix
+   * - 37
+     - Patch gates on the output of ``lookup.f1_address[3]`` raised its
+       clock-to-output by 19.5 ps, and the worst setup path of the block
+       fell to +136.9 ps.
+     - medium
+     - Each released register that the patch reads drives the patch
+       through a buffer of its own (seven ``BUFx2``).
+     - sign-off setup +144.2 ps, the release 1.0 figure and path
+   * - 38
+     - The spare flops were counted as unchained scan flops by the chain
+       trace and the scan shift check, as clock sinks without a clock by
+       the skew check, and as added sinks by ``frozen``.
+     - low
+     - The own checks leave out flops named ``spare_*`` (the skew check
+       only those without a clock arrival) and say how many, and
+       ``frozen`` excepts them by one pattern that ``make eco-except``
+       holds to the spare report.
+     - ``make scan-shift``, ``make clock-skew``, ``make eco-except`` and
+       ``eco-except-damaged``
