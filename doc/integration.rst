@@ -22,8 +22,11 @@ BTB: Specification*.
 Release 1.1 adds one configuration field, the conditional-branch enable in
 ``update_target[3]`` of a configuration packet (*Jarnsaxa BTB: Interface*,
 section 6.4). Its reset value of 1 keeps the behaviour of release 1.0, so a
-core that never clears it sees no change. Firmware clears it to stop
-conditional branches from being predicted taken. The change was made as an
+core that sends no configuration packet sees no change. A configuration
+packet written for release 1.0 carries 0 in that bit and now also stops
+conditional branches from being predicted taken, so every packet must set
+``update_target[3]`` to 1 unless firmware means to clear the enable as its
+errata workaround. The change was made as an
 ECO on the layout of release 1.0, so the outline, the pins and their order,
 the placement of every released cell and the clock tree are unchanged, and
 the views below replace those of release 1.0 one for one.
