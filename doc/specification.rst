@@ -287,8 +287,10 @@ Configuration packets travel in the same queue and take effect in queue
 order. They set the BTB enable, the stack enable and the conditional-branch
 enable, and can start an invalidation walk, which writes a zero tag row into
 all 256 sets of both banks in free bank cycles. The walk also runs after each
-reset, and lookups miss while it runs. The conditional-branch enable (added
-in release 1.1) is applied in F1 beside the BTB enable: a conditional slot
+reset, and lookups miss while it runs. The three enables are single flops
+with a load enable and no clock gate, since clock gates serve only the wide
+registers of the ports, queues and stacks. The conditional-branch enable
+(added in release 1.1) is applied in F1 beside the BTB enable: a conditional slot
 that it suppresses is not taken at F2, so the next-fetch select and the
 stacks see a block without that branch.
 
