@@ -44,14 +44,7 @@ write_routed_netlists $build/8_route
 # Timing on extracted wires
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/8_route.spef
-read_spef $build/8_route.spef
-report_timing_summary $reports/8_route_timing.rpt
-set report [open $reports/8_route_clock_tree.rpt w]
-report_clock_tree $report $skew_limit $port_register_gap
-close $report
-report_design_area > $reports/8_route_area.rpt
+report_extracted $build/8_route.spef $reports/8_route
 set report [open $reports/8_route_summary.rpt w]
 puts $report "antenna violations  $antennas"
 close $report

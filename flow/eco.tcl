@@ -76,14 +76,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_routed_netlists $build/final
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_timing_summary $reports/9_eco_timing.rpt
-set report [open $reports/9_eco_clock_tree.rpt w]
-report_clock_tree $report $skew_limit $port_register_gap
-close $report
-report_design_area > $reports/9_eco_area.rpt
+report_extracted $build/final.spef $reports/9_eco
 report_macro_hold $reports/9_eco_macro_hold.rpt $before_hold
 set report [open $reports/9_eco_summary.rpt w]
 puts $report "cells changed       [dict size $moved]"

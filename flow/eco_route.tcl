@@ -119,15 +119,8 @@ write_db $eco/final.odb
 write_def $eco/final.def
 write_routed_netlists $eco/final
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco/final.spef
-read_spef $eco/final.spef
-report_timing_summary $reports/13_final_timing.rpt
+report_extracted $eco/final.spef $reports/13_final
 report_patch_paths $reports/13_final_patch_timing.rpt
-set report [open $reports/13_final_clock_tree.rpt w]
-report_clock_tree $report $skew_limit $port_register_gap
-close $report
-report_design_area > $reports/13_final_area.rpt
 
 set report [open $reports/13_route_summary.rpt w]
 puts $report "nets routed         $unrouted"

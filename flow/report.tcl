@@ -307,3 +307,16 @@ proc write_routed_netlists {stem} {
     write_verilog -remove_cells $physical $stem.v
     write_verilog -include_pwr_gnd -remove_cells $physical ${stem}_power.v
 }
+
+# Parasitics extracted from the routed wires, then the timing, clock tree
+# and area reports that every routed stage writes
+proc report_extracted {spef prefix} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    report_timing_summary ${prefix}_timing.rpt
+    set report [open ${prefix}_clock_tree.rpt w]
+    report_clock_tree $report $::skew_limit $::port_register_gap
+    close $report
+    report_design_area > ${prefix}_area.rpt
+}
