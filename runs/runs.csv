@@ -49,3 +49,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-handoff-guard,d4ebf8c,handoff,,,,,,,,port delays guarded by 2 ps; against sign-off in its own timer on release 1.1 the files read kinder by at most 0.90 ps before (output hold SS) and -1.10 ps after; hand-off check 644 items; 26 planted faults named (a file without the guard at every check kind)
 2026-12-21-eco-release-1.1,82d24f0,eco,132.6,0,9.3,0,0,3808,20821,release 1.0 rebuilt byte-identical from af43d81; patch from the resynthesised netlist: 2 changed registers and 1 new; 33 patch cells and 544 spares added; 18 removed; none moved or resized; 257 nets routed again
 2026-12-21-eco-release-1.1,82d24f0,signoff,144.2,0,8.9,,0,,,whole run SIGNOFF PASS 29 with [frozen] placement pins pin_order outline clock_tree against release 1.0; ir VDD 2.30% VSS 2.45%; power 46.09 mW; own skew 70.0 ps; recorded in runs/signoff.csv
+2026-12-21-release-1.1,405ff69,signoff,144.2,0,8.9,,0,,,clean checkout of 405ff69 with an empty HOME: release 1.0 rebuilt byte-identical; make signoff SIGNOFF PASS 30 with lock frozen and record; make handoff 644 items; --release SIGNOFF PASS; ECO final DEF byte-identical to 82d24f0
