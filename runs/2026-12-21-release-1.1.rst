@@ -91,9 +91,9 @@ patched netlist 10.
 ===================================
 
 After the release run, the DRC deck was run on the same layout (built in the
-working folder, final DEF sha256 3931acbb...) with two more draws of windows,
-``--only drc --seed 1`` and ``--seed 2``, each on 56 of the 279 windows.
-Both passed (3 of 3 items each), so three draws of 56 windows each came out clean on this layout. The second mutant draw was run on the
-RTL of release 1.1 before the layout (*Run record: conditional-branch
-enable in the testbench*); the first draw with ``--seed 1`` was not run on
-it.
+working folder, final DEF sha256 3931acbb...) with two more draws of
+windows, ``--only drc --seed 1`` and ``--seed 2``, each on 56 of the 279
+windows. Both passed (3 of 3 items each), so three draws of 56 windows each
+came out clean on this layout. The second mutant draw was run on the RTL of
+release 1.1 before the layout (*Run record: conditional-branch enable in the
+testbench*); the first draw with ``--seed 1`` was not run on it.
