@@ -5,8 +5,9 @@
 #
 # Usage: tb/bound_checks_damaged.sh [--simulator]
 # Passes only when each damaged copy of the RTL below fails its bench run
-# with the message of the bound check that it is meant to trip. Verilator
-# builds each copy, or with --simulator the command in SIM_RUN runs it.
+# with the message of the check that it is meant to trip, which is a bound
+# check except where noted. Verilator builds each copy, or with --simulator
+# the command in SIM_RUN runs it.
 # Outputs go to build/tb_damaged/, or to DAMAGED_OUT when it is set.
 
 set -euo pipefail
@@ -82,6 +83,15 @@ damaged_run restore_full "+test=ids" \
   rtl/btb_inflight.sv \
   "assign restore_full   = ~named_in_flight | (distance == '0);" \
   "assign restore_full   = ~named_in_flight;"
+
+# A retire accepted at the edge of a redirect that keeps the youngest of
+# 32 blocks no longer counts as freeing an ID, so the redirect's lookup
+# starts a cycle late. The bench's own latency check trips here.
+damaged_run redirect_room "+test=ids" \
+  "redirect of the youngest with a retire at its edge: first prediction after 5 cycles, expected 4" \
+  rtl/btb_inflight.sv \
+  "assign redirect_room = ~(in_flight[ID_WIDTH] & ~retire_valid & redirect_keep & (redirect_id == youngest));" \
+  "assign redirect_room = ~(in_flight[ID_WIDTH] & 1'b1 & redirect_keep & (redirect_id == youngest));"
 
 # The gate of retire stack entry 5 takes the inverted clock at its cell, so
 # that entry loads at the falling edge. Without delays the value loaded is

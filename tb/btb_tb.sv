@@ -1693,6 +1693,8 @@ module btb_tb;
 
   task automatic test_ids();
     longint count_before;
+    longint accepted;
+    longint latency;
     block_t named;
 
     fetch_budget = -1;
@@ -1726,6 +1728,29 @@ module btb_tb;
     wait_cycles(30);
     if (consumed != count_before + 1)
       fail("more than 32 blocks in flight");
+
+    // The same redirect with a retire at its edge: the retire is applied
+    // first and frees an ID, so the lookup starts at once.
+    named = flight[ID_COUNT - 1];
+    retire_request = flight[0];
+    retire_pending = 1'b1;
+    retire_same_edge = 1'b1;
+    count_before = consumed;
+    send_redirect(named.id, SEQUENTIAL_BASE + 46'h1800, named.action, named.value, 1'b1);
+    accepted = edge_count;
+    if (!take_retire || retire_pending || flight.size() != ID_COUNT - 1)
+      fail($sformatf("retire not accepted with the redirect of the youngest: %0d in flight", flight.size()));
+    while (consumed == count_before && edge_count < accepted + 20)
+      cycle();
+    latency = last_consume_edge - accepted;
+    $display("ids: redirect of youngest block %0d, 32 in flight, retire of block %0d at edge %0d: ID %0d after %0d cycles",
+             named.id, retire_request.id, accepted, last_consumed.id, latency);
+    if (consumed != count_before + 1 || latency != 4)
+      fail($sformatf("redirect of the youngest with a retire at its edge: first prediction after %0d cycles, expected 4",
+                     latency));
+    wait_cycles(30);
+    if (consumed != count_before + 1)
+      fail("more than 32 blocks in flight after a redirect with a retire at its edge");
 
     // redirect of the oldest: full restore, every younger ID freed
     named = flight[0];
