@@ -446,3 +446,29 @@ its own runs (*Run record: release 1.1 ECO*). The findings are listed below.
        holds to the spare report.
      - ``make scan-shift``, ``make clock-skew``, ``make eco-except`` and
        ``eco-except-damaged``
+
+The draw of mutants with ``--seed 1`` on the RTL of 5d776b3 was worked
+through against the block's ID rules (*Run record: survivor of the first
+mutant draw*). The finding is listed below.
+
+.. list-table:: Findings on the first mutant draw of release 1.1
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 39
+     - With 32 blocks in flight, a redirect that keeps the youngest block
+       and a retire accepted at the same edge must start the redirect's
+       lookup at once, because the retire is applied first and frees an ID.
+       No run made that case, so a mutant that refuses the lookup there and
+       delays the first prediction to edge *t* + 5 survived.
+     - low
+     - None in the design. The ``ids`` run makes the case and requires the
+       first prediction at edge *t* + 4, and a damaged RTL copy with the
+       mutant stands in ``make bench-bound-checks-damaged``.
+     - ``+test=ids``, sign-off mutants ``--seed 1`` at 0a8b8e9 (mutant 1
+       caught)

@@ -848,8 +848,10 @@ Run                Covers
                    lookup before the first redirect
 ``reset_queue``    one-cycle resets while the update queue is full
 ``ids``            retires held off (exactly 32 blocks), redirects of the
-                   youngest and the oldest block, exceptions with keep 0,
-                   mispredicts with keep 1, and a redirect into a full queue
+                   youngest block with and without a retire at the same edge
+                   (with one, the first prediction 4 cycles later) and of the
+                   oldest block, exceptions with keep 0, mispredicts with
+                   keep 1, and a redirect into a full queue
 ``epoch``          redirect latency with keep 1 and 0, a redirect while fetch
                    is stalled, and stalls around taken branches
 ``update``         a burst faster than the engine, an update in every cycle
@@ -933,6 +935,18 @@ and predicts a return after each, and it catches the mutant. With it, the
 second draw caught 28 of 30 mutants of the whole design (one proved
 equivalent) and 20 of 20 of the control logic at a3754e6, and the two
 survivors above remain.
+
+The draw with ``--seed 1`` on the RTL of 5d776b3 left one survivor, which
+holds the retire term of the redirect room at 1. A redirect that keeps the
+youngest of 32 blocks in flight then waits one cycle for its lookup even when
+a retire accepted at its edge frees an ID, which section 4.2 and *Jarnsaxa
+BTB: Interface*, section 3.2, count as free at once. The ``ids`` run now makes
+that case and requires the first prediction 4 cycles after the redirect, and
+``make bench-bound-checks-damaged`` holds a copy of the RTL with the mutant.
+At 0a8b8e9 the draw caught 30 of 30 mutants of the whole design (one proved
+equivalent) and 20 of 20 of the control logic, and the default and second
+draws gave the figures above (*Run record: survivor of the first mutant
+draw*).
 
 16.3 Own checks
 ---------------
