@@ -96,4 +96,7 @@ windows, ``--only drc --seed 1`` and ``--seed 2``, each on 56 of the 279
 windows. Both passed (3 of 3 items each), so three draws of 56 windows each
 came out clean on this layout. The second mutant draw was run on the RTL of
 release 1.1 before the layout (*Run record: conditional-branch enable in the
-testbench*); the first draw with ``--seed 1`` was not run on it.
+testbench*). The first draw, ``--seed 1``, was run after the release and
+left one survivor in the redirect room logic, which a case added to the
+bench's ``ids`` run now catches (*Run record: survivor of the first mutant
+draw*). That case is not in the release commit.
