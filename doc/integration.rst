@@ -389,6 +389,6 @@ real memories arrive:
 
 The open items of the release are listed in the README with their figures.
 The starting utilization is 44.2% against 48%, because the core cannot be
-lower than the upright tag macros, and the block holds 20,280 placed logic
-cells and 544 spare cells
+lower than the upright tag macros, and the block holds 20,287 placed cells
+(macros included) and 544 spare cells
 against the estimate of about 50,000 instances.

@@ -798,8 +798,8 @@ fill and decap cells                    53,447
 
 Release 1.1 resynthesises to 16,886 cells with 6,188 registers (RTL of
 5d776b3). Its ECO layout keeps the 20,272 released cells less the 18 that
-the patch removed, adds 33 patch cells and 544 spare cells, and holds 20,821
-placed cells in sign-off's count.
+the patch removed and adds 33 patch cells and 544 spare cells, 20,831 in
+all. Sign-off counts 20,821, because it leaves the ten macros out.
 
 The requirements estimate about 50,000 placed instances. The design reaches
 16,982 synthesized cells with ``RAS_DEPTH`` at the top of its range, and the
