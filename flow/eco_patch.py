@@ -223,21 +223,19 @@ def compile_function(text):
             value = f"({value} & {primary()})"
         return value
 
-    def xor():
+    def chain(operand, symbols, operator):
         nonlocal position
-        value = product()
-        while position < len(tokens) and tokens[position] == "^":
+        value = operand()
+        while position < len(tokens) and tokens[position] in symbols:
             position += 1
-            value = f"({value} ^ {product()})"
+            value = f"({value} {operator} {operand()})"
         return value
 
+    def xor():
+        return chain(product, ("^",), "^")
+
     def expression():
-        nonlocal position
-        value = xor()
-        while position < len(tokens) and tokens[position] in ("+", "|"):
-            position += 1
-            value = f"({value} | {xor()})"
-        return value
+        return chain(xor, ("+", "|"), "|")
 
     source = expression()
     return eval(f"lambda v, ZERO, ONE: {source}")
