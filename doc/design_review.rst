@@ -263,7 +263,7 @@ findings are listed below.
        The mutant stays listed.
      - ``make bench-bound-checks``, ``make bench-bound-checks-damaged``
    * - 24
-     - The hand-off constraints source the sign-off command's helper from a
+     - The hand-off constraints source the sign-off command's SDC procedures from a
        path on the build machine, which an integrator does not have.
      - medium
      - The hand-off SDC files are written from the final database with the

@@ -113,9 +113,9 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/%/$(TOP)_shift.
 # Stand-alone constraints of each mode and corner
 # ------------------------------------------------------------------
 
-# The committed constraints call the sign-off helper for the mean register
+# The committed constraints call the sign-off SDC procedures for the mean register
 # clock arrival. Each hand-off file is written from them as the timer holds
-# them with one corner loaded, with the helper's reference pin for that
+# them with one corner loaded, with the procedures' reference pin for that
 # corner, and timed against them.
 define handoff_sdc
 	@mkdir -p $(HANDOFF_WORK)/figures $(LOG_DIR) $(HANDOFF_REPORTS) $(HANDOFF)

@@ -38,7 +38,7 @@ proc add_scene {timing} {
 # Committed constraints behind the built tree
 # ------------------------------------------------------------------
 
-# With one corner loaded, the helper takes the register nearest the mean
+# With one corner loaded, the SDC procedure takes the register nearest the mean
 # arrival at this corner as the reference pin, as sign-off does. A pin
 # taken for several corners at once is some other corner's register, and
 # reads some port slacks kinder than sign-off.

@@ -13,7 +13,7 @@ Run record: hand-off views that stand alone
 generator and the two-mode timing models were added, and then ``make
 handoff-check-damaged`` and ``make handoff-sdc-damaged``. Before the change
 the hand-off SDC files were copies of ``constraints/``, which source the
-sign-off command's helper from a path on the build machine, and the models
+sign-off command's SDC procedures from a path on the build machine, and the models
 were written with ``scan_en`` held at 0, so it had no arc.
 
 2 Findings
@@ -25,7 +25,7 @@ voltage from the last library read, so the SS and FF models named 0.7 V.
 The hand-off check caught it on the real views, and the cell libraries are
 now read last.
 
-The generator reads the committed constraints with the helper, writes them
+The generator reads the committed constraints with the SDC procedures, writes them
 out, regroups the commands and reads the result back in the same session.
 It compares every port's slack for setup and hold at the three corners and
 stops above 0.001 ps. The func mode report is shown below.

@@ -30,7 +30,7 @@ timing reports of that run and were not run again.
 =======
 
 The committed constraints take their reference register from the sign-off
-helper, which picks the register nearest the mean arrival at every corner
+SDC procedure, which picks the register nearest the mean arrival at every corner
 that the session has loaded. The generator of 50ae3dd loaded SS, TT and FF
 together and wrote one file a mode, with
 ``retire_stack.entry[10].return_address[18]`` as the reference. Sign-off
@@ -47,7 +47,7 @@ a different amount, between 8.4 ps harsher and 7.8 ps kinder at SS.
 =====
 
 The generator now runs once for each mode and corner with only that corner
-loaded, so the helper takes the same register as in a one-corner sign-off
+loaded, so the SDC procedure takes the same register as in a one-corner sign-off
 session of the layout tool: ``update.working_target[7]`` at SS,
 ``inflight.entry[0].stored_prediction[85]`` at TT and
 ``retire_stack.entry[4].return_address[33]`` at FF. It writes

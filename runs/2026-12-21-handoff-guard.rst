@@ -25,7 +25,7 @@ once with the generator of 3cff0fb and once with that of d4ebf8c:
 The timing group passed in every mode and corner (setup slack 137.35 ps,
 hold slack 8.88 ps). A session script outside the repository then timed,
 in OpenROAD with one corner loaded and sign-off's layout, libraries and
-parasitics, the committed constraints with the sign-off helper and each
+parasitics, the committed constraints with the sign-off SDC procedures and each
 hand-off file, and wrote the worst setup and hold slack of every port. For
 the committed constraints these sessions gave sign-off's own slack at all
 128 outputs within 0.001 ps in both modes and at all three corners, and at
