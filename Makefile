@@ -543,7 +543,7 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = eco-equiv eco-except eco-except-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
+SIGNOFF_CHECKS = release-1.0-damaged eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
                  scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
                  floorplan-check clock-tree-damaged
 
@@ -665,6 +665,33 @@ eco-route-margin-damaged: $(E)/final.odb
 	    { tail -5 $(ECO_MARGIN_BAD)/run.log; echo "the route stage failed for another reason"; exit 1; }
 	@echo "the route stage stopped on the raised margin, as it must"
 
+# Passes only when the released-DEF comparison refuses a copy of the
+# rebuilt DEF with one coordinate changed
+release-1.0-damaged: $(R10)/final.def
+	@mkdir -p $(E)/release_damaged
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(R10)/final.def > $(E)/release_damaged/final.def
+	@if echo "$(RELEASE_1_0_SHA256)  $(E)/release_damaged/final.def" | sha256sum --check; then \
+	    echo "the released-DEF comparison passed a changed DEF"; exit 1; fi
+	@echo "the released-DEF comparison refused the changed DEF, as it must"
+
+# Passes only when the patch stage stops on a copy that shifts one released
+# register after legalisation. Unlocking the released cells alone moved
+# none of them, since the patch fits the gaps that fill leaves.
+ECO_PATCH_BAD     = $(E)/patch_damaged
+
+eco-patch-damaged: $(E)/11_patch.tcl
+	@rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD)/reports && cp -r flow $(ECO_PATCH_BAD)/flow
+	sed -i 's/^check_placement -verbose$$/&\nset shifted [$$block findInst {update.btb_enable$$_DFFE_PP_}]\n$$shifted setLocation {*}[lmap value [$$shifted getLocation] {expr {$$value + 54}}]/' \
+	    $(ECO_PATCH_BAD)/flow/eco_patch.tcl
+	@grep -q '^set shifted' $(ECO_PATCH_BAD)/flow/eco_patch.tcl || { echo "damage not planted"; exit 1; }
+	@if env ECO_DIR=$(ECO_PATCH_BAD) REPORT_DIR=$(ECO_PATCH_BAD)/reports ECO_START=$(R10)/final.odb \
+	        ECO_PATCH=$(E)/11_patch.tcl ECO_CHAINS_IN=$(R10)/4_stitch_chains.txt \
+	        $(PNR_RUN) $(ECO_PATCH_BAD)/flow/eco_patch.tcl > $(ECO_PATCH_BAD)/run.log 2>&1; then \
+	    echo "the patch stage passed with released cells unlocked"; exit 1; fi
+	@grep 'released cells moved' $(ECO_PATCH_BAD)/run.log || \
+	    { tail -5 $(ECO_PATCH_BAD)/run.log; echo "the patch stage failed for another reason"; exit 1; }
+	@echo "the patch stage stopped on moved released cells, as it must"
+
 # Scan chains, GDS and picture of the patched layout
 $(E)/scan_chains.json: $(E)/final.odb $(E)/11_patch.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
 	$(call eco_stage,14_chains,env CHAIN_DATABASE=$(E)/final.odb CHAIN_PLAN=$(E)/11_patch_chains.txt CHAIN_FILE=$@ \
@@ -701,7 +728,8 @@ eco-except-damaged: $(E)/12_spares.odb
 final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
 	@cat $(E)/logs/times.txt
 
-.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged eco-route-margin-damaged
+.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged eco-route-margin-damaged \
+        release-1.0-damaged eco-patch-damaged
 
 clean:
 	rm -rf $(B)
