@@ -165,7 +165,47 @@ machine.
    total                        91    total                        40
    ===========================  ====  ===========================  ====
 
-6 Not run or open
+6 Runs that failed
+=================
+
+The runs below failed and each changed the flow or the configuration. All
+were made on the ECO layout before the isolating buffers, with the output
+folder named.
+
+.. table:: Failed runs
+
+   ==========================  ==================================================  ==============================
+   Run (``--out``)             Failure                                             Change
+   ==========================  ==================================================  ==============================
+   ``eco1``, frozen            the start database could not be read by the         ``[frozen]`` starts from the
+                               sign-off tools (newer schema)                       released DEF
+   ``eco2``, frozen            18 released cells removed, not excepted             the removed cells listed
+   ``eco-full1``, whole run    bench, coverage, mutants, gatesim and power         the bench's packets carry
+                               failed: release 1.0's bench packets leave           bit 3 (*Run record:
+                               bit 3 at 0; every layout check passed, setup        conditional-branch enable in
+                               +136.9 ps on ``f1_address[3]`` to ``[44]``          the testbench*); section 3
+   ``eco-spares1``, frozen     the 64 spare flops counted as clock tree            spare flops excepted by one
+                               changes                                             pattern
+   ``make scan-shift``         the spare flops counted as unchained scan flops     own checks leave spares out
+   ==========================  ==================================================  ==============================
+
+The report lines were:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 84 s
+           error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+   FAIL  frozen       5 of 6 items passed, 114 s
+           fail placement: 18 changes: _20048_ (removed), _20078_ (removed), _20079_ (removed), ...
+   FAIL  bench        9 of 13 items passed, 943 s
+           fail run/test=workload: BENCH FAIL, after: ERROR edge 2589 (3044000): prediction id 28 ...
+           differs from the model: [taken 1 end 6 type 1 next 0000000102e0 hit 1 way 0]
+   FAIL  frozen       5 of 6 items passed, 193 s
+           fail clock_tree: 64 changes: spare_g00_flop_0 (added), spare_g00_flop_1 (added), ...
+   FAIL scan shift of build/eco/final.v
+       the chain file holds 6188 flops, the netlist 6252 scan flops
+
+7 Not run or open
 =================
 
 The derivation's matching of nets by values is checked only by the
