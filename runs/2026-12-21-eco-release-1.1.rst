@@ -166,7 +166,7 @@ machine.
    ===========================  ====  ===========================  ====
 
 6 Runs that failed
-=================
+==================
 
 The runs below failed and each changed the flow or the configuration. All
 were made on the ECO layout before the isolating buffers, with the output
