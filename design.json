@@ -47,8 +47,7 @@
       "+test=ids",
       "+test=epoch",
       "+test=update",
-      "+test=reset_queue",
-      "+test=conditional"
+      "+test=reset_queue"
     ]
   },
   "spec": "doc/specification.rst",

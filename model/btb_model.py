@@ -34,7 +34,6 @@ ACTION_POP_PUSH = 3
 CONFIG_BTB = 1
 CONFIG_STACK = 2
 CONFIG_WALK = 4
-CONFIG_CONDITIONAL = 8
 
 KIND_ACTION = {CALL: ACTION_PUSH, RETURN: ACTION_POP, TAIL_CALL: ACTION_POP_PUSH}
 
@@ -162,7 +161,7 @@ class BranchTable:
                     way.nru = False
                     way.tag = 0
 
-    def predict(self, start, enabled=True, walking=False, stack_top=None, conditional=True):
+    def predict(self, start, enabled=True, walking=False, stack_top=None):
         offset = start & 7
         sequential = sequential_of(start)
         hit_way = None if (not enabled or walking) else self.find(start)
@@ -171,7 +170,7 @@ class BranchTable:
         for slot in self.row(start)[hit_way].slots:
             if not slot.used() or slot.offset < offset:
                 continue
-            if slot.kind == CONDITIONAL and (slot.counter < 2 or not conditional):
+            if slot.kind == CONDITIONAL and slot.counter < 2:
                 continue
             if slot.kind in (RETURN, TAIL_CALL) and stack_top is not None:
                 target = stack_top
@@ -310,7 +309,6 @@ class Btb:
     def reset(self):
         self.btb_enable = True
         self.stack_enable = True
-        self.conditional_enable = True
         self.walking = True
         self.table.walk()
         self.speculative = ReturnStack(self.depth)
@@ -328,7 +326,6 @@ class Btb:
     def config(self, value):
         self.btb_enable = bool(value & CONFIG_BTB)
         self.stack_enable = bool(value & CONFIG_STACK)
-        self.conditional_enable = bool(value & CONFIG_CONDITIONAL)
         if value & CONFIG_WALK:
             self.table.walk()
             self.walking = True
@@ -344,8 +341,7 @@ class Btb:
         if not self.can_predict():
             return None
         top = self.speculative.top() if self.stack_enable else None
-        prediction = self.table.predict(self.fetch_address, self.btb_enable, self.walking, top,
-                                        self.conditional_enable)
+        prediction = self.table.predict(self.fetch_address, self.btb_enable, self.walking, top)
         prediction.id = self.next_id
         prediction.epoch = self.epoch
         self.checkpoints[prediction.id] = (self.speculative.pointer, self.speculative.occupancy)
@@ -366,8 +362,7 @@ class Btb:
             return written
         for _ in range(count):
             top = stack.top() if self.stack_enable else None
-            prediction = self.table.predict(address, self.btb_enable, self.walking, top,
-                                            self.conditional_enable)
+            prediction = self.table.predict(address, self.btb_enable, self.walking, top)
             action = action_of(prediction.kind) if prediction.taken and self.stack_enable else ACTION_NONE
             if action in (ACTION_POP, ACTION_POP_PUSH):
                 stack.pop()

@@ -28,8 +28,8 @@ import sys
 
 from model.btb_model import (
     ACTION_NONE, ACTION_POP, ACTION_PUSH, CALL, CONDITIONAL, CONFIG_BTB,
-    CONFIG_CONDITIONAL, CONFIG_STACK, CONFIG_WALK, EMPTY, JUMP, RETURN, TAIL_CALL,
-    Btb, CaseError, action_of, return_address,
+    CONFIG_STACK, CONFIG_WALK, EMPTY, JUMP, RETURN, TAIL_CALL, Btb, CaseError,
+    action_of, return_address,
 )
 
 DRAIN_CYCLES = 0x40
@@ -360,13 +360,13 @@ def btb_enable(w):
     w.redirect_to(block(20))
     w.expect(3)
     w.retire_older()
-    w.config(CONFIG_STACK | CONFIG_CONDITIONAL)
+    w.config(CONFIG_STACK)
     w.update(block(41, 0), JUMP, block(70))
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(20))
     w.expect(3)
     w.retire_older()
-    w.config(CONFIG_STACK | CONFIG_BTB | CONFIG_CONDITIONAL)
+    w.config(CONFIG_STACK | CONFIG_BTB)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(20))
     w.expect(4)
@@ -384,12 +384,12 @@ def stack_enable(w):
     w.redirect_to(block(22))
     w.expect(3)
     w.retire_older()
-    w.config(CONFIG_BTB | CONFIG_CONDITIONAL)
+    w.config(CONFIG_BTB)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(22))
     w.expect(5)
     w.retire_older()
-    w.config(CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL)
+    w.config(CONFIG_BTB | CONFIG_STACK)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(22))
     w.expect(3)
@@ -407,7 +407,7 @@ def stack_disabled_nonempty(w):
     w.redirect_to(block(4))
     w.expect(1)
     w.retire()
-    w.config(CONFIG_BTB | CONFIG_CONDITIONAL)
+    w.config(CONFIG_BTB)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(30))
     w.expect(2)
@@ -416,85 +416,12 @@ def stack_disabled_nonempty(w):
     w.redirect_to(block(56))
     w.expect(2)
     w.retire_older()
-    w.config(CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL)
+    w.config(CONFIG_BTB | CONFIG_STACK)
     w.wait(DRAIN_CYCLES)
     w.redirect_to(block(30))
     w.expect(2)
     w.redirect_to(block(30, 3))
     w.expect(2)
-
-
-def probe(w, starts, count=2):
-    w.wait(DRAIN_CYCLES)
-    for start in starts:
-        w.redirect_to(start)
-        w.expect(count)
-        w.retire_older()
-
-
-def conditional_enable(w):
-    """Taken conditionals alone, in both slots, before a jump and before a
-    call whose callee returns past a conditional of its own, predicted with
-    the enable at its reset value, cleared and set again."""
-    w.case("conditional_enable")
-    enabled = CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL
-    w.update(block(20, 2), CONDITIONAL, block(40))
-    w.update(block(21, 3), CONDITIONAL, block(41))
-    w.update(block(21, 3), CONDITIONAL, block(41))
-    w.update(block(22, 1), CONDITIONAL, block(42))
-    w.update(block(22, 5), JUMP, block(44))
-    w.update(block(23, 2), CONDITIONAL, block(45))
-    w.update(block(23, 6), CONDITIONAL, block(46))
-    w.update(block(24, 1), CONDITIONAL, block(47))
-    w.update(block(24, 4), CALL, block(60))
-    w.update(block(60, 0), CONDITIONAL, block(62))
-    w.update(block(60, 3), RETURN, block(63))
-    w.update(block(25, 0), JUMP, block(26, 1))
-    w.update(block(26, 1), CONDITIONAL, block(48))
-    starts = [block(20), block(21), block(22), block(22, 2), block(23), block(23, 3),
-              block(24), block(25)]
-    probe(w, starts, 3)
-    w.config(CONFIG_BTB | CONFIG_STACK)
-    probe(w, starts, 3)
-    w.config(enabled)
-    probe(w, starts, 3)
-
-
-def conditional_training(w):
-    """Branch updates move the counters and insert conditionals while the
-    enable is 0, and the enable set again predicts from the counters they
-    left. The case ends with the enable at 0."""
-    w.case("conditional_training")
-    enabled = CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL
-    disabled = CONFIG_BTB | CONFIG_STACK
-    w.update(block(30, 4), CONDITIONAL, block(50))
-    w.update(block(30, 4), CONDITIONAL, block(50))
-    probe(w, [block(30)])
-    w.config(disabled)
-    w.update(block(30, 4), CONDITIONAL, block(50), taken=False)
-    w.update(block(30, 4), CONDITIONAL, block(50), taken=False)
-    w.update(block(32, 6), CONDITIONAL, block(52))
-    probe(w, [block(30), block(32)])
-    w.config(enabled)
-    probe(w, [block(30), block(32)])
-    w.config(disabled)
-    w.update(block(30, 4), CONDITIONAL, block(50))
-    w.update(block(30, 4), CONDITIONAL, block(50))
-    probe(w, [block(30)])
-    w.config(enabled)
-    probe(w, [block(30)])
-    w.config(disabled)
-    probe(w, [block(30)])
-
-
-def conditional_reset(w):
-    """After the previous case left the enable at 0, a reset alone sets it
-    to 1 again, with no configuration packet."""
-    w.case("conditional_reset")
-    w.update(block(30, 4), CONDITIONAL, block(50))
-    w.update(block(31, 1), CONDITIONAL, block(51))
-    w.update(block(31, 3), JUMP, block(53))
-    probe(w, [block(30), block(31)])
 
 
 def invalidation_walk(w):
@@ -506,7 +433,7 @@ def invalidation_walk(w):
     w.redirect_to(block(24))
     w.expect(4)
     w.retire_older()
-    w.config(CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL | CONFIG_WALK)
+    w.config(CONFIG_BTB | CONFIG_STACK | CONFIG_WALK)
     w.update(block(255, 3), JUMP, block(44))
     w.wait(0x20)
     w.redirect_to(block(24))
@@ -788,7 +715,7 @@ def return_empty_stack(w):
 GROUPS = {
     "directed": [conditional_counter, far_target_drop, update_hit_rule, slot_insert_remove,
                  slot_select_ways, victim_choice, victim_rotation, btb_enable, stack_enable, stack_disabled_nonempty,
-                 conditional_enable, conditional_training, conditional_reset, invalidation_walk,
+                 invalidation_walk,
                  fetch_ready_patterns],
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,

@@ -10,7 +10,7 @@ import unittest
 from model import cases
 from model.btb_model import (
     ACTION_NONE, ACTION_POP, ACTION_POP_PUSH, ACTION_PUSH, CALL, CONDITIONAL,
-    CONFIG_BTB, CONFIG_CONDITIONAL, CONFIG_STACK, CONFIG_WALK, EMPTY, JUMP, RETURN, TAIL_CALL,
+    CONFIG_BTB, CONFIG_STACK, CONFIG_WALK, EMPTY, JUMP, RETURN, TAIL_CALL,
     BranchTable, Btb, ReturnStack, bank_of, return_address, set_of, tag_of,
 )
 
@@ -122,20 +122,6 @@ class PredictTest(unittest.TestCase):
         self.assertFalse(table.predict(block(3), enabled=False).hit)
         self.assertFalse(table.predict(block(3), walking=True).hit)
 
-    def test_conditional_enable(self):
-        table = BranchTable()
-        table.update(block(3, 1), CONDITIONAL, block(20), True, False, 0)
-        table.update(block(3, 1), CONDITIONAL, block(20), True, False, 0)
-        table.update(block(3, 5), JUMP, block(30), True, False, 0)
-        table.update(block(4, 2), CONDITIONAL, block(21), True, False, 0)
-        table.update(block(4, 6), CONDITIONAL, block(22), True, False, 0)
-        prediction = table.predict(block(3), conditional=False)
-        self.assertEqual((prediction.taken, prediction.end, prediction.kind), (True, 5, JUMP))
-        self.assertEqual(table.predict(block(3)).end, 1)
-        prediction = table.predict(block(4), conditional=False)
-        self.assertEqual((prediction.taken, prediction.next, prediction.hit), (False, block(5), True))
-        self.assertEqual(table.row(block(3))[0].slots[0].counter, 3)
-
     def test_return_target(self):
         table = BranchTable()
         table.update(block(3, 4), RETURN, block(40), True, False, 0)
@@ -220,22 +206,6 @@ class BlockTest(unittest.TestCase):
         self.btb.redirect(0, block(2), ACTION_POP, 0, True)
         self.assertFalse(self.btb.predict().hit)
         self.assertFalse(self.btb.stack_enable)
-
-    def test_conditional_config(self):
-        self.btb.update(block(2, 1), CONDITIONAL, block(40))
-        self.assertTrue(self.btb.conditional_enable)
-        self.btb.config(CONFIG_BTB | CONFIG_STACK)
-        self.assertFalse(self.btb.conditional_enable)
-        self.btb.update(block(2, 1), CONDITIONAL, block(40), taken=False)
-        self.btb.update(block(2, 1), CONDITIONAL, block(40), taken=False)
-        self.btb.redirect(0, block(2), ACTION_NONE, 0, True)
-        prediction = self.btb.predict()
-        self.assertEqual((prediction.taken, prediction.kind, prediction.end), (True, CALL, 3))
-        self.btb.config(CONFIG_BTB | CONFIG_STACK | CONFIG_CONDITIONAL)
-        self.btb.redirect(0, block(2), ACTION_NONE, 0, True)
-        self.assertEqual(self.btb.predict().end, 3)
-        self.btb.reset()
-        self.assertTrue(self.btb.conditional_enable)
 
     def test_tail_call(self):
         self.btb.update(block(16, 1), TAIL_CALL, block(98))

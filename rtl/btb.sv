@@ -106,7 +106,6 @@ module btb
   logic [SLOT_ROW_WIDTH-1:0]               engine_slot_row;
   logic                                    btb_enable;
   logic                                    stack_enable;
-  logic                                    conditional_enable;
   logic                                    walk_running;
 
   // Stacks
@@ -258,38 +257,37 @@ module btb
   end
 
   btb_lookup lookup (
-    .clk                (clk),
-    .reset              (internal_reset),
-    .redirect_valid     (port_redirect_valid),
-    .redirect_target    (port_redirect_target),
-    .redirect_room      (redirect_room),
-    .room               (room),
-    .lookup_enable      (btb_enable & ~walk_running),
-    .stack_enable       (stack_enable),
-    .conditional_enable (conditional_enable),
-    .bank_read          (bank_read),
-    .bank_set           (bank_set),
-    .bank_tag           (bank_tag),
-    .bank_offset        (bank_offset),
-    .bank_hit           (bank_hit),
-    .bank_way           (bank_way),
-    .bank_slot_offset   (bank_slot_offset),
-    .bank_slot_type     (bank_slot_type),
-    .bank_slot_target   (bank_slot_target),
-    .bank_slot_taken    (bank_slot_taken),
-    .stack_filled       (stack_filled),
-    .stack_top          (stack_top),
-    .stack_push         (stack_push),
-    .stack_pop          (stack_pop),
-    .stack_return       (stack_return),
-    .prediction_valid   (prediction_valid),
-    .prediction_start   (prediction_start),
-    .prediction_end     (prediction_end),
-    .prediction_taken   (prediction_taken),
-    .prediction_type    (prediction_type),
-    .prediction_next    (prediction_next),
-    .prediction_hit     (prediction_hit),
-    .prediction_way     (prediction_way)
+    .clk              (clk),
+    .reset            (internal_reset),
+    .redirect_valid   (port_redirect_valid),
+    .redirect_target  (port_redirect_target),
+    .redirect_room    (redirect_room),
+    .room             (room),
+    .lookup_enable    (btb_enable & ~walk_running),
+    .stack_enable     (stack_enable),
+    .bank_read        (bank_read),
+    .bank_set         (bank_set),
+    .bank_tag         (bank_tag),
+    .bank_offset      (bank_offset),
+    .bank_hit         (bank_hit),
+    .bank_way         (bank_way),
+    .bank_slot_offset (bank_slot_offset),
+    .bank_slot_type   (bank_slot_type),
+    .bank_slot_target (bank_slot_target),
+    .bank_slot_taken  (bank_slot_taken),
+    .stack_filled     (stack_filled),
+    .stack_top        (stack_top),
+    .stack_push       (stack_push),
+    .stack_pop        (stack_pop),
+    .stack_return     (stack_return),
+    .prediction_valid (prediction_valid),
+    .prediction_start (prediction_start),
+    .prediction_end   (prediction_end),
+    .prediction_taken (prediction_taken),
+    .prediction_type  (prediction_type),
+    .prediction_next  (prediction_next),
+    .prediction_hit   (prediction_hit),
+    .prediction_way   (prediction_way)
   );
 
   // ----------------------------------------------------------------
@@ -323,29 +321,28 @@ module btb
   // Update engine
   // ----------------------------------------------------------------
   btb_update update (
-    .clk                (clk),
-    .reset              (internal_reset),
-    .scan_en            (scan_en),
-    .packet_valid       (port_update_valid),
-    .packet             (port_update_packet),
-    .packet_accept      (update_accept),
-    .ready_next         (update_ready_next),
-    .bank_lookup        (bank_read),
-    .bank_hit_vector    (bank_hit_vector),
-    .bank_way           (bank_way),
-    .bank_tag_row       (bank_tag_row),
-    .bank_slot_row      (bank_slot_row),
-    .engine_read        (engine_read),
-    .engine_tag_write   (engine_tag_write),
-    .engine_slot_write  (engine_slot_write),
-    .engine_set         (engine_set),
-    .engine_tag         (engine_tag),
-    .engine_tag_row     (engine_tag_row),
-    .engine_slot_row    (engine_slot_row),
-    .btb_enable         (btb_enable),
-    .stack_enable       (stack_enable),
-    .conditional_enable (conditional_enable),
-    .walk_running       (walk_running)
+    .clk               (clk),
+    .reset             (internal_reset),
+    .scan_en           (scan_en),
+    .packet_valid      (port_update_valid),
+    .packet            (port_update_packet),
+    .packet_accept     (update_accept),
+    .ready_next        (update_ready_next),
+    .bank_lookup       (bank_read),
+    .bank_hit_vector   (bank_hit_vector),
+    .bank_way          (bank_way),
+    .bank_tag_row      (bank_tag_row),
+    .bank_slot_row     (bank_slot_row),
+    .engine_read       (engine_read),
+    .engine_tag_write  (engine_tag_write),
+    .engine_slot_write (engine_slot_write),
+    .engine_set        (engine_set),
+    .engine_tag        (engine_tag),
+    .engine_tag_row    (engine_tag_row),
+    .engine_slot_row   (engine_slot_row),
+    .btb_enable        (btb_enable),
+    .stack_enable      (stack_enable),
+    .walk_running      (walk_running)
   );
 
   // ----------------------------------------------------------------

@@ -18,7 +18,6 @@ module btb_lookup
   // Settings
   input  logic                                lookup_enable,
   input  logic                                stack_enable,
-  input  logic                                conditional_enable,
 
   // Bank pins and F1 compare inputs
   output logic [1:0]                          bank_read,
@@ -68,7 +67,6 @@ module btb_lookup
   logic                       f1_bank;
   logic                       f1_hit;
   logic [1:0][2:0]            f1_slot_type;
-  logic [1:0]                 f1_slot_allowed;
 
   // F2
   logic                       f2_valid;
@@ -162,11 +160,6 @@ module btb_lookup
   assign f1_hit        = bank_hit[f1_bank] & lookup_enable;
   assign f1_slot_type  = bank_slot_type[f1_bank];
 
-  // With the conditional enable off, a conditional slot is never taken
-  for (genvar k = 0; k < 2; k++) begin : slot_allowed
-    assign f1_slot_allowed[k] = conditional_enable | (f1_slot_type[k] != TYPE_CONDITIONAL);
-  end
-
   // F1 to F2, squashed behind a taken F2 block or a redirect
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -181,7 +174,7 @@ module btb_lookup
       f2_address     <= f1_address;
       f2_hit         <= f1_hit;
       f2_way         <= f1_hit ? bank_way[f1_bank] : 2'd0;
-      f2_slot_taken  <= bank_slot_taken[f1_bank] & {2{f1_hit}} & f1_slot_allowed;
+      f2_slot_taken  <= bank_slot_taken[f1_bank] & {2{f1_hit}};
       f2_slot_offset <= bank_slot_offset[f1_bank];
       f2_slot_type   <= f1_slot_type;
       f2_slot_target <= bank_slot_target[f1_bank];

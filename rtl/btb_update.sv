@@ -35,7 +35,6 @@ module btb_update
   // Settings
   output logic                           btb_enable,
   output logic                           stack_enable,
-  output logic                           conditional_enable,
   output logic                           walk_running
 );
 
@@ -172,13 +171,11 @@ module btb_update
   // ----------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      btb_enable         <= 1'b1;
-      stack_enable       <= 1'b1;
-      conditional_enable <= 1'b1;
+      btb_enable   <= 1'b1;
+      stack_enable <= 1'b1;
     end else if (take & head_config) begin
-      btb_enable         <= head_target[0];
-      stack_enable       <= head_target[1];
-      conditional_enable <= head_target[3];
+      btb_enable   <= head_target[0];
+      stack_enable <= head_target[1];
     end
   end
 

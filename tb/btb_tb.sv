@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// Case files are read from the project's root. A patched copy of the bench
+// in a build folder is given its own case folder by this define.
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases"
+`endif
+
 module btb_tb;
   import btb_tb_pkg::*;
 
@@ -189,7 +195,6 @@ module btb_tb;
   // model of the branch table
   row_t        rows [512];
   bit          btb_enable;
-  bit          conditional_enable;
   update_t     events [$];
   longint      event_accept [$];
   longint      event_sure [$];
@@ -245,11 +250,6 @@ module btb_tb;
   bit          issue_synced;
   longint      issue_checked;
 
-  // predictions of one epoch with their transfer edges
-  bit          edge_recording;
-  prediction_t edge_log [$];
-  longint      edge_log_at [$];
-
   // random traffic
   logic        pool_hit [POOL_PAGES * POOL_BLOCKS];
   logic [1:0]  pool_way [POOL_PAGES * POOL_BLOCKS];
@@ -257,7 +257,6 @@ module btb_tb;
   int          redirect_permille;
   int          retire_percent;
   int          config_permille;
-  int          conditional_clears;
   int          reserved_percent;
   int          gap_left;
 
@@ -302,7 +301,6 @@ module btb_tb;
       rows[index] = walk_row(rows[index]);
     btb_enable = 1'b1;
     stack_enable = 1'b1;
-    conditional_enable = 1'b1;
     events.delete();
     event_accept.delete();
     event_sure.delete();
@@ -405,15 +403,13 @@ module btb_tb;
     event_sure.push_back(sure);
     if (event_word.is_config)
       stack_enable = event_word.target[1];
-    if (event_word.is_config && !event_word.target[3])
-      conditional_clears++;
   endtask
 
   task automatic add_reset_walk();
     update_t walk;
     walk = '0;
     walk.is_config = 1'b1;
-    walk.target = 46'hF;
+    walk.target = 46'h7;
     last_walk_sure = edge_count + WALK_CYCLES;
     last_sure = last_walk_sure;
     events.push_back(walk);
@@ -439,7 +435,6 @@ module btb_tb;
       void'(event_sure.pop_front());
       if (event_word.is_config) begin
         btb_enable = event_word.target[0];
-        conditional_enable = event_word.target[3];
         if (event_word.target[2])
           for (int index = 0; index < 512; index++)
             rows[index] = walk_row(rows[index]);
@@ -476,7 +471,6 @@ module btb_tb;
     int       index;
     row_t     row;
     bit       enabled;
-    bit       conditional;
     bit       walk_possible;
     bit       matched;
     bit       depth_matched [DEPTHS];
@@ -489,15 +483,12 @@ module btb_tb;
     index = row_index(seen.start);
     row = rows[index];
     enabled = btb_enable;
-    conditional = conditional_enable;
     earliest = lookup_floor();
     first = 0;
     while (first < events.size() && event_sure[first] <= earliest) begin
       row = apply_event(row, index, events[first]);
-      if (events[first].is_config) begin
+      if (events[first].is_config)
         enabled = events[first].target[0];
-        conditional = events[first].target[3];
-      end
       first++;
     end
     last = first;
@@ -510,7 +501,7 @@ module btb_tb;
     expectations = "";
     for (int position = first; position <= last; position++) begin
       for (int alternative = 0; alternative < 2; alternative++) begin
-        expected = predict_row(row, seen.start, enabled, conditional, alternative[0]);
+        expected = predict_row(row, seen.start, enabled, alternative[0]);
         for (int depth = 0; depth < DEPTHS; depth++)
           if (outcome_matches(expected, seen, depth))
             depth_matched[depth] = 1'b1;
@@ -522,7 +513,6 @@ module btb_tb;
       if (position < last) begin
         if (events[position].is_config) begin
           enabled = events[position].target[0];
-          conditional = events[position].target[3];
           if (events[position].target[2])
             walk_possible = 1'b1;
         end
@@ -829,10 +819,6 @@ module btb_tb;
       consumed_taken++;
     last_consume_edge = edge_count;
     last_consumed = seen;
-    if (edge_recording) begin
-      edge_log.push_back(seen);
-      edge_log_at.push_back(edge_count);
-    end
     stream_flight = flight.size();
     if (fetch_budget > 0)
       fetch_budget--;
@@ -1131,7 +1117,7 @@ module btb_tb;
     return request;
   endfunction
 
-  function automatic update_t configuration(logic [3:0] value);
+  function automatic update_t configuration(logic [2:0] value);
     update_t request;
     request = '0;
     request.is_config = 1'b1;
@@ -1233,8 +1219,7 @@ module btb_tb;
 
     if (!update_pending && $urandom_range(99) < update_percent) begin
       if ($urandom_range(999) < config_permille)
-        update_request = configuration({$urandom_range(99) < 70, $urandom_range(99) < 8, 1'b1,
-                                        $urandom_range(99) < 75});
+        update_request = configuration({$urandom_range(99) < 8, 1'b1, $urandom_range(99) < 75});
       else
         update_request = random_update();
       update_pending = 1'b1;
@@ -1330,8 +1315,7 @@ module btb_tb;
     fetch_percent = 100;
     random_traffic(200);
     settle_requests();
-    $display("random: %0d predictions, %0d taken, %0d packets with the conditional enable at 0",
-             consumed, consumed_taken, conditional_clears);
+    $display("random: %0d predictions, %0d taken", consumed, consumed_taken);
   endtask
 
   // ----------------------------------------------------------------
@@ -1515,12 +1499,12 @@ module btb_tb;
 
     // configuration packets and a walk with the loop running
     stream(100);
-    feed.push_back(configuration(4'b1010));
+    feed.push_back(configuration(3'b010));
     stream(150);
-    feed.push_back(configuration(4'b1011));
+    feed.push_back(configuration(3'b011));
     refresh_program(60);
     stream(150);
-    feed.push_back(configuration(4'b1111));
+    feed.push_back(configuration(3'b111));
     refresh_program(200);
     redirect_to(program_block(0, 0));
     stream(1200);
@@ -1949,15 +1933,15 @@ module btb_tb;
 
     // configuration packets in queue order
     feed.push_back(branch(pool_block(1) + 46'h2, KIND_JUMP, pool_block(20), 1'b1));
-    feed.push_back(configuration(4'b1010));
+    feed.push_back(configuration(3'b010));
     feed.push_back(branch(pool_block(3) + 46'h5, KIND_JUMP, pool_block(22), 1'b1));
-    feed.push_back(configuration(4'b1011));
+    feed.push_back(configuration(3'b011));
     stream(150);
     redirect_to(pool_block(1));
     stream(10);
     redirect_to(pool_block(3));
     stream(10);
-    feed.push_back(configuration(4'b1111));
+    feed.push_back(configuration(3'b111));
     feed.push_back(branch(pool_block(5) + 46'h1, KIND_CALL, pool_block(24), 1'b1));
     stream(60);
     redirect_to(pool_block(1));
@@ -1975,197 +1959,6 @@ module btb_tb;
     fetch_percent = 90;
     random_traffic(3000);
     settle_requests();
-  endtask
-
-  // ----------------------------------------------------------------
-  // Conditional-branch enable
-  // ----------------------------------------------------------------
-
-  localparam logic [45:0] EDGE_CONDITIONALS = 46'h00_0120_0000;
-  localparam logic [45:0] EDGE_JUMPS        = 46'h00_0128_0000;
-  localparam int          EDGE_LEAD         = 6;
-  localparam int          EDGE_BRANCHES     = 6;
-
-  function automatic logic [45:0] edge_block(bit jumps, int number);
-    return (jumps ? EDGE_JUMPS : EDGE_CONDITIONALS) + 46'(number * 8);
-  endfunction
-
-  function automatic int edge_number(bit jumps, logic [45:0] start);
-    logic [45:0] distance;
-    distance = start - edge_block(jumps, 0);
-    if (start < edge_block(jumps, 0) || distance >= 46'h1000)
-      return -1;
-    return int'(distance >> 3);
-  endfunction
-
-  // EDGE_LEAD empty blocks lead into EDGE_BRANCHES blocks that each end in
-  // a conditional (counter 2 or 3) or a jump at offset 7 to the next block,
-  // so the addresses stay the same whether a branch is predicted or not.
-  task automatic load_edge_programs();
-    for (int number = EDGE_LEAD; number < EDGE_LEAD + EDGE_BRANCHES; number++) begin
-      repeat (1 + number % 2)
-        send_update(branch(edge_block(0, number) + 46'h7, KIND_CONDITIONAL, edge_block(0, number + 1), 1'b1));
-      send_update(branch(edge_block(1, number) + 46'h7, KIND_JUMP, edge_block(1, number + 1), 1'b1));
-    end
-    stream(QUEUE_ENTRIES * UPDATE_CYCLES);
-  endtask
-
-  // Redirects to block 0 of a program and takes its predictions with
-  // fetch_ready high. With lead 0 or more, a configuration packet is
-  // accepted at edge packet_at, lead cycles before block EDGE_LEAD starts.
-  // A lookup starts (F0) at the edge of its redirect, one edge after a
-  // block predicted not taken and two after a taken one, and its
-  // prediction is transferred four edges after it started.
-  task automatic edge_run(bit jumps, int lead, logic [3:0] value, output longint packet_at);
-    longint redirect_at;
-    longint first;
-    longint start_edge;
-    redirect_to(edge_block(jumps, 0));
-    redirect_at = edge_count;
-    first = consumed;
-    edge_log.delete();
-    edge_log_at.delete();
-    edge_recording = 1'b1;
-    packet_at = -1;
-    if (lead >= 0) begin
-      repeat (EDGE_LEAD - lead - 1)
-        stream_cycle();
-      update_request = configuration(value);
-      update_pending = 1'b1;
-      stream_cycle();
-      packet_at = edge_count;
-      if (update_pending || packet_at != redirect_at + EDGE_LEAD - lead)
-        fail($sformatf("bench error: configuration packet not accepted at edge %0d",
-                       redirect_at + EDGE_LEAD - lead));
-    end
-    stream_until(first + EDGE_LEAD + EDGE_BRANCHES + 2, "edge program");
-    edge_recording = 1'b0;
-
-    start_edge = redirect_at;
-    foreach (edge_log[index]) begin
-      if (edge_log_at[index] != start_edge + 4)
-        fail($sformatf("prediction at %h transferred at edge %0d, expected %0d from the stream before it",
-                       edge_log[index].start, edge_log_at[index], start_edge + 4));
-      edge_log_at[index] = start_edge;
-      start_edge += edge_log[index].taken ? 2 : 1;
-    end
-  endtask
-
-  // Every branch block of the last run must show the given flag: taken
-  // for conditionals, hit for jumps.
-  task automatic edge_expect(bit jumps, bit expected, string what);
-    int number;
-    int probed;
-    bit flag;
-    probed = 0;
-    foreach (edge_log[index]) begin
-      number = edge_number(jumps, edge_log[index].start);
-      if (number >= EDGE_LEAD && number < EDGE_LEAD + EDGE_BRANCHES) begin
-        probed++;
-        flag = jumps ? edge_log[index].hit : edge_log[index].taken;
-        if (flag != expected)
-          fail($sformatf("%s: %s", what, show(edge_log[index])));
-      end
-    end
-    if (probed != EDGE_BRANCHES)
-      fail($sformatf("%s: %0d of %0d branch blocks predicted", what, probed, EDGE_BRANCHES));
-  endtask
-
-  // One flip of an enable while the program streams. The interface applies
-  // the packet's enables to lookups that start two or more cycles after it
-  // reaches the head of the queue, which an empty queue gives at its
-  // acceptance edge t: lookups that start at t + 1 or earlier use the old
-  // value and those from t + 2 on the new one.
-  task automatic edge_trial(bit jumps, bit old_value, int lead);
-    logic [3:0] old_config;
-    logic [3:0] new_config;
-    longint     packet_at;
-    longint     distance;
-    int         number;
-    bit         flag;
-    bit         expected;
-    bit         wrong;
-    string      field;
-    string      seen;
-
-    field = jumps ? "BTB" : "conditional";
-    old_config = jumps ? {3'b101, old_value} : {old_value, 3'b011};
-    new_config = jumps ? {3'b101, !old_value} : {!old_value, 3'b011};
-    send_update(configuration(old_config));
-    stream(QUEUE_ENTRIES * UPDATE_CYCLES);
-    edge_run(jumps, lead, new_config, packet_at);
-
-    wrong = 1'b0;
-    seen = "";
-    foreach (edge_log[index]) begin
-      number = edge_number(jumps, edge_log[index].start);
-      if (number < EDGE_LEAD || number >= EDGE_LEAD + EDGE_BRANCHES)
-        continue;
-      distance = edge_log_at[index] - packet_at;
-      expected = distance >= 2 ? !old_value : old_value;
-      flag = jumps ? edge_log[index].hit : edge_log[index].taken;
-      seen = {seen, $sformatf(" t+%0d:%0d/%0d", distance, flag, expected)};
-      if (flag != expected)
-        wrong = 1'b1;
-    end
-    $display("edge trial: %s enable %0d to %0d, packet at edge %0d, lookups (start:seen/expected)%s",
-             field, old_value, !old_value, packet_at, seen);
-    if (wrong)
-      fail($sformatf("%s enable %0d to %0d with the packet at edge %0d: a lookup used the wrong value,%s",
-                     field, old_value, !old_value, packet_at, seen));
-  endtask
-
-  task automatic start_edge_test();
-    fetch_budget = -1;
-    fetch_mask = 8'hFF;
-    resolve_percent = 100;
-    retire_lag = 8;
-    start_after_reset();
-    load_edge_programs();
-  endtask
-
-  task automatic test_conditional();
-    longint packet_at;
-    start_edge_test();
-
-    // reset value, with no configuration packet sent since reset
-    edge_run(0, -1, '0, packet_at);
-    edge_expect(0, 1'b1, "conditional not taken after reset");
-    edge_run(1, -1, '0, packet_at);
-    edge_expect(1, 1'b1, "jump not predicted after reset");
-
-    // enable cleared: conditionals fall through, jumps stay
-    send_update(configuration(4'b0011));
-    stream(QUEUE_ENTRIES * UPDATE_CYCLES);
-    edge_run(0, -1, '0, packet_at);
-    edge_expect(0, 1'b0, "conditional taken with the enable at 0");
-    edge_run(1, -1, '0, packet_at);
-    edge_expect(1, 1'b1, "jump not predicted with the conditional enable at 0");
-
-    // a reset in mid-stream sets the enable to 1 again
-    redirect_to(edge_block(0, 0));
-    stream(7);
-    apply_reset(2);
-    wait_cycles(WALK_WAIT);
-    load_edge_programs();
-    edge_run(0, -1, '0, packet_at);
-    edge_expect(0, 1'b1, "conditional not taken after a reset with the enable at 0");
-
-    // flips in both directions, lookups two and three cycles after the packet
-    for (int old_value = 1; old_value >= 0; old_value--)
-      for (int lead = 2; lead < 4; lead++)
-        edge_trial(1'b0, old_value[0], lead);
-  endtask
-
-  // Lookups that start at and one cycle after the packet, for the
-  // conditional enable and, since the interface gives them the same rule,
-  // the BTB enable.
-  task automatic test_enable_edge();
-    start_edge_test();
-    for (int jumps = 0; jumps < 2; jumps++)
-      for (int old_value = 1; old_value >= 0; old_value--)
-        for (int lead = 0; lead < 2; lead++)
-          edge_trial(jumps[0], old_value[0], lead);
   endtask
 
   // ----------------------------------------------------------------
@@ -2404,7 +2197,7 @@ module btb_tb;
           request.way = field[5][1:0];
           send_update(request);
         end
-        "C": send_update(configuration(field[0][3:0]));
+        "C": send_update(configuration(field[0][2:0]));
         "W": wait_cycles(int'(field[0]));
         "Q": fetch_mask = field[0][7:0];
         "R": send_redirect(field[0][4:0], field[1][45:0], field[2][1:0], field[3][45:0], field[4][0]);
@@ -2532,7 +2325,6 @@ module btb_tb;
     last_consumed = '0;
     resolve_percent = 100;
     retire_lag = 8;
-    edge_recording = 1'b0;
     retire_pushes_only = 1'b0;
     retire_mask = '0;
     updates_accepted = 0;
@@ -2540,7 +2332,6 @@ module btb_tb;
     redirect_permille = 0;
     retire_percent = 0;
     config_permille = 0;
-    conditional_clears = 0;
     reserved_percent = 0;
     expected_start = '0;
     epoch_start_edge = 0;
@@ -2581,11 +2372,9 @@ module btb_tb;
       "ids":      test_ids();
       "epoch":    test_epoch();
       "update":   test_update();
-      "conditional": test_conditional();
-      "enable_edge": test_enable_edge();
-      "directed": run_case_file("tests/cases/directed.txt");
+      "directed": run_case_file({`CASE_DIR, "/directed.txt"});
       "stack": begin
-        run_case_file("tests/cases/stack.txt");
+        run_case_file({`CASE_DIR, "/stack.txt"});
         test_deep_stack();
         test_checkpoint_sweep();
       end

@@ -129,7 +129,7 @@ package btb_tb_pkg;
   // The next address of a taken return or tail call is left as the slot
   // target here; the caller replaces it with the stack top when it applies.
   function automatic outcome_t predict_row(row_t row, logic [45:0] start, logic enabled,
-                                           logic conditional, logic alternative);
+                                           logic alternative);
     outcome_t outcome;
     int       way;
     slot_t    slot;
@@ -144,7 +144,7 @@ package btb_tb_pkg;
       slot = row[way].slots[index];
       counter = alternative ? slot.counter_alt : slot.counter;
       if (slot_used(slot) && slot.offset >= start[2:0]
-          && (slot.kind != KIND_CONDITIONAL || (conditional && counter >= 2'd2))) begin
+          && (slot.kind != KIND_CONDITIONAL || counter >= 2'd2)) begin
         outcome.taken      = 1'b1;
         outcome.end_offset = slot.offset;
         outcome.kind       = slot.kind;
