@@ -5,26 +5,29 @@
 TOP            ?= btb
 THREADS        ?= 8
 BUILD_DIR      ?= build/btb
-ECO_DIR        ?= build/eco
-LAYOUT_DIR     ?= $(ECO_DIR)
 PLATFORM_DIR   ?= build/platform/asap7_m7
-RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+RTL_DIR        ?= rtl
+RTL_FILES      ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 FUNC_SDC       ?= constraints/func.sdc
 
 include tools/tools.mk
 include flow/settings/synth.mk
 
 B               = $(BUILD_DIR)
+
+# The frozen design's layout, release 1.0, which every ECO starts from
+FROZEN          = build/btb
+RELEASE_DIR_1.0 = $(FROZEN)
+
+# ECO releases in order, each with its patches and stages in eco/RELEASE/.
+# The last one is the layout that make final builds and hands off.
+ECO_RELEASES    = 1.1
+NEWEST_RELEASE  = $(lastword 1.0 $(ECO_RELEASES))
+
+# Layout judged by the own checks and the hand-off
+LAYOUT_DIR     ?= $(RELEASE_DIR_$(NEWEST_RELEASE))
 L               = $(LAYOUT_DIR)
-E               = $(ECO_DIR)
 
-# Release 1.0 is rebuilt from its own commit, below its source copy
-RELEASE_1_0_DIR = build/release-1.0
-R10             = $(RELEASE_1_0_DIR)/src/build/btb
-
-# Stage databases behind the layout judged: the full flow's own, or those
-# of release 1.0 when the layout is its ECO
-LAYOUT_STAGES   = $(if $(filter $(E),$(L)),$(R10),$(L))
 REPORT_DIR      = $(B)/reports
 LOG_DIR         = $(B)/logs
 SETTINGS        = flow/settings
@@ -82,9 +85,9 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final checks ci ci-flow equiv early synth-counts \
+.PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final rebuild checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function bench-bound-checks bench-bound-checks-damaged power-sources power-sources-bad own-checks \
+        signoff-validate signoff-function signoff-function-newest bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged \
         clock-tree-damaged
@@ -93,6 +96,19 @@ all: place
 
 # A stage that fails leaves no output behind for the next run to trust
 .DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------
+# ECO releases
+# ------------------------------------------------------------------
+
+SIGNOFF_CONFIGS = btb
+CONFIG_1.0      = btb
+LAYOUT_btb      = $(FROZEN)
+DESIGN_btb      = design.json
+SOURCE_btb      = .
+
+include flow/eco.mk
+include $(foreach release,$(ECO_RELEASES),eco/$(release)/eco.mk)
 
 # ------------------------------------------------------------------
 # Platform
@@ -309,8 +325,8 @@ $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 # Whole flow
 # ------------------------------------------------------------------
 
-# The full flow of the current RTL; the signed-off layout of release 1.1 is
-# the ECO on release 1.0 (make final)
+# The full flow, which on the frozen files gives release 1.0 (make
+# release-1.0); the later releases are ECOs on it (make final)
 rebuild: gds chains pictures
 	@cat $(LOG_DIR)/times.txt
 
@@ -416,11 +432,18 @@ checks-test:
 	python3 checks/test_checks.py
 
 signoff-validate:
-	signoff validate signoff/btb.toml
+	@for config in $(SIGNOFF_CONFIGS); do echo "signoff/$$config.toml"; signoff validate signoff/$$config.toml || exit 1; done
 
-# Bench, coverage and mutants of the RTL
+# Bench, coverage and mutants of the frozen RTL and of the newest release's
+# patched copy, whose design.json make writes first
+NEWEST_CONFIG   = $(CONFIG_$(NEWEST_RELEASE))
+FUNCTION_ONLY   = lock,design,bench,coverage,mutants
+
 signoff-function:
-	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/btb.toml --only $(FUNCTION_ONLY) --out build/signoff/function -j $(THREADS)
+
+signoff-function-newest: $(DESIGN_$(NEWEST_CONFIG))
+	signoff run signoff/$(NEWEST_CONFIG).toml --only $(FUNCTION_ONLY) --out build/signoff/function-$(NEWEST_CONFIG) -j $(THREADS)
 
 # The committed feed points must still match the floorplan
 power-sources: $(B)/1_floorplan.odb
@@ -455,6 +478,13 @@ bench-bound-checks:
 bench-bound-checks-damaged:
 	DAMAGED_OUT=$(B)/tb_damaged $(SIM) tb/bound_checks_damaged.sh --simulator
 
+# The same in the newest release's patched copy, which runs from its own root
+NEWEST_SOURCE   = $(SOURCE_$(NEWEST_CONFIG))
+
+bench-bound-checks-newest: $(DESIGN_$(NEWEST_CONFIG))
+	cd $(NEWEST_SOURCE) && BENCH_OUT=$(abspath $(NEWEST_SOURCE)/../tb_bound_checks) PENDING=$(CURDIR)/signoff/pending \
+	    $(SIM) tb/run_bench.sh --simulator
+
 scan-shift-test:
 	$(SIM) python3 checks/scan_shift.py --self-test --work $(B)/scan_shift_test
 
@@ -476,9 +506,9 @@ gds-layers: $(L)/final.gds
 
 # Passes only when the clock tree stage's report fails a copy of its
 # database in which one macro group is clocked eight buffers late
-clock-tree-damaged: $(LAYOUT_STAGES)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
+clock-tree-damaged: $(FROZEN)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.tcl
 	@mkdir -p $(B)/clock_tree_damaged
-	@if env CLOCK_DATABASE=$(LAYOUT_STAGES)/6_cts.odb CLOCK_REPORT=$(B)/clock_tree_damaged/clock_tree.rpt \
+	@if env CLOCK_DATABASE=$(FROZEN)/6_cts.odb CLOCK_REPORT=$(B)/clock_tree_damaged/clock_tree.rpt \
 	        $(PNR_RUN) flow/clock_tree_damaged.tcl > $(B)/clock_tree_damaged/run.log 2>&1; then \
 	    echo "the clock tree report passed a macro group clocked late"; exit 1; fi
 	@grep -q '^FAIL .* macro clock .* after the mean register arrival, over the' $(B)/clock_tree_damaged/clock_tree.rpt || \
@@ -492,12 +522,14 @@ clock-tree-damaged: $(LAYOUT_STAGES)/6_cts.odb flow/clock_tree_damaged.tcl flow/
 
 HOLD_RUN        = $(PNR_RUN) flow/hold_classes.tcl
 
-HOLD_STAGES     = cts $(LAYOUT_STAGES)/6_cts.def groute $(LAYOUT_STAGES)/7_groute.def eco $(LAYOUT_STAGES)/final.def \
-                  $(if $(filter $(E),$(L)),patch $(E)/final.def)
+# Every layout holds the frozen stages, and an ECO's the DEF of each ECO
+# it stands on
+HOLD_STAGES     = cts $(FROZEN)/6_cts.def groute $(FROZEN)/7_groute.def eco $(FROZEN)/final.def \
+                  $(HOLD_ECO_STAGES_$(L))
 
 hold-classes: $(L)/final.odb flow/hold_classes.tcl
-	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(LAYOUT_STAGES)/6_cts.odb HOLD_SPEF= \
-	    HOLD_STAGES="cts $(LAYOUT_STAGES)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
+	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(FROZEN)/6_cts.odb HOLD_SPEF= \
+	    HOLD_STAGES="cts $(FROZEN)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
 	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(L)/final.odb HOLD_SPEF=$(L)/final.spef \
 	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(L)/reports/final_hold_classes.rpt $(HOLD_RUN))
 	@sed -n '3,/^hold buffers/p' $(L)/reports/6_cts_hold_classes.rpt
@@ -509,7 +541,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 	@mkdir -p $(L)/hold_classes_damaged
 	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(L)/final.def > $(L)/hold_classes_damaged/final.def
 	@if env HOLD_DATABASE=$(L)/hold_classes_damaged/final.def HOLD_SPEF= \
-	        HOLD_STAGES="cts $(LAYOUT_STAGES)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
+	        HOLD_STAGES="cts $(FROZEN)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
 	        HOLD_REPORT=$(L)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(L)/hold_classes_damaged/run.log 2>&1; then \
 	    echo "hold classes accepted a clock buffer as a hold buffer"; exit 1; fi
 	@grep -q '^FAIL hold_damaged: no hold path into' $(L)/hold_classes_damaged/classes.rpt || \
@@ -522,7 +554,8 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # ------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so one log shows all
-CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function bench-bound-checks \
+CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function signoff-function-newest bench-bound-checks \
+           bench-bound-checks-newest \
            bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 
@@ -538,20 +571,28 @@ ci:
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------
-# Sign-off of the routed block
+# Sign-off of the routed layouts
 # ------------------------------------------------------------------
 
-# The whole sign-off on the final layout, then the checks it leaves to the
-# project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = release-1.0-damaged eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
-                 scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
-                 floorplan-check clock-tree-damaged
+# Each release's layout gets the whole sign-off run with its own
+# configuration, then the checks it leaves to the project on that layout,
+# one run at a time. Outside CI: about half an hour and much memory each.
+LAYOUT_CHECKS   = gds-layers scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged
+RELEASE_CHECKS_btb = release-1.0-damaged
 
-signoff: final
+# Checks of the design, the flow and the newest release's hand-off, once
+SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged reset-x own-checks floorplan-check clock-tree-damaged
+
+signoff: release-1.0 $(foreach release,$(ECO_RELEASES),release-$(release))
 	@status=0; \
-	signoff run signoff/btb.toml --out build/signoff/btb -j $(THREADS) || status=1; \
-	python3 checks/strap_share.py $(L)/final.def || status=1; \
-	python3 checks/slvt_share.py $(L)/final.def || status=1; \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+	    echo "== sign-off of $(LAYOUT_$(config)) with signoff/$(config).toml"; \
+	    signoff run signoff/$(config).toml --out build/signoff/$(config) -j $(THREADS) || status=1; \
+	    python3 checks/strap_share.py $(LAYOUT_$(config))/final.def || status=1; \
+	    python3 checks/slvt_share.py $(LAYOUT_$(config))/final.def || status=1; \
+	    for step in $(LAYOUT_CHECKS) $(RELEASE_CHECKS_$(config)); do \
+	        $(MAKE) --no-print-directory LAYOUT_DIR=$(LAYOUT_$(config)) $$step || status=1; \
+	    done;) \
 	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
@@ -575,161 +616,27 @@ synth-counts:
 # Release 1.0
 # ------------------------------------------------------------------
 
-# The released layout is rebuilt from its own commit and must match the
-# released DEF byte for byte. The variables this Makefile exports are
-# cleared, so that the older Makefile sets its own.
-RELEASE_1_0        = af43d81
+# The full flow on the frozen files must give the released DEF byte for
+# byte. Both releases were laid out with 8 threads, and the router's result
+# depends on the count.
 RELEASE_1_0_SHA256 = 4786e59bb7637d3c4d87005b80b5193f10ed84535a9f0f91528dc728bb63dcee
-RELEASE_CLEAR      = MAKEFLAGS MAKELEVEL MFLAGS TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES \
-                     CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS DONT_USE FUNC_SDC PNR_CASE_PORTS \
-                     BUILD_DIR REPORT_DIR LOG_DIR LAYOUT_DIR
 
-release-1.0: $(R10)/final.def
-
-$(R10)/final.def:
-	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
-	cd $(RELEASE_1_0_DIR)/src && env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final THREADS=8
-	echo "$(RELEASE_1_0_SHA256)  $@" | sha256sum --check
-
-# ------------------------------------------------------------------
-# Release 1.1: functional ECO on the released layout
-# ------------------------------------------------------------------
-
-ECO_ENV           = env ECO_DIR=$(E) REPORT_DIR=$(E)/reports LOG_DIR=$(E)/logs
-
-define eco_stage
-	@mkdir -p $(E)/reports $(E)/logs
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	if $(2) > $(E)/logs/$(1).log 2>&1; then \
-	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(E)/logs/times.txt; \
-	else \
-	    tail -40 $(E)/logs/$(1).log; echo "$(1) failed, see $(E)/logs/$(1).log"; exit 1; \
-	fi
-endef
-
-eco-patch: $(E)/11_patch.odb
-eco-spares: $(E)/12_spares.odb
-eco-route: $(E)/final.odb
-
-# Patch from the released and the resynthesised netlist
-$(E)/derive.inputs: $(R10)/final.def $(B)/synth.v flow/eco_patch.py FORCE
-	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
-
-$(E)/11_patch.tcl: $(E)/derive.inputs
-	$(call eco_stage,11_derive,python3 flow/eco_patch.py --old $(R10)/final.v --new $(B)/synth.v \
-	    --def $(R10)/final.def --lib $(CELL_LIBS) $(MACRO_LIBS) --out $@ --report $(E)/reports/11_derive.rpt)
-	@sed -n '1,/^cells added/p' $(E)/reports/11_derive.rpt; grep '^cells swept' $(E)/reports/11_derive.rpt
-
-$(E)/patch.inputs: $(E)/11_patch.tcl flow/eco_patch.tcl flow/load.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
-                   $(SETTINGS)/route.tcl $(SETTINGS)/scan.tcl FORCE
-	$(call stamp,$(DONT_USE))
-
-$(E)/11_patch.odb: $(E)/patch.inputs
-	$(call eco_stage,11_patch,$(ECO_ENV) ECO_START=$(R10)/final.odb ECO_PATCH=$(E)/11_patch.tcl \
-	    ECO_CHAINS_IN=$(R10)/4_stitch_chains.txt $(PNR_RUN) flow/eco_patch.tcl)
-	@head -4 $(E)/reports/11_patch.rpt
-
-# Spare groups for later metal-only fixes
-$(E)/spares.inputs: $(E)/11_patch.odb flow/eco_spares.tcl flow/load.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl FORCE
-	$(call stamp,$(DONT_USE))
-
-$(E)/12_spares.odb: $(E)/spares.inputs
-	$(call eco_stage,12_spares,$(ECO_ENV) ECO_SPARES_IN=$(E)/11_patch.odb ECO_SPARES_OUT=$@ \
-	    ECO_SPARES_REPORT=$(E)/reports/12_spares.rpt $(PNR_RUN) flow/eco_spares.tcl)
-	@head -5 $(E)/reports/12_spares.rpt
-
-ECO_ROUTE_IN      = $(E)/12_spares.odb
-
-$(E)/route.inputs: $(ECO_ROUTE_IN) flow/eco_route.tcl flow/report.tcl flow/load.tcl $(SETTINGS)/place.tcl \
-                   $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl FORCE
-	$(call stamp,$(DONT_USE) $(RCX_RULES))
-
-$(E)/final.odb: $(E)/route.inputs
-	$(call eco_stage,13_route,$(ECO_ENV) ECO_ROUTE_IN=$(ECO_ROUTE_IN) $(PNR_RUN) flow/eco_route.tcl)
-	@head -4 $(E)/reports/13_route_timing.rpt; head -4 $(E)/reports/13_route_patch_timing.rpt
-
-# Passes only when the route stage stops on patch paths that miss their
-# margins, here a setup margin raised to 1000 ps in a copy of the settings
-ECO_MARGIN_BAD    = $(E)/margin_damaged
-
-eco-route-margin-damaged: $(E)/final.odb
-	@rm -rf $(ECO_MARGIN_BAD) && mkdir -p $(ECO_MARGIN_BAD)/reports && cp -r flow $(ECO_MARGIN_BAD)/flow
-	cp $(E)/11_released_wires.txt $(E)/11_patch_endpoints.txt $(ECO_MARGIN_BAD)/
-	sed -i 's/^set eco_setup_margin .*/set eco_setup_margin    1000.0/' $(ECO_MARGIN_BAD)/flow/settings/route.tcl
-	@if env ECO_DIR=$(ECO_MARGIN_BAD) REPORT_DIR=$(ECO_MARGIN_BAD)/reports ECO_ROUTE_IN=$(ECO_ROUTE_IN) \
-	        $(PNR_RUN) $(ECO_MARGIN_BAD)/flow/eco_route.tcl > $(ECO_MARGIN_BAD)/run.log 2>&1; then \
-	    echo "the route stage passed patch paths that miss the margin"; exit 1; fi
-	@grep 'patch paths miss the repair margins' $(ECO_MARGIN_BAD)/run.log || \
-	    { tail -5 $(ECO_MARGIN_BAD)/run.log; echo "the route stage failed for another reason"; exit 1; }
-	@echo "the route stage stopped on the raised margin, as it must"
+release-1.0:
+	$(MAKE) --no-print-directory rebuild BUILD_DIR=$(FROZEN) THREADS=8
+	echo "$(RELEASE_1_0_SHA256)  $(FROZEN)/final.def" | sha256sum --check
 
 # Passes only when the released-DEF comparison refuses a copy of the
 # rebuilt DEF with one coordinate changed
-release-1.0-damaged: $(R10)/final.def
-	@mkdir -p $(E)/release_damaged
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(R10)/final.def > $(E)/release_damaged/final.def
-	@if echo "$(RELEASE_1_0_SHA256)  $(E)/release_damaged/final.def" | sha256sum --check; then \
+release-1.0-damaged: $(FROZEN)/final.def
+	@mkdir -p $(FROZEN)/release_damaged
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(FROZEN)/final.def > $(FROZEN)/release_damaged/final.def
+	@if echo "$(RELEASE_1_0_SHA256)  $(FROZEN)/release_damaged/final.def" | sha256sum --check; then \
 	    echo "the released-DEF comparison passed a changed DEF"; exit 1; fi
 	@echo "the released-DEF comparison refused the changed DEF, as it must"
 
-# Passes only when the patch stage stops on a copy that shifts one released
-# register after legalisation. Unlocking the released cells alone moved
-# none of them, since the patch fits the gaps that fill leaves.
-ECO_PATCH_BAD     = $(E)/patch_damaged
+final: release-$(NEWEST_RELEASE)
 
-eco-patch-damaged: $(E)/11_patch.tcl
-	@rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD)/reports && cp -r flow $(ECO_PATCH_BAD)/flow
-	sed -i 's/^check_placement -verbose$$/&\nset shifted [$$block findInst {update.btb_enable$$_DFFE_PP_}]\n$$shifted setLocation {*}[lmap value [$$shifted getLocation] {expr {$$value + 54}}]/' \
-	    $(ECO_PATCH_BAD)/flow/eco_patch.tcl
-	@grep -q '^set shifted' $(ECO_PATCH_BAD)/flow/eco_patch.tcl || { echo "damage not planted"; exit 1; }
-	@if env ECO_DIR=$(ECO_PATCH_BAD) REPORT_DIR=$(ECO_PATCH_BAD)/reports ECO_START=$(R10)/final.odb \
-	        ECO_PATCH=$(E)/11_patch.tcl ECO_CHAINS_IN=$(R10)/4_stitch_chains.txt \
-	        $(PNR_RUN) $(ECO_PATCH_BAD)/flow/eco_patch.tcl > $(ECO_PATCH_BAD)/run.log 2>&1; then \
-	    echo "the patch stage passed with released cells unlocked"; exit 1; fi
-	@grep 'released cells moved' $(ECO_PATCH_BAD)/run.log || \
-	    { tail -5 $(ECO_PATCH_BAD)/run.log; echo "the patch stage failed for another reason"; exit 1; }
-	@echo "the patch stage stopped on moved released cells, as it must"
-
-# Scan chains, GDS and picture of the patched layout
-$(E)/scan_chains.json: $(E)/final.odb $(E)/11_patch.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
-	$(call eco_stage,14_chains,env CHAIN_DATABASE=$(E)/final.odb CHAIN_PLAN=$(E)/11_patch_chains.txt CHAIN_FILE=$@ \
-	    $(PNR_RUN) flow/scan_trace.tcl)
-	@grep '^scan chains' $(E)/logs/14_chains.log
-
-$(E)/final.gds: $(E)/final.odb flow/gds.py
-	$(call eco_stage,15_gds,$(GDS_RUN) --def $(E)/final.def --out $@)
-	@tail -1 $(E)/logs/15_gds.log
-	$(PYTHON_EXE) checks/gds_layers.py $@ --lyt $(LYT) | tee $(E)/reports/15_gds_layers.rpt
-
-$(E)/routed.png: $(E)/final.odb flow/picture.tcl
-	env PICTURE_DEF=$(E)/final.def PICTURE_PNG=$@ PICTURE_HIGHLIGHT='$(ECO_HIGHLIGHT)' $(ROUTED_PICTURE) \
-	    > $(E)/logs/routed_picture.log 2>&1
-
-ECO_HIGHLIGHT     = eco_* spare_*
-
-# The patched netlist proved against the changed RTL, and the frozen
-# exceptions held to the cells the patch added and removed
-eco-equiv: $(E)/final.odb $(B)/synth.v
-	$(call eco_stage,eco_equiv,env RTL_FILES="$(addprefix $(B)/synth_rtl/,$(notdir $(RTL_FILES)))" \
-	    NETLIST=$(E)/final.v STAGES=$(B)/synth_stages WORK=$(E)/equiv EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN))
-	@tail -1 $(E)/logs/eco_equiv.log
-
-ECO_EXCEPT        = python3 checks/eco_except.py --config signoff/btb.toml --derive $(E)/reports/11_derive.rpt \
-                      --spares $(E)/reports/12_spares.rpt
-
-eco-except: $(E)/12_spares.odb
-	$(ECO_EXCEPT)
-
-eco-except-damaged: $(E)/12_spares.odb
-	$(ECO_EXCEPT) --damaged
-
-final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
-	@cat $(E)/logs/times.txt
-
-.PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged eco-route-margin-damaged \
-        release-1.0-damaged eco-patch-damaged
+.PHONY: release-1.0 release-1.0-damaged
 
 clean:
 	rm -rf $(B)
