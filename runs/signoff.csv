@@ -2,15 +2,30 @@ name,figure,value
 btb,bench_bubbles_per_taken_branch,1
 btb,bench_redirect_latency_cycles,4
 btb,bench_sequential_cycles_per_prediction,1
-btb,cell_area_um2,3808.51
+btb,cell_area_um2,3741.46
 btb,core_area_um2,22253.5
 btb,die_area_um2,27450.1
 btb,excepted_endpoints,0
 btb,exceptions,2
 btb,hold_slack_ns,0.00888
 btb,period_ns,1.176
-btb,power_mw,46.0872
-btb,setup_slack_ns,0.144159
-btb,synth_cells,16886
-btb,timed_endpoints,26998
-btb,wire_length_um,320281
+btb,power_mw,46.0768
+btb,setup_slack_ns,0.144157
+btb,synth_cells,16982
+btb,timed_endpoints,26994
+btb,wire_length_um,318830
+btb_1_1,bench_bubbles_per_taken_branch,1
+btb_1_1,bench_redirect_latency_cycles,4
+btb_1_1,bench_sequential_cycles_per_prediction,1
+btb_1_1,cell_area_um2,3808.51
+btb_1_1,core_area_um2,22253.5
+btb_1_1,die_area_um2,27450.1
+btb_1_1,excepted_endpoints,0
+btb_1_1,exceptions,2
+btb_1_1,hold_slack_ns,0.00888
+btb_1_1,period_ns,1.176
+btb_1_1,power_mw,46.0872
+btb_1_1,setup_slack_ns,0.144159
+btb_1_1,synth_cells,16886
+btb_1_1,timed_endpoints,26998
+btb_1_1,wire_length_um,320281
