@@ -35,7 +35,7 @@ the views below replace those of release 1.0 one for one.
 ===================
 
 The views that chip integration receives are built by ``make handoff`` from
-the final database into ``build/eco/handoff/``. They are never kept in the
+the final database into ``build/eco_1_1/handoff/``. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
 
@@ -295,7 +295,7 @@ each (6,188 in all). They are stitched group by group of clock gate and
 balanced to within one flop. The scan flops have only an inverted output,
 so a chain inverts or not according to its length of inverting stages. The
 order of every chain and whether it inverts are written by ``make chains``
-to ``build/eco/scan_chains.json``. Release 1.1 added one register, the
+to ``build/eco_1_1/scan_chains.json``. Release 1.1 added one register, the
 conditional-branch enable, to chain 11, which had 386 flops.
 
 6 Power

@@ -17,8 +17,8 @@ field at 1 the block behaves as release 1.0. The change is the only RTL
 change after freeze (commit 5d776b3).
 
 The release commit is named in the README and in *Run record: release 1.1
-run*. Its layout is an ECO on the layout of
-release 1.0, made by the scripted stages of ``make final``. Every cell of
+run*. Its layout is an ECO on the layout of release 1.0, made by the
+scripted stages of ``make release-1.1`` (section 3). Every cell of
 release 1.0 keeps its place, and the pins, their order, the outline and the
 clock tree are unchanged. The patch was derived from the resynthesised RTL
 and only the nets whose pins changed were routed again. The figures of the
@@ -63,13 +63,73 @@ and FF (*Run record: sign-off with the frozen outline*). From a clean
 checkout of af43d81, ``make signoff``, ``make handoff`` and the sign-off
 command's release run passed (*Run record: release 1.0 run*).
 
-Release 1.0 stays buildable. ``make release-1.0`` copies the files of
-commit af43d81 into ``build/release-1.0/src`` and runs its own flow there
-with 8 threads. The target fails unless the final DEF is byte for byte the
-released one (sha256 4786e59b...). The ECO of release 1.1 starts from that
-database.
+Release 1.0 is the frozen design. Its RTL, model, testbench and cases are
+the files in ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of the checkout,
+and ``make release-1.0`` rebuilds its layout from them (section 3). Bench
+cases added after the release that pass on its RTL are kept there.
 
-3 Contents
+3 How each release is built
+===========================
+
+The frozen design's RTL and flow scripts are never changed for a later
+release. Each ECO release keeps its RTL and bench changes as patches in
+``eco/RELEASE/`` and its own stages in ``eco/RELEASE/eco.mk``. make applies
+the patches of every release up to that one, in order, to a copy of the
+frozen ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` in
+``build/eco_RELEASE/src``, and the ECO's stages start from the layout of
+the release below it. The release targets and what each one checks are
+listed below.
+
+.. table:: Release targets
+
+   ======================  ====================  ==========================================
+   Target                  Layout                Check
+   ======================  ====================  ==========================================
+   ``make release-1.0``    ``build/btb/``        full flow on the frozen files, final DEF
+                                                 sha256 4786e59b...
+   ``make release-1.1``    ``build/eco_1_1/``    patched copy synthesised, ECO stages on
+                                                 ``build/btb/``, final DEF sha256 3931acbb...
+   ``make final``          newest release        the newest release's target (1.1)
+   ======================  ====================  ==========================================
+
+Both layouts are built with 8 threads, since the router's result depends on
+the thread count. The patches of release 1.1 are listed below.
+
+.. table:: Patches of release 1.1
+
+   ========================  ===========================================================
+   Patch                     Change
+   ========================  ===========================================================
+   ``eco/1.1/rtl.patch``     conditional-branch enable register in the update engine
+                             and its gate on the F1 slot-taken bits
+   ``eco/1.1/bench.patch``   enable in the reference model and the bench model, bit 3
+                             in every packet that means all enables on, the directed
+                             cases, the ``conditional`` and ``enable_edge`` runs
+   ========================  ===========================================================
+
+Each release has its own sign-off configuration, ``signoff/btb.toml`` for
+release 1.0 and ``signoff/btb_1_1.toml`` for release 1.1, with the same
+limits. The ECO's configuration holds the ``[frozen]`` table against the
+layout of release 1.0 and the planned bounds of the ECO as goals on the
+``frozen`` check's figures, listed below with the figures of the release
+1.1 ECO (*Run record: release 1.1 ECO*).
+
+.. table:: Planned ECO bounds of release 1.1
+
+   ====================  ============  ==========
+   Figure                Bound         Measured
+   ====================  ============  ==========
+   ``cells_moved``       0             0
+   ``cells_resized``     0             0
+   ``cells_added``       at most 600   577
+   ``cells_removed``     at most 20    18
+   ``nets_rerouted``     at most 300   257
+   ====================  ============  ==========
+
+``make signoff`` builds every release and runs each configuration, with
+the project's own checks on each layout.
+
+4 Contents
 ==========
 
 A release holds the RTL, the testbench and reference model, the
@@ -105,7 +165,7 @@ listed below with the check that each passed.
    stack-derivation script           stack test against the installed kit
    ================================  ===========================================================
 
-4 Open items
+5 Open items
 ============
 
 The starting utilization is 44.2% against 48%, because the core cannot be
