@@ -639,6 +639,6 @@ final: release-$(NEWEST_RELEASE)
 .PHONY: release-1.0 release-1.0-damaged
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(foreach release,$(ECO_RELEASES),$(RELEASE_DIR_$(release)))
 
 include flow/handoff.mk
