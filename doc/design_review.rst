@@ -472,3 +472,77 @@ mutant draw*). The finding is listed below.
        mutant stands in ``make bench-bound-checks-damaged``.
      - ``+test=ids``, sign-off mutants ``--seed 1`` at 0a8b8e9 (mutant 1
        caught)
+
+Release 1.2 adds the tail-call disable, ``update_target[4]``. The change and
+what it can break were worked through in the same way, with the RTL of
+657dd0f and the testbench of 7174939 (*Run record: tail-call disable in the
+testbench*). Every run named passed in sign-off's bench check there. The
+findings are listed below.
+
+.. list-table:: Findings on the tail-call disable
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 40
+     - While the field is 1, a tail call leaves the speculative stack alone
+       and the retire side pops and pushes. A later return predicts the
+       entry that the tail call replaced (the caller's return address), or
+       its own slot target on an empty stack, and a checkpoint restore for
+       a later block keeps that entry.
+     - medium
+     - None in the design, because stopping the tail call's stack action
+       is the purpose of the field. Interface 6.4 states what a later
+       return predicts and which redirects make the stacks equal again, and
+       the core keeps sending ``retire_action`` 3 for a tail call
+       (Integration Notes 1).
+     - ``+test=tailcall`` (a tail call and its return with each value, a
+       full restore after the tail call retired, a checkpoint restore that
+       keeps the replaced entry, a redirect of the tail call itself),
+       ``+test=directed`` (case ``tail_call_restore``), ``+test=random``
+   * - 41
+     - The field acts on the cycle-two loop. Applied at the F2 slot select,
+       it would add a level between the first-taken select, the stack
+       select and the next-fetch mux.
+     - medium
+     - The push and pop bits of a tail-call slot are cleared in F1, ahead
+       of the F2 register. At F2 only the reported type changes, and that
+       select feeds the output queue, not the next-fetch mux
+       (Specification 7).
+     - ``+test=tailcall`` (each prediction transferred four edges after its
+       lookup starts), ``+test=workload`` (1.0 cycles per prediction, 1.0
+       bubbles per taken branch). The loop's timing with the change was
+       not measured, because the RTL of 657dd0f was not synthesized.
+   * - 42
+     - A lookup that read the field in F1 for its stack action and again
+       at F2 for its type would, at a change of the field, report a jump
+       while it popped and pushed, or a tail call while it did not.
+     - low
+     - The F2 type follows the push bit registered in F1, so the type, the
+       next address and the stack action follow one value (Interface 6.4).
+     - ``+test=tailcall`` (flips in both directions, tail calls from three
+       cycles before to four after the packet); a damaged copy that takes
+       the type from the field at F2 fails it
+   * - 43
+     - Firmware that set the field must not keep tail calls predicted as
+       jumps after a core reset until it writes another packet.
+     - medium
+     - Reset value 0 (Interface 6.4 and 7).
+     - ``+test=tailcall`` (reset value with no packet, reset in mid-stream
+       with the field at 1), ``+test=directed`` (case ``tail_call_reset``)
+   * - 44
+     - A configuration packet written for release 1.0 or 1.1 carries 0 in
+       ``update_target[4]``. An enable with reset value 1 in that bit
+       would turn tail-call prediction off with every such packet, as bit
+       3 did for the packets of release 1.0 (row 30).
+     - medium
+     - The field is a disable with reset value 0, so such packets keep
+       tail calls predicted (Integration Notes 1).
+     - ``+test=workload``, ``+test=update``, ``+test=conditional`` and the
+       directed cases written before release 1.2, whose packets carry bit
+       4 at 0; the testbench of release 1.1 passed all its runs on the RTL
+       of 657dd0f

@@ -31,6 +31,21 @@ ECO on the layout of release 1.0, so the outline, the pins and their order,
 the placement of every released cell and the clock tree are unchanged, and
 the views below replace those of release 1.0 one for one.
 
+Release 1.2 adds a second field, the tail-call disable in
+``update_target[4]`` (*Jarnsaxa BTB: Interface*, section 6.4). While it is
+1, tail calls are predicted as jumps to their slot targets and leave the
+speculative stack alone. Unlike ``update_target[3]``, it is a disable with
+reset value 0, so a configuration packet written for release 1.1, which
+carries 0 in bit 4, keeps tail calls predicted, and a core that sends no
+configuration packet sees no change. A packet sets bit 4 only when firmware
+means to turn tail-call prediction off. The core must still send
+``retire_action`` 3 for every tail call, whatever its prediction, because
+the retire-side stack is what a full restore copies. While the field is 1,
+a return after a tail call can predict the entry that the tail call
+replaced, and is redirected like any mispredicted return. The RTL of
+release 1.2 has been run in the testbench, the coverage and the mutant
+checks only. The views and figures below are those of release 1.1.
+
 2 Views handed over
 ===================
 

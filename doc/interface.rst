@@ -104,7 +104,9 @@ are encoded as below.
 A tail call is the branch that returns and links at once (a call through the
 return-address register). A compiler's plain tail call has no stack action
 and is recorded as a jump. The return address of a branch is its own word
-address plus 1.
+address plus 1. While the tail-call disable is set, a tail call is predicted
+with the target and stack action of a jump and reported with type 2
+(section 6.4).
 
 The stack actions carried by ``redirect_action`` and ``retire_action`` are
 encoded as below.
@@ -152,7 +154,8 @@ block address be ``fetch_start[45:3]``.
    ``fetch_type`` its type. ``fetch_next`` is ``{fetch_start[45:24], target}``
    for a conditional, jump or call. For a return or tail call it is the
    speculative stack's top when the stack is enabled and not empty, and
-   ``{fetch_start[45:24], target}`` otherwise.
+   ``{fetch_start[45:24], target}`` otherwise. While the tail-call disable
+   is set, a tail call is predicted as a jump (section 6.4).
 4. Without a taken slot: ``fetch_taken`` is 0, ``fetch_end`` is 7,
    ``fetch_type`` is 0 and ``fetch_next`` is ``{fetch_start[45:3] + 1, 3'b000}``.
 5. ``fetch_hit`` and ``fetch_way`` give the result of step 1 (way 0 on a miss).
@@ -297,7 +300,8 @@ and the speculative stack keeps a copy of it in a register.
 
 Only a predicted-taken branch acts on the speculative stack, and only while
 the stack is enabled: a call pushes its return address, a return pops, a
-tail call pops and then pushes its return address. When a prediction leaves
+tail call pops and then pushes its return address. A tail call predicted as
+a jump (section 6.4) does not act on it. When a prediction leaves
 the lookup pipeline, the pointer and occupancy before its action are written
 to a 32-entry checkpoint table at its block ID.
 
@@ -405,14 +409,16 @@ payload fields are ignored.
    ``update_target[2]``   (walk after reset)   1 starts an invalidation walk
    ``update_target[3]``   1                    conditional-branch enable; 0 predicts
                                                every conditional slot not taken
+   ``update_target[4]``   0                    tail-call disable; 1 predicts every tail
+                                               call as a jump
    =====================  ===================  ==========================================
 
 A configuration packet takes effect when it reaches the head of the queue,
-after every earlier update has been written. Its enables apply to lookups
+after every earlier update has been written. Its settings apply to lookups
 that start two or more cycles later. With the queue empty and no walk
 running, a packet is at the head from the edge *t* at which it is accepted.
 The lookups that start in the cycles after edge *t* + 2 and later use its
-enables, and the lookup that starts in the cycle after edge *t* uses the
+settings, and the lookup that starts in the cycle after edge *t* uses the
 previous ones (the lookup of a redirect accepted at edge *t* starts in the
 cycle after *t*). The lookup that starts in the cycle after edge *t* + 1 can
 use either, and firmware must not rely on which. Branch updates are applied whatever the enables
@@ -424,6 +430,31 @@ slot whose counter is below 2, whatever its counter holds. Selection goes on
 to the next slot of the block, or to the sequential block when no later slot
 is taken. Jumps, calls, returns and tail calls are predicted as before.
 Firmware clears the enable to work around core errata.
+
+With the tail-call disable at 1, a tail call that is predicted taken is
+predicted as a jump. ``fetch_type`` is 2, ``fetch_next`` is
+``{fetch_start[45:24], target}`` of its slot, and the speculative stack
+neither pops nor pushes. A lookup reads the field once, so its type, its
+next address and its stack action follow the same value, also while the
+value changes. The retire-side stack still applies the ``retire_action``
+that the core gives, which for such a block is 3. Returns, calls,
+conditional branches and the other fields are unchanged.
+
+While the field is 1, the speculative stack therefore no longer follows the
+retire-side stack across tail calls. On a stack that is not empty, a pop
+followed by a push leaves the pointer and occupancy where they were, so the
+two stacks differ only in the top entry. The speculative top still holds the entry that the tail call would
+have popped, which is the return address of the call before it, while the
+retire side holds the tail call's own return address. A later return
+predicts that older entry. If the tail call met an empty speculative stack,
+the retire side holds one entry more, and the return predicts its own slot
+target (section 5.1). The redirect of such a return restores the
+checkpoint taken before it and applies its pop (section 5.3), which removes
+the replaced entry. The stacks are equal again after a redirect that loads
+the speculative stack in full from the retire side, once the tail call has
+retired, or after a redirect of the tail call's own block with action 3. A
+checkpoint restore for another block keeps the entries, so the replaced
+entry stays until it is popped or overwritten.
 
 7 Reset
 =======
@@ -449,6 +480,7 @@ state.
    update queue                    empty
    BTB, stack and                  1
    conditional-branch enables
+   tail-call disable               0
    invalidation walk               started
    ``redirect_ready``,             set at the edge at which ``rst_n`` is first
    ``update_ready``,               sampled high, so the first transfer can come

@@ -101,8 +101,9 @@ below.
 Priority  Source                       Address
 ========  ===========================  ========================================
 1         registered redirect          ``redirect_target``
-2         taken branch in F2           stack top for a return or tail call,
-                                       slot target otherwise
+2         taken branch in F2           stack top for a return, and for a
+                                       tail call while the tail-call disable
+                                       is 0, slot target otherwise
 3         held next address            the address saved when a lookup could
                                        not start
 4         sequential                   F1 block address plus 32 bytes
@@ -240,7 +241,8 @@ each branch type and the ring behaviour of a full or empty stack are given in
 *Jarnsaxa BTB: Interface*, table 4 and section 5.1. Only a predicted-taken
 branch acts on the speculative stack, and each taken branch costs a bubble,
 so stack operations come at most in alternate cycles. A tail call pops and
-then pushes in the same block.
+then pushes in the same block, except while the tail-call disable of
+section 7 is set, which predicts it as a jump with no stack action.
 
 ``RAS_DEPTH`` is a parameter that may lie anywhere from 24 to 40 without
 changing throughput. It is 40 as built, because the first synthesis came in
@@ -284,25 +286,39 @@ that the link guarantees are given in *Jarnsaxa BTB: Interface*, section 6.2.
 ``update_ready`` is low while the queue is full.
 
 Configuration packets travel in the same queue and take effect in queue
-order. They set the BTB enable, the stack enable and the conditional-branch
-enable, and can start an invalidation walk, which writes a zero tag row into
-all 256 sets of both banks in free bank cycles. The walk also runs after each
-reset, and lookups miss while it runs. The three enables are single flops
-with a load enable and no clock gate, since clock gates serve only the wide
-registers of the ports, queues and stacks. The conditional-branch enable
-(added in release 1.1) is applied in F1 beside the BTB enable: a conditional slot
-that it suppresses is not taken at F2, so the next-fetch select and the
-stacks see a block without that branch.
+order. They set the BTB enable, the stack enable, the conditional-branch
+enable and the tail-call disable, and can start an invalidation walk, which
+writes a zero tag row into all 256 sets of both banks in free bank cycles.
+The walk also runs after each reset, and lookups miss while it runs. The four
+settings are single flops with a load enable and no clock gate, since clock
+gates serve only the wide registers of the ports, queues and stacks. The
+conditional-branch enable (added in release 1.1) is applied in F1 beside the
+BTB enable: a conditional slot that it suppresses is not taken at F2, so the
+next-fetch select and the stacks see a block without that branch.
+
+The tail-call disable (added in release 1.2) is also read in F1. While it is
+1, the push and pop bits of a tail-call slot are cleared before the F2
+register, so the F2 stack select passes the slot target and the stacks see no
+action. At F2 a taken tail call whose push bit is clear is reported as a jump.
+The type, the next address and the stack action of a lookup thus follow the
+one value it read in F1. The type select feeds only the output queue, and the
+F2 slot select, stack select and next-fetch mux are the same as in release
+1.1, so cycle two of the loop gains no logic. In F1 the field adds one gate to
+the push and pop bits ahead of the F2 register. Its reset value is 0, so that
+a configuration packet written for release 1.1 keeps tail calls predicted. The
+effect on the speculative stack and what a later return predicts are given in
+*Jarnsaxa BTB: Interface*, section 6.4.
 
 The configuration fields, their reset values and the rule for the lookups
 that see a change are given in *Jarnsaxa BTB: Interface*, section 6.4. With
-the queue empty, a packet accepted at edge *t* must leave the lookups that
-start after edges *t* and *t* + 1 with the previous settings, and every
-later lookup uses the new ones. As built, the settings registers load at
-edge *t* + 2 and are read in F1, so the lookup that starts after edge
-*t* + 1 already uses the new settings. This holds for the BTB enable since
-release 1.0 and for the conditional-branch enable alike, and it stays open
-(section 16.1).
+the queue empty, a packet accepted at edge *t* leaves the lookup that starts
+after edge *t* with the previous settings, the lookup that starts after edge
+*t* + 1 may use either, and every later lookup uses the new ones. As built,
+the settings registers load at edge *t* + 2 and are read in F1, so the
+lookup that starts after edge *t* + 1 already uses the new settings. This
+holds for the BTB enable since release 1.0, for the conditional-branch
+enable and for the tail-call disable alike. The ``enable_edge`` run still
+requires the previous settings there and stays a listed miss (section 16.1).
 
 8 Clocks, reset, modes and scan
 ===============================
@@ -830,15 +846,20 @@ Run                Covers
                    configuration packets and a walk while the loop runs
 ``random``         12,000 cycles of random traffic on all links with stalls,
 (seeds 1 and 2)    redirects, retires, updates, configuration packets (the
-                   conditional-branch enable at 0 in about 30% of them) and
-                   reserved types, then a drain
-``directed``       the fifteen cases of the update rule, the configuration and
+                   conditional-branch enable at 0 and the tail-call disable
+                   at 1, each in about 30% of them) and reserved types, then
+                   a drain
+``directed``       the eighteen cases of the update rule, the configuration and
                    the fetch link that the reference model writes, among them
-                   ``fetch_ready`` patterns, 20-cycle stalls and three cases of
-                   the conditional-branch enable: both values with
+                   ``fetch_ready`` patterns, 20-cycle stalls, three cases of
+                   the conditional-branch enable (both values with
                    conditionals alone, in both slots and before a jump or a
                    call, counters trained while it is 0, and a reset after
-                   it was cleared
+                   it was cleared) and three of the tail-call disable (both
+                   values with the stack enabled and disabled, a tail call
+                   in slot 1 on an empty stack, the three kinds of restore
+                   after tail calls predicted as jumps, and a reset after it
+                   was set)
 ``stack``          the fifteen return stack cases of the reference model, among
                    them a full restore from every entry position, call chains
                    of 40 and 41 levels read back through both kinds of
@@ -863,6 +884,14 @@ Run                Covers
                    mid-stream with the enable at 0, and flips in both
                    directions checked at the lookups that start two and three
                    cycles after the packet
+``tailcall``       the tail-call disable: its reset value with no configuration
+                   packet, a call, tail call and return with each value, a
+                   full restore once the tail call has retired, a checkpoint
+                   restore that keeps the replaced entry and a redirect of the
+                   tail call itself, flips in both directions checked at
+                   tail calls that start from three cycles before to four
+                   after the packet (either value one cycle after), and a
+                   reset in mid-stream with the field at 1
 ``enable_edge``    flips of the conditional-branch enable and of the BTB enable
                    in both directions, checked at the lookups that start at
                    and one cycle after the packet
@@ -872,17 +901,19 @@ The sign-off command makes every run above but ``enable_edge``, which
 fails on the RTL of 5d776b3 and which the bench script ``tb/run_bench.sh``
 makes with the others. In its trials a configuration packet is accepted at
 edge *t* into an empty queue while the blocks stream, and the lookup that
-starts after edge *t* + 1 already uses the new value, where *Jarnsaxa BTB:
-Interface*, section 6.4, keeps the previous one (section 7). The trials
-fail in the same way for the BTB enable on the RTL of release 1.0 (af43d81),
-so the conditional-branch enable follows the other enables, and the miss
-stays open until the interface or the RTL is changed (*Run record:
-conditional-branch enable in the testbench*). While any run fails, the
+starts after edge *t* + 1 already uses the new value, where the run
+requires the previous one and *Jarnsaxa BTB: Interface*, section 6.4,
+allows either (section 7). The trials fail in the same way for the BTB
+enable on the RTL of release 1.0 (af43d81), so the conditional-branch
+enable follows the other enables, and the run stays a listed miss (*Run
+record: conditional-branch enable in the testbench*). The ``tailcall`` run
+accepts either value at that lookup. While any run fails, the
 sign-off measures no coverage and draws no mutant, so ``enable_edge`` joins
 the sign-off's runs only once it passes.
 
 The workload run reports the figures below. Sign-off's bench check passed
-every run of its list with them at a3754e6.
+every run of its list with them at a3754e6, and the twelve runs of release
+1.2 at 7174939 (RTL of 657dd0f).
 
 ======================================  ========================  ========
 Figure                                  Target                    Measured
@@ -948,6 +979,16 @@ equivalent) and 20 of 20 of the control logic, and the default and second
 draws gave the figures above (*Run record: survivor of the first mutant
 draw*).
 
+On the RTL of release 1.2 (657dd0f) with the testbench of 7174939,
+sign-off's function checks measured 100% of lines (353) and of branches
+(190) covered. The default draw caught 30 of 30 mutants of the whole design
+and 19 of 20 of the control logic, and the second draw 28 of 30 (one proved
+equivalent) and 20 of 20. The survivors are 100, 7 and 21 as before, and
+no mutant of the new logic survived. One mutant of the default draw holds
+a bit of the type reported for a tail call predicted as a jump, and the
+``reset`` run catches it (*Run record: tail-call disable in the
+testbench*).
+
 16.3 Own checks
 ---------------
 
@@ -976,8 +1017,8 @@ floorplan check        aspect, core height floor, utilization, upright      pass
                        flop a scan flop, 16 chains traced and balanced
 hold classes           every hold buffer of the final database is placed    pass, 953 of 953 classified
                        in a class by the hold path it serves
-bound checks           no checkpoint of a live block other than the         no check fires in the 12 bench
-                       oldest is written without a write, a redirect        runs (RTL of 5d776b3)
+bound checks           no checkpoint of a live block other than the         no check fires in the 13 bench
+                       oldest is written without a write, a redirect        runs (RTL of 657dd0f)
                        restores in full exactly when it names the
                        oldest, every gated clock rises only with ``clk``,
                        and at most one way of a bank hits
@@ -993,9 +1034,11 @@ The sign-off command judges ``btb`` in both modes against the targets given
 here, and ``make signoff`` runs it on the routed block together with the
 checks of section 16.3. What is signed off and what is open is kept in the
 README. RTL freeze is declared at commit 74c5359, after which an RTL change
-needs a reason from a report, a review or a failing test. The only such
-change is the conditional-branch enable of release 1.1 (commit 5d776b3). The
-results of each run are recorded in runs/.
+needs a reason from a report, a review or a failing test. Two such changes
+were made: the conditional-branch enable of release 1.1 (commit 5d776b3) and
+the tail-call disable of release 1.2 (commit 657dd0f). The RTL of release
+1.2 has been run in the testbench, coverage and mutant checks only, and no
+layout of it has been built. The results of each run are recorded in runs/.
 
 17.1 Release 1.1 ECO
 --------------------
