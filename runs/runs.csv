@@ -54,3 +54,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-eco-release-1.1,784ba6f,signoff,,,,,,,,eco1 and eco2 (frozen only): the start database unreadable by the sign-off tools (schema 0.139 > 0.129) so start is the released DEF; then 18 removed cells not excepted so they are listed
 2026-12-21-eco-release-1.1,a0e4015,signoff,136.9,0,8.9,,0,,,eco-full1 whole run SIGNOFF FAIL: every layout check passed; bench coverage mutants gatesim power failed on release 1.0 bench packets with bit 3 at 0; worst setup moved to f1_address[3] to [44]
 2026-12-21-eco-release-1.1,cd13df5,signoff,,,,,,,,eco-spares1: frozen clock_tree fails on 64 added spare flops so they are excepted by one pattern; make scan-shift fails on them (6188 of 6252) so own checks leave spares out
+2026-12-21-tail-call-bench,7174939,bench,,,,,,,,RTL 657dd0f with the tail-call disable update_target[4]: sign-off bench 12 of 12; lines 353 of 353 and branches 190 of 190; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21); no new survivor; bench-bound-checks 12 passed 1 open (enable_edge); 5 damaged copies of the field stopped by the tailcall run; no bench and RTL disagreement
