@@ -544,5 +544,5 @@ findings are listed below.
        tail calls predicted (Integration Notes 1).
      - ``+test=workload``, ``+test=update``, ``+test=conditional`` and the
        directed cases written before release 1.2, whose packets carry bit
-       4 at 0; the testbench of release 1.1 passed all its runs on the RTL
-       of 657dd0f
+       4 at 0; the testbench of release 1.1 passed its eleven sign-off
+       runs on the RTL of 657dd0f
