@@ -305,6 +305,16 @@ ROUTED_PICTURE  = env QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_RESOLUTI
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 	env PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(ROUTED_PICTURE) > $(LOG_DIR)/routed_picture.log 2>&1
 
+# The README's floorplan of the layout judged, without wires. Spare cells
+# named in the file given by SPARE_USED_LIST count as used; without it, a
+# spare counts as used once its output drives a load.
+README_PICTURE  = runs/$(TOP)_floorplan.png
+
+readme-picture: $(README_PICTURE)
+
+$(README_PICTURE): $(L)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(L)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
 # ------------------------------------------------------------------
 # Whole flow
 # ------------------------------------------------------------------
@@ -729,7 +739,7 @@ final: $(E)/final.gds $(E)/scan_chains.json $(E)/routed.png
 	@cat $(E)/logs/times.txt
 
 .PHONY: release-1.0 eco-patch eco-spares eco-route rebuild eco-equiv eco-except eco-except-damaged eco-route-margin-damaged \
-        release-1.0-damaged eco-patch-damaged
+        release-1.0-damaged eco-patch-damaged readme-picture
 
 clean:
 	rm -rf $(B)
