@@ -553,7 +553,8 @@ ci:
 
 # The whole sign-off on the final layout, then the checks it leaves to the
 # project. Outside CI: about half an hour and much memory.
-SIGNOFF_CHECKS = release-1.0-damaged eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged gds-layers \
+SIGNOFF_CHECKS = release-1.0-damaged eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged handoff handoff-check-damaged handoff-sdc-damaged \
+                 handoff-guard-damaged gds-layers \
                  scan-shift scan-shift-damaged clock-skew hold-classes hold-classes-damaged reset-x own-checks \
                  floorplan-check clock-tree-damaged
 

@@ -44,13 +44,25 @@ HANDOFF_CHECK    = python3 checks/handoff_check.py --top $(TOP) --def $(L)/final
 
 HANDOFF_CHECKED  = $(HANDOFF_VIEWS) $(HANDOFF_SHIFT) $(HANDOFF_FIGURES) flow/handoff_slack.tcl flow/handoff_ports.tcl
 
-.PHONY: handoff handoff-check-damaged handoff-sdc-damaged
+# The guard is measured again on every layout handed off, at each corner
+# in func mode. The second timer passes no clock edge through a clock gate
+# whose test enable is held at 1, so in shift mode it leaves most ports and
+# the files' reference registers untimed. A shift file is covered when it
+# takes the same reference register and guard as the func file.
+HANDOFF_GUARD_WORK    = $(HANDOFF_WORK)/guard
+HANDOFF_GUARD_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/handoff_guard_func_$(corner).rpt)
 
-handoff: $(HANDOFF_CHECKED)
+.PHONY: handoff handoff-check-damaged handoff-sdc-damaged handoff-guard handoff-guard-damaged
+
+handoff: $(HANDOFF_CHECKED) $(HANDOFF_GUARD_REPORTS)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check > $(HANDOFF_REPORTS)/handoff_check.rpt \
 	    || status=$$?; cat $(HANDOFF_REPORTS)/handoff_check.rpt; exit $$status
+	@grep -h -e '^func' -e '^handoff_guard' $(HANDOFF_GUARD_REPORTS)
 	@ls -l $(HANDOFF)
+
+handoff-guard: $(HANDOFF_GUARD_REPORTS)
+	@grep -h -e '^func' -e '^handoff_guard' $(HANDOFF_GUARD_REPORTS)
 
 # Passes only when the check fails on damaged copies of the views and names
 # every fault planted in them
@@ -138,6 +150,80 @@ $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_func_%.tsv: constrai
 $(HANDOFF)/$(TOP)_shift_%.sdc $(HANDOFF_WORK)/figures/$(TOP)_shift_%.tsv: constraints/shift.sdc \
         $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,shift,$*)
+
+# ------------------------------------------------------------------
+# Guard of the port delays in a second timer
+# ------------------------------------------------------------------
+
+# The guard was first derived against sign-off's own figures. The files
+# read exactly the guard below the committed constraints in the flow's
+# timer, which wrote them, so the difference is measured in a second
+# timer: OpenROAD's, on the final DEF and the hand-off parasitics, with
+# the reference register that it takes itself for the committed
+# constraints. It must stay within the guard at every port.
+HANDOFF_GUARD_TIMER  = openroad -exit -no_init -no_splash -threads $(THREADS)
+HANDOFF_GUARD_INPUTS = $(L)/final.odb flow/handoff_guard.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+
+define handoff_guard_slacks
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(call run_stage,handoff_guard_$(basename $(@F)),env HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
+	    HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(1).spef HANDOFF_TIMED=$(2) HANDOFF_SLACKS=$@ \
+	    $(HANDOFF_GUARD_TIMER) flow/handoff_guard.tcl)
+endef
+
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_GUARD_WORK)/committed_func_%.tsv: constraints/func.sdc $(HANDOFF_GUARD_INPUTS)
+	$(call handoff_guard_slacks,$*,constraints/func.sdc)
+
+$(HANDOFF_GUARD_WORK)/$(TOP)_%.tsv: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF_GUARD_INPUTS)
+	$(call handoff_guard_slacks,$(call handoff_corner,$*),$(HANDOFF)/$(TOP)_$*.sdc)
+
+HANDOFF_GUARD_CHECK = python3 checks/handoff_guard.py
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_GUARD_WORK)/committed_func_$(corner).tsv \
+              $(HANDOFF_GUARD_WORK)/$(TOP)_func_$(corner).tsv)
+
+$(HANDOFF_REPORTS)/handoff_guard_%.rpt: $(HANDOFF_GUARD_WORK)/committed_%.tsv $(HANDOFF_GUARD_WORK)/$(TOP)_%.tsv \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_shift_$(corner).sdc) checks/handoff_guard.py
+	@mkdir -p $(@D)
+	@status=0; $(HANDOFF_GUARD_CHECK) --committed $(HANDOFF_GUARD_WORK)/committed_$*.tsv \
+	    --handoff $(HANDOFF_GUARD_WORK)/$(TOP)_$*.tsv --sdc $(HANDOFF)/$(TOP)_$*.sdc --guard $(HANDOFF_GUARD) \
+	    --title "$(subst _, ,$*)" --covers $(HANDOFF)/$(TOP)_shift_$(call handoff_corner,$*).sdc > $@.new \
+	    || status=$$?; cat $@.new; \
+	    if [ $$status = 0 ]; then mv $@.new $@; else exit $$status; fi
+
+# Passes only when the guard check stops a func file at SS written with a
+# copy of the settings whose guard is 0, below the difference measured
+# there. A fractional guard is not used, because the generator's own
+# comparison then misses by 0.001 ps and stops first.
+HANDOFF_GUARD_BAD = $(HANDOFF_WORK)/guard_damaged
+
+handoff-guard-damaged: $(HANDOFF_REPORTS)/handoff_guard_func_SS.rpt $(HANDOFF_GUARD_WORK)/committed_func_SS.tsv \
+        $(HANDOFF_SDC_INPUTS)
+	@rm -rf $(HANDOFF_GUARD_BAD) && mkdir -p $(HANDOFF_GUARD_BAD)
+	@awk '$$1 == "func" && $$2 == "SS" {print $$7}' $< | sort -g | tail -1 > $(HANDOFF_GUARD_BAD)/measured
+	@measured=$$(cat $(HANDOFF_GUARD_BAD)/measured); \
+	lowered=0; \
+	echo "difference measured at func SS $$measured ps, guard of the damaged settings $$lowered ps"; \
+	if awk -v measured=$$measured 'BEGIN {exit !(measured < 0.01)}'; then \
+	    echo "the measured difference leaves no guard below it to damage"; exit 1; fi; \
+	env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_GUARD=$$lowered HANDOFF_CONSTRAINTS=constraints/func.sdc \
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_SS)" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef HANDOFF_WORK=$(HANDOFF_GUARD_BAD) \
+	    HANDOFF_OUT=$(HANDOFF_GUARD_BAD)/$(TOP)_func_SS.sdc HANDOFF_FIGURES=$(HANDOFF_GUARD_BAD)/figures.tsv \
+	    HANDOFF_REPORT=$(HANDOFF_GUARD_BAD)/sdc.rpt $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_GUARD_BAD)/sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_GUARD_BAD)/sdc.log; echo "the damaged file was not written"; exit 1; }; \
+	env HANDOFF_CORNER=SS HANDOFF_LIBS="$(HANDOFF_LIBS_SS)" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef \
+	    HANDOFF_TIMED=$(HANDOFF_GUARD_BAD)/$(TOP)_func_SS.sdc HANDOFF_SLACKS=$(HANDOFF_GUARD_BAD)/$(TOP)_func_SS.tsv \
+	    $(HANDOFF_GUARD_TIMER) flow/handoff_guard.tcl > $(HANDOFF_GUARD_BAD)/timer.log 2>&1 \
+	    || { tail -20 $(HANDOFF_GUARD_BAD)/timer.log; echo "the damaged file was not timed"; exit 1; }; \
+	if $(HANDOFF_GUARD_CHECK) --committed $(HANDOFF_GUARD_WORK)/committed_func_SS.tsv \
+	    --handoff $(HANDOFF_GUARD_BAD)/$(TOP)_func_SS.tsv --sdc $(HANDOFF_GUARD_BAD)/$(TOP)_func_SS.sdc \
+	    --guard $$lowered --title "func SS" > $(HANDOFF_GUARD_BAD)/check.rpt; then \
+	    cat $(HANDOFF_GUARD_BAD)/check.rpt; echo "the guard check passed a guard below the measured difference"; exit 1; fi
+	@grep '^FAIL .*more than the' $(HANDOFF_GUARD_BAD)/check.rpt || \
+	    { cat $(HANDOFF_GUARD_BAD)/check.rpt; echo "the guard check failed for another reason"; exit 1; }
+	@echo "the guard check stopped the file with the lowered guard, as it must"
 
 # Passes only when the generator's own comparison stops a copy of it that
 # writes the north input max delay 1 ps short of its guard
