@@ -95,7 +95,7 @@ def unescape(name):
 
 
 def read_def(path):
-    """Units, die, placed components, signal pin locations and the connections of each net."""
+    """Units, die, placed components, pin locations and the connections of each net."""
     units = None
     die = None
     components = []
@@ -128,12 +128,9 @@ def read_def(path):
                                        float(placed.group(2)), placed.group(3)))
             elif section == "PINS":
                 if words[0] == "-":
-                    pin = {"name": unescape(words[1]), "signal": "USE SIGNAL" in line, "shape": None}
+                    pin = {"name": unescape(words[1]), "signal": "USE SIGNAL" in line}
                     pins.append(pin)
                 if pin is not None:
-                    shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                    if shape and pin["shape"] is None:
-                        pin["shape"] = [float(value) for value in shape.groups()]
                     placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
                     if placed:
                         pin["at"] = (float(placed.group(1)), float(placed.group(2)))
@@ -141,7 +138,7 @@ def read_def(path):
                 if words[0] == "-":
                     net = nets.setdefault(unescape(words[1]), [])
                     words = words[2:]
-                elif net is None or words[0] not in ("(",):
+                elif net is None or words[0] != "(":
                     net = None
                     continue
                 for instance, pin_name in re.findall(r"\( (\S+) (\S+) \)", " ".join(words).split(" + ")[0]):
