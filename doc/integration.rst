@@ -130,8 +130,9 @@ Every max port delay is therefore written 2 ps longer and every min port
 delay 2 ps shorter than the committed constraints give (``HANDOFF_GUARD``
 in ``flow/handoff.mk``). The guard is 0.5 ps above the largest difference
 seen, and it takes 2 ps from every port slack that the top sees. The
-guard rests on these two layouts, not on a bound, so the comparison is
-made again for each release. The largest amounts by which the files read
+guard rests on these two layouts, not on a bound, so ``make handoff``
+measures the difference again on every layout that it hands off, as
+section 2.3 describes. The largest amounts by which the files read
 kinder than sign-off on the release 1.1 layout, in both modes, are listed
 below in ps (*Run record: hand-off constraint guard*). A negative amount
 is harsher than sign-off.
@@ -199,6 +200,41 @@ target on any of the following:
 with 26 planted faults and passes only when every fault is named. Among them
 are a typical-corner func file whose north output delay is 1 ps short and a
 fast-corner shift file written without the guard.
+
+The guard of section 2.2 is measured by ``make handoff`` at each corner in
+func mode. The files read exactly the guard below the committed
+constraints in the layout tool, which wrote them, so the difference is
+read in a second timer, OpenROAD's, which the sign-off command also uses.
+It reads the final DEF and the hand-off SPEF of the corner, one corner a
+session. The committed constraints there take the reference register that
+this timer finds nearest the mean, and each file takes its own. The
+difference is the amount by which a port of the file, without its guard,
+reads kinder than the committed constraints. ``checks/handoff_guard.py``
+fails the target when it exceeds the guard at any port, when the two
+timings cover different ports, or when the file states another guard than
+``HANDOFF_GUARD``. Ports held by case analysis (``scan_en``) are left out.
+The results on the release 1.1 layout are listed below in ps (*Run record:
+hand-off guard measured by make*).
+
+.. table:: Hand-off guard measured in the second timer, func mode
+
+   ======  ============  ============  ============  ============  ======
+   Corner  Input setup   Input hold    Output setup  Output hold   Guard
+   ======  ============  ============  ============  ============  ======
+   SS      0.191         0.151         -0.190        -0.150        2
+   TT      0.289         0.256         -0.288        -0.255        2
+   FF      0.095         0.060         -0.094        -0.059        2
+   ======  ============  ============  ============  ============  ======
+
+The second timer passes no clock edge through a clock gate whose test
+enable is held at 1, so in shift mode it leaves most ports, and the
+reference registers of the shift files, untimed. A shift file is covered
+instead by taking the same reference register and guard as the func file
+of its corner, which the check requires. The figures leave out the
+sign-off command's own extraction, which gave up to 0.90 ps on an earlier
+ECO build of release 1.1 (section 2.2). ``make handoff-guard-damaged``
+writes a func file at SS with a guard of 0 and passes only when the check
+stops it.
 
 2.4 Derived stack
 -----------------

@@ -54,3 +54,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-eco-release-1.1,784ba6f,signoff,,,,,,,,eco1 and eco2 (frozen only): the start database unreadable by the sign-off tools (schema 0.139 > 0.129) so start is the released DEF; then 18 removed cells not excepted so they are listed
 2026-12-21-eco-release-1.1,a0e4015,signoff,136.9,0,8.9,,0,,,eco-full1 whole run SIGNOFF FAIL: every layout check passed; bench coverage mutants gatesim power failed on release 1.0 bench packets with bit 3 at 0; worst setup moved to f1_address[3] to [44]
 2026-12-21-eco-release-1.1,cd13df5,signoff,,,,,,,,eco-spares1: frozen clock_tree fails on 64 added spare flops so they are excepted by one pattern; make scan-shift fails on them (6188 of 6252) so own checks leave spares out
+2026-12-21-handoff-guard-measured,fbb616d,handoff,,,,,,,,guard measured by make handoff in a second timer (final DEF and hand-off SPEF) in func mode on release 1.1: largest difference 0.289 ps (input setup TT) against the 2 ps guard; a file written with a guard of 0 stopped at 0.191 ps (func SS); hand-off check 644 items; 26 planted faults named; timing views one corner a session and unchanged
