@@ -321,6 +321,16 @@ ROUTED_PICTURE  = env QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_RESOLUTI
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 	env PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(ROUTED_PICTURE) > $(LOG_DIR)/routed_picture.log 2>&1
 
+# The README's floorplan of the layout judged, without wires. Spare cells
+# named in the file given by SPARE_USED_LIST count as used; without it, a
+# spare counts as used once its output drives a load.
+README_PICTURE  = runs/$(TOP)_floorplan.png
+
+readme-picture: $(README_PICTURE)
+
+$(README_PICTURE): $(L)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(L)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
 # ------------------------------------------------------------------
 # Whole flow
 # ------------------------------------------------------------------
@@ -581,7 +591,7 @@ LAYOUT_CHECKS   = gds-layers scan-shift scan-shift-damaged clock-skew hold-class
 RELEASE_CHECKS_btb = release-1.0-damaged
 
 # Checks of the design, the flow and the newest release's hand-off, once
-SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged reset-x own-checks floorplan-check clock-tree-damaged
+SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged
 
 signoff: release-1.0 $(foreach release,$(ECO_RELEASES),release-$(release))
 	@status=0; \
