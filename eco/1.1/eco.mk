@@ -21,7 +21,7 @@ $(eval $(call eco_source,$(E11),eco/1.1))
 .PHONY: release-1.1 eco-patch eco-spares eco-route eco-equiv eco-except eco-except-damaged \
         eco-route-margin-damaged eco-patch-damaged
 
-release-1.1: release-1.0 $(E11)/final.gds $(E11)/scan_chains.json $(E11)/routed.png
+release-1.1: release-1.0 $(E11)/design.json $(E11)/final.gds $(E11)/scan_chains.json $(E11)/routed.png
 	@cat $(E11)/logs/times.txt
 	echo "$(RELEASE_1_1_SHA256)  $(E11)/final.def" | sha256sum --check
 
