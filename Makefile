@@ -652,3 +652,6 @@ clean:
 	rm -rf $(B) $(foreach release,$(ECO_RELEASES),$(RELEASE_DIR_$(release)))
 
 include flow/handoff.mk
+
+# Release 1.2: metal-only fix on the spare cells of release 1.1
+include eco/1.2/eco.mk

@@ -1,0 +1,127 @@
+# ------------------------------------------------------------------
+# eco.mk  release 1.2 as a metal-only fix on spare cells
+# ------------------------------------------------------------------
+
+# Start layout (the release 1.1 views) and the netlist of the 1.2 RTL
+ECO_1_2_START   ?= build/start_1_1
+ECO_1_2_NETLIST ?= build/synth12/synth.v
+ECO_1_2_DIR     ?= build/eco_1_2
+ECO_1_2_TOP     ?= M4
+
+M12             = $(ECO_1_2_DIR)
+M12_SCRIPTS     = eco/1.2
+M12_ENV         = env ECO_METAL_DIR=$(M12) REPORT_DIR=$(M12)/reports LOG_DIR=$(M12)/logs
+
+define metal_stage
+	@mkdir -p $(M12)/reports $(M12)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(M12)/logs/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(M12)/logs/times.txt; \
+	else \
+	    tail -40 $(M12)/logs/$(1).log; echo "$(1) failed, see $(M12)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged
+
+eco-1.2-derive: $(M12)/reports/15_derive.rpt
+eco-1.2-map: $(M12)/16_map.odb
+eco-1.2-route: $(M12)/final.odb
+
+# ------------------------------------------------------------------
+# Changed registers
+# ------------------------------------------------------------------
+
+# The derivation lists the endpoints whose next state differs between the
+# start netlist and the new one; its gate patch is not used, since only
+# spare cells may serve
+$(M12)/derive.inputs: $(ECO_1_2_START)/final.v $(ECO_1_2_NETLIST) flow/eco_patch.py FORCE
+	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(M12)/reports/15_derive.rpt: $(M12)/derive.inputs
+	$(call metal_stage,15_derive,python3 flow/eco_patch.py --old $(ECO_1_2_START)/final.v --new $(ECO_1_2_NETLIST) \
+	    --def $(ECO_1_2_START)/final.def --lib $(CELL_LIBS) $(MACRO_LIBS) --out $(M12)/15_derive_cells.tcl --report $@)
+	@sed -n '/^changed endpoints/,/^cells added/p' $@ | sed '$$d'
+
+# ------------------------------------------------------------------
+# Spare cells rewired
+# ------------------------------------------------------------------
+
+$(M12)/map.inputs: $(ECO_1_2_START)/final.odb $(ECO_1_2_START)/11_patch_chains.txt $(M12_SCRIPTS)/map.tcl \
+                   $(M12_SCRIPTS)/settings.tcl flow/eco_metal_map.tcl flow/load.tcl $(SETTINGS)/place.tcl \
+                   $(SETTINGS)/scan.tcl FORCE
+	$(call stamp)
+
+$(M12)/16_map.odb: $(M12)/map.inputs
+	$(call metal_stage,16_map,$(M12_ENV) ECO_METAL_START=$(ECO_1_2_START)/final.odb ECO_METAL_MAP=$(M12_SCRIPTS)/map.tcl \
+	    ECO_METAL_CHAINS_IN=$(ECO_1_2_START)/11_patch_chains.txt $(PNR_RUN) flow/eco_metal_map.tcl)
+	@head -3 $(M12)/reports/16_map.rpt
+
+# ------------------------------------------------------------------
+# Changed nets routed below the held masks, then spliced
+# ------------------------------------------------------------------
+
+$(M12)/route.inputs: $(M12)/16_map.odb flow/eco_metal_route.tcl flow/def_splice.py flow/load.tcl \
+                     $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl FORCE
+	$(call stamp,$(ECO_1_2_TOP))
+
+$(M12)/17_route.def: $(M12)/route.inputs
+	$(call metal_stage,17_route,$(M12_ENV) ECO_METAL_DEF=$(M12)/16_map.def ECO_METAL_NETS=$(M12)/16_map_nets.txt \
+	    ECO_METAL_TOP_LAYER=$(ECO_1_2_TOP) $(PNR_RUN) flow/eco_metal_route.tcl)
+	$(call metal_stage,17_splice,python3 flow/def_splice.py --def $(M12)/16_map.def --scratch $(M12)/17_scratch.def \
+	    --nets $(M12)/16_map_nets.txt --lef $(TECH_LEF) --top-layer $(ECO_1_2_TOP) --out $@ \
+	    --report $(M12)/reports/17_splice.rpt)
+	@head -3 $(M12)/reports/17_splice.rpt
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+$(M12)/final.inputs: $(M12)/17_route.def flow/eco_metal_final.tcl flow/report.tcl flow/load.tcl \
+                     $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl FORCE
+	$(call stamp,$(RCX_RULES))
+
+$(M12)/final.odb: $(M12)/final.inputs
+	$(call metal_stage,18_final,$(M12_ENV) ECO_METAL_DEF=$(M12)/17_route.def $(PNR_RUN) flow/eco_metal_final.tcl)
+	@head -4 $(M12)/reports/18_final_timing.rpt
+
+$(M12)/scan_chains.json: $(M12)/final.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
+	$(call metal_stage,19_chains,env CHAIN_DATABASE=$(M12)/final.odb CHAIN_PLAN=$(M12)/16_map_chains.txt \
+	    CHAIN_FILE=$@ $(PNR_RUN) flow/scan_trace.tcl)
+	@grep '^scan chains' $(M12)/logs/19_chains.log
+
+$(M12)/final.gds: $(M12)/final.odb flow/gds.py
+	$(call metal_stage,19_gds,$(GDS_RUN) --def $(M12)/final.def --out $@)
+	$(PYTHON_EXE) checks/gds_layers.py $@ --lyt $(LYT) | tee $(M12)/reports/19_gds_layers.rpt
+
+$(M12)/routed.png: $(M12)/final.odb flow/picture.tcl
+	env PICTURE_DEF=$(M12)/final.def PICTURE_PNG=$@ PICTURE_HIGHLIGHT='$(ECO_1_2_HIGHLIGHT)' $(ROUTED_PICTURE) \
+	    > $(M12)/logs/routed_picture.log 2>&1
+
+ECO_1_2_HIGHLIGHT = $(shell test -f $(M12)/reports/16_map.rpt && sed -n '/^spare cells$$/,/^$$/p' $(M12)/reports/16_map.rpt | awk 'NF == 4 {print $$1}')
+
+# ------------------------------------------------------------------
+# Masks against the start layout
+# ------------------------------------------------------------------
+
+MASK_COMPARE    = python3 checks/mask_compare.py --lef $(TECH_LEF) --held M5 M6 M7 V4 V5 V6
+
+eco-1.2-masks: $(M12)/final.odb
+	$(MASK_COMPARE) --before $(ECO_1_2_START)/final.def --after $(M12)/final.def | tee $(M12)/reports/18_masks.rpt
+
+# Passes only when the comparison fails on a copy of the final DEF with
+# one held M5 wire moved
+eco-1.2-masks-damaged: $(M12)/final.odb
+	@mkdir -p $(M12)/masks_damaged
+	python3 checks/mask_compare.py --damage M5 --before $(M12)/final.def --out $(M12)/masks_damaged/final.def
+	@if $(MASK_COMPARE) --before $(ECO_1_2_START)/final.def --after $(M12)/masks_damaged/final.def \
+	        > $(M12)/masks_damaged/compare.log; then \
+	    cat $(M12)/masks_damaged/compare.log; echo "the mask comparison passed a moved M5 wire"; exit 1; fi
+	@grep -q '^FAIL M5' $(M12)/masks_damaged/compare.log || \
+	    { cat $(M12)/masks_damaged/compare.log; echo "the mask comparison failed for another reason"; exit 1; }
+	@grep '^FAIL' $(M12)/masks_damaged/compare.log
+	@echo "the mask comparison failed on the damaged copy, as it must"
+
+eco-1.2: $(M12)/final.gds $(M12)/scan_chains.json $(M12)/routed.png eco-1.2-masks
+	@cat $(M12)/logs/times.txt
