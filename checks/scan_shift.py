@@ -19,6 +19,7 @@ REPOSITORY = HERE.parent
 DEMO = REPOSITORY / "tests" / "cases" / "scan_shift"
 SCAN_CELL = re.compile(r"^\s*(SDF\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(", re.M)
 SAMPLE = re.compile(r"^SCAN (\d+) ([01xzXZ]+)$", re.M)
+TIE_NET = re.compile(r"^\s*TIE(?:HI|LO)\w*\s+\S+\s*\(\s*\.[HL]\(\s*(\S+?)\s*\)\s*\)\s*;", re.M)
 
 # Bits shifted beyond the longest chain; every chain is compared over them
 MARGIN = 64
@@ -166,6 +167,16 @@ def measure(samples, pattern, bit, cycles):
     return None, None
 
 
+def clock_net(text, name):
+    """Net on the CLK pin of one cell of the netlist"""
+    start = text.find(f" {name} (")
+    end = text.find(";", start)
+    match = re.search(r"\.CLK\(\s*([^)\s]+)\s*\)", text[start:end]) if start >= 0 else None
+    if match is None:
+        raise CheckError(f"clock pin of {name} not found in the netlist")
+    return match.group(1)
+
+
 def run_check(netlist, chains_file, top, work, timeout):
     """Returns (failures, figures)."""
     figures = {}
@@ -189,14 +200,17 @@ def run_check(netlist, chains_file, top, work, timeout):
     if len(chains) != ports[in_port][1] or len(chains) != ports[out_port][1]:
         failures.append(f"{len(chains)} chains for {ports[in_port][1]} scan inputs and {ports[out_port][1]} outputs")
 
-    # Spare flops of an ECO stand off the chains until a fix uses them
+    # Spare flops of an ECO stand off the chains while their clock is tied;
+    # one that a fix has joined to the clock tree must be on a chain
     instances = [name for _, name in SCAN_CELL.findall(text)]
-    spares = [name for name in instances if name.lstrip("\\").startswith("spare_")]
+    tie_nets = set(TIE_NET.findall(text))
+    spares = [name for name in instances if name.lstrip("\\").startswith("spare_")
+              and clock_net(text, name) in tie_nets]
     scan_flops = len(instances) - len(spares)
     on_chains = sum(chain["length"] for chain in chains)
     figures["scan_chains"] = len(chains)
     figures["scan_flops"] = scan_flops
-    figures["spare_flops"] = len(spares)
+    figures["spare_flops_clock_tied"] = len(spares)
     figures["scan_flops_on_chains"] = on_chains
     if scan_flops != on_chains:
         failures.append(f"the chain file holds {on_chains} flops, the netlist {scan_flops} scan flops")

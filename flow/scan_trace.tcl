@@ -94,10 +94,30 @@ foreach {chain flops inverting} [concat {*}$chains] {
         lappend failures "chain $chain differs from the stitched order"
     }
 }
+# A spare flop stands off the chains only while its clock is tied
+proc clock_tied {inst} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        return 0
+    }
+    foreach pin [$clock getITerms] {
+        if {[$pin isOutputSignal] && [string match $::tie_cell_match [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
+set tied_spares 0
 foreach inst [$block getInsts] {
-    if {![string match $spare_match [$inst getName]]} {
-        incr scan_flops [string match $scan_match [[$inst getMaster] getName]]
+    if {![string match $scan_match [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match $spare_match [$inst getName]] && [clock_tied $inst]} {
+        incr tied_spares
+    } else {
+        incr scan_flops
     }
 }
 if {$stitched != $scan_flops} {
@@ -126,6 +146,7 @@ close $out
 
 set lengths [lmap {chain flops inverting} [concat {*}$chains] {llength $flops}]
 puts "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $stitched of $scan_flops scan flops"
+puts "spare flops with their clock tied, left out: $tied_spares"
 foreach failure $failures {
     puts "FAIL $failure"
 }

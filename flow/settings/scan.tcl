@@ -14,5 +14,6 @@ set port_buffer_match BUF*
 set chain_cell_match  {BUF* INV*}
 set clock_gate_match  ICG*
 
-# Spare flops of an ECO stand off the chains until a fix uses them
+# Spare flops of an ECO stand off the chains while their clock is tied
 set spare_match       spare_*
+set tie_cell_match    TIE*
