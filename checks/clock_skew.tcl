@@ -59,6 +59,20 @@ foreach pin [get_pins -of_objects $port_net] {
     dict set on_port [get_full_name $pin] 1
 }
 
+proc clock_tied {cell} {
+    set inst [$::block findInst [get_full_name $cell]]
+    set clock [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {$clock eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set out [open $::env(SKEW_OUT) w]
 puts $out "corner $::env(SKEW_CORNER) clock $clock_name ideal $ideal"
 set unclocked 0
@@ -74,9 +88,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set head "($clock_name ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        # Spare flops keep their clock tied until a fix joins them to the
-        # tree, so they are no sinks of it
-        if {[string match spare_* $name]} {
+        # A spare flop is no sink while its clock is still tied; one that a
+        # fix joined to the tree must have an arrival
+        if {[string match spare_* $name] && [clock_tied [get_cells -of_objects $pin]]} {
             puts $out "spare $kind $name"
             incr spares
             continue
