@@ -106,75 +106,61 @@ puts "clock: [$flop getName] on [$leaf getName]"
 # Push and pop bits of a tail-call slot
 # ------------------------------------------------------------------
 
-# Each bit's D is AO32 with F1 valid as one A input, the same net for
-# push and pop. Pop's other A inputs are t2 and an inverted t1; push's
-# are t0 and t1 XOR t2. The encodings make t0 the tail-call term of a pop
-# and t2 that of a push: pop = ~t1 & t2 & ~(disable & t0) and
-# push = t0 & (t1 ^ t2) & (~disable | ~t2).
+# Each bit's D is AO32: F1 valid and the slot's type term on the A side,
+# the bit's own Q and not valid on the B side. The F1 valid pin moves to
+# AOI21(disable, type bit, not valid) = valid & ~(disable & type bit), with
+# type bit t0 for a pop and t2 for a push: the encodings make t0 tell a
+# tail call from a return and t2 a tail call from a call. The type bit is
+# read at the D of the slot's f2_slot_type register, which equals it while
+# F1 is valid, so the late slot-type nets of F1 get no load.
 foreach slot {0 1} pop_gate $pop_gates push_gate $push_gates {
     expect_master $pop_gate AO32*
     expect_master $push_gate AO32*
-    set pop_inputs [dict create]
-    set push_inputs [dict create]
-    foreach pin {A1 A2 A3} {
-        dict set pop_inputs $pin [input_net $pop_gate $pin]
-        dict set push_inputs $pin [input_net $push_gate $pin]
-    }
     set valid ""
-    dict for {pin net} $pop_inputs {
-        if {$net in [dict values $push_inputs]} {
-            set valid $net
+    set valid_n ""
+    foreach pin {A1 A2 A3} {
+        foreach other {A1 A2 A3} {
+            if {[input_net $pop_gate $pin] eq [input_net $push_gate $other]} {
+                set valid [input_net $pop_gate $pin]
+            }
         }
     }
-    if {$valid eq ""} {
-        error "slot $slot: no F1 valid net common to [$pop_gate getName] and [$push_gate getName]"
+    foreach pin {B1 B2} {
+        foreach other {B1 B2} {
+            if {[input_net $pop_gate $pin] eq [input_net $push_gate $other]} {
+                set valid_n [input_net $pop_gate $pin]
+            }
+        }
+    }
+    if {$valid eq "" || $valid_n eq ""} {
+        error "slot $slot: [$pop_gate getName] and [$push_gate getName] share no F1 valid net"
     }
 
-    set t1_pin ""
-    set t2 ""
-    dict for {pin net} $pop_inputs {
-        if {$net eq $valid} {
-            continue
+    foreach {kind gate bit} [list pop $pop_gate 0 push $push_gate 2] {
+        set type_data [net_of [pin [format $type_slot_register [expr {3 * $slot + $bit}]] D]]
+        set type_gate [driver_of $type_data]
+        set selects 0
+        foreach iterm [$type_gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $valid} {
+                set selects 1
+            }
         }
-        if {[string match INVx* [master_of [driver_of $net]]]} {
-            set t1_pin $pin
-            set t1 [input_net [driver_of $net] A]
-        } else {
-            set t2 $net
+        if {!$selects} {
+            error "slot $slot: [$type_gate getName] does not select on F1 valid"
         }
-    }
-    set t0_pin ""
-    dict for {pin net} $push_inputs {
-        if {$net eq $valid} {
-            continue
+        set valid_pin ""
+        foreach pin {A1 A2 A3} {
+            if {[input_net $gate $pin] eq $valid} {
+                set valid_pin $pin
+            }
         }
-        if {[string match XOR2* [master_of [driver_of $net]]]} {
-            set xor [driver_of $net]
-        } else {
-            set t0_pin $pin
-            set t0 $net
-        }
-    }
-    if {$t1_pin eq "" || $t0_pin eq "" || $t2 eq ""} {
-        error "slot $slot: the AO32 inputs of [$pop_gate getName] and [$push_gate getName] are not t0, t1, t2 and valid"
-    }
-    if {[lsort [list [[input_net $xor A] getName] [[input_net $xor B] getName]]] ne [lsort [list [$t1 getName] [$t2 getName]]]} {
-        error "slot $slot: [$xor getName] does not read t1 and t2"
-    }
-    set t2_n [inverted_copy $t2]
 
-    set pop_gate_new [take_spare aoi21 [list $pop_gate]]
-    join_pin [$pop_gate_new findITerm A1] $disable
-    join_pin [$pop_gate_new findITerm A2] $t0
-    join_pin [$pop_gate_new findITerm B] $t1
-    join_pin [$pop_gate findITerm $t1_pin] [spare_output $pop_gate_new Y slot${slot}_pop_type]
-
-    set push_gate_new [take_spare ao22 [list $push_gate]]
-    join_pin [$push_gate_new findITerm A1] $t0
-    join_pin [$push_gate_new findITerm A2] $disable_n
-    join_pin [$push_gate_new findITerm B1] $t0
-    join_pin [$push_gate_new findITerm B2] $t2_n
-    join_pin [$push_gate findITerm $t0_pin] [spare_output $push_gate_new Y slot${slot}_push_type]
+        set spare [take_spare aoi21 [list $gate $type_gate]]
+        join_pin [$spare findITerm A1] $disable
+        join_pin [$spare findITerm A2] $type_data
+        join_pin [$spare findITerm B] $valid_n
+        join_pin [$gate findITerm $valid_pin] [spare_output $spare Y slot${slot}_${kind}_valid]
+    }
 }
 
 # ------------------------------------------------------------------
@@ -213,7 +199,17 @@ set taken_0 [inverted_copy $taken_0_n]
 set taken_0_n_copy [inverted_copy $taken_0 [list [driver_of [lindex $type_nets 0]]]]
 set push_0 [inverted_copy [net_of [pin [format $push_register 0] QN]]]
 set push_1 [inverted_copy [net_of [pin [format $push_register 1] QN]]]
-set push_select [take_spare ao22 [list [driver_of $push_0] [driver_of $push_1] [driver_of $taken_0]]]
+# The select goes beside the cells that already read both push bits and
+# the taken bit, so that it adds little wire to the taken bit's net
+set push_readers {}
+foreach iterm [$push_0 getITerms] {
+    foreach other [$push_1 getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] eq [$other getInst]} {
+            lappend push_readers [$iterm getInst]
+        }
+    }
+}
+set push_select [take_spare ao22 [concat $push_readers [driver_of [lindex $type_nets 0]]]]
 join_pin [$push_select findITerm A1] $taken_0
 join_pin [$push_select findITerm A2] $push_0
 join_pin [$push_select findITerm B1] $taken_0_n_copy
