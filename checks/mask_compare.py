@@ -22,6 +22,9 @@ def parse_arguments():
     parser.add_argument("--after", help="DEF of the changed layout")
     parser.add_argument("--lef", nargs="*", default=[], help="technology LEF, for the layers of its vias")
     parser.add_argument("--held", nargs="*", default=[], help="layers that must not change")
+    parser.add_argument("--gds", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="also compare the two GDS files layer by layer (XOR of the merged shapes)")
+    parser.add_argument("--lyt", help="KLayout technology with the GDS layer map")
     parser.add_argument("--damage", metavar="LAYER",
                         help="write a copy of --before with the first wire on LAYER moved, to --out")
     parser.add_argument("--out", help="damaged copy")
@@ -173,6 +176,42 @@ def compare(arguments):
     return failures
 
 
+def compare_gds(arguments, layers):
+    """Area and count of the polygons of each layer's XOR between the GDS files"""
+    import klayout.db as db
+
+    text = Path(arguments.lyt).read_text()
+    numbers = {name: (int(layer), int(datatype))
+               for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", text)}
+    layouts = []
+    for path in arguments.gds:
+        layout = db.Layout()
+        layout.read(path)
+        if len(layout.top_cells()) != 1:
+            raise ReadError(f"{path} has {len(layout.top_cells())} top cells")
+        layouts.append(layout)
+    failures = []
+    print(f"{'layer':6s} {'xor_polygons':>12s} {'xor_um2':>10s}  held")
+    for name in layers:
+        if name not in numbers:
+            raise ReadError(f"the layer map has no {name}")
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(*numbers[name])
+            region = db.Region() if index is None else db.Region(layout.top_cells()[0].begin_shapes_rec(index))
+            regions.append(region)
+        if not regions[0].count():
+            raise ReadError(f"{arguments.gds[0]} has no shape on {name}")
+        difference = regions[0] ^ regions[1]
+        area = difference.area() * layouts[0].dbu ** 2
+        held = name in arguments.held
+        print(f"{name:6s} {difference.count():12d} {area:10.3f}  {'yes' if held else ''}")
+        print(f"FIGURE gds_xor_{name}_polygons {difference.count()}")
+        if held and difference.count():
+            failures.append(f"{name}: the GDS files differ by {difference.count()} polygons ({area:.3f} um2)")
+    return failures
+
+
 def damage(arguments):
     text = Path(arguments.before).read_text()
     start = text.index("\nNETS ")
@@ -194,7 +233,14 @@ def main():
         if not arguments.after:
             raise ReadError("--after is needed")
         failures = compare(arguments)
-    except (ReadError, OSError, ValueError) as error:
+        if arguments.gds:
+            if not arguments.lyt:
+                raise ReadError("--gds needs --lyt")
+            layers = sorted({name for name in re.findall(r"\b[MV]\d+\b", " ".join(arguments.held))} |
+                            {f"M{level}" for level in range(1, 8)} | {f"V{level}" for level in range(1, 7)},
+                            key=layer_order)
+            failures += compare_gds(arguments, layers)
+    except (ReadError, OSError, ValueError, ImportError, RuntimeError) as error:
         failures = [f"the comparison cannot run: {error}"]
     for failure in failures:
         print(f"FAIL {failure}")

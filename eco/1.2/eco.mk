@@ -105,10 +105,14 @@ ECO_1_2_HIGHLIGHT = $(shell test -f $(M12)/reports/16_map.rpt && sed -n '/^spare
 # Masks against the start layout
 # ------------------------------------------------------------------
 
-MASK_COMPARE    = python3 checks/mask_compare.py --lef $(TECH_LEF) --held M5 M6 M7 V4 V5 V6
+# The routed shapes of the DEFs and the merged shapes of the GDS files are
+# compared; M5 to M7 and V4 to V6 are held
+MASK_COMPARE    = $(PYTHON_EXE) checks/mask_compare.py --lef $(TECH_LEF) --held M5 M6 M7 V4 V5 V6
 
-eco-1.2-masks: $(M12)/final.odb
-	$(MASK_COMPARE) --before $(ECO_1_2_START)/final.def --after $(M12)/final.def | tee $(M12)/reports/18_masks.rpt
+eco-1.2-masks: $(M12)/final.gds
+	$(MASK_COMPARE) --before $(ECO_1_2_START)/final.def --after $(M12)/final.def \
+	    --gds $(ECO_1_2_START)/final.gds $(M12)/final.gds --lyt $(LYT) > $(M12)/reports/19_masks.rpt; \
+	    status=$$?; grep -v '^FIGURE' $(M12)/reports/19_masks.rpt; exit $$status
 
 # Passes only when the comparison fails on a copy of the final DEF with
 # one held M5 wire moved
