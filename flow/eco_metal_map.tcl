@@ -283,6 +283,37 @@ foreach name $taken {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 puts $report ""
+
+# Spares still free, by group and kind
+set free [dict create]
+set kinds {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g\d+)_(\w+)_\d+$} [$inst getName] -> group kind] || $kind in {tielo tiehi}} {
+        continue
+    }
+    if {$kind ni $kinds} {
+        lappend kinds $kind
+    }
+    dict incr free "$group $kind" 0
+    if {[lsearch -exact $taken [$inst getName]] < 0} {
+        dict incr free "$group $kind"
+    }
+}
+set groups [lsort -unique [lmap key [dict keys $free] {lindex $key 0}]]
+puts $report "spare cells free, by group and kind"
+puts $report [format "%-6s%s" group [join [lmap kind $kinds {format %7s $kind}] ""]]
+set totals [dict create]
+foreach group $groups {
+    set line [format "%-6s" $group]
+    foreach kind $kinds {
+        set count [dict get $free "$group $kind"]
+        dict incr totals $kind $count
+        append line [format %7d $count]
+    }
+    puts $report $line
+}
+puts $report [format "%-6s%s" total [join [lmap kind $kinds {format %7d [dict get $totals $kind]}] ""]]
+puts $report ""
 puts $report "nets changed"
 foreach name $touched {
     puts $report "    $name"

@@ -5,7 +5,11 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings scan.tcl]
 
-read_db $::env(CHAIN_DATABASE)
+if {[file extension $::env(CHAIN_DATABASE)] eq ".def"} {
+    read_def $::env(CHAIN_DATABASE)
+} else {
+    read_db $::env(CHAIN_DATABASE)
+}
 
 set block [ord::get_db_block]
 

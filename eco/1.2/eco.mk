@@ -23,7 +23,8 @@ define metal_stage
 	fi
 endef
 
-.PHONY: eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged
+.PHONY: eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged eco-1.2-equiv \
+        eco-1.2-spares-damaged
 
 eco-1.2-derive: $(M12)/reports/15_derive.rpt
 eco-1.2-map: $(M12)/16_map.odb
@@ -102,6 +103,17 @@ $(M12)/routed.png: $(M12)/final.odb flow/picture.tcl
 ECO_1_2_HIGHLIGHT = $(shell test -f $(M12)/reports/16_map.rpt && sed -n '/^spare cells$$/,/^$$/p' $(M12)/reports/16_map.rpt | awk 'NF == 4 {print $$1}')
 
 # ------------------------------------------------------------------
+# Rewired netlist against the changed RTL
+# ------------------------------------------------------------------
+
+ECO_1_2_SYNTH   = $(patsubst %/,%,$(dir $(ECO_1_2_NETLIST)))
+
+eco-1.2-equiv: $(M12)/final.odb $(ECO_1_2_NETLIST)
+	$(call metal_stage,19_equiv,env RTL_FILES="$(addprefix $(ECO_1_2_SYNTH)/synth_rtl/,$(notdir $(RTL_FILES)))" \
+	    NETLIST=$(M12)/final.v STAGES=$(ECO_1_2_SYNTH)/synth_stages WORK=$(M12)/equiv EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN))
+	@tail -1 $(M12)/logs/19_equiv.log
+
+# ------------------------------------------------------------------
 # Masks against the start layout
 # ------------------------------------------------------------------
 
@@ -129,3 +141,35 @@ eco-1.2-masks-damaged: $(M12)/final.odb
 
 eco-1.2: $(M12)/final.gds $(M12)/scan_chains.json $(M12)/routed.png eco-1.2-masks
 	@cat $(M12)/logs/times.txt
+
+# ------------------------------------------------------------------
+# Own checks with a joined spare flop
+# ------------------------------------------------------------------
+
+# Passes only when the chain trace, the scan shift check and the clock skew
+# check each fail on a copy of the start layout in which spare_g00_flop_0
+# has its clock moved off its tie: onto the clock tree, where it must be on
+# a chain, or onto no net, where it has no clock arrival
+SPARE_BAD       = $(M12)/spares_damaged
+
+eco-1.2-spares-damaged: $(ECO_1_2_START)/final.def $(ECO_1_2_START)/final.v $(ECO_1_2_START)/scan_chains.json
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	python3 checks/spare_clock_damage.py $(ECO_1_2_START)/final.def --net clknet_leaf_0_clk --out $(SPARE_BAD)/clocked.def
+	python3 checks/spare_clock_damage.py $(ECO_1_2_START)/final.v --net clknet_leaf_0_clk --out $(SPARE_BAD)/clocked.v
+	python3 checks/spare_clock_damage.py $(ECO_1_2_START)/final.def --out $(SPARE_BAD)/unclocked.def
+	@if env CHAIN_DATABASE=$(SPARE_BAD)/clocked.def CHAIN_PLAN=$(ECO_1_2_START)/11_patch_chains.txt \
+	        CHAIN_FILE=$(SPARE_BAD)/chains.json $(PNR_RUN) flow/scan_trace.tcl > $(SPARE_BAD)/trace.log 2>&1; then \
+	    echo "the chain trace passed a clocked spare flop off the chains"; exit 1; fi
+	@grep '^FAIL 6188 of 6189 scan flops are on a chain' $(SPARE_BAD)/trace.log || \
+	    { tail -5 $(SPARE_BAD)/trace.log; echo "the chain trace failed for another reason"; exit 1; }
+	@if $(SIM) python3 checks/scan_shift.py --netlist $(SPARE_BAD)/clocked.v --chains $(ECO_1_2_START)/scan_chains.json \
+	        --work $(SPARE_BAD)/scan_shift > $(SPARE_BAD)/scan_shift.log 2>&1; then \
+	    echo "the scan shift check passed a clocked spare flop off the chains"; exit 1; fi
+	@grep 'the chain file holds 6188 flops, the netlist 6189 scan flops' $(SPARE_BAD)/scan_shift.log || \
+	    { tail -5 $(SPARE_BAD)/scan_shift.log; echo "the scan shift check failed for another reason"; exit 1; }
+	@if $(PNR) python3 checks/clock_skew.py --ideal --database $(SPARE_BAD)/unclocked.def \
+	        --work $(SPARE_BAD)/clock_skew > $(SPARE_BAD)/clock_skew.log 2>&1; then \
+	    echo "the clock skew check passed a spare flop with an open clock"; exit 1; fi
+	@grep -m1 'sinks without a clock arrival, first register spare_g00_flop_0/CLK' $(SPARE_BAD)/clock_skew.log || \
+	    { tail -5 $(SPARE_BAD)/clock_skew.log; echo "the clock skew check failed for another reason"; exit 1; }
+	@echo "the three checks failed on the damaged copies, as they must"
