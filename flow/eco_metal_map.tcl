@@ -184,8 +184,10 @@ proc join_clock_leaf {flop pattern} {
     return [lindex $best 1]
 }
 
-# The flop joins the hop of a shortest chain that adds the least wire: its
-# scan input takes the hop's net, and its output drives the next flop
+# The flop joins the hop of a shortest chain whose two flops lie nearest to
+# it: its scan input takes the hop's net, and its output drives the next
+# flop. Nearness, not the least added wire, is the measure, because the
+# output also carries the register's function and a long hop would load it.
 proc join_chain {flop chains_in chains_out} {
     set chains [dict create]
     set plan [open $chains_in]
@@ -205,7 +207,7 @@ proc join_chain {flop chains_in chains_out} {
         for {set index 1} {$index < [llength $flops]} {incr index} {
             lassign [centre [inst [lindex $flops [expr {$index - 1}]]]] x1 y1
             lassign [centre [inst [lindex $flops $index]]] x2 y2
-            set cost [expr {abs($x1 - $x) + abs($y1 - $y) + abs($x2 - $x) + abs($y2 - $y) - abs($x2 - $x1) - abs($y2 - $y1)}]
+            set cost [expr {abs($x1 - $x) + abs($y1 - $y) + abs($x2 - $x) + abs($y2 - $y)}]
             if {$best eq "" || $cost < [lindex $best 0]} {
                 set best [list $cost $chain $index]
             }

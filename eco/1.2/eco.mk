@@ -24,7 +24,7 @@ define metal_stage
 endef
 
 .PHONY: eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged eco-1.2-equiv \
-        eco-1.2-spares-damaged
+        eco-1.2-spares-damaged eco-1.2-hold-classes
 
 eco-1.2-derive: $(M12)/reports/15_derive.rpt
 eco-1.2-map: $(M12)/16_map.odb
@@ -173,3 +173,12 @@ eco-1.2-spares-damaged: $(ECO_1_2_START)/final.def $(ECO_1_2_START)/final.v $(EC
 	@grep -m1 'sinks without a clock arrival, first register spare_g00_flop_0/CLK' $(SPARE_BAD)/clock_skew.log || \
 	    { tail -5 $(SPARE_BAD)/clock_skew.log; echo "the clock skew check failed for another reason"; exit 1; }
 	@echo "the three checks failed on the damaged copies, as they must"
+
+# Hold buffers by path class, each named by the stage that added it: the
+# stages of release 1.0, the release 1.1 patch and this fix
+ECO_1_2_STAGES  ?= $(R10)
+
+eco-1.2-hold-classes: $(M12)/final.odb
+	$(MAKE) --no-print-directory hold-classes L=$(M12) LAYOUT_STAGES=$(ECO_1_2_STAGES) \
+	    HOLD_STAGES="cts $(ECO_1_2_STAGES)/6_cts.def groute $(ECO_1_2_STAGES)/7_groute.def eco $(ECO_1_2_STAGES)/final.def \
+	                 patch $(ECO_1_2_START)/final.def metal $(M12)/final.def"
