@@ -144,24 +144,23 @@ listed below; a via is counted on its cut layer and on both metal layers.
 
 .. table:: Shapes changed per layer
 
-   =====  ============  ==========  ============  ===============
-   Layer  DEF added     DEF removed GDS XOR       Held
-                                    polygons
-   =====  ============  ==========  ============  ===============
-   M1     197           175         27
-   V1     170           175         345
-   M2     1,119         772         479
-   V2     496           271         767
-   M3     1,372         628         522
-   V3     355           87          442
-   M4     608           176         216
-   V4     0             0           0             yes
-   M5     0             0           0             yes
-   V5     0             0           0             yes
-   M6     0             0           0             yes
-   V6     0             0           0             yes
-   M7     0             0           0             yes
-   =====  ============  ==========  ============  ===============
+   =====  =========  ===========  ================  ====
+   Layer  DEF added  DEF removed  GDS XOR polygons  Held
+   =====  =========  ===========  ================  ====
+   M1     197        175          27
+   V1     170        175          345
+   M2     1,119      772          479
+   V2     496        271          767
+   M3     1,372      628          522
+   V3     355        87           442
+   M4     608        176          216
+   V4     0          0            0                 yes
+   M5     0          0            0                 yes
+   V5     0          0            0                 yes
+   M6     0          0            0                 yes
+   V6     0          0            0                 yes
+   M7     0          0            0                 yes
+   =====  =========  ===========  ================  ====
 
 A release 1.2 die therefore changes the masks of M1 to M4 and V1 to V3
 only. ``make eco-1.2-masks-damaged`` shows the comparison failing on a
@@ -213,15 +212,15 @@ The sign-off runs and the own checks on the final layout are listed below.
    ============================================  ===========================================================
    Command                                       Result
    ============================================  ===========================================================
-   ``signoff run ... --only frozen,equiv,rtl,    equiv, rtl and frozen PASS (13 of 13, layers M5 to M7 and V4
-   goals --out build/signoff/m12-logic``         to V6 with 0 changes, one clock tree change excepted); own
+   ``--only frozen,equiv,rtl,goals``             equiv, rtl and frozen PASS (13 of 13, layers M5 to M7 and V4
+   (``--out build/signoff/m12-logic``)           to V6 with 0 changes, one clock tree change excepted); own
                                                  goals pass: cells added, removed, resized, moved 0,
                                                  nets rerouted 45 (at most 45); goals ERROR on the four
                                                  locked goals whose figures only bench and size measure
-   ``... --only routing,antenna,placement``      routing PASS (6 of 6), placement PASS (4 of 4), antenna N/A
-   ``... --only slack,electrical,clocks``        slack PASS (36 of 36; setup +144.1 ps at SS, hold +8.9 ps at
+   ``--only routing,antenna,placement``          routing PASS (6 of 6), placement PASS (4 of 4), antenna N/A
+   ``--only slack,electrical,clocks``            slack PASS (36 of 36; setup +144.1 ps at SS, hold +8.9 ps at
                                                  FF), electrical PASS (13 of 13), clocks PASS (10 of 10)
-   ``... --only drc,lvs``                        drc PASS (3 of 3, on 56 of 279 windows), lvs PASS (7 of 7,
+   ``--only drc,lvs``                            drc PASS (3 of 3, on 56 of 279 windows), lvs PASS (7 of 7,
                                                  metal and vias traced to the cells' pins)
    ``make scan-shift L=build/eco_1_2``           PASS, 16 chains of 386 and 387 flops, 63 tied spares left out
    ``make clock-skew L=build/eco_1_2``           PASS, 70.0, 51.9 and 42.2 ps at SS, TT and FF, 6,189 register
