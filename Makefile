@@ -21,7 +21,7 @@ RELEASE_DIR_1.0 = $(FROZEN)
 
 # ECO releases in order, each with its patches and stages in eco/RELEASE/.
 # The last one is the layout that make final builds and hands off.
-ECO_RELEASES    = 1.1
+ECO_RELEASES    = 1.1 1.2
 NEWEST_RELEASE  = $(lastword 1.0 $(ECO_RELEASES))
 
 # Layout judged by the own checks and the hand-off
@@ -654,4 +654,3 @@ clean:
 include flow/handoff.mk
 
 # Release 1.2: metal-only fix on the spare cells of release 1.1
-include eco/1.2/eco.mk

@@ -1,12 +1,31 @@
 # ------------------------------------------------------------------
-# eco.mk  release 1.2 as a metal-only fix on spare cells
+# eco.mk  release 1.2, metal-only fix on the spare cells of release 1.1
 # ------------------------------------------------------------------
 
-# Start layout (the release 1.1 views) and the netlist of the 1.2 RTL
-ECO_1_2_START   ?= build/start_1_1
-ECO_1_2_NETLIST ?= build/synth12/synth.v
-ECO_1_2_DIR     ?= build/eco_1_2
-ECO_1_2_TOP     ?= M4
+E12                = build/eco_1_2
+RELEASE_DIR_1.2    = $(E12)
+RELEASE_1_2_SHA256 = SHA_TO_FILL
+
+SIGNOFF_CONFIGS   += btb_1_2
+CONFIG_1.2         = btb_1_2
+LAYOUT_btb_1_2     = $(E12)
+DESIGN_btb_1_2     = $(E12)/design.json
+SOURCE_btb_1_2     = $(E12)/src
+RELEASE_CHECKS_btb_1_2 = eco-1.2-equiv eco-1.2-masks eco-1.2-masks-damaged eco-1.2-spares-damaged
+
+# Stage DEFs behind the layout, for the hold classes
+HOLD_ECO_STAGES_$(E12) = eco_1_1 $(E11)/final.def eco_1_2 $(E12)/final.def
+
+$(eval $(call eco_source,$(E12),eco/1.1 eco/1.2))
+
+# Start layout (release 1.1) and the netlist of the patched 1.2 RTL
+ECO_1_2_START   = $(E11)
+ECO_1_2_NETLIST = $(E12)/synth/synth.v
+ECO_1_2_DIR     = $(E12)
+ECO_1_2_TOP     = M4
+
+release-1.2: release-1.1 $(E12)/design.json eco-1.2
+	echo "$(RELEASE_1_2_SHA256)  $(E12)/final.def" | sha256sum --check
 
 M12             = $(ECO_1_2_DIR)
 M12_SCRIPTS     = eco/1.2
@@ -23,8 +42,8 @@ define metal_stage
 	fi
 endef
 
-.PHONY: eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged eco-1.2-equiv \
-        eco-1.2-spares-damaged eco-1.2-hold-classes
+.PHONY: release-1.2 eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged eco-1.2-equiv \
+        eco-1.2-spares-damaged
 
 eco-1.2-derive: $(M12)/reports/15_derive.rpt
 eco-1.2-map: $(M12)/16_map.odb
@@ -173,12 +192,3 @@ eco-1.2-spares-damaged: $(ECO_1_2_START)/final.def $(ECO_1_2_START)/final.v $(EC
 	@grep -m1 'sinks without a clock arrival, first register spare_g00_flop_0/CLK' $(SPARE_BAD)/clock_skew.log || \
 	    { tail -5 $(SPARE_BAD)/clock_skew.log; echo "the clock skew check failed for another reason"; exit 1; }
 	@echo "the three checks failed on the damaged copies, as they must"
-
-# Hold buffers by path class, each named by the stage that added it: the
-# stages of release 1.0, the release 1.1 patch and this fix
-ECO_1_2_STAGES  ?= $(R10)
-
-eco-1.2-hold-classes: $(M12)/final.odb
-	$(MAKE) --no-print-directory hold-classes L=$(M12) LAYOUT_STAGES=$(ECO_1_2_STAGES) \
-	    HOLD_STAGES="cts $(ECO_1_2_STAGES)/6_cts.def groute $(ECO_1_2_STAGES)/7_groute.def eco $(ECO_1_2_STAGES)/final.def \
-	                 patch $(ECO_1_2_START)/final.def metal $(M12)/final.def"
