@@ -4,7 +4,7 @@
 
 E12                = build/eco_1_2
 RELEASE_DIR_1.2    = $(E12)
-RELEASE_1_2_SHA256 = SHA_TO_FILL
+RELEASE_1_2_SHA256 = 0c46dd4796574e079dea4203e8ba9dbc7bb86f68feac0933b031c7ed85a68a0b
 
 SIGNOFF_CONFIGS   += btb_1_2
 CONFIG_1.2         = btb_1_2
@@ -24,7 +24,7 @@ ECO_1_2_NETLIST = $(E12)/synth/synth.v
 ECO_1_2_DIR     = $(E12)
 ECO_1_2_TOP     = M4
 
-release-1.2: release-1.1 $(E12)/design.json eco-1.2
+release-1.2: release-1.1 $(E12)/design.json $(E12)/reports/15_derive.rpt eco-1.2
 	echo "$(RELEASE_1_2_SHA256)  $(E12)/final.def" | sha256sum --check
 
 M12             = $(ECO_1_2_DIR)
