@@ -475,7 +475,7 @@ mutant draw*). The finding is listed below.
 
 Release 1.2 adds the tail-call disable, ``update_target[4]``. The change and
 what it can break were worked through in the same way, with the RTL of
-657dd0f and the testbench of 7174939 (*Run record: tail-call disable in the
+77384ba and the testbench of 599029f (*Run record: tail-call disable in the
 testbench*). Every run named passed in sign-off's bench check there. The
 findings are listed below.
 
@@ -516,7 +516,7 @@ findings are listed below.
      - ``+test=tailcall`` (each prediction transferred four edges after its
        lookup starts), ``+test=workload`` (1.0 cycles per prediction, 1.0
        bubbles per taken branch). The loop's timing with the change was
-       not measured, because the RTL of 657dd0f was not synthesized.
+       not measured, because the RTL of 77384ba was not synthesized.
    * - 42
      - A lookup that read the field in F1 for its stack action and again
        at F2 for its type would, at a change of the field, report a jump
@@ -545,4 +545,4 @@ findings are listed below.
      - ``+test=workload``, ``+test=update``, ``+test=conditional`` and the
        directed cases written before release 1.2, whose packets carry bit
        4 at 0; the testbench of release 1.1 passed its eleven sign-off
-       runs on the RTL of 657dd0f
+       runs on the RTL of 77384ba

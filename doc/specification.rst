@@ -913,7 +913,7 @@ the sign-off's runs only once it passes.
 
 The workload run reports the figures below. Sign-off's bench check passed
 every run of its list with them at a3754e6, and the twelve runs of release
-1.2 at 7174939 (RTL of 657dd0f).
+1.2 at 599029f (RTL of 77384ba).
 
 ======================================  ========================  ========
 Figure                                  Target                    Measured
@@ -979,7 +979,7 @@ equivalent) and 20 of 20 of the control logic, and the default and second
 draws gave the figures above (*Run record: survivor of the first mutant
 draw*).
 
-On the RTL of release 1.2 (657dd0f) with the testbench of 7174939,
+On the RTL of release 1.2 (77384ba) with the testbench of 599029f,
 sign-off's function checks measured 100% of lines (353) and of branches
 (190) covered. The default draw caught 30 of 30 mutants of the whole design
 and 19 of 20 of the control logic, and the second draw 28 of 30 (one proved
@@ -1018,7 +1018,7 @@ floorplan check        aspect, core height floor, utilization, upright      pass
 hold classes           every hold buffer of the final database is placed    pass, 953 of 953 classified
                        in a class by the hold path it serves
 bound checks           no checkpoint of a live block other than the         no check fires in the 13 bench
-                       oldest is written without a write, a redirect        runs (RTL of 657dd0f)
+                       oldest is written without a write, a redirect        runs (RTL of 77384ba)
                        restores in full exactly when it names the
                        oldest, every gated clock rises only with ``clk``,
                        and at most one way of a bank hits
@@ -1031,22 +1031,28 @@ hand-off check         the hand-off views against the layout, the           pass
 ======================
 
 The sign-off command judges ``btb`` in both modes against the targets given
-here, and ``make signoff`` runs it on the routed block together with the
-checks of section 16.3. What is signed off and what is open is kept in the
-README. RTL freeze is declared at commit 74c5359, after which an RTL change
-needs a reason from a report, a review or a failing test. Two such changes
-were made: the conditional-branch enable of release 1.1 (commit 5d776b3) and
-the tail-call disable of release 1.2 (commit 657dd0f). The RTL of release
-1.2 has been run in the testbench, coverage and mutant checks only, and no
-layout of it has been built. The results of each run are recorded in runs/.
+here, and ``make signoff`` runs it on the layout of every release together
+with the checks of section 16.3. What is signed off and what is open is
+kept in the README. RTL freeze is declared at commit 74c5359, after which
+an RTL change needs a reason from a report, a review or a failing test.
+Two such changes were made, each as an ECO on the layout of the release
+below it: the conditional-branch enable of release 1.1 and the tail-call
+disable of release 1.2. The results of each run are recorded in runs/.
+
+The frozen design is release 1.0. Its RTL, model, testbench and flow are
+the files of the checkout, and ``make release-1.0`` rebuilds its layout
+from them and holds the final DEF to the released one byte for byte. The
+RTL, model and testbench changes of each later release are patches in
+``eco/RELEASE/``, which make applies in order to a copy of the frozen
+files. Each release has its own sign-off configuration with the same
+limits and a ``[frozen]`` table against the layout below it.
 
 17.1 Release 1.1 ECO
 --------------------
 
-Release 1.1 is made as a functional ECO on the layout of release 1.0, which
-``make release-1.0`` rebuilds from commit af43d81 and holds to the released
-DEF byte for byte. The ECO keeps every released cell in its place, the pins,
-their order, the outline and the clock tree. Its stages are listed below.
+Release 1.1 is made as a functional ECO on the layout of release 1.0. The
+ECO keeps every released cell in its place, the pins, their order, the
+outline and the clock tree. Its stages are listed below.
 
 =================  ============================================================
 Stage              Work
@@ -1078,3 +1084,41 @@ The patched netlist is proved equal to the RTL (``make eco-equiv``), and
 sign-off's ``frozen`` check compares the layout with the released DEF. The
 new register, the spare flops and the 18 removed cells are the only
 exceptions. The figures are given in *Run record: release 1.1 ECO*.
+
+17.2 Release 1.2 metal-only ECO
+-------------------------------
+
+Release 1.2 is made on the layout of release 1.1 with wires and vias
+alone. Every cell, fill and tie cells included, keeps its master and its
+place, and the logic of the change is built from the spare cells that
+release 1.1 placed. M5, M6 and M7 and the vias V4, V5 and V6 carry the
+grid and the buses between the fetch logic and the macros, and are held,
+so a die of release 1.2 differs from one of release 1.1 only in the masks
+of M1 to M4 and V1 to V3. The stages are listed below.
+
+=================  ============================================================
+Stage              Work
+=================  ============================================================
+derivation         The patched RTL is synthesised, and the endpoints whose next
+                   state differs from the release 1.1 netlist are listed. The
+                   gates of that netlist are not used.
+mapping            A script finds the nets of the changed endpoints by register
+                   and pin name, checks the structure it expects, and rewires
+                   the nearest free spare cells into the logic. The new
+                   register is a spare flop, joined to the nearest clock leaf
+                   net and to the nearest hop of a chain with the fewest flops.
+route              In a session read from the DEF every other net is held as
+                   special wiring, and only the nets whose pins changed are
+                   routed, on M1 to M4, to their wiring above M4, which stays.
+                   The new wiring is spliced into the DEF.
+final              The views are written from the spliced DEF, parasitics are
+                   extracted and the masks are compared layer by layer with
+                   the release 1.1 DEF and GDS.
+=================  ============================================================
+
+The rewired netlist is proved equal to the patched RTL
+(``make eco-1.2-equiv``). Sign-off's ``frozen`` check keeps the base
+layers, placement, pins, pin order, outline, clock tree and the held masks
+against the release 1.1 DEF. The joined spare flop, a new sink of the
+clock tree, is the only exception. The figures are given in *Run record:
+release 1.2 ECO*.

@@ -9,13 +9,15 @@ Run record: release 1.2 ECO
 1 Run
 =====
 
-The tail-call disable (RTL of 657dd0f) was put into the layout of release
-1.1 by rewiring its spare cells, with every cell in its place and M5 to M7
-and V4 to V6 unchanged. The layout was built by ``make eco-1.2 THREADS=4``
-at commit 271ff48 from an empty ``build/eco_1_2``. The start is the release
-1.1 layout (final DEF sha256 3931acbb...) in ``ECO_1_2_START``, and the new
-netlist is the 1.2 RTL synthesised by ``make synth BUILD_DIR=build/synth12``
-(``ECO_1_2_NETLIST``). The stages are listed below.
+The tail-call disable (``eco/1.2/rtl.patch``, 77384ba) was put into the
+layout of release 1.1 by rewiring its spare cells, with every cell in its
+place and M5 to M7 and V4 to V6 unchanged. The layout was first built by
+the stages of ``eco/1.2/eco.mk`` with 4 threads at commit 67498c6 from an
+empty folder, on the release 1.1 layout (final DEF sha256 3931acbb...) and
+the 1.2 RTL synthesised apart. ``make release-1.2`` now runs the same
+stages on ``build/eco_1_1`` and on the patched copy synthesised in
+``build/eco_1_2/synth``, and gives the same final DEF. The stages are
+listed below.
 
 .. table:: ECO stages
 

@@ -9,10 +9,12 @@ Run record: tail-call disable in the testbench
 1 Run
 =====
 
-The RTL of 657dd0f adds the tail-call disable of release 1.2,
+The RTL of 77384ba adds the tail-call disable of release 1.2,
 ``update_target[4]``. It was first run with the testbench of release 1.1,
-then with the reference model of ca6f0e3 and the testbench of 7174939. The
-testbench runs were made with ``tb/run_bench.sh`` (Verilator), the bound
+then with the reference model and testbench of 599029f. The runs were made
+on a working copy of the files before they became the patches
+``eco/1.2/rtl.patch`` (77384ba) and ``eco/1.2/bench.patch`` (599029f),
+which hold the same RTL, model and testbench. The testbench runs were made with ``tb/run_bench.sh`` (Verilator), the bound
 checks with ``make bench-bound-checks`` and ``make
 bench-bound-checks-damaged`` (simulator, ``THREADS=4``), and the model with
 ``make model-test``. The sign-off runs used a copy of ``signoff/btb.toml``
@@ -123,7 +125,7 @@ taken from *Run record: survivor of the first mutant draw* (0a8b8e9).
 .. table:: Testbench, coverage and mutants
 
    ==================================  =========================  ===============================
-   Figure                              Release 1.1 (0a8b8e9)      RTL 657dd0f, bench 7174939
+   Figure                              Release 1.1 (0a8b8e9)      RTL 77384ba, bench 599029f
    ==================================  =========================  ===============================
    own script, runs passing            11 of 12, ``enable_edge``  12 of 13, ``enable_edge``
                                        open                       open

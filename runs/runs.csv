@@ -54,6 +54,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-eco-release-1.1,784ba6f,signoff,,,,,,,,eco1 and eco2 (frozen only): the start database unreadable by the sign-off tools (schema 0.139 > 0.129) so start is the released DEF; then 18 removed cells not excepted so they are listed
 2026-12-21-eco-release-1.1,a0e4015,signoff,136.9,0,8.9,,0,,,eco-full1 whole run SIGNOFF FAIL: every layout check passed; bench coverage mutants gatesim power failed on release 1.0 bench packets with bit 3 at 0; worst setup moved to f1_address[3] to [44]
 2026-12-21-eco-release-1.1,cd13df5,signoff,,,,,,,,eco-spares1: frozen clock_tree fails on 64 added spare flops so they are excepted by one pattern; make scan-shift fails on them (6188 of 6252) so own checks leave spares out
-2026-12-21-tail-call-bench,7174939,bench,,,,,,,,RTL 657dd0f with the tail-call disable update_target[4]: sign-off bench 12 of 12; lines 353 of 353 and branches 190 of 190; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21); no new survivor; bench-bound-checks 12 passed 1 open (enable_edge); 5 damaged copies of the field stopped by the tailcall run; no bench and RTL disagreement
+2026-12-21-tail-call-bench,599029f,bench,,,,,,,,RTL 77384ba with the tail-call disable update_target[4]: sign-off bench 12 of 12; lines 353 of 353 and branches 190 of 190; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21); no new survivor; bench-bound-checks 12 passed 1 open (enable_edge); 5 damaged copies of the field stopped by the tailcall run; no bench and RTL disagreement
 2026-12-21-handoff-guard-measured,fbb616d,handoff,,,,,,,,guard measured by make handoff in a second timer (final DEF and hand-off SPEF) in func mode on release 1.1: largest difference 0.289 ps (input setup TT) against the 2 ps guard; a file written with a guard of 0 stopped at 0.191 ps (func SS); hand-off check 644 items; 26 planted faults named; timing views one corner a session and unchanged
-2026-12-21-eco-release-1.2,271ff48,signoff,144.1,0,8.9,,0,,,metal-only fix on 15 spare cells of release 1.1: 45 nets rerouted on M1 to M4 with M5 to M7 and V4 to V6 unchanged (DEF and GDS); --only runs: frozen equiv rtl routing placement slack electrical clocks drc lvs PASS; goals error on the four bench and die-area goals that --only does not measure; whole run not made
+2026-12-21-eco-release-1.2,67498c6,signoff,144.1,0,8.9,,0,,,metal-only fix on 15 spare cells of release 1.1: 45 nets rerouted on M1 to M4 with M5 to M7 and V4 to V6 unchanged (DEF and GDS); --only runs: frozen equiv rtl routing placement slack electrical clocks drc lvs PASS; goals error on the four bench and die-area goals that --only does not measure; whole run not made
