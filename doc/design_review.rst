@@ -515,8 +515,10 @@ findings are listed below.
        (Specification 7).
      - ``+test=tailcall`` (each prediction transferred four edges after its
        lookup starts), ``+test=workload`` (1.0 cycles per prediction, 1.0
-       bubbles per taken branch). The loop's timing with the change was
-       not measured, because the RTL of 77384ba was not synthesized.
+       bubbles per taken branch). On the release 1.2 layout the F1
+       address registers and the macro address pins lost at most 2.5 ps,
+       and the worst path through the spare cells has 133.7 ps of setup
+       slack (*Run record: release 1.2 ECO*).
    * - 42
      - A lookup that read the field in F1 for its stack action and again
        at F2 for its type would, at a change of the field, report a jump
@@ -546,3 +548,49 @@ findings are listed below.
        directed cases written before release 1.2, whose packets carry bit
        4 at 0; the testbench of release 1.1 passed its eleven sign-off
        runs on the RTL of 77384ba
+
+The review of release 1.1 reported the three faults below, each with its
+case.
+
+.. list-table:: Findings of the release 1.1 review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 45
+     - Release 1.1 changed the RTL, model and testbench in place and rebuilt
+       release 1.0 from the repository's history, so an exported source
+       tree or a shallow clone could build neither release, and the frozen
+       design's configuration had become the ECO's.
+     - high
+     - The checkout holds the frozen design (release 1.0). Each later
+       release is a set of patches in ``eco/RELEASE/`` that make applies in
+       order to a copy, with its own stages and its own sign-off
+       configuration (Specification 17, Release Notes 4).
+     - ``make release-1.0``, ``make release-1.1`` and ``make release-1.2``
+       with their sha256 checks, from a tree exported without ``.git``;
+       *Run record: release 1.2 run*
+   * - 46
+     - The README picture showed the routing so densely that the macros,
+       the standard-cell area and the patch and spare cells could not be
+       told apart at its size.
+     - low
+     - A floorplan picture drawn from the final DEF without wires: macros
+       outlined and named by bank and kind, faint standard cells, patch
+       cells and used and unused spare cells in their own colours, pins,
+       and a legend. The routed picture stays in runs/.
+     - ``make readme-picture``
+   * - 47
+     - The 2 ps guard of the hand-off constraints rested on timer
+       differences measured by hand on two layouts, so a layout with a
+       larger difference would have been handed off unchecked.
+     - medium
+     - ``make handoff`` times the committed constraints and each hand-off
+       file on the layout that it hands off, in a second timer, and fails
+       when the difference exceeds the guard (Integration Notes 2.3).
+     - ``make handoff``, ``make handoff-guard-damaged``; *Run record:
+       hand-off guard measured by make*

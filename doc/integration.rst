@@ -42,15 +42,17 @@ means to turn tail-call prediction off. The core must still send
 ``retire_action`` 3 for every tail call, whatever its prediction, because
 the retire-side stack is what a full restore copies. While the field is 1,
 a return after a tail call can predict the entry that the tail call
-replaced, and is redirected like any mispredicted return. The RTL of
-release 1.2 has been run in the testbench, the coverage and the mutant
-checks only. The views and figures below are those of release 1.1.
+replaced, and is redirected like any mispredicted return. Release 1.2 was
+made on the layout of release 1.1 in the metal layers alone (section 8), so
+its outline, pins, cells and clock tree are those of release 1.1, and the
+views below, built from the release 1.2 layout (final DEF sha256
+0c46dd47...), replace those of release 1.1 one for one.
 
 2 Views handed over
 ===================
 
 The views that chip integration receives are built by ``make handoff`` from
-the final database into ``build/eco_1_1/handoff/``. They are never kept in the
+the final database of the newest release, into ``build/eco_1_2/handoff/``. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
 
@@ -93,16 +95,16 @@ operating conditions, so the group of the kit's cell libraries for the
 corner is copied into each model under the kit's name.
 
 The clock insertion delay and mean clock-to-output delay of the models are
-listed below (``make handoff`` on the layout of 2ee4596).
+listed below (``make handoff`` on the release 1.2 layout).
 
 .. table:: Clock figures of the timing models
 
    ======  =================  ========================  ==========================
    Corner  Clock insertion    Mean clock-to-output      Mean register clock arrival
    ======  =================  ========================  ==========================
-   SS      220.3 ps           342.7 ps                  245.1 ps
-   TT      164.3 ps           248.5 ps                  177.4 ps
-   FF      132.9 ps           194.7 ps                  140.5 ps
+   SS      220.3 ps           342.9 ps                  245.1 ps
+   TT      164.3 ps           248.5 ps                  177.5 ps
+   FF      132.9 ps           194.8 ps                  140.6 ps
    ======  =================  ========================  ==========================
 
 2.2 Constraints
@@ -169,8 +171,8 @@ slack, for setup and hold, equals that of the committed constraints less
 the guard within 0.001 ps. It keeps the committed constraints' port slacks
 for the hand-off check, which times each file in the layout tool at its
 corner and fails when any port reads more than 0.001 ps kinder than those
-slacks less the guard. On release 1.1 the worst port slack that the files
-leave in the layout tool is 10.1 ps, input hold at FF. In shift mode the
+slacks less the guard. On release 1.2, as on release 1.1, the worst port
+slack that the files leave in the layout tool is 10.1 ps, input hold at FF. In shift mode the
 test enable of every clock gate is held at 1, and the reference pins of the
 shift files lie behind such a gate. Both timers time every port of them on
 release 1.1.
@@ -228,17 +230,20 @@ reads kinder than the committed constraints. ``checks/handoff_guard.py``
 fails the target when it exceeds the guard at any port, when the two
 timings cover different ports, or when the file states another guard than
 ``HANDOFF_GUARD``. Ports held by case analysis (``scan_en``) are left out.
-The results on the release 1.1 layout are listed below in ps (*Run record:
-hand-off guard measured by make*).
+The results on the release 1.2 layout are listed below in ps (``make
+handoff`` in *Run record: release 1.2 run*). On release 1.1 the largest
+was 0.289 ps (*Run record: hand-off guard measured by make*). The joined
+spare flop of release 1.2 moved the mean register arrival, and with it the
+reference registers.
 
 .. table:: Hand-off guard measured in the second timer, func mode
 
    ======  ============  ============  ============  ============  ======
    Corner  Input setup   Input hold    Output setup  Output hold   Guard
    ======  ============  ============  ============  ============  ======
-   SS      0.191         0.151         -0.190        -0.150        2
-   TT      0.289         0.256         -0.288        -0.255        2
-   FF      0.095         0.060         -0.094        -0.059        2
+   SS      -0.654        -0.745        0.655         0.746         2
+   TT      -0.122        -0.203        0.123         0.204         2
+   FF      0.407         0.378         -0.406        -0.377        2
    ======  ============  ============  ============  ============  ======
 
 The second timer passes no clock edge through a clock gate whose test
@@ -408,8 +413,8 @@ below.
 Every other input is tied low, which puts each cell in its state of least
 leakage, and every output is left open. The kit has no mux cell, so the AO22
 with a spare inverter on its select serves as one. The spare flops are on
-neither the clock tree nor a scan chain. Their clock is tied high, so the
-tree and its skew are those of release 1.0.
+neither the clock tree nor a scan chain until a fix takes one. Their clock
+is tied high, so the tree and its skew are those of release 1.0.
 
 The groups are placed where the logic is. The rows are divided into regions
 of about 28 by 28 um, and each region that holds 10 or more logic cells gets
@@ -421,10 +426,20 @@ um2). A logic cell lies 9.3 um from its nearest group on average, and 99% lie
 within 18.5 um. An x1 spare driving 40 um of wire takes about 55 ps at SS,
 well inside the worst setup slack.
 
-A fix takes cells from the groups nearest its logic. It clears dont_touch on
-those cells and nets, moves their inputs from the tie nets to the functional
-nets, and joins a flop's clock to the nearest leaf net of the clock tree.
-Only the touched nets are routed again, so the base layers stay as they are.
+A fix takes cells from the groups nearest its logic. It moves their inputs
+from the tie nets to the functional nets, and joins a flop's clock to the
+nearest leaf net of the clock tree and the flop to a scan chain. Only the
+touched nets are routed again, so the base layers stay as they are.
+
+Release 1.2 is such a fix. It uses 15 spare cells in the groups g07 to g11,
+g17 and g18, among them the flop ``spare_g08_flop_0``, which holds the
+tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
+chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
+of release 1.2 differs from one of release 1.1 in those seven masks alone,
+and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
+section 1). 529 spare cells are left, with 63 flops, and the 25 other groups
+are whole. The own scan and clock checks leave out only spare flops whose
+clock is still tied.
 
 9 Estimates and open items
 ==========================

@@ -29,3 +29,18 @@ btb_1_1,setup_slack_ns,0.144159
 btb_1_1,synth_cells,16886
 btb_1_1,timed_endpoints,26998
 btb_1_1,wire_length_um,320281
+btb_1_2,bench_bubbles_per_taken_branch,1
+btb_1_2,bench_redirect_latency_cycles,4
+btb_1_2,bench_sequential_cycles_per_prediction,1
+btb_1_2,cell_area_um2,3808.51
+btb_1_2,core_area_um2,22253.5
+btb_1_2,die_area_um2,27450.1
+btb_1_2,excepted_endpoints,0
+btb_1_2,exceptions,2
+btb_1_2,hold_slack_ns,0.00888
+btb_1_2,period_ns,1.176
+btb_1_2,power_mw,46.0926
+btb_1_2,setup_slack_ns,0.144051
+btb_1_2,synth_cells,17012
+btb_1_2,timed_endpoints,27002
+btb_1_2,wire_length_um,321044
