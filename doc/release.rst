@@ -16,6 +16,8 @@ predicted as a jump to its slot target, reported with ``fetch_type`` 2,
 and leaves the speculative stack alone. Packets written for release 1.1
 carry 0 in bit 4 and keep tail calls predicted. The RTL change is the
 patch ``eco/1.2/rtl.patch`` (commit 77384ba) on the RTL of release 1.1.
+Release 1.2 is commit b751abd, and its release run from a clean checkout
+passed (*Run record: release 1.2 run*).
 
 The layout is a metal-only ECO on the layout of release 1.1, made by the
 scripted stages of ``make release-1.2`` (section 4). No cell is added,

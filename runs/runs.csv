@@ -57,3 +57,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-tail-call-bench,599029f,bench,,,,,,,,RTL 77384ba with the tail-call disable update_target[4]: sign-off bench 12 of 12; lines 353 of 353 and branches 190 of 190; mutants default 30 of 30 and 19 of 20 (survivor 100); seed 2 28 of 30 and 20 of 20 (survivors 7 and 21); no new survivor; bench-bound-checks 12 passed 1 open (enable_edge); 5 damaged copies of the field stopped by the tailcall run; no bench and RTL disagreement
 2026-12-21-handoff-guard-measured,fbb616d,handoff,,,,,,,,guard measured by make handoff in a second timer (final DEF and hand-off SPEF) in func mode on release 1.1: largest difference 0.289 ps (input setup TT) against the 2 ps guard; a file written with a guard of 0 stopped at 0.191 ps (func SS); hand-off check 644 items; 26 planted faults named; timing views one corner a session and unchanged
 2026-12-21-eco-release-1.2,67498c6,signoff,144.1,0,8.9,,0,,,metal-only fix on 15 spare cells of release 1.1: 45 nets rerouted on M1 to M4 with M5 to M7 and V4 to V6 unchanged (DEF and GDS); --only runs: frozen equiv rtl routing placement slack electrical clocks drc lvs PASS; goals error on the four bench and die-area goals that --only does not measure; whole run not made
+2026-12-21-release-1.2,599029f,signoff,144.2,0,8.9,,0,,,whole run of signoff/btb.toml on release 1.0 rebuilt from the checkout's own files (final DEF 4786e59b...): SIGNOFF PASS 29 with lock and record compared against the figures of af43d81
+2026-12-21-release-1.2,34e3f54,signoff,,,,,,,,first whole run of signoff/btb_1_1.toml after make release-1.1: every check but lock ERROR (no build/eco_1_1/design.json) so release-1.1 writes it
+2026-12-21-release-1.2,b7fe445,signoff,144.2,0,8.9,,0,,,whole run of signoff/btb_1_1.toml on release 1.1 built from eco/1.1 (final DEF 3931acbb...): SIGNOFF PASS 30 with frozen goals and record
+2026-12-21-release-1.2,b751abd,signoff,144.1,0,8.9,,0,,,clean checkout of b751abd with an empty HOME: make signoff built releases 1.0 1.1 1.2 byte-identical and gave SIGNOFF PASS for btb (29) btb_1_1 (30) btb_1_2 (30) with every own check; make handoff 644 items guard 0.746 ps; --release SIGNOFF PASS; exported tree rebuilt the three DEFs; CI 18 passed in 591 s; DRC seeds 1 and 2 pass
