@@ -870,7 +870,7 @@ def check_spef(findings, corner, path, ports, top):
 def read_port_slacks(path):
     """Database checksum and the slack of each (port, direction, check) in a file of port slacks."""
     text = read_text(path)
-    database = re.search(r"^# Database sha256 (\S+)$", text, re.M)
+    database = re.search(r"^# Database sha256 (\S+)", text, re.M)
     if not database:
         raise ReadError(f"{path} names no database")
     slacks = {}

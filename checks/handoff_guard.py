@@ -6,49 +6,26 @@
 import argparse
 import re
 import sys
-from pathlib import Path
+
+from handoff_check import ReadError, read_port_slacks, read_text
 
 TOLERANCE = 0.001
 KINDS = (("input", "setup"), ("output", "setup"), ("input", "hold"), ("output", "hold"))
 
 
-class ReadError(Exception):
-    pass
-
-
 def read_slacks(path):
     """Database, reference pin with its early and late arrival, and the slack of each (port, direction, check)."""
-    try:
-        text = Path(path).read_text()
-    except OSError as error:
-        raise ReadError(f"cannot read {path}: {error.strerror}")
-    database = re.search(r"^# Database sha256 (\S+)", text, re.M)
-    reference = re.search(r"^# Reference pin of \S+: (\S+) early (\S+) late (\S+)$", text, re.M)
-    if not database or not reference:
-        raise ReadError(f"{path} names no database or reference pin")
-    slacks = {}
-    for number, line in enumerate(text.splitlines(), 1):
-        if not line or line.startswith("#"):
-            continue
-        words = line.split("\t")
-        if len(words) != 4 or (words[1], words[2]) not in KINDS:
-            raise ReadError(f"{path}, line {number}: unread line")
-        try:
-            slacks[tuple(words[:3])] = float(words[3])
-        except ValueError:
-            raise ReadError(f"{path}, line {number}: unread slack")
-    if not slacks:
-        raise ReadError(f"{path} holds no slack")
+    database, slacks = read_port_slacks(path)
+    reference = re.search(r"^# Reference pin of \S+: (\S+) early (\S+) late (\S+)$", read_text(path), re.M)
+    if not reference:
+        raise ReadError(f"{path} names no reference pin")
     pin, early, late = reference.group(1), float(reference.group(2)), float(reference.group(3))
-    return database.group(1), (pin, early, late), slacks
+    return database, (pin, early, late), slacks
 
 
 def written_guard(path):
     """Guard and reference register stated in the header of a stand-alone file."""
-    try:
-        text = Path(path).read_text()
-    except OSError as error:
-        raise ReadError(f"cannot read {path}: {error.strerror}")
+    text = read_text(path)
     guard = re.search(r"^# Every max port delay is ([\d.]+) ps longer", text, re.M)
     reference = re.search(r"^#\s+Reference pin of \S+: (\S+)$", text, re.M)
     if not guard or not reference:
