@@ -635,18 +635,20 @@ release-1.0:
 	$(MAKE) --no-print-directory rebuild BUILD_DIR=$(FROZEN) THREADS=8
 	echo "$(RELEASE_1_0_SHA256)  $(FROZEN)/final.def" | sha256sum --check
 
-# Passes only when the released-DEF comparison refuses a copy of the
-# rebuilt DEF with one coordinate changed
-release-1.0-damaged: $(FROZEN)/final.def
-	@mkdir -p $(FROZEN)/release_damaged
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(FROZEN)/final.def > $(FROZEN)/release_damaged/final.def
-	@if echo "$(RELEASE_1_0_SHA256)  $(FROZEN)/release_damaged/final.def" | sha256sum --check; then \
+# Passes only when the released-DEF comparison of release % refuses a copy
+# of its rebuilt DEF with one coordinate changed
+release-%-damaged:
+	@test -f $(RELEASE_DIR_$*)/final.def || { echo "no layout of release $* in $(RELEASE_DIR_$*)"; exit 1; }
+	@mkdir -p $(RELEASE_DIR_$*)/release_damaged
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(RELEASE_DIR_$*)/final.def > $(RELEASE_DIR_$*)/release_damaged/final.def
+	@test -n "$(RELEASE_$(subst .,_,$*)_SHA256)" || { echo "release $* has no released sha256"; exit 1; }
+	@if echo "$(RELEASE_$(subst .,_,$*)_SHA256)  $(RELEASE_DIR_$*)/release_damaged/final.def" | sha256sum --check; then \
 	    echo "the released-DEF comparison passed a changed DEF"; exit 1; fi
-	@echo "the released-DEF comparison refused the changed DEF, as it must"
+	@echo "the released-DEF comparison of release $* refused the changed DEF, as it must"
 
 final: release-$(NEWEST_RELEASE)
 
-.PHONY: release-1.0 release-1.0-damaged
+.PHONY: release-1.0
 
 clean:
 	rm -rf $(B) $(foreach release,$(ECO_RELEASES),$(RELEASE_DIR_$(release)))

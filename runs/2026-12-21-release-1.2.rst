@@ -152,3 +152,25 @@ no violation on the changed nets, and the mask comparison found no change
 to M5, M6, M7, V4, V5 or V6. The bench, coverage and mutants of releases
 1.0 and 1.2 also ran in CI. The items of ``signoff/pending`` stay open as
 the README lists them.
+
+7 Checks added after the release run
+====================================
+
+Two checks of the release had not been seen failing: the mapping's test of
+the structure it expects, and the released-DEF comparison of releases 1.1
+and 1.2 (that of release 1.0 had its damaged copy). ``make
+eco-1.2-map-damaged`` swaps the AO221 at the D of the conditional enable
+for an OA221 in a copy of the start database, and ``make
+release-1.1-damaged`` and ``release-1.2-damaged`` change one coordinate in
+a copy of each final DEF. Each stopped as it must, and both join the own
+checks of their release in ``make signoff``:
+
+.. code-block:: text
+
+   Error: eco_metal_map.tcl, 247 eco_cell_22 is a OA221x2_ASAP7_75t_L, not AO221*
+   the mapping stopped on the unexpected structure, as it must
+   the released-DEF comparison of release 1.1 refused the changed DEF, as it must
+   the released-DEF comparison of release 1.2 refused the changed DEF, as it must
+
+The layouts and their DEFs are unchanged. ``make signoff`` has not been run
+again with these targets in it.

@@ -11,7 +11,7 @@ CONFIG_1.1         = btb_1_1
 LAYOUT_btb_1_1     = $(E11)
 DESIGN_btb_1_1     = $(E11)/design.json
 SOURCE_btb_1_1     = $(E11)/src
-RELEASE_CHECKS_btb_1_1 = eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged
+RELEASE_CHECKS_btb_1_1 = eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged release-1.1-damaged
 
 # Stage DEFs behind the layout, for the hold classes
 HOLD_ECO_STAGES_$(E11) = eco_1_1 $(E11)/final.def

@@ -11,7 +11,7 @@ CONFIG_1.2         = btb_1_2
 LAYOUT_btb_1_2     = $(E12)
 DESIGN_btb_1_2     = $(E12)/design.json
 SOURCE_btb_1_2     = $(E12)/src
-RELEASE_CHECKS_btb_1_2 = eco-1.2-equiv eco-1.2-masks eco-1.2-masks-damaged eco-1.2-spares-damaged
+RELEASE_CHECKS_btb_1_2 = eco-1.2-equiv eco-1.2-masks eco-1.2-masks-damaged eco-1.2-spares-damaged eco-1.2-map-damaged release-1.2-damaged
 
 # Stage DEFs behind the layout, for the hold classes
 HOLD_ECO_STAGES_$(E12) = eco_1_1 $(E11)/final.def eco_1_2 $(E12)/final.def
@@ -43,7 +43,7 @@ define metal_stage
 endef
 
 .PHONY: release-1.2 eco-1.2 eco-1.2-derive eco-1.2-map eco-1.2-route eco-1.2-masks eco-1.2-masks-damaged eco-1.2-equiv \
-        eco-1.2-spares-damaged
+        eco-1.2-spares-damaged eco-1.2-map-damaged
 
 eco-1.2-derive: $(M12)/reports/15_derive.rpt
 eco-1.2-map: $(M12)/16_map.odb
@@ -192,3 +192,22 @@ eco-1.2-spares-damaged: $(ECO_1_2_START)/final.def $(ECO_1_2_START)/final.v $(EC
 	@grep -m1 'sinks without a clock arrival, first register spare_g00_flop_0/CLK' $(SPARE_BAD)/clock_skew.log || \
 	    { tail -5 $(SPARE_BAD)/clock_skew.log; echo "the clock skew check failed for another reason"; exit 1; }
 	@echo "the three checks failed on the damaged copies, as they must"
+
+# Passes only when the mapping stops on a copy of the start database in
+# which the gate at the D of the conditional enable, the model of the new
+# register, is an OA221 instead of the AO221 that the mapping expects
+MAP_BAD         = $(M12)/map_damaged
+
+eco-1.2-map-damaged: $(ECO_1_2_START)/final.odb
+	@rm -rf $(MAP_BAD) && mkdir -p $(MAP_BAD)/reports $(MAP_BAD)/logs
+	env MAP_DAMAGE_IN=$(ECO_1_2_START)/final.odb MAP_DAMAGE_OUT=$(MAP_BAD)/start.odb \
+	    $(PNR_RUN) $(M12_SCRIPTS)/map_damage.tcl > $(MAP_BAD)/damage.log 2>&1 || { tail -5 $(MAP_BAD)/damage.log; exit 1; }
+	@grep '^swapped' $(MAP_BAD)/damage.log
+	@if env ECO_METAL_DIR=$(MAP_BAD) REPORT_DIR=$(MAP_BAD)/reports LOG_DIR=$(MAP_BAD)/logs \
+	        ECO_METAL_START=$(MAP_BAD)/start.odb ECO_METAL_MAP=$(M12_SCRIPTS)/map.tcl \
+	        ECO_METAL_CHAINS_IN=$(ECO_1_2_START)/11_patch_chains.txt $(PNR_RUN) flow/eco_metal_map.tcl \
+	        > $(MAP_BAD)/run.log 2>&1; then \
+	    echo "the mapping passed a start whose model gate is not an AO221"; exit 1; fi
+	@grep -m1 'not AO221' $(MAP_BAD)/run.log || \
+	    { tail -5 $(MAP_BAD)/run.log; echo "the mapping failed for another reason"; exit 1; }
+	@echo "the mapping stopped on the unexpected structure, as it must"
