@@ -17,7 +17,9 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M7"
 
+# Power and drop are taken at SS (0.63 V, 100 C), the corner of the targets.
 [power]
+corner   = "SS"
 macro_mw = { fakeram_256x64 = 1.6, fakeram_256x128 = 2.8 }
 
 # ------------------------------------------------------------------
