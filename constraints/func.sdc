@@ -8,7 +8,9 @@
 # Clock
 # ------------------------------------------------------------------
 
-create_clock -name clk -period 1176 [get_ports clk]
+# The period of each grade, in ps, is set by the flow and by each sign-off
+# configuration: 1176 for 850 MHz and 1000 for the 1 GHz grade.
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 

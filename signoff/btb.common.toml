@@ -1,18 +1,6 @@
 # ------------------------------------------------------------------
-# btb.common.toml  modes, kit views and macros of every btb layout
+# btb.common.toml  kit views, macros and scan of every btb layout
 # ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
 # Derived metal stack

@@ -2,7 +2,8 @@
 # btb_1_1.toml  sign-off configuration of release 1.1
 # ------------------------------------------------------------------
 
-include = ["signoff/btb.limits.toml", "signoff/btb.power.toml", "signoff/btb.common.toml"]
+include = ["signoff/btb.limits.toml", "signoff/btb.power.toml", "signoff/btb.common.toml",
+           "signoff/btb.modes.toml"]
 
 # The patched copy's design.json names its files from the copy's root,
 # while sign-off reads every path from the project's root. make writes

@@ -2,7 +2,8 @@
 # btb_1_2.toml  sign-off of the release 1.2 metal-only fix
 # ------------------------------------------------------------------
 
-include = ["signoff/btb.limits.toml", "signoff/btb.power.toml", "signoff/btb.common.toml"]
+include = ["signoff/btb.limits.toml", "signoff/btb.power.toml", "signoff/btb.common.toml",
+           "signoff/btb.modes.toml"]
 
 # The patched copy's design.json as make writes it beside the copy, with
 # paths from the project's root (see signoff/btb_1_1.toml)
