@@ -13,6 +13,13 @@ FUNC_SDC       ?= constraints/func.sdc
 include tools/tools.mk
 include flow/settings/synth.mk
 
+# A faster grade replaces some settings with those of its own folder
+# (make GRADE=1g reads flow/settings_1g)
+GRADE          ?=
+ifneq ($(GRADE),)
+include flow/settings_$(GRADE)/grade.mk
+endif
+
 B               = $(BUILD_DIR)
 
 # The frozen design's layout, release 1.0, which every ECO starts from
@@ -46,21 +53,27 @@ RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 MACROS          = fakeram_256x64 fakeram_256x128
 MACRO_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS      = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-CELL_LEFS       = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
-CELL_LIBS       = $(foreach vt,$(SYNTH_VT), \
+CELL_LEFS       = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+VT_LIBS         = $(foreach vt,$(1), \
                     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+SYNTH_CELL_LIBS = $(call VT_LIBS,$(SYNTH_VT))
+CELL_LIBS       = $(call VT_LIBS,$(LAYOUT_VT))
 
 FAST_CELL_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
 
 export TOP THREADS RAS_DEPTH TECH_LEF TRACKS_TCL SET_RC_TCL RCX_RULES CELL_LEFS CELL_LIBS FAST_CELL_LIBS MACRO_LEFS MACRO_LIBS
-export DONT_USE FUNC_SDC PNR_CASE_PORTS
+export DONT_USE FUNC_SDC PNR_CASE_PORTS CLOCK_PERIOD_PS GRADE_SETTINGS SETUP_CELLS
 export BUILD_DIR := $(B)
 export REPORT_DIR LOG_DIR LAYOUT_DIR
+
+# Settings of the grade that every layout stage depends on
+GRADE_FILES     = $(if $(GRADE_SETTINGS),$(sort $(wildcard $(GRADE_SETTINGS)/*)))
+GRADE_STAMP     = $(CLOCK_PERIOD_PS) $(LAYOUT_VT) $(SETUP_CELLS)
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -110,6 +123,11 @@ SOURCE_btb      = .
 include flow/eco.mk
 include $(foreach release,$(ECO_RELEASES),eco/$(release)/eco.mk)
 
+# Faster grades, each a release built by the full flow from the newest
+# ECO release's sources with settings of its own
+GRADE_RELEASES  = 2.0
+include $(foreach release,$(GRADE_RELEASES),eco/$(release)/eco.mk)
+
 # ------------------------------------------------------------------
 # Platform
 # ------------------------------------------------------------------
@@ -125,15 +143,15 @@ $(TECH_LEF): scripts/derive_stack.py
 
 synth: $(B)/synth.v
 
-$(B)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SETTINGS)/synth.mk $(TECH_LEF) FORCE
-	$(call stamp,$(TOP) $(RAS_DEPTH) $(SYNTH_VT) $(DONT_USE) $(CELL_LIBS))
+$(B)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SETTINGS)/synth.mk $(TECH_LEF) $(GRADE_FILES) FORCE
+	$(call stamp,$(TOP) $(RAS_DEPTH) $(SYNTH_VT) $(DONT_USE) $(SYNTH_CELL_LIBS) $(GRADE_STAMP))
 
 # The RTL as read is kept beside the netlist, so the proof compares the same text
 $(B)/synth.v: $(B)/synth.inputs
 	@rm -rf $(B)/synth_rtl && mkdir -p $(B)/synth_rtl && cp $(RTL_FILES) $(B)/synth_rtl/
 	$(call run_stage,synth,env RTL_FILES="$(abspath $(addprefix $(B)/synth_rtl/,$(notdir $(RTL_FILES))))" \
 	    SYNTH_SDC=$(FUNC_SDC) \
-	    SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	    SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	    SYNTH_STAGES=$(B)/synth_stages SYNTH_REPORT=$(REPORT_DIR)/synth.rpt \
 	    SYNTH_STAT=$(REPORT_DIR)/synth_stat.rpt SYNTH_NETLIST=$@ $(SYNTH_RUN))
 	@head -5 $(REPORT_DIR)/synth.rpt
@@ -145,8 +163,8 @@ $(B)/synth.v: $(B)/synth.inputs
 floorplan: $(B)/1_floorplan.odb
 
 $(B)/floorplan.inputs: $(B)/synth.v $(SETTINGS)/floorplan.tcl flow/floorplan.py flow/read_settings.py $(MACRO_LEFS) \
-                       $(TECH_LEF) $(CELL_LEFS) flow/floorplan.tcl flow/load.tcl FORCE
-	$(call stamp,$(MACRO_LEFS))
+                       $(TECH_LEF) $(CELL_LEFS) flow/floorplan.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(MACRO_LEFS) $(GRADE_STAMP))
 
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	python3 flow/floorplan.py --netlist $(B)/synth.v --top $(TOP) --stat $(REPORT_DIR)/synth_stat.rpt \
@@ -161,8 +179,8 @@ $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 
 pdn: $(B)/2_pdn.odb
 
-$(B)/pdn.inputs: $(B)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)/pdn.tcl flow/load.tcl FORCE
-	$(call stamp)
+$(B)/pdn.inputs: $(B)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)/pdn.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(GRADE_STAMP))
 
 $(B)/2_pdn.odb: $(B)/pdn.inputs
 	$(call run_stage,2_pdn,$(PNR_RUN) flow/pdn.tcl)
@@ -174,8 +192,8 @@ $(B)/2_pdn.odb: $(B)/pdn.inputs
 
 scan: $(B)/3_scan.odb
 
-$(B)/scan.inputs: $(B)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS)/scan.tcl flow/load.tcl FORCE
-	$(call stamp)
+$(B)/scan.inputs: $(B)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS)/scan.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(GRADE_STAMP))
 
 $(B)/3_scan.odb: $(B)/scan.inputs
 	$(call run_stage,3_scan,$(PNR_RUN) flow/scan_swap.tcl)
@@ -186,8 +204,9 @@ $(B)/3_scan.odb: $(B)/scan.inputs
 
 global: $(B)/4_global.odb
 
-$(B)/global.inputs: $(B)/3_scan.odb $(FUNC_SDC) flow/global_place.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE))
+$(B)/global.inputs: $(B)/3_scan.odb $(FUNC_SDC) flow/global_place.tcl $(SETTINGS)/place.tcl flow/load.tcl \
+                    $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(GRADE_STAMP))
 
 $(B)/4_global.odb: $(B)/global.inputs
 	$(call run_stage,4_global,$(PNR_RUN) flow/global_place.tcl)
@@ -198,8 +217,8 @@ $(B)/4_global.odb: $(B)/global.inputs
 
 stitch: $(B)/4_stitch.odb
 
-$(B)/stitch.inputs: $(B)/4_global.odb flow/scan_stitch.tcl $(SETTINGS)/scan.tcl flow/load.tcl FORCE
-	$(call stamp)
+$(B)/stitch.inputs: $(B)/4_global.odb flow/scan_stitch.tcl $(SETTINGS)/scan.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(GRADE_STAMP))
 
 $(B)/4_stitch.odb: $(B)/stitch.inputs
 	$(call run_stage,4_stitch,$(PNR_RUN) flow/scan_stitch.tcl)
@@ -211,8 +230,8 @@ $(B)/4_stitch.odb: $(B)/stitch.inputs
 
 place: $(B)/5_place.odb
 
-$(B)/place.inputs: $(B)/4_stitch.odb $(FUNC_SDC) flow/place.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE) $(PNR_CASE_PORTS))
+$(B)/place.inputs: $(B)/4_stitch.odb $(FUNC_SDC) flow/place.tcl $(SETTINGS)/place.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(PNR_CASE_PORTS) $(GRADE_STAMP))
 
 $(B)/5_place.odb: $(B)/place.inputs
 	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
@@ -225,12 +244,38 @@ $(B)/5_place.odb: $(B)/place.inputs
 cts: $(B)/6_cts.odb
 
 $(B)/cts.inputs: $(B)/5_place.odb $(FUNC_SDC) flow/cts.tcl flow/report.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl \
-                 $(SETTINGS)/floorplan.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE) $(FAST_CELL_LIBS))
+                 $(SETTINGS)/floorplan.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(FAST_CELL_LIBS) $(GRADE_STAMP))
 
 $(B)/6_cts.odb: $(B)/cts.inputs
 	$(call run_stage,6_cts,$(PNR_RUN) flow/cts.tcl)
 	@head -4 $(REPORT_DIR)/6_cts_timing.rpt; head -1 $(REPORT_DIR)/6_cts_macro_hold.rpt
+
+# ------------------------------------------------------------------
+# Clock skew after the tree and spare groups
+# ------------------------------------------------------------------
+
+# A grade may hold the tree's spread, macros included, to the limit before
+# routing (TREE_SKEW_CHECK), and place spare groups for later metal-only
+# fixes ahead of routing (PRE_ROUTE_SPARES)
+TREE_SKEW_REPORT = $(if $(TREE_SKEW_CHECK),$(REPORT_DIR)/6_cts_skew.rpt)
+GROUTE_START     = $(if $(PRE_ROUTE_SPARES),$(B)/6_spares.odb,$(B)/6_cts.odb)
+
+$(REPORT_DIR)/6_cts_skew.rpt: $(B)/6_cts.odb checks/clock_skew.py checks/clock_skew.tcl
+	@rm -f $@
+	$(PNR) python3 checks/clock_skew.py --database $(B)/6_cts.odb --work $(B)/clock_skew_tree > $@.new || \
+	    { cat $@.new; echo "clock skew after the tree is over the limit: the flow stops"; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(FIGURE|clock skew)' $@
+
+$(B)/spares.inputs: $(B)/6_cts.odb flow/eco_spares.tcl flow/load.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl \
+                    $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(GRADE_STAMP))
+
+$(B)/6_spares.odb: $(B)/spares.inputs
+	$(call run_stage,6_spares,env ECO_SPARES_IN=$(B)/6_cts.odb ECO_SPARES_OUT=$@ \
+	    ECO_SPARES_REPORT=$(REPORT_DIR)/6_spares.rpt $(PNR_RUN) flow/eco_spares.tcl)
+	@head -5 $(REPORT_DIR)/6_spares.rpt
 
 # ------------------------------------------------------------------
 # Routing
@@ -238,12 +283,12 @@ $(B)/6_cts.odb: $(B)/cts.inputs
 
 groute: $(B)/7_groute.odb
 
-$(B)/groute.inputs: $(B)/6_cts.odb $(FUNC_SDC) flow/global_route.tcl flow/report.tcl $(SETTINGS)/route.tcl \
-                    $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE))
+$(B)/groute.inputs: $(GROUTE_START) $(TREE_SKEW_REPORT) $(FUNC_SDC) flow/global_route.tcl flow/report.tcl \
+                    $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(GRADE_STAMP))
 
 $(B)/7_groute.odb: $(B)/groute.inputs
-	$(call run_stage,7_groute,$(PNR_RUN) flow/global_route.tcl)
+	$(call run_stage,7_groute,env GROUTE_START=$(GROUTE_START) $(PNR_RUN) flow/global_route.tcl)
 	@$(PNR_CONGESTION) $(LOG_DIR)/7_groute.log > $(REPORT_DIR)/7_groute_usage.rpt
 	@grep -E '^Total|wirelength' $(REPORT_DIR)/7_groute_usage.rpt | tail -2
 	@head -4 $(REPORT_DIR)/7_groute_timing.rpt
@@ -251,8 +296,8 @@ $(B)/7_groute.odb: $(B)/groute.inputs
 route: $(B)/8_route.odb
 
 $(B)/route.inputs: $(B)/7_groute.odb $(FUNC_SDC) flow/detail_route.tcl flow/report.tcl $(SETTINGS)/route.tcl \
-                   $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(RCX_RULES))
+                   $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(RCX_RULES) $(GRADE_STAMP))
 
 $(B)/8_route.odb: $(B)/route.inputs
 	$(call run_stage,8_route,$(PNR_RUN) flow/detail_route.tcl)
@@ -265,8 +310,8 @@ $(B)/8_route.odb: $(B)/route.inputs
 eco: $(B)/final.odb
 
 $(B)/eco.inputs: $(B)/8_route.odb $(FUNC_SDC) flow/eco.tcl flow/report.tcl $(SETTINGS)/route.tcl \
-                 $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl FORCE
-	$(call stamp,$(DONT_USE) $(RCX_RULES))
+                 $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl $(GRADE_FILES) FORCE
+	$(call stamp,$(DONT_USE) $(RCX_RULES) $(GRADE_STAMP))
 
 $(B)/final.odb: $(B)/eco.inputs
 	$(call run_stage,9_eco,$(PNR_RUN) flow/eco.tcl)
@@ -289,7 +334,7 @@ $(B)/scan_chains.json: $(B)/final.odb flow/scan_trace.tcl $(SETTINGS)/scan.tcl
 
 PYTHON_EXE     ?= python3
 LYT             = $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS        = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+CELL_GDS        = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 BLACK_BOXES     = ^fakeram_
 
 gds: $(B)/final.gds
@@ -593,7 +638,7 @@ RELEASE_CHECKS_btb = release-1.0-damaged
 # Checks of the design, the flow and the newest release's hand-off, once
 SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged
 
-signoff: release-1.0 $(foreach release,$(ECO_RELEASES),release-$(release))
+signoff: release-1.0 $(foreach release,$(ECO_RELEASES) $(GRADE_RELEASES),release-$(release))
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS), \
 	    echo "== sign-off of $(LAYOUT_$(config)) with signoff/$(config).toml"; \
@@ -601,7 +646,7 @@ signoff: release-1.0 $(foreach release,$(ECO_RELEASES),release-$(release))
 	    python3 checks/strap_share.py $(LAYOUT_$(config))/final.def || status=1; \
 	    python3 checks/slvt_share.py $(LAYOUT_$(config))/final.def || status=1; \
 	    for step in $(LAYOUT_CHECKS) $(RELEASE_CHECKS_$(config)); do \
-	        $(MAKE) --no-print-directory LAYOUT_DIR=$(LAYOUT_$(config)) $$step || status=1; \
+	        $(MAKE) --no-print-directory LAYOUT_DIR=$(LAYOUT_$(config)) GRADE=$(GRADE_$(config)) $$step || status=1; \
 	    done;) \
 	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
@@ -646,12 +691,12 @@ release-%-damaged:
 	    echo "the released-DEF comparison passed a changed DEF"; exit 1; fi
 	@echo "the released-DEF comparison of release $* refused the changed DEF, as it must"
 
-final: release-$(NEWEST_RELEASE)
+final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES),release-$(release))
 
 .PHONY: release-1.0
 
 clean:
-	rm -rf $(B) $(foreach release,$(ECO_RELEASES),$(RELEASE_DIR_$(release)))
+	rm -rf $(B) $(foreach release,$(ECO_RELEASES) $(GRADE_RELEASES),$(RELEASE_DIR_$(release)))
 
 include flow/handoff.mk
 

@@ -327,7 +327,7 @@ if {[llength $failures]} {
 # ------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1

@@ -30,7 +30,7 @@ remove_fillers
 lassign [layout_snapshot $block] cells_before nets_before
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup -setup_margin $eco_setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-open_stage $build/6_cts.odb
+open_stage $::env(GROUTE_START)
 read_tree_constraints {estimate_parasitics -placement}
 
 # ------------------------------------------------------------------
@@ -26,7 +26,7 @@ report_timing_summary $reports/7_groute_first_timing.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup -setup_margin $route_setup_margin
 set before_hold [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before_hold [$inst getName] 1

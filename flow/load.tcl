@@ -29,12 +29,50 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 
 # ------------------------------------------------------------------
+# Grade settings
+# ------------------------------------------------------------------
+
+# A faster grade keeps the settings it changes in a folder of its own,
+# named by GRADE_SETTINGS and read after the common ones
+proc read_grade_settings {} {
+    if {![info exists ::env(GRADE_SETTINGS)] || $::env(GRADE_SETTINGS) eq ""} {
+        return
+    }
+    foreach file [lsort [glob -directory $::env(GRADE_SETTINGS) *.tcl]] {
+        uplevel #0 [list source $file]
+    }
+}
+
+# Setup repair sizes with the flow's own cells first. Where that leaves a
+# path short of the margin, a second repair may take the cells of
+# SETUP_CELLS (a grade's faster threshold voltage) on the failing paths
+# alone, so that they are placed by slack.
+proc repair_setup {args} {
+    repair_timing -setup {*}$args
+    set faster [expr {[info exists ::env(SETUP_CELLS)] ? $::env(SETUP_CELLS) : ""}]
+    if {$faster eq ""} {
+        return
+    }
+    set margin [expr {[dict exists $args -setup_margin] ? [dict get $args -setup_margin] : 0}]
+    set worst [sta::worst_slack -max]
+    if {$worst >= $margin} {
+        puts [format "setup repair: worst slack %.1f ps meets the %.1f ps margin without %s" $worst $margin $faster]
+        return
+    }
+    puts [format "setup repair: worst slack %.1f ps under the %.1f ps margin, %s on failing paths" $worst $margin $faster]
+    unset_dont_use $faster
+    repair_timing -setup -few_cells {*}$args
+    set_dont_use $faster
+}
+
+# ------------------------------------------------------------------
 # Stage database
 # ------------------------------------------------------------------
 
 # Stages before the clock tree have no clock wire layer in their settings,
 # and keep the platform's clock wire values
 proc open_stage {database} {
+    read_grade_settings
     read_db $database
     source $::env(SET_RC_TCL)
     if {[info exists ::clock_wire_layer]} {
@@ -42,6 +80,9 @@ proc open_stage {database} {
     }
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
     set_dont_use $::env(DONT_USE)
+    if {[info exists ::env(SETUP_CELLS)] && $::env(SETUP_CELLS) ne ""} {
+        set_dont_use $::env(SETUP_CELLS)
+    }
 }
 
 # ------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings pdn.tcl]
+read_grade_settings
 
 read_db $build/1_floorplan.odb
 
@@ -61,6 +62,12 @@ foreach {net feed deltas} [list VSS $vss_feed $vss_row_straps VDD $vdd_feed $vdd
     }
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+foreach {net feed deltas} [list VSS $vss_feed $vss_column_straps VDD $vdd_feed $vdd_column_straps] {
+    foreach delta $deltas {
+        add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets $net \
+            -offset [expr {fmod($feed + $delta - $core_x0, $feed_pitch)}]
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
