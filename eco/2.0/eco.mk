@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# eco.mk  release 2.0, the 1 GHz grade by a full flow
+# ------------------------------------------------------------------
+
+G20                = build/btb_1g
+RELEASE_DIR_2.0    = $(G20)
+GRADE_2.0          = 1g
+RELEASE_2_0_SHA256 =
+
+SIGNOFF_CONFIGS   += btb_1g
+CONFIG_2.0         = btb_1g
+LAYOUT_btb_1g      = $(G20)
+DESIGN_btb_1g      = $(G20)/design.json
+SOURCE_btb_1g      = $(G20)/src
+GRADE_btb_1g       = 1g
+RELEASE_CHECKS_btb_1g = grade-2.0-checks release-2.0-damaged
+
+# Release 1.2's sources with the grade's own patches
+$(eval $(call eco_source,$(G20),eco/1.1 eco/1.2 eco/2.0))
+
+# The full flow of the grade, in the grade's build folder
+G20_MAKE           = $(MAKE) --no-print-directory GRADE=1g BUILD_DIR=$(G20) RTL_DIR=$(G20)/src/rtl THREADS=8
+
+.PHONY: release-2.0 grade-2.0 grade-2.0-checks
+
+grade-2.0: $(G20)/design.json
+	$(G20_MAKE) rebuild
+
+release-2.0: grade-2.0
+	echo "$(RELEASE_2_0_SHA256)  $(G20)/final.def" | sha256sum --check
+
+# Checks of the grade's own netlist and floorplan that the 850 MHz
+# releases run once on the frozen design
+grade-2.0-checks: $(G20)/design.json
+	$(G20_MAKE) equiv floorplan-check reset-x
