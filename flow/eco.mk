@@ -32,25 +32,46 @@ endef
 # $(2) applied. It is made again only when the content of a frozen file or
 # a patch changes. A patch that needs fuzz or is already applied stops the
 # copy, since it no longer fits the files it was written against.
+#
+# Two make calls on one build folder can both decide to remake the copy.
+# Each call writes its stamp in a scratch folder of its own and renames it
+# into place. The copy is made under a lock on $(1), in a scratch folder
+# beside it, and renamed into place whole. The copy it replaces is removed
+# only afterwards. $(1)/src.built holds the stamp that the copy was made
+# from, and a call that finds it equal to the stamp leaves the copy alone.
+# A copy that fails leaves the previous one in place.
 define eco_source
 $(1)/src.inputs: $(ECO_FROZEN_FILES) $(call ECO_PATCHES,$(2)) FORCE
-	$$(call stamp)
+	@mkdir -p $$(@D) $$(REPORT_DIR) $$(LOG_DIR)
+	@scratch=$$$$(mktemp -d $$@.XXXXXX) && trap 'rm -rf $$$$scratch' EXIT && \
+	{ sha256sum $$(filter-out FORCE,$$^); echo ''; } > $$$$scratch/inputs && \
+	if ! cmp -s $$$$scratch/inputs $$@; then mv $$$$scratch/inputs $$@; fi
 
 $(1)/src/design.json: $(1)/src.inputs
-	@rm -rf $(1)/src && mkdir -p $(1)/src
-	@cp --parents $(ECO_FROZEN_FILES) $(1)/src/
-	@for patch in $(call ECO_PATCHES,$(2)); do \
+	@set -e; exec 9< $(1); flock 9; \
+	if cmp -s $(1)/src.inputs $(1)/src.built && test -f $(1)/src/design.json; then exit 0; fi; \
+	scratch=$$$$(mktemp -d $(1)/src.tmp.XXXXXX); trap 'rm -rf $$$$scratch' EXIT; \
+	cp $(1)/src.inputs $$$$scratch/built; \
+	mkdir $$$$scratch/src; \
+	cp --parents $(ECO_FROZEN_FILES) $$$$scratch/src/; \
+	for patch in $(call ECO_PATCHES,$(2)); do \
 	    echo "patch -p1 < $$$$patch"; \
-	    patch -d $(1)/src -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet < $$$$patch \
-	        || { echo "$$$$patch does not apply cleanly"; rm -rf $(1)/src; exit 1; }; \
-	done
+	    patch -d $$$$scratch/src -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet < $$$$patch \
+	        || { echo "$$$$patch does not apply cleanly"; exit 1; }; \
+	done; \
+	if test -d $(1)/src; then mv -T $(1)/src $$$$scratch/old; fi; \
+	mv -T $$$$scratch/src $(1)/src; \
+	mv $$$$scratch/built $(1)/src.built
 
 # Sign-off reads the paths of any design.json from the project's root, and
 # the bench reads its cases from there too. The copy's own design.json is
 # kept as patched, and this one beside it points into the copy and gives
 # the bench the copy's case folder.
 $(1)/design.json: $(1)/src/design.json flow/eco_design.py
-	python3 flow/eco_design.py --source $(1)/src --out $$@ --bench-define 'CASE_DIR="$(1)/src/tests/cases"'
+	@scratch=$$$$(mktemp -d $$@.XXXXXX) && trap 'rm -rf $$$$scratch' EXIT && \
+	python3 flow/eco_design.py --source $(1)/src --out $$$$scratch/design.json \
+	    --bench-define 'CASE_DIR="$(1)/src/tests/cases"' && \
+	mv $$$$scratch/design.json $$@
 
 # The patched RTL through the flow's own synthesis rule, in $(1)/synth,
 # which is that rule's target in the make that runs it
@@ -59,3 +80,33 @@ $(1)/synth/synth.v: $(1)/src/design.json FORCE
 	@$$(MAKE) --no-print-directory synth BUILD_DIR=$(1)/synth RTL_DIR=$(1)/src/rtl
 endif
 endef
+
+# ------------------------------------------------------------------
+# Patch that no longer applies
+# ------------------------------------------------------------------
+
+# Passes only when the copy stops on the patches of the newest release with
+# one context line of a hunk changed, and leaves no copy behind
+ECO_PATCH_BAD         = build/eco_patch_apply_damaged
+ECO_PATCH_BAD_FOLDERS = $(addprefix eco/,$(filter-out $(NEWEST_RELEASE),$(ECO_RELEASES))) $(ECO_PATCH_BAD)/patches
+ECO_PATCH_BAD_SOURCE  = $(firstword $(call ECO_PATCHES,eco/$(NEWEST_RELEASE)))
+ECO_PATCH_BAD_FILE    = $(ECO_PATCH_BAD)/patches/$(notdir $(ECO_PATCH_BAD_SOURCE))
+
+$(eval $(call eco_source,$(ECO_PATCH_BAD),$(ECO_PATCH_BAD_FOLDERS)))
+
+.PHONY: eco-patch-apply-damaged
+
+eco-patch-apply-damaged:
+	@rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD)/patches
+	cp $(call ECO_PATCHES,eco/$(NEWEST_RELEASE)) $(ECO_PATCH_BAD)/patches/
+	awk '!damaged && hunk && /^ / {$$0 = $$0 " damaged"; damaged = 1} /^@@/ {hunk = 1} {print}' \
+	    $(ECO_PATCH_BAD_SOURCE) > $(ECO_PATCH_BAD_FILE)
+	@! cmp -s $(ECO_PATCH_BAD_SOURCE) $(ECO_PATCH_BAD_FILE) || { echo "damage not planted"; exit 1; }
+	@if $(MAKE) --no-print-directory $(ECO_PATCH_BAD)/src/design.json > $(ECO_PATCH_BAD)/run.log 2>&1; then \
+	    cat $(ECO_PATCH_BAD)/run.log; echo "the copy was made with a damaged patch"; exit 1; fi
+	@grep '^$(ECO_PATCH_BAD_FILE) does not apply cleanly' $(ECO_PATCH_BAD)/run.log || \
+	    { tail -5 $(ECO_PATCH_BAD)/run.log; echo "the copy failed for another reason"; exit 1; }
+	@for path in $(ECO_PATCH_BAD)/src $(ECO_PATCH_BAD)/src.built $(ECO_PATCH_BAD)/src.tmp.*; do \
+	    if test -e $$path; then echo "the failed copy left $$path behind"; exit 1; fi; \
+	done
+	@echo "the copy stopped on the damaged hunk, as it must"
