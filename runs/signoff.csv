@@ -9,7 +9,7 @@ btb,excepted_endpoints,0
 btb,exceptions,2
 btb,hold_slack_ns,0.00888
 btb,period_ns,1.176
-btb,power_mw,46.0768
+btb,power_mw,45.8504
 btb,setup_slack_ns,0.144157
 btb,synth_cells,16982
 btb,timed_endpoints,26994
@@ -24,7 +24,7 @@ btb_1_1,excepted_endpoints,0
 btb_1_1,exceptions,2
 btb_1_1,hold_slack_ns,0.00888
 btb_1_1,period_ns,1.176
-btb_1_1,power_mw,46.0872
+btb_1_1,power_mw,45.8631
 btb_1_1,setup_slack_ns,0.144159
 btb_1_1,synth_cells,16886
 btb_1_1,timed_endpoints,26998
@@ -39,7 +39,7 @@ btb_1_2,excepted_endpoints,0
 btb_1_2,exceptions,2
 btb_1_2,hold_slack_ns,0.00888
 btb_1_2,period_ns,1.176
-btb_1_2,power_mw,46.0926
+btb_1_2,power_mw,45.8676
 btb_1_2,setup_slack_ns,0.144051
 btb_1_2,synth_cells,17012
 btb_1_2,timed_endpoints,27002
