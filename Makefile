@@ -100,9 +100,9 @@ endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final rebuild checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function signoff-function-newest bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
+        signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
-        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged \
+        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes \
         clock-tree-damaged
 
 all: place
@@ -500,6 +500,15 @@ signoff-function:
 signoff-function-newest: $(DESIGN_$(NEWEST_CONFIG))
 	signoff run signoff/$(NEWEST_CONFIG).toml --only $(FUNCTION_ONLY) --out build/signoff/function-$(NEWEST_CONFIG) -j $(THREADS)
 
+# The same for the patched copy of each faster grade, whose bench runs at
+# the grade's period
+GRADE_CONFIGS   = $(foreach release,$(GRADE_RELEASES),$(CONFIG_$(release)))
+
+signoff-function-grades: $(foreach config,$(GRADE_CONFIGS),$(DESIGN_$(config)))
+	@for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only $(FUNCTION_ONLY) --out build/signoff/function-$$config -j $(THREADS) || exit 1; \
+	done
+
 # The committed feed points must still match the floorplan
 power-sources: $(B)/1_floorplan.odb
 	python3 scripts/power_sources.py $(B)/1_floorplan.def --out $(B)/power_sources.toml
@@ -572,19 +581,29 @@ clock-tree-damaged: $(FROZEN)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.
 	@echo "the clock tree report failed on the damaged copy, as it must"
 
 # ------------------------------------------------------------------
+# Worst slack by path class
+# ------------------------------------------------------------------
+
+timing-classes: $(L)/final.odb flow/timing_classes.tcl
+	$(call run_stage,9_timing_classes,env CLASS_DATABASE=$(L)/final.odb CLASS_SPEF=$(L)/final.spef \
+	    CLASS_REPORT=$(L)/reports/final_timing_classes.rpt $(PNR_RUN) flow/timing_classes.tcl)
+	@cat $(L)/reports/final_timing_classes.rpt
+
+# ------------------------------------------------------------------
 # Hold buffers by path class
 # ------------------------------------------------------------------
 
 HOLD_RUN        = $(PNR_RUN) flow/hold_classes.tcl
 
-# Every layout holds the frozen stages, and an ECO's the DEF of each ECO
-# it stands on
-HOLD_STAGES     = cts $(FROZEN)/6_cts.def groute $(FROZEN)/7_groute.def eco $(FROZEN)/final.def \
+# Every layout holds the stages of the full flow it comes from (the frozen
+# design's, or a grade's own), and an ECO's the DEF of each ECO it stands on
+HOLD_BASE       = $(or $(HOLD_BASE_$(L)),$(FROZEN))
+HOLD_STAGES     = cts $(HOLD_BASE)/6_cts.def groute $(HOLD_BASE)/7_groute.def eco $(HOLD_BASE)/final.def \
                   $(HOLD_ECO_STAGES_$(L))
 
 hold-classes: $(L)/final.odb flow/hold_classes.tcl
-	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(FROZEN)/6_cts.odb HOLD_SPEF= \
-	    HOLD_STAGES="cts $(FROZEN)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
+	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(HOLD_BASE)/6_cts.odb HOLD_SPEF= \
+	    HOLD_STAGES="cts $(HOLD_BASE)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
 	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(L)/final.odb HOLD_SPEF=$(L)/final.spef \
 	    HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORT=$(L)/reports/final_hold_classes.rpt $(HOLD_RUN))
 	@sed -n '3,/^hold buffers/p' $(L)/reports/6_cts_hold_classes.rpt
@@ -596,7 +615,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 	@mkdir -p $(L)/hold_classes_damaged
 	sed -E 's/\<clkbuf_leaf_0_clk\>/hold_damaged/g' $(L)/final.def > $(L)/hold_classes_damaged/final.def
 	@if env HOLD_DATABASE=$(L)/hold_classes_damaged/final.def HOLD_SPEF= \
-	        HOLD_STAGES="cts $(FROZEN)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
+	        HOLD_STAGES="cts $(HOLD_BASE)/6_cts.def eco $(L)/hold_classes_damaged/final.def" \
 	        HOLD_REPORT=$(L)/hold_classes_damaged/classes.rpt $(HOLD_RUN) > $(L)/hold_classes_damaged/run.log 2>&1; then \
 	    echo "hold classes accepted a clock buffer as a hold buffer"; exit 1; fi
 	@grep -q '^FAIL hold_damaged: no hold path into' $(L)/hold_classes_damaged/classes.rpt || \
@@ -609,7 +628,8 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # ------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so one log shows all
-CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function signoff-function-newest bench-bound-checks \
+CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
+           bench-bound-checks \
            bench-bound-checks-newest \
            bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged

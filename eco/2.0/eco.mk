@@ -13,6 +13,7 @@ LAYOUT_btb_1g      = $(G20)
 DESIGN_btb_1g      = $(G20)/design.json
 SOURCE_btb_1g      = $(G20)/src
 GRADE_btb_1g       = 1g
+HOLD_BASE_$(G20)   = $(G20)
 RELEASE_CHECKS_btb_1g = grade-2.0-checks release-2.0-damaged
 
 # Release 1.2's sources with the grade's own patches
