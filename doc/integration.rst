@@ -367,8 +367,27 @@ free for routing over the block.
 
 The block's own static IR drop must stay within its share of the chip's
 budget, because the drops of the levels add. The block's own limit is 3% per
-rail, with its feed points as the sources. The block draws about 46 mW on
-the sustained workload, of which the ten macros' estimated 18.4 mW is part.
+rail, with its feed points as the sources. At SS the block draws 45.9 mW on
+the sustained workload (45.85 mW in release 1.0, 45.87 mW in release 1.2),
+of which the ten macros' estimated 18.4 mW is part. The figure of about
+46 mW given before (46.1 mW) was taken at the typical corner.
+
+The drop of the layouts of releases 1.0, 1.1 and 1.2, which share one grid,
+is listed below at SS and at the typical corner of the earlier figures, with
+ideal supplies at the feed points (*Run record: power and drop at SS*).
+
+.. table:: Static IR drop of releases 1.0 to 1.2
+
+   ====  ==============  ==============  ======================================
+   Rail  SS, 0.63 V      TT, 0.7 V       Worst point
+   ====  ==============  ==============  ======================================
+   VDD   2.84%, 17.9 mV  2.30%, 16.1 mV  east inner slot column, (246, 65.6) um
+   VSS   3.02%, 19.0 mV  2.45%, 17.1 mV  west slot column, (10.5, 22.9) um
+   ====  ==============  ==============  ======================================
+
+The VSS drop at SS is 0.02 points over the block's limit and stays open in
+these releases (section 9), so the chip's budget must allow 3.02% for the
+block on VSS.
 
 7 Fetch-side obligations
 ========================
@@ -454,6 +473,9 @@ real memories arrive:
 * the skew and hold at the macro clock pins, which use the same view.
 
 The open items of the release are listed in the README with their figures.
+The static drop on VSS is 3.02% at SS in releases 1.0 to 1.2, over the 3%
+limit, and a wider grid, which would change masks, is left to a later
+release (section 6).
 The starting utilization is 44.2% against 48%, because the core cannot be
 lower than the upright tag macros, and the block holds 20,287 placed cells
 (macros included) and 544 spare cells

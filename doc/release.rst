@@ -292,5 +292,15 @@ lower than the upright tag macros. It is listed in ``signoff/pending``. The
 ``enable_edge`` bench run is listed there too: it asserts the previous
 enables for the lookup that starts one cycle after a configuration packet,
 which the interface leaves open and which the RTL, like release 1.0, does
-not give in every case. The other known limits are listed in the README
-with their figures.
+not give in every case.
+
+The static IR drop on VSS of releases 1.0, 1.1 and 1.2 is 3.02% (19.0 mV of
+0.63 V) at SS, 0.02 points over the 3% limit, and it is listed in
+``signoff/pending`` for each of them. At SS the block draws 45.85 to
+45.87 mW on the workload and VDD drops by 2.84%. The sign-off runs of these
+releases took power and drop at the typical corner (46.08 to 46.09 mW, VDD
+2.30%, VSS 2.45%), and the limits locked since take them at SS, the corner
+of the targets. A wider grid would change masks of the 850 MHz line, so the
+fix is left to a later release (*Run record: power and drop at SS*). The
+figures are estimates, as the macros' power is. The other known limits are
+listed in the README with their figures.

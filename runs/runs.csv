@@ -61,3 +61,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-1.2,34e3f54,signoff,,,,,,,,first whole run of signoff/btb_1_1.toml after make release-1.1: every check but lock ERROR (no build/eco_1_1/design.json) so release-1.1 writes it
 2026-12-21-release-1.2,b7fe445,signoff,144.2,0,8.9,,0,,,whole run of signoff/btb_1_1.toml on release 1.1 built from eco/1.1 (final DEF 3931acbb...): SIGNOFF PASS 30 with frozen goals and record
 2026-12-21-release-1.2,b751abd,signoff,144.1,0,8.9,,0,,,clean checkout of b751abd with an empty HOME: make signoff built releases 1.0 1.1 1.2 byte-identical and gave SIGNOFF PASS for btb (29) btb_1_1 (30) btb_1_2 (30) with every own check; make handoff 644 items guard 0.746 ps; --release SIGNOFF PASS; exported tree rebuilt the three DEFs; CI 18 passed in 591 s; DRC seeds 1 and 2 pass
+2026-12-21-power-at-ss,4379de2,signoff,,,,,,,,power and drop of the 850 MHz layouts as released judged at SS (0.63 V and 100 C) with --only power ir: 45.85 mW (1.0) 45.86 mW (1.1) 45.87 mW (1.2) against 46.08 to 46.09 mW at TT; VDD 2.84% (17.9 mV) and VSS 3.02% (19.0 mV) on each against 2.30% and 2.45% at TT; ir fails on VSS by 0.02 points and stands in signoff/pending; whole run not made; estimates on the macro power
