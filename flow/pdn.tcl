@@ -62,12 +62,6 @@ foreach {net feed deltas} [list VSS $vss_feed $vss_row_straps VDD $vdd_feed $vdd
     }
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
-foreach {net feed deltas} [list VSS $vss_feed $vss_column_straps VDD $vdd_feed $vdd_column_straps] {
-    foreach delta $deltas {
-        add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets $net \
-            -offset [expr {fmod($feed + $delta - $core_x0, $feed_pitch)}]
-    }
-}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -23,8 +23,6 @@ set vdd_row_straps      {1.2}
 
 set m7_width            0.544
 set m7_pitch            8.0
-set vss_column_straps   {}
-set vdd_column_straps   {}
 set feed_pitch          40.0
 set vdd_feed            20.0
 set vss_feed            40.0

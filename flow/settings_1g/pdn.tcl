@@ -6,6 +6,13 @@
 set m6_width            0.608
 set m7_width            0.608
 
-# VSS feeds reach the outer slot columns through M7 first, so each VSS
-# feed column gets a strap on either side
-set vss_column_straps   {-1.2 1.2}
+# The VSS current of the outer slot columns crosses 21 to 38 um of M6 from
+# the feed points at x = 40 um, so each VSS feed row gets a fifth strap
+# below it. The VDD feed rows get a second strap, below, since the inner
+# slot columns draw on two VDD straps alone.
+set vss_row_straps      {-3.6 -2.4 -1.2 1.2 2.4}
+set vdd_row_straps      {-1.2 1.2}
+
+# About 5 mV lies between the bank channel and the outer slot macros, so
+# the macro grid takes M5 straps at 1 um
+set macro_m5_pitch      1.0
