@@ -720,4 +720,15 @@ clean:
 
 include flow/handoff.mk
 
+# Hand-off views of the newest release of each grade, each built with its
+# grade's settings; make handoff-RELEASE builds one of them
+HANDOFF_RELEASES = $(NEWEST_RELEASE) $(GRADE_RELEASES)
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES))
+
+handoff: $(addprefix handoff-,$(HANDOFF_RELEASES))
+
+$(addprefix handoff-,$(HANDOFF_RELEASES)): handoff-%:
+	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(RELEASE_DIR_$*) GRADE=$(GRADE_$*)
+
 # Release 1.2: metal-only fix on the spare cells of release 1.1

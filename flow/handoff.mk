@@ -52,9 +52,11 @@ HANDOFF_CHECKED  = $(HANDOFF_VIEWS) $(HANDOFF_SHIFT) $(HANDOFF_FIGURES) flow/han
 HANDOFF_GUARD_WORK    = $(HANDOFF_WORK)/guard
 HANDOFF_GUARD_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/handoff_guard_func_$(corner).rpt)
 
-.PHONY: handoff handoff-check-damaged handoff-sdc-damaged handoff-guard handoff-guard-damaged
+.PHONY: handoff-views handoff-check-damaged handoff-sdc-damaged handoff-guard handoff-guard-damaged
 
-handoff: $(HANDOFF_CHECKED) $(HANDOFF_GUARD_REPORTS)
+# The views of the layout in LAYOUT_DIR; make handoff builds those of the
+# newest release of each grade
+handoff-views: $(HANDOFF_CHECKED) $(HANDOFF_GUARD_REPORTS)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@status=0; $(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check > $(HANDOFF_REPORTS)/handoff_check.rpt \
 	    || status=$$?; cat $(HANDOFF_REPORTS)/handoff_check.rpt; exit $$status
