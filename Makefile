@@ -53,7 +53,8 @@ RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 MACROS          = fakeram_256x64 fakeram_256x128
 MACRO_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS      = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-CELL_LEFS       = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+VT_LEFS         = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+CELL_LEFS       = $(call VT_LEFS,$(LAYOUT_VT))
 VT_LIBS         = $(foreach vt,$(1), \
                     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -366,15 +367,17 @@ ROUTED_PICTURE  = env QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_RESOLUTI
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 	env PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(ROUTED_PICTURE) > $(LOG_DIR)/routed_picture.log 2>&1
 
-# The README's floorplan of the layout judged, without wires. Spare cells
-# named in the file given by SPARE_USED_LIST count as used; without it, a
-# spare counts as used once its output drives a load.
+# The README's floorplan of the newest grade's layout, without wires.
+# Spare cells named in the file given by SPARE_USED_LIST count as used;
+# without it, a spare counts as used once its output drives a load.
 README_PICTURE  = runs/$(TOP)_floorplan.png
+README_LAYOUT   = $(RELEASE_DIR_$(lastword $(GRADE_RELEASES)))
 
 readme-picture: $(README_PICTURE)
 
-$(README_PICTURE): $(L)/final.odb flow/floorplan_picture.py
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(L)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+$(README_PICTURE): $(README_LAYOUT)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(README_LAYOUT)/final.def \
+	    --lef $(call VT_LEFS,LVT SLVT) $(MACRO_LEFS) --out $@
 
 # ------------------------------------------------------------------
 # Whole flow
