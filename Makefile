@@ -285,7 +285,8 @@ $(B)/6_spares.odb: $(B)/spares.inputs
 groute: $(B)/7_groute.odb
 
 $(B)/groute.inputs: $(GROUTE_START) $(TREE_SKEW_REPORT) $(FUNC_SDC) flow/global_route.tcl flow/report.tcl \
-                    $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl flow/load.tcl $(GRADE_FILES) FORCE
+                    $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl $(SETTINGS)/floorplan.tcl flow/load.tcl \
+                    $(GRADE_FILES) FORCE
 	$(call stamp,$(DONT_USE) $(GRADE_STAMP))
 
 $(B)/7_groute.odb: $(B)/groute.inputs

@@ -6,15 +6,29 @@
 # Clock sinks and arrivals
 # ------------------------------------------------------------------
 
-# Clock pins of the registers or of the macros
+# Clock pins of the registers or of the macros. A spare flop whose clock
+# is still tied to a tie cell is no sink.
 proc clock_sinks {kind} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
-        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock] == ($kind eq "macros")} {
-            lappend pins $pin
+        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock] != ($kind eq "macros")} {
+            continue
         }
+        if {[string match spare_* [get_full_name [$pin instance]]] && [clock_tied $pin]} {
+            continue
+        }
+        lappend pins $pin
     }
     return $pins
+}
+
+proc clock_tied {pin} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [$driver instance] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Early and late rising arrival at each pin, by full pin name

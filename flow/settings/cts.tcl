@@ -24,3 +24,13 @@ set hold_cell_match    hold*
 
 set skew_limit         80.0
 set port_register_gap  58.8
+
+# Feeds and register tree tuned again on global routes, off for the
+# 850 MHz releases, whose layouts were built without it
+set tree_route_balance 0
+set balance_moves      60
+set balance_depth      3
+set feed_route_trim    0
+set feed_route_window  8.0
+set feed_route_guard   6.0
+set route_trim_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
