@@ -594,3 +594,87 @@ case.
        when the difference exceeds the guard (Integration Notes 2.3).
      - ``make handoff``, ``make handoff-guard-damaged``; *Run record:
        hand-off guard measured by make*
+
+The plan of the 1 GHz grade (release 2.0) was worked through in the same
+way, against the requirements and the grade's limits. Its review reported
+the five faults below, each with its case.
+
+.. list-table:: Findings of the 1 GHz grade plan review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 48
+     - Power and drop were judged at the sign-off command's default, the
+       typical corner (0.7 V), while the targets are at SS (0.63 V,
+       100 C). The macro estimates stay fixed in mW, so at SS they draw
+       11% more current against a 10% smaller allowance. The 850 MHz grid
+       then reads about 2.7 to 3.0%, and the same grid at 1 GHz about 3.2
+       to 3.6%.
+     - high
+     - Both locked limits files take power and drop at SS. The grade's
+       grid has 0.608 um M6 and M7 straps, a fifth VSS strap below each
+       VSS row, a second VDD strap below each VDD row and the macro grid's
+       M5 at 1 um, within the 25% strap shares (Specification 18.5).
+     - *Run record: power and drop at SS* (every 850 MHz configuration at
+       SS, VSS 3.02% listed in ``signoff/pending``); the grade's grid
+       estimated at 3.34% and 3.55% before its first sign-off run, and
+       its steps to 2.10% and 2.97% at M6 24.77% and M7 19.19% in *Run
+       record: release 2.0 grade*
+   * - 49
+     - The locked testbench defaults to 1.176 ns and its own script passes
+       that period, so a workload left at it would run the grade at
+       850 MHz (too kind on power) or fail sign-off's rule that the
+       workload runs within 1% of the signed-off period.
+     - medium
+     - The grade's design description gives ``clk`` at 1.000 ns
+       (``eco/2.0/design.patch``), so the sign-off command runs every bench
+       run and the power workload at 1.000 ns (Specification 18.1).
+     - Sign-off's bench and power checks of ``btb_1g.toml``, whose report
+       gives the workload period and ``workload_ns``;
+       ``make signoff-function-grades`` in CI
+   * - 50
+     - The plan still named the trunk tree that gave 192 ps, not the
+       released single tree, and gave no cause for the 80.4 ps of the full
+       flow of the release 1.1 RTL, so the grade's first full flow would be
+       expected to miss 80 ps.
+     - high
+     - The grade keeps the released tree. The cause was found (feed chains
+       that route 15.2 ps faster than their placement estimate, gated
+       stack branches that route slower), and the tree is tuned again
+       after the first global route. Spread budgeted at 55 ps at SS, and
+       the skew check after the tree stops the flow above 80 ps
+       (Specification 18.4).
+     - Skew check after the tree, 55.4, 40.4 and 33.8 ps at SS, TT and
+       FF; release 1.1 RTL 80.4 to 63.3 ps routed; grade 61.5 ps SS and
+       40.9 ps FF in the trial build of cf43e41 (*Run record: release 2.0
+       grade*)
+   * - 51
+     - The outline bound is an area alone, so a smaller or reshaped die
+       passes it, and nothing holds the pins to release 1.2, which a
+       drop-in grade needs.
+     - medium
+     - ``[frozen]`` in ``signoff/btb_1g.toml`` keeps ``outline``,
+       ``pins`` and ``pin_order`` against the release 1.2 DEF
+       (Specification 18.1).
+     - Frozen check of the first whole sign-off run of ``btb_1g.toml``:
+       PASS, 3 of 3 items
+   * - 52
+     - Figures tied to 1176 ps stood unchanged: port registers within
+       58.8 ps of the mean where 5% of the period is 50 ps at 1 GHz, loop
+       stages with 461 ps of margin (285 ps at 1 GHz), and 612 ps for the
+       ``fetch_ready`` paths (445 ps).
+     - low
+     - The budgets are restated at 1000 ps, the loop figures marked as
+       estimates on the macros' typical view, and the port register limit
+       of the clock tree stage set to 50 ps (Specification 18.3).
+     - ``make timing-classes`` on the grade's final layout of 4426608
+       (F1 162.6 ps, F2 114.4 ps, north inputs 175.9 ps at SS); port
+       registers 6.1 ps off the mean (*Run record: release 2.0 grade*)
+
+No change to the RTL's timing was made for the grade, because no placed or
+routed timing report called for one, so the table has no row for one.

@@ -1122,3 +1122,293 @@ layers, placement, pins, pin order, outline, clock tree and the held masks
 against the release 1.1 DEF. The joined spare flop, a new sink of the
 clock tree, is the only exception. The figures are given in *Run record:
 release 1.2 ECO*.
+
+18 The 1 GHz grade
+==================
+
+18.1 Grade
+----------
+
+Release 2.0 is the 1 GHz grade of the block. It has the function of release
+1.2 and can take its place in the SoC. The outline, the pin order and the pin
+positions are those of the release 1.2 layout, so the SoC floorplan takes
+either grade in the same place. The macros stand where section 11.2 places
+them. The grade is not an ECO. It is laid out by the whole flow at a
+1.000 ns core clock, from the release 1.2 sources (the frozen design with
+the patches of releases 1.1 and 1.2) and one patch of its own, which gives
+``clk`` at 1.000 ns in the design description. No RTL change was made for
+the grade, because no placed or routed timing report called for one
+(section 18.3). The main figures are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Core clock                      1 GHz (1000 ps) at SS, 0.63 V, 100 C
+Function                        that of release 1.2
+Outline                         309.96 x 88.56 um (3.5:1), as release 1.2
+Pins                            110 north and 294 south on M5, in the order
+                                and at the positions of release 1.2
+Macros                          the places and orientations of section 11.2
+Sources                         release 1.2 RTL, model and testbench, with
+                                ``clk`` at 1.000 ns in ``design.json``
+                                (``eco/2.0/design.patch``)
+Build                           ``make release-2.0``, layout in
+                                ``build/btb_1g/``
+Sign-off configuration          ``signoff/btb_1g.toml``
+Synthesized size                17,044 cells, 6,189 registers (LVT only)
+Utilization at the floorplan    44.2%, core at the height floor
+==============================  ==============================================
+
+The grade's limits differ from the 850 MHz limits only in the period and in
+the macro power estimates, which are scaled by the clock to 1.89 mW per
+``fakeram_256x64`` and 3.30 mW per ``fakeram_256x128``. Uncertainty, port
+budgets, skew, drop, strap shares, layers, the cell bound and the outline
+bound are those of sections 10 to 15. Both grades take power and drop at
+SS. The ``[frozen]`` table of the grade's configuration keeps ``outline``,
+``pins`` and ``pin_order`` against the release 1.2 DEF. The 850 MHz
+releases 1.0, 1.1 and 1.2 must still build byte for byte with the grade's
+scripts in place.
+
+18.2 Settings
+-------------
+
+The period is one setting per grade, ``CLOCK_PERIOD_PS``, which the
+functional constraints read. The 850 MHz configurations give 1176 ps and
+the grade gives 1000 ps. ``make GRADE=1g`` reads the grade's settings from
+``flow/settings_1g/``, and each stage reads the grade's Tcl settings after
+the common ones, so a grade setting overrides its common value. The grade's
+settings are listed below by stage.
+
+==============  ==================================  ================================
+Stage           Setting                             Grade (common value)
+==============  ==================================  ================================
+synthesis       period                              1000 ps (1176 ps)
+layout          threshold voltages read             LVT and SLVT (LVT)
+                faster cells for setup repair       ``*_ASAP7_75t_SL`` (none)
+power grid      M6 and M7 strap width               0.608 um (0.544 um)
+                VSS straps beside each VSS row      -3.6, -2.4, -1.2, 1.2, 2.4 um
+                                                    (without -3.6)
+                VDD straps beside each VDD row      -1.2, 1.2 um (1.2 um)
+                macro grid M5 pitch                 1.0 um (1.5 um)
+clock tree      port registers off the mean         50.0 ps (58.8 ps)
+                skew check after the tree           on (off)
+spares          spare groups before routing         on (off)
+global route    register tree tuned on routes       on (off)
+                macro feeds tuned on routes         on (off)
+==============  ==================================  ================================
+
+Synthesis maps to LVT cells alone, and setup repair in the layout sizes
+with LVT cells first. Only if the worst slack then stays under the stage's
+margin does a second repair, limited to the cells of the failing paths,
+take SLVT cells, so SLVT is placed by slack and never by a blanket swap. Repair across all paths placed SLVT mostly on paths that
+already met, which costs hold margin at FF and leakage (SLVT leaks about
+six times as much as LVT at SS). The SLVT share must stay within 32% of the
+cells.
+
+18.3 Timing budget
+------------------
+
+The loop stages of section 14.1 are restated below at 1000 ps. The path
+estimates rest on the typical-only timing view of the macros, so the
+margins are estimates.
+
+==============================================  ========  ========
+Item (ps)                                       F1        F2
+==============================================  ========  ========
+period                                          1000      1000
+setup uncertainty                               -35       -35
+skew budget                                     -80       -80
+available for the path                          885       885
+path estimate (section 14.1)                    600       600
+margin                                          285       285
+==============================================  ========  ========
+
+A port budget counts from the mean register arrival as in section 14.2, and
+at 1000 ps a port register may arrive up to 50 ps (5% of the period) from
+that mean. The time left inside the block for each edge is listed below.
+
+========================  ============  =================  ===================
+Edge                      Outside (ps)  Left (1000 - 35    Left after 50 ps
+                                        - outside)         offset
+========================  ============  =================  ===================
+north                     470           495                445
+south                     590           375                325
+========================  ============  =================  ===================
+
+The ``fetch_ready`` paths (section 4.1) have the 445 ps of the north edge.
+The worst path of release 1.2 at SS, from the in-flight count to the next
+block ID, used 1032 ps of the 1176 ps period with uncertainty and derates,
+so it was expected to miss 1000 ps by about 32 ps. In the grade it missed
+by 27.1 ps after synthesis and by 34.5 ps after placement with ideal
+clocks. Before setup repair at the clock tree stage the worst slack was
+-58.1 ps on 93 endpoints, from the tag macros to the update engine's slot
+row and the F2 slot target. LVT repair left +61.5 ps against the 10 ps
+margin, so no SLVT cell was placed, and every later stage met the period
+with LVT alone (*Run record: release 2.0 grade*, section 2).
+
+18.4 Clock
+----------
+
+The grade keeps the released tree of section 12.1, which is one tree from
+the ``clk`` pin with its root delayed by delay stages and the macro clock
+pins on feed chains. The spread is budgeted at 55 ps at SS, so that 25 ps of
+OCV still fits within the 80 ps limit.
+
+The only whole flow of the released tree on a changed netlist, that of the
+release 1.1 RTL, gave 80.4 ps with derates after routing. Its latest sink
+was ``return_stack.entry[6].return_address[3]``, eight levels down behind
+its clock gate, and its earliest the clock pin of the bank 1 slot 1 macro,
+at the end of a feed chain. The 80.4 ps are made up as listed below.
+
+========================================================  =========
+Part of the skew (SS, with derates)                       ps
+========================================================  =========
+latest register above the mean register arrival           12.3
+mean register arrival above the earliest macro midpoint   31.6
+half window of the latest register (late derate)          23.2
+half window of the earliest macro (early derate)          13.3
+total                                                     80.4
+========================================================  =========
+
+The derates account for 22.0 ps of it (58.4 ps without). Two effects of
+routing raised it from 59.2 ps at the tree stage. The feed chains routed
+15.2 ps faster than the placement estimate on which the tree stage had
+tuned them, which added 15.4 ps, and the gated branches of the return
+stacks routed slower, which added 6.7 ps (the 200 latest gated registers
+lost 8.4 ps).
+
+The grade therefore tunes the tree a second time after the first global
+route, on the routed wires. The branch buffers above the latest and the
+earliest register (up to three levels) take one size step at a time toward
+the mean, at most 60 steps. A step is kept only if it brings its register
+at least 0.3 ps closer to the mean and widens the register spread by no
+more than 0.05 ps. Each macro feed group then takes a head stage while it arrives more
+than 8 ps before the mean at SS, and smaller head sizes after that, each
+kept only while the group stays at least 6 ps before the mean at both
+corners. The 850 MHz releases build without this step.
+
+The project's clock skew check (section 16.3) runs on the tree database,
+with wires estimated from placement, at SS, TT and FF, and stops the flow
+above 80 ps before anything is routed. Port registers must arrive within
+50 ps of the mean register arrival. The skew of both layouts before and
+after the retune is listed below, at SS with derates (*Run record: release
+2.0 grade*, section 4).
+
+===============================  =========  =============  =========
+Layout                           Tree       Global route   Final
+===============================  =========  =============  =========
+release 1.1 RTL, before          59.2 ps    84.0 ps        80.4 ps
+release 1.1 RTL, retuned         59.2 ps    64.0 ps        63.3 ps
+grade, retuned (cf43e41)         55.4 ps    58.1 ps        61.5 ps
+===============================  =========  =============  =========
+
+18.5 Power grid
+---------------
+
+The grade's grid keeps the structure and feed points of section 13. At SS
+the macro estimates stay fixed in mW while the supply falls to 0.63 V, and
+at 1 GHz the macros draw 1000/850 times the power, so the 850 MHz grid
+would read about 3.34% on VDD and 3.55% on VSS (the SS figures of section
+13 scaled by 53.85/45.85 mW). The grid was widened in the steps below, each
+judged by sign-off's power and drop checks at SS on a whole layout of the
+grade. Shares are of the M6 and M7 tracks, in percent.
+
+========================================================  =====  =====  =====  =====
+Grid                                                      M6     M7     VDD    VSS
+========================================================  =====  =====  =====  =====
+850 MHz grid, estimated                                   19.22  17.59  3.34   3.55
+A: M6 and M7 straps of 0.608 um                           21.12  19.19  3.08   3.26
+G: A with VSS M7 straps 1.2 um either side of each VSS    21.12  23.43  3.08   3.20
+feed column
+F: A with a VSS M7 strap 1.2 um west of each VSS feed     21.12  23.28  3.08   3.23
+column and a VDD strap 1.2 um east of each VDD one
+H2: A with a second VDD M6 strap 1.2 um below each VDD    22.95  19.19  2.10   3.17
+row and the macro grid's M5 at 1 um pitch
+H: H2 with a fifth VSS M6 strap 3.6 um below each VSS     24.77  19.19  2.10   2.97
+row (as built)
+========================================================  =====  =====  =====  =====
+
+Each step has its reason. The kit's deck holds M6 and M7 to 640 nm and
+flags any width that is an even multiple of 32 nm, so 0.608 um (19 x 32 nm)
+is the widest strap. The M7 straps beside the feed columns gained little,
+because the drop map of G puts the drop on the way from the feed points to
+the outer slot columns, not at the feed columns. On VSS it read 20.2 and
+19.8 mV at the west outer slot macros, 14 to 15.5 mV at the cells of the
+bank channel, 3.4 to 4.6 mV in the centre and 15.4 and 14.4 mV at the east
+outer slot macros. They were dropped, and M7 keeps the share of grid A. The
+current of the outer slot columns crosses M6 from the VSS feed points at
+x = 40 um, so the VSS rows take a fifth strap. About 5 mV lies between the
+bank channel and the outer slot macros, so the macro grid takes M5 at 1 um.
+The inner slot columns draw on two VDD straps alone, so each VDD row takes
+a second one below it.
+
+The grid as built takes 24.77% of the M6 and 19.19% of the M7 tracks. M6
+is over the 20% target of section 13 and 0.23 points under the 25% limit,
+so no further M6 strap fits. The grade draws 53.81 mW on the workload at
+SS, with 2.10% (13.2 mV) on VDD and 2.97% (18.7 mV) on VSS, the worst VSS
+point at the west outer slot column. The power and drop figures rest on
+the macro estimates and are estimates (*Run record: release 2.0 grade*,
+section 3).
+
+18.6 Spare groups
+-----------------
+
+The grade places its spare cells before routing, in a stage between the
+clock tree and global routing, so that later metal-only fixes find them as
+release 1.2 found those of release 1.1. The groups, their cells and their
+tied inputs are those of *Jarnsaxa BTB: Integration Notes*, section 8, and
+no placed cell moves. The stage's figures in the build of cf43e41 are
+listed below.
+
+=========================  ==============================================
+Figure                     Value
+=========================  ==============================================
+groups                     32 of 17 cells
+spare cells                544 (2.7% of the 20,325 logic cells)
+spare cell area            65.32 um2
+spare flops                64, clock pin tied
+placed cells moved         0
+=========================  ==============================================
+
+The spare flops have their clock tied, so the clock reports and the skew
+check leave them out.
+
+18.7 As built
+-------------
+
+The flow's figures for the trial build of cf43e41 are listed below, from
+the flow's own timing with extracted parasitics and its clock report. The
+slacks of paths through the macros are estimates.
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+setup, SS, after the ECO stage          +52.4 ps
+hold, FF, after the ECO stage           +9.9 ps
+skew with derates                       61.5 ps SS, 40.9 ps FF
+macros against the mean                 -19.2 to -7.1 ps SS
+port registers off the mean             6.1 ps SS (limit 50 ps)
+SLVT cells                              0
+placed cells without taps and fill      21,179 with the ten macros
+======================================  ==========================================
+
+The worst slack of each path class on the final layout of 4426608, before
+the clock retune, is listed below (``make timing-classes``, the flow's
+timer with extracted parasitics). The F1 and F2 figures rest on the macros'
+typical-only view and are estimates.
+
+==============================  ===============  ===============
+Class                           Setup, SS (ps)   Hold, FF (ps)
+==============================  ===============  ===============
+F1, macro to way select         162.6            176.6
+F2, next fetch to macro inputs  114.4            29.2
+in-flight ID                    52.2             53.8
+north inputs                    175.9            22.2
+north outputs                   286.4            34.2
+south inputs                    126.0            18.8
+south outputs                   148.0            48.6
+all paths                       52.2             9.8
+==============================  ===============  ===============
+
+The sign-off figures of the grade are given in the README and in *Run
+record: release 2.0 grade*.

@@ -62,3 +62,18 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-1.2,b7fe445,signoff,144.2,0,8.9,,0,,,whole run of signoff/btb_1_1.toml on release 1.1 built from eco/1.1 (final DEF 3931acbb...): SIGNOFF PASS 30 with frozen goals and record
 2026-12-21-release-1.2,b751abd,signoff,144.1,0,8.9,,0,,,clean checkout of b751abd with an empty HOME: make signoff built releases 1.0 1.1 1.2 byte-identical and gave SIGNOFF PASS for btb (29) btb_1_1 (30) btb_1_2 (30) with every own check; make handoff 644 items guard 0.746 ps; --release SIGNOFF PASS; exported tree rebuilt the three DEFs; CI 18 passed in 591 s; DRC seeds 1 and 2 pass
 2026-12-21-power-at-ss,4379de2,signoff,,,,,,,,power and drop of the 850 MHz layouts as released judged at SS (0.63 V and 100 C) with --only power ir: 45.85 mW (1.0) 45.86 mW (1.1) 45.87 mW (1.2) against 46.08 to 46.09 mW at TT; VDD 2.84% (17.9 mV) and VSS 3.02% (19.0 mV) on each against 2.30% and 2.45% at TT; ir fails on VSS by 0.02 points and stands in signoff/pending; whole run not made; estimates on the macro power
+2026-12-21-grade-1g,94a879a+,groute,116.4,0,9.3,,,,,1 GHz grade; setup repair of all paths together with SLVT free: 974 Vt swaps at the tree stage; 542 SLVT cells (2.58%) mostly on paths that met; not kept
+2026-12-21-grade-1g,94a879a+,groute,44.2,0,9.2,,,,,setup repair of failing paths alone with SLVT free: tree stage left -26.6 ps on 46 endpoints; 21 SLVT cells (0.10%); not kept
+2026-12-21-grade-1g,94a879a+,groute,48.9,0,8.8,,,,,LVT only on the same placed database: 0 SLVT cells; the flow repairs with LVT first and takes SLVT only on paths still short of the margin
+2026-12-21-grade-1g,d469a1f+,signoff,,,,,,,,grid A (M6 and M7 at 608 nm) with --only power ir at SS: VDD 3.08% (19.4 mV) VSS 3.26% (20.5 mV); 53.85 mW; M6 21.12% M7 19.19%
+2026-12-21-grade-1g,d469a1f,signoff,,,,,,,,grid G (A with VSS M7 straps beside the feed columns): VDD 3.08% VSS 3.20% (20.2 mV); M7 23.43%; VSS drop map 20.2 and 19.8 mV west outer slots 14 to 15.5 mV bank channel 3.4 to 4.6 mV centre; not kept
+2026-12-21-grade-1g,d469a1f+,signoff,,,,,,,,grid F (A with VSS -1.2 and VDD +1.2 um M7 column straps): VDD 3.08% VSS 3.23%; M7 23.28%; not kept
+2026-12-21-grade-1g,d469a1f+,signoff,,,,,,,,grid H2 (A with VDD row straps at -1.2 and 1.2 um and macro M5 at 1 um): VDD 2.10% (13.2 mV) VSS 3.17% (19.9 mV); 53.80 mW; M6 22.95% M7 19.19%
+2026-12-21-grade-1g,4426608,signoff,,,,,,,,grid H (H2 with a VSS row strap at -3.6 um): VDD 2.10% (13.2 mV) VSS 2.97% (18.7 mV); 53.81 mW; M6 24.77% M7 19.19%; kept
+2026-12-21-grade-1g,4426608,eco,52.2,0,9.8,0,0,12350,,grade before the clock retune: skew with derates 71.0 ps groute 71.9 ps final SS; timing classes F1 162.6 F2 114.4 in-flight ID 52.2 ps setup; hold 9.8 ps FF
+2026-12-21-grade-1g,4379de2+,eco,,,,,,,,release 1.1 RTL by the full flow in a worktree outside the repository (not kept): skew with derates 59.2 tree 84.0 groute 80.4 final SS; feeds 15.2 ps faster than estimated; gated stack branches 6.7 ps slower
+2026-12-21-grade-1g,4379de2+,eco,,,,,,,,release 1.1 RTL with the retune after the first global route in a worktree (not kept): 59.2 tree 64.0 groute 63.3 final SS
+2026-12-21-grade-1g,cf43e41,cts,61.5,0,6.8,,,12251,,trial build btb_1g_b: LVT repair met the 10 ps margin with no SLVT cell; skew check after the tree 55.4 SS 40.4 TT 33.8 FF; 32 spare groups of 17 cells placed before routing
+2026-12-21-grade-1g,cf43e41,groute,49.5,0,8.8,0,,12348,,trial build: 7 register branch buffers resized; no feed stage added; skew with derates 58.1 ps SS
+2026-12-21-grade-1g,cf43e41,route,52.4,0,3.9,0,0,12348,,trial build
+2026-12-21-grade-1g,cf43e41,eco,52.4,0,9.9,0,0,12348,21179,trial build: skew with derates 61.5 ps SS 40.9 ps FF; macros -19.2 to -7.1 ps against the mean; port registers 6.1 ps off the mean; 0 SLVT cells
