@@ -5,7 +5,7 @@
 G20                = build/btb_1g
 RELEASE_DIR_2.0    = $(G20)
 GRADE_2.0          = 1g
-RELEASE_2_0_SHA256 =
+RELEASE_2_0_SHA256 = 4cf6faba227d357f7b6646cc67e8e73c01d48286d52ac7706d14eb3a2a839780
 
 SIGNOFF_CONFIGS   += btb_1g
 CONFIG_2.0         = btb_1g
