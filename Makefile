@@ -660,7 +660,8 @@ LAYOUT_CHECKS   = gds-layers scan-shift scan-shift-damaged clock-skew hold-class
 RELEASE_CHECKS_btb = release-1.0-damaged
 
 # Checks of the design, the flow and the newest release's hand-off, once
-SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged
+SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged \
+                  eco-patch-apply-damaged
 
 signoff: release-1.0 $(foreach release,$(ECO_RELEASES) $(GRADE_RELEASES),release-$(release))
 	@status=0; \

@@ -44,3 +44,18 @@ btb_1_2,setup_slack_ns,0.144051
 btb_1_2,synth_cells,17012
 btb_1_2,timed_endpoints,27002
 btb_1_2,wire_length_um,321044
+btb_1g,bench_bubbles_per_taken_branch,1
+btb_1g,bench_redirect_latency_cycles,4
+btb_1g,bench_sequential_cycles_per_prediction,1
+btb_1g,cell_area_um2,3839.47
+btb_1g,core_area_um2,22253.5
+btb_1g,die_area_um2,27450.1
+btb_1g,excepted_endpoints,0
+btb_1g,exceptions,2
+btb_1g,hold_slack_ns,0.00956
+btb_1g,period_ns,1
+btb_1g,power_mw,53.805
+btb_1g,setup_slack_ns,0.065945
+btb_1g,synth_cells,17034
+btb_1g,timed_endpoints,27002
+btb_1g,wire_length_um,334047
