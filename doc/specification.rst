@@ -1037,7 +1037,9 @@ kept in the README. RTL freeze is declared at commit 74c5359, after which
 an RTL change needs a reason from a report, a review or a failing test.
 Two such changes were made, each as an ECO on the layout of the release
 below it: the conditional-branch enable of release 1.1 and the tail-call
-disable of release 1.2. The results of each run are recorded in runs/.
+disable of release 1.2. Release 2.0 is the 1 GHz grade of release 1.2,
+laid out by the whole flow without an RTL change (section 18). The results
+of each run are recorded in runs/.
 
 The frozen design is release 1.0. Its RTL, model, testbench and flow are
 the files of the checkout, and ``make release-1.0`` rebuilds its layout
@@ -1200,8 +1202,8 @@ global route    register tree tuned on routes       on (off)
 Synthesis maps to LVT cells alone, and setup repair in the layout sizes
 with LVT cells first. Only if the worst slack then stays under the stage's
 margin does a second repair, limited to the cells of the failing paths,
-take SLVT cells, so SLVT is placed by slack and never by a blanket swap. Repair across all paths placed SLVT mostly on paths that
-already met, which costs hold margin at FF and leakage (SLVT leaks about
+take SLVT cells, so SLVT is placed by slack and never by a blanket swap.
+Repair across all paths placed SLVT mostly on paths that already met, which costs hold margin at FF and leakage (SLVT leaks about
 six times as much as LVT at SS). The SLVT share must stay within 32% of the
 cells.
 
@@ -1238,9 +1240,10 @@ south                     590           375                325
 The ``fetch_ready`` paths (section 4.1) have the 445 ps of the north edge.
 The worst path of release 1.2 at SS, from the in-flight count to the next
 block ID, used 1032 ps of the 1176 ps period with uncertainty and derates,
-so it was expected to miss 1000 ps by about 32 ps. In the grade it missed
-by 27.1 ps after synthesis and by 34.5 ps after placement with ideal
-clocks. Before setup repair at the clock tree stage the worst slack was
+so it was expected to miss 1000 ps by about 32 ps. The grade's worst
+slack was -27.1 ps after synthesis and -34.5 ps after placement with ideal
+clocks, from the tag macros to the update engine's slot row. Before setup
+repair at the clock tree stage the worst slack was
 -58.1 ps on 93 endpoints, from the tag macros to the update engine's slot
 row and the F2 slot target. LVT repair left +61.5 ps against the 10 ps
 margin, so no SLVT cell was placed, and every later stage met the period
