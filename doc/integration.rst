@@ -48,11 +48,25 @@ its outline, pins, cells and clock tree are those of release 1.1, and the
 views below, built from the release 1.2 layout (final DEF sha256
 0c46dd47...), replace those of release 1.1 one for one.
 
+Release 2.0 is the 1 GHz grade of the block. It has the function of
+release 1.2 and closes at a core clock of 1000 ps, and it was laid out by
+the whole flow, so its cells, clock tree, grid and spare groups are its
+own. Its outline, its pins, their order and their positions are those of
+release 1.2, so the SoC floorplan takes either grade in the same place.
+The func constraints of each grade give its own period (1176 ps for
+release 1.2, 1000 ps for release 2.0), and the port budgets of section 4
+are the same in both. The views of release 2.0 have the same names as
+those of release 1.2 and are built from its final layout (final DEF sha256
+4cf6faba...) into ``build/btb_1g/handoff/``.
+
 2 Views handed over
 ===================
 
 The views that chip integration receives are built by ``make handoff`` from
-the final database of the newest release, into ``build/eco_1_2/handoff/``. They are never kept in the
+the final databases of both current releases, each with its grade's
+settings, those of release 1.2 into ``build/eco_1_2/handoff/`` and those of
+release 2.0 into ``build/btb_1g/handoff/``. ``make handoff-1.2`` and ``make
+handoff-2.0`` build the views of one release. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
 
@@ -94,18 +108,23 @@ buffer tree that starts after the clock insertion. The model writer gives no
 operating conditions, so the group of the kit's cell libraries for the
 corner is copied into each model under the kit's name.
 
-The clock insertion delay and mean clock-to-output delay of the models are
-listed below (``make handoff`` on the release 1.2 layout).
+The clock insertion delay and mean clock-to-output delay of each grade's
+models are listed below with the mean register clock arrival that its
+constraint files state (``make handoff`` on the layouts of releases 1.2
+and 2.0, hand-off check report and file headers).
 
 .. table:: Clock figures of the timing models
 
-   ======  =================  ========================  ==========================
-   Corner  Clock insertion    Mean clock-to-output      Mean register clock arrival
-   ======  =================  ========================  ==========================
-   SS      220.3 ps           342.9 ps                  245.1 ps
-   TT      164.3 ps           248.5 ps                  177.5 ps
-   FF      132.9 ps           194.8 ps                  140.6 ps
-   ======  =================  ========================  ==========================
+   ======  =======  =================  ========================  ==========================
+   Corner  Release  Clock insertion    Mean clock-to-output      Mean register clock arrival
+   ======  =======  =================  ========================  ==========================
+   SS      1.2      220.3 ps           342.9 ps                  245.1 ps
+   SS      2.0      220.0 ps           334.6 ps                  240.4 ps
+   TT      1.2      164.3 ps           248.5 ps                  177.5 ps
+   TT      2.0      163.9 ps           242.2 ps                  174.7 ps
+   FF      1.2      132.9 ps           194.8 ps                  140.6 ps
+   FF      2.0      132.9 ps           190.0 ps                  138.5 ps
+   ======  =======  =================  ========================  ==========================
 
 2.2 Constraints
 ---------------
@@ -172,7 +191,8 @@ the guard within 0.001 ps. It keeps the committed constraints' port slacks
 for the hand-off check, which times each file in the layout tool at its
 corner and fails when any port reads more than 0.001 ps kinder than those
 slacks less the guard. On release 1.2, as on release 1.1, the worst port
-slack that the files leave in the layout tool is 10.1 ps, input hold at FF. In shift mode the
+slack that the files leave in the layout tool is 10.1 ps, input hold at FF,
+and on release 2.0 it is 10.4 ps at the same check. In shift mode the
 test enable of every clock gate is held at 1, and the reference pins of the
 shift files lie behind such a gate. Both timers time every port of them on
 release 1.1.
@@ -230,21 +250,28 @@ reads kinder than the committed constraints. ``checks/handoff_guard.py``
 fails the target when it exceeds the guard at any port, when the two
 timings cover different ports, or when the file states another guard than
 ``HANDOFF_GUARD``. Ports held by case analysis (``scan_en``) are left out.
-The results on the release 1.2 layout are listed below in ps (``make
-handoff`` in *Run record: release 1.2 run*). On release 1.1 the largest
-was 0.289 ps (*Run record: hand-off guard measured by make*). The joined
-spare flop of release 1.2 moved the mean register arrival, and with it the
-reference registers.
+The results on the layouts of releases 1.2 and 2.0 are listed below in ps
+(``make handoff`` of both releases, guard reports of each corner). On
+release 1.1 the largest was 0.289 ps (*Run record: hand-off guard measured
+by make*). The joined spare flop of release 1.2 moved the mean register
+arrival, and with it the reference registers.
 
 .. table:: Hand-off guard measured in the second timer, func mode
 
-   ======  ============  ============  ============  ============  ======
-   Corner  Input setup   Input hold    Output setup  Output hold   Guard
-   ======  ============  ============  ============  ============  ======
-   SS      -0.654        -0.745        0.655         0.746         2
-   TT      -0.122        -0.203        0.123         0.204         2
-   FF      0.407         0.378         -0.406        -0.377        2
-   ======  ============  ============  ============  ============  ======
+   ======  =======  ============  ============  ============  ============  ======
+   Corner  Release  Input setup   Input hold    Output setup  Output hold   Guard
+   ======  =======  ============  ============  ============  ============  ======
+   SS      1.2      -0.654        -0.745        0.655         0.746         2
+   SS      2.0      -0.680        -0.739        0.681         0.740         2
+   TT      1.2      -0.122        -0.203        0.123         0.204         2
+   TT      2.0      0.431         0.411         -0.430        -0.410        2
+   FF      1.2      0.407         0.378         -0.406        -0.377        2
+   FF      2.0      -0.302        -0.320        0.303         0.321         2
+   ======  =======  ============  ============  ============  ============  ======
+
+The largest difference is 0.746 ps on release 1.2 and 0.740 ps on release
+2.0, both at SS. The hand-off check passed all 644 of its items on the
+views of each release.
 
 The second timer passes no clock edge through a clock gate whose test
 enable is held at 1, so in shift mode it leaves most ports, and the
@@ -280,8 +307,10 @@ above the block's centre, where the output queue sits. The pins of the redirect,
 retire links, the reset and the scan ports lie along the south edge, and
 ``clk`` enters near the middle of the south edge. The order follows the port
 order of *Jarnsaxa BTB: Interface*, section 2, so the neighbours can route
-their buses straight across. The pin groups are listed below with their x
-range from the block's origin (final layout of 2ee4596).
+their buses straight across. Release 2.0 keeps every pin of release 1.2 at
+the same place, which the ``frozen`` check of its sign-off run confirms.
+The pin groups are listed below with their x range from the block's origin
+(final layout of 2ee4596).
 
 .. table:: Pins by edge
 
@@ -331,13 +360,16 @@ derated clock paths between the reference and the port registers.
 5 Clock, reset and scan
 =======================
 
-``clk`` carries the core clock (1176 ps) in functional mode and the scan
-shift clock (10000 ps) in shift mode, on the same pin at x 154.956 um of the
-south edge. The core's clock controller selects between them upstream, so
-the two never run together. The block's tree starts at the ``clk`` pin, and
-its insertion delay is given by the timing models (section 2.1). The core's
-clock tree must balance the block at that insertion delay, and the skew
-inside the block, macros included, is 70.0 ps at SS against the 80 ps limit.
+``clk`` carries the core clock (1176 ps in releases 1.0 to 1.2, 1000 ps in
+release 2.0) in functional mode and the scan shift clock (10000 ps) in
+shift mode, on the same pin at x 154.956 um of the south edge. The core's
+clock controller selects between them upstream, so the two never run
+together. The block's tree starts at the ``clk`` pin, and its insertion
+delay is given by the timing models (section 2.1). The core's clock tree
+must balance the block at that insertion delay. The skew inside the block,
+macros included, is 70.0 ps at SS in release 1.2 and 61.5 ps in release 2.0
+against the 80 ps limit (the project's clock skew check on each final
+layout).
 
 ``rst_n`` is synchronous and active low. It is registered at the port like
 every input and has the 590 ps input budget of the south edge. One rising
@@ -352,7 +384,9 @@ balanced to within one flop. The scan flops have only an inverted output,
 so a chain inverts or not according to its length of inverting stages. The
 order of every chain and whether it inverts are written by ``make chains``
 to ``build/eco_1_1/scan_chains.json``. Release 1.1 added one register, the
-conditional-branch enable, to chain 11, which had 386 flops.
+conditional-branch enable, to chain 11, which had 386 flops. Release 2.0 is
+stitched anew by its own flow into 16 chains of 386 or 387 flops (6,189 in
+all), and its order is written to ``build/btb_1g/scan_chains.json``.
 
 6 Power
 =======
@@ -361,16 +395,41 @@ VDD and VSS are fed at M7 points on the chip's 40 um pitch: VDD at
 (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um from the block's
 origin. Every such point inside the core lies on an M7 strap of its net, so
 the chip's grid connects by vias from above M7 or by abutting M7 straps. The
-block needs 0.7 V at TT (0.63 V at SS) at these points. The straps take
-19.22% of the M6 and 17.59% of the M7 tracks, and the remaining tracks are
-free for routing over the block.
+block needs 0.7 V at TT (0.63 V at SS) at these points. In releases 1.0 to
+1.2 the straps take 19.22% of the M6 and 17.59% of the M7 tracks. Release
+2.0 has a grid of its own, with M6 and M7 straps 0.608 um wide instead of
+0.544 um, a second VDD strap beside each VDD row, a fifth VSS strap beside
+each VSS row and the macro grid's M5 at 1 um pitch. Its straps take 24.77%
+of the M6 and 19.19% of the M7 tracks (strap share report of its grid
+stage). The remaining tracks are free for routing over the block.
 
 The block's own static IR drop must stay within its share of the chip's
 budget, because the drops of the levels add. The block's own limit is 3% per
 rail, with its feed points as the sources. At SS the block draws 45.9 mW on
 the sustained workload (45.85 mW in release 1.0, 45.87 mW in release 1.2),
 of which the ten macros' estimated 18.4 mW is part. The figure of about
-46 mW given before (46.1 mW) was taken at the typical corner.
+46 mW given before (46.1 mW) was taken at the typical corner. Release 2.0
+draws 53.80 mW at SS, of which the macros' estimated 21.72 mW is part
+(1.89 mW per 256x64 and 3.30 mW per 256x128 macro, scaled by the clock).
+
+The power, leakage and drop of each grade at SS are listed below, for
+release 1.2 from *Run record: power and drop at SS* and for release 2.0
+from the whole sign-off run of ``signoff/btb_1g.toml``. Leakage at TT is
+1.33 mW in release 1.2, from its whole sign-off run, which took power at the
+typical corner. No figure at TT exists for release 2.0, because its limits
+take power at SS and the timing models carry no leakage.
+
+.. table:: Power and drop of each grade at SS
+
+   =========================  ===============  ===============
+   Figure                     Release 1.2      Release 2.0
+   =========================  ===============  ===============
+   power on the workload      45.87 mW         53.80 mW
+   of which macro estimates   18.40 mW         21.72 mW
+   leakage                    1.63 mW          1.63 mW
+   VDD drop                   2.84%, 17.9 mV   2.10%, 13.2 mV
+   VSS drop                   3.02%, 19.0 mV   2.97%, 18.7 mV
+   =========================  ===============  ===============
 
 The drop of the layouts of releases 1.0, 1.1 and 1.2, which share one grid,
 is listed below at SS and at the typical corner of the earlier figures, with
@@ -387,7 +446,9 @@ ideal supplies at the feed points (*Run record: power and drop at SS*).
 
 The VSS drop at SS is 0.02 points over the block's limit and stays open in
 these releases (section 9), so the chip's budget must allow 3.02% for the
-block on VSS.
+block on VSS. Release 2.0 is within the limit on both rails, with its worst
+points at the same two macros as releases 1.0 to 1.2, and the chip's
+budget must allow 2.10% on VDD and 2.97% on VSS for it.
 
 7 Fetch-side obligations
 ========================
@@ -456,9 +517,17 @@ tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
 chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
 of release 1.2 differs from one of release 1.1 in those seven masks alone,
 and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
-section 1). 529 spare cells are left, with 63 flops, and the 25 other groups
+section 2). 529 spare cells are left, with 63 flops, and the 25 other groups
 are whole. The own scan and clock checks leave out only spare flops whose
 clock is still tied.
+
+Release 2.0 places 32 groups of the same 17 cells by the same rule, in a
+stage of its own flow between the clock tree and global routing, so their
+places are its own. None is used, so all 544 spare cells are left, with 64
+flops whose clock is tied. They are 2.7% of the 20,325 logic cells, no
+placed cell was moved for them, and a logic cell lies 9.2 um from its
+nearest group on average and 99% lie within 19.0 um (spares stage report
+of ``make release-2.0``).
 
 9 Estimates and open items
 ==========================
@@ -469,14 +538,18 @@ real memories arrive:
 * every path into or out of a macro, because the macros have only a
   typical timing view,
 * the power and static IR drop, because the macros' power is the estimate
-  of 1.6 mW per 256x64 and 2.8 mW per 256x128 macro,
+  of 1.6 mW per 256x64 and 2.8 mW per 256x128 macro (1.89 and 3.30 mW in
+  release 2.0),
 * the skew and hold at the macro clock pins, which use the same view.
 
-The open items of the release are listed in the README with their figures.
-The static drop on VSS is 3.02% at SS in releases 1.0 to 1.2, over the 3%
-limit, and a wider grid, which would change masks, is left to a later
-release (section 6).
-The starting utilization is 44.2% against 48%, because the core cannot be
-lower than the upright tag macros, and the block holds 20,287 placed cells
-(macros included) and 544 spare cells
-against the estimate of about 50,000 instances.
+The open items of the release are listed in the README with their
+figures. The static drop on VSS is 3.02% at SS in releases 1.0 to 1.2, over
+the 3% limit, and a wider grid, which would change masks, is left to a later
+release (section 6). Release 2.0 reads 2.97% there, with 0.03 points of
+margin, and its M6 straps take 24.77% of the tracks against the 25% share,
+so its grid cannot widen further on M6 if the real macros draw more than
+the estimates. The starting utilization is 44.2% against 48% in both
+grades, because the core cannot be lower than the upright tag macros. The
+block holds 20,287 placed cells (macros included) and 544 spare cells in
+release 1.2, and 20,635 and 544 in release 2.0, against the estimate of
+about 50,000 instances.

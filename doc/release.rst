@@ -6,7 +6,191 @@
 Jarnsaxa BTB: Release Notes
 =======================================
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Release 2.0 is the 1 GHz grade of the block. It has the function of release
+1.2 and closes at a core clock of 1000 ps at SS (0.63 V, 100 C), where
+releases 1.0 to 1.2 close at 1176 ps (850 MHz). The outline, the pins with
+their order and positions, and the macro places are those of release 1.2,
+so the SoC floorplan takes either grade in the same place. Releases 1.0 to
+1.2 stay as released, and they were rebuilt byte for byte with the scripts
+of release 2.0 in place (commit 3d7b284).
+
+Release 2.0 is built by ``make release-2.0`` (section 5). It applies the
+patches of releases 1.1 and 1.2 and its own ``eco/2.0/design.patch``, which
+gives ``clk`` at 1.000 ns in ``design.json``, to a copy of the frozen
+sources in ``build/btb_1g/src``. The whole flow then runs on that copy in
+``build/btb_1g/`` with the grade's settings in ``flow/settings_1g/``, and
+the target then checks the final DEF against its sha256, which begins
+4cf6faba. Two whole flows at 8 threads in separate build folders gave that
+DEF alike. The grade is signed off with ``signoff/btb_1g.toml``, whose
+``[frozen]`` table holds the outline, the pins and the pin order to the
+release 1.2 DEF.
+
+The grade differs from release 1.2 in the items listed below (*Jarnsaxa
+BTB: Specification*, section 18).
+
+.. table:: Release 2.0 against release 1.2
+
+   ================================  ===============================  =====================================
+   Item                              Release 1.2                      Release 2.0
+   ================================  ===============================  =====================================
+   core clock                        1176 ps (850 MHz)                1000 ps (1 GHz)
+   RTL                               release 1.1 with                 that of release 1.2, unchanged
+                                     ``eco/1.2/rtl.patch``
+   layout                            metal-only ECO on release 1.1    whole flow, every cell placed anew
+   outline, pins, pin order and      those of release 1.0             those of release 1.2
+   pin positions, macro places
+   threshold voltages                LVT                              LVT, with SLVT open to setup repair
+                                                                      of paths still short after LVT
+                                                                      repair (none placed)
+   M6 and M7 strap width             0.544 um                         0.608 um
+   M6 straps beside each VDD row     one                              two
+   M6 straps beside each VSS row     four                             five
+   macro grid M5 pitch               1.5 um                           1.0 um
+   clock tree                        tuned at the tree stage          tuned again after the first global
+                                                                      route
+   spare groups                      32 of 17 cells, placed by the    32 of 17 cells, placed before global
+                                     release 1.1 ECO, 15 cells used   routing, none used
+   ================================  ===============================  =====================================
+
+No RTL change was made, because no placed or routed timing report called
+for one. After placement with ideal clocks the worst slack was -34.5 ps, on
+paths from the tag macros to the update engine's slot row, and setup repair
+at the clock tree stage closed every failing path. Setup repair sizes with
+LVT cells first and takes SLVT cells only on paths still short of its
+margin. LVT repair left +61.5 ps against the 10 ps margin at the clock tree
+stage and met the margin at every later stage, so no path needed SLVT and
+the layout holds none (*Run record: release 2.0 grade*, section 2).
+
+Scaled by the power at 1 GHz, the 850 MHz grid would read about 3.34% on
+VDD and 3.55% on VSS. The grade's grid therefore takes the widest M6 and M7
+strap that the kit's deck allows (608 nm, or 19 x 32 nm), a second VDD
+strap below each VDD row, a fifth VSS strap 3.6 um below each VSS row and
+the macro grid's M5 at 1 um pitch (*Run record: release 2.0 grade*, section
+3). The clock tree keeps the structure of release 1.2. It is tuned a second
+time on the first global routes, because the only whole flow of that tree
+on a changed netlist, the release 1.1 RTL, gave 80.4 ps of skew with
+derates once routed. The grade read 71.9 ps before that step and 61.5 ps
+after it (same record, section 4). The spare groups are placed between the
+clock tree and global routing, so that a later metal-only fix finds them as
+release 1.2 found those of release 1.1. The 64 spare flops keep their clock
+tied (spares stage report of ``make release-2.0``).
+
+The figures of the grade are listed below against those of release 1.2. The
+sign-off figures of release 2.0 come from the whole sign-off run of
+``signoff/btb_1g.toml`` on the final DEF of ``make release-2.0``, recorded
+at 2b0db2a. Those of release 1.2 come from its whole sign-off run (*Run
+record: release 1.2 ECO*), except power, leakage and drop at SS, which come
+from *Run record: power and drop at SS*. The own checks of release 1.2 come
+from its release run (*Run record: release 1.2 run*). Those of release 2.0
+are ``checks/slvt_share.py`` on its synthesized netlist and final DEF,
+``checks/clock_skew.py`` on its final database with the final SPEF, and the
+strap share report of its grid stage. Power and drop rest on the macro
+estimates (1.6 and 2.8 mW per macro at 850 MHz, 1.89 and 3.30 mW at 1 GHz),
+and the slack of paths through the macros rests on their typical-only view,
+so these figures are estimates.
+
+.. table:: Figures of release 2.0 against release 1.2
+
+   ========================================  ==================  ==================  ===============
+   Figure                                    Release 1.2         Release 2.0         Source
+   ========================================  ==================  ==================  ===============
+   cells synthesized, macros aside           17,012              17,034              sign-off
+   standard cells placed, 544 spares         20,821              21,169              sign-off
+   included
+   SLVT cells, synthesized and placed        0                   0                   own check
+   utilization at the floorplan              44.2%               44.2%               floorplan check
+   setup slack, func, SS                     +144.1 ps           +65.9 ps            sign-off
+   hold slack, func, FF                      +8.9 ps             +9.6 ps             sign-off
+   skew with derates, macros included        70.0 ps SS,         61.5 ps SS,         own check
+                                             42.2 ps FF          40.9 ps FF
+   clock skew figure of sign-off             13.2 ps             13.9 ps             sign-off
+   port registers off the mean, SS           7.7 ps (limit       6.0 ps (limit       sign-off
+                                             58.8 ps)            50 ps)
+   mean register clock arrival, SS           244.4 ps            239.1 ps            sign-off
+   clock slew, TT (limit 60 ps)              24.0 ps             34.4 ps             sign-off
+   power on the workload, SS                 45.87 mW            53.80 mW            sign-off
+   leakage, SS                               1.63 mW             1.63 mW             sign-off
+   leakage, TT                               1.33 mW             not measured        sign-off
+   static drop, VDD, SS                      2.84%, 17.9 mV      2.10%, 13.2 mV      sign-off
+   static drop, VSS, SS                      3.02%, 19.0 mV      2.97%, 18.7 mV      sign-off
+   strap share of M6 tracks (limit 25%)      19.22%              24.77%              own check
+   strap share of M7 tracks (limit 25%)      17.59%              19.19%              own check
+   ========================================  ==================  ==================  ===============
+
+The leakage of release 1.2 at TT comes from its whole sign-off run, which
+took power at the typical corner. No run has taken the power of release 2.0
+at TT, because its limits take power at SS, and the hand-off Liberty models
+carry no leakage figure, so the grade's leakage at TT is not known. The
+worst slack of each mode and corner is listed below in ps. Hold in shift
+mode equals hold in func mode at every corner in both releases.
+
+.. table:: Worst slack by mode and corner (ps)
+
+   ===================  ===========  ===========
+   Check                Release 1.2  Release 2.0
+   ===================  ===========  ===========
+   func setup, SS       +144.1       +65.9
+   func setup, TT       +355.6       +199.6
+   func setup, FF       +403.6       +239.7
+   func hold, SS        +27.5        +24.6
+   func hold, TT        +15.3        +16.5
+   func hold, FF        +8.9         +9.6
+   shift setup, SS      +5606.5      +5650.4
+   shift setup, TT      +5716.4      +5741.1
+   shift setup, FF      +5776.0      +5789.5
+   ===================  ===========  ===========
+
+The worst setup path of release 2.0 at SS runs from
+``inflight.in_flight[1]`` to ``inflight.next_id[4]``, the path class that
+also limits release 1.2. The power of each group at SS is listed below in
+mW. Clock, sequential, combinational and macro power add up to the total,
+and internal, switching and leakage power add up to the total less the
+macro estimates (18.40 mW at 850 MHz and 21.72 mW at 1 GHz).
+
+.. table:: Power by group at SS (mW)
+
+   =============  ===========  ===========
+   Group          Release 1.2  Release 2.0
+   =============  ===========  ===========
+   internal       24.32        28.57
+   switching      1.52         1.88
+   leakage        1.63         1.63
+   clock          0.87         0.98
+   sequential     1.03         1.18
+   combinational  0.76         0.91
+   macro          43.22        50.74
+   total          45.87        53.80
+   =============  ===========  ===========
+
+The workload takes 3,854.5 ns at 1.000 ns against 4,532.892 ns at
+1.176 ns, and draws 207.4 nJ in release 2.0 against 207.9 nJ in release
+1.2.
+
+The whole sign-off run of ``signoff/btb_1g.toml`` gives SIGNOFF PASS with
+29 checks passed in func and shift mode at SS, TT and FF, with power and
+drop at SS and ``[frozen]`` holding the outline, the pins and the pin order
+to the release 1.2 DEF. The bench of release 1.2 passes its twelve runs at
+1.000 ns there, with all lines and branches covered and 30 of 30 and 19 of
+20 mutants caught, and the final netlist is proved equal to the synthesized
+netlist and to the RTL with ``scan_en`` at 0. The hand-off views of release
+2.0 are built beside those of release 1.2 (*Jarnsaxa BTB: Integration
+Notes*, section 2). No run of the sign-off command with its release bars
+(``--release``) and no ``make signoff`` from a clean checkout is recorded
+for release 2.0.
+
+The starting utilization stays open for the grade as for the 850 MHz line.
+The core is held at the height of the upright tag macros, so the grade
+starts at 44.2% against 48%, 986 um2 of cells short. The ``enable_edge``
+bench run of section 7 stays open for the grade too, because the grade
+carries the bench of release 1.2, and it is out of the sign-off run list of
+both. The static drop of the grade is within the limit on both rails, with
+0.03 points of margin on VSS, and M6 is 0.23 points under its 25% share, so
+the grid cannot grow further on M6.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds the tail-call disable, configuration field
@@ -20,7 +204,7 @@ Release 1.2 is commit b751abd, and its release run from a clean checkout
 passed (*Run record: release 1.2 run*).
 
 The layout is a metal-only ECO on the layout of release 1.1, made by the
-scripted stages of ``make release-1.2`` (section 4). No cell is added,
+scripted stages of ``make release-1.2`` (section 5). No cell is added,
 removed, moved or resized, fill and tie cells included, and the logic is
 built from 15 spare cells of release 1.1. The masks that a die of release
 1.2 changes against release 1.1 are listed below with their shape counts
@@ -111,7 +295,7 @@ all lines and branches covered and 30 of 30 and 19 of 20 mutants caught.
 The hand-off views of release 1.2 replace those of release 1.1 one for one
 (*Jarnsaxa BTB: Integration Notes*, section 2).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds the conditional-branch enable, configuration field
@@ -123,7 +307,7 @@ change after freeze (commit 5d776b3).
 
 The release commit is named in the README and in *Run record: release 1.1
 run*. Its layout is an ECO on the layout of release 1.0, made by the
-scripted stages of ``make release-1.1`` (section 4). Every cell of
+scripted stages of ``make release-1.1`` (section 5). Every cell of
 release 1.0 keeps its place, and the pins, their order, the outline and the
 clock tree are unchanged. The patch was derived from the resynthesised RTL
 and only the nets whose pins changed were routed again. The figures of the
@@ -158,7 +342,7 @@ The stand-alone constraints are now one file per mode and corner, each no
 kinder than sign-off at its corner (*Jarnsaxa BTB: Integration Notes*,
 section 2.2). The spare groups are described in section 8 of the same notes.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit af43d81, the routed ``btb`` block at ``RAS_DEPTH`` 40,
@@ -170,10 +354,10 @@ command's release run passed (*Run record: release 1.0 run*).
 
 Release 1.0 is the frozen design. Its RTL, model, testbench and cases are
 the files in ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of the checkout,
-and ``make release-1.0`` rebuilds its layout from them (section 4). Bench
+and ``make release-1.0`` rebuilds its layout from them (section 5). Bench
 cases added after the release that pass on its RTL are kept there.
 
-4 How each release is built
+5 How each release is built
 ===========================
 
 The frozen design's RTL and flow scripts are never changed for a later
@@ -182,8 +366,16 @@ release. Each ECO release keeps its RTL and bench changes as patches in
 the patches of every release up to that one, in order, to a copy of the
 frozen ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` in
 ``build/eco_RELEASE/src``, and the ECO's stages start from the layout of
-the release below it. The release targets and what each one checks are
-listed below.
+the release below it.
+
+Release 2.0 is a grade, not an ECO. Its patch and its make stages stand in
+``eco/2.0/`` like those of an ECO release, and make applies the patches of
+releases 1.1, 1.2 and 2.0 to a copy in ``build/btb_1g/src``. The whole
+flow then runs on that copy from synthesis with ``GRADE=1g``, which reads
+``flow/settings_1g/grade.mk`` and lets each stage read the grade's Tcl
+settings in ``flow/settings_1g/`` after the common ones. The 850 MHz
+releases build without them. The release targets and what each one checks
+are listed below.
 
 .. table:: Release targets
 
@@ -197,13 +389,21 @@ listed below.
    ``make release-1.2``    ``build/eco_1_2/``    patched copy synthesised, metal-only stages
                                                  on ``build/eco_1_1/``, final DEF sha256
                                                  0c46dd47..., masks compared
-   ``make final``          newest release        the newest release's target (1.2)
+   ``make release-2.0``    ``build/btb_1g/``     patched copy synthesised at 1000 ps, whole
+                                                 flow with ``GRADE=1g``, final DEF sha256
+                                                 4cf6faba...
+   ``make final``          newest release of     the targets of releases 1.2 and 2.0
+                           each grade
    ======================  ====================  ==========================================
 
 The layouts are built with 8 threads, since the router's result depends on
-the thread count. The patches are listed below.
+the thread count. ``make handoff`` builds the hand-off views of the newest
+release of each grade with that grade's settings, those of release 1.2 in
+``build/eco_1_2/handoff/`` and those of release 2.0 in
+``build/btb_1g/handoff/``. ``make handoff-1.2`` and ``make handoff-2.0``
+build the views of one release. The patches are listed below.
 
-.. table:: Patches of the ECO releases
+.. table:: Patches of the later releases
 
    ========================  ===========================================================
    Patch                     Change
@@ -218,14 +418,20 @@ the thread count. The patches are listed below.
    ``eco/1.2/bench.patch``   disable in the reference model and every lookup check,
                              bit 4 drawn in random packets, directed cases and the
                              ``tailcall`` run
+   ``eco/2.0/design.patch``  ``clk`` at 1.000 ns in ``design.json``, so that the bench
+                             and the power workload run at the grade's period
    ========================  ===========================================================
 
 Each release has its own sign-off configuration, ``signoff/btb.toml`` for
-release 1.0, ``signoff/btb_1_1.toml`` for release 1.1 and
-``signoff/btb_1_2.toml`` for release 1.2, with the same limits. The ECO's configuration holds the ``[frozen]`` table against the
-layout of release 1.0 and the planned bounds of the ECO as goals on the
-``frozen`` check's figures, listed below with the figures of the release
-1.1 ECO (*Run record: release 1.1 ECO*).
+release 1.0, ``signoff/btb_1_1.toml`` for release 1.1,
+``signoff/btb_1_2.toml`` for release 1.2 and ``signoff/btb_1g.toml`` for
+release 2.0. The 850 MHz releases share one set of limits. Those of the
+grade differ only in the period and in the macro power estimates (1.89 and
+3.30 mW), and both sets take power and drop at SS. The configuration of
+release 1.1 holds the ``[frozen]`` table against the layout of release 1.0
+and the planned bounds of the ECO as goals on the ``frozen`` check's
+figures, listed below with the figures of the release 1.1 ECO (*Run record:
+release 1.1 ECO*).
 
 .. table:: Planned ECO bounds of release 1.1
 
@@ -243,20 +449,27 @@ The configuration of release 1.2 holds its layout to that of release 1.1
 with ``[frozen]`` keeping base layers, placement, pins, pin order, outline
 and clock tree, and the masks M5 to M7 and V4 to V6. Its planned bounds
 are no cell added, removed, resized or moved, and at most 45 nets routed
-again, the nets whose pins the mapping changes.
+again, the nets whose pins the mapping changes. The configuration of
+release 2.0 keeps only the outline, the pins and the pin order of the
+release 1.2 DEF, because every cell of the grade is placed anew.
 
 ``make signoff`` builds every release and runs each configuration, with
 the project's own checks on each layout.
 
-5 Contents
+6 Contents
 ==========
 
 A release holds the RTL, the testbench and reference model, the
-constraints of both modes, the layout flow from synthesis to GDS with its
-settings, the ECO stages, the sign-off configuration, the project's own
-checks, the documents and the run records. Every view is rebuilt from these
-files and the installed tools. The views handed to chip integration are
-listed below with the check that each passed.
+constraints of both modes, the layout flow from synthesis to GDS with the
+common settings and those of the 1 GHz grade in ``flow/settings_1g/``, the
+stages of the later releases in ``eco/``, the sign-off configurations, the
+project's own checks, the documents and the run records. Every view is
+rebuilt from these files and the installed tools. Releases 1.2 and 2.0
+hand over the same set of views, listed below with the check that each
+passed. On release 2.0, the hand-off check, the whole sign-off run, the
+own check of the GDS layers (report of the GDS stage of ``make
+release-2.0``) and the own scan shift simulation through its 16 chains of
+6,189 flops passed.
 
 .. table:: Views and their checks
 
@@ -284,11 +497,12 @@ listed below with the check that each passed.
    stack-derivation script           stack test against the installed kit
    ================================  ===========================================================
 
-6 Open items
+7 Open items
 ============
 
-The starting utilization is 44.2% against 48%, because the core cannot be
-lower than the upright tag macros. It is listed in ``signoff/pending``. The
+The starting utilization is 44.2% against 48% in every release, release
+2.0 included, because the core cannot be lower than the upright tag macros.
+It is listed in ``signoff/pending``. The
 ``enable_edge`` bench run is listed there too: it asserts the previous
 enables for the lookup that starts one cycle after a configuration packet,
 which the interface leaves open and which the RTL, like release 1.0, does
@@ -296,11 +510,12 @@ not give in every case.
 
 The static IR drop on VSS of releases 1.0, 1.1 and 1.2 is 3.02% (19.0 mV of
 0.63 V) at SS, 0.02 points over the 3% limit, and it is listed in
-``signoff/pending`` for each of them. At SS the block draws 45.85 to
-45.87 mW on the workload and VDD drops by 2.84%. The sign-off runs of these
+``signoff/pending`` for each of them. At SS the block draws 45.85 to 45.87
+mW on the workload and VDD drops by 2.84%. The sign-off runs of these
 releases took power and drop at the typical corner (46.08 to 46.09 mW, VDD
 2.30%, VSS 2.45%), and the limits locked since take them at SS, the corner
 of the targets. A wider grid would change masks of the 850 MHz line, so the
-fix is left to a later release (*Run record: power and drop at SS*). The
-figures are estimates, as the macros' power is. The other known limits are
-listed in the README with their figures.
+fix is left to a later release (*Run record: power and drop at SS*).
+Release 2.0 has a grid of its own and reads 2.10% on VDD and 2.97% on VSS
+at SS (section 1). The figures are estimates, as the macros' power is. The
+other known limits are listed in the README with their figures.
