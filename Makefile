@@ -103,7 +103,7 @@ endef
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
-        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes \
+        scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
         clock-tree-damaged
 
 all: place
@@ -592,6 +592,21 @@ timing-classes: $(L)/final.odb flow/timing_classes.tcl
 	$(call run_stage,9_timing_classes,env CLASS_DATABASE=$(L)/final.odb CLASS_SPEF=$(L)/final.spef \
 	    CLASS_REPORT=$(L)/reports/final_timing_classes.rpt $(PNR_RUN) flow/timing_classes.tcl)
 	@cat $(L)/reports/final_timing_classes.rpt
+
+# ------------------------------------------------------------------
+# Leakage by corner
+# ------------------------------------------------------------------
+
+# One session a corner, with only that corner's cell libraries read
+LEAKAGE_CORNERS = SS TT
+
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(L)/reports/leakage_$(corner).rpt)
+	@for corner in $(LEAKAGE_CORNERS); do echo "$$corner"; grep -E '^(Sequential|Combinational|Clock|Macro|Total)' \
+	    $(L)/reports/leakage_$$corner.rpt; done
+
+$(L)/reports/leakage_%.rpt: $(L)/final.odb flow/leakage.tcl
+	$(call run_stage,leakage_$*,env CELL_LIBS="$(subst _SS_,_$*_,$(CELL_LIBS))" LEAKAGE_DATABASE=$(L)/final.odb \
+	    LEAKAGE_REPORT=$@ $(PNR_RUN) flow/leakage.tcl)
 
 # ------------------------------------------------------------------
 # Hold buffers by path class

@@ -113,18 +113,23 @@ so these figures are estimates.
    clock slew, TT (limit 60 ps)              24.0 ps             34.4 ps             sign-off
    power on the workload, SS                 45.87 mW            53.80 mW            sign-off
    leakage, SS                               1.63 mW             1.63 mW             sign-off
-   leakage, TT                               1.33 mW             not measured        sign-off
+   leakage, TT                               1.32 mW             1.32 mW             ``make leakage``
+   leakage of the standard cells, SS         0.317 mW            0.322 mW            ``make leakage``
+   leakage of the standard cells, TT         0.032 mW            0.033 mW            ``make leakage``
    static drop, VDD, SS                      2.84%, 17.9 mV      2.10%, 13.2 mV      sign-off
    static drop, VSS, SS                      3.02%, 19.0 mV      2.97%, 18.7 mV      sign-off
    strap share of M6 tracks (limit 25%)      19.22%              24.77%              own check
    strap share of M7 tracks (limit 25%)      17.59%              19.19%              own check
    ========================================  ==================  ==================  ===============
 
-The leakage of release 1.2 at TT comes from its whole sign-off run, which
-took power at the typical corner. No run has taken the power of release 2.0
-at TT, because its limits take power at SS, and the hand-off Liberty models
-carry no leakage figure, so the grade's leakage at TT is not known. The
-worst slack of each mode and corner is listed below in ps. Hold in shift
+The limits take power at SS, so the leakage at TT comes from ``make
+leakage``, which reads each final layout with one corner's cell libraries
+at a time and reports power by group in the layout tool's timer. Its SS
+totals equal sign-off's to 0.02 mW. The macros' 1.29 mW comes from their
+typical view at every corner, and the standard cells leak about ten times
+as much at SS as at TT. The grade adds 1.6% of standard-cell leakage with
+1.7% more cells and no SLVT cell. The release 1.2 whole sign-off run at the
+typical corner gave 1.33 mW. The worst slack of each mode and corner is listed below in ps. Hold in shift
 mode equals hold in func mode at every corner in both releases.
 
 .. table:: Worst slack by mode and corner (ps)
