@@ -414,10 +414,10 @@ draws 53.80 mW at SS, of which the macros' estimated 21.72 mW is part
 
 The power, leakage and drop of each grade at SS are listed below, for
 release 1.2 from *Run record: power and drop at SS* and for release 2.0
-from the whole sign-off run of ``signoff/btb_1g.toml``. Leakage at TT is
-1.33 mW in release 1.2, from its whole sign-off run, which took power at the
-typical corner. No figure at TT exists for release 2.0, because its limits
-take power at SS and the timing models carry no leakage.
+from the whole sign-off run of ``signoff/btb_1g.toml``. The limits take
+power at SS, so leakage at TT comes from ``make leakage`` on each final
+layout, which gives 1.32 mW in both grades, 1.29 mW of it in the macros'
+typical view (*Jarnsaxa BTB: Release Notes*, section 1).
 
 .. table:: Power and drop of each grade at SS
 

@@ -125,7 +125,7 @@ so these figures are estimates.
 The limits take power at SS, so the leakage at TT comes from ``make
 leakage``, which reads each final layout with one corner's cell libraries
 at a time and reports power by group in the layout tool's timer. Its SS
-totals equal sign-off's to 0.02 mW. The macros' 1.29 mW comes from their
+totals lie within 0.03 mW of sign-off's. The macros' 1.29 mW comes from their
 typical view at every corner, and the standard cells leak about ten times
 as much at SS as at TT. The grade adds 1.6% of standard-cell leakage with
 1.7% more cells and no SLVT cell. The release 1.2 whole sign-off run at the
