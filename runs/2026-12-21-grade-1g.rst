@@ -267,14 +267,79 @@ has 0.23 points left below its 25% share, so the grid cannot grow further
 on M6. The power and drop figures rest on the macro estimates (1.89 and
 3.30 mW) and ideal supplies at the feed points.
 
-The timing classes were measured on the layout before the clock fix and
-not repeated on the trial build. Releases 1.0, 1.1 and 1.2 were rebuilt
-byte for byte with the scripts of 94a879a and d469a1f (``make release-1.2``
-at 8 threads), and that rebuild was not repeated after cf43e41 for this
-record.
+The timing classes of section 5 were measured on the layout before the
+clock fix, and ``make timing-classes`` was run again on the final layout
+(section 8). Releases 1.0, 1.1 and 1.2 were rebuilt byte for byte with the
+scripts of 94a879a and d469a1f, and again with those of cf43e41 (``make
+release-1.2`` at 8 threads, ``build/btb/final.def: OK``,
+``build/eco_1_1/final.def: OK``, ``build/eco_1_2/final.def: OK``).
 
 8 Sign-off
 ==========
 
-The whole sign-off run of ``signoff/btb_1g.toml`` is recorded in the README
-and in ``runs/signoff.csv``.
+``make release-2.0`` was run twice at 8 threads at cf43e41, in
+``build/btb_1g_b`` and in ``build/btb_1g``, and both gave the final DEF of
+sha256 4cf6faba..., which the target now holds. The whole sign-off run
+``signoff run signoff/btb_1g.toml --record -j 8`` on that DEF gave SIGNOFF
+PASS, and its figures are committed in ``runs/signoff.csv`` at 2b0db2a.
+Its last lines are shown below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  lvs          7 of 7 items passed, 451 s
+   PASS  frozen       3 of 3 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 1277 s
+   PASS  mutants      2 of 2 items passed, 1523 s
+   figures: ... power_mw=53.805 period_ns=1 setup_slack_ns=0.065945 hold_slack_ns=0.00956 ...
+   SIGNOFF PASS btb_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The main figures of that run and of the own checks on the same DEF are
+listed below.
+
+.. table:: Release 2.0 at sign-off
+
+   ======================================  ======================================================
+   Figure                                  Value
+   ======================================  ======================================================
+   setup, func, SS                         +65.9 ps, ``inflight.in_flight[1]`` to
+                                           ``inflight.next_id[4]``
+   hold, func, FF                          +9.6 ps, within the output queue's stored prediction
+   setup, shift, SS                        +5650 ps
+   headroom                                SS setup would just be met at about 934 ps
+   port registers off the mean, SS         6.0 ps (limit 50 ps), 0 of 403 over
+   clock latency, SS, TT, FF               239.1, 173.8, 138.0 ps
+   skew with derates (own check)           61.5 ps SS, 47.9 ps TT, 40.9 ps FF
+   power on the workload, SS               53.8 mW (macros 50.74 mW, of which 21.72 mW estimates)
+   drop, SS                                VDD 2.10% (13.2 mV), VSS 2.97% (18.7 mV)
+   cells                                   17,034 synthesized, 21,169 placed, no SLVT
+   DRC, LVS                                0 violations in the windows drawn, LVS clean
+   coverage                                100% of lines and branches
+   mutants                                 default draw PASS (survivor 100); ``--seed 2``
+                                           PASS (survivors 7 and 21), as on release 1.2
+   hold buffers (``make hold-classes``)    1,110: 964 on ports, 123 on scan hops, 23 register
+                                           to register, 0 at macro inputs
+   ======================================  ======================================================
+
+The worst setup path of each class on the final layout, from ``make
+timing-classes`` with the flow's timer and the flow's extraction, is listed
+below in ps.
+
+.. table:: Worst slack by class on the final layout
+
+   ==============================  ===========  ==========
+   Class                           Setup, SS    Hold, FF
+   ==============================  ===========  ==========
+   F1 macro to way select          147.8        176.5
+   F2 next fetch to macro inputs   125.8        27.4
+   in-flight ID                    52.4         53.7
+   north inputs                    174.8        23.1
+   north outputs                   279.9        29.3
+   south inputs                    126.1        17.4
+   south outputs                   146.1        49.6
+   all paths                       52.4         9.9
+   ==============================  ===========  ==========
+
+The flow's timer reads the in-flight class 13.5 ps below sign-off's, with
+its own extraction. The DRC deck ran on the windows that the command draws,
+and no other draw was run on release 2.0.
