@@ -678,3 +678,39 @@ the five faults below, each with its case.
 
 No change to the RTL's timing was made for the grade, because no placed or
 routed timing report called for one, so the table has no row for one.
+
+The review of release 1.2 reported the two faults below, each with its
+case.
+
+.. list-table:: Findings of the release 1.2 review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 53
+     - Two make calls on one build folder both remake the patched copy of
+       an ECO release, and one moves the other's stamp away or deletes the
+       copy under it (seen once with ``make handoff`` beside ``make
+       readme-picture``; 10 of 10 trials of two calls failed).
+     - medium
+     - The copy is made under a lock in a scratch folder and renamed into
+       place whole, each stamp is written in a scratch folder of its own,
+       and a call that finds a complete copy of the same stamp leaves it
+       alone.
+     - 45 trials of two and four calls at once, all passed and equal to a
+       serial build (*Run record: patched copy made by two calls at
+       once*)
+   * - 54
+     - The rule that applies the patches had no permanent damaged target,
+       so a change that let a stale patch apply with fuzz would go
+       unseen.
+     - low
+     - ``make eco-patch-apply-damaged`` damages one hunk of the newest
+       release's patches and passes only when the copy stops on it and
+       leaves nothing behind.
+     - ``make eco-patch-apply-damaged``, among the checks of ``make
+       signoff``
