@@ -129,8 +129,10 @@ totals lie within 0.03 mW of sign-off's. The macros' 1.29 mW comes from their
 typical view at every corner, and the standard cells leak about ten times
 as much at SS as at TT. The grade adds 1.6% of standard-cell leakage with
 1.7% more cells and no SLVT cell. The release 1.2 whole sign-off run at the
-typical corner gave 1.33 mW. The worst slack of each mode and corner is listed below in ps. Hold in shift
-mode equals hold in func mode at every corner in both releases.
+typical corner gave 1.33 mW.
+
+The worst slack of each mode and corner is listed below in ps. Hold in
+shift mode equals hold in func mode at every corner in both releases.
 
 .. table:: Worst slack by mode and corner (ps)
 
