@@ -102,15 +102,6 @@ proc net_arrival {net_name} {
     return $arrivals
 }
 
-proc register_mean {} {
-    set mean [dict create]
-    set pins [clock_sinks registers]
-    foreach corner {slow fast} {
-        dict set mean $corner [mean_arrival [sink_arrivals $pins $corner]]
-    }
-    return $mean
-}
-
 set groups {}
 foreach pin [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $macro_pins] {
     set x [lindex [$pin getAvgXY] 1]

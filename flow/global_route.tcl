@@ -151,15 +151,6 @@ if {$tree_route_balance} {
 # feed_route_window before the mean at the slow corner, then a smaller
 # head, each kept only while the group stays feed_late_guard before the
 # mean at both corners.
-proc register_means {} {
-    set pins [clock_sinks registers]
-    set mean [dict create]
-    foreach corner {slow fast} {
-        dict set mean $corner [mean_arrival [sink_arrivals $pins $corner]]
-    }
-    return $mean
-}
-
 proc feed_offsets {index mean} {
     set pins [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]
     set offsets [dict create]
@@ -198,7 +189,7 @@ if {$feed_route_trim} {
     set clock_net [[$block findBTerm $clock_port] getNet]
     set index 0
     while {[$block findNet macro_clock_$index] ne "NULL"} {
-        set mean [register_means]
+        set mean [register_mean]
         set before [feed_offsets $index $mean]
         dict set first_head $index [[[feed_head $clock_net $index] getMaster] getName]
         set added 0
@@ -253,7 +244,7 @@ if {$feed_route_trim} {
     # back to the size they came with
     set index 0
     while {[$block findNet macro_clock_$index] ne "NULL"} {
-        set mean [register_means]
+        set mean [register_mean]
         set head [feed_head $clock_net $index]
         while {[feed_late [feed_offsets $index $mean] $head]} {
             set rung [lsearch $size_ladder [[$head getMaster] getName]]

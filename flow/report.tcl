@@ -56,6 +56,16 @@ proc mean_arrival {arrivals} {
     return [expr {$sum / [dict size $arrivals]}]
 }
 
+# Mean register arrival by corner
+proc register_mean {} {
+    set mean [dict create]
+    set pins [clock_sinks registers]
+    foreach corner {slow fast} {
+        dict set mean $corner [mean_arrival [sink_arrivals $pins $corner]]
+    }
+    return $mean
+}
+
 # Registers on a path from an input or to an output, by instance name
 proc port_registers {} {
     set names [dict create]
