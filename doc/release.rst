@@ -184,9 +184,11 @@ to the release 1.2 DEF. The bench of release 1.2 passes its twelve runs at
 20 mutants caught, and the final netlist is proved equal to the synthesized
 netlist and to the RTL with ``scan_en`` at 0. The hand-off views of release
 2.0 are built beside those of release 1.2 (*Jarnsaxa BTB: Integration
-Notes*, section 2). No run of the sign-off command with its release bars
-(``--release``) and no ``make signoff`` from a clean checkout is recorded
-for release 2.0.
+Notes*, section 2). Release 2.0 is commit 18592f1. From a clean checkout
+of it, ``signoff run signoff/btb_1g.toml --release`` gave SIGNOFF PASS with
+the release bars, and ``make signoff`` rebuilt all four released DEFs byte
+for byte, gave SIGNOFF PASS for release 2.0 and passed every own check
+(*Run record: release 2.0 run*).
 
 The starting utilization stays open for the grade as for the 850 MHz line.
 The core is held at the height of the upright tag macros, so the grade
