@@ -74,12 +74,7 @@ proc path_buffers {block pin_name} {
     set net [[$inst findITerm [string range $pin_name $slash+1 end]] getNet]
     set found {}
     while {$net ne "NULL"} {
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver [$pin getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             break
         }

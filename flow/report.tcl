@@ -252,6 +252,17 @@ proc report_timing_summary {path} {
 # Hold buffers at the macros
 # ------------------------------------------------------------------
 
+# Instance that drives a net, or "" where no cell output drives it
+proc net_driver {net} {
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    return $driver
+}
+
 # Buffers that hold repair added in front of each macro input pin, counted
 # back along the chain of buffers to the first other cell.
 proc report_macro_hold {path before} {
@@ -269,12 +280,7 @@ proc report_macro_hold {path before} {
             set added 0
             set net [$pin getNet]
             while {$net ne "NULL"} {
-                set driver ""
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [$other getInst]
-                    }
-                }
+                set driver [net_driver $net]
                 if {$driver eq ""} {
                     break
                 }
