@@ -155,7 +155,22 @@ command. ``make leakage`` gave 1.61 mW of leakage at SS and 1.32 mW at TT
 for release 2.0, and 1.60 and 1.32 mW for release 1.0, as in the release
 notes.
 
-4 Not run or open
+4 After the release run
+======================
+
+``.ci/run`` on a clean clone of 18592f1 with an empty ``HOME`` gave ``ci:
+19 passed, 0 failed`` in 498 s (8 min 25 s with the package installs),
+while the release run's own reports ran beside it.
+
+Commit e5fb862 made the search for a net's driver one procedure of the
+clock reports, used by the macro hold count and the retune on global
+routes. ``make release-1.0 release-1.1 release-1.2 release-2.0 THREADS=8``
+in the working checkout then gave all four released DEFs byte for byte,
+and the 95 stage reports that both builds wrote are equal to those of the
+release run but for the synthesis run time. The whole sign-off runs were
+not made again after that commit.
+
+5 Not run or open
 =================
 
 The DRC deck ran on the 56 windows of the default draw in each run; no
