@@ -170,11 +170,23 @@ and the 95 stage reports that both builds wrote are equal to those of the
 release run but for the synthesis run time. The whole sign-off runs were
 not made again after that commit.
 
+On that rebuilt DEF, ``signoff run signoff/btb_1g.toml --only drc --seed
+1`` and ``--seed 2`` (4 threads each, side by side, each with its own
+``--out``) drew other windows and both passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 679 s      (--seed 1)
+           note: the deck ran on 56 of the die's 279 windows; --seed draws others
+   PASS  drc          3 of 3 items passed, 714 s      (--seed 2)
+
 5 Not run or open
 =================
 
-The DRC deck ran on the 56 windows of the default draw in each run; no
-other draw was run on release 2.0 here. The items of ``signoff/pending``
+The DRC deck ran on 56 of the die's 279 windows in each run: the default
+draw in the release run, and the draws of ``--seed 1`` and ``--seed 2`` on
+release 2.0 after it; the windows of no draw were counted against the
+die. The items of ``signoff/pending``
 stay open as the README lists them: the VSS drop at SS of the three 850
 MHz releases, the starting utilization of both grades and the
 ``enable_edge`` bench run. CI on a clean clone is recorded in the runs

@@ -81,3 +81,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-grade-1g,2b0db2a,signoff,65.9,0,9.6,,0,3839,21169,whole run of btb_1g.toml --record: SIGNOFF PASS 29 checks at 1.000 ns; drop VDD 2.10% VSS 2.97% at SS; 53.8 mW; frozen outline pins pin_order PASS
 2026-12-21-release-2.0,18592f1,signoff,65.9,0,9.6,,0,3839,21169,release run from a clean checkout: signoff run btb_1g.toml --release SIGNOFF PASS 30 checks in 14 min; make signoff 62 min: four DEFs byte for byte; btb_1g PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check passed
 2026-12-21-release-2.0,18592f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 498 s
+2026-12-21-release-2.0,e5fb862,drc,,,,,0,,,signoff run btb_1g.toml --only drc --seed 1 and --seed 2 on the rebuilt release 2.0 DEF: both PASS on 56 windows each
