@@ -161,6 +161,8 @@ notes.
 ``.ci/run`` on a clean clone of 18592f1 with an empty ``HOME`` gave ``ci:
 19 passed, 0 failed`` in 498 s (8 min 25 s with the package installs),
 while the release run's own reports ran beside it.
+At 4fb635f, after the commits below, the same run on a clean clone gave
+``ci: 19 passed, 0 failed`` in 453 s (7 min 38 s).
 
 Commit e5fb862 made the search for a net's driver one procedure of the
 clock reports, used by the macro hold count and the retune on global

@@ -82,3 +82,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-2.0,18592f1,signoff,65.9,0,9.6,,0,3839,21169,release run from a clean checkout: signoff run btb_1g.toml --release SIGNOFF PASS 30 checks in 14 min; make signoff 62 min: four DEFs byte for byte; btb_1g PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check passed
 2026-12-21-release-2.0,18592f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 498 s
 2026-12-21-release-2.0,e5fb862,drc,,,,,0,,,signoff run btb_1g.toml --only drc --seed 1 and --seed 2 on the rebuilt release 2.0 DEF: both PASS on 56 windows each
+2026-12-21-release-2.0,4fb635f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 453 s (7 min 38 s with installs)
