@@ -47,10 +47,10 @@ The results are listed below.
    Command                             Exit  Time      Result
    ==================================  ====  ========  ==================================================
    ``make release-2.0``                0     1.5 min   final DEF matches sha256 4cf6faba...
-   ``make release-1.0 release-1.1      0     3.7 min   the three final DEFs match; mask comparison of
-   release-1.2``                                       release 1.2 passed
-   ``signoff run signoff/btb_1g.toml   0     14 min    SIGNOFF PASS, 30 passed, release bars applied;
-   --release``                                         lock 3 of 3 (locked bench included)
+   ``make release-1.0`` to ``1.2``     0     3.7 min   the three final DEFs match; mask comparison of
+                                                       release 1.2 passed
+   ``signoff run ... --release``       0     14 min    SIGNOFF PASS, 30 passed, release bars applied;
+   on ``btb_1g.toml``                                  lock 3 of 3 (locked bench included)
    ``make signoff``                    0     62 min    SIGNOFF PASS for ``btb_1g`` (30 passed); SIGNOFF
                                                        OPEN for ``btb`` (28 passed), ``btb_1_1`` and
                                                        ``btb_1_2`` (29 each), open only on
@@ -156,7 +156,7 @@ for release 2.0, and 1.60 and 1.32 mW for release 1.0, as in the release
 notes.
 
 4 After the release run
-======================
+=======================
 
 ``.ci/run`` on a clean clone of 18592f1 with an empty ``HOME`` gave ``ci:
 19 passed, 0 failed`` in 498 s (8 min 25 s with the package installs),
