@@ -13,7 +13,7 @@ The release commit 18592f1 was cloned into a new folder beside the locked
 limits, with ``build/`` a link to an empty cache folder. The commits after
 2b0db2a, at which the grade's sign-off figures were recorded, change
 documents, the tools notes, a leakage report target and one procedure of
-the clock reports that was moved into a shared file; the four released
+the clock reports that was moved into the report procedures; the four released
 DEFs were rebuilt byte for byte after that move. With an empty ``HOME``,
 ``TMPDIR=/tmp`` as in CI, and the machine's tools, the commands below were
 run on 8 threads each. The first two ran side by side, then the next two
