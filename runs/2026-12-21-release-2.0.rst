@@ -185,6 +185,11 @@ On that rebuilt DEF, ``signoff run signoff/btb_1g.toml --only drc --seed
 5 Not run or open
 =================
 
+An earlier release run of this grade and a CI run started beside it were
+both ended by a restart of the machine before they gave a result; the
+cache folder with their builds was lost with it, and neither counts here. The
+run above started from an empty build folder.
+
 The DRC deck ran on 56 of the die's 279 windows in each run: the default
 draw in the release run, and the draws of ``--seed 1`` and ``--seed 2`` on
 release 2.0 after it; the windows of no draw were counted against the
