@@ -28,6 +28,18 @@ endef
 # Patched copy
 # ------------------------------------------------------------------
 
+# Release $(1), laid out in the build folder $(3) and signed off with
+# signoff/$(2).toml, which reads the design description and the sources
+# of that folder's patched copy
+define release_config
+RELEASE_DIR_$(1) = $(3)
+SIGNOFF_CONFIGS += $(2)
+CONFIG_$(1) = $(2)
+LAYOUT_$(2) = $(3)
+DESIGN_$(2) = $(3)/design.json
+SOURCE_$(2) = $(3)/src
+endef
+
 # $(1)/src is a copy of the frozen sources with the patches of the folders
 # $(2) applied. It is made again only when the content of a frozen file or
 # a patch changes. A patch that needs fuzz or is already applied stops the

@@ -3,14 +3,9 @@
 # ------------------------------------------------------------------
 
 E11                = build/eco_1_1
-RELEASE_DIR_1.1    = $(E11)
 RELEASE_1_1_SHA256 = 3931acbb1f95397cfc3cbbd3fafc81afa986960a6ff9a979c9b1b1e2c34103b4
 
-SIGNOFF_CONFIGS   += btb_1_1
-CONFIG_1.1         = btb_1_1
-LAYOUT_btb_1_1     = $(E11)
-DESIGN_btb_1_1     = $(E11)/design.json
-SOURCE_btb_1_1     = $(E11)/src
+$(eval $(call release_config,1.1,btb_1_1,$(E11)))
 RELEASE_CHECKS_btb_1_1 = eco-equiv eco-except eco-except-damaged eco-patch-damaged eco-route-margin-damaged release-1.1-damaged
 
 # Stage DEFs behind the layout, for the hold classes

@@ -3,14 +3,9 @@
 # ------------------------------------------------------------------
 
 E12                = build/eco_1_2
-RELEASE_DIR_1.2    = $(E12)
 RELEASE_1_2_SHA256 = 0c46dd4796574e079dea4203e8ba9dbc7bb86f68feac0933b031c7ed85a68a0b
 
-SIGNOFF_CONFIGS   += btb_1_2
-CONFIG_1.2         = btb_1_2
-LAYOUT_btb_1_2     = $(E12)
-DESIGN_btb_1_2     = $(E12)/design.json
-SOURCE_btb_1_2     = $(E12)/src
+$(eval $(call release_config,1.2,btb_1_2,$(E12)))
 RELEASE_CHECKS_btb_1_2 = eco-1.2-equiv eco-1.2-masks eco-1.2-masks-damaged eco-1.2-spares-damaged eco-1.2-map-damaged release-1.2-damaged
 
 # Stage DEFs behind the layout, for the hold classes

@@ -3,15 +3,10 @@
 # ------------------------------------------------------------------
 
 G20                = build/btb_1g
-RELEASE_DIR_2.0    = $(G20)
 GRADE_2.0          = 1g
 RELEASE_2_0_SHA256 = 4cf6faba227d357f7b6646cc67e8e73c01d48286d52ac7706d14eb3a2a839780
 
-SIGNOFF_CONFIGS   += btb_1g
-CONFIG_2.0         = btb_1g
-LAYOUT_btb_1g      = $(G20)
-DESIGN_btb_1g      = $(G20)/design.json
-SOURCE_btb_1g      = $(G20)/src
+$(eval $(call release_config,2.0,btb_1g,$(G20)))
 GRADE_btb_1g       = 1g
 HOLD_BASE_$(G20)   = $(G20)
 RELEASE_CHECKS_btb_1g = grade-2.0-checks release-2.0-damaged
