@@ -163,6 +163,12 @@ notes.
 while the release run's own reports ran beside it.
 At 4fb635f, after the commits below, the same run on a clean clone gave
 ``ci: 19 passed, 0 failed`` in 453 s (7 min 38 s).
+At f247a84, which sets each later release's configuration variables by
+one make procedure, it gave ``ci: 19 passed, 0 failed`` in 502 s (8 min
+28 s). Every derived variable and every rule's prerequisites expanded as
+before that commit, and ``make release-1.0 release-1.1 release-1.2
+release-2.0`` found each released DEF byte for byte; ``make signoff`` was
+not run again after it.
 
 Commit e5fb862 made the search for a net's driver one procedure of the
 clock reports, used by the macro hold count and the retune on global

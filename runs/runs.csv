@@ -83,3 +83,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-2.0,18592f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 498 s
 2026-12-21-release-2.0,e5fb862,drc,,,,,0,,,signoff run btb_1g.toml --only drc --seed 1 and --seed 2 on the rebuilt release 2.0 DEF: both PASS on 56 windows each
 2026-12-21-release-2.0,4fb635f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 453 s (7 min 38 s with installs)
+2026-12-21-release-2.0,f247a84,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 502 s
