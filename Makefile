@@ -731,6 +731,20 @@ release-%-damaged:
 	    echo "the released-DEF comparison passed a changed DEF"; exit 1; fi
 	@echo "the released-DEF comparison of release $* refused the changed DEF, as it must"
 
+# Passes only when the GDS comparison of release % refuses a copy of its
+# GDS with one shape point moved by a database unit
+release-%-gds-damaged:
+	@test -f $(RELEASE_DIR_$*)/final.gds || { echo "no GDS of release $* in $(RELEASE_DIR_$*)"; exit 1; }
+	@test -n "$(RELEASE_$(subst .,_,$*)_GDS_DIGEST)" || { echo "release $* has no released GDS digest"; exit 1; }
+	@mkdir -p $(RELEASE_DIR_$*)/release_damaged
+	python3 checks/gds_digest.py $(RELEASE_DIR_$*)/final.gds --damage $(RELEASE_DIR_$*)/release_damaged/final.gds
+	@if python3 checks/gds_digest.py $(RELEASE_DIR_$*)/release_damaged/final.gds \
+	        --expect $(RELEASE_$(subst .,_,$*)_GDS_DIGEST) > $(RELEASE_DIR_$*)/release_damaged/gds.log; then \
+	    cat $(RELEASE_DIR_$*)/release_damaged/gds.log; echo "the GDS comparison passed a changed GDS"; exit 1; fi
+	@grep '^gds_digest: FAIL .* is not the released stream' $(RELEASE_DIR_$*)/release_damaged/gds.log || \
+	    { cat $(RELEASE_DIR_$*)/release_damaged/gds.log; echo "the GDS comparison failed for another reason"; exit 1; }
+	@echo "the GDS comparison of release $* refused the changed GDS, as it must"
+
 final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES),release-$(release))
 
 .PHONY: release-1.0

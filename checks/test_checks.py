@@ -130,6 +130,34 @@ def main():
         (scratch / "text.gds").write_text("not a GDS\n")
         expect("gds_layers on a file that is no GDS fails", run("gds_layers.py", scratch / "text.gds"), 2)
 
+        # GDS digest: a stream written again at another time has the same
+        # digest, one with a shape point moved or cut short has not
+        try:
+            gds(scratch / "digest.gds", [(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0)])
+        except ImportError:
+            print("FAIL gds_digest cases: the klayout Python module is missing")
+            results.append(False)
+        else:
+            stream = bytearray((scratch / "digest.gds").read_bytes())
+            code, _, text = run("gds_digest.py", scratch / "digest.gds")
+            released = re.search(r": ([0-9a-f]{64}) ", text)
+            expect("gds_digest reads a stream", (code, {}, text), 0)
+            released = released.group(1) if released else "0" * 64
+            later = bytearray(stream)
+            header = 6  # the HEADER record comes first, then BGNLIB with its two dates
+            if later[header + 2:header + 4] != b"\x01\x02":
+                print("FAIL gds_digest cases: the written stream does not start with HEADER and BGNLIB")
+                results.append(False)
+            later[header + 4:header + 28] = bytes(range(1, 25))
+            (scratch / "digest_later.gds").write_bytes(later)
+            expect("gds_digest passes the stream written at another date",
+                   run("gds_digest.py", scratch / "digest_later.gds", "--expect", released), 0)
+            run("gds_digest.py", scratch / "digest.gds", "--damage", scratch / "digest_moved.gds")
+            expect("gds_digest fails the stream with a point moved",
+                   run("gds_digest.py", scratch / "digest_moved.gds", "--expect", released), 1)
+            (scratch / "digest_cut.gds").write_bytes(stream[:len(stream) // 2])
+            expect("gds_digest fails a stream cut short", run("gds_digest.py", scratch / "digest_cut.gds"), 1)
+
         # Strap share
         (scratch / "grid.def").write_text(grid_def(544))
         (scratch / "grid_wide.def").write_text(grid_def(6000))
