@@ -104,7 +104,7 @@ endef
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
-        clock-tree-damaged
+        clock-tree-damaged signoff-run dry-run-test
 
 all: place
 
@@ -490,6 +490,11 @@ model-test:
 checks-test:
 	python3 checks/test_checks.py
 
+# make -n of every .PHONY target starts no tool: stubs of the tools on PATH
+# record each call (scripts/dry_run_test.sh)
+dry-run-test:
+	scripts/dry_run_test.sh --work $(B)/dry_run
+
 signoff-validate:
 	@for config in $(SIGNOFF_CONFIGS); do echo "signoff/$$config.toml"; signoff validate signoff/$$config.toml || exit 1; done
 
@@ -647,7 +652,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # ------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so one log shows all
-CI_STEPS = stack-test model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
+CI_STEPS = stack-test dry-run-test model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
            bench-bound-checks-newest \
            bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
@@ -678,17 +683,32 @@ RELEASE_CHECKS_btb = release-1.0-damaged
 SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged \
                   eco-patch-apply-damaged
 
+# make runs a recipe line that names $(MAKE) even under -n, so that a dry
+# run goes down into the sub-makes. Such a line here calls sub-makes and
+# nothing else, and each tool runs on a line of its own target, which a
+# dry run only prints (tests/dry_run.sh).
 signoff: release-1.0 $(foreach release,$(ECO_RELEASES) $(GRADE_RELEASES),release-$(release))
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS), \
-	    echo "== sign-off of $(LAYOUT_$(config)) with signoff/$(config).toml"; \
-	    signoff run signoff/$(config).toml --out build/signoff/$(config) -j $(THREADS) || status=1; \
-	    python3 checks/strap_share.py $(LAYOUT_$(config))/final.def || status=1; \
-	    python3 checks/slvt_share.py $(LAYOUT_$(config))/final.def || status=1; \
+	    $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(config) || status=1; \
 	    for step in $(LAYOUT_CHECKS) $(RELEASE_CHECKS_$(config)); do \
 	        $(MAKE) --no-print-directory LAYOUT_DIR=$(LAYOUT_$(config)) GRADE=$(GRADE_$(config)) $$step || status=1; \
 	    done;) \
 	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+# The whole sign-off run of one configuration and the share checks on its
+# layout, each run even when an earlier one failed
+SIGNOFF_CONFIG  =
+SIGNOFF_LAYOUT  = $(LAYOUT_$(SIGNOFF_CONFIG))
+
+signoff-run:
+	@test -n "$(SIGNOFF_LAYOUT)" || { echo "SIGNOFF_CONFIG='$(SIGNOFF_CONFIG)' is none of: $(SIGNOFF_CONFIGS)"; exit 1; }
+	@echo "== sign-off of $(SIGNOFF_LAYOUT) with signoff/$(SIGNOFF_CONFIG).toml"
+	@status=0; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --out build/signoff/$(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	python3 checks/strap_share.py $(SIGNOFF_LAYOUT)/final.def || status=1; \
+	python3 checks/slvt_share.py $(SIGNOFF_LAYOUT)/final.def || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

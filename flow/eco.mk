@@ -108,13 +108,17 @@ $(eval $(call eco_source,$(ECO_PATCH_BAD),$(ECO_PATCH_BAD_FOLDERS)))
 
 .PHONY: eco-patch-apply-damaged
 
+# The sub-make whose failure is the test. The line that calls it does not
+# name make's own variable, so that make -n prints it and does not run it.
+ECO_PATCH_BAD_MAKE    = $(MAKE) --no-print-directory
+
 eco-patch-apply-damaged:
 	@rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD)/patches
 	cp $(call ECO_PATCHES,eco/$(NEWEST_RELEASE)) $(ECO_PATCH_BAD)/patches/
 	awk '!damaged && hunk && /^ / {$$0 = $$0 " damaged"; damaged = 1} /^@@/ {hunk = 1} {print}' \
 	    $(ECO_PATCH_BAD_SOURCE) > $(ECO_PATCH_BAD_FILE)
 	@! cmp -s $(ECO_PATCH_BAD_SOURCE) $(ECO_PATCH_BAD_FILE) || { echo "damage not planted"; exit 1; }
-	@if $(MAKE) --no-print-directory $(ECO_PATCH_BAD)/src/design.json > $(ECO_PATCH_BAD)/run.log 2>&1; then \
+	@if $(ECO_PATCH_BAD_MAKE) $(ECO_PATCH_BAD)/src/design.json > $(ECO_PATCH_BAD)/run.log 2>&1; then \
 	    cat $(ECO_PATCH_BAD)/run.log; echo "the copy was made with a damaged patch"; exit 1; fi
 	@grep '^$(ECO_PATCH_BAD_FILE) does not apply cleanly' $(ECO_PATCH_BAD)/run.log || \
 	    { tail -5 $(ECO_PATCH_BAD)/run.log; echo "the copy failed for another reason"; exit 1; }
