@@ -129,6 +129,14 @@ include $(foreach release,$(ECO_RELEASES),eco/$(release)/eco.mk)
 GRADE_RELEASES  = 2.0
 include $(foreach release,$(GRADE_RELEASES),eco/$(release)/eco.mk)
 
+# Releases that build no layout: the 850 MHz grade signed off on the
+# masks of release 2.0, so that one mask set serves both grades
+MASK_RELEASES   = 1.3
+include $(foreach release,$(MASK_RELEASES),eco/$(release)/eco.mk)
+
+# Every release that make signoff builds and signs off
+RELEASES        = 1.0 $(ECO_RELEASES) $(GRADE_RELEASES) $(MASK_RELEASES)
+
 # ------------------------------------------------------------------
 # Platform
 # ------------------------------------------------------------------
@@ -594,6 +602,7 @@ clock-tree-damaged: $(FROZEN)/6_cts.odb flow/clock_tree_damaged.tcl flow/report.
 # ------------------------------------------------------------------
 
 timing-classes: $(L)/final.odb flow/timing_classes.tcl
+	@mkdir -p $(L)/reports
 	$(call run_stage,9_timing_classes,env CLASS_DATABASE=$(L)/final.odb CLASS_SPEF=$(L)/final.spef \
 	    CLASS_REPORT=$(L)/reports/final_timing_classes.rpt $(PNR_RUN) flow/timing_classes.tcl)
 	@cat $(L)/reports/final_timing_classes.rpt
@@ -610,6 +619,7 @@ leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(L)/reports/leakage_$(corner).rpt)
 	    $(L)/reports/leakage_$$corner.rpt; done
 
 $(L)/reports/leakage_%.rpt: $(L)/final.odb flow/leakage.tcl
+	@mkdir -p $(@D)
 	$(call run_stage,leakage_$*,env CELL_LIBS="$(subst _SS_,_$*_,$(CELL_LIBS))" LEAKAGE_DATABASE=$(L)/final.odb \
 	    LEAKAGE_REPORT=$@ $(PNR_RUN) flow/leakage.tcl)
 
@@ -626,6 +636,7 @@ HOLD_STAGES     = cts $(HOLD_BASE)/6_cts.def groute $(HOLD_BASE)/7_groute.def ec
                   $(HOLD_ECO_STAGES_$(L))
 
 hold-classes: $(L)/final.odb flow/hold_classes.tcl
+	@mkdir -p $(L)/reports
 	$(call run_stage,6_hold_classes,env HOLD_DATABASE=$(HOLD_BASE)/6_cts.odb HOLD_SPEF= \
 	    HOLD_STAGES="cts $(HOLD_BASE)/6_cts.def" HOLD_REPORT=$(L)/reports/6_cts_hold_classes.rpt $(HOLD_RUN))
 	$(call run_stage,9_hold_classes,env HOLD_DATABASE=$(L)/final.odb HOLD_SPEF=$(L)/final.spef \
@@ -687,7 +698,7 @@ SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guar
 # run goes down into the sub-makes. Such a line here calls sub-makes and
 # nothing else, and each tool runs on a line of its own target, which a
 # dry run only prints (tests/dry_run.sh).
-signoff: release-1.0 $(foreach release,$(ECO_RELEASES) $(GRADE_RELEASES),release-$(release))
+signoff: $(addprefix release-,$(RELEASES))
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS), \
 	    $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(config) || status=1; \
@@ -765,7 +776,7 @@ release-%-gds-damaged:
 	    { cat $(RELEASE_DIR_$*)/release_damaged/gds.log; echo "the GDS comparison failed for another reason"; exit 1; }
 	@echo "the GDS comparison of release $* refused the changed GDS, as it must"
 
-final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES),release-$(release))
+final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES) $(MASK_RELEASES),release-$(release))
 
 .PHONY: release-1.0
 
@@ -775,14 +786,15 @@ clean:
 include flow/handoff.mk
 
 # Hand-off views of the newest release of each grade, each built with its
-# grade's settings; make handoff-RELEASE builds one of them
-HANDOFF_RELEASES = $(NEWEST_RELEASE) $(GRADE_RELEASES)
+# grade's settings: release 1.3 for 850 MHz and 2.0 for 1 GHz. make
+# handoff-RELEASE builds one of them, or those of release 1.2.
+HANDOFF_RELEASES = $(MASK_RELEASES) $(GRADE_RELEASES)
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE))
 
 handoff: $(addprefix handoff-,$(HANDOFF_RELEASES))
 
-$(addprefix handoff-,$(HANDOFF_RELEASES)): handoff-%:
+$(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE)): handoff-%:
 	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(RELEASE_DIR_$*) GRADE=$(GRADE_$*)
 
 # Release 1.2: metal-only fix on the spare cells of release 1.1

@@ -44,6 +44,21 @@ btb_1_2,setup_slack_ns,0.144051
 btb_1_2,synth_cells,17012
 btb_1_2,timed_endpoints,27002
 btb_1_2,wire_length_um,321044
+btb_1_3,bench_bubbles_per_taken_branch,1
+btb_1_3,bench_redirect_latency_cycles,4
+btb_1_3,bench_sequential_cycles_per_prediction,1
+btb_1_3,cell_area_um2,3839.47
+btb_1_3,core_area_um2,22253.5
+btb_1_3,die_area_um2,27450.1
+btb_1_3,excepted_endpoints,0
+btb_1_3,exceptions,2
+btb_1_3,hold_slack_ns,0.00956
+btb_1_3,period_ns,1.176
+btb_1_3,power_mw,45.9278
+btb_1_3,setup_slack_ns,0.241945
+btb_1_3,synth_cells,17034
+btb_1_3,timed_endpoints,27002
+btb_1_3,wire_length_um,334047
 btb_1g,bench_bubbles_per_taken_branch,1
 btb_1g,bench_redirect_latency_cycles,4
 btb_1g,bench_sequential_cycles_per_prediction,1
