@@ -570,7 +570,7 @@ case.
      - The checkout holds the frozen design (release 1.0). Each later
        release is a set of patches in ``eco/RELEASE/`` that make applies in
        order to a copy, with its own stages and its own sign-off
-       configuration (Specification 17, Release Notes 4).
+       configuration (Specification 17, Release Notes 6).
      - ``make release-1.0``, ``make release-1.1`` and ``make release-1.2``
        with their sha256 checks, from a tree exported without ``.git``;
        *Run record: release 1.2 run*
@@ -714,3 +714,46 @@ case.
        leaves nothing behind.
      - ``make eco-patch-apply-damaged``, among the checks of ``make
        signoff``
+
+The review after release 2.0 reported the two faults below, each with its
+case.
+
+.. list-table:: Findings of the review after release 2.0
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 55
+     - The 850 MHz masks of releases 1.0 to 1.2 miss the drop limit at SS
+       by 0.02 points (VSS 3.02%), so under the locked limits the block
+       is not signed off at the grade that the requirements name.
+     - high
+     - Release 1.3 signs off the 850 MHz grade on release 2.0's masks,
+       whose grid reads 2.97% at 1 GHz: ``make release-1.3`` copies
+       release 2.0's layout and fails unless its DEF and GDS are release
+       2.0's, and ``signoff/btb_1_3.toml`` judges it at 1176 ps with the
+       850 MHz limits. The dies of releases 1.0 to 1.2 keep their own
+       masks and stay listed in ``signoff/pending``.
+     - Whole sign-off run of ``btb_1_3.toml`` with ``--record``: SIGNOFF
+       PASS, VDD 1.79% and VSS 2.53% at SS, 45.93 mW (*Run record: 850
+       MHz grade on the masks of release 2.0*, section 3)
+   * - 56
+     - ``make -n signoff`` started real sign-off runs, because make runs
+       a recipe line that names ``$(MAKE)`` even under ``-n``, and the
+       line that ran each configuration also called the sign-off command
+       and the share checks.
+     - medium
+     - Every recipe line that names ``$(MAKE)`` calls sub-makes alone.
+       The sign-off run and share checks of one configuration moved to
+       the target ``signoff-run``, which a dry run only prints, and the
+       damaged-patch test no longer names make's variable on the line of
+       its sub-make.
+     - ``scripts/dry_run_test.sh`` (``make dry-run-test``, in CI): stubs
+       of the tools that record each call, ``make -n`` on every
+       ``.PHONY`` target; 91 passed on 572ac3c, and on a fresh checkout of
+       59dfa50 ``make -n signoff`` failed with 12 tool calls (same record,
+       section 7)

@@ -59,14 +59,46 @@ are the same in both. The views of release 2.0 have the same names as
 those of release 1.2 and are built from its final layout (final DEF sha256
 4cf6faba...) into ``build/btb_1g/handoff/``.
 
+Release 1.3 is the 850 MHz grade on the masks of release 2.0. Its layout
+is release 2.0's, byte for byte, and it is signed off at 1176 ps with the
+850 MHz limits, so one die serves both grades: the SoC takes a die of
+release 2.0's masks and runs it at 850 MHz under the views of release
+1.3, or at 1 GHz under those of release 2.0. The dies of releases 1.0 to
+1.2 are a different mask set, with their own grid, and stay open on the
+drop at SS (section 9). For each grade the SoC takes the views listed
+below. The GDS, the LEF, the netlist, the Liberty models and the SPEF of
+the two releases are the same files byte for byte, so the physical views
+and the timing models of the one die serve both grades. Only the func
+constraint files differ, in the period of ``clk`` (*Run record: 850 MHz
+grade on the masks of release 2.0*, section 6).
+
+.. table:: Views of each grade
+
+   ==============================  ==============================  ==============================
+   View                            850 MHz, release 1.3            1 GHz, release 2.0
+   ==============================  ==============================  ==============================
+   GDS, LEF, netlist               ``build/btb_1_3/handoff/``,     ``build/btb_1g/handoff/``
+                                   the same files as release 2.0
+   Liberty model and SPEF of       the same files as release 2.0   as built
+   each corner
+   func constraints of each        ``clk`` at 1176 ps              ``clk`` at 1000 ps
+   corner
+   shift constraints of each       the same as release 2.0 apart   as built
+   corner                          from the header
+   clock insertion, SS, TT, FF     220.0, 163.9, 132.9 ps          220.0, 163.9, 132.9 ps
+   mean clock-to-output, SS, TT,   334.6, 242.2, 190.0 ps          334.6, 242.2, 190.0 ps
+   FF
+   ==============================  ==============================  ==============================
+
 2 Views handed over
 ===================
 
 The views that chip integration receives are built by ``make handoff`` from
 the final databases of both current releases, each with its grade's
-settings, those of release 1.2 into ``build/eco_1_2/handoff/`` and those of
-release 2.0 into ``build/btb_1g/handoff/``. ``make handoff-1.2`` and ``make
-handoff-2.0`` build the views of one release. They are never kept in the
+settings, those of release 1.3 into ``build/btb_1_3/handoff/`` and those of
+release 2.0 into ``build/btb_1g/handoff/``. ``make handoff-1.3`` and ``make
+handoff-2.0`` build the views of one release, and ``make handoff-1.2``
+those of release 1.2 into ``build/eco_1_2/handoff/``. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
 
@@ -110,8 +142,10 @@ corner is copied into each model under the kit's name.
 
 The clock insertion delay and mean clock-to-output delay of each grade's
 models are listed below with the mean register clock arrival that its
-constraint files state (``make handoff`` on the layouts of releases 1.2
-and 2.0, hand-off check report and file headers).
+constraint files state (``make handoff`` on the layouts of releases 1.2,
+2.0 and 1.3, hand-off check report and file headers). The models of
+release 1.3 are those of release 2.0, byte for byte, so its figures at
+850 MHz are the same.
 
 .. table:: Clock figures of the timing models
 
@@ -120,10 +154,13 @@ and 2.0, hand-off check report and file headers).
    ======  =======  =================  ========================  ==========================
    SS      1.2      220.3 ps           342.9 ps                  245.1 ps
    SS      2.0      220.0 ps           334.6 ps                  240.4 ps
+   SS      1.3      220.0 ps           334.6 ps                  240.4 ps
    TT      1.2      164.3 ps           248.5 ps                  177.5 ps
    TT      2.0      163.9 ps           242.2 ps                  174.7 ps
+   TT      1.3      163.9 ps           242.2 ps                  174.7 ps
    FF      1.2      132.9 ps           194.8 ps                  140.6 ps
    FF      2.0      132.9 ps           190.0 ps                  138.5 ps
+   FF      1.3      132.9 ps           190.0 ps                  138.5 ps
    ======  =======  =================  ========================  ==========================
 
 2.2 Constraints
@@ -270,8 +307,10 @@ arrival, and with it the reference registers.
    ======  =======  ============  ============  ============  ============  ======
 
 The largest difference is 0.746 ps on release 1.2 and 0.740 ps on release
-2.0, both at SS. The hand-off check passed all 644 of its items on the
-views of each release.
+2.0, both at SS. Release 1.3 gave the figures of release 2.0 at every
+corner, since its files differ only in the period (*Run record: 850 MHz
+grade on the masks of release 2.0*, section 6). The hand-off check passed
+all 644 of its items on the views of each release.
 
 The second timer passes no clock edge through a clock gate whose test
 enable is held at 1, so in shift mode it leaves most ports, and the
@@ -308,7 +347,8 @@ retire links, the reset and the scan ports lie along the south edge, and
 ``clk`` enters near the middle of the south edge. The order follows the port
 order of *Jarnsaxa BTB: Interface*, section 2, so the neighbours can route
 their buses straight across. Release 2.0 keeps every pin of release 1.2 at
-the same place, which the ``frozen`` check of its sign-off run confirms.
+the same place, which the ``frozen`` check of its sign-off run confirms,
+and release 1.3 is release 2.0's layout.
 The pin groups are listed below with their x range from the block's origin
 (final layout of 2ee4596).
 
@@ -360,15 +400,15 @@ derated clock paths between the reference and the port registers.
 5 Clock, reset and scan
 =======================
 
-``clk`` carries the core clock (1176 ps in releases 1.0 to 1.2, 1000 ps in
+``clk`` carries the core clock (1176 ps in releases 1.0 to 1.3, 1000 ps in
 release 2.0) in functional mode and the scan shift clock (10000 ps) in
 shift mode, on the same pin at x 154.956 um of the south edge. The core's
 clock controller selects between them upstream, so the two never run
 together. The block's tree starts at the ``clk`` pin, and its insertion
 delay is given by the timing models (section 2.1). The core's clock tree
 must balance the block at that insertion delay. The skew inside the block,
-macros included, is 70.0 ps at SS in release 1.2 and 61.5 ps in release 2.0
-against the 80 ps limit (the project's clock skew check on each final
+macros included, is 70.0 ps at SS in release 1.2 and 61.5 ps in releases
+2.0 and 1.3 against the 80 ps limit (the project's clock skew check on each final
 layout).
 
 ``rst_n`` is synchronous and active low. It is registered at the port like
@@ -386,7 +426,8 @@ order of every chain and whether it inverts are written by ``make chains``
 to ``build/eco_1_1/scan_chains.json``. Release 1.1 added one register, the
 conditional-branch enable, to chain 11, which had 386 flops. Release 2.0 is
 stitched anew by its own flow into 16 chains of 386 or 387 flops (6,189 in
-all), and its order is written to ``build/btb_1g/scan_chains.json``.
+all), and its order is written to ``build/btb_1g/scan_chains.json``, of
+which release 1.3 holds a copy.
 
 6 Power
 =======
@@ -411,25 +452,30 @@ of which the ten macros' estimated 18.4 mW is part. The figure of about
 46 mW given before (46.1 mW) was taken at the typical corner. Release 2.0
 draws 53.80 mW at SS, of which the macros' estimated 21.72 mW is part
 (1.89 mW per 256x64 and 3.30 mW per 256x128 macro, scaled by the clock).
+Release 1.3, the same layout at 850 MHz, draws 45.93 mW at SS with the
+850 MHz estimates.
 
 The power, leakage and drop of each grade at SS are listed below, for
-release 1.2 from *Run record: power and drop at SS* and for release 2.0
-from the whole sign-off run of ``signoff/btb_1g.toml``. The limits take
-power at SS, so leakage at TT comes from ``make leakage`` on each final
-layout, which gives 1.32 mW in both grades, 1.29 mW of it in the macros'
-typical view (*Jarnsaxa BTB: Release Notes*, section 1).
+release 1.2 from *Run record: power and drop at SS*, for release 2.0
+from the whole sign-off run of ``signoff/btb_1g.toml`` and for release 1.3
+from that of ``signoff/btb_1_3.toml`` (*Run record: 850 MHz grade on the
+masks of release 2.0*). The limits take power at SS, so leakage at TT
+comes from ``make leakage`` on each final layout, which gives 1.32 mW in
+both grades, 1.29 mW of it in the macros' typical view (*Jarnsaxa BTB:
+Release Notes*, section 2).
 
 .. table:: Power and drop of each grade at SS
 
-   =========================  ===============  ===============
-   Figure                     Release 1.2      Release 2.0
-   =========================  ===============  ===============
-   power on the workload      45.87 mW         53.80 mW
-   of which macro estimates   18.40 mW         21.72 mW
-   leakage                    1.63 mW          1.63 mW
-   VDD drop                   2.84%, 17.9 mV   2.10%, 13.2 mV
-   VSS drop                   3.02%, 19.0 mV   2.97%, 18.7 mV
-   =========================  ===============  ===============
+   =========================  ===============  ===============  ===============
+   Figure                     Release 1.2      Release 2.0      Release 1.3
+   =========================  ===============  ===============  ===============
+   clock                      1176 ps          1000 ps          1176 ps
+   power on the workload      45.87 mW         53.80 mW         45.93 mW
+   of which macro estimates   18.40 mW         21.72 mW         18.40 mW
+   leakage                    1.63 mW          1.63 mW          1.63 mW
+   VDD drop                   2.84%, 17.9 mV   2.10%, 13.2 mV   1.79%, 11.3 mV
+   VSS drop                   3.02%, 19.0 mV   2.97%, 18.7 mV   2.53%, 15.9 mV
+   =========================  ===============  ===============  ===============
 
 The drop of the layouts of releases 1.0, 1.1 and 1.2, which share one grid,
 is listed below at SS and at the typical corner of the earlier figures, with
@@ -448,7 +494,8 @@ The VSS drop at SS is 0.02 points over the block's limit and stays open in
 these releases (section 9), so the chip's budget must allow 3.02% for the
 block on VSS. Release 2.0 is within the limit on both rails, with its worst
 points at the same two macros as releases 1.0 to 1.2, and the chip's
-budget must allow 2.10% on VDD and 2.97% on VSS for it.
+budget must allow 2.10% on VDD and 2.97% on VSS for it at 1 GHz. The same
+die at 850 MHz, release 1.3, needs 1.79% on VDD and 2.53% on VSS.
 
 7 Fetch-side obligations
 ========================
@@ -517,7 +564,7 @@ tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
 chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
 of release 1.2 differs from one of release 1.1 in those seven masks alone,
 and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
-section 2). 529 spare cells are left, with 63 flops, and the 25 other groups
+section 3). 529 spare cells are left, with 63 flops, and the 25 other groups
 are whole. The own scan and clock checks leave out only spare flops whose
 clock is still tied.
 
@@ -544,12 +591,13 @@ real memories arrive:
 
 The open items of the release are listed in the README with their
 figures. The static drop on VSS is 3.02% at SS in releases 1.0 to 1.2, over
-the 3% limit, and a wider grid, which would change masks, is left to a later
-release (section 6). Release 2.0 reads 2.97% there, with 0.03 points of
-margin, and its M6 straps take 24.77% of the tracks against the 25% share,
+the 3% limit, and a wider grid, which would change masks, was left to a
+later release (section 6). Release 1.3 is that release: the 850 MHz grade
+on release 2.0's masks reads 2.53%. Release 2.0 reads 2.97% there at
+1 GHz, with 0.03 points of margin, and its M6 straps take 24.77% of the tracks against the 25% share,
 so its grid cannot widen further on M6 if the real macros draw more than
 the estimates. The starting utilization is 44.2% against 48% in both
 grades, because the core cannot be lower than the upright tag macros. The
 block holds 20,287 placed cells (macros included) and 544 spare cells in
-release 1.2, and 20,635 and 544 in release 2.0, against the estimate of
+release 1.2, and 20,635 and 544 in releases 2.0 and 1.3, against the estimate of
 about 50,000 instances.

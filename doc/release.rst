@@ -6,7 +6,100 @@
 Jarnsaxa BTB: Release Notes
 =======================================
 
-1 Release 2.0
+1 Release 1.3
+=============
+
+Release 1.3 is the 850 MHz grade built on the layout of release 2.0,
+unchanged. Under the limits locked since, which take power and drop at SS,
+the corner of the targets, the 850 MHz releases 1.0 to 1.2 read 3.02% on
+VSS and are SIGNOFF OPEN on that item alone (section 8). Release 2.0 has
+the same function, outline, pins and pin order, and a grid of its own. One
+mask set, release 2.0's, therefore serves both speed grades: a die of it
+is signed off at 1 GHz by release 2.0 and at 850 MHz by release 1.3. The
+dies of releases 1.0 to 1.2 are a different mask set, and they stay open
+on the drop at SS.
+
+Release 1.3 is built by ``make release-1.3`` (section 6), which builds no
+layout. It takes release 2.0's final DEF and GDS, with its database,
+netlists, parasitics and scan chain file, into ``build/btb_1_3``, and
+fails unless every file is byte for byte release 2.0's, the DEF has
+release 2.0's sha256 (4cf6faba...) and the GDS release 2.0's digest
+(23b54bf5..., the sha256 with the stream's write dates set to zero, since
+each build of a GDS holds the time it was written). Its sources are those
+of release 1.2, whose design description gives ``clk`` at 1.176 ns, so
+that sign-off runs every bench run and the power workload at 850 MHz. The
+target fails unless they equal release 2.0's sources apart from that
+clock. The own checks and the hand-off read the layout with
+``GRADE=1g_at_850``, the 1 GHz grade's settings with the clock at 1176 ps.
+
+The grade is signed off with ``signoff/btb_1_3.toml``, which includes the
+850 MHz limits (1176 ps, macro power 1.6 and 2.8 mW, power and drop at SS).
+Its ``[frozen]`` table holds the netlist, the clock tree and the ports to
+release 2.0's final netlist, with no cell added, removed or resized.
+Sign-off refuses release 2.0's final DEF as the start of that table,
+because the start is then the final layout itself, byte for byte, so the
+placement, base layers, pins, pin order, outline, wires and vias are held
+by the release target's sha256 and digest instead (*Run record: 850 MHz
+grade on the masks of release 2.0*, section 2).
+
+Its figures are listed below against those of release 1.2, the 850 MHz
+release it succeeds, and of release 2.0, the same layout at 1 GHz. Those
+of release 1.3 come from the whole sign-off run of
+``signoff/btb_1_3.toml`` with ``--record`` on the content of 572ac3c, and
+from the own checks, ``make timing-classes`` and ``make leakage`` on the
+same layout (same record). Power and drop rest on the macro estimates, and
+slack through the macros on their typical view.
+
+.. table:: Figures of release 1.3 against releases 1.2 and 2.0
+
+   ==================================  ==============  ==============  ==============  ===============
+   Figure                              Release 1.2     Release 2.0     Release 1.3     Source
+   ==================================  ==============  ==============  ==============  ===============
+   core clock                          1176 ps         1000 ps         1176 ps         sign-off
+   layout                              own masks       own masks       release 2.0's   ``make
+                                                                                       release-1.3``
+   setup slack, func, SS               +144.1 ps       +65.9 ps        +241.9 ps       sign-off
+   hold slack, func, FF                +8.9 ps         +9.6 ps         +9.6 ps         sign-off
+   setup slack, shift, SS              +5606.5 ps      +5650.4 ps      +5650.4 ps      sign-off
+   port registers off the mean, SS     7.7 ps          6.0 ps          6.0 ps (limit   sign-off
+                                                                       58.8 ps)
+   skew with derates, macros included  70.0 ps SS      61.5 ps SS      61.5 ps SS,     own check
+                                                                       47.9 TT, 40.9
+                                                                       FF
+   power on the workload, SS           45.87 mW        53.80 mW        45.93 mW        sign-off
+   leakage, SS and TT                  1.63, 1.32 mW   1.63, 1.32 mW   1.63, 1.32 mW   sign-off,
+                                                                                       ``make leakage``
+   static drop, VDD, SS                2.84%           2.10%           1.79%, 11.3 mV  sign-off
+   static drop, VSS, SS                3.02%, open     2.97%           2.53%, 15.9 mV  sign-off
+   strap share of M6 and M7 tracks     19.22%, 17.59%  24.77%, 19.19%  24.77%, 19.19%  own check
+   SLVT cells                          0               0               0               own check
+   cells synthesized, placed           17,012, 20,821  17,034, 21,169  17,034, 21,169  sign-off
+   ==================================  ==============  ==============  ==============  ===============
+
+Setup gains exactly the 176 ps of period over release 2.0, and hold and
+every layout figure are release 2.0's. The grade has 241.9 ps of setup
+headroom at SS on these masks, against 144.1 ps on its own masks in
+release 1.2, and release 2.0's grid carries the 850 MHz currents with 0.47
+points of margin on VSS. The power by group at SS is 24.30 mW internal,
+1.60 mW switching and 1.63 mW leakage, or 0.84 mW clock, 1.03 mW
+sequential, 0.80 mW combinational and 43.27 mW macro, for a workload of
+4,532.892 ns that draws 208.2 nJ.
+
+The hand-off views of release 1.3 are built by ``make handoff-1.3`` into
+``build/btb_1_3/handoff/``. The GDS, the LEF, the netlist, the Liberty
+models and the SPEF of every corner are byte for byte those of release
+2.0, because the models hold no period. The six constraint files differ:
+the func files give ``clk`` at 1176 ps, and every file names its own
+database folder in its header (*Jarnsaxa BTB: Integration Notes*, section
+2). The hand-off check passed 644 items, and the guard measured at most
+0.740 ps.
+
+Release 1.3 is commit 572ac3c. Its whole sign-off run gives SIGNOFF PASS
+with 29 checks in func and shift mode at SS, TT and FF, with the locked
+testbench and power and drop at SS. The starting utilization (44.2%) and
+the ``enable_edge`` bench run stay listed, as in release 2.0 (section 8).
+
+2 Release 2.0
 =============
 
 Release 2.0 is the 1 GHz grade of the block. It has the function of release
@@ -17,7 +110,7 @@ so the SoC floorplan takes either grade in the same place. Releases 1.0 to
 1.2 stay as released, and they were rebuilt byte for byte with the scripts
 of release 2.0 in place (commit 3d7b284).
 
-Release 2.0 is built by ``make release-2.0`` (section 5). It applies the
+Release 2.0 is built by ``make release-2.0`` (section 6). It applies the
 patches of releases 1.1 and 1.2 and its own ``eco/2.0/design.patch``, which
 gives ``clk`` at 1.000 ns in ``design.json``, to a copy of the frozen
 sources in ``build/btb_1g/src``. The whole flow then runs on that copy in
@@ -193,13 +286,13 @@ for byte, gave SIGNOFF PASS for release 2.0 and passed every own check
 The starting utilization stays open for the grade as for the 850 MHz line.
 The core is held at the height of the upright tag macros, so the grade
 starts at 44.2% against 48%, 986 um2 of cells short. The ``enable_edge``
-bench run of section 7 stays open for the grade too, because the grade
+bench run of section 8 stays open for the grade too, because the grade
 carries the bench of release 1.2, and it is out of the sign-off run list of
 both. The static drop of the grade is within the limit on both rails, with
 0.03 points of margin on VSS, and M6 is 0.23 points under its 25% share, so
 the grid cannot grow further on M6.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds the tail-call disable, configuration field
@@ -213,7 +306,7 @@ Release 1.2 is commit b751abd, and its release run from a clean checkout
 passed (*Run record: release 1.2 run*).
 
 The layout is a metal-only ECO on the layout of release 1.1, made by the
-scripted stages of ``make release-1.2`` (section 5). No cell is added,
+scripted stages of ``make release-1.2`` (section 6). No cell is added,
 removed, moved or resized, fill and tie cells included, and the logic is
 built from 15 spare cells of release 1.1. The masks that a die of release
 1.2 changes against release 1.1 are listed below with their shape counts
@@ -304,7 +397,7 @@ all lines and branches covered and 30 of 30 and 19 of 20 mutants caught.
 The hand-off views of release 1.2 replace those of release 1.1 one for one
 (*Jarnsaxa BTB: Integration Notes*, section 2).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds the conditional-branch enable, configuration field
@@ -316,7 +409,7 @@ change after freeze (commit 5d776b3).
 
 The release commit is named in the README and in *Run record: release 1.1
 run*. Its layout is an ECO on the layout of release 1.0, made by the
-scripted stages of ``make release-1.1`` (section 5). Every cell of
+scripted stages of ``make release-1.1`` (section 6). Every cell of
 release 1.0 keeps its place, and the pins, their order, the outline and the
 clock tree are unchanged. The patch was derived from the resynthesised RTL
 and only the nets whose pins changed were routed again. The figures of the
@@ -351,7 +444,7 @@ The stand-alone constraints are now one file per mode and corner, each no
 kinder than sign-off at its corner (*Jarnsaxa BTB: Integration Notes*,
 section 2.2). The spare groups are described in section 8 of the same notes.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit af43d81, the routed ``btb`` block at ``RAS_DEPTH`` 40,
@@ -363,10 +456,10 @@ command's release run passed (*Run record: release 1.0 run*).
 
 Release 1.0 is the frozen design. Its RTL, model, testbench and cases are
 the files in ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of the checkout,
-and ``make release-1.0`` rebuilds its layout from them (section 5). Bench
+and ``make release-1.0`` rebuilds its layout from them (section 6). Bench
 cases added after the release that pass on its RTL are kept there.
 
-5 How each release is built
+6 How each release is built
 ===========================
 
 The frozen design's RTL and flow scripts are never changed for a later
@@ -383,7 +476,15 @@ releases 1.1, 1.2 and 2.0 to a copy in ``build/btb_1g/src``. The whole
 flow then runs on that copy from synthesis with ``GRADE=1g``, which reads
 ``flow/settings_1g/grade.mk`` and lets each stage read the grade's Tcl
 settings in ``flow/settings_1g/`` after the common ones. The 850 MHz
-releases build without them. The release targets and what each one checks
+releases 1.0 to 1.2 build without them.
+
+Release 1.3 builds no layout. Its make rules stand in ``eco/1.3/``. make
+applies the patches of releases 1.1 and 1.2 to a copy in
+``build/btb_1_3/src``, checks it against release 2.0's copy, and copies
+release 2.0's final files into ``build/btb_1_3``. Its own checks and
+hand-off run with ``GRADE=1g_at_850``, whose
+``flow/settings_1g_at_850/grade.mk`` reads the 1 GHz grade's settings and
+sets the clock to 1176 ps. The release targets and what each one checks
 are listed below.
 
 .. table:: Release targets
@@ -400,17 +501,22 @@ are listed below.
                                                  0c46dd47..., masks compared
    ``make release-2.0``    ``build/btb_1g/``     patched copy synthesised at 1000 ps, whole
                                                  flow with ``GRADE=1g``, final DEF sha256
-                                                 4cf6faba...
-   ``make final``          newest release of     the targets of releases 1.2 and 2.0
+                                                 4cf6faba..., GDS digest 23b54bf5...
+   ``make release-1.3``    ``build/btb_1_3/``    release 2.0's final files copied byte for
+                                                 byte, final DEF sha256 4cf6faba..., GDS
+                                                 digest 23b54bf5..., sources equal to
+                                                 release 2.0's but for ``clk``
+   ``make final``          newest release of     the targets of releases 1.2, 1.3 and 2.0
                            each grade
    ======================  ====================  ==========================================
 
 The layouts are built with 8 threads, since the router's result depends on
 the thread count. ``make handoff`` builds the hand-off views of the newest
-release of each grade with that grade's settings, those of release 1.2 in
-``build/eco_1_2/handoff/`` and those of release 2.0 in
-``build/btb_1g/handoff/``. ``make handoff-1.2`` and ``make handoff-2.0``
-build the views of one release. The patches are listed below.
+release of each grade with that grade's settings, those of release 1.3 in
+``build/btb_1_3/handoff/`` and those of release 2.0 in
+``build/btb_1g/handoff/``. ``make handoff-1.3`` and ``make handoff-2.0``
+build the views of one release, and ``make handoff-1.2`` those of release
+1.2 in ``build/eco_1_2/handoff/``. The patches are listed below.
 
 .. table:: Patches of the later releases
 
@@ -433,8 +539,9 @@ build the views of one release. The patches are listed below.
 
 Each release has its own sign-off configuration, ``signoff/btb.toml`` for
 release 1.0, ``signoff/btb_1_1.toml`` for release 1.1,
-``signoff/btb_1_2.toml`` for release 1.2 and ``signoff/btb_1g.toml`` for
-release 2.0. The 850 MHz releases share one set of limits. Those of the
+``signoff/btb_1_2.toml`` for release 1.2, ``signoff/btb_1g.toml`` for
+release 2.0 and ``signoff/btb_1_3.toml`` for release 1.3. The 850 MHz
+releases, release 1.3 included, share one set of limits. Those of the
 grade differ only in the period and in the macro power estimates (1.89 and
 3.30 mW), and both sets take power and drop at SS. The configuration of
 release 1.1 holds the ``[frozen]`` table against the layout of release 1.0
@@ -460,12 +567,15 @@ and clock tree, and the masks M5 to M7 and V4 to V6. Its planned bounds
 are no cell added, removed, resized or moved, and at most 45 nets routed
 again, the nets whose pins the mapping changes. The configuration of
 release 2.0 keeps only the outline, the pins and the pin order of the
-release 1.2 DEF, because every cell of the grade is placed anew.
+release 1.2 DEF, because every cell of the grade is placed anew. The
+configuration of release 1.3 holds the netlist, the clock tree and the
+ports to release 2.0's final netlist, with no cell added, removed or
+resized (section 1).
 
 ``make signoff`` builds every release and runs each configuration, with
 the project's own checks on each layout.
 
-6 Contents
+7 Contents
 ==========
 
 A release holds the RTL, the testbench and reference model, the
@@ -473,8 +583,8 @@ constraints of both modes, the layout flow from synthesis to GDS with the
 common settings and those of the 1 GHz grade in ``flow/settings_1g/``, the
 stages of the later releases in ``eco/``, the sign-off configurations, the
 project's own checks, the documents and the run records. Every view is
-rebuilt from these files and the installed tools. Releases 1.2 and 2.0
-hand over the same set of views, listed below with the check that each
+rebuilt from these files and the installed tools. Releases 1.2, 1.3 and
+2.0 hand over the same set of views, listed below with the check that each
 passed. On release 2.0, the hand-off check, the whole sign-off run, the
 own check of the GDS layers (report of the GDS stage of ``make
 release-2.0``) and the own scan shift simulation through its 16 chains of
@@ -506,11 +616,11 @@ release-2.0``) and the own scan shift simulation through its 16 chains of
    stack-derivation script           stack test against the installed kit
    ================================  ===========================================================
 
-7 Open items
+8 Open items
 ============
 
-The starting utilization is 44.2% against 48% in every release, release
-2.0 included, because the core cannot be lower than the upright tag macros.
+The starting utilization is 44.2% against 48% in every release, releases
+1.3 and 2.0 included, because the core cannot be lower than the upright tag macros.
 It is listed in ``signoff/pending``. The
 ``enable_edge`` bench run is listed there too: it asserts the previous
 enables for the lookup that starts one cycle after a configuration packet,
@@ -524,7 +634,10 @@ mW on the workload and VDD drops by 2.84%. The sign-off runs of these
 releases took power and drop at the typical corner (46.08 to 46.09 mW, VDD
 2.30%, VSS 2.45%), and the limits locked since take them at SS, the corner
 of the targets. A wider grid would change masks of the 850 MHz line, so the
-fix is left to a later release (*Run record: power and drop at SS*).
+fix was left to a later release (*Run record: power and drop at SS*).
 Release 2.0 has a grid of its own and reads 2.10% on VDD and 2.97% on VSS
-at SS (section 1). The figures are estimates, as the macros' power is. The
+at SS (section 2). Release 1.3 is that later release of the 850 MHz grade:
+on release 2.0's masks it reads 1.79% on VDD and 2.53% on VSS at SS and
+is signed off (section 1). The dies of releases 1.0 to 1.2 keep their own
+masks, and their rows stay listed. The figures are estimates, as the macros' power is. The
 other known limits are listed in the README with their figures.

@@ -1415,3 +1415,31 @@ all paths                       52.2             9.8
 
 The sign-off figures of the grade are given in the README and in *Run
 record: release 2.0 grade*.
+
+18.8 One mask set for both grades
+---------------------------------
+
+Release 1.3 is the 850 MHz grade on the masks of release 2.0. The layout
+is release 2.0's, unchanged, and the grade is signed off at 1176 ps
+against the 850 MHz limits (``signoff/btb.limits.toml``: 1176 ps, macro
+power 1.6 and 2.8 mW, power and drop at SS). A die of release 2.0's masks
+is therefore sold at either grade, under the views of release 2.0 at
+1 GHz or of release 1.3 at 850 MHz. The views differ only in the period of
+``clk`` in the func constraints.
+
+The rules for release 1.3 are listed below.
+
+- ``make release-1.3`` builds no layout. It fails unless the final DEF and
+  GDS are release 2.0's byte for byte (DEF sha256 4cf6faba..., GDS digest
+  with the write dates set to zero 23b54bf5...).
+- The sources are release 1.2's, whose design description gives ``clk`` at
+  1.176 ns, so that sign-off runs every bench run and the power workload
+  at 850 MHz. They must equal release 2.0's sources apart from that clock.
+- ``signoff/btb_1_3.toml`` holds the netlist, the clock tree and the ports
+  to release 2.0's final netlist, with no cell added, removed or resized.
+- A finding of the 850 MHz sign-off on these masks is listed, not fixed:
+  any layout change is a later release of both grades.
+
+The dies of releases 1.0 to 1.2 are a different mask set. They stay as
+released, rebuild byte for byte, and stay open on the VSS drop at SS
+(3.02%).
