@@ -740,7 +740,10 @@ case.
        masks and stay listed in ``signoff/pending``.
      - Whole sign-off run of ``btb_1_3.toml`` with ``--record``: SIGNOFF
        PASS, VDD 1.79% and VSS 2.53% at SS, 45.93 mW (*Run record: 850
-       MHz grade on the masks of release 2.0*, section 3)
+       MHz grade on the masks of release 2.0*, section 3);
+       ``signoff run signoff/btb_1_3.toml --release`` from a clean
+       checkout of 572ac3c: SIGNOFF PASS, 30 checks (*Run record: release
+       1.3 run*)
    * - 56
      - ``make -n signoff`` started real sign-off runs, because make runs
        a recipe line that names ``$(MAKE)`` even under ``-n``, and the

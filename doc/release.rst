@@ -96,7 +96,12 @@ database folder in its header (*Jarnsaxa BTB: Integration Notes*, section
 
 Release 1.3 is commit 572ac3c. Its whole sign-off run gives SIGNOFF PASS
 with 29 checks in func and shift mode at SS, TT and FF, with the locked
-testbench and power and drop at SS. The starting utilization (44.2%) and
+testbench and power and drop at SS. From a clean checkout of 572ac3c,
+``signoff run signoff/btb_1_3.toml --release`` gave SIGNOFF PASS with 30
+checks and the release bars, and ``make signoff`` rebuilt releases 1.0 to
+1.2 and 2.0 byte for byte, gave SIGNOFF PASS for releases 1.3 and 2.0,
+passed every own check, and built the hand-off views of releases 1.3 and
+2.0 (*Run record: release 1.3 run*). The starting utilization (44.2%) and
 the ``enable_edge`` bench run stay listed, as in release 2.0 (section 8).
 
 2 Release 2.0

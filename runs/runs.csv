@@ -89,3 +89,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-shared-masks,572ac3c,own,228.4,0,9.9,,,,,own checks on build/btb_1_3 at 1176 ps: skew 61.5/47.9/40.9 ps; 16 chains of 6189 flops; M6 24.77% M7 19.19%; SLVT 0; no M8 M9 V7 V8 shape; timing classes (setup SS and hold FF of all paths in the layout tool's timer)
 2026-12-21-shared-masks,572ac3c,handoff,,,,,,,,make handoff-1.3: 644 items passed; guard 0.740/0.431/0.321 ps at SS/TT/FF; views byte for byte release 2.0's but the six SDC files (period and header)
 2026-12-21-shared-masks,d420a48,dry-run,,,,,,,,scripts/dry_run_test.sh: 89 targets passed at d420a48 and 91 at 572ac3c in 9 s; on a fresh checkout of 59dfa50 make -n signoff made 12 tool calls (FAIL)
+2026-12-21-release-1.3,572ac3c,signoff,241.9,0,9.6,,0,3839,21169,release run from a clean checkout: signoff run btb_1_3.toml --release SIGNOFF PASS 30 checks in 13.8 min; make signoff 70 min: four DEFs byte for byte and release 1.3 copied from 2.0; btb_1_3 and btb_1g PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check passed
+2026-12-21-release-1.3,37fc779,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside a running sign-off run: ci 20 passed 0 failed in 481 s
