@@ -91,3 +91,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-shared-masks,d420a48,dry-run,,,,,,,,scripts/dry_run_test.sh: 89 targets passed at d420a48 and 91 at 572ac3c in 9 s; on a fresh checkout of 59dfa50 make -n signoff made 12 tool calls (FAIL)
 2026-12-21-release-1.3,572ac3c,signoff,241.9,0,9.6,,0,3839,21169,release run from a clean checkout: signoff run btb_1_3.toml --release SIGNOFF PASS 30 checks in 13.8 min; make signoff 70 min: four DEFs byte for byte and release 1.3 copied from 2.0; btb_1_3 and btb_1g PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check passed
 2026-12-21-release-1.3,37fc779,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside a running sign-off run: ci 20 passed 0 failed in 481 s
+2026-12-21-release-1.3,7a8dd78,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 20 passed 0 failed in 409 s (414 s with installs)
