@@ -3,6 +3,7 @@
 # test_checks.py  own checks on generated good and bad inputs
 # ------------------------------------------------------------------
 
+import json
 import os
 import re
 import subprocess
@@ -157,6 +158,29 @@ def main():
                    run("gds_digest.py", scratch / "digest_moved.gds", "--expect", released), 1)
             (scratch / "digest_cut.gds").write_bytes(stream[:len(stream) // 2])
             expect("gds_digest fails a stream cut short", run("gds_digest.py", scratch / "digest_cut.gds"), 1)
+
+        # Release copy: equal folders pass; a changed source file, another
+        # design field, a clock at the wrong period or a missing file fail
+        def release_folder(name, period, top="btb", rtl="module btb;\nendmodule\n"):
+            folder = scratch / name
+            (folder / "src" / "rtl").mkdir(parents=True)
+            (folder / "src" / "rtl" / "btb.sv").write_text(rtl)
+            design = {"top": top, "clocks": [{"port": "clk", "period_ns": period, "target_ns": period}]}
+            (folder / "src" / "design.json").write_text(json.dumps(design))
+            (folder / "final.def").write_text("DESIGN btb ;\n")
+            return folder
+        source = release_folder("rel_source", 1.0)
+        copy = release_folder("rel_copy", 1.176)
+        arguments = ["--source", source, "--files", "final.def", "--clock", "clk", "1.176"]
+        expect("release_copy on an equal copy", run("release_copy.py", *arguments, "--copy", copy), 0)
+        expect("release_copy with the clock at another period fails",
+               run("release_copy.py", *arguments[:-1], "1.0", "--copy", copy), 1)
+        expect("release_copy with a changed RTL file fails",
+               run("release_copy.py", *arguments, "--copy", release_folder("rel_rtl", 1.176, rtl="module x;\n")), 1)
+        expect("release_copy with another design field fails",
+               run("release_copy.py", *arguments, "--copy", release_folder("rel_top", 1.176, top="other")), 1)
+        (copy / "final.def").unlink()
+        expect("release_copy with a layout file missing fails", run("release_copy.py", *arguments, "--copy", copy), 1)
 
         # Strap share
         (scratch / "grid.def").write_text(grid_def(544))
