@@ -104,7 +104,7 @@ endef
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
-        clock-tree-damaged signoff-run dry-run-test
+        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged
 
 all: place
 
@@ -503,6 +503,27 @@ checks-test:
 dry-run-test:
 	scripts/dry_run_test.sh --work $(B)/dry_run
 
+# Passes only when the test fails on a makefile that adds to the Makefile a
+# target whose recipe line names make and calls the sign-off command, and
+# one whose prerequisite has no rule, names both, and passes make signoff
+# there. The line that writes it splits make's variable, so that make -n
+# does not run it.
+DRY_RUN_BAD     = $(B)/dry_run_damaged
+
+dry-run-test-damaged:
+	@rm -rf $(DRY_RUN_BAD) && mkdir -p $(DRY_RUN_BAD)
+	printf '%s\n' 'include Makefile' '.PHONY: dry-run-tool dry-run-rule' \
+	    'dry-run-tool:' '	signoff run signoff/btb.toml; $$''(MAKE) --version' \
+	    'dry-run-rule: dry-run-no-such-file' > $(DRY_RUN_BAD)/Makefile
+	@if scripts/dry_run_test.sh --makefile $(DRY_RUN_BAD)/Makefile --work $(DRY_RUN_BAD)/work \
+	        dry-run-tool dry-run-rule signoff > $(DRY_RUN_BAD)/test.log 2>&1; then \
+	    cat $(DRY_RUN_BAD)/test.log; echo "the dry-run test passed a damaged Makefile"; exit 1; fi
+	@for line in '^FAIL dry-run-tool: .*tool calls, first: signoff run' \
+	        "^FAIL dry-run-rule: .*No rule to make target 'dry-run-no-such-file'" '^PASS signoff:' '^1 passed, 2 failed'; do \
+	    grep -q "$$line" $(DRY_RUN_BAD)/test.log || { cat $(DRY_RUN_BAD)/test.log; echo "missed: $$line"; exit 1; }; done
+	@grep '^FAIL' $(DRY_RUN_BAD)/test.log
+	@echo "the dry-run test failed on the damaged Makefile, as it must"
+
 signoff-validate:
 	@for config in $(SIGNOFF_CONFIGS); do echo "signoff/$$config.toml"; signoff validate signoff/$$config.toml || exit 1; done
 
@@ -663,7 +684,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # ------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so one log shows all
-CI_STEPS = stack-test dry-run-test model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
+CI_STEPS = stack-test dry-run-test dry-run-test-damaged model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
            bench-bound-checks-newest \
            bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \

@@ -7,16 +7,17 @@
 # also calls a tool starts it in a dry run. This puts stubs of the tools
 # first on PATH, each of which records its call and fails, and runs make -n
 # on each target: by default every .PHONY target of the project's
-# Makefile. Each target runs twice: as it stands, and with every other
+# Makefile, or of the makefile given with --makefile. Each target runs twice: as it stands, and with every other
 # .PHONY target taken as up to date (-o), so that its own recipe is reached
 # even where a prerequisite's plan stops at a layout that a fresh checkout
 # lacks. The derived platform is made first, since make -n stops short of
 # every recipe without it. A target passes when no stub was called in
-# either run and make -n ended within its time. make's own exit status is
-# printed, not judged, since a dry run in a fresh checkout stops at files
-# that only a real run makes.
+# either run, make -n ended within its time, and make -n either succeeded
+# or stopped only because a file under build/ that only a real run makes
+# is missing (a fresh checkout has no layouts); any other error of make
+# fails the target.
 #
-#   scripts/dry_run_test.sh [--root DIR] [--work DIR] [TARGET ...]
+#   scripts/dry_run_test.sh [--root DIR] [--work DIR] [--makefile FILE] [TARGET ...]
 #
 # The stubs are the sign-off command, openroad, yosys, klayout, python3 and
 # the synthesis, layout, equivalence and simulation tools that the make
@@ -29,10 +30,12 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 
 root=.
 work=build/dry_run
+makefile=
 while [ $# -gt 0 ]; do
     case "$1" in
         --root) root="$2"; shift 2 ;;
         --work) work="$2"; shift 2 ;;
+        --makefile) makefile="$2"; shift 2 ;;
         --) shift; break ;;
         -*) echo "dry_run_test: unknown option $1"; exit 2 ;;
         *) break ;;
@@ -41,6 +44,13 @@ done
 root="$(cd "$root" && pwd)" || { echo "dry_run_test: FAIL no folder $root"; exit 1; }
 mkdir -p "$work" && work="$(cd "$work" && pwd)" || { echo "dry_run_test: FAIL cannot make $work"; exit 1; }
 limit="${DRY_RUN_SECONDS:-120}"
+if [ -n "$makefile" ]; then
+    makefile="$(cd "$(dirname "$makefile")" && pwd)/$(basename "$makefile")"
+    [ -f "$makefile" ] || { echo "dry_run_test: FAIL no makefile $makefile"; exit 1; }
+    file_option=(-f "$makefile")
+else
+    file_option=()
+fi
 
 # ------------------------------------------------------------------
 # Derived platform
@@ -56,7 +66,7 @@ make -C "$root" -s --no-print-directory platform > "$work/platform.log" 2>&1 \
 # Stubs
 # ------------------------------------------------------------------
 
-project_tools="$(make -C "$root" -s --no-print-directory \
+project_tools="$(make -C "$root" "${file_option[@]}" -s --no-print-directory \
     --eval 'dry-run-tools: ; @echo $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)' dry-run-tools)" \
     || { echo "dry_run_test: FAIL the Makefile in $root does not read"; exit 1; }
 if [ "$(echo "$project_tools" | wc -w)" -ne 4 ]; then
@@ -77,7 +87,7 @@ stub_path="$work/stubs:$PATH"
 # Targets
 # ------------------------------------------------------------------
 
-phony="$(env PATH="$stub_path" DRY_RUN_CALLS="$calls" make -C "$root" -pq --no-print-directory \
+phony="$(env PATH="$stub_path" DRY_RUN_CALLS="$calls" make -C "$root" "${file_option[@]}" -pq --no-print-directory \
     dry-run-no-such-target 2>/dev/null | sed -n 's/^\.PHONY: //p' | tr ' ' '\n' | sort -u | grep .)"
 if [ -s "$calls" ]; then
     echo "dry_run_test: FAIL reading the Makefile started: $(head -3 "$calls")"; exit 1
@@ -111,12 +121,20 @@ for target in $targets; do
         if [ "$run" = whole ]; then options=""; else options="$old"; fi
         # shellcheck disable=SC2086
         env PATH="$stub_path" DRY_RUN_CALLS="$calls" timeout "$limit" \
-            make -C "$root" -n --no-print-directory $options "$target" > "$log" 2>&1
+            make -C "$root" "${file_option[@]}" -n --no-print-directory $options "$target" > "$log" 2>&1
         status=$?
+        # make's errors other than a missing build file and the failures
+        # of the sub-makes that report it
+        other="$(grep -E '^make(\[[0-9]+\])?: \*\*\* ' "$log" \
+            | grep -v -E "\*\*\* No rule to make target 'build/" \
+            | grep -v -E '\*\*\* \[[^]]*\] Error [0-9]+$' | head -1)"
+        missing="$(grep -c -E "\*\*\* No rule to make target 'build/" "$log")"
         if [ "$status" -eq 124 ]; then
             verdict="FAIL"; detail="$detail; $run: make -n ran over ${limit} s"
         elif [ -s "$calls" ]; then
             verdict="FAIL"; detail="$detail; $run: $(wc -l < "$calls") tool calls, first: $(head -1 "$calls")"
+        elif [ "$status" -ne 0 ] && { [ -n "$other" ] || [ "$missing" -eq 0 ]; }; then
+            verdict="FAIL"; detail="$detail; $run: make -n failed (exit $status): ${other:-$(tail -1 "$log")}"
         else
             detail="$detail; $run: none (exit $status, $(wc -l < "$log") lines)"
         fi
