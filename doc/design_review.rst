@@ -758,5 +758,5 @@ case.
      - ``scripts/dry_run_test.sh`` (``make dry-run-test``, in CI): stubs
        of the tools that record each call, ``make -n`` on every
        ``.PHONY`` target; 91 passed on 572ac3c, and on a fresh checkout of
-       59dfa50 ``make -n signoff`` failed with 12 tool calls (same record,
-       section 7)
+       59dfa50 ``make -n signoff`` failed with 12 tool calls; ``make
+       dry-run-test-damaged`` in CI (same record, section 7)

@@ -84,11 +84,14 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-2.0,e5fb862,drc,,,,,0,,,signoff run btb_1g.toml --only drc --seed 1 and --seed 2 on the rebuilt release 2.0 DEF: both PASS on 56 windows each
 2026-12-21-release-2.0,4fb635f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 453 s (7 min 38 s with installs)
 2026-12-21-release-2.0,f247a84,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci 19 passed 0 failed in 502 s
-2026-12-21-shared-masks,572ac3c+,signoff,,,,,,,,first btb_1_3.toml with [frozen] start = release 2.0's final DEF: frozen ERROR 'frozen.start is the final layout itself'; run stopped and the start taken from release 2.0's final netlist
-2026-12-21-shared-masks,572ac3c,signoff,241.9,0,9.6,,0,3839,21169,whole sign-off run btb_1_3.toml --record on release 2.0's layout at 1176 ps: SIGNOFF PASS 29 checks; 45.93 mW; drop VDD 1.79% VSS 2.53% at SS; frozen netlist clock_tree ports 0 changes
-2026-12-21-shared-masks,572ac3c,own,228.4,0,9.9,,,,,own checks on build/btb_1_3 at 1176 ps: skew 61.5/47.9/40.9 ps; 16 chains of 6189 flops; M6 24.77% M7 19.19%; SLVT 0; no M8 M9 V7 V8 shape; timing classes (setup SS and hold FF of all paths in the layout tool's timer)
-2026-12-21-shared-masks,572ac3c,handoff,,,,,,,,make handoff-1.3: 644 items passed; guard 0.740/0.431/0.321 ps at SS/TT/FF; views byte for byte release 2.0's but the six SDC files (period and header)
-2026-12-21-shared-masks,d420a48,dry-run,,,,,,,,scripts/dry_run_test.sh: 89 targets passed at d420a48 and 91 at 572ac3c in 9 s; on a fresh checkout of 59dfa50 make -n signoff made 12 tool calls (FAIL)
+2026-12-21-one-mask-set,572ac3c+,signoff,,,,,,,,first btb_1_3.toml with [frozen] start = release 2.0's final DEF: frozen ERROR 'frozen.start is the final layout itself'; run stopped and the start taken from release 2.0's final netlist
+2026-12-21-one-mask-set,572ac3c,signoff,241.9,0,9.6,,0,3839,21169,whole sign-off run btb_1_3.toml --record on release 2.0's layout at 1176 ps: SIGNOFF PASS 29 checks; 45.93 mW; drop VDD 1.79% VSS 2.53% at SS; frozen netlist clock_tree ports 0 changes
+2026-12-21-one-mask-set,572ac3c,own,228.4,0,9.9,,,,,own checks on build/btb_1_3 at 1176 ps: skew 61.5/47.9/40.9 ps; 16 chains of 6189 flops; M6 24.77% M7 19.19%; SLVT 0; no M8 M9 V7 V8 shape; timing classes (setup SS and hold FF of all paths in the layout tool's timer)
+2026-12-21-one-mask-set,572ac3c,handoff,,,,,,,,make handoff-1.3: 644 items passed; guard 0.740/0.431/0.321 ps at SS/TT/FF; views byte for byte release 2.0's but the six SDC files (period and header)
+2026-12-21-one-mask-set,d420a48,dry-run,,,,,,,,scripts/dry_run_test.sh: 89 targets passed at d420a48 and 91 at 572ac3c in 9 s; on a fresh checkout of 59dfa50 make -n signoff made 12 tool calls (FAIL)
 2026-12-21-release-1.3,572ac3c,signoff,241.9,0,9.6,,0,3839,21169,release run from a clean checkout: signoff run btb_1_3.toml --release SIGNOFF PASS 30 checks in 13.8 min; make signoff 70 min: four DEFs byte for byte and release 1.3 copied from 2.0; btb_1_3 and btb_1g PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check passed
 2026-12-21-release-1.3,37fc779,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside a running sign-off run: ci 20 passed 0 failed in 481 s
 2026-12-21-release-1.3,7a8dd78,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 20 passed 0 failed in 409 s (414 s with installs)
+2026-12-21-one-mask-set,572ac3c+,own,,,,,,,,first own checks on build/btb_1_3: hold-classes timing-classes leakage FAILED (no reports folder in the copied layout folder); the three targets now make it; rerun passed
+2026-12-21-one-mask-set,d420a48+,dry-run,,,,,,,,first dry-run test (one make -n per target) PASSED make -n signoff on a fresh checkout of 59dfa50 without reaching its recipe; the test then derived the platform and ran each target a second time with the other .PHONY targets assumed up to date
+2026-12-21-one-mask-set,9ebbddb,dry-run,,,,,,,,dry-run test judges make's exit status (only missing build/ files accepted): 93 passed on the build and on a fresh clone; dry-run-test-damaged FAIL on both planted targets as it must; release-1.3-copy-damaged (c687887) named all three planted faults

@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. 2026-12-21-shared-masks.rst  the 850 MHz grade on the masks of 2.0
+.. 2026-12-21-one-mask-set.rst  the 850 MHz grade on the masks of 2.0
 .. ------------------------------------------------------------------
 
 =====================================================
@@ -297,12 +297,16 @@ line.
 
 ``scripts/dry_run_test.sh`` puts stubs of the sign-off command, openroad,
 yosys, klayout, python3 and the four tools that the make include names
-first on ``PATH``, each of which records its call and fails. It runs
-``make -n`` on every ``.PHONY`` target of the Makefile twice, as it
-stands and with the other ``.PHONY`` targets taken as up to date, so that
-each target's own recipe is reached even in a checkout without layouts.
-On 572ac3c it passed 91 targets in 9 s. On a fresh checkout of 59dfa50,
-with the platform derived, it failed:
+first on ``PATH``, each of which records its call and fails. Its first
+version ran ``make -n`` on each ``.PHONY`` target once, as it stands. On a
+fresh checkout of 59dfa50 that version passed ``make -n signoff`` without
+reaching its recipe: make stopped at the first ECO stage, since a fresh
+checkout has no ``build/btb/final.def``, and then at the platform, which
+the test now derives first. The test therefore runs each target twice,
+as it stands and with the other ``.PHONY`` targets taken as up to date,
+so that each target's own recipe is reached even in a checkout without
+layouts. On 572ac3c it passed 91 targets in 9 s. On a fresh checkout of
+59dfa50, with the platform derived, it failed:
 
 .. code-block:: text
 
@@ -317,3 +321,35 @@ CI runs it as ``dry-run-test``. In a checkout without layouts, ``make
 -n`` of a target as it stands stops at the first file that only a real
 run makes, so the second run of each target is the one that reaches its
 recipe there.
+
+Read again before landing, the test still passed a target whose ``make
+-n`` failed for any reason, and the copy and source checks of ``make
+release-1.3`` had never been seen to fail. In 9ebbddb a failed ``make -n``
+counts only when every error of make is a missing file under ``build/``,
+and ``dry-run-test-damaged`` (in CI) passes only when the test fails on a
+makefile that adds a recipe line naming make and calling the sign-off
+command and a prerequisite without a rule:
+
+.. code-block:: text
+
+   FAIL dry-run-tool: whole: 1 tool calls, first: signoff run signoff/btb.toml; own: 1 tool calls, ...
+   FAIL dry-run-rule: whole: make -n failed (exit 2): make: *** No rule to make target 'dry-run-no-such-file', ...
+   PASS signoff: whole: none (exit 0, 2577 lines); own: none (exit 0, 2366 lines)
+   the dry-run test failed on the damaged Makefile, as it must
+
+The strengthened test passed 93 targets on the working build and on a
+fresh clone of 9ebbddb. In c687887 the copy, source and design-description
+checks of ``make release-1.3`` became ``checks/release_copy.py``, and
+``release-1.3-copy-damaged`` passes only when it names a changed RTL line,
+another design field and a changed final netlist in a scratch copy:
+
+.. code-block:: text
+
+   release_copy: FAIL final.v: build/btb_1_3/copy_damaged/final.v is not byte for byte build/btb_1g/final.v
+   release_copy: FAIL src/rtl/btb.sv: differs
+   release_copy: FAIL design.json: field top differs
+   the copy check failed on the damaged copy, as it must
+
+Both were added after the release run of 572ac3c (*Run record: release
+1.3 run*), which therefore ran neither, and they change no layout, view
+or sign-off figure.
