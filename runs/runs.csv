@@ -95,3 +95,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-one-mask-set,572ac3c+,own,,,,,,,,first own checks on build/btb_1_3: hold-classes timing-classes leakage FAILED (no reports folder in the copied layout folder); the three targets now make it; rerun passed
 2026-12-21-one-mask-set,d420a48+,dry-run,,,,,,,,first dry-run test (one make -n per target) PASSED make -n signoff on a fresh checkout of 59dfa50 without reaching its recipe; the test then derived the platform and ran each target a second time with the other .PHONY targets assumed up to date
 2026-12-21-one-mask-set,9ebbddb,dry-run,,,,,,,,dry-run test judges make's exit status (only missing build/ files accepted): 93 passed on the build and on a fresh clone; dry-run-test-damaged FAIL on both planted targets as it must; release-1.3-copy-damaged (c687887) named all three planted faults
+2026-12-21-release-1.3,b750376,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 21 passed 0 failed in 418 s (422 s with installs); dry-run-test 93 passed; dry-run-test-damaged failed on both planted targets as it must
