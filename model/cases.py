@@ -15,7 +15,10 @@
 #   R id target action return keep            redirect
 #   B id target action return keep            redirect and retire of the
 #                                             oldest block at one edge
-#   T id action return                        retire
+#   T id action return                        retire (with no block in
+#                                             flight, only right after an
+#                                             R or B line, and taken at the
+#                                             edge after its redirect)
 #   P id start end taken type next hit way    next prediction of the epoch
 #   S count                                   predictions that depend on the
 #                                             stack depth, checked by the
@@ -132,9 +135,14 @@ class CaseWriter:
         self.model.retire(action, value)
 
     def retire_free(self, action, value):
-        """Retire with no block in flight, allowed only before the first redirect."""
-        if self.model.in_flight or self.model.fetch_address is not None:
-            raise CaseError("retire_free after lookups started")
+        """Retire with no block in flight, before the first redirect or right
+        after a redirect that leaves none. The testbench takes it at the edge
+        after that redirect, before the first block of the epoch is given an
+        ID, and the model applies it after the redirect's restore."""
+        if self.model.in_flight:
+            raise CaseError("retire_free with blocks in flight")
+        if self.model.fetch_address is not None and self.lines[-1].split()[0] not in ("R", "B"):
+            raise CaseError("retire_free after lookups started, other than right after a redirect")
         self.emit("T", 0, action, value)
         self.model.retire(action, value)
 
@@ -699,6 +707,29 @@ def full_restore_every_entry(w):
         w.expect(1)
 
 
+def retire_after_full_restore(w):
+    """Each step pushes one entry on the retire side with a retire taken at
+    the edge after a redirect that leaves no block in flight, and then
+    replaces that entry by the retire of a tail call taken at the edge after
+    the next such redirect. Both retires come after the full restore of
+    their redirect, so the return that follows must predict the entry
+    before the tail call replaced it. Over 1 to 41 entries, the replaced
+    entry takes every position of the ring."""
+    w.case("retire_after_full_restore")
+    steps = DEPTH_LIMIT + 1
+    ret = block(500)
+    w.update(ret, RETURN, block(502))
+    w.wait(DRAIN_CYCLES)
+    for step in range(steps):
+        for kind, value in ((CALL, PATTERN_ONE + step * 8), (TAIL_CALL, PATTERN_TWO + step * 8)):
+            if w.model.in_flight:
+                w.redirect(w.model.in_flight[0], ret, keep=False)
+            else:
+                w.redirect_to(ret)
+            w.retire_free(action_of(kind), value)
+            w.expect(1)
+
+
 def return_empty_stack(w):
     w.case("return_empty_stack")
     w.update(block(8, 4), RETURN, block(26))
@@ -720,7 +751,7 @@ GROUPS = {
     "stack": [call_return, tail_call_jump, call_through_link, overflow_underflow,
               redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
               full_restore_oldest, full_restore_every_entry, return_empty_stack, checkpoint_every_id,
-              checkpoint_named_twice, redirect_back_to_back,
+              checkpoint_named_twice, redirect_back_to_back, retire_after_full_restore,
               lambda w: retire_stack_bits(w, "retire_stack_bits", 0),
               lambda w: retire_stack_bits(w, "retire_stack_bits_swapped", 1)],
 }

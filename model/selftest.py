@@ -233,6 +233,24 @@ class CaseFileTest(unittest.TestCase):
         with self.assertRaises(cases.CaseError):
             writer.expect(1)
 
+    def test_retire_after_redirect(self):
+        writer = cases.CaseWriter()
+        writer.case("probe")
+        writer.update(block(20, 4), RETURN, block(99))
+        writer.wait(cases.DRAIN_CYCLES)
+        writer.retire_free(ACTION_PUSH, 0x55)
+        writer.redirect_to(block(20))
+        writer.retire_free(ACTION_POP_PUSH, 0x66)
+        prediction = writer.expect(1)[0]
+        self.assertEqual(prediction.next, 0x55)
+        self.assertEqual(writer.model.retired.top(), 0x66)
+        with self.assertRaises(cases.CaseError):
+            writer.retire_free(ACTION_PUSH, 0x77)
+        writer.redirect(prediction.id, block(20), keep=False)
+        writer.wait(1)
+        with self.assertRaises(cases.CaseError):
+            writer.retire_free(ACTION_PUSH, 0x77)
+
 
 def main():
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])

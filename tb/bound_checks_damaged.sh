@@ -3,11 +3,11 @@
 # bound_checks_damaged.sh  bound checks on damaged RTL
 # ------------------------------------------------------------------
 #
-# Usage: tb/bound_checks_damaged.sh [--simulator]
+# Usage: tb/bound_checks_damaged.sh [--simulator] [NAME ...]
 # Passes only when each damaged copy of the RTL below fails its bench run
 # with the message of the check that it is meant to trip, which is a bound
 # check except where noted. Verilator builds each copy, or with --simulator
-# the command in SIM_RUN runs it.
+# the command in SIM_RUN runs it. Given names, only those copies are made.
 # Outputs go to build/tb_damaged/, or to DAMAGED_OUT when it is set.
 
 set -euo pipefail
@@ -18,7 +18,10 @@ arguments=()
 if [ "${1:-}" = "--simulator" ]; then
   engine=simulator
   arguments=(--simulator)
+  shift
 fi
+selected=("$@")
+made=()
 failed=0
 
 # Copies the project's sources, replaces the given lines of the RTL, makes
@@ -30,6 +33,10 @@ damaged_run() {
   local status=0
   local seen
   shift 3
+  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
+    return
+  fi
+  made+=("$name")
   rm -rf "$work"
   mkdir -p "$work"
   cp -r design.json rtl tb tests "$work/"
@@ -53,7 +60,8 @@ EOF
 
   log=$work/bench/logs/$(echo "$run" | tr -d '+' | tr ' =' '_-').log
   # shellcheck disable=SC2086
-  BENCH_OUT=bench "$work/tb/run_bench.sh" "${arguments[@]}" $run > "$work/run.log" 2>&1 || status=$?
+  BENCH_OUT=bench BOUND_CHECKS=${BOUND_CHECKS:-1} "$work/tb/run_bench.sh" "${arguments[@]}" $run \
+    > "$work/run.log" 2>&1 || status=$?
   seen=$(grep -m 1 "^ERROR .*$message" "$log" || true)
   if [ "$status" -ne 0 ] && [ -n "$seen" ]; then
     echo "pass  $engine $name: $seen"
@@ -94,10 +102,27 @@ damaged_run redirect_room "+test=ids" \
   "assign redirect_room = ~(in_flight[ID_WIDTH] & 1'b1 & redirect_keep & (redirect_id == youngest));"
 
 # The gate of retire stack entry 5 takes the inverted clock at its cell, so
-# that entry loads at the falling edge. Without delays the value loaded is
-# the one of the next rising edge, and no port sees a difference.
+# that entry loads at the falling edge. The bound check stops the run at
+# the first such load, long before a port shows it.
 damaged_run clock_gate "+test=stack" \
   "clock gate check: .*retire_stack.entry\\[5\\].gate.* gated_clk rises while clk is 0" \
+  rtl/clock_gate.sv \
+  "module clock_gate (" \
+  "module clock_gate #(parameter bit INVERT = 1'b0) (" \
+  rtl/clock_gate.sv \
+  ".CLK  (clk)," \
+  ".CLK  (clk ^ INVERT)," \
+  rtl/btb_retire_stack.sv \
+  "clock_gate gate (" \
+  "clock_gate #(.INVERT(i == 5)) gate ("
+
+# The same damage in the bench as the sign-off builds it, without the
+# bound checks. The entry now takes the retire's value before the edge
+# that ends the cycle, in which a full restore reads it, so a retire taken
+# right after a redirect that leaves no block in flight reaches the top
+# that the restore gives the next return.
+BOUND_CHECKS=0 damaged_run retire_entry_early "+test=stack" \
+  "case retire_after_full_restore: prediction .* next 2aaaaaaa8028 .*the model gives: 0 a50fa0 0 1 4 155555554028 1 0" \
   rtl/clock_gate.sv \
   "module clock_gate (" \
   "module clock_gate #(parameter bit INVERT = 1'b0) (" \
@@ -116,4 +141,10 @@ damaged_run victim_way "+test=directed" \
   "assign write_way    = found ? read_way : victim_way;" \
   "assign write_way    = victim_way;"
 
+for name in "${selected[@]}"; do
+  if [[ " ${made[*]} " != *" $name "* ]]; then
+    echo "FAIL  $engine $name: no damaged copy of that name"
+    failed=$((failed + 1))
+  fi
+done
 [ "$failed" -eq 0 ]

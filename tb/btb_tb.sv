@@ -2164,8 +2164,10 @@ module btb_tb;
     int          count;
     string       line;
     string       word;
+    string       case_name;
     logic [63:0] field [9];
     int          cases;
+    bit          free_retire;
     update_t     request;
 
     file = $fopen(path, "r");
@@ -2187,7 +2189,8 @@ module btb_tb;
       case (word)
         "case": begin
           cases++;
-          $display("case %s", line.substr(5, line.len() - 2));
+          case_name = line.substr(5, line.len() - 2);
+          $display("case %s", case_name);
           fetch_mask = 8'hFF;
           start_after_reset();
         end
@@ -2223,7 +2226,15 @@ module btb_tb;
         "T": begin
           if (flight.size() > 0 && flight[0].id != field[0][4:0])
             fail($sformatf("case file: retire of %0d is not the oldest block", field[0][4:0]));
+          free_retire = lookups_started && flight.size() == 0;
           send_retire(field[0][4:0], field[1][1:0], field[2][45:0]);
+
+          // With no block in flight the retire must come before the first
+          // block of the epoch is given an ID, which the design counts and
+          // the bench does not see until it is offered.
+          if (free_retire && edge_count != redirect_edge + 1)
+            fail($sformatf("case file: retire with no block in flight taken %0d edges after the redirect, expected 1",
+                           edge_count - redirect_edge));
         end
         "P": begin
           take(1, "case file P");
@@ -2231,7 +2242,7 @@ module btb_tb;
               || last_consumed.end_offset != field[2][2:0] || last_consumed.taken != field[3][0]
               || last_consumed.kind != field[4][2:0] || last_consumed.next != field[5][45:0]
               || last_consumed.hit != field[6][0] || last_consumed.way != field[7][1:0])
-            fail($sformatf("case prediction %s, the model gives:%s", show(last_consumed),
+            fail($sformatf("case %s: prediction %s, the model gives:%s", case_name, show(last_consumed),
                            line.substr(1, line.len() - 2)));
         end
         "S": begin

@@ -11,7 +11,8 @@
 # or under bench_RUN for a run that the sign-off does not make, is reported
 # as open when it fails, and fails the script when it passes, so that its
 # row is removed. A patched copy of the bench in a build folder runs from
-# the copy's root and is given the project's list by PENDING.
+# the copy's root and is given the project's list by PENDING. With
+# BOUND_CHECKS=0 the bound checks are left out, as in the sign-off's bench.
 
 set -euo pipefail
 
@@ -76,14 +77,15 @@ grep -q "module ICGx1_ASAP7_75t_L" "$cells"
 # design, so they are compiled here on the RTL only. The sign-off bench also
 # runs on netlists and must not reach inside the design, so design.json does
 # not list them.
-python3 - "$out/files.f" "$cells" <<'EOF'
+python3 - "$out/files.f" "$cells" "${BOUND_CHECKS:-1}" <<'EOF'
 import json
 import sys
 
 design = json.load(open("design.json"))
 files = design["files"] + [sys.argv[2], "tb/fakeram_256x64.sv", "tb/fakeram_256x128.sv",
-                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv", "tb/btb_checkpoint_check.sv",
-                           "tb/btb_structure_check.sv"]
+                           "tb/btb_tb_pkg.sv", "tb/btb_tb.sv"]
+if sys.argv[3] != "0":
+    files += ["tb/btb_checkpoint_check.sv", "tb/btb_structure_check.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 EOF
 

@@ -104,10 +104,10 @@ index 49ba402..398d0d7 100644
              if action in (ACTION_POP, ACTION_POP_PUSH):
                  stack.pop()
 diff --git a/model/cases.py b/model/cases.py
-index 9f4daa4..e90126a 100644
+index b3da17a..78d6872 100644
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -27,8 +27,9 @@ import pathlib
+@@ -30,8 +30,9 @@ import pathlib
  import sys
  
  from model.btb_model import (
@@ -119,7 +119,7 @@ index 9f4daa4..e90126a 100644
      Btb, CaseError, action_of, return_address,
  )
  
-@@ -151,7 +152,8 @@ class CaseWriter:
+@@ -159,7 +160,8 @@ class CaseWriter:
              prediction = self.model.predict()
              if prediction is None:
                  raise CaseError("no prediction possible")
@@ -129,7 +129,7 @@ index 9f4daa4..e90126a 100644
              self.resolved[prediction.id] = (action, return_address(prediction.start, prediction.end))
              self.emit("P", *prediction.fields())
              taken.append(prediction)
-@@ -497,6 +499,81 @@ def conditional_reset(w):
+@@ -505,6 +507,81 @@ def conditional_reset(w):
      probe(w, [block(30), block(31)])
  
  
@@ -211,7 +211,7 @@ index 9f4daa4..e90126a 100644
  def invalidation_walk(w):
      w.case("invalidation_walk")
      w.update(block(24, 2), JUMP, block(44))
-@@ -788,8 +865,8 @@ def return_empty_stack(w):
+@@ -819,8 +896,8 @@ def return_empty_stack(w):
  GROUPS = {
      "directed": [conditional_counter, far_target_drop, update_hit_rule, slot_insert_remove,
                   slot_select_ways, victim_choice, victim_rotation, btb_enable, stack_enable, stack_disabled_nonempty,
@@ -223,7 +223,7 @@ index 9f4daa4..e90126a 100644
                redirect_inside_callee, retire_redirect_same_edge, redirect_exception,
                full_restore_oldest, full_restore_every_entry, return_empty_stack, checkpoint_every_id,
 diff --git a/model/selftest.py b/model/selftest.py
-index aa23f1b..a54a79f 100644
+index 6ecd4f3..c256d1e 100644
 --- a/model/selftest.py
 +++ b/model/selftest.py
 @@ -10,7 +10,8 @@ import unittest
@@ -284,7 +284,7 @@ index aa23f1b..a54a79f 100644
          self.btb.update(block(16, 1), TAIL_CALL, block(98))
          self.btb.update(block(2, 4), RETURN, block(97))
 diff --git a/tb/btb_tb.sv b/tb/btb_tb.sv
-index 82260ec..f907d92 100644
+index e20366f..f848c67 100644
 --- a/tb/btb_tb.sv
 +++ b/tb/btb_tb.sv
 @@ -196,6 +196,8 @@ module btb_tb;
@@ -707,7 +707,7 @@ index 82260ec..f907d92 100644
    // ----------------------------------------------------------------
    // Deep return stacks
    // ----------------------------------------------------------------
-@@ -2410,7 +2648,7 @@ module btb_tb;
+@@ -2413,7 +2651,7 @@ module btb_tb;
            request.way = field[5][1:0];
            send_update(request);
          end
@@ -716,7 +716,7 @@ index 82260ec..f907d92 100644
          "W": wait_cycles(int'(field[0]));
          "Q": fetch_mask = field[0][7:0];
          "R": send_redirect(field[0][4:0], field[1][45:0], field[2][1:0], field[3][45:0], field[4][0]);
-@@ -2547,6 +2785,8 @@ module btb_tb;
+@@ -2558,6 +2796,8 @@ module btb_tb;
      retire_percent = 0;
      config_permille = 0;
      conditional_clears = 0;
@@ -725,7 +725,7 @@ index 82260ec..f907d92 100644
      reserved_percent = 0;
      expected_start = '0;
      epoch_start_edge = 0;
-@@ -2589,6 +2829,7 @@ module btb_tb;
+@@ -2600,6 +2840,7 @@ module btb_tb;
        "update":   test_update();
        "conditional": test_conditional();
        "enable_edge": test_enable_edge();
@@ -780,10 +780,10 @@ index 2f53406..84b2b1c 100644
          return outcome;
        end
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 2bee486..42a6a1e 100755
+index 498409c..0700b03 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -42,6 +42,7 @@ runs=(
+@@ -43,6 +43,7 @@ runs=(
    "+test=epoch"
    "+test=update"
    "+test=conditional"
