@@ -1,0 +1,401 @@
+// ------------------------------------------------------------------
+// btb_bank_proof.sv  one-hit and slot-type proofs of the banks
+// ------------------------------------------------------------------
+module btb_bank_proof
+  import btb_pkg::*;
+(
+  input logic                    rst_n_free,
+  input logic                    update_valid_free,
+  input logic [PACKET_WIDTH-1:0] update_packet_free,
+  input logic [1:0]              bank_read_free,
+  input logic [SET_WIDTH-1:0]    bank_set_free,
+  input logic [TAG_WIDTH-1:0]    bank_tag_free,
+  input logic [2:0]              bank_offset_free
+);
+
+  localparam logic [1:0] IDLE    = 2'd0;
+  localparam logic [1:0] COMPARE = 2'd2;
+  localparam logic [1:0] WRITE   = 2'd3;
+
+  // Clock and inputs
+  (* gclk *) logic                 global_clock;
+  logic                            clk = 1'b0;
+  logic                            first_step = 1'b1;
+  logic                            rst_n;
+  logic                            internal_reset;
+  logic                            update_valid;
+  logic [PACKET_WIDTH-1:0]         update_packet;
+  logic [1:0]                      bank_read;
+  logic [SET_WIDTH-1:0]            bank_set;
+  logic [TAG_WIDTH-1:0]            bank_tag;
+  logic [2:0]                      bank_offset;
+  logic [SET_WIDTH-1:0]            symbolic_set;
+
+  // Update port
+  logic                            update_ready;
+  logic                            update_accept;
+  logic                            port_update_valid;
+  logic [PACKET_WIDTH-1:0]         port_update_packet;
+  logic                            update_ready_next;
+
+  // Banks and engine
+  logic [1:0][WAYS-1:0]            bank_hit_vector;
+  logic [1:0]                      bank_hit;
+  logic [1:0][1:0]                 bank_way;
+  logic [1:0][TAG_ROW_WIDTH-1:0]   bank_tag_row;
+  logic [1:0][SLOT_ROW_WIDTH-1:0]  bank_slot_row;
+  logic [1:0][1:0]                 bank_slot_taken;
+  logic [1:0]                      engine_read;
+  logic [1:0]                      engine_tag_write;
+  logic [1:0][WAYS-1:0]            engine_slot_write;
+  logic [1:0][SET_WIDTH-1:0]       engine_set;
+  logic [TAG_WIDTH-1:0]            engine_tag;
+  logic [TAG_ROW_WIDTH-1:0]        engine_tag_row;
+  logic [SLOT_ROW_WIDTH-1:0]       engine_slot_row;
+  logic                            btb_enable;
+  logic                            stack_enable;
+  logic                            walk_running;
+  logic                            lookup_enable;
+
+  // Lookup in F1
+  logic [1:0]                      lookup_compare;
+  logic [SET_WIDTH-1:0]            lookup_compare_set;
+
+  // Engine and kept rows, seen through the hierarchy
+  logic [1:0]                      state;
+  logic                            working_bank;
+  logic [SET_WIDTH-1:0]            working_set;
+  logic                            working_kept;
+  logic [1:0]                      walk_done;
+  logic [1:0][SET_WIDTH-1:0]       walk_set;
+  logic [1:0]                      walked;
+  logic [1:0][TAG_ROW_WIDTH-1:0]   kept_tag_row;
+  logic [1:0][WAYS-1:0][SLOT_ROW_WIDTH-1:0] kept_slot_row;
+  logic [1:0][TAG_ROW_WIDTH-1:0]   read_tag_row;
+  logic [1:0][WAYS-1:0][SLOT_ROW_WIDTH-1:0] read_slot_row;
+  logic [1:0]                      engine_compare;
+  logic [1:0]                      compare_used;
+
+  // Mutants
+  logic [1:0][WAYS-1:0]            mutant_way_select;
+  logic [1:0][SLOT_ROW_WIDTH-1:0]  mutant_slot_row;
+  logic [1:0][1:0]                 mutant_slot_taken;
+  logic                            mutant_low_used;
+
+  // ----------------------------------------------------------------
+  // Clock, reset and free inputs
+  // ----------------------------------------------------------------
+
+  // The clock gates are latches, so the model steps twice per cycle and
+  // every input is taken from a flop to hold it for the whole cycle.
+  always_ff @(posedge global_clock) begin
+    clk        <= ~clk;
+    first_step <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_n          <= rst_n_free;
+    internal_reset <= ~rst_n;
+    update_valid   <= update_valid_free;
+    update_packet  <= update_packet_free;
+    bank_read      <= bank_read_free;
+    bank_set       <= bank_set_free;
+    bank_tag       <= bank_tag_free;
+    bank_offset    <= bank_offset_free;
+  end
+
+  always_ff @(posedge clk) begin
+    symbolic_set <= symbolic_set;
+  end
+
+  // ----------------------------------------------------------------
+  // Update port, as at the top level
+  // ----------------------------------------------------------------
+  assign update_accept = update_valid & update_ready;
+
+  always_ff @(posedge clk) begin
+    update_ready <= rst_n & (internal_reset | update_ready_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (internal_reset) begin
+      port_update_valid <= 1'b0;
+    end else begin
+      port_update_valid <= update_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_accept) begin
+      port_update_packet <= update_packet;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Banks and update engine
+  // ----------------------------------------------------------------
+  for (genvar b = 0; b < 2; b++) begin : bank
+    btb_bank bank (
+      .clk               (clk),
+      .reset             (internal_reset),
+      .lookup_read       (bank_read[b]),
+      .lookup_set        (bank_set),
+      .lookup_tag        (bank_tag),
+      .lookup_offset     (bank_offset),
+      .engine_read       (engine_read[b]),
+      .engine_tag_write  (engine_tag_write[b]),
+      .engine_slot_write (engine_slot_write[b]),
+      .engine_set        (engine_set[b]),
+      .engine_tag        (engine_tag),
+      .engine_tag_row    (engine_tag_row),
+      .engine_slot_row   (engine_slot_row),
+      .hit_vector        (bank_hit_vector[b]),
+      .hit               (bank_hit[b]),
+      .way               (bank_way[b]),
+      .tag_row           (bank_tag_row[b]),
+      .slot_row          (bank_slot_row[b]),
+      .slot_taken        (bank_slot_taken[b])
+    );
+  end
+
+  // Settings outputs of later releases stay open
+  btb_update update (
+    .clk               (clk),
+    .reset             (internal_reset),
+    .scan_en           (1'b0),
+    .packet_valid      (port_update_valid),
+    .packet            (port_update_packet),
+    .packet_accept     (update_accept),
+    .ready_next        (update_ready_next),
+    .bank_lookup       (bank_read),
+    .bank_hit_vector   (bank_hit_vector),
+    .bank_way          (bank_way),
+    .bank_tag_row      (bank_tag_row),
+    .bank_slot_row     (bank_slot_row),
+    .engine_read       (engine_read),
+    .engine_tag_write  (engine_tag_write),
+    .engine_slot_write (engine_slot_write),
+    .engine_set        (engine_set),
+    .engine_tag        (engine_tag),
+    .engine_tag_row    (engine_tag_row),
+    .engine_slot_row   (engine_slot_row),
+    .btb_enable        (btb_enable),
+    .stack_enable      (stack_enable),
+    .walk_running      (walk_running)
+  );
+
+  assign lookup_enable = btb_enable & ~walk_running;
+
+  // F1 of a lookup, reset as the lookup pipeline resets it
+  always_ff @(posedge clk) begin
+    if (internal_reset) begin
+      lookup_compare <= 2'b00;
+    end else begin
+      lookup_compare <= bank_read;
+    end
+    lookup_compare_set <= bank_set;
+  end
+
+  // ----------------------------------------------------------------
+  // Observed state
+  // ----------------------------------------------------------------
+  assign state        = update.state;
+  assign working_bank = update.working_pc[3];
+  assign working_set  = update.working_pc[11:4];
+  assign working_kept = (working_set == symbolic_set);
+  assign walk_done    = update.walk_done;
+  assign walk_set     = update.walk_set;
+
+  for (genvar b = 0; b < 2; b++) begin : observed
+    assign walked[b]       = walk_done[b] | (walk_set[b] > symbolic_set);
+    assign kept_tag_row[b] = bank[b].bank.tag_memory.kept_row;
+    assign read_tag_row[b] = bank[b].bank.tag_memory.read_data;
+    assign engine_compare[b] = bank[b].bank.engine_compare;
+
+    // Every macro model keeps the same set
+    always_comb begin
+      assume (bank[b].bank.tag_memory.kept_set == symbolic_set);
+    end
+
+    for (genvar w = 0; w < WAYS; w++) begin : way
+      assign kept_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.kept_row;
+      assign read_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.read_data;
+
+      always_comb begin
+        assume (bank[b].bank.slot_memories[w].slot_memory.kept_set == symbolic_set);
+      end
+    end
+
+    // Cycles in which the bank's compare result is taken: the engine's
+    // compare, and F1 of a lookup while lookups can hit
+    assign compare_used[b] = (engine_compare[b] & working_kept)
+                           | (lookup_compare[b] & (lookup_compare_set == symbolic_set) & lookup_enable);
+  end
+
+  // ----------------------------------------------------------------
+  // Start state
+  // ----------------------------------------------------------------
+
+`ifndef SEEN_TO_FAIL
+  // Power-up state, with the internal reset asserted in the first cycle
+  always_comb begin
+    if (first_step) begin
+      assume (internal_reset);
+    end
+  end
+`else
+  // A damaged copy only has to be seen to fail, so its run starts where
+  // the walk after reset ends, with no lookup or update sent meanwhile,
+  // and has no second reset. The kept tag rows are zero; the slot rows
+  // and every register that reset leaves alone keep any value.
+  always_comb begin
+    assume (rst_n_free);
+    if (first_step) begin
+      assume (rst_n & ~internal_reset);
+      assume (update_ready & ~port_update_valid & (lookup_compare == 2'b00));
+      assume ((state == IDLE) & (walk_done == 2'b11) & (walk_set == '0));
+      assume ((update.queue_write == '0) & (update.queue_read == '0) & (update.queue_count == '0));
+      assume (btb_enable & stack_enable);
+      assume (engine_compare == 2'b00);
+      assume (kept_tag_row == '0);
+    end
+  end
+`endif
+
+  // ----------------------------------------------------------------
+  // Row checks
+  // ----------------------------------------------------------------
+  function automatic logic [WAYS-1:0] row_hits(input logic [TAG_ROW_WIDTH-1:0] row,
+                                               input logic [TAG_WIDTH-1:0]     tag);
+    logic [WAYS-1:0] hits;
+    for (int w = 0; w < WAYS; w++) begin
+      hits[w] = row[WAY_WIDTH*w+31] & (row[WAY_WIDTH*w +: TAG_WIDTH] == tag);
+    end
+    return hits;
+  endfunction
+
+  function automatic logic tags_unique(input logic [TAG_ROW_WIDTH-1:0] row);
+    for (int i = 0; i < WAYS; i++) begin
+      for (int j = i + 1; j < WAYS; j++) begin
+        if (row[WAY_WIDTH*i+31] & row[WAY_WIDTH*j+31]
+            & (row[WAY_WIDTH*i +: TAG_WIDTH] == row[WAY_WIDTH*j +: TAG_WIDTH])) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic slots_typed(input logic [SLOT_ROW_WIDTH-1:0] row);
+    return (row[SLOT_WIDTH*0+26 +: 3] <= TYPE_TAIL_CALL) & (row[SLOT_WIDTH*1+26 +: 3] <= TYPE_TAIL_CALL);
+  endfunction
+
+  function automatic logic valid_ways_typed(input logic [TAG_ROW_WIDTH-1:0]             row,
+                                            input logic [WAYS-1:0][SLOT_ROW_WIDTH-1:0] slots);
+    for (int w = 0; w < WAYS; w++) begin
+      if (row[WAY_WIDTH*w+31] & ~slots_typed(slots[w])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Mutants beside the design's expressions
+  // ----------------------------------------------------------------
+
+  // Mutant 21 of the draw with seed 2: way 2 selected whatever ways 0
+  // and 1 hit
+  for (genvar b = 0; b < 2; b++) begin : mutant_select
+    assign mutant_way_select[b][0] = bank_hit_vector[b][0];
+    assign mutant_way_select[b][1] = bank_hit_vector[b][1] & ~bank_hit_vector[b][0];
+    assign mutant_way_select[b][2] = bank_hit_vector[b][2];
+    assign mutant_way_select[b][3] = bank_hit_vector[b][3] & ~(|bank_hit_vector[b][2:0]);
+
+    always_comb begin
+      mutant_slot_row[b]   = '0;
+      mutant_slot_taken[b] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        mutant_slot_row[b]   = mutant_slot_row[b] | (bank[b].bank.way_slot_row[w] & {SLOT_ROW_WIDTH{mutant_way_select[b][w]}});
+        mutant_slot_taken[b] = mutant_slot_taken[b] | (bank[b].bank.way_slot_taken[w] & {2{mutant_way_select[b][w]}});
+      end
+    end
+  end
+
+  // Mutant 107 of the draw with seed 4: types 6 and 7 count as a branch
+  // in low_used
+  assign mutant_low_used = (update.slot_low[28:26] != TYPE_EMPTY);
+
+  // ----------------------------------------------------------------
+  // Properties
+  // ----------------------------------------------------------------
+
+  // Nothing is checked while the internal reset is asserted, because the
+  // power-up state is then still in the registers.
+  always_comb begin
+    if (~internal_reset) begin
+`ifdef PROVE_SLOTS
+      if ((state == COMPARE) & working_kept) begin
+`ifndef MUTANT_ONLY
+        slot_types: assert ((bank_slot_row[working_bank] == '0) | slots_typed(bank_slot_row[working_bank]));
+`endif
+      end
+      if ((state == WRITE) & working_kept) begin
+        low_used_mutant: assert (mutant_low_used == update.low_used);
+      end
+`endif
+
+`ifndef SEEN_TO_FAIL
+      // Engine pipeline
+      engine_after_walk: assert ((state == IDLE) | (&walk_done));
+      engine_type: assert ((state == IDLE) | (update.working_type <= TYPE_TAIL_CALL));
+      if ((state == COMPARE) & working_kept) begin
+        compare_rows: assert ((read_tag_row[working_bank] == kept_tag_row[working_bank])
+                              & (read_slot_row[working_bank] == kept_slot_row[working_bank]));
+      end
+      if ((state == WRITE) & working_kept) begin
+        write_tag_row: assert (update.read_tag_row == kept_tag_row[working_bank]);
+        write_hits: assert (update.read_hit_vector == row_hits(kept_tag_row[working_bank], engine_tag));
+        write_way: assert (update.read_way == lowest_way(update.read_hit_vector));
+        write_slot_row: assert (update.read_slot_row == ((|update.read_hit_vector)
+                                                         ? kept_slot_row[working_bank][update.read_way]
+                                                         : '0));
+      end
+`endif
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : check
+    always_comb begin
+      if (~internal_reset) begin
+`ifdef PROVE_TAGS
+        if (compare_used[b]) begin
+`ifndef MUTANT_ONLY
+          one_hit: assert ((bank_hit_vector[b] & (bank_hit_vector[b] - 1'b1)) == '0);
+`endif
+          way_select_mutant: assert ((mutant_slot_row[b] == bank_slot_row[b])
+                                     & (mutant_slot_taken[b] == bank_slot_taken[b]));
+        end
+`endif
+
+`ifndef SEEN_TO_FAIL
+        engine_compare_state: assert (engine_compare[b] == ((state == COMPARE) & (working_bank == 1'(b))));
+        if (lookup_compare[b] & (lookup_compare_set == symbolic_set)) begin
+          lookup_rows: assert ((read_tag_row[b] == kept_tag_row[b]) & (read_slot_row[b] == kept_slot_row[b]));
+        end
+
+        // Kept rows once the walk has passed them
+        if (walked[b]) begin
+`ifdef PROVE_TAGS
+          kept_tags_unique: assert (tags_unique(kept_tag_row[b]));
+`endif
+`ifdef PROVE_SLOTS
+          kept_slots_typed: assert (valid_ways_typed(kept_tag_row[b], kept_slot_row[b]));
+`endif
+        end
+`endif
+      end
+    end
+  end
+
+endmodule
