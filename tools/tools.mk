@@ -35,6 +35,9 @@ EQUIV_TOOL      = eqcheck
 EQUIV_RUN       = tools/equiv.sh
 EQUIV_WALL      = 900
 
+# Sequential equivalence from reset of one mutated RTL copy (make mutant-equiv)
+MUTANT_EQUIV_RUN = tools/mutant_equiv.sh
+
 # ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
