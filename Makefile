@@ -104,7 +104,7 @@ endef
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
-        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged
+        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs
 
 all: place
 
@@ -134,8 +134,22 @@ include $(foreach release,$(GRADE_RELEASES),eco/$(release)/eco.mk)
 MASK_RELEASES   = 1.3
 include $(foreach release,$(MASK_RELEASES),eco/$(release)/eco.mk)
 
+# Releases that change only the bench and the proofs: releases 2.0 and 1.3
+# signed off again on their layouts, with their configurations
+BENCH_RELEASES  = 2.1 1.4
+include $(foreach release,$(BENCH_RELEASES),eco/$(release)/eco.mk)
+
+# Proofs that the surviving mutants of the sign-off draws change no output
+include formal/checkpoint.mk formal/bank.mk
+MUTANT_PROOFS   = proof-checkpoint proof-bank
+MUTANT_PROOFS_DAMAGED = proof-checkpoint-damaged proof-bank-damaged
+
+# All four side by side, each in a folder of its own
+mutant-proofs:
+	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED)
+
 # Every release that make signoff builds and signs off
-RELEASES        = 1.0 $(ECO_RELEASES) $(GRADE_RELEASES) $(MASK_RELEASES)
+RELEASES        = 1.0 $(ECO_RELEASES) $(GRADE_RELEASES) $(MASK_RELEASES) $(BENCH_RELEASES)
 
 # ------------------------------------------------------------------
 # Platform
@@ -687,7 +701,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 CI_STEPS = stack-test dry-run-test dry-run-test-damaged model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
            bench-bound-checks-newest \
-           bench-bound-checks-damaged ci-flow early power-sources power-sources-bad own-checks reset-x \
+           bench-bound-checks-damaged mutant-proofs ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 
 ci:
@@ -713,7 +727,7 @@ RELEASE_CHECKS_btb = release-1.0-damaged
 
 # Checks of the design, the flow and the newest release's hand-off, once
 SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged \
-                  eco-patch-apply-damaged
+                  eco-patch-apply-damaged mutant-proofs
 
 # make runs a recipe line that names $(MAKE) even under -n, so that a dry
 # run goes down into the sub-makes. Such a line here calls sub-makes and
@@ -797,7 +811,7 @@ release-%-gds-damaged:
 	    { cat $(RELEASE_DIR_$*)/release_damaged/gds.log; echo "the GDS comparison failed for another reason"; exit 1; }
 	@echo "the GDS comparison of release $* refused the changed GDS, as it must"
 
-final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES) $(MASK_RELEASES),release-$(release))
+final: release-$(NEWEST_RELEASE) $(foreach release,$(GRADE_RELEASES) $(MASK_RELEASES) $(BENCH_RELEASES),release-$(release))
 
 .PHONY: release-1.0
 
@@ -807,13 +821,15 @@ clean:
 include flow/handoff.mk
 
 # Hand-off views of the newest release of each grade, each built with its
-# grade's settings: release 1.3 for 850 MHz and 2.0 for 1 GHz. make
-# handoff-RELEASE builds one of them, or those of release 1.2.
-HANDOFF_RELEASES = $(MASK_RELEASES) $(GRADE_RELEASES)
+# grade's settings: release 1.4 for 850 MHz and 2.1 for 1 GHz. make
+# handoff-RELEASE builds those of one release from 1.3 on, or of release 1.2.
+HANDOFF_RELEASES = $(MASK_RELEASES) $(GRADE_RELEASES) $(BENCH_RELEASES)
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE))
 
-handoff: $(addprefix handoff-,$(HANDOFF_RELEASES))
+# Releases 1.4 and 2.1 hand over the views of releases 1.3 and 2.0, built
+# in the same folders
+handoff: $(addprefix handoff-,$(BENCH_RELEASES))
 
 $(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE)): handoff-%:
 	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(RELEASE_DIR_$*) GRADE=$(GRADE_$*)
