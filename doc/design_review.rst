@@ -760,3 +760,80 @@ case.
        ``.PHONY`` target; 91 passed on 572ac3c, and on a fresh checkout of
        59dfa50 ``make -n signoff`` failed with 12 tool calls; ``make
        dry-run-test-damaged`` in CI (same record, section 7)
+
+The verification behind releases 1.3 and 2.0 was reviewed against the
+sign-off command's mutant draws. The review reported two faults: C, three
+survivors without a test or proof (rows 57 to 59), and D, three draws only
+(rows 60 and 61). Each row below answers one survivor or one draw (*Run
+record: mutant survivors and wider draws*).
+
+.. list-table:: Findings of the verification review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 57
+     - C: three survivors had neither a test nor a proof. The bound checks
+       asserted the reasoning only on the stimuli that the bench runs, and
+       survivor 100 of the default draw (checkpoint 25 written whenever
+       the next ID is 25) was one of them.
+     - medium
+     - Proof by induction that the mutated return stack gives the
+       design's ``top`` and ``filled`` in every cycle after reset, with
+       the in-flight count plus the lookups in F1 and F2 at most 32.
+     - ``make proof-checkpoint`` (proved, k = 3);
+       ``make proof-checkpoint-damaged``: an issue room that admits a
+       33rd block ends in a counterexample at step 35
+   * - 58
+     - C: survivor 7 of ``--seed 2`` (retire-side entry 5 clocked at the
+       falling edge) shows at the ports. A retire with no block in flight
+       accepted at the edge after a redirect that leaves none must come
+       after the full restore, and with the mutant a tail call retired
+       there reaches the top that the next return predicts. The record
+       of the review draws had taken it as unseen at the ports.
+     - medium
+     - Stack case ``retire_after_full_restore`` at every ring position,
+       and a bench check that such a retire is taken one edge after its
+       redirect.
+     - ``+test=stack`` catches mutant 7 in the sign-off draw on the
+       frozen RTL and on release 2.0's copy;
+       ``make bench-bound-checks-damaged`` (``retire_entry_early``,
+       without the bound checks)
+   * - 59
+     - C: survivor 21 of ``--seed 2`` (way 2 of bank 1 selected beside a
+       hit in way 0 or 1) rested on the one-hot hit, which only the
+       bench's stimuli asserted.
+     - medium
+     - Proof by induction on one arbitrary set of each macro that no two
+       valid ways hold one tag after the walk has passed it, and that the
+       mutated way select gives the design's slot row and taken bits
+       wherever they are used.
+     - ``make proof-bank`` (``tags``, proved); ``make proof-bank-damaged``:
+       an engine that writes a victim although another way hits ends in
+       a counterexample
+   * - 60
+     - D: only three draws had been made, so the survivors of other draws
+       were unknown.
+     - low
+     - Draws of ``--seed 3`` and ``--seed 4`` on release 2.0's copy, and
+       the default and ``--seed 2`` draws repeated with the new case.
+       Each survivor is answered in rows 57 to 59 and 61.
+     - default: 30 of 30, 19 of 20 (100); ``--seed 2``: 29 of 30, 20 of
+       20 (21); ``--seed 3``: 30 of 30, 20 of 20; ``--seed 4``: 30 of 30,
+       19 of 20 (107)
+   * - 61
+     - D: survivor 107 of ``--seed 4`` (reserved slot types 6 and 7
+       counted as branches by the engine's ``low_used``) had neither a
+       test nor a proof. The walk writes no slot row, so slot macros hold
+       power-up data.
+     - low
+     - Proof that every slot of a valid way has a type from 0 to 5, so the
+       row that the engine reads never holds a reserved type, and that the
+       mutated check gives the design's value in the write cycle.
+     - ``make proof-bank`` (``slots``, proved); ``make
+       proof-bank-damaged``: a copy that keeps reserved types ends in a
+       counterexample

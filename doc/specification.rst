@@ -934,9 +934,10 @@ of branches (188) covered. At the default draw they caught 30 of 30 mutants
 of the whole design and 19 of 20 of the control logic. One of them holds the
 load of the conditional-branch enable at 1, and the ``conditional`` run
 catches it. The surviving mutant holds the checkpoint write enable at 1 in
-the clock gate enable of checkpoint 25, and it stays listed as a miss. Such a write is harmless when the written
+the clock gate enable of checkpoint 25. Such a write is harmless when the written
 checkpoint belongs to a free ID or to the oldest block in flight, because a
-redirect that names the oldest block restores from the retire-side stack.
+redirect that names the oldest block restores from the retire-side stack,
+and a proof by induction now shows it (below).
 A check bound into every bench run of the project's own script
 (``tb/btb_checkpoint_check.sv``) asserts in every cycle that the checkpoint
 ID names a free ID or the oldest block whenever no checkpoint is written,
@@ -951,7 +952,8 @@ checks (``tb/btb_structure_check.sv``) cover them. Every gated clock must
 rise only while ``clk`` is high and be low while ``clk`` is low, which
 stops the first mutant. At most one way of a bank may hit whenever a lookup
 or an update read uses the tag compare, which is the invariant that makes
-the second harmless, so that mutant still survives. ``make
+the second harmless. A proof by induction now shows that invariant, and a
+stack case catches the first through the ports (below). ``make
 bench-bound-checks`` runs every bench run, ``enable_edge`` included, with the
 three checks, and ``make bench-bound-checks-damaged`` shows each check
 stopping a run of a damaged RTL copy. The sign-off command's bench runs do
@@ -988,6 +990,50 @@ no mutant of the new logic survived. One mutant of the default draw holds
 a bit of the type reported for a tail call predicted as a jump, and the
 ``reset`` run catches it (*Run record: tail-call disable in the
 testbench*).
+
+Each survivor of the draws on release 2.0's copy now has a test through
+the ports or a proof, listed below (*Run record: mutant survivors and
+wider draws*). The sign-off command's draw is not changed by a proof, so
+a proved mutant still counts as a survivor there.
+
+.. table:: Survivors and their answers
+
+   ============  ==============================================  ==========================================
+   Mutant        Change                                          Answer
+   ============  ==============================================  ==========================================
+   100, default  checkpoint 25 written whenever the next ID is   ``make proof-checkpoint``: the mutated
+                 25                                              return stack gives the design's ``top``
+                                                                 and ``filled`` in every cycle after reset
+   7, seed 2     retire-side entry 5 clocked at the falling      stack case ``retire_after_full_restore``
+                 edge
+   21, seed 2    way 2 of bank 1 selected beside a hit in way 0  ``make proof-bank``: at most one way hits
+                 or 1                                            wherever the compare is used
+   107, seed 4   reserved slot types counted as branches by the  ``make proof-bank``: every slot of a valid
+                 update engine                                   way has a type from 0 to 5
+   ============  ==============================================  ==========================================
+
+Mutant 7 shows when a retire with no block in flight, which section 3.4 of
+*Jarnsaxa BTB: Interface* allows at any time, is accepted at the edge after
+a redirect that leaves no block in flight. The retire is applied after the
+full restore, and a tail call retired there replaces the entry that the
+restore loads into the top register, so the first return of the new epoch
+must predict the entry as it was before the retire. The stack case makes
+this at every position of the ring, from 1 to 41 entries on the retire
+side.
+
+The proofs run in SymbiYosys by k-induction. The checkpoint proof holds
+the design's return stack and the mutated copy beside one lookup pipeline
+and in-flight unit, with free port registers, bank results and retire-side
+stack. It needs the in-flight count plus the lookups in F1 and F2 to stay
+at or below 32, and checkpoint 25 to differ only while ID 25 is the oldest
+block or not in flight. The bank proof models one arbitrary set of each
+macro and holds both banks and the update engine with free lookup inputs.
+After the walk passes that set, no two valid ways hold one tag and every
+slot of a valid way has a type from 0 to 5. ``make mutant-proofs`` runs
+both proofs and a run of each on a damaged RTL copy that breaks its
+invariant, which must end in a counterexample, in about 3 minutes. The
+draw with ``--seed 3`` left no survivor, and the draw with ``--seed 4``
+left mutant 107.
 
 16.3 Own checks
 ---------------
@@ -1038,8 +1084,10 @@ an RTL change needs a reason from a report, a review or a failing test.
 Two such changes were made, each as an ECO on the layout of the release
 below it: the conditional-branch enable of release 1.1 and the tail-call
 disable of release 1.2. Release 2.0 is the 1 GHz grade of release 1.2,
-laid out by the whole flow without an RTL change (section 18). The results
-of each run are recorded in runs/.
+laid out by the whole flow without an RTL change (section 18). Releases
+2.1 and 1.4 are releases 2.0 and 1.3 signed off again on the same layouts
+with the testbench and proofs of section 16.2. The results of each run
+are recorded in runs/.
 
 The frozen design is release 1.0. Its RTL, model, testbench and flow are
 the files of the checkout, and ``make release-1.0`` rebuilds its layout
@@ -1047,7 +1095,10 @@ from them and holds the final DEF to the released one byte for byte. The
 RTL, model and testbench changes of each later release are patches in
 ``eco/RELEASE/``, which make applies in order to a copy of the frozen
 files. Each release has its own sign-off configuration with the same
-limits and a ``[frozen]`` table against the layout below it.
+limits and a ``[frozen]`` table against the layout below it. Cases and
+checks that test the frozen function, such as those added for releases
+2.1 and 1.4, are made in the frozen testbench and model, so the patched
+copy of every release runs them.
 
 17.1 Release 1.1 ECO
 --------------------

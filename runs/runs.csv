@@ -96,3 +96,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-one-mask-set,d420a48+,dry-run,,,,,,,,first dry-run test (one make -n per target) PASSED make -n signoff on a fresh checkout of 59dfa50 without reaching its recipe; the test then derived the platform and ran each target a second time with the other .PHONY targets assumed up to date
 2026-12-21-one-mask-set,9ebbddb,dry-run,,,,,,,,dry-run test judges make's exit status (only missing build/ files accepted): 93 passed on the build and on a fresh clone; dry-run-test-damaged FAIL on both planted targets as it must; release-1.3-copy-damaged (c687887) named all three planted faults
 2026-12-21-release-1.3,b750376,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 21 passed 0 failed in 418 s (422 s with installs); dry-run-test 93 passed; dry-run-test-damaged failed on both planted targets as it must
+2026-12-21-mutant-survivors,0a507bf,mutants,,,,,,,,release 2.0 copy with the bench of release 2.0: seed 3 30 of 30 and 20 of 20 (1 proved equivalent; 1 set aside); seed 4 30 of 30 and 19 of 20 (survivor 107: reserved slot types counted by the engine's low_used)
+2026-12-21-mutant-survivors,56bfc8a,bench,,,,,,,,stack case retire_after_full_restore: survivor 7 (retire-side entry 5 clocked at the falling edge) caught by test=stack at seed 2 on the frozen RTL and on the 2.0 copy; retire_entry_early damaged copy fails without bound checks in Verilator and the simulator; 1.1 and 1.2 bench patches apply with fuzz 0
+2026-12-21-mutant-survivors,56bfc8a,mutants,,,,,,,,release 2.0 copy: default 30 of 30 and 19 of 20 (100); seed 2 29 of 30 and 20 of 20 (21); seed 3 30 of 30 and 20 of 20; seed 4 30 of 30 and 19 of 20 (107); lines 353 of 353 and branches 190 of 190
+2026-12-21-mutant-survivors,967ab5f,proof,,,,,,,,make mutant-proofs 3.0 min: proof-checkpoint (100) proved k=3; proof-bank tags (21) and slots (107) proved in 8 steps; each damaged copy ends in a counterexample; a 40 s limit fails the checkpoint proof on its time-out
+2026-12-21-mutant-survivors,967ab5f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: ci 22 passed 0 failed in 676 s
+2026-12-21-mutant-survivors,6492dab,equiv,,,,,,,,equivalence of mutant 100 from reset against the RTL: INCONCLUSIVE after 1085 s of 1200 s in two runs (unset registers free and chosen after reset)
