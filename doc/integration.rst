@@ -72,6 +72,15 @@ and the timing models of the one die serve both grades. Only the func
 constraint files differ, in the period of ``clk`` (*Run record: 850 MHz
 grade on the masks of release 2.0*, section 6).
 
+Releases 2.1 and 1.4 are releases 2.0 and 1.3 signed off again with a
+stronger testbench and with proofs of the mutants that it does not catch.
+They change no RTL, constraint or layout. Their views are built in the
+same folders, and from a clean checkout of 967ab5f every view but the GDS
+was byte for byte that of the release run of releases 1.3 and 2.0, and
+the GDS differs only in its write dates (*Run record: releases 2.1 and
+1.4*). An SoC that holds the views of releases 2.0 and 1.3 therefore
+takes no new file for releases 2.1 and 1.4.
+
 .. table:: Views of each grade
 
    ==============================  ==============================  ==============================
@@ -95,9 +104,11 @@ grade on the masks of release 2.0*, section 6).
 
 The views that chip integration receives are built by ``make handoff`` from
 the final databases of both current releases, each with its grade's
-settings, those of release 1.3 into ``build/btb_1_3/handoff/`` and those of
-release 2.0 into ``build/btb_1g/handoff/``. ``make handoff-1.3`` and ``make
-handoff-2.0`` build the views of one release, and ``make handoff-1.2``
+settings, those of release 1.4 (release 1.3's layout) into
+``build/btb_1_3/handoff/`` and those of release 2.1 (release 2.0's) into
+``build/btb_1g/handoff/``. ``make handoff-1.4`` and ``make handoff-2.1``,
+or ``make handoff-1.3`` and ``make handoff-2.0``, build the views of one
+release, and ``make handoff-1.2``
 those of release 1.2 into ``build/eco_1_2/handoff/``. They are never kept in the
 repository. Each is rebuilt whenever the final database changes. The files
 and the way each is made are listed below.
@@ -462,7 +473,7 @@ from that of ``signoff/btb_1_3.toml`` (*Run record: 850 MHz grade on the
 masks of release 2.0*). The limits take power at SS, so leakage at TT
 comes from ``make leakage`` on each final layout, which gives 1.32 mW in
 both grades, 1.29 mW of it in the macros' typical view (*Jarnsaxa BTB:
-Release Notes*, section 2).
+Release Notes*, section 3).
 
 .. table:: Power and drop of each grade at SS
 
@@ -564,7 +575,7 @@ tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
 chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
 of release 1.2 differs from one of release 1.1 in those seven masks alone,
 and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
-section 3). 529 spare cells are left, with 63 flops, and the 25 other groups
+section 4). 529 spare cells are left, with 63 flops, and the 25 other groups
 are whole. The own scan and clock checks leave out only spare flops whose
 clock is still tied.
 

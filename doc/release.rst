@@ -6,20 +6,101 @@
 Jarnsaxa BTB: Release Notes
 =======================================
 
-1 Release 1.3
+1 Releases 2.1 and 1.4
+======================
+
+Releases 2.1 and 1.4 are releases 2.0 and 1.3 signed off again with a
+stronger testbench and with proofs of the mutants that its runs do not
+catch. They change no RTL, no constraint and no layout: a die of release
+2.0's masks is a die of both, at 1 GHz under release 2.1 and at 850 MHz
+under release 1.4. A release number names a signed-off state of the block,
+the masks together with the function, the views and the verification that
+signed it off. When only the verification changes, the minor number
+steps and the masks and views keep the numbers of the release that first
+built them, so an SoC that already holds the views of releases 2.0 and 1.3
+takes no new file.
+
+The testbench gains the stack case ``retire_after_full_restore``. A retire
+with no block in flight, which *Jarnsaxa BTB: Interface*, section 3.4,
+allows at any time, is taken at the edge after a redirect that leaves no
+block in flight, so it is applied after the full restore. A tail call
+retired there replaces the entry that the restore loads into the top
+register, and the first return of the new epoch must predict the entry
+before it was replaced. The case makes this at every position of the
+ring. It catches mutant 7 of the sign-off command's draw with ``--seed
+2``, which clocks retire-side entry 5 at the falling edge and survived the
+testbench of release 2.0. The mutants that still survive, 100 of the
+default draw, 21 of ``--seed 2`` and 107 of ``--seed 4``, are proved to
+change no output by induction (``make mutant-proofs``), and each proof
+fails on a damaged RTL copy (*Jarnsaxa BTB: Specification*, section 16.2,
+and *Run record: mutant survivors and wider draws*).
+
+``make release-2.1`` and ``make release-1.4`` build releases 2.0 and 1.3,
+hold their final DEF to sha256 4cf6faba... and their GDS to digest
+23b54bf5..., and run the proofs on each release's patched copy. Release
+2.1 is signed off with ``signoff/btb_1g.toml`` and release 1.4 with
+``signoff/btb_1_3.toml``, the configurations of releases 2.0 and 1.3,
+which run the new testbench because it stands in the frozen files that
+every patched copy starts from.
+
+Their figures are those of releases 2.0 and 1.3, listed below from the
+whole sign-off runs of ``signoff/btb_1g.toml`` and ``signoff/btb_1_3.toml``
+with ``--record`` on the content of 967ab5f, which wrote the same values
+into ``runs/signoff.csv``. Power and drop rest on the macro estimates.
+
+.. table:: Figures of releases 2.1 and 1.4
+
+   ==================================  ==============  ==============  ===============
+   Figure                              Release 2.1     Release 1.4     Source
+   ==================================  ==============  ==============  ===============
+   core clock                          1000 ps         1176 ps         sign-off
+   setup slack, func, SS               +65.9 ps        +241.9 ps       sign-off
+   hold slack, func, FF                +9.6 ps         +9.6 ps         sign-off
+   power on the workload, SS           53.81 mW        45.93 mW        sign-off
+   static drop, VDD and VSS, SS        2.10%, 2.97%    1.79%, 2.53%    sign-off
+   bench runs                          12 of 12        12 of 12        sign-off
+   lines and branches covered          353 of 353,     353 of 353,     sign-off
+                                       190 of 190      190 of 190
+   mutants caught, all and control     30 of 30,       30 of 30,       sign-off
+                                       19 of 20        19 of 20
+   sequential prediction, taken        1.0 cycles,     1.0 cycles,     sign-off
+   branch, redirect latency            1.0 bubble, 4   1.0 bubble, 4
+                                       cycles          cycles
+   ==================================  ==============  ==============  ===============
+
+Each whole run gave SIGNOFF PASS with 29 checks. The survivor of the
+default draw is mutant 100, which ``make proof-checkpoint`` proves to
+change no output. The hand-off views are built by ``make handoff-2.1`` and
+``make handoff-1.4`` into the folders of releases 2.0 and 1.3. From a clean
+checkout of 967ab5f every view but the GDS was byte for byte that of the
+release run of release 1.3, in which the views of releases 1.3 and 2.0 were
+built, and the GDS differs only in the write dates of its headers, with
+the released digest. The constraint and timing views are unchanged.
+
+Releases 2.1 and 1.4 are commit 967ab5f. From a clean checkout of it with
+an empty ``HOME``, ``signoff run signoff/btb_1g.toml --release`` and
+``signoff run signoff/btb_1_3.toml --release`` gave SIGNOFF PASS with 30
+checks each, with the same figures, and ``make signoff`` rebuilt releases
+1.0 to 1.2 and 2.0 byte for byte, gave SIGNOFF PASS for releases 2.1 and
+1.4 and SIGNOFF OPEN for releases 1.0 to 1.2 on the VSS drop at SS alone,
+and passed every own check and both proofs (*Run record: releases 2.1 and
+1.4*). The starting utilization (44.2%) and the ``enable_edge`` bench run
+stay listed (section 9).
+
+2 Release 1.3
 =============
 
 Release 1.3 is the 850 MHz grade built on the layout of release 2.0,
 unchanged. Under the limits locked since, which take power and drop at SS,
 the corner of the targets, the 850 MHz releases 1.0 to 1.2 read 3.02% on
-VSS and are SIGNOFF OPEN on that item alone (section 8). Release 2.0 has
+VSS and are SIGNOFF OPEN on that item alone (section 9). Release 2.0 has
 the same function, outline, pins and pin order, and a grid of its own. One
 mask set, release 2.0's, therefore serves both speed grades: a die of it
 is signed off at 1 GHz by release 2.0 and at 850 MHz by release 1.3. The
 dies of releases 1.0 to 1.2 are a different mask set, and they stay open
 on the drop at SS.
 
-Release 1.3 is built by ``make release-1.3`` (section 6), which builds no
+Release 1.3 is built by ``make release-1.3`` (section 7), which builds no
 layout. It takes release 2.0's final DEF and GDS, with its database,
 netlists, parasitics and scan chain file, into ``build/btb_1_3``, and
 fails unless every file is byte for byte release 2.0's, the DEF has
@@ -102,9 +183,9 @@ checks and the release bars, and ``make signoff`` rebuilt releases 1.0 to
 1.2 and 2.0 byte for byte, gave SIGNOFF PASS for releases 1.3 and 2.0,
 passed every own check, and built the hand-off views of releases 1.3 and
 2.0 (*Run record: release 1.3 run*). The starting utilization (44.2%) and
-the ``enable_edge`` bench run stay listed, as in release 2.0 (section 8).
+the ``enable_edge`` bench run stay listed, as in release 2.0 (section 9).
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is the 1 GHz grade of the block. It has the function of release
@@ -115,7 +196,7 @@ so the SoC floorplan takes either grade in the same place. Releases 1.0 to
 1.2 stay as released, and they were rebuilt byte for byte with the scripts
 of release 2.0 in place (commit 3d7b284).
 
-Release 2.0 is built by ``make release-2.0`` (section 6). It applies the
+Release 2.0 is built by ``make release-2.0`` (section 7). It applies the
 patches of releases 1.1 and 1.2 and its own ``eco/2.0/design.patch``, which
 gives ``clk`` at 1.000 ns in ``design.json``, to a copy of the frozen
 sources in ``build/btb_1g/src``. The whole flow then runs on that copy in
@@ -291,13 +372,13 @@ for byte, gave SIGNOFF PASS for release 2.0 and passed every own check
 The starting utilization stays open for the grade as for the 850 MHz line.
 The core is held at the height of the upright tag macros, so the grade
 starts at 44.2% against 48%, 986 um2 of cells short. The ``enable_edge``
-bench run of section 8 stays open for the grade too, because the grade
+bench run of section 9 stays open for the grade too, because the grade
 carries the bench of release 1.2, and it is out of the sign-off run list of
 both. The static drop of the grade is within the limit on both rails, with
 0.03 points of margin on VSS, and M6 is 0.23 points under its 25% share, so
 the grid cannot grow further on M6.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds the tail-call disable, configuration field
@@ -311,7 +392,7 @@ Release 1.2 is commit b751abd, and its release run from a clean checkout
 passed (*Run record: release 1.2 run*).
 
 The layout is a metal-only ECO on the layout of release 1.1, made by the
-scripted stages of ``make release-1.2`` (section 6). No cell is added,
+scripted stages of ``make release-1.2`` (section 7). No cell is added,
 removed, moved or resized, fill and tie cells included, and the logic is
 built from 15 spare cells of release 1.1. The masks that a die of release
 1.2 changes against release 1.1 are listed below with their shape counts
@@ -402,7 +483,7 @@ all lines and branches covered and 30 of 30 and 19 of 20 mutants caught.
 The hand-off views of release 1.2 replace those of release 1.1 one for one
 (*Jarnsaxa BTB: Integration Notes*, section 2).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 adds the conditional-branch enable, configuration field
@@ -414,7 +495,7 @@ change after freeze (commit 5d776b3).
 
 The release commit is named in the README and in *Run record: release 1.1
 run*. Its layout is an ECO on the layout of release 1.0, made by the
-scripted stages of ``make release-1.1`` (section 6). Every cell of
+scripted stages of ``make release-1.1`` (section 7). Every cell of
 release 1.0 keeps its place, and the pins, their order, the outline and the
 clock tree are unchanged. The patch was derived from the resynthesised RTL
 and only the nets whose pins changed were routed again. The figures of the
@@ -449,7 +530,7 @@ The stand-alone constraints are now one file per mode and corner, each no
 kinder than sign-off at its corner (*Jarnsaxa BTB: Integration Notes*,
 section 2.2). The spare groups are described in section 8 of the same notes.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit af43d81, the routed ``btb`` block at ``RAS_DEPTH`` 40,
@@ -461,10 +542,10 @@ command's release run passed (*Run record: release 1.0 run*).
 
 Release 1.0 is the frozen design. Its RTL, model, testbench and cases are
 the files in ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of the checkout,
-and ``make release-1.0`` rebuilds its layout from them (section 6). Bench
+and ``make release-1.0`` rebuilds its layout from them (section 7). Bench
 cases added after the release that pass on its RTL are kept there.
 
-6 How each release is built
+7 How each release is built
 ===========================
 
 The frozen design's RTL and flow scripts are never changed for a later
@@ -482,6 +563,11 @@ flow then runs on that copy from synthesis with ``GRADE=1g``, which reads
 ``flow/settings_1g/grade.mk`` and lets each stage read the grade's Tcl
 settings in ``flow/settings_1g/`` after the common ones. The 850 MHz
 releases 1.0 to 1.2 build without them.
+
+Releases 2.1 and 1.4 build no layout and have no patch. Their make rules
+stand in ``eco/2.1/`` and ``eco/1.4/`` and call those of releases 2.0 and
+1.3, and their testbench changes are made in the frozen testbench, which
+every patched copy starts from.
 
 Release 1.3 builds no layout. Its make rules stand in ``eco/1.3/``. make
 applies the patches of releases 1.1 and 1.2 to a copy in
@@ -511,8 +597,12 @@ are listed below.
                                                  byte, final DEF sha256 4cf6faba..., GDS
                                                  digest 23b54bf5..., sources equal to
                                                  release 2.0's but for ``clk``
-   ``make final``          newest release of     the targets of releases 1.2, 1.3 and 2.0
-                           each grade
+   ``make release-2.1``    ``build/btb_1g/``     ``make release-2.0``, then both mutant proofs
+                                                 on its patched copy
+   ``make release-1.4``    ``build/btb_1_3/``    ``make release-1.3``, then both mutant proofs
+                                                 on its patched copy
+   ``make final``          newest release of     the targets of releases 1.2, 1.3, 1.4, 2.0
+                           each grade            and 2.1
    ======================  ====================  ==========================================
 
 The layouts are built with 8 threads, since the router's result depends on
@@ -545,7 +635,8 @@ build the views of one release, and ``make handoff-1.2`` those of release
 Each release has its own sign-off configuration, ``signoff/btb.toml`` for
 release 1.0, ``signoff/btb_1_1.toml`` for release 1.1,
 ``signoff/btb_1_2.toml`` for release 1.2, ``signoff/btb_1g.toml`` for
-release 2.0 and ``signoff/btb_1_3.toml`` for release 1.3. The 850 MHz
+releases 2.0 and 2.1 and ``signoff/btb_1_3.toml`` for releases 1.3 and
+1.4. The 850 MHz
 releases, release 1.3 included, share one set of limits. Those of the
 grade differ only in the period and in the macro power estimates (1.89 and
 3.30 mW), and both sets take power and drop at SS. The configuration of
@@ -575,12 +666,12 @@ release 2.0 keeps only the outline, the pins and the pin order of the
 release 1.2 DEF, because every cell of the grade is placed anew. The
 configuration of release 1.3 holds the netlist, the clock tree and the
 ports to release 2.0's final netlist, with no cell added, removed or
-resized (section 1).
+resized (section 2).
 
 ``make signoff`` builds every release and runs each configuration, with
 the project's own checks on each layout.
 
-7 Contents
+8 Contents
 ==========
 
 A release holds the RTL, the testbench and reference model, the
@@ -621,7 +712,7 @@ release-2.0``) and the own scan shift simulation through its 16 chains of
    stack-derivation script           stack test against the installed kit
    ================================  ===========================================================
 
-8 Open items
+9 Open items
 ============
 
 The starting utilization is 44.2% against 48% in every release, releases
@@ -641,8 +732,8 @@ releases took power and drop at the typical corner (46.08 to 46.09 mW, VDD
 of the targets. A wider grid would change masks of the 850 MHz line, so the
 fix was left to a later release (*Run record: power and drop at SS*).
 Release 2.0 has a grid of its own and reads 2.10% on VDD and 2.97% on VSS
-at SS (section 2). Release 1.3 is that later release of the 850 MHz grade:
+at SS (section 3). Release 1.3 is that later release of the 850 MHz grade:
 on release 2.0's masks it reads 1.79% on VDD and 2.53% on VSS at SS and
-is signed off (section 1). The dies of releases 1.0 to 1.2 keep their own
+is signed off (section 2). The dies of releases 1.0 to 1.2 keep their own
 masks, and their rows stay listed. The figures are estimates, as the macros' power is. The
 other known limits are listed in the README with their figures.

@@ -102,3 +102,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-mutant-survivors,967ab5f,proof,,,,,,,,make mutant-proofs 3.0 min: proof-checkpoint (100) proved k=3; proof-bank tags (21) and slots (107) proved in 8 steps; each damaged copy ends in a counterexample; a 40 s limit fails the checkpoint proof on its time-out
 2026-12-21-mutant-survivors,967ab5f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: ci 22 passed 0 failed in 676 s
 2026-12-21-mutant-survivors,6492dab,equiv,,,,,,,,equivalence of mutant 100 from reset against the RTL: INCONCLUSIVE after 1085 s of 1200 s in two runs (unset registers free and chosen after reset)
+2026-12-21-release-2.1,967ab5f,signoff,65.9,0,9.6,,0,3839,21169,whole runs with --record in the working checkout: btb_1g SIGNOFF PASS 29 checks (13.9 min) and btb_1_3 SIGNOFF PASS 29 checks (+241.9 ps; 13.8 min); every figure equal to runs/signoff.csv
+2026-12-21-release-2.1,967ab5f,signoff,65.9,0,9.6,,0,3839,21169,release run from a clean checkout: btb_1g.toml --release SIGNOFF PASS 30 checks (12.4 min); btb_1_3.toml --release SIGNOFF PASS 30 checks (11.1 min); make signoff 80 min: four DEFs byte for byte; btb_1g and btb_1_3 PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check and both proofs passed; hand-off views byte for byte those of release 1.3's run but the GDS write dates
