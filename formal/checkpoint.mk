@@ -2,14 +2,16 @@
 # checkpoint.mk  proof of the checkpoint enable mutant
 # ------------------------------------------------------------------
 
-CHECKPOINT_PROOF    = formal/checkpoint/prove.sh
-CHECKPOINT_DIR      = build/formal/checkpoint
-CHECKPOINT_LIMIT    = 900
+CHECKPOINT_PROOF        = formal/checkpoint/prove.sh
+CHECKPOINT_DIR          = build/formal/checkpoint
+CHECKPOINT_LIMIT        = 900
+CHECKPOINT_OUTPUT_LIMIT = 600
 
-MUTANT_EQUIV_DIR    = build/mutant_equiv
-MUTANT_EQUIV_WALL   = 1200
+MUTANT_EQUIV_DIR        = build/mutant_equiv
+MUTANT_EQUIV_WALL       = 1200
 
-.PHONY: proof-checkpoint proof-checkpoint-damaged mutant-equiv
+.PHONY: proof-checkpoint proof-checkpoint-damaged proof-checkpoint-damaged-room \
+        proof-checkpoint-damaged-output mutant-equiv
 
 # ------------------------------------------------------------------
 # Proof by induction
@@ -20,10 +22,17 @@ MUTANT_EQUIV_WALL   = 1200
 proof-checkpoint:
 	env RTL_DIR=$(RTL_DIR) WORK=$(CHECKPOINT_DIR) PROOF_LIMIT=$(CHECKPOINT_LIMIT) $(CHECKPOINT_PROOF) proof
 
-# The same proof with an issue room that lets a 33rd block in flight
-# must end with a counterexample
-proof-checkpoint-damaged:
+# Both damaged copies must end with a counterexample. Under make -j the
+# two runs share the job slots.
+proof-checkpoint-damaged: proof-checkpoint-damaged-room proof-checkpoint-damaged-output
+
+# Issue room that lets a 33rd block in flight, caught by the invariants
+proof-checkpoint-damaged-room:
 	env RTL_DIR=$(RTL_DIR) WORK=$(CHECKPOINT_DIR)_damaged PROOF_LIMIT=$(CHECKPOINT_LIMIT) $(CHECKPOINT_PROOF) damaged
+
+# Checkpoint 1 also written in every cycle, caught by an output check
+proof-checkpoint-damaged-output:
+	env RTL_DIR=$(RTL_DIR) WORK=$(CHECKPOINT_DIR)_damaged_output PROOF_LIMIT=$(CHECKPOINT_OUTPUT_LIMIT) $(CHECKPOINT_PROOF) damaged_output
 
 # ------------------------------------------------------------------
 # Equivalence of the whole block from reset

@@ -76,11 +76,27 @@ module btb_bank_proof
   logic [1:0]                      engine_compare;
   logic [1:0]                      compare_used;
 
-  // Mutants
-  logic [1:0][WAYS-1:0]            mutant_way_select;
-  logic [1:0][SLOT_ROW_WIDTH-1:0]  mutant_slot_row;
-  logic [1:0][1:0]                 mutant_slot_taken;
-  logic                            mutant_low_used;
+  // Mutated copies
+  logic [1:0][WAYS-1:0]            copy_hit_vector;
+  logic [1:0]                      copy_hit;
+  logic [1:0][1:0]                 copy_way;
+  logic [1:0][TAG_ROW_WIDTH-1:0]   copy_tag_row;
+  logic [1:0][SLOT_ROW_WIDTH-1:0]  copy_slot_row;
+  logic [1:0][1:0]                 copy_slot_taken;
+  logic                            copy_ready_next;
+  logic [1:0]                      copy_engine_read;
+  logic [1:0]                      copy_engine_tag_write;
+  logic [1:0][WAYS-1:0]            copy_engine_slot_write;
+  logic [1:0][SET_WIDTH-1:0]       copy_engine_set;
+  logic [TAG_WIDTH-1:0]            copy_engine_tag;
+  logic [TAG_ROW_WIDTH-1:0]        copy_engine_tag_row;
+  logic [SLOT_ROW_WIDTH-1:0]       copy_engine_slot_row;
+  logic                            copy_btb_enable;
+  logic                            copy_stack_enable;
+  logic                            copy_walk_running;
+  logic                            other_write;
+  logic                            after_other_write;
+  logic                            engine_registers_equal;
 
   // ----------------------------------------------------------------
   // Clock, reset and free inputs
@@ -301,30 +317,116 @@ module btb_bank_proof
   endfunction
 
   // ----------------------------------------------------------------
-  // Mutants beside the design's expressions
+  // Mutated copies
   // ----------------------------------------------------------------
 
-  // Mutant 21 of the draw with seed 2: way 2 selected whatever ways 0
-  // and 1 hit
-  for (genvar b = 0; b < 2; b++) begin : mutant_select
-    assign mutant_way_select[b][0] = bank_hit_vector[b][0];
-    assign mutant_way_select[b][1] = bank_hit_vector[b][1] & ~bank_hit_vector[b][0];
-    assign mutant_way_select[b][2] = bank_hit_vector[b][2];
-    assign mutant_way_select[b][3] = bank_hit_vector[b][3] & ~(|bank_hit_vector[b][2:0]);
+`ifdef PROVE_TAGS
+  // Mutant 21 of the draw with seed 2, in both banks
+  for (genvar b = 0; b < 2; b++) begin : bank_copy
+    btb_bank_mutant mutant (
+      .clk               (clk),
+      .reset             (internal_reset),
+      .lookup_read       (bank_read[b]),
+      .lookup_set        (bank_set),
+      .lookup_tag        (bank_tag),
+      .lookup_offset     (bank_offset),
+      .engine_read       (engine_read[b]),
+      .engine_tag_write  (engine_tag_write[b]),
+      .engine_slot_write (engine_slot_write[b]),
+      .engine_set        (engine_set[b]),
+      .engine_tag        (engine_tag),
+      .engine_tag_row    (engine_tag_row),
+      .engine_slot_row   (engine_slot_row),
+      .hit_vector        (copy_hit_vector[b]),
+      .hit               (copy_hit[b]),
+      .way               (copy_way[b]),
+      .tag_row           (copy_tag_row[b]),
+      .slot_row          (copy_slot_row[b]),
+      .slot_taken        (copy_slot_taken[b])
+    );
 
+    // The copy's macro models return what the design's return, as one
+    // set of macros would
     always_comb begin
-      mutant_slot_row[b]   = '0;
-      mutant_slot_taken[b] = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        mutant_slot_row[b]   = mutant_slot_row[b] | (bank[b].bank.way_slot_row[w] & {SLOT_ROW_WIDTH{mutant_way_select[b][w]}});
-        mutant_slot_taken[b] = mutant_slot_taken[b] | (bank[b].bank.way_slot_taken[w] & {2{mutant_way_select[b][w]}});
+      assume (mutant.tag_memory.read_data == read_tag_row[b]);
+    end
+
+    for (genvar w = 0; w < WAYS; w++) begin : way
+      always_comb begin
+        assume (mutant.slot_memories[w].slot_memory.read_data == read_slot_row[b][w]);
       end
     end
   end
+`endif
 
-  // Mutant 107 of the draw with seed 4: types 6 and 7 count as a branch
-  // in low_used
-  assign mutant_low_used = (update.slot_low[28:26] != TYPE_EMPTY);
+`ifdef PROVE_SLOTS
+  // Mutant 107 of the draw with seed 4, fed from the design's port
+  // register and banks
+  btb_update_mutant update_copy (
+    .clk               (clk),
+    .reset             (internal_reset),
+    .scan_en           (1'b0),
+    .packet_valid      (port_update_valid),
+    .packet            (port_update_packet),
+    .packet_accept     (update_accept),
+    .ready_next        (copy_ready_next),
+    .bank_lookup       (bank_read),
+    .bank_hit_vector   (bank_hit_vector),
+    .bank_way          (bank_way),
+    .bank_tag_row      (bank_tag_row),
+    .bank_slot_row     (bank_slot_row),
+    .engine_read       (copy_engine_read),
+    .engine_tag_write  (copy_engine_tag_write),
+    .engine_slot_write (copy_engine_slot_write),
+    .engine_set        (copy_engine_set),
+    .engine_tag        (copy_engine_tag),
+    .engine_tag_row    (copy_engine_tag_row),
+    .engine_slot_row   (copy_engine_slot_row),
+    .btb_enable        (copy_btb_enable),
+    .stack_enable      (copy_stack_enable),
+    .walk_running      (copy_walk_running)
+  );
+
+  // Registers of the copy against the design's
+  assign engine_registers_equal = (update_copy.queue           == update.queue)
+                                & (update_copy.queue_write     == update.queue_write)
+                                & (update_copy.queue_read      == update.queue_read)
+                                & (update_copy.queue_count     == update.queue_count)
+                                & (update_copy.btb_enable      == update.btb_enable)
+                                & (update_copy.stack_enable    == update.stack_enable)
+                                & (update_copy.state           == update.state)
+                                & (update_copy.working_pc      == update.working_pc)
+                                & (update_copy.working_type    == update.working_type)
+                                & (update_copy.working_insert  == update.working_insert)
+                                & (update_copy.working_target  == update.working_target)
+                                & (update_copy.working_taken   == update.working_taken)
+                                & (update_copy.working_hit     == update.working_hit)
+                                & (update_copy.working_way     == update.working_way)
+                                & (update_copy.read_tag_row    == update.read_tag_row)
+                                & (update_copy.read_slot_row   == update.read_slot_row)
+                                & (update_copy.read_hit_vector == update.read_hit_vector)
+                                & (update_copy.read_way        == update.read_way)
+                                & (update_copy.walk_done       == update.walk_done)
+                                & (update_copy.walk_set        == update.walk_set);
+
+  // A write of another set reads free rows, on which the copy may leave
+  // the cycle in another state. The copy takes the design's registers
+  // back after such a write, and the proof with S set to that set checks
+  // the write itself.
+  assign other_write = (state == WRITE) & ~working_kept;
+
+  always_ff @(posedge clk) begin
+    after_other_write <= other_write;
+  end
+
+  always_comb begin
+    if (first_step | after_other_write) begin
+      assume (engine_registers_equal);
+    end else begin
+      engine_copy_registers: assert (engine_registers_equal);
+    end
+  end
+`endif
 
   // ----------------------------------------------------------------
   // Properties
@@ -340,8 +442,22 @@ module btb_bank_proof
         slot_types: assert ((bank_slot_row[working_bank] == '0) | slots_typed(bank_slot_row[working_bank]));
 `endif
       end
-      if ((state == WRITE) & working_kept) begin
-        low_used_mutant: assert (mutant_low_used == update.low_used);
+`endif
+
+`ifdef PROVE_SLOTS
+      // Engine copy in every cycle but a write of another set
+      if (~other_write) begin
+        engine_copy_outputs: assert ((copy_ready_next == update_ready_next)
+                                     & (copy_engine_read == engine_read)
+                                     & (copy_engine_tag_write == engine_tag_write)
+                                     & (copy_engine_slot_write == engine_slot_write)
+                                     & (copy_engine_set == engine_set)
+                                     & (copy_engine_tag == engine_tag)
+                                     & ((engine_tag_write == 2'b00) | (copy_engine_tag_row == engine_tag_row))
+                                     & ((engine_slot_write == '0) | (copy_engine_slot_row == engine_slot_row))
+                                     & (copy_btb_enable == btb_enable)
+                                     & (copy_stack_enable == stack_enable)
+                                     & (copy_walk_running == walk_running));
       end
 `endif
 
@@ -373,8 +489,8 @@ module btb_bank_proof
 `ifndef MUTANT_ONLY
           one_hit: assert ((bank_hit_vector[b] & (bank_hit_vector[b] - 1'b1)) == '0);
 `endif
-          way_select_mutant: assert ((mutant_slot_row[b] == bank_slot_row[b])
-                                     & (mutant_slot_taken[b] == bank_slot_taken[b]));
+          bank_copy_outputs: assert ((copy_slot_row[b] == bank_slot_row[b])
+                                     & (copy_slot_taken[b] == bank_slot_taken[b]));
         end
 `endif
 

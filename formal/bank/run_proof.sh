@@ -49,29 +49,71 @@ stage() {
   cp formal/bank/bank.sby formal/bank/*.sv "$folder/"
 }
 
-# Replaces one line of the staged btb_update.sv
-damage() {
-  local folder=$1 line=$2 replacement=$3
-  python3 - "$folder/rtl/btb_update.sv" "$line" "$replacement" <<'EOF'
+# Writes a copy of a staged file with each given text replaced. Every
+# text must occur exactly once, so a change of the RTL stops the run
+# instead of leaving a copy that no longer holds the mutant.
+replace() {
+  local source=$1 target=$2
+  shift 2
+  python3 - "$source" "$target" "$@" <<'EOF'
 import sys
 
-path, line, replacement = sys.argv[1:]
-text = open(path).read()
-if text.count(line) != 1:
-    sys.exit(f"FAIL  '{line}' is not once in {path}")
-open(path, "w").write(text.replace(line, replacement))
+source, target = sys.argv[1:3]
+pairs = sys.argv[3:]
+text = open(source).read()
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if text.count(old) != 1:
+        sys.exit(f"FAIL  '{old}' is not once in {source}")
+    text = text.replace(old, new)
+open(target, "w").write(text)
 EOF
 }
 
-# Runs one task and judges its status. expected is PROVED, PASS (bounded
+# Damages one line of the staged btb_update.sv
+damage() {
+  local folder=$1
+  replace "$folder/rtl/btb_update.sv" "$folder/rtl/btb_update.sv" "$2" "$3"
+}
+
+# Mutated copies of the staged bank and engine, under their own module
+# names. Mutant 21 of seed 2 holds ~(|hit_vector[1:0]) in way_select[2]
+# at 1, and mutant 107 of seed 4 holds the type check
+# branch_type <= TYPE_TAIL_CALL of low_used at 1. A damaged engine is
+# copied with its damage, so that the copies differ only in the mutant.
+mutate() {
+  local folder=$1
+  replace "$folder/rtl/btb_bank.sv" "$folder/rtl/btb_bank_mutant.sv" \
+    "module btb_bank
+" "module btb_bank_mutant
+" \
+    "assign way_select[2] = hit_vector[2] & ~(|hit_vector[1:0]);" \
+    "assign way_select[2] = hit_vector[2] & 1'b1;"
+  replace "$folder/rtl/btb_update.sv" "$folder/rtl/btb_update_mutant.sv" \
+    "module btb_update
+" "module btb_update_mutant
+" \
+    "assign low_used   = holds_branch(slot_low[28:26]);" \
+    "assign low_used   = (slot_low[28:26] != TYPE_EMPTY);"
+}
+
+# Starts one task in the background, in a folder of its own because
+# tasks in one folder share a status database. A proof runs its base
+# case and induction step as two processes.
+launch() {
+  local folder=$1 task=$2
+  mkdir -p "$folder/$task"
+  cp -r "$folder/rtl" "$folder/bank.sby" "$folder"/*.sv "$folder/$task/"
+  ( cd "$folder/$task" && timeout 1800 sby -f bank.sby "$task" > "../$task.log" 2>&1 ) &
+}
+
+# Judges the status of a finished task. expected is PROVED, PASS (bounded
 # run without a counterexample) or FAIL; a failure must name one of the
 # given assertions.
-run_task() {
+judge() {
   local folder=$1 task=$2 expected=$3
   local status seconds summary seen name
   shift 3
-  ( cd "$folder" && timeout 1800 sby -f bank.sby "$task" > "$task.log" 2>&1 ) || true
-  status=$(awk '{print $1; exit}' "$folder/bank_$task/status" 2>/dev/null || echo NONE)
+  status=$(awk '{print $1; exit}' "$folder/$task/bank_$task/status" 2>/dev/null || echo NONE)
   seconds=$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\))$/\1/p' "$folder/$task.log" | tail -n 1)
   summary="$task on $rtl: status ${status:-NONE} in ${seconds:-?} s ($folder/$task.log)"
 
@@ -120,8 +162,12 @@ run_task() {
 # ------------------------------------------------------------------
 if [ "$damaged" -eq 0 ]; then
   stage "$work"
-  run_task "$work" tags PROVED
-  run_task "$work" slots PROVED
+  mutate "$work"
+  launch "$work" tags
+  launch "$work" slots
+  wait
+  judge "$work" tags PROVED
+  judge "$work" slots PROVED
   echo "proof-bank: $((2 - failed)) passed, $failed failed"
   test "$failed" -eq 0
   exit
@@ -137,22 +183,38 @@ stage "$work/tags"
 damage "$work/tags" \
   "assign write_needed = found ? (low_match | high_match | working_insert) : (~working_hit & working_insert);" \
   "assign write_needed = found ? (low_match | high_match | working_insert) : working_insert;"
-run_task "$work/tags" tags_damaged FAIL one_hit way_select_mutant
-run_task "$work/tags" tags_mutant_damaged FAIL way_select_mutant
+mutate "$work/tags"
 
 # Updates of the reserved types 6 and 7 are read and written into slots
 stage "$work/slots"
 damage "$work/slots" \
   "assign head_reserved   = (head_type > TYPE_TAIL_CALL);" \
   "assign head_reserved   = 1'b0;"
-run_task "$work/slots" slots_damaged FAIL slot_types low_used_mutant
-run_task "$work/slots" slots_mutant_damaged FAIL low_used_mutant
+mutate "$work/slots"
 
 # The damaged runs start after the walk, so the same runs on the
 # undamaged copy show that this start alone makes no counterexample.
 stage "$work/clean"
-run_task "$work/clean" tags_clean PASS
-run_task "$work/clean" slots_clean PASS
+mutate "$work/clean"
+
+# Each of these runs is one process, so four run at a time, the longest
+# first
+launch "$work/clean" slots_clean
+launch "$work/slots" slots_mutant_damaged
+launch "$work/slots" slots_damaged
+launch "$work/clean" tags_clean
+wait -n || true
+launch "$work/tags" tags_damaged
+wait -n || true
+launch "$work/tags" tags_mutant_damaged
+wait
+
+judge "$work/tags" tags_damaged FAIL one_hit bank_copy_outputs
+judge "$work/tags" tags_mutant_damaged FAIL bank_copy_outputs
+judge "$work/slots" slots_damaged FAIL slot_types engine_copy_outputs engine_copy_registers
+judge "$work/slots" slots_mutant_damaged FAIL engine_copy_outputs engine_copy_registers
+judge "$work/clean" tags_clean PASS
+judge "$work/clean" slots_clean PASS
 
 echo "proof-bank-damaged: $((6 - failed)) passed, $failed failed"
 test "$failed" -eq 0

@@ -12,10 +12,11 @@ module sram_slot (
 
   logic [7:0]  kept_set;
   logic [63:0] kept_row;
+  (* anyseq *)
   logic [63:0] other_data;
 
   // Neither reset nor loaded, so the set is any value and never changes.
-  // other_data has no driver and is free in every cycle.
+  // The script turns other_data into a fresh value in every step.
   always_ff @(posedge clk) begin
     kept_set <= kept_set;
   end

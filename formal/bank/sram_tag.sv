@@ -12,10 +12,11 @@ module sram_tag (
 
   logic [7:0]   kept_set;
   logic [127:0] kept_row;
+  (* anyseq *)
   logic [127:0] other_data;
 
   // Neither reset nor loaded, so the set is any value and never changes.
-  // other_data has no driver and is free in every cycle.
+  // The script turns other_data into a fresh value in every step.
   always_ff @(posedge clk) begin
     kept_set <= kept_set;
   end

@@ -207,8 +207,8 @@ module checkpoint_miter
   // Outputs
   // ----------------------------------------------------------------
   always_comb begin
-    assert (mutant_filled == stack_filled);
-    assert (mutant_top    == stack_top);
+    same_filled: assert (mutant_filled == stack_filled);
+    same_top:    assert (mutant_top    == stack_top);
   end
 
   // ----------------------------------------------------------------

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# prove.sh  checkpoint mutant proof, or its run on a damaged copy
+# prove.sh  checkpoint mutant proof, or its runs on damaged copies
 # ------------------------------------------------------------------
 
 set -euo pipefail
 
-task=${1:?usage: prove.sh proof|damaged}
+task=${1:?usage: prove.sh proof|damaged|damaged_output}
 rtl_dir=${RTL_DIR:-rtl}
 work=${WORK:-build/formal/checkpoint}
 limit=${PROOF_LIMIT:-900}
@@ -13,7 +13,7 @@ depth=${RAS_DEPTH:-40}
 here=$(cd "$(dirname "$0")" && pwd)
 
 case $task in
-    proof | damaged) ;;
+    proof | damaged | damaged_output) ;;
     *) echo "prove: unknown task $task"; exit 2 ;;
 esac
 
@@ -37,7 +37,7 @@ mkdir -p "$work/src"
 for name in btb_pkg btb_lookup btb_inflight btb_return_stack; do
     cp "$rtl_dir/$name.sv" "$work/src/"
 done
-cp "$here/clock_gate.sv" "$here/checkpoint_miter.sv" "$work/src/"
+cp "$here/clock_gate.sv" "$here/checkpoint_miter.sv" "$here/checkpoint_drive.sv" "$work/src/"
 cp "$here/checkpoint.sby" "$work/"
 
 # Mutant: the write enable of one checkpoint stuck at 1, under a name of
@@ -48,13 +48,21 @@ replace_once "$mutant" $'module btb_return_stack\n' $'module btb_return_stack_mu
 replace_once "$mutant" \
     "checkpoint_write & (checkpoint_id == ID_WIDTH'(i))" \
     "(checkpoint_write | (ID_WIDTH'(i) == ID_WIDTH'(25))) & (checkpoint_id == ID_WIDTH'(i))"
-replace_once "$work/checkpoint.sby" "RAS_DEPTH=40" "RAS_DEPTH=$depth"
+replace_once "$work/checkpoint.sby" "top checkpoint_miter -G RAS_DEPTH=40" "top checkpoint_miter -G RAS_DEPTH=$depth"
+replace_once "$work/checkpoint.sby" "top checkpoint_drive -G RAS_DEPTH=40" "top checkpoint_drive -G RAS_DEPTH=$depth"
 replace_once "$work/checkpoint.sby" "timeout 1200" "timeout $limit"
 
-# Damaged copy: the issue room lets a 33rd block in flight
+# Damaged copies: the issue room lets a 33rd block in flight, or the
+# mutant also writes checkpoint 1 in every cycle whatever the block ID,
+# which a redirect to block 1 reads within a few cycles of reset
 if [[ $task == damaged ]]; then
     replace_once "$work/src/btb_inflight.sv" \
         "(in_flight <= (ID_WIDTH+1)'(31 - n))" "(in_flight <= (ID_WIDTH+1)'(32 - n))"
+fi
+if [[ $task == damaged_output ]]; then
+    replace_once "$mutant" \
+        "(checkpoint_write | (ID_WIDTH'(i) == ID_WIDTH'(25))) & (checkpoint_id == ID_WIDTH'(i))" \
+        "(ID_WIDTH'(i) == ID_WIDTH'(1)) | ((checkpoint_write | (ID_WIDTH'(i) == ID_WIDTH'(25))) & (checkpoint_id == ID_WIDTH'(i)))"
 fi
 
 diff "$rtl_dir/btb_return_stack.sv" "$mutant" || true
@@ -83,12 +91,22 @@ if [[ $task == proof ]]; then
     exit 1
 fi
 
-trace=$(find "$work/checkpoint_damaged" -name 'trace*.vcd' 2>/dev/null | head -1 || true)
-failed=$(grep -m 1 -o 'failed assertion .*' "$log" || true)
+# The output run counts only if every failed assertion is one of the
+# two labelled output checks
+trace=$(find "$work/checkpoint_$task" -name 'trace*.vcd' 2>/dev/null | head -1 || true)
+failed=$(grep -o 'failed assertion .*' "$log" || true)
+if [[ $task == damaged_output ]]; then
+    outputs=$(grep -c -E '^failed assertion [^ ]*\.same_(top|filled) at ' <<< "$failed" || true)
+    others=$(grep -c -v -E '^failed assertion [^ ]*\.same_(top|filled) at ' <<< "$failed" || true)
+    [[ $outputs -gt 0 && $others == 0 ]] || failed=
+fi
+name=${task^^}
+name=${name//_/ }
 if [[ $status == 2 ]] && grep -q 'DONE (FAIL, rc=2)' "$log" && [[ -n $trace && -n $failed ]]; then
-    echo "CHECKPOINT DAMAGED PASS: the proof fails on the damaged copy ($rtl_dir), $failed"
+    echo "CHECKPOINT $name PASS: the proof fails on the damaged copy ($rtl_dir)"
+    echo "$failed"
     echo "counterexample: $trace"
     exit 0
 fi
-echo "CHECKPOINT DAMAGED FAIL: the damaged copy gave no counterexample (exit $status), see $log"
+echo "CHECKPOINT $name FAIL: the damaged copy gave no counterexample where required (exit $status), see $log"
 exit 1
