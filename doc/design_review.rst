@@ -787,7 +787,9 @@ record: mutant survivors and wider draws*).
        the in-flight count plus the lookups in F1 and F2 at most 32.
      - ``make proof-checkpoint`` (proved, k = 3);
        ``make proof-checkpoint-damaged``: an issue room that admits a
-       33rd block ends in a counterexample at step 35
+       33rd block ends in a counterexample at step 35, and a copy that
+       writes checkpoint 1 in every cycle fails the output assertions at
+       step 9
    * - 58
      - C: survivor 7 of ``--seed 2`` (retire-side entry 5 clocked at the
        falling edge) shows at the ports. A retire with no block in flight

@@ -85,7 +85,11 @@ checks each, with the same figures, and ``make signoff`` rebuilt releases
 1.4 and SIGNOFF OPEN for releases 1.0 to 1.2 on the VSS drop at SS alone,
 and passed every own check and both proofs (*Run record: releases 2.1 and
 1.4*). The starting utilization (44.2%) and the ``enable_edge`` bench run
-stay listed (section 9).
+stay listed (section 9). After a review of the proofs, 0bdd7b5 adds a
+damaged run that fails the checkpoint proof's output assertions and takes
+the bank proofs' mutants from mutated RTL copies. The proofs passed again
+on the frozen RTL and on the patched copies of both releases, and no
+sign-off run depends on them.
 
 2 Release 1.3
 =============

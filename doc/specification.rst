@@ -1031,7 +1031,7 @@ macro and holds both banks and the update engine with free lookup inputs.
 After the walk passes that set, no two valid ways hold one tag and every
 slot of a valid way has a type from 0 to 5. ``make mutant-proofs`` runs
 both proofs and a run of each on a damaged RTL copy that breaks its
-invariant, which must end in a counterexample, in about 3 minutes. The
+invariant, which must end in a counterexample, in about 6 minutes. The
 draw with ``--seed 3`` left no survivor, and the draw with ``--seed 4``
 left mutant 107.
 

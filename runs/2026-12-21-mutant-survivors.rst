@@ -208,7 +208,42 @@ below. No case or check was removed and no expected value was changed.
 The ``enable_edge`` run is unchanged, stays out of the sign-off run list
 and stays listed in ``signoff/pending``.
 
-6 Not run
+6 Review of the proofs
+======================
+
+The two proofs were then reviewed for unsound assumptions and vacuity on
+scratch copies with cover statements. Every cover reached: a restore from
+checkpoint 25 at cycle 31, checkpoint 25 differing between the two copies
+at cycle 32 while ID 25 was not in flight, 32 blocks in flight, compares on
+set S with a hit in the engine and in a lookup with the BTB enabled, a
+lookup hit in way 2, and a write of set S with ``low_used`` at 1. The end
+of the walk was reached from reset at step 513. The review found nothing
+that breaks a claim and three weaker points, which 0bdd7b5 mends:
+
+- The checkpoint proof's damaged run failed only on a helper invariant,
+  never on the output assertions. They are now labelled ``same_filled``
+  and ``same_top``, and ``make proof-checkpoint-damaged`` also runs a
+  copy whose mutant writes checkpoint 1 in every cycle, which must fail
+  on those two alone. It fails at step 9 under a fixed stimulus from a
+  zero start, in 4 s. With all inputs free no engine found such a
+  failure, and on checkpoint 25 under the fixed stimulus the search found
+  it once in 855 s and not within 1,500 s in a second run.
+- The bank proofs rebuilt both mutants as expressions in the harness. The
+  script now copies ``btb_bank.sv`` and ``btb_update.sv`` and replaces the
+  mutated line, and each replacement must match exactly once. The engine
+  copy's outputs and registers must equal the design's. Its registers are
+  assumed equal after a write of a set other than S, whose rows are free
+  data in the one-set model. The proof with S at that set covers that
+  write, which is an argument and not a run.
+- The macro models' free data relied on an undriven wire. It is now driven
+  from ``anyseq`` by the script, which fails if any other driver remains.
+
+On 0bdd7b5, ``make mutant-proofs`` passed in 5.8 min beside a CI run:
+``tags`` proved in 87 s and ``slots`` in 247 s, the six bank runs on
+damaged and clean copies as required, the checkpoint proof, and both
+checkpoint damaged runs.
+
+7 Not run
 =========
 
 The draw of ``--seed 1`` was not repeated. No proof covers a netlist. The

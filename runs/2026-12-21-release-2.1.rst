@@ -139,7 +139,20 @@ passed, 0 failed`` in 676 s, run beside ``make signoff``. It holds the new
 step ``mutant-proofs``, which ran the two proofs and both damaged runs
 side by side.
 
-5 Not run
+5 After the release commit
+==========================
+
+The proofs were reviewed after the release run, and 0bdd7b5 adds a damaged
+run that fails the checkpoint proof's output assertions and takes the bank
+proofs' mutants from mutated RTL copies (*Run record: mutant survivors and
+wider draws*, section 6). On 0bdd7b5, ``make release-2.1 release-1.4``
+passed in 11.6 min, with both proofs passed on the patched copies of
+releases 2.0 and 1.3, ``make mutant-proofs`` passed on the frozen RTL in
+5.8 min, and CI on a clean clone gave ``ci: 22 passed, 0 failed`` in 722
+s. The sign-off runs and ``make signoff`` were not run again; of what they
+run, only the proofs changed.
+
+6 Not run
 =========
 
 The draws of ``--seed 2`` to ``--seed 4`` and the DRC draws of other seeds

@@ -104,3 +104,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-mutant-survivors,6492dab,equiv,,,,,,,,equivalence of mutant 100 from reset against the RTL: INCONCLUSIVE after 1085 s of 1200 s in two runs (unset registers free and chosen after reset)
 2026-12-21-release-2.1,967ab5f,signoff,65.9,0,9.6,,0,3839,21169,whole runs with --record in the working checkout: btb_1g SIGNOFF PASS 29 checks (13.9 min) and btb_1_3 SIGNOFF PASS 29 checks (+241.9 ps; 13.8 min); every figure equal to runs/signoff.csv
 2026-12-21-release-2.1,967ab5f,signoff,65.9,0,9.6,,0,3839,21169,release run from a clean checkout: btb_1g.toml --release SIGNOFF PASS 30 checks (12.4 min); btb_1_3.toml --release SIGNOFF PASS 30 checks (11.1 min); make signoff 80 min: four DEFs byte for byte; btb_1g and btb_1_3 PASS; btb btb_1_1 btb_1_2 OPEN on ir drop/VSS 3.02% at SS only; every own check and both proofs passed; hand-off views byte for byte those of release 1.3's run but the GDS write dates
+2026-12-21-mutant-survivors,0bdd7b5,proof,,,,,,,,after review: make mutant-proofs 5.8 min beside CI; checkpoint output copy (checkpoint 1 written every cycle) fails same_filled and same_top at step 9; bank mutants from mutated RTL copies: tags proved 87 s and slots 247 s; six damaged and clean bank runs as required
+2026-12-21-release-2.1,0bdd7b5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the proofs of make release-2.1 release-1.4: ci 22 passed 0 failed in 722 s
+2026-12-21-release-2.1,0bdd7b5,proof,,,,,,,,make release-2.1 release-1.4 in the working checkout: layouts checked and both proofs passed on the patched copies of releases 2.0 and 1.3 (11.6 min)
