@@ -104,17 +104,20 @@ damaged_run redirect_room "+test=ids" \
 # The gate of retire stack entry 5 takes the inverted clock at its cell, so
 # that entry loads at the falling edge. The bound check stops the run at
 # the first such load, long before a port shows it.
+inverted_entry_clock=(
+  rtl/clock_gate.sv
+  "module clock_gate ("
+  "module clock_gate #(parameter bit INVERT = 1'b0) ("
+  rtl/clock_gate.sv
+  ".CLK  (clk),"
+  ".CLK  (clk ^ INVERT),"
+  rtl/btb_retire_stack.sv
+  "clock_gate gate ("
+  "clock_gate #(.INVERT(i == 5)) gate ("
+)
 damaged_run clock_gate "+test=stack" \
   "clock gate check: .*retire_stack.entry\\[5\\].gate.* gated_clk rises while clk is 0" \
-  rtl/clock_gate.sv \
-  "module clock_gate (" \
-  "module clock_gate #(parameter bit INVERT = 1'b0) (" \
-  rtl/clock_gate.sv \
-  ".CLK  (clk)," \
-  ".CLK  (clk ^ INVERT)," \
-  rtl/btb_retire_stack.sv \
-  "clock_gate gate (" \
-  "clock_gate #(.INVERT(i == 5)) gate ("
+  "${inverted_entry_clock[@]}"
 
 # The same damage in the bench as the sign-off builds it, without the
 # bound checks. The entry now takes the retire's value before the edge
@@ -123,15 +126,16 @@ damaged_run clock_gate "+test=stack" \
 # that the restore gives the next return.
 BOUND_CHECKS=0 damaged_run retire_entry_early "+test=stack" \
   "case retire_after_full_restore: prediction .* next 2aaaaaaa8028 .*the model gives: 0 a50fa0 0 1 4 155555554028 1 0" \
-  rtl/clock_gate.sv \
-  "module clock_gate (" \
-  "module clock_gate #(parameter bit INVERT = 1'b0) (" \
-  rtl/clock_gate.sv \
-  ".CLK  (clk)," \
-  ".CLK  (clk ^ INVERT)," \
-  rtl/btb_retire_stack.sv \
-  "clock_gate gate (" \
-  "clock_gate #(.INVERT(i == 5)) gate ("
+  "${inverted_entry_clock[@]}"
+
+# A case file whose retire with no block in flight waits one cycle after
+# its redirect, by which time the design may have given out an ID. The
+# bench's own timing check must refuse it before any prediction is judged.
+BOUND_CHECKS=0 damaged_run retire_late "+test=stack" \
+  "case file: retire with no block in flight taken 2 edges after the redirect, expected 1" \
+  tests/cases/stack.txt \
+  $'R 0 a50fa0 0 0 0\nT 0 3 2aaaaaaa8000' \
+  $'R 0 a50fa0 0 0 0\nW 1\nT 0 3 2aaaaaaa8000'
 
 # The update engine writes the victim way even when the read finds the
 # tag, so a second way of the set takes the same tag.
