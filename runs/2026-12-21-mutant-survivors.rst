@@ -243,6 +243,24 @@ On 0bdd7b5, ``make mutant-proofs`` passed in 5.8 min beside a CI run:
 damaged and clean copies as required, the checkpoint proof, and both
 checkpoint damaged runs.
 
+A last reading of the change found two checks that had not been seen to
+fail. The bench's check that a retire with no block in flight is taken one
+edge after its redirect now has the damaged case ``retire_late`` in
+``tb/bound_checks_damaged.sh``, a case file with one idle cycle between
+the redirect and that retire, which the check stops:
+
+.. code-block:: text
+
+   pass  simulator retire_late: ERROR edge 8973 (10552000): case file: retire with no block in
+       flight taken 2 edges after the redirect, expected 1
+
+The bank proofs' check that every free-data wire of the macro models is
+driven from ``anyseq`` passed when that driver was left out, because a
+wire tied to x has no driving cell. It now selects the marked wires that
+no ``$anyseq`` cell drives, and a run of the script without the driver
+step stopped on it (``Assertion failed: selection is not empty``) while
+the full script passed.
+
 7 Not run
 =========
 

@@ -149,8 +149,11 @@ wider draws*, section 6). On 0bdd7b5, ``make release-2.1 release-1.4``
 passed in 11.6 min, with both proofs passed on the patched copies of
 releases 2.0 and 1.3, ``make mutant-proofs`` passed on the frozen RTL in
 5.8 min, and CI on a clean clone gave ``ci: 22 passed, 0 failed`` in 722
-s. The sign-off runs and ``make signoff`` were not run again; of what they
-run, only the proofs changed.
+s. 75c3bf8 then mends the check of the bank proofs' free data and adds a
+damaged case of the bench's retire timing check, ``make mutant-proofs``
+passed on it in 5.5 min, and CI on a clean clone gave ``ci: 22 passed, 0
+failed`` in 701 s. The sign-off runs and ``make signoff`` were not run
+again; of what they run, only the proofs and the damaged cases changed.
 
 6 Not run
 =========

@@ -107,3 +107,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-mutant-survivors,0bdd7b5,proof,,,,,,,,after review: make mutant-proofs 5.8 min beside CI; checkpoint output copy (checkpoint 1 written every cycle) fails same_filled and same_top at step 9; bank mutants from mutated RTL copies: tags proved 87 s and slots 247 s; six damaged and clean bank runs as required
 2026-12-21-release-2.1,0bdd7b5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the proofs of make release-2.1 release-1.4: ci 22 passed 0 failed in 722 s
 2026-12-21-release-2.1,0bdd7b5,proof,,,,,,,,make release-2.1 release-1.4 in the working checkout: layouts checked and both proofs passed on the patched copies of releases 2.0 and 1.3 (11.6 min)
+2026-12-21-release-2.1,967ab5f,signoff,,,,,,,,FAILED to start: signoff run with --release and --record together gives SIGNOFF ERROR (CI and releases compare figures with the record); record and release-bar runs made separately
+2026-12-21-mutant-survivors,56bfc8a+,proof,,,,,,,,FAILED: bank damaged runs searched from reset did not cross the 256-cycle walk in 28 min (time-out); damaged runs now start at the walk's end
+2026-12-21-mutant-survivors,0bdd7b5+,proof,,,,,,,,FAILED: checkpoint 25 written every cycle under fixed stimulus: abc pdr found the output failure once in 855 s and timed out at 1500 s in a second run; free inputs found none; replaced by checkpoint 1 written every cycle (step 9 in 4 s)
+2026-12-21-mutant-survivors,0bdd7b5+,proof,,,,,,,,FAILED: bank slots_clean ended on its 300 s time-out on the copies of releases 1.2 and 2.0 with the mutated engine copy; limit raised to 900 s
+2026-12-21-mutant-survivors,75c3bf8,proof,,,,,,,,anyseq driver check of the bank proofs passed without the driver step (tied-to-x wire has no driving cell); new check stops that script and passes the full one
+2026-12-21-mutant-survivors,75c3bf8,bench,,,,,,,,damaged case retire_late (one idle cycle before a retire with no block in flight): bench timing check stops it at edge 8973; make bench-bound-checks-damaged 7 of 7 in the simulator
+2026-12-21-release-2.1,75c3bf8,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 22 passed 0 failed in 701 s (696 s ci)
