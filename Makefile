@@ -20,6 +20,12 @@ ifneq ($(GRADE),)
 include flow/settings_$(GRADE)/grade.mk
 endif
 
+# Outline, macro and pin placement, and their settings; a grade with
+# another floorplan names its own
+FLOORPLAN_SCRIPT   ?= flow/floorplan.py
+FLOORPLAN_SETTINGS ?= $(SETTINGS)/floorplan.tcl
+MACRO_SINKS        ?= 10
+
 B               = $(BUILD_DIR)
 
 # The frozen design's layout, release 1.0, which every ECO starts from
@@ -126,7 +132,7 @@ include $(foreach release,$(ECO_RELEASES),eco/$(release)/eco.mk)
 
 # Faster grades, each a release built by the full flow from the newest
 # ECO release's sources with settings of its own
-GRADE_RELEASES  = 2.0
+GRADE_RELEASES  = 2.0 3.0
 include $(foreach release,$(GRADE_RELEASES),eco/$(release)/eco.mk)
 
 # Releases that build no layout: the 850 MHz grade signed off on the
@@ -185,13 +191,13 @@ $(B)/synth.v: $(B)/synth.inputs
 
 floorplan: $(B)/1_floorplan.odb
 
-$(B)/floorplan.inputs: $(B)/synth.v $(SETTINGS)/floorplan.tcl flow/floorplan.py flow/read_settings.py $(MACRO_LEFS) \
+$(B)/floorplan.inputs: $(B)/synth.v $(FLOORPLAN_SETTINGS) $(FLOORPLAN_SCRIPT) flow/read_settings.py $(MACRO_LEFS) \
                        $(TECH_LEF) $(CELL_LEFS) flow/floorplan.tcl flow/load.tcl $(GRADE_FILES) FORCE
 	$(call stamp,$(MACRO_LEFS) $(GRADE_STAMP))
 
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
-	python3 flow/floorplan.py --netlist $(B)/synth.v --top $(TOP) --stat $(REPORT_DIR)/synth_stat.rpt \
-	    --settings $(SETTINGS)/floorplan.tcl --lef $(MACRO_LEFS) --out $(B)/floorplan_plan.tcl \
+	python3 $(FLOORPLAN_SCRIPT) --netlist $(B)/synth.v --top $(TOP) --stat $(REPORT_DIR)/synth_stat.rpt \
+	    --settings $(FLOORPLAN_SETTINGS) --lef $(MACRO_LEFS) --out $(B)/floorplan_plan.tcl \
 	    | tee $(REPORT_DIR)/floorplan_plan.rpt
 	$(call run_stage,1_floorplan,env NETLIST=$(B)/synth.v FLOORPLAN_PLAN=$(B)/floorplan_plan.tcl \
 	    $(PNR_RUN) flow/floorplan.tcl)
@@ -286,7 +292,7 @@ GROUTE_START     = $(if $(PRE_ROUTE_SPARES),$(B)/6_spares.odb,$(B)/6_cts.odb)
 
 $(REPORT_DIR)/6_cts_skew.rpt: $(B)/6_cts.odb checks/clock_skew.py checks/clock_skew.tcl
 	@rm -f $@
-	$(PNR) python3 checks/clock_skew.py --database $(B)/6_cts.odb --work $(B)/clock_skew_tree > $@.new || \
+	$(PNR) python3 checks/clock_skew.py --database $(B)/6_cts.odb --macros $(MACRO_SINKS) --work $(B)/clock_skew_tree > $@.new || \
 	    { cat $@.new; echo "clock skew after the tree is over the limit: the flow stops"; exit 1; }
 	@mv $@.new $@
 	@grep -E '^(FIGURE|clock skew)' $@
@@ -449,7 +455,7 @@ CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 floorplan-check: $(B)/5_place.odb
 	python3 checks/floorplan_check.py --def $(B)/5_place.def --floorplan-def $(B)/1_floorplan.def \
-	    --settings $(SETTINGS) --lef $(CHECK_LEFS) | tee $(REPORT_DIR)/floorplan_check.rpt
+	    --settings $(SETTINGS) --floorplan $(FLOORPLAN_SETTINGS) --lef $(CHECK_LEFS) | tee $(REPORT_DIR)/floorplan_check.rpt
 
 # Passes only when the check fails on a damaged copy and names every fault
 # planted in it: a turned macro, a lost keep-out, a fetch pin on the south
@@ -611,7 +617,7 @@ scan-shift-damaged: $(L)/scan_chains.json
 	$(SIM) python3 checks/scan_shift.py --damaged --netlist $(L)/final.v --chains $(L)/scan_chains.json --work $(L)/scan_shift_damaged
 
 clock-skew: $(L)/final.odb
-	$(PNR) python3 checks/clock_skew.py --database $(L)/final.odb \
+	$(PNR) python3 checks/clock_skew.py --database $(L)/final.odb --macros $(MACRO_SINKS) \
 	    --spef ss=$(L)/final.spef tt=$(L)/final.spef ff=$(L)/final.spef --work $(L)/clock_skew
 
 clock-skew-damaged: $(B)/5_place.odb
@@ -823,7 +829,7 @@ include flow/handoff.mk
 # Hand-off views of the newest release of each grade, each built with its
 # grade's settings: release 1.4 for 850 MHz and 2.1 for 1 GHz. make
 # handoff-RELEASE builds those of one release from 1.3 on, or of release 1.2.
-HANDOFF_RELEASES = $(MASK_RELEASES) $(GRADE_RELEASES) $(BENCH_RELEASES)
+HANDOFF_RELEASES = $(MASK_RELEASES) $(filter-out 3.0,$(GRADE_RELEASES)) $(BENCH_RELEASES)
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE))
 

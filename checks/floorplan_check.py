@@ -190,12 +190,13 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="folder of the flow settings")
+    parser.add_argument("--floorplan", help="floorplan settings (default: floorplan.tcl of --settings)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--tolerance", type=float, default=0.02, help="utilization tolerance")
     arguments = parser.parse_args()
 
     settings_dir = Path(arguments.settings)
-    floorplan = read_settings.read(settings_dir / "floorplan.tcl")
+    floorplan = read_settings.read(Path(arguments.floorplan) if arguments.floorplan else settings_dir / "floorplan.tcl")
     place = read_settings.read(settings_dir / "place.tcl")
     scan = read_settings.read(settings_dir / "scan.tcl")
     sizes = lef_sizes(arguments.lef)
@@ -232,6 +233,10 @@ def main():
     at_floor = abs((planned_core[3] - planned_core[1]) - floor_height) < 1e-6
     lines.append(f"utilization    {utilization * 100:.1f} % at the floorplan"
                  + (" (core at the height floor)" if at_floor else ""))
+    # A floorplan whose start is a target, not a bound, sets min_utilization
+    least = read_settings.number(floorplan, "min_utilization") if "min_utilization" in floorplan else None
+    if least is not None and utilization < least - 1e-9:
+        failures.append(f"utilization {utilization * 100:.2f} % under the {least * 100:.1f} % start")
     if utilization > target + arguments.tolerance:
         failures.append(f"utilization {utilization * 100:.1f} % over {target * 100:.0f} %")
     elif utilization < target - arguments.tolerance and not at_floor:
@@ -241,8 +246,9 @@ def main():
     macros = [part for part in placed["components"] if part["master"] in
               (floorplan["slot_macro"], floorplan["tag_macro"])]
     lines.append(f"macros         {len(macros)}")
-    if len(macros) != 10:
-        failures.append(f"{len(macros)} macros, not 10")
+    macro_count = int(read_settings.number(floorplan, "macro_count")) if "macro_count" in floorplan else 10
+    if len(macros) != macro_count:
+        failures.append(f"{len(macros)} macros, not {macro_count}")
     halo_x = read_settings.number(floorplan, "halo_x")
     halo_y = read_settings.number(floorplan, "halo_y")
     zones = []

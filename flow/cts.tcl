@@ -29,15 +29,39 @@ proc add_buffer {master name x y input output} {
 # ------------------------------------------------------------------
 
 # The tree builder would put the ten macros on a tree of their own that
-# arrives early. They are hung on the register tree once it is built.
+# arrives early. They are hung on the register tree once it is built. A
+# macro behind a clock gate of its own is fed at the gate's clock pin.
 set macro_pins {}
 foreach pin [$clock_net getITerms] {
-    if {[[[$pin getInst] getMaster] isBlock]} {
+    if {[[[$pin getInst] getMaster] isBlock] || [macro_gate [$pin getInst]]} {
         lappend macro_pins $pin
     }
 }
 foreach pin $macro_pins {
     $pin disconnect
+}
+
+# A macro gate stands beside its macro at the end of its feed chain: under
+# the macro's clock pin, in the row below the macro's keep-out, from where
+# detailed placement takes it to the nearest free site
+foreach pin $macro_pins {
+    set gate [$pin getInst]
+    if {[[$gate getMaster] isBlock]} {
+        continue
+    }
+    foreach output [$gate getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set load [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
+            set macro_box [[$load getInst] getBBox]
+            set x [expr {[lindex [$load getAvgXY] 1] - [[$gate getMaster] getWidth] / 2}]
+            set y [expr {[$macro_box yMin] - [ord::microns_to_dbu $halo_y] - [[$gate getMaster] getHeight]}]
+            $gate setLocation [expr {round($x)}] [expr {round($y)}]
+            $gate setPlacementStatus PLACED
+            if {[info exists macro_gate_master]} {
+                $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+            }
+        }
+    }
 }
 
 # ------------------------------------------------------------------
@@ -96,8 +120,8 @@ proc spread_stages {stages from_x from_y to_x to_y} {
 proc net_arrival {net_name} {
     set arrivals [dict create]
     foreach corner {slow fast} {
-        dict set arrivals $corner [mean_arrival [sink_arrivals \
-            [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] $corner]]
+        dict set arrivals $corner [mean_arrival [sink_arrivals [behind_macro_gates \
+            [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]] $corner]]
     }
     return $arrivals
 }
@@ -317,7 +341,7 @@ if {[llength $failures]} {
 # Repair
 # ------------------------------------------------------------------
 
-repair_design
+repair_electrical
 repair_setup -setup_margin $setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {

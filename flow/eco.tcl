@@ -29,7 +29,7 @@ report_timing_summary $reports/9_eco_routed_timing.rpt
 remove_fillers
 lassign [layout_snapshot $block] cells_before nets_before
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_setup -setup_margin $eco_setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {

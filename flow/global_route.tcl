@@ -147,7 +147,7 @@ if {$tree_route_balance} {
 # head, each kept only while the group stays feed_late_guard before the
 # mean at both corners.
 proc feed_offsets {index mean} {
-    set pins [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]
+    set pins [behind_macro_gates [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]]
     set offsets [dict create]
     foreach corner {slow fast} {
         dict set offsets $corner [expr {[mean_arrival [sink_arrivals $pins $corner]] - [dict get $mean $corner]}]
@@ -263,7 +263,7 @@ if {$feed_route_trim} {
 # ------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_setup -setup_margin $route_setup_margin
 set before_hold [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -65,6 +65,16 @@ proc repair_setup {args} {
     set_dont_use $faster
 }
 
+# A grade may repair slew and capacitance with a margin, in percent, under
+# the limits, where sign-off's extraction reads a little slower
+proc repair_electrical {} {
+    if {[info exists ::repair_margin]} {
+        repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
+    } else {
+        repair_design
+    }
+}
+
 # ------------------------------------------------------------------
 # Stage database
 # ------------------------------------------------------------------

@@ -37,6 +37,12 @@ if {fmod($feed_pitch, $m7_pitch) != 0 || $feed_gap != $m7_pitch / 2} {
 if {fmod($feed_pitch, $m6_vss_pitch) != 0 || fmod($feed_pitch, $m6_vdd_pitch) != 0} {
     error "M6 pitches $m6_vss_pitch and $m6_vdd_pitch do not put the feed rows on straps"
 }
+# A layout may put its feed rows at other offsets than its feed columns
+foreach net {vdd vss} {
+    if {![info exists ${net}_feed_y]} {
+        set ${net}_feed_y [set ${net}_feed]
+    }
+}
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
@@ -52,10 +58,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_vss_pitch -nets VSS \
-    -offset [expr {fmod($vss_feed - $core_y0, $m6_vss_pitch)}]
+    -offset [expr {fmod($vss_feed_y - $core_y0, $m6_vss_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_vdd_pitch -nets VDD \
-    -offset [expr {fmod($vdd_feed - $core_y0, $m6_vdd_pitch)}]
-foreach {net feed deltas} [list VSS $vss_feed $vss_row_straps VDD $vdd_feed $vdd_row_straps] {
+    -offset [expr {fmod($vdd_feed_y - $core_y0, $m6_vdd_pitch)}]
+foreach {net feed deltas} [list VSS $vss_feed_y $vss_row_straps VDD $vdd_feed_y $vdd_row_straps] {
     foreach delta $deltas {
         add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $feed_pitch -nets $net \
             -offset [expr {fmod($feed + $delta - $core_y0, $feed_pitch)}]
@@ -95,7 +101,7 @@ check_power_grid -net VSS -floorplanning
 set core_box [list $core_x0 [ord::dbu_to_microns [$core yMin]] \
     [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
 set missed 0
-foreach {net origin} [list VDD $vdd_feed VSS $vss_feed] {
+foreach {net origin origin_y} [list VDD $vdd_feed $vdd_feed_y VSS $vss_feed $vss_feed_y] {
     set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -106,7 +112,7 @@ foreach {net origin} [list VDD $vdd_feed VSS $vss_feed] {
     }
     set points 0
     for {set x $origin} {$x < [lindex $core_box 2]} {set x [expr {$x + $feed_pitch}]} {
-        for {set y $origin} {$y < [lindex $core_box 3]} {set y [expr {$y + $feed_pitch}]} {
+        for {set y $origin_y} {$y < [lindex $core_box 3]} {set y [expr {$y + $feed_pitch}]} {
             if {$x <= [lindex $core_box 0] || $y <= [lindex $core_box 1]} {
                 continue
             }

@@ -22,6 +22,48 @@ proc clock_sinks {kind} {
     return $pins
 }
 
+# A cell whose output drives macro clock pins alone, such as the clock
+# gate that a macro's chip enable opens, stands for its macros on the
+# clock net
+proc macro_gate {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set loads 0
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$pin getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {![[[$load getInst] getMaster] isBlock]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    expr {$loads > 0}
+}
+
+# Timing pins with each macro gate's clock pin replaced by the clock pins
+# of the macros behind it
+proc behind_macro_gates {pins} {
+    set found {}
+    foreach pin $pins {
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || ![macro_gate $inst]} {
+            lappend found $pin
+            continue
+        }
+        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            lappend found {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        }
+    }
+    return $found
+}
+
 proc clock_tied {pin} {
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         if {[string match TIE* [get_property [$driver instance] ref_name]]} {

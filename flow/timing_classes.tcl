@@ -18,7 +18,7 @@ read_tree_constraints [list read_spef $::env(CLASS_SPEF)]
 # open. F1 starts at the macro outputs and ends at the registers behind way
 # select, F2 ends at the macro address pins, and the in-flight class ends at
 # the block ID state of btb_inflight.
-set macros      [get_cells -hierarchical *memory]
+set macros      [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 set north_in    [get_ports -filter "direction == input" fetch_*]
 set north_out   [get_ports -filter "direction == output" fetch_*]
 set south_in    [get_ports -filter "direction == input" {redirect_* update_* retire_* rst_n}]
@@ -26,9 +26,22 @@ set south_out   [get_ports -filter "direction == output" {redirect_* update_* re
 set address     [get_pins -of_objects $macros -filter "direction == input"]
 set inflight    [get_pins -hierarchical {inflight.next_id*/D inflight.in_flight*/D}]
 
+# Enables of the clock gates in front of the macro clock pins, where a
+# layout has them
+set gate_enables {}
+foreach clock_pin [get_pins -of_objects $macros -filter "is_clock"] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+        set gate [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $gate ref_name]]} {
+            lappend gate_enables [get_pins -of_objects $gate -filter "name == ENA"]
+        }
+    }
+}
+
 set classes [list \
     "F1 macro to way select"        [list -from $macros] \
     "F2 next fetch to macro inputs" [list -to $address] \
+    {*}[if {[llength $gate_enables]} {list "F2 next fetch to macro gates" [list -to $gate_enables]}] \
     "in-flight ID"                  [list -to $inflight] \
     "north inputs"                  [list -from $north_in] \
     "north outputs"                 [list -to $north_out] \

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# eco.mk  release 3.0, the compact derivative in both grades
+# ------------------------------------------------------------------
+
+# The layout is closed by a full flow at 1 GHz (btbc_1g) and the same
+# files are signed off again at 850 MHz (btbc), as releases 2.0 and 1.3
+# share one mask set.
+G30                    = build/btbc_1g
+C30                    = build/btbc
+RELEASE_3_0_SHA256     = 0f4ad35c40fd9df98e5e9e2de29f87651d6592546bab103a154246794ac09018
+RELEASE_3_0_GDS_DIGEST = ce98a53a977565e519a6e3d454741ec21d3a6899db6bffa3c97024f9523e939a
+
+$(eval $(call release_config,3.0,btbc_1g,$(G30)))
+GRADE_3.0              = c1g
+GRADE_btbc_1g          = c1g
+HOLD_BASE_$(G30)       = $(G30)
+RELEASE_CHECKS_btbc_1g = grade-3.0-checks release-3.0-damaged release-3.0-gds-damaged mutant-proofs-3.0
+
+# Release 1.2's sources with the 1 GHz clock and the derivative's memories
+$(eval $(call eco_source,$(G30),eco/1.1 eco/1.2 eco/2.0 eco/3.0))
+
+# The 850 MHz grade on the same files
+SIGNOFF_CONFIGS       += btbc
+LAYOUT_btbc            = $(C30)
+DESIGN_btbc            = $(C30)/design.json
+SOURCE_btbc            = $(C30)/src
+GRADE_btbc             = c1g_at_850
+HOLD_BASE_$(C30)       = $(G30)
+RELEASE_CHECKS_btbc    = release-3.0-copy-damaged
+
+$(eval $(call eco_source,$(C30),eco/1.1 eco/1.2 eco/3.0))
+
+# ------------------------------------------------------------------
+# Layout and copy
+# ------------------------------------------------------------------
+
+G30_MAKE               = $(MAKE) --no-print-directory GRADE=c1g BUILD_DIR=$(G30) RTL_DIR=$(G30)/src/rtl THREADS=8
+
+# Files of the layout that sign-off, the own checks and the hand-off read
+C30_FILES              = final.def final.gds final.odb final.v final_power.v final.spef scan_chains.json
+C30_COPY_CHECK         = python3 checks/release_copy.py --files $(C30_FILES) --clock clk 1.176
+
+.PHONY: release-3.0 grade-3.0 grade-3.0-checks release-3.0-copy-damaged mutant-proofs-3.0 handoff-3.0
+
+grade-3.0: $(G30)/design.json
+	$(G30_MAKE) rebuild
+
+release-3.0: grade-3.0 $(C30)/design.json
+	@mkdir -p $(C30)
+	@for file in $(C30_FILES); do \
+	    cmp -s $(G30)/$$file $(C30)/$$file || cp $(G30)/$$file $(C30)/$$file || exit 1; \
+	done
+	$(C30_COPY_CHECK) --source $(G30) --copy $(C30)
+	echo "$(RELEASE_3_0_SHA256)  $(G30)/final.def" | sha256sum --check
+	python3 checks/gds_digest.py $(G30)/final.gds --expect $(RELEASE_3_0_GDS_DIGEST)
+
+# Checks of the derivative's netlist and floorplan
+grade-3.0-checks: $(G30)/design.json
+	$(G30_MAKE) equiv floorplan-check reset-x
+
+# Passes only when the copy check fails on a scratch copy of the 850 MHz
+# grade with one RTL line and the final netlist changed, and names both
+C30_BAD                = $(C30)/copy_damaged
+
+release-3.0-copy-damaged: $(C30)/design.json
+	@rm -rf $(C30_BAD) && mkdir -p $(C30_BAD)
+	cp -r $(C30)/src $(C30_BAD)/src
+	@for file in $(C30_FILES); do cp $(C30)/$$file $(C30_BAD)/$$file; done
+	sed -i '0,/^module /s//module  /' $(C30_BAD)/src/rtl/sram_tag.sv
+	echo '// damaged' >> $(C30_BAD)/final.v
+	@if $(C30_COPY_CHECK) --source $(G30) --copy $(C30_BAD) > $(C30_BAD)/check.log; then \
+	    cat $(C30_BAD)/check.log; echo "the copy check passed a damaged copy"; exit 1; fi
+	@for fault in 'src/rtl/sram_tag.sv: differs' 'final.v: .* is not byte for byte'; do \
+	    grep -q "$$fault" $(C30_BAD)/check.log || { cat $(C30_BAD)/check.log; echo "missed: $$fault"; exit 1; }; done
+	@grep '^release_copy: FAIL' $(C30_BAD)/check.log
+	@echo "the copy check failed on the damaged copy, as it must"
+
+# ------------------------------------------------------------------
+# Proofs and hand-off
+# ------------------------------------------------------------------
+
+mutant-proofs-3.0: $(G30)/design.json
+	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED) RTL_DIR=$(G30)/src/rtl
+
+# Views of both grades, each with its own clock
+handoff-3.0: release-3.0
+	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(G30) GRADE=c1g
+	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(C30) GRADE=c1g_at_850
