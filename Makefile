@@ -110,7 +110,7 @@ endef
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
-        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs
+        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs congestion-pictures
 
 all: place
 
@@ -396,11 +396,23 @@ ROUTED_PICTURE  = env QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_RESOLUTI
 $(B)/routed.png: $(B)/final.odb flow/picture.tcl
 	env PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(ROUTED_PICTURE) > $(LOG_DIR)/routed_picture.log 2>&1
 
+# Congestion of the layout's placed netlist after the clock tree, over all
+# layers and on M4, where the macro pins escape into their channels
+CONGESTION_MAPS = $(L)/congestion_all.png $(L)/congestion_m4.png
+
+congestion-pictures: $(CONGESTION_MAPS)
+
+$(CONGESTION_MAPS) &: $(L)/7_groute.odb flow/congestion_picture.tcl
+	@mkdir -p $(L)/logs
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L)/7_groute.def PICTURE_RESOLUTION=0.4 \
+	    PICTURE_MAPS="{} $(L)/congestion_all.png M4 $(L)/congestion_m4.png" \
+	    $(PICTURE_TOOL) flow/congestion_picture.tcl > $(L)/logs/congestion_picture.log 2>&1
+
 # The README's floorplan of the newest grade's layout, without wires.
 # Spare cells named in the file given by SPARE_USED_LIST count as used;
 # without it, a spare counts as used once its output drives a load.
 README_PICTURE  = runs/$(TOP)_floorplan.png
-README_LAYOUT   = $(RELEASE_DIR_$(lastword $(GRADE_RELEASES)))
+README_LAYOUT   = $(RELEASE_DIR_2.0)
 
 readme-picture: $(README_PICTURE)
 
@@ -568,9 +580,12 @@ signoff-function-grades: $(foreach config,$(GRADE_CONFIGS),$(DESIGN_$(config)))
 	done
 
 # The committed feed points must still match the floorplan
+POWER_SOURCES  ?= signoff/btb.power.toml
+
 power-sources: $(B)/1_floorplan.odb
-	python3 scripts/power_sources.py $(B)/1_floorplan.def --out $(B)/power_sources.toml
-	diff $(B)/power_sources.toml signoff/btb.power.toml
+	python3 scripts/power_sources.py $(B)/1_floorplan.def $(POWER_FEEDS) --name $(notdir $(POWER_SOURCES)) \
+	    --out $(B)/power_sources.toml
+	diff $(B)/power_sources.toml $(POWER_SOURCES)
 
 # Passes only when the generator refuses a floorplan without rows, whose
 # core it cannot know
@@ -706,7 +721,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # Each step runs even when an earlier one failed, so one log shows all
 CI_STEPS = stack-test dry-run-test dry-run-test-damaged model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
-           bench-bound-checks-newest \
+           bench-bound-checks-newest bench-bound-checks-3.0 \
            bench-bound-checks-damaged mutant-proofs ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 

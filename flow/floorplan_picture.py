@@ -160,8 +160,9 @@ def macro_label(name):
     """Bank and kind of an SRAM macro, from its instance name."""
     bank = re.search(r"bank\[(\d+)\]", name)
     slot = re.search(r"slot\w*\[(\d+)\]", name)
+    half = re.search(r"memory_(low|high)$", name)
     if bank and "tag" in name:
-        return f"tag\nbank {bank.group(1)}"
+        return f"tag{' ' + half.group(1) if half else ''}\nbank {bank.group(1)}"
     if bank and slot:
         return f"slot {slot.group(1)}\nbank {bank.group(1)}"
     raise ReadError(f"macro {name} names no bank with a tag or slot memory")

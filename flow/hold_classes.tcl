@@ -236,8 +236,20 @@ foreach inst $hold_cells {
     foreach end [dict get $cell_ends $name] {
         set timer_end [dict get $timer_name [lindex $end 1]]
         if {![dict exists $worst $timer_end]} {
-            lappend untimed [lindex $end 1]
-            continue
+            # A load that ends no path, such as a gate in front of a clock
+            # gate's enable, is classed by the worst path through it
+            set through [expr {[lindex $end 0] eq "pin" ? [sta::find_pin [lindex $end 1]] : ""}]
+            set paths [expr {$through eq "" ? {} : [find_timing_paths -through $through -path_delay min \
+                -scenes fast -group_path_count 1]}]
+            if {![llength $paths]} {
+                lappend untimed [lindex $end 1]
+                continue
+            }
+            set path [lindex $paths 0]
+            set endpoint [get_property $path endpoint]
+            set end [list [expr {[string first / [get_full_name $endpoint]] < 0 ? "port" : "pin"}] \
+                [get_full_name $endpoint]]
+            dict set worst $timer_end [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
         }
         lassign [dict get $worst $timer_end] start slack
         lassign [end_class $end $start] class mode detail

@@ -68,10 +68,20 @@ proc repair_setup {args} {
 # A grade may repair slew and capacitance with a margin, in percent, under
 # the limits, where sign-off's extraction reads a little slower
 proc repair_electrical {} {
+    set margins {}
     if {[info exists ::repair_margin]} {
-        repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
-    } else {
-        repair_design
+        set margins [list -slew_margin $::repair_margin -cap_margin $::repair_margin]
+    }
+    repair_design {*}$margins
+
+    # The functional constraints hold the test ports constant, so their
+    # nets show no slew there. A grade may name them to be repaired again
+    # with that case lifted.
+    if {[info exists ::repair_test_ports]} {
+        set ports [get_ports $::repair_test_ports]
+        unset_case_analysis $ports
+        repair_design {*}$margins
+        set_case_analysis 0 $ports
     }
 }
 

@@ -7,8 +7,8 @@
 # share one mask set.
 G30                    = build/btbc_1g
 C30                    = build/btbc
-RELEASE_3_0_SHA256     = 0f4ad35c40fd9df98e5e9e2de29f87651d6592546bab103a154246794ac09018
-RELEASE_3_0_GDS_DIGEST = ce98a53a977565e519a6e3d454741ec21d3a6899db6bffa3c97024f9523e939a
+RELEASE_3_0_SHA256     = c395a502ac579776e1e3e0f91e52cacfa25f2444d0e32d461ffcaf613ec54abd
+RELEASE_3_0_GDS_DIGEST = ef47eb016c208a3ef502191dbf8ea8f7b78ad063709e480601863507512152ce
 
 $(eval $(call release_config,3.0,btbc_1g,$(G30)))
 GRADE_3.0              = c1g
@@ -56,7 +56,7 @@ release-3.0: grade-3.0 $(C30)/design.json
 
 # Checks of the derivative's netlist and floorplan
 grade-3.0-checks: $(G30)/design.json
-	$(G30_MAKE) equiv floorplan-check reset-x
+	$(G30_MAKE) equiv floorplan-check reset-x power-sources
 
 # Passes only when the copy check fails on a scratch copy of the 850 MHz
 # grade with one RTL line and the final netlist changed, and names both
@@ -86,3 +86,38 @@ mutant-proofs-3.0: $(G30)/design.json
 handoff-3.0: release-3.0
 	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(G30) GRADE=c1g
 	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(C30) GRADE=c1g_at_850
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+# Floorplan of the derivative, without wires, every macro named, beside
+# the 1 GHz grade's (make readme-picture)
+DERIVATIVE_PICTURE     = runs/btbc_floorplan.png
+
+.PHONY: derivative-picture
+
+derivative-picture: $(DERIVATIVE_PICTURE)
+
+$(DERIVATIVE_PICTURE): $(G30)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(G30)/final.def \
+	    --lef $(call VT_LEFS,LVT SLVT) $(MACRO_LEFS) --out $@
+
+# ------------------------------------------------------------------
+# Bench with the bound checks
+# ------------------------------------------------------------------
+
+# Every run of the design description in the simulator with the bound
+# checks compiled in, on the derivative's RTL at both grades' clocks
+BENCH_RUNS_3.0         = $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in \
+                             json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(G30)/src/design.json 2>/dev/null)
+
+.PHONY: bench-bound-checks-3.0
+
+bench-bound-checks-3.0: $(G30)/design.json
+	@test -n "$(BENCH_RUNS_3.0)" || { echo "no bench runs in $(G30)/src/design.json"; exit 1; }
+	@for period in 1.000 1.176; do for run in $(BENCH_RUNS_3.0); do \
+	    echo "== $$run at $$period ns"; \
+	    (cd $(G30)/src && BENCH_OUT=$(abspath $(G30))/tb_bound_checks_$$period PENDING=$(CURDIR)/signoff/pending \
+	        SIM_RUN="$(SIM_RUN)" tb/run_bench.sh --simulator $$(echo $$run | tr , ' ') +period_ns=$$period) || exit 1; \
+	done; done

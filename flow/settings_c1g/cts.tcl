@@ -16,3 +16,7 @@ set macro_gate_master  ICGx4_ASAP7_75t_L
 # Sign-off's extraction reads slews up to 3% over the flow's on long
 # signal nets such as scan_en
 set repair_margin      10
+
+# scan_en reaches the test pins of the macro gates at both ends of the
+# band, and is held at 0 in the functional constraints
+set repair_test_ports  scan_en

@@ -20,3 +20,7 @@ FLOORPLAN_SETTINGS = flow/settings_c1g/floorplan.tcl
 
 # Clock pins that the skew checks count among the macros
 MACRO_SINKS        = 12
+
+# Feed points of the grid (pdn.tcl of this folder), as sign-off is given them
+POWER_SOURCES      = signoff/btbc.power.toml
+POWER_FEEDS        = --feed VDD 10 30 --feed VSS 6 34
