@@ -74,3 +74,18 @@ btb_1g,setup_slack_ns,0.065945
 btb_1g,synth_cells,17034
 btb_1g,timed_endpoints,27002
 btb_1g,wire_length_um,334047
+btbc_1g,bench_bubbles_per_taken_branch,1
+btbc_1g,bench_redirect_latency_cycles,4
+btbc_1g,bench_sequential_cycles_per_prediction,1
+btbc_1g,cell_area_um2,3885.18
+btbc_1g,core_area_um2,23680.4
+btbc_1g,die_area_um2,25315
+btbc_1g,excepted_endpoints,0
+btbc_1g,exceptions,2
+btbc_1g,hold_slack_ns,0.008552
+btbc_1g,period_ns,1
+btbc_1g,power_mw,48.921
+btbc_1g,setup_slack_ns,0.095234
+btbc_1g,synth_cells,17037
+btbc_1g,timed_endpoints,27066
+btbc_1g,wire_length_um,321261
