@@ -1494,3 +1494,311 @@ The rules for release 1.3 are listed below.
 The dies of releases 1.0 to 1.2 are a different mask set. They stay as
 released, rebuild byte for byte, and stay open on the VSS drop at SS
 (3.02%).
+
+19 The compact derivative
+=========================
+
+19.1 Derivative
+---------------
+
+Release 3.0 is the block in a smaller die. The function, the pins and
+their order, the port budgets, the modes and both speed grades are those
+of releases 2.1 and 1.4, and the core starts at 48% utilization, which the
+released outline cannot reach (section 11.1). Each bank keeps its tags in
+two ``fakeram_256x64`` macros instead of one ``fakeram_256x128``, so every
+macro is 42.0 um high and the core needs no height floor. Both grades
+share one mask set, as releases 2.0 and 1.3 do: the layout is closed by
+the whole flow at 1.000 ns, and the same files are signed off again at
+1176 ps. The main figures are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Core clock                      1 GHz (``signoff/btbc_1g.toml``) and 850 MHz
+                                (``signoff/btbc.toml``) on the same layout
+Function and pins               those of releases 2.1 and 1.4, 110 north and
+                                294 south pins in the same order
+Macros                          twelve ``fakeram_256x64``, 8,426.9 um2
+Outline                         297.648 x 85.050 um (3.5:1), 25,315 um2
+Sources                         release 1.2 RTL, model and testbench with
+                                ``eco/2.0/design.patch`` and
+                                ``eco/3.0/rtl.patch``
+Build                           ``make release-3.0``, layout in
+                                ``build/btbc_1g/``, 850 MHz copy in
+                                ``build/btbc/``
+Synthesized size                17,049 cells, 6,189 registers (LVT only)
+Utilization at the floorplan    48.04%
+==============================  ==============================================
+
+The derivative is a patch of its own on the sources of release 2.0, with
+its own flow settings (``flow/settings_c1g``, read by ``make GRADE=c1g``)
+and its own floorplan script, so that no released build reads a changed
+setting. The scripts that the released builds share with the derivative
+were changed only where their behaviour is unchanged without the
+derivative's settings, and releases 1.0 to 2.0 rebuild byte for byte with
+them.
+
+19.2 Memories
+-------------
+
+The tag row of a bank (four ways of 32 bits, section 5) is split over two
+macros. The low macro holds ways 0 and 1 (row bits 63:0) and the high
+macro ways 2 and 3 (bits 127:64). Both take the bank's chip enable, write
+enable and set address, so a read returns the whole row in the same cycle
+as before, and every tag write and walk write replaces both halves. An
+allocation can change the not-recently-used bits of all four ways, so a
+write of one half alone would not serve. The compare, the way select and
+every signal that the bound checks and proofs name keep their names. Each
+bank then has six macros:
+
+==============  ============================  ==========================
+Macro           Instance                      Contents
+==============  ============================  ==========================
+slot 0 to 3     ``slot_memories[w]``          slot row of way *w*
+tag low         ``tag_memory.memory_low``     tags of ways 0 and 1
+tag high        ``tag_memory.memory_high``    tags of ways 2 and 3
+==============  ============================  ==========================
+
+19.3 Macro clock gating
+-----------------------
+
+Each macro's clock passes an integrated clock gate whose enable is that
+macro's chip enable, with ``scan_en`` on its test pin. A macro is then
+clocked only in the cycles in which it is read or written. The function
+does not change, because a macro does nothing at an edge with its chip
+enable low, and the design uses read data only after an edge at which the
+macro was enabled. Both facts are proved (section 19.9).
+
+The gates are needed for power. Sign-off adds the ``macro_mw`` estimate to
+each macro's Liberty power, and the Liberty view charges 1.345 pJ at each
+clock edge whatever the macro's size. Two more free-running macros would
+add about 6.4 mW at 1 GHz. On the sign-off workload the macro clock pins
+toggle in 56 to 81% of the cycles, as listed below (activity of the power
+check of ``signoff/btbc_1g.toml``), 66% on average, so the gates remove
+about a third of the macros' clock power.
+
+==================  ==========================  ==========================
+Macros              Bank 0 (cycles clocked)     Bank 1 (cycles clocked)
+==================  ==========================  ==========================
+slot 0              67.5%                       66.7%
+slot 1 to 3         56.8%                       56.4%
+tag low and high    80.9%                       80.1%
+==================  ==========================  ==========================
+
+The flow feeds each gate as a macro: the gate stands in the row below its
+macro's keep-out, under the macro's clock pin, at the end of its feed chain
+(section 19.7). The gate drives the clock pin at the top of the macro,
+43 um above it, and is an ``ICGx4`` for that wire; an ``ICGx1`` gave
+slews up to 0.394 ns against the 0.32 ns limit. The enable must meet setup
+at the gate's clock pin, which arrives one gate delay before the macro's,
+on the F2 path (section 19.8).
+
+19.4 Outline
+------------
+
+The outline follows the formula of section 11.1 with the derivative's
+synthesized cell area and no height floor. The core height is taken down
+to whole rows and the width to whole sites, so the core is the largest
+3.5:1 core whose start is still at least 48%:
+
+::
+
+   A_macro = 12 x 16.72 x 42.0 = 8,426.9
+   A_cell  = 2,948.5 (floorplan stage of the derivative's synthesis)
+   A_core  = (A_cell + A_macro) / 0.48 = 23,698.8
+   D       = (9 m + sqrt(25 m^2 + 14 A_core)) / 7 = 85.08, so the core
+             height is at most 80.76 um, which is 299 rows of 0.27 um
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+die                             297.648 x 85.050 um, aspect 3.500,
+                                25,315.0 um2 (limit 25,500)
+core                            293.328 x 80.730 um from (2.16, 2.16) um,
+                                299 rows, 23,680.4 um2
+utilization at the floorplan    48.04% (target 48%)
+==============================  ==========================================
+
+The floorplan check holds the start to at least 48% for the derivative
+(``min_utilization`` of its settings). The design is not padded.
+
+19.5 Macro band
+---------------
+
+A 42 um macro cannot share a column with another in an 81 um core, so the
+twelve macros stand upright in one band of twelve columns against the
+north edge of the core. Bank 0 holds the west end and bank 1 the east end.
+From the outer edge inwards a bank's columns are slot 0, slot 1, tag low,
+tag high, slot 2 and slot 3, in pairs whose pin edges face a channel
+between them. The released 18 um channels do not fit, so the width of the
+core is budgeted as listed below.
+
+==========================  =====  ==========  ==========
+Item                        Count  Width (um)  Total (um)
+==========================  =====  ==========  ==========
+macros                      12     16.72       200.64
+pin channels                6      8.00        48.00
+back-to-back gaps           4      2.00        8.00
+core-edge keep-outs         2      2.00        4.00
+centre                      1      32.688      32.688
+core                                           293.328
+==========================  =====  ==========  ==========
+
+Every macro keeps the keep-out of section 11.2, 4.0 um beside it and
+1.0 um above and below, so a channel of 8 um holds no rows. The positions
+as built are listed below, as the lower left corner of each macro. Every
+macro stands at y = 40.77 um, and bank 1 mirrors bank 0.
+
+==========  ===========  ==========  ==========  ===========
+Bank 0      x (um)       Orient.     Pin edge    Channel
+==========  ===========  ==========  ==========  ===========
+slot 0      4.160        MY          east        20.88 to 28.88
+slot 1      28.880       R0          west
+tag low     47.600       MY          east        64.32 to 72.32
+tag high    72.320       R0          west
+slot 2      91.040       MY          east        107.76 to 115.76
+slot 3      115.760      R0          west
+==========  ===========  ==========  ==========  ===========
+
+Each pin escapes on M4 into its channel and turns up to M5 there, and M5
+to M7 run over the macros, which obstruct only M1 to M4. Below the band a
+strip of 140 rows (37.8 um) runs the whole length. It holds the bank logic,
+the return stacks, the update engine and the port registers, and the
+centre between the two banks holds rows as well. The placer puts the logic
+in the middle of the strip (``runs/btbc_placed.png``). The routed layout
+uses 48 to 117 of the 167 M5 tracks of a channel (*Run record: compact
+derivative*), and the routed trial of the band gave no overflow and no
+router violation.
+
+The 110 fetch pins lie on the north edge from x = 91.260 to 206.364 um at
+1.056 um pitch, over the centre and the inner columns of both banks on
+M5. The 294 south pins lie from x = 15.660 to 282.876 um at 0.912 um
+pitch, with ``clk`` at 148.812 um. No pin is on a short edge, and every
+pin keeps the name, edge and order of release 2.0.
+
+The band against the south edge, the other candidate of the plan, was not
+tried, because the runs of the north band showed no cause that it would
+remove: global routing left no overflow, the busiest channel used 117 of
+its 167 M5 tracks, and every loop class kept more than 100 ps of setup
+slack at SS (section 19.8).
+
+19.6 Power grid
+---------------
+
+The grid is that of section 18.5 with its own feed points and straps. The
+feed points keep the chip's 40 um pitch. At the released offsets the VDD
+points at x = 300 um would fall outside a die 297.6 um long and leave the
+east slot columns 17 to 34 um from VDD. The derivative's points lie at the
+offsets below from the die origin, so that both nets have a point within
+6 um of each end of the band, and one feed row of each net runs through
+the strip and one through the band.
+
+======  ===================  ====================  ==========
+Net     x (um)               y (um)                Points
+======  ===================  ====================  ==========
+VDD     10 + 40 i, to 290    30 + 40 j: 30, 70     16
+VSS     6 + 40 i, to 286     34 + 40 j: 34, 74     16
+======  ===================  ====================  ==========
+
+``signoff/btbc.power.toml`` gives sign-off exactly these points, and is
+written from the floorplan by ``scripts/power_sources.py`` with the same
+offsets (``make GRADE=c1g BUILD_DIR=build/btbc_1g power-sources`` compares
+them). The M6 straps are those of section 18.5 less one VSS strap beside
+each VSS feed row, so that they take 21.55% of the M6 tracks of the 80.73
+um core, and the M7 straps take 19.90%. The macro grid keeps the M5
+straps of section 13 at 1.5 um pitch. The grid was planned for the
+power that sign-off computes with the gated macro clocks, and the first
+placed and routed layout gave 2.23% on VDD and 1.04% on VSS at SS before
+it was frozen. The worst node of each net is listed below (final layout,
+``signoff/btbc_1g.toml``).
+
+======  =======  ==========================================  ==========================
+Net     Drop     Worst node                                  Nearest feed point
+======  =======  ==========================================  ==========================
+VDD     2.23%    bank 0 slot 1 macro at (37.24, 61.97) um    (50, 70), 20.8 um apart
+VSS     1.04%    bank 1 tag high macro at (216.97, 61.58)    (206, 74), 23.4 um apart
+======  =======  ==========================================  ==========================
+
+The distances are Manhattan. Both worst nodes lie inside a macro in the
+band, between the two feed rows of their net, where the current of the
+macro's supply pins reaches the M7 straps through the macro grid and M6.
+The drop at 850 MHz is given in the README.
+
+19.7 Clock
+----------
+
+The tree keeps the structure of section 18.4. The registers hang on one
+tree whose root is delayed, and the macro clocks are fed by chains from
+the clock pin, retuned on the global routes. A chain ends at the clock
+pins of the two gates of a channel's macros, so there are six feed groups,
+one per channel. The gates of the outer groups lie about 165 um
+(Manhattan) from ``clk``, so the register root is delayed by three stages
+to let every group arrive before the mean register arrival.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+root delay                      3 stages
+skew after the tree             78.3 ps SS, 52.0 ps TT, 39.0 ps FF
+                                (own check, placement parasitics)
+skew, routed                    76.4 ps SS, 57.1 ps TT, 47.9 ps FF
+macros against the mean         -22.6 to -2.2 ps SS, -17.6 to -2.4 ps FF
+port registers off the mean     9.7 ps (sign-off, limit 50 ps)
+clock insertion (sign-off)      257.1 ps SS, 187.3 ps TT, 149.2 ps FF
+==============================  ==========================================
+
+The routed skew is within the 80 ps limit at every corner, with 3.6 ps
+left at SS. Its earliest sinks are the macros of bank 1's outer channel,
+whose chains route faster than the placement estimate that tuned them.
+
+19.8 Timing
+-----------
+
+The worst slack of each path class on the final layout is listed below
+(``make GRADE=c1g LAYOUT_DIR=build/btbc_1g timing-classes``, the flow's
+timer with extracted parasitics) beside release 2.0's final layout, both
+measured by the same script on the same day. The paths through the macros
+rest on their typical-only view and are estimates.
+
+=================================  =============  =============  ===========
+Class                              Release 2.0    Release 3.0    Hold, FF
+                                   setup, SS      setup, SS      (3.0)
+=================================  =============  =============  ===========
+F1, macro to way select            127.0          109.2          170.2
+F2, next fetch to macro inputs     138.5          138.6          18.1
+F2, next fetch to macro gates      none           120.0          153.8
+in-flight ID                       58.5           88.0           51.3
+north inputs                       171.4          133.7          27.6
+north outputs                      259.4          237.7          35.3
+south inputs                       100.3          93.7           12.3
+south outputs                      132.8          145.1          51.0
+all paths                          58.5           88.0           9.2
+=================================  =============  =============  ===========
+
+F1 lost 17.8 ps, because the tag rows of a bank now come from two macros
+up to 40 um apart and the compare stands below the band. F2 kept its
+slack, and the gate enables keep 120.0 ps. No path called for an RTL
+change, and none was made beyond those of section 19.2 and 19.3.
+Sign-off gives +95.2 ps of setup slack at SS, so SS setup would just be
+met at a period of about 905 ps, and +8.6 ps of hold at FF. No SLVT cell
+was needed. Scan shift keeps 5.60 ns at SS.
+
+19.9 Verification
+-----------------
+
+The locked testbench of releases 2.1 and 1.4 runs unchanged on the
+derivative. Sign-off runs it on the RTL and the netlists at 1.000 ns and
+at 1176 ps, and ``make bench-bound-checks-3.0`` runs every bench run with
+the bound checks compiled in, on the derivative's RTL at both clocks. The
+proofs below apply to the derivative.
+
+- The split tag memory behaves as the 256x128 macro at the wrapper's ports
+  (``make proof-split``).
+- The bank uses a macro's read data only after an edge at which that macro
+  was enabled, so the gated clocks change no output
+  (``make proof-gated-read``).
+- The bank proofs of survivors 21 and 107 and the checkpoint proof of
+  survivor 100 pass on the derivative's RTL (``make mutant-proofs-3.0``).
+
+The mutant draws and their survivors are given in *Run record: mutant
+draws on the compact derivative*.

@@ -74,6 +74,21 @@ btb_1g,setup_slack_ns,0.065945
 btb_1g,synth_cells,17034
 btb_1g,timed_endpoints,27002
 btb_1g,wire_length_um,334047
+btbc,bench_bubbles_per_taken_branch,1
+btbc,bench_redirect_latency_cycles,4
+btbc,bench_sequential_cycles_per_prediction,1
+btbc,cell_area_um2,3885.18
+btbc,core_area_um2,23680.4
+btbc,die_area_um2,25315
+btbc,excepted_endpoints,0
+btbc,exceptions,2
+btbc,hold_slack_ns,0.008552
+btbc,period_ns,1.176
+btbc,power_mw,41.7982
+btbc,setup_slack_ns,0.271234
+btbc,synth_cells,17037
+btbc,timed_endpoints,27066
+btbc,wire_length_um,321261
 btbc_1g,bench_bubbles_per_taken_branch,1
 btbc_1g,bench_redirect_latency_cycles,4
 btbc_1g,bench_sequential_cycles_per_prediction,1

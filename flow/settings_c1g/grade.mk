@@ -24,3 +24,8 @@ MACRO_SINKS        = 12
 # Feed points of the grid (pdn.tcl of this folder), as sign-off is given them
 POWER_SOURCES      = signoff/btbc.power.toml
 POWER_FEEDS        = --feed VDD 10 30 --feed VSS 6 34
+
+# The derivative's build folder always takes the derivative's sources
+ifeq ($(patsubst %/,%,$(BUILD_DIR)),build/btbc_1g)
+RTL_DIR            = build/btbc_1g/src/rtl
+endif
