@@ -473,7 +473,7 @@ from that of ``signoff/btb_1_3.toml`` (*Run record: 850 MHz grade on the
 masks of release 2.0*). The limits take power at SS, so leakage at TT
 comes from ``make leakage`` on each final layout, which gives 1.32 mW in
 both grades, 1.29 mW of it in the macros' typical view (*Jarnsaxa BTB:
-Release Notes*, section 3).
+Release Notes*, section 4).
 
 .. table:: Power and drop of each grade at SS
 
@@ -575,7 +575,7 @@ tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
 chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
 of release 1.2 differs from one of release 1.1 in those seven masks alone,
 and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
-section 4). 529 spare cells are left, with 63 flops, and the 25 other groups
+section 5). 529 spare cells are left, with 63 flops, and the 25 other groups
 are whole. The own scan and clock checks leave out only spare flops whose
 clock is still tied.
 
@@ -612,3 +612,100 @@ grades, because the core cannot be lower than the upright tag macros. The
 block holds 20,287 placed cells (macros included) and 544 spare cells in
 release 1.2, and 20,635 and 544 in releases 2.0 and 1.3, against the estimate of
 about 50,000 instances.
+
+10 Compact derivative, release 3.0
+==================================
+
+Release 3.0 is the block in a smaller die, with the function, pins and
+port budgets of releases 2.1 and 1.4 (*Jarnsaxa BTB: Specification*,
+section 19). It is a new outline, not a drop-in for the released grades:
+the die, the pin positions, the feed points and the macros differ, and
+the pin names, their edges and their order do not. Both grades are one
+mask set, closed at 1 GHz and signed off again at 850 MHz, as releases
+2.0 and 1.3 are. The sections above hold for it where this section gives
+no other figure.
+
+The outline and the macros are listed below (final DEF sha256
+c395a502...). The macros are the kit's ``fakeram_256x64``, upright, in one
+band against the north edge, and they obstruct M1 to M4 only.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+die                             297.648 x 85.050 um (3.5:1), 25,315 um2
+core                            293.328 x 80.730 um from (2.16, 2.16) um
+macros                          12 ``fakeram_256x64``, each 16.72 x 42.0 um,
+                                all at y = 40.77 um: bank 0 at x = 4.160,
+                                28.880, 47.600, 72.320, 91.040, 115.760 um,
+                                bank 1 mirrored at 165.168 to 276.768 um
+pins                            110 north and 294 south on M5, in the order
+                                of section 3
+==============================  ==============================================
+
+The pin groups lie along the edges in the order of section 3, at a pitch
+of 1.056 um on the north edge and 0.912 um on the south edge, as listed
+below. Every pin is the M5 stub of section 3. The exact place of each pin
+is in the LEF abstract.
+
+=====  =====  ======================  ===========
+Edge   Pins   x (um)                  Pitch (um)
+=====  =====  ======================  ===========
+north  110    91.260 to 206.364       1.056
+south  294    15.660 to 282.876       0.912
+=====  =====  ======================  ===========
+
+``clk`` lies at x = 148.812 um of the south edge.
+
+The feed points keep the chip's 40 um pitch with offsets of their own, so
+that both nets are fed at both ends of the band. The SoC places the block
+on its grid so that these points meet its own M7 or above:
+
+======  ==========================  ==========================
+Net     x from the die origin (um)  y from the die origin (um)
+======  ==========================  ==========================
+VDD     10 + 40 i, 10 to 290        30 + 40 j, 30 and 70
+VSS     6 + 40 i, 6 to 286          34 + 40 j, 34 and 74
+======  ==========================  ==========================
+
+The views are built by ``make handoff-3.0`` into ``build/btbc_1g/handoff/``
+(1 GHz) and ``build/btbc/handoff/`` (850 MHz), with the names of section 2.
+The GDS, the LEF, the netlist, the Liberty models and the SPEF of the two
+grades are the same files byte for byte, and only the six constraint files
+differ, the func files in the period of ``clk``. Both sets passed the
+hand-off check (644 items each) and the guard measurement, whose largest
+difference is 0.874 ps at TT (0.269 ps at SS, 0.557 ps at FF) against the
+2 ps guard. The clock insertion and
+the mean clock-to-output of the timing models are listed below.
+
+=================================  ==============================  ==============================
+Figure                             850 MHz, ``build/btbc``         1 GHz, ``build/btbc_1g``
+=================================  ==============================  ==============================
+clock insertion, SS, TT, FF        236.4, 175.5, 143.1 ps          236.4, 175.5, 143.1 ps
+mean clock-to-output, SS, TT, FF   360.7, 259.2, 201.5 ps          360.7, 259.2, 201.5 ps
+skew inside the block, SS          76.4 ps                         76.4 ps
+=================================  ==============================  ==============================
+
+The core's clock tree must balance the block at its insertion delay, which
+is 16.4 ps longer at SS than that of release 2.0.
+
+Power and drop at SS on the workload are listed below, from the whole
+sign-off runs of both grades, with leakage at TT from ``make leakage``
+on the final layout. Every macro is clocked only while read or written,
+so the twelve macros draw less than the ten free-running macros of
+release 2.0.
+
+=========================  ===============  ===============
+Figure                     850 MHz          1 GHz
+=========================  ===============  ===============
+power on the workload      41.80 mW         48.92 mW
+of which the macros        39.07 mW         45.77 mW
+leakage at SS              1.90 mW          1.90 mW
+leakage at TT              1.58 mW          1.58 mW
+VDD drop                   1.90%, 12.0 mV   2.23%, 14.0 mV
+VSS drop                   0.89%, 5.6 mV    1.04%, 6.6 mV
+=========================  ===============  ===============
+
+The macro figure holds the Liberty power of the macros and the estimate
+added per macro (1.6 mW at 850 MHz and 1.89 mW at 1 GHz), so power and
+drop are estimates. The chip's budget must allow 2.23% on VDD and 1.04%
+on VSS for the block at 1 GHz.

@@ -6,7 +6,75 @@
 Jarnsaxa BTB: Release Notes
 =======================================
 
-1 Releases 2.1 and 1.4
+1 Release 3.0
+=============
+
+Release 3.0 is the compact derivative, the same block in a smaller die
+with other memories. Its function, pins and pin order, port budgets,
+modes and testbench are those of releases 2.1 and 1.4. Each bank keeps
+its tags in two ``fakeram_256x64`` macros instead of one
+``fakeram_256x128``, and every macro clock passes a clock gate opened by
+the macro's chip enable. The die of 297.648 x 85.050 um (25,315 um2,
+against 27,450 um2 for release 2.0) starts at 48.04% utilization, which
+the released outline cannot reach. Both speed grades are one mask set: the
+layout is closed at 1 GHz and signed off again at 850 MHz, so a die of
+release 3.0 is sold at either grade. The derivative is described in
+*Jarnsaxa BTB: Specification*, section 19, and its integration in
+*Jarnsaxa BTB: Integration Notes*, section 10.
+
+The derivative does not replace releases 2.1 and 1.4 in an SoC that holds
+their outline, since the outline, the pin positions, the feed points and
+the macro list differ. The pin names, edges and order are the same, so
+the fetch and back-end buses reach it in the same order.
+
+``make release-3.0`` applies ``eco/2.0/design.patch`` and
+``eco/3.0/rtl.patch`` after the patches of releases 1.1 and 1.2, runs the
+whole flow with ``GRADE=c1g``, and holds the final DEF to sha256
+c395a502... and the GDS to digest ef47eb01.... It then copies the final
+files to ``build/btbc`` beside a copy of the sources whose design
+description gives ``clk`` at 1.176 ns, and checks that the copy equals the
+1 GHz files but for that clock. ``signoff/btbc_1g.toml`` signs off the
+1 GHz grade and keeps the pin order of release 2.0, and
+``signoff/btbc.toml`` signs off the 850 MHz grade with the netlist, the
+clock tree and the ports held to the 1 GHz final netlist.
+
+The figures of both grades are listed below from the whole sign-off runs
+with ``--record`` on the final DEF of cb486ef. Power and drop rest on the
+macro estimates (1.89 and 1.6 mW a macro).
+
+.. table:: Figures of release 3.0
+
+   ==================================  ==============  ==============  ===============
+   Figure                              1 GHz           850 MHz         Source
+   ==================================  ==============  ==============  ===============
+   core clock                          1000 ps         1176 ps         sign-off
+   setup slack, func, SS               +95.2 ps        +271.2 ps       sign-off
+   hold slack, func, FF                +8.6 ps         +8.6 ps         sign-off
+   power on the workload, SS           48.92 mW        41.80 mW        sign-off
+   against releases 2.1 and 1.4        53.81 mW        45.93 mW        sign-off
+   static drop, VDD and VSS, SS        2.23%, 1.04%    1.90%, 0.89%    sign-off
+   die, starting utilization           25,315 um2,     25,315 um2,     sign-off,
+                                       48.04%          48.04%          floorplan check
+   clock skew, SS, TT, FF              76.4, 57.1,     76.4, 57.1,     own check
+                                       47.9 ps         47.9 ps
+   bench runs                          12 of 12        12 of 12        sign-off
+   mutants caught, all and control     30 of 30,       30 of 30,       sign-off
+                                       19 of 20        19 of 20
+   ==================================  ==============  ==============  ===============
+
+Each whole run gave SIGNOFF PASS with 29 checks. The macros draw less
+power than the ten free-running macros of release 2.1, because on the
+workload each is clocked in only 56 to 81% of the cycles. The survivors of
+the draws on the derivative are mutants 100, 21 and 107, the same
+mutations as in release 2.0, and their proofs pass on the derivative's
+RTL (``make mutant-proofs-3.0``). The split tag memory and the gated
+clocks have proofs of their own (``make proof-split`` and ``make
+proof-gated-read``). The hand-off views of both grades are built by
+``make handoff-3.0``.
+
+Release 3.0 is commit @REL30@.
+
+2 Releases 2.1 and 1.4
 ======================
 
 Releases 2.1 and 1.4 are releases 2.0 and 1.3 signed off again with a
@@ -85,26 +153,26 @@ checks each, with the same figures, and ``make signoff`` rebuilt releases
 1.4 and SIGNOFF OPEN for releases 1.0 to 1.2 on the VSS drop at SS alone,
 and passed every own check and both proofs (*Run record: releases 2.1 and
 1.4*). The starting utilization (44.2%) and the ``enable_edge`` bench run
-stay listed (section 9). After a review of the proofs, 0bdd7b5 adds a
+stay listed (section 10). After a review of the proofs, 0bdd7b5 adds a
 damaged run that fails the checkpoint proof's output assertions and takes
 the bank proofs' mutants from mutated RTL copies. The proofs passed again
 on the frozen RTL and on the patched copies of both releases, and no
 sign-off run depends on them.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is the 850 MHz grade built on the layout of release 2.0,
 unchanged. Under the limits locked since, which take power and drop at SS,
 the corner of the targets, the 850 MHz releases 1.0 to 1.2 read 3.02% on
-VSS and are SIGNOFF OPEN on that item alone (section 9). Release 2.0 has
+VSS and are SIGNOFF OPEN on that item alone (section 10). Release 2.0 has
 the same function, outline, pins and pin order, and a grid of its own. One
 mask set, release 2.0's, therefore serves both speed grades: a die of it
 is signed off at 1 GHz by release 2.0 and at 850 MHz by release 1.3. The
 dies of releases 1.0 to 1.2 are a different mask set, and they stay open
 on the drop at SS.
 
-Release 1.3 is built by ``make release-1.3`` (section 7), which builds no
+Release 1.3 is built by ``make release-1.3`` (section 8), which builds no
 layout. It takes release 2.0's final DEF and GDS, with its database,
 netlists, parasitics and scan chain file, into ``build/btb_1_3``, and
 fails unless every file is byte for byte release 2.0's, the DEF has
@@ -187,9 +255,9 @@ checks and the release bars, and ``make signoff`` rebuilt releases 1.0 to
 1.2 and 2.0 byte for byte, gave SIGNOFF PASS for releases 1.3 and 2.0,
 passed every own check, and built the hand-off views of releases 1.3 and
 2.0 (*Run record: release 1.3 run*). The starting utilization (44.2%) and
-the ``enable_edge`` bench run stay listed, as in release 2.0 (section 9).
+the ``enable_edge`` bench run stay listed, as in release 2.0 (section 10).
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is the 1 GHz grade of the block. It has the function of release
@@ -200,7 +268,7 @@ so the SoC floorplan takes either grade in the same place. Releases 1.0 to
 1.2 stay as released, and they were rebuilt byte for byte with the scripts
 of release 2.0 in place (commit 3d7b284).
 
-Release 2.0 is built by ``make release-2.0`` (section 7). It applies the
+Release 2.0 is built by ``make release-2.0`` (section 8). It applies the
 patches of releases 1.1 and 1.2 and its own ``eco/2.0/design.patch``, which
 gives ``clk`` at 1.000 ns in ``design.json``, to a copy of the frozen
 sources in ``build/btb_1g/src``. The whole flow then runs on that copy in
@@ -376,13 +444,13 @@ for byte, gave SIGNOFF PASS for release 2.0 and passed every own check
 The starting utilization stays open for the grade as for the 850 MHz line.
 The core is held at the height of the upright tag macros, so the grade
 starts at 44.2% against 48%, 986 um2 of cells short. The ``enable_edge``
-bench run of section 9 stays open for the grade too, because the grade
+bench run of section 10 stays open for the grade too, because the grade
 carries the bench of release 1.2, and it is out of the sign-off run list of
 both. The static drop of the grade is within the limit on both rails, with
 0.03 points of margin on VSS, and M6 is 0.23 points under its 25% share, so
 the grid cannot grow further on M6.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 adds the tail-call disable, configuration field
@@ -396,7 +464,7 @@ Release 1.2 is commit b751abd, and its release run from a clean checkout
 passed (*Run record: release 1.2 run*).
 
 The layout is a metal-only ECO on the layout of release 1.1, made by the
-scripted stages of ``make release-1.2`` (section 7). No cell is added,
+scripted stages of ``make release-1.2`` (section 8). No cell is added,
 removed, moved or resized, fill and tie cells included, and the logic is
 built from 15 spare cells of release 1.1. The masks that a die of release
 1.2 changes against release 1.1 are listed below with their shape counts
@@ -487,7 +555,7 @@ all lines and branches covered and 30 of 30 and 19 of 20 mutants caught.
 The hand-off views of release 1.2 replace those of release 1.1 one for one
 (*Jarnsaxa BTB: Integration Notes*, section 2).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 adds the conditional-branch enable, configuration field
@@ -499,7 +567,7 @@ change after freeze (commit 5d776b3).
 
 The release commit is named in the README and in *Run record: release 1.1
 run*. Its layout is an ECO on the layout of release 1.0, made by the
-scripted stages of ``make release-1.1`` (section 7). Every cell of
+scripted stages of ``make release-1.1`` (section 8). Every cell of
 release 1.0 keeps its place, and the pins, their order, the outline and the
 clock tree are unchanged. The patch was derived from the resynthesised RTL
 and only the nets whose pins changed were routed again. The figures of the
@@ -534,7 +602,7 @@ The stand-alone constraints are now one file per mode and corner, each no
 kinder than sign-off at its corner (*Jarnsaxa BTB: Integration Notes*,
 section 2.2). The spare groups are described in section 8 of the same notes.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit af43d81, the routed ``btb`` block at ``RAS_DEPTH`` 40,
@@ -546,10 +614,10 @@ command's release run passed (*Run record: release 1.0 run*).
 
 Release 1.0 is the frozen design. Its RTL, model, testbench and cases are
 the files in ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of the checkout,
-and ``make release-1.0`` rebuilds its layout from them (section 7). Bench
+and ``make release-1.0`` rebuilds its layout from them (section 8). Bench
 cases added after the release that pass on its RTL are kept there.
 
-7 How each release is built
+8 How each release is built
 ===========================
 
 The frozen design's RTL and flow scripts are never changed for a later
@@ -567,6 +635,15 @@ flow then runs on that copy from synthesis with ``GRADE=1g``, which reads
 ``flow/settings_1g/grade.mk`` and lets each stage read the grade's Tcl
 settings in ``flow/settings_1g/`` after the common ones. The 850 MHz
 releases 1.0 to 1.2 build without them.
+
+Release 3.0 is a grade of its own. Its patch and make rules stand in
+``eco/3.0/``, and make applies the patches of releases 1.1, 1.2, 2.0 and
+3.0 to a copy in ``build/btbc_1g/src``. The whole flow runs there with
+``GRADE=c1g``, which reads ``flow/settings_c1g/`` after the common
+settings, and whose floorplan comes from ``flow/floorplan_band.py`` and
+the settings in that folder. The 850 MHz copy in ``build/btbc`` takes
+the patches of releases 1.1, 1.2 and 3.0, and its own checks and hand-off
+run with ``GRADE=c1g_at_850``.
 
 Releases 2.1 and 1.4 build no layout and have no patch. Their make rules
 stand in ``eco/2.1/`` and ``eco/1.4/`` and call those of releases 2.0 and
@@ -605,8 +682,12 @@ are listed below.
                                                  on its patched copy
    ``make release-1.4``    ``build/btb_1_3/``    ``make release-1.3``, then both mutant proofs
                                                  on its patched copy
-   ``make final``          newest release of     the targets of releases 1.2, 1.3, 1.4, 2.0
-                           each grade            and 2.1
+   ``make release-3.0``    ``build/btbc_1g/``,   patched copy synthesised at 1000 ps, whole
+                           ``build/btbc/``       flow with ``GRADE=c1g``, final DEF sha256
+                                                 c395a502..., GDS digest ef47eb01...; final
+                                                 files copied to ``build/btbc`` byte for byte
+   ``make final``          newest release of     the targets of releases 1.2, 1.3, 1.4, 2.0,
+                           each grade            2.1 and 3.0
    ======================  ====================  ==========================================
 
 The layouts are built with 8 threads, since the router's result depends on
@@ -634,13 +715,18 @@ build the views of one release, and ``make handoff-1.2`` those of release
                              ``tailcall`` run
    ``eco/2.0/design.patch``  ``clk`` at 1.000 ns in ``design.json``, so that the bench
                              and the power workload run at the grade's period
+   ``eco/3.0/rtl.patch``     tag row of each bank in two 256x64 macros, a clock gate
+                             in front of every macro clock, one macro kind in
+                             ``design.json``
    ========================  ===========================================================
 
 Each release has its own sign-off configuration, ``signoff/btb.toml`` for
 release 1.0, ``signoff/btb_1_1.toml`` for release 1.1,
 ``signoff/btb_1_2.toml`` for release 1.2, ``signoff/btb_1g.toml`` for
-releases 2.0 and 2.1 and ``signoff/btb_1_3.toml`` for releases 1.3 and
-1.4. The 850 MHz
+releases 2.0 and 2.1, ``signoff/btb_1_3.toml`` for releases 1.3 and
+1.4, and ``signoff/btbc_1g.toml`` and ``signoff/btbc.toml`` for the two
+grades of release 3.0, with limits of their own (a 256x64 macro alone,
+a die of at most 25,500 um2). The 850 MHz
 releases, release 1.3 included, share one set of limits. Those of the
 grade differ only in the period and in the macro power estimates (1.89 and
 3.30 mW), and both sets take power and drop at SS. The configuration of
@@ -670,12 +756,12 @@ release 2.0 keeps only the outline, the pins and the pin order of the
 release 1.2 DEF, because every cell of the grade is placed anew. The
 configuration of release 1.3 holds the netlist, the clock tree and the
 ports to release 2.0's final netlist, with no cell added, removed or
-resized (section 2).
+resized (section 3).
 
 ``make signoff`` builds every release and runs each configuration, with
 the project's own checks on each layout.
 
-8 Contents
+9 Contents
 ==========
 
 A release holds the RTL, the testbench and reference model, the
@@ -716,12 +802,13 @@ release-2.0``) and the own scan shift simulation through its 16 chains of
    stack-derivation script           stack test against the installed kit
    ================================  ===========================================================
 
-9 Open items
-============
+10 Open items
+=============
 
-The starting utilization is 44.2% against 48% in every release, releases
-1.3 and 2.0 included, because the core cannot be lower than the upright tag macros.
-It is listed in ``signoff/pending``. The
+The starting utilization is 44.2% against 48% in every release of the
+released outline, releases 1.3, 1.4, 2.0 and 2.1 included, because the
+core cannot be lower than the upright tag macros. It is listed in
+``signoff/pending``. Release 3.0 starts at 48.04% in its own outline. The
 ``enable_edge`` bench run is listed there too: it asserts the previous
 enables for the lookup that starts one cycle after a configuration packet,
 which the interface leaves open and which the RTL, like release 1.0, does
@@ -736,8 +823,8 @@ releases took power and drop at the typical corner (46.08 to 46.09 mW, VDD
 of the targets. A wider grid would change masks of the 850 MHz line, so the
 fix was left to a later release (*Run record: power and drop at SS*).
 Release 2.0 has a grid of its own and reads 2.10% on VDD and 2.97% on VSS
-at SS (section 3). Release 1.3 is that later release of the 850 MHz grade:
+at SS (section 4). Release 1.3 is that later release of the 850 MHz grade:
 on release 2.0's masks it reads 1.79% on VDD and 2.53% on VSS at SS and
-is signed off (section 2). The dies of releases 1.0 to 1.2 keep their own
+is signed off (section 3). The dies of releases 1.0 to 1.2 keep their own
 masks, and their rows stay listed. The figures are estimates, as the macros' power is. The
 other known limits are listed in the README with their figures.
