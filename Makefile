@@ -110,7 +110,7 @@ endef
         signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
-        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs congestion-pictures
+        clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs split-proofs congestion-pictures
 
 all: place
 
@@ -146,13 +146,21 @@ BENCH_RELEASES  = 2.1 1.4
 include $(foreach release,$(BENCH_RELEASES),eco/$(release)/eco.mk)
 
 # Proofs that the surviving mutants of the sign-off draws change no output
-include formal/checkpoint.mk formal/bank.mk
-MUTANT_PROOFS   = proof-checkpoint proof-bank
-MUTANT_PROOFS_DAMAGED = proof-checkpoint-damaged proof-bank-damaged
+include formal/checkpoint.mk formal/bank.mk formal/split.mk
+MUTANT_PROOFS   = proof-checkpoint proof-bank proof-bank-engine
+MUTANT_PROOFS_DAMAGED = proof-checkpoint-damaged proof-bank-damaged proof-bank-engine-damaged
 
-# All four side by side, each in a folder of its own
+# Proofs of the derivative's split tag memory and gated macro clocks, on
+# its patched copy, which they make first
+SPLIT_PROOFS    = proof-split proof-gated-read
+SPLIT_PROOFS_DAMAGED = proof-split-damaged proof-gated-read-damaged
+
+# All of them side by side, each in a folder of its own
 mutant-proofs:
 	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED)
+
+split-proofs:
+	$(MAKE) --no-print-directory -j 4 $(SPLIT_PROOFS) $(SPLIT_PROOFS_DAMAGED)
 
 # Every release that make signoff builds and signs off
 RELEASES        = 1.0 $(ECO_RELEASES) $(GRADE_RELEASES) $(MASK_RELEASES) $(BENCH_RELEASES)
@@ -722,7 +730,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 CI_STEPS = stack-test dry-run-test dry-run-test-damaged model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
            bench-bound-checks-newest bench-bound-checks-3.0 \
-           bench-bound-checks-damaged mutant-proofs ci-flow early power-sources power-sources-bad own-checks reset-x \
+           bench-bound-checks-damaged mutant-proofs split-proofs ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 
 ci:
@@ -748,7 +756,7 @@ RELEASE_CHECKS_btb = release-1.0-damaged
 
 # Checks of the design, the flow and the newest release's hand-off, once
 SIGNOFF_CHECKS  = handoff handoff-check-damaged handoff-sdc-damaged handoff-guard-damaged reset-x own-checks floorplan-check clock-tree-damaged \
-                  eco-patch-apply-damaged mutant-proofs
+                  eco-patch-apply-damaged mutant-proofs split-proofs
 
 # make runs a recipe line that names $(MAKE) even under -n, so that a dry
 # run goes down into the sub-makes. Such a line here calls sub-makes and

@@ -18,3 +18,15 @@ proof-bank:
 # update engine
 proof-bank-damaged:
 	$(BANK_PROOF) --damaged --rtl $(RTL_DIR) --work $(BANK_PROOF_DIR)/damaged
+
+.PHONY: proof-bank-engine proof-bank-engine-damaged
+
+# The engine copy of mutant 107 without the resynchronization after a
+# write of another set. The slot types are proved on the design alone,
+# and the copy against the engine with every set free but for that lemma.
+proof-bank-engine:
+	$(BANK_PROOF) --engine --rtl $(RTL_DIR) --work $(BANK_PROOF_DIR)/engine
+
+# Without the lemma the copies must end in a counterexample
+proof-bank-engine-damaged:
+	$(BANK_PROOF) --engine --damaged --rtl $(RTL_DIR) --work $(BANK_PROOF_DIR)/engine_damaged

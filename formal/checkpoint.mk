@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 CHECKPOINT_PROOF        = formal/checkpoint/prove.sh
-CHECKPOINT_DIR          = build/formal/checkpoint
+CHECKPOINT_DIR          = build/formal/checkpoint/$(subst /,_,$(patsubst %/,%,$(RTL_DIR)))
 CHECKPOINT_LIMIT        = 900
 CHECKPOINT_OUTPUT_LIMIT = 600
 

@@ -80,7 +80,8 @@ release-3.0-copy-damaged: $(C30)/design.json
 # ------------------------------------------------------------------
 
 mutant-proofs-3.0: $(G30)/design.json
-	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED) RTL_DIR=$(G30)/src/rtl
+	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED) $(SPLIT_PROOFS) $(SPLIT_PROOFS_DAMAGED) \
+	    RTL_DIR=$(G30)/src/rtl
 
 # Views of both grades, each with its own clock
 handoff-3.0: release-3.0

@@ -154,6 +154,9 @@ module btb_bank_proof
     btb_bank bank (
       .clk               (clk),
       .reset             (internal_reset),
+`ifdef GATED_MACROS
+      .scan_en           (1'b0),
+`endif
       .lookup_read       (bank_read[b]),
       .lookup_set        (bank_set),
       .lookup_tag        (bank_tag),
@@ -224,22 +227,43 @@ module btb_bank_proof
 
   for (genvar b = 0; b < 2; b++) begin : observed
     assign walked[b]       = walk_done[b] | (walk_set[b] > symbolic_set);
-    assign kept_tag_row[b] = bank[b].bank.tag_memory.kept_row;
     assign read_tag_row[b] = bank[b].bank.tag_memory.read_data;
     assign engine_compare[b] = bank[b].bank.engine_compare;
 
-    // Every macro model keeps the same set
+    // Every macro model keeps the same set. With gated macros the RTL
+    // wrappers stay, and the tag row is kept in two 64-bit macros.
+`ifdef GATED_MACROS
+    assign kept_tag_row[b] = {bank[b].bank.tag_memory.memory_high.kept_row,
+                              bank[b].bank.tag_memory.memory_low.kept_row};
+
+    always_comb begin
+      assume (bank[b].bank.tag_memory.memory_low.kept_set == symbolic_set);
+      assume (bank[b].bank.tag_memory.memory_high.kept_set == symbolic_set);
+    end
+`else
+    assign kept_tag_row[b] = bank[b].bank.tag_memory.kept_row;
+
     always_comb begin
       assume (bank[b].bank.tag_memory.kept_set == symbolic_set);
     end
+`endif
 
     for (genvar w = 0; w < WAYS; w++) begin : way
-      assign kept_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.kept_row;
       assign read_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.read_data;
+
+`ifdef GATED_MACROS
+      assign kept_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.memory.kept_row;
+
+      always_comb begin
+        assume (bank[b].bank.slot_memories[w].slot_memory.memory.kept_set == symbolic_set);
+      end
+`else
+      assign kept_slot_row[b][w] = bank[b].bank.slot_memories[w].slot_memory.kept_row;
 
       always_comb begin
         assume (bank[b].bank.slot_memories[w].slot_memory.kept_set == symbolic_set);
       end
+`endif
     end
 
     // Cycles in which the bank's compare result is taken: the engine's
@@ -326,6 +350,9 @@ module btb_bank_proof
     btb_bank_mutant mutant (
       .clk               (clk),
       .reset             (internal_reset),
+`ifdef GATED_MACROS
+      .scan_en           (1'b0),
+`endif
       .lookup_read       (bank_read[b]),
       .lookup_set        (bank_set),
       .lookup_tag        (bank_tag),
@@ -360,6 +387,7 @@ module btb_bank_proof
 `endif
 
 `ifdef PROVE_SLOTS
+`ifndef DESIGN_ONLY
   // Mutant 107 of the draw with seed 4, fed from the design's port
   // register and banks
   btb_update_mutant update_copy (
@@ -427,6 +455,7 @@ module btb_bank_proof
     end
   end
 `endif
+`endif
 
   // ----------------------------------------------------------------
   // Properties
@@ -445,6 +474,7 @@ module btb_bank_proof
 `endif
 
 `ifdef PROVE_SLOTS
+`ifndef DESIGN_ONLY
       // Engine copy in every cycle but a write of another set
       if (~other_write) begin
         engine_copy_outputs: assert ((copy_ready_next == update_ready_next)
@@ -459,6 +489,7 @@ module btb_bank_proof
                                      & (copy_stack_enable == stack_enable)
                                      & (copy_walk_running == walk_running));
       end
+`endif
 `endif
 
 `ifndef SEEN_TO_FAIL

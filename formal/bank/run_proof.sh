@@ -3,7 +3,7 @@
 # run_proof.sh  bank proofs on an RTL folder or damaged copies
 # ------------------------------------------------------------------
 #
-# Usage: formal/bank/run_proof.sh [--damaged] [--rtl DIR] [--work DIR]
+# Usage: formal/bank/run_proof.sh [--engine] [--damaged] [--rtl DIR] [--work DIR]
 
 set -euo pipefail
 
@@ -11,8 +11,10 @@ cd "$(dirname "$0")/../.."
 rtl=rtl
 work=build/formal/bank
 damaged=0
+engine=0
 while [ $# -gt 0 ]; do
   case $1 in
+    --engine)  engine=1 ;;
     --damaged) damaged=1 ;;
     --rtl)     rtl=$2; shift ;;
     --work)    work=$2; shift ;;
@@ -35,6 +37,9 @@ done
 
 # Copies the three RTL files that the harness reads, and the harness with
 # its macro and clock gate models, which stand in for the RTL wrappers.
+# Where the bank passes scan_en to its macros, each macro sits behind a
+# clock gate and the tag row spans two macros, so the RTL wrappers stay
+# and only the 64-bit macro is modelled.
 stage() {
   local folder=$1 file
   rm -rf "$folder"
@@ -46,7 +51,12 @@ stage() {
     fi
     cp "$rtl/$file" "$folder/rtl/"
   done
-  cp formal/bank/bank.sby formal/bank/*.sv "$folder/"
+  cp formal/bank/bank.sby formal/bank/engine.sby formal/bank/*.sv "$folder/"
+  : > "$folder/macro_settings.svh"
+  if grep -q "test_enable" "$rtl/btb_bank.sv"; then
+    cp "$rtl/sram_tag.sv" "$rtl/sram_slot.sv" "$folder/"
+    echo '`define GATED_MACROS' > "$folder/macro_settings.svh"
+  fi
 }
 
 # Writes a copy of a staged file with each given text replaced. Every
@@ -98,12 +108,13 @@ mutate() {
 
 # Starts one task in the background, in a folder of its own because
 # tasks in one folder share a status database. A proof runs its base
-# case and induction step as two processes.
+# case and induction step as two processes. The engine miter's tasks
+# are in engine.sby.
 launch() {
-  local folder=$1 task=$2
+  local folder=$1 task=$2 script=${3:-bank}
   mkdir -p "$folder/$task"
-  cp -r "$folder/rtl" "$folder/bank.sby" "$folder"/*.sv "$folder/$task/"
-  ( cd "$folder/$task" && timeout 1800 sby -f bank.sby "$task" > "../$task.log" 2>&1 ) &
+  cp -r "$folder/rtl" "$folder/bank.sby" "$folder/engine.sby" "$folder"/*.sv "$folder"/*.svh "$folder/$task/"
+  ( cd "$folder/$task" && timeout 1800 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
 }
 
 # Judges the status of a finished task. expected is PROVED, PASS (bounded
@@ -113,7 +124,7 @@ judge() {
   local folder=$1 task=$2 expected=$3
   local status seconds summary seen name
   shift 3
-  status=$(awk '{print $1; exit}' "$folder/$task/bank_$task/status" 2>/dev/null || echo NONE)
+  status=$(cat "$folder/$task"/*_"$task"/status 2>/dev/null | awk '{print $1; exit}' || true)
   seconds=$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\))$/\1/p' "$folder/$task.log" | tail -n 1)
   summary="$task on $rtl: status ${status:-NONE} in ${seconds:-?} s ($folder/$task.log)"
 
@@ -140,7 +151,7 @@ judge() {
       seen=""
       if [ "$status" = FAIL ]; then
         for name in "$@"; do
-          seen=$(grep -m 1 "summary:   failed assertion btb_bank_proof\.\(.*\.\)\?$name at" "$folder/$task.log" || true)
+          seen=$(grep -m 1 "summary:   failed assertion \(btb_bank_proof\|engine_miter\)\.\(.*\.\)\?$name at" "$folder/$task.log" || true)
           if [ -n "$seen" ]; then
             break
           fi
@@ -156,6 +167,37 @@ judge() {
       ;;
   esac
 }
+
+# ------------------------------------------------------------------
+# Engine copy without the resynchronization
+# ------------------------------------------------------------------
+
+# The slot types proved on the design alone, and the engine against its
+# copy with every set's bank results free but for that lemma
+if [ "$engine" -eq 1 ] && [ "$damaged" -eq 0 ]; then
+  stage "$work"
+  mutate "$work"
+  launch "$work" slots_design
+  launch "$work" engine engine
+  wait
+  judge "$work" slots_design PROVED
+  judge "$work" engine PROVED
+  echo "proof-bank-engine: $((2 - failed)) passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
+
+# Without the lemma the copies must part
+if [ "$engine" -eq 1 ]; then
+  stage "$work"
+  mutate "$work"
+  launch "$work" engine_damaged engine
+  wait
+  judge "$work" engine_damaged FAIL engine_copy_outputs engine_copy_registers
+  echo "proof-bank-engine-damaged: $((1 - failed)) passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
 
 # ------------------------------------------------------------------
 # Proofs
