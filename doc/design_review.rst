@@ -839,3 +839,129 @@ record: mutant survivors and wider draws*).
      - ``make proof-bank`` (``slots``, proved); ``make
        proof-bank-damaged``: a copy that keeps reserved types ends in a
        counterexample
+
+The plan of the compact derivative (*Jarnsaxa BTB: Specification*,
+section 19) was reviewed by reading, against the derivative's limits, for
+failures in ordinary operation, at limits and mode changes, and against
+the budgets. Rows 62 to 66 answer its findings, rows 67 and 68 the two
+findings of the review of releases 2.1 and 1.4 (E and F), and rows 69
+and 70 two faults that the derivative's first layout showed. No path of a
+timing report called for an RTL change beyond the two of the derivative,
+so no row records one (*Run record: compact derivative*, section 6).
+
+.. list-table:: Findings of the compact derivative review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 62
+     - Only the macros' width was budgeted. With the released 18 um
+       channels, 2 um gaps and 4 um keep-outs the band needs 324.6 um,
+       while the 48% core is about 293 um wide, and 110 fetch pins over a
+       31 um centre would stand at about 0.27 um.
+     - high
+     - Width budget of six 8 um channels without rows, four 2 um gaps,
+       2 um core-edge keep-outs and a 32.7 um centre; the bank logic in
+       the strip below the band; pin escapes turned to M5 in the channel;
+       fetch pins spread over 115 um of the band at 1.056 um.
+     - Routed trial of the band: no global routing overflow, no router
+       violation, no DRC violation; 48 to 117 of 167 M5 tracks used per
+       channel (``scripts/channel_use.py``); floorplan picture with every
+       macro named; pin pitch 1.056 um north and 0.912 um south
+   * - 63
+     - The extra macro power was put at 1 mW. Sign-off charges each macro
+       1.345 pJ at every clock edge plus its estimate, so two more
+       free-running macros add about 6.4 mW at 1 GHz, and the VSS drop of
+       release 2.0 (2.97%) would become about 3.3%.
+     - high
+     - A clock gate in front of each macro, opened by its chip enable,
+       ``scan_en`` on its test pin; the grid planned for the power that
+       sign-off computes.
+     - Power at SS by group: 48.92 mW at 1 GHz against 53.81 mW of release
+       2.1, 41.80 mW at 850 MHz against 45.93 mW of release 1.4; macro
+       clock pins active in 56.4 to 80.9% of the workload's cycles;
+       ``make proof-gated-read`` and its damaged copies; the locked bench
+       in every sign-off run on the gated RTL and netlists at both clocks
+   * - 64
+     - The M6 straps of release 2.0 would take about 25.6% of an 81 um
+       core, and at the released offsets the VDD points at x = 300 um fall
+       outside a 297.6 um die, leaving the east slot columns 17 to 34 um
+       from VDD.
+     - high
+     - Feed points on the 40 um pitch at VDD (10, 30) and VSS (6, 34) um
+       from the die origin, so that both nets are fed within 6 um of both
+       band ends; four VSS straps beside each VSS row instead of five.
+     - Strap shares 21.55% of M6 and 19.90% of M7 tracks; drop at SS on
+       the trial layout before the floorplan was frozen and on the final
+       one: VDD 2.23%, VSS 1.04% at 1 GHz, VDD 1.90%, VSS 0.89% at
+       850 MHz, worst nodes 20.8 and 23.4 um from their nearest points
+   * - 65
+     - The macro clock pins were put on the register tree, which cannot
+       bring groups about 165 um from ``clk`` in before the mean.
+     - medium
+     - The feed chains of release 2.0, one group per channel, each ending
+       in its pair's clock gates, with the retune on global routes; each
+       gate an ``ICGx4`` beside its macro.
+     - Own skew check after the tree (78.3 ps SS) and on the routed layout
+       (76.4, 57.1, 47.9 ps at SS, TT, FF); with ``ICGx1`` gates the first
+       layout read 83.4 ps and 0.394 ns of clock slew; hold buffers at the
+       macro inputs at most two a pin (60 in all, none in release 2.0)
+   * - 66
+     - Smaller slips: 294 south pins; the loop baseline is release 2.0's
+       measured slack, not the 285 ps estimate; the index nets span about
+       95 um; the floorplan settings and check were the released build's.
+     - low
+     - Plan corrected; ``flow/settings_c1g`` and ``flow/floorplan_band.py``
+       of its own, the floorplan check given the derivative's settings
+       (twelve macros, no height floor, 48% as a lower bound).
+     - Timing classes at SS against release 2.0 (F1 109.2 against
+       127.0 ps, F2 138.6 against 138.5 ps); releases 1.0 to 2.0 rebuilt
+       byte for byte with the changed scripts
+   * - 67
+     - E: the engine proof for survivor 107 assumed that the mutated
+       engine's registers equal the design's after a write of another set,
+       by symmetry over the free set, which was argued and not run.
+     - low
+     - Two runs instead of the assumption: the slot row seen in the
+       compare cycle is zero or holds types 0 to 5 for every set, proved
+       on the design alone (``slots_design``), and the mutated engine
+       against the design's with the bank results of every set free but
+       for that lemma, equal outputs and registers in every cycle
+       (``engine``).
+     - ``make proof-bank-engine`` proved on the frozen RTL and on the
+       copies of releases 2.0, 1.3 and 3.0 (53 to 79 s);
+       ``make proof-bank-engine-damaged``: without the lemma the engine
+       copy's outputs fail at step 7 on all four
+   * - 68
+     - F: ``--seed 1`` had not been drawn again with the strengthened
+       testbench.
+     - low
+     - Draws of ``--seed 1`` on release 2.0's copy and on the derivative,
+       and the default and ``--seed 2`` to ``--seed 4`` draws on the
+       derivative.
+     - ``--seed 1``: 30 of 30 and 20 of 20 on both, no survivor; the
+       derivative's other draws leave only 100, 21 and 107, whose proofs
+       pass on its RTL (*Run record: mutant draws on the compact
+       derivative*)
+   * - 69
+     - ``scan_en`` is held at 0 by the functional constraints, so the
+       flow's timer saw no slew on its nets and repair left them alone,
+       while sign-off times them in both modes: three pins at the macro
+       gates' test inputs read up to 0.357 ns against 0.32 ns.
+     - medium
+     - Nets of the ports named by the grade (``repair_test_ports``)
+       repaired a second time with the case lifted.
+     - Sign-off electrical check of the final layout with no violation
+       in either mode
+   * - 70
+     - The hold-class report found no path into two hold buffers placed
+       in front of gates that end no path, and stopped.
+     - low
+     - Such a load is classed by the worst path through it to its
+       endpoint.
+     - ``make hold-classes`` on release 3.0: 905 of 905 classed; ``make
+       hold-classes-damaged`` still fails

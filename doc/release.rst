@@ -72,7 +72,7 @@ clocks have proofs of their own (``make proof-split`` and ``make
 proof-gated-read``). The hand-off views of both grades are built by
 ``make handoff-3.0``.
 
-Release 3.0 is commit @REL30@.
+Release 3.0 is the commit named in *Run record: release 3.0 run*.
 
 2 Releases 2.1 and 1.4
 ======================

@@ -252,6 +252,30 @@ Every own check passed on the final layout of cb486ef:
    bench with the bound checks             24 of 24 runs, 1.000 and 1.176 ns
    ======================================  ==========================================
 
+Every proof and damaged run on the derivative's RTL passed in
+``make mutant-proofs-3.0`` on 35b5d78 (6.0 min, four at a time), as listed
+below. Each proof closes by k-induction, and each damaged copy ends in a
+counterexample.
+
+.. table:: Proofs on release 3.0's RTL
+
+   ==============================  ===========================  ========================================
+   Target                          Proof                        Damaged copies
+   ==============================  ===========================  ========================================
+   ``proof-split``                 proved in 1 s                high half written with the low half's
+                                                                data, low write enable tied off, high
+                                                                gate opened on writes only: each fails
+                                                                at step 1
+   ``proof-gated-read``            proved in 4 s                engine skipping its read, slot macros
+                                                                enabled without the lookup, F1 reading
+                                                                the other bank: steps 5 to 7
+   ``proof-checkpoint``            proved, k = 3                room copy step 35, output copy step 9
+   ``proof-bank``                  tags 143 s, slots 312 s      four copies fail at steps 11 to 23,
+                                                                clean searches find none
+   ``proof-bank-engine``           slots_design 110 s, engine   without the lemma the engine copy
+                                   93 s                         fails (64 s)
+   ==============================  ===========================  ========================================
+
 9 Sign-off
 ==========
 

@@ -211,14 +211,20 @@ The results are listed below.
 An earlier ``make proof-bank`` on the working folder, a few minutes before
 the copy was taken, also proved both (``tags`` 73 s, ``slots`` 148 s).
 The first damaged run had finished five of its six searches with the
-same results before it stopped.
+same results before it stopped. The bank proofs as committed in 35b5d78
+were run again on the derivative's RTL: ``make proof-bank`` proved
+``tags`` and ``slots`` (185 s in all) and ``make proof-bank-damaged``
+gave the same four counterexamples at the same steps with both clean
+searches finding none (241 s). ``make mutant-proofs-3.0`` runs every
+proof and damaged run on the derivative's RTL (*Run record: compact
+derivative*).
 
 6 Not run
 =========
 
 Only the checks that need the RTL were run here. Gate-level runs and the
 layout checks were not part of these runs, and no proof covers a
-netlist. The bank results hold for the copy of
-``formal/bank`` that was run, not for a commit, and must be repeated on
-the committed folder. The set-aside mutants were not proved harmless, and
+netlist. The table's bank results hold for the copy of ``formal/bank``
+that was run, and the committed folder gave the same results (section 5).
+The set-aside mutants were not proved harmless, and
 no simulation of a survivor was made beyond the draws themselves.

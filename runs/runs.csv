@@ -114,3 +114,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-mutant-survivors,75c3bf8,proof,,,,,,,,anyseq driver check of the bank proofs passed without the driver step (tied-to-x wire has no driving cell); new check stops that script and passes the full one
 2026-12-21-mutant-survivors,75c3bf8,bench,,,,,,,,damaged case retire_late (one idle cycle before a retire with no block in flight): bench timing check stops it at edge 8973; make bench-bound-checks-damaged 7 of 7 in the simulator
 2026-12-21-release-2.1,75c3bf8,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on an idle machine: ci 22 passed 0 failed in 701 s (696 s ci)
+2026-12-22-compact-derivative,ab32270+,route,57.1,0,7.7,0,0,25315,,first layout of the band (ICGx1 macro gates): 0 global route overflow and 0 router violations; sign-off 15 slew violations at the gated macro clocks (up to 0.394 ns) and 3 at test pins; 9 register root stages; routed skew 83.4 ps SS in the flow report; rebuilt in build/btbc_trya
+2026-12-22-compact-derivative,ab32270+,signoff,60.8,0,8.0,,0,25315,,first layout whole sign-off run: FAIL on electrical and record alone; 48.94 mW; VDD 2.23% VSS 1.04% at SS; grid kept
+2026-12-22-compact-derivative,21c12a0,signoff,,,,,,25315,,macro gates ICGx4 and 10% slew margin: 3 slew violations left at macro gate SE pins (0.357 ns); 3 root stages; routed skew 74.9 ps SS (own check)
+2026-12-22-compact-derivative,cb486ef,signoff,95.2,0,8.6,0,0,25315,21475,scan_en nets repaired again with the case lifted: btbc_1g SIGNOFF PASS 29 checks with --record; 48.92 mW; VDD 2.23% VSS 1.04%; skew 76.4 57.1 47.9 ps SS TT FF
+2026-12-22-compact-derivative,cb486ef,signoff,271.2,0,8.6,0,0,25315,21475,btbc (850 MHz on the copied files) SIGNOFF PASS 29 checks with --record; 41.80 mW; VDD 1.90% VSS 0.89%; netlist tree and ports unchanged
+2026-12-22-compact-derivative,cb486ef,handoff,,,,,,,,make handoff-3.0: both grades 644 items passed; guard at most 0.874 ps TT; views byte for byte equal but the six constraint files
+2026-12-22-derivative-draws,f02e90c+,mutants,,,,,,,,derivative draws default 30/30 19/20 (100); seed 2 29/30 20/20 (21); seed 1 30/30 20/20; release 2.0 copy seed 1 30/30 20/20; coverage 353/353 lines 190/190 branches
+2026-12-22-derivative-draws,21c12a0,mutants,,,,,,,,derivative draws seed 3 30/30 20/20; seed 4 30/30 19/20 (107)
+2026-12-22-compact-derivative,35b5d78,proof,,,,,,,,proof-split and proof-gated-read proved by k-induction; damaged copies fail at steps 1 and 5 to 7; proof-bank-engine proved on four RTL copies, damaged fails at step 7
