@@ -246,7 +246,11 @@ other packet is a branch update (section 6).
 -----------
 
 Each bank keeps one 256 x 128 tag macro, one row per set. Way *w* occupies
-bits [32w+31:32w] of the row.
+bits [32w+31:32w] of the row. Release 3.0 keeps the same row in two 256 x 64
+macros, bits [63:0] (ways 0 and 1) in one and bits [127:64] (ways 2 and 3)
+in the other, read and written together, so the row and every behaviour
+at the ports are unchanged (*Jarnsaxa BTB: Specification*, section 19.2).
+Release 3.0 differs from releases 2.1 and 1.4 at no port.
 
 .. table:: Tag of one way
 

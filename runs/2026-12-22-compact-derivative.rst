@@ -177,7 +177,8 @@ The late register clock of the trial (9 root stages) cost the south
 inputs and the gate enables. With 3 stages every class keeps more than
 88 ps. No path called for an RTL change. Sign-off gives +95.2 ps at SS, so
 SS setup would just be met at about 905 ps, and +8.6 ps of hold at FF. No
-SLVT cell was taken.
+SLVT cell was taken. Scan shift keeps +5604 ps of setup at SS in
+sign-off, against +5650 ps in release 2.0.
 
 Hold buffers, by the class of path they serve (``make hold-classes``), are
 listed below. The macro inputs take 60 buffers, at most two on a pin,
@@ -206,6 +207,11 @@ follows such a load through to the endpoint of its worst path.
 The grid was planned for the power that sign-off computes, with the
 gated macro clocks, and the trial's sign-off run gave 48.94 mW and a drop
 of 2.23% on VDD and 1.04% on VSS at SS before the floorplan was frozen.
+Sign-off cannot give the drop of a placed layout: a run with ``--only
+power,ir`` on the derivative's placed DEF (own ``--out``) stopped on both
+checks with ``extraction found no routed net``. The routed trial stands
+in for it, and the item is listed in ``signoff/pending`` as a ``tool:``
+row.
 The final layout gives the figures below. Power is by group at SS on the
 sign-off workload, against releases 2.1 and 1.4 (*Run record: releases
 2.1 and 1.4*).

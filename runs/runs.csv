@@ -123,3 +123,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-derivative-draws,f02e90c+,mutants,,,,,,,,derivative draws default 30/30 19/20 (100); seed 2 29/30 20/20 (21); seed 1 30/30 20/20; release 2.0 copy seed 1 30/30 20/20; coverage 353/353 lines 190/190 branches
 2026-12-22-derivative-draws,21c12a0,mutants,,,,,,,,derivative draws seed 3 30/30 20/20; seed 4 30/30 19/20 (107)
 2026-12-22-compact-derivative,35b5d78,proof,,,,,,,,proof-split and proof-gated-read proved by k-induction; damaged copies fail at steps 1 and 5 to 7; proof-bank-engine proved on four RTL copies, damaged fails at step 7
+2026-12-22-compact-derivative,a869644,signoff,,,,,,,,--only power ir on the placed DEF of the derivative (own --out): ERROR on both checks: extraction found no routed net; listed as tool: row ir_placed_trial
