@@ -1566,8 +1566,9 @@ Each macro's clock passes an integrated clock gate whose enable is that
 macro's chip enable, with ``scan_en`` on its test pin. A macro is then
 clocked only in the cycles in which it is read or written. The function
 does not change, because a macro does nothing at an edge with its chip
-enable low, and the design uses read data only after an edge at which the
-macro was enabled. Both facts are proved (section 19.9).
+enable low, as its model gives it, and the design uses read data only
+after an edge at which the macro was enabled, which is proved (section
+19.9).
 
 The gates are needed for power. Sign-off adds the ``macro_mw`` estimate to
 each macro's Liberty power, and the Liberty view charges 1.345 pJ at each
@@ -1797,8 +1798,15 @@ proofs below apply to the derivative.
 - The bank uses a macro's read data only after an edge at which that macro
   was enabled, so the gated clocks change no output
   (``make proof-gated-read``).
-- The bank proofs of survivors 21 and 107 and the checkpoint proof of
-  survivor 100 pass on the derivative's RTL (``make mutant-proofs-3.0``).
+- The bank proofs of survivors 21 and 107, the engine proof of 107
+  with every set free, and the checkpoint proof of survivor 100 pass on
+  the derivative's RTL (``make mutant-proofs-3.0``).
+
+Each proof fails on damaged copies of its RTL. The locked testbench's
+macro model gives unknown data after an edge with the chip enable low,
+which no gated macro sees, so the testbench alone would catch a stale
+read only where another read changed the data; the second proof above
+covers it.
 
 The mutant draws and their survivors are given in *Run record: mutant
 draws on the compact derivative*.
