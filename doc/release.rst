@@ -72,7 +72,14 @@ clocks have proofs of their own (``make proof-split`` and ``make
 proof-gated-read``). The hand-off views of both grades are built by
 ``make handoff-3.0``.
 
-Release 3.0 is the commit named in *Run record: release 3.0 run*.
+Release 3.0 is commit 600160a. From a clean checkout of it with an empty
+``HOME``, both ``--release`` runs gave SIGNOFF PASS with 30 checks, ``make
+signoff`` rebuilt every released layout byte for byte and gave SIGNOFF
+PASS for releases 2.1, 1.4 and both grades of 3.0, and ``make
+handoff-3.0`` built and checked the views of both grades (*Run record:
+release 3.0 run*). The 1 GHz ``--release`` run needs release 2.0's final
+DEF, whose pin order it holds, and ``make release-3.0`` builds it after
+600160a.
 
 2 Releases 2.1 and 1.4
 ======================

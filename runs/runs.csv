@@ -124,3 +124,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-derivative-draws,21c12a0,mutants,,,,,,,,derivative draws seed 3 30/30 20/20; seed 4 30/30 19/20 (107)
 2026-12-22-compact-derivative,35b5d78,proof,,,,,,,,proof-split and proof-gated-read proved by k-induction; damaged copies fail at steps 1 and 5 to 7; proof-bank-engine proved on four RTL copies, damaged fails at step 7
 2026-12-22-compact-derivative,a869644,signoff,,,,,,,,--only power ir on the placed DEF of the derivative (own --out): ERROR on both checks: extraction found no routed net; listed as tool: row ir_placed_trial
+2026-12-22-release-3.0,600160a,signoff,,,,,,,,clean checkout: signoff run btbc_1g.toml --release straight after make release-3.0: ERROR frozen: frozen.start: there is no file build/btb_1g/final.def (release 2.0 not yet built); btbc.toml --release SIGNOFF PASS 30 passed in 12.4 min; make release-3.0 now builds release 2.0 as well
+2026-12-22-release-3.0,fb719a9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 923 s (927 s with the installs)
+2026-12-22-release-3.0,600160a,release,95.2,0,8.6,0,0,25315,21475,clean checkout: btbc.toml --release PASS 30 (12.4 min); make signoff exit 0 in 82 min (every released DEF byte for byte; 2.1 1.4 3.0x2 PASS; 1.0-1.2 OPEN on VSS drop); make handoff-3.0 exit 0 (3.9 min); btbc_1g.toml --release after make signoff PASS 30 (10.4 min)

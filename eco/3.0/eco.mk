@@ -45,7 +45,9 @@ C30_COPY_CHECK         = python3 checks/release_copy.py --files $(C30_FILES) --c
 grade-3.0: $(G30)/design.json
 	$(G30_MAKE) rebuild
 
-release-3.0: grade-3.0 $(C30)/design.json
+# The 1 GHz configuration holds the pin order to release 2.0's final DEF,
+# so release 2.0 is built too
+release-3.0: grade-3.0 release-2.0 $(C30)/design.json
 	@mkdir -p $(C30)
 	@for file in $(C30_FILES); do \
 	    cmp -s $(G30)/$$file $(C30)/$$file || cp $(G30)/$$file $(C30)/$$file || exit 1; \
