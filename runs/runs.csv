@@ -127,3 +127,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-release-3.0,600160a,signoff,,,,,,,,clean checkout: signoff run btbc_1g.toml --release straight after make release-3.0: ERROR frozen: frozen.start: there is no file build/btb_1g/final.def (release 2.0 not yet built); btbc.toml --release SIGNOFF PASS 30 passed in 12.4 min; make release-3.0 now builds release 2.0 as well
 2026-12-22-release-3.0,fb719a9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 923 s (927 s with the installs)
 2026-12-22-release-3.0,600160a,release,95.2,0,8.6,0,0,25315,21475,clean checkout: btbc.toml --release PASS 30 (12.4 min); make signoff exit 0 in 82 min (every released DEF byte for byte; 2.1 1.4 3.0x2 PASS; 1.0-1.2 OPEN on VSS drop); make handoff-3.0 exit 0 (3.9 min); btbc_1g.toml --release after make signoff PASS 30 (10.4 min)
+2026-12-22-release-3.0,b4becd0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 650 s (653 s with the installs)
