@@ -729,7 +729,7 @@ hold-classes-damaged: $(L)/final.odb flow/hold_classes.tcl
 # Each step runs even when an earlier one failed, so one log shows all
 CI_STEPS = stack-test dry-run-test dry-run-test-damaged model-test checks-test signoff-validate signoff-function signoff-function-newest signoff-function-grades \
            bench-bound-checks \
-           bench-bound-checks-newest bench-bound-checks-3.0 \
+           bench-bound-checks-newest bench-bound-checks-3.0 bench-bound-checks-3.0-damaged \
            bench-bound-checks-damaged mutant-proofs split-proofs ci-flow early power-sources power-sources-bad own-checks reset-x \
            reset-x-damaged scan-shift-test clock-skew-damaged
 

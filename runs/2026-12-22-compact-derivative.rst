@@ -56,13 +56,12 @@ and the floorplan in ``runs/btbc_floorplan.png``.
 The first layout was the trial of the band, with 8 um channels. Global
 routing left no overflow on any layer, detailed routing ended with no
 violation, and sign-off's DRC deck found no violation on its windows. The
-busiest area was in the centre, below the band, not in a channel:
-
-.. code-block:: text
-
-   Total          3726249        555302           14.90%             0 /  0 /  0
-   Tightest area (130.0, 41.0) (132.2, 43.3) um: 119% of what detailed
-   routing can fill; 3.6% of the die is above 100%.
+global routes used 14.90% of the routing resources, with no overflow on
+M2 to M7 (``reports/7_groute_usage.rpt``). By the router's own estimate
+the busiest area lay in the centre, below the band at x = 130 to 132 um,
+y = 41 to 43 um, not in a channel, and 3.6% of the die was estimated over
+what detailed routing can fill, which detailed routing then completed
+without a violation.
 
 The signal wiring in each channel of the final layout is listed below
 (``python3 scripts/channel_use.py build/btbc_1g/final.def``). Every pin
@@ -307,7 +306,40 @@ in ``runs/signoff.csv``.
    lines and branches covered        353/353, 190/190    353/353, 190/190
    ================================  ==================  ==================
 
-10 Not run or open
+10 Checks seen to fail
+======================
+
+The checks added for the derivative were each run once on a bad input, as
+listed below. All four damaged targets run in ``make signoff`` with the
+derivative's release checks, and the bench one in CI.
+
+.. table:: Damaged inputs
+
+   ==================================  ==========================================  ==========================================
+   Target                              Bad input                                   Result
+   ==================================  ==========================================  ==========================================
+   ``bench-bound-checks-3.0-damaged``  high tag macro written with the low half    ``+test=directed`` stopped by the one-hot
+                                                                                   hit check (set 2 hits ways 0 and 2)
+   ``floorplan-check-3.0-damaged``     release 2.0's placed layout against the     ``8 macros, not 12`` and ``utilization
+                                       derivative's settings                       44.17 % under the 48.0 % start``
+   ``power-sources-3.0-damaged``       feed points at the released offsets; a      the comparison differs (14 points a net
+                                       feed list without VSS                       against 16); the list is refused
+   ``scripts/channel_use.py``          release 2.0's final DEF                     ``FAIL, 0 channels, not 6``
+   ==================================  ==========================================  ==========================================
+
+11 Runs that went wrong
+=======================
+
+Twice a report target was called with the derivative's build folder and
+without its sources (``make GRADE=c1g BUILD_DIR=build/btbc_1g timing-classes``),
+and make rebuilt the folder's synthesis from the frozen RTL, whose
+floorplan then stopped on ``Couldn't find a macro named
+bank[0].bank.tag_memory.memory_low``. The second time an 850 MHz sign-off
+run was reading the folder; it was stopped and run again after ``make
+grade-3.0`` had rebuilt the same DEF. The derivative's ``grade.mk`` now
+binds its build folder to its own sources.
+
+12 Not run or open
 ==================
 
 The congestion maps are from the picture tool's own routing. The channel

@@ -128,3 +128,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-release-3.0,fb719a9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 923 s (927 s with the installs)
 2026-12-22-release-3.0,600160a,release,95.2,0,8.6,0,0,25315,21475,clean checkout: btbc.toml --release PASS 30 (12.4 min); make signoff exit 0 in 82 min (every released DEF byte for byte; 2.1 1.4 3.0x2 PASS; 1.0-1.2 OPEN on VSS drop); make handoff-3.0 exit 0 (3.9 min); btbc_1g.toml --release after make signoff PASS 30 (10.4 min)
 2026-12-22-release-3.0,b4becd0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 650 s (653 s with the installs)
+2026-12-22-compact-derivative,21c12a0+,flow,,,,,,,,timing-classes called with BUILD_DIR=build/btbc_1g and no RTL_DIR: synthesis rebuilt from the frozen RTL and the floorplan stopped (no macro bank[0].bank.tag_memory.memory_low); twice; the second stopped an 850 MHz sign-off run, which was made again; grade.mk binds the folder to its sources
+2026-12-22-release-3.0,8cbfb9a+,checks,,,,,,,,damaged inputs: bench-bound-checks-3.0-damaged stopped by the one-hot hit check; floorplan-check-3.0-damaged 8 macros not 12 and 44.17% under 48.0%; power-sources-3.0-damaged differs and refuses a list without VSS
+2026-12-22-compact-derivative,846b7fb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the handoff and proof runs: ci 23 passed 0 failed in 927 s

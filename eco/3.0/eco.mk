@@ -14,7 +14,8 @@ $(eval $(call release_config,3.0,btbc_1g,$(G30)))
 GRADE_3.0              = c1g
 GRADE_btbc_1g          = c1g
 HOLD_BASE_$(G30)       = $(G30)
-RELEASE_CHECKS_btbc_1g = grade-3.0-checks release-3.0-damaged release-3.0-gds-damaged mutant-proofs-3.0
+RELEASE_CHECKS_btbc_1g = grade-3.0-checks release-3.0-damaged release-3.0-gds-damaged mutant-proofs-3.0 \
+                         floorplan-check-3.0-damaged power-sources-3.0-damaged bench-bound-checks-3.0-damaged
 
 # Release 1.2's sources with the 1 GHz clock and the derivative's memories
 $(eval $(call eco_source,$(G30),eco/1.1 eco/1.2 eco/2.0 eco/3.0))
@@ -124,3 +125,53 @@ bench-bound-checks-3.0: $(G30)/design.json
 	    (cd $(G30)/src && BENCH_OUT=$(abspath $(G30))/tb_bound_checks_$$period PENDING=$(CURDIR)/signoff/pending \
 	        SIM_RUN="$(SIM_RUN)" tb/run_bench.sh --simulator $$(echo $$run | tr , ' ') +period_ns=$$period) || exit 1; \
 	done; done
+
+# ------------------------------------------------------------------
+# Seen to fail
+# ------------------------------------------------------------------
+
+# Passes only when the bench run above stops on a copy of the derivative's
+# sources whose high tag macro is written with the low half of the row
+BENCH_BAD_3.0          = $(G30)/bench_damaged
+
+.PHONY: bench-bound-checks-3.0-damaged floorplan-check-3.0-damaged power-sources-3.0-damaged
+
+bench-bound-checks-3.0-damaged: $(G30)/design.json
+	@rm -rf $(BENCH_BAD_3.0) && mkdir -p $(BENCH_BAD_3.0)
+	cp -r $(G30)/src $(BENCH_BAD_3.0)/src
+	sed -i 's/\.wd_in   (write_data\[127:64\])/.wd_in   (write_data[63:0])/' $(BENCH_BAD_3.0)/src/rtl/sram_tag.sv
+	@! cmp -s $(G30)/src/rtl/sram_tag.sv $(BENCH_BAD_3.0)/src/rtl/sram_tag.sv || { echo "damage not planted"; exit 1; }
+	@if (cd $(BENCH_BAD_3.0)/src && BENCH_OUT=$(abspath $(BENCH_BAD_3.0))/tb PENDING=$(CURDIR)/signoff/pending \
+	        SIM_RUN="$(SIM_RUN)" tb/run_bench.sh --simulator +test=directed +period_ns=1.000) > $(BENCH_BAD_3.0)/run.log 2>&1; then \
+	    tail -5 $(BENCH_BAD_3.0)/run.log; echo "the bench passed a damaged tag memory"; exit 1; fi
+	@grep -m 3 -E 'ERROR|fail' $(BENCH_BAD_3.0)/run.log
+	@echo "the bench stopped the damaged tag memory, as it must"
+
+# Passes only when the derivative's floorplan settings fail release 2.0's
+# placed layout on its macro count (eight of the derivative's kind) and
+# its 44.2% start
+floorplan-check-3.0-damaged: release-2.0
+	@mkdir -p $(G30)/floorplan_damaged
+	@if python3 checks/floorplan_check.py --def $(G20)/5_place.def --floorplan-def $(G20)/1_floorplan.def \
+	        --settings $(SETTINGS) --floorplan flow/settings_c1g/floorplan.tcl \
+	        --lef $(call VT_LEFS,LVT SLVT) $(MACRO_LEFS) > $(G30)/floorplan_damaged/check.log; then \
+	    cat $(G30)/floorplan_damaged/check.log; echo "the floorplan check passed release 2.0 as the derivative"; exit 1; fi
+	@for fault in '8 macros, not 12' 'under the 48.0 % start'; do \
+	    grep -q "$$fault" $(G30)/floorplan_damaged/check.log || { cat $(G30)/floorplan_damaged/check.log; echo "missed: $$fault"; exit 1; }; done
+	@grep '^FAIL' $(G30)/floorplan_damaged/check.log | grep -v keep-out
+	@echo "the floorplan check failed release 2.0's layout as the derivative, as it must"
+
+# Passes only when the feed points written at the released offsets differ
+# from the derivative's committed points, and a feed list without VSS is
+# refused
+power-sources-3.0-damaged: grade-3.0
+	@mkdir -p $(G30)/power_sources_damaged
+	python3 scripts/power_sources.py $(G30)/1_floorplan.def --feed VDD 20 20 --feed VSS 40 40 --name btbc.power.toml \
+	    --out $(G30)/power_sources_damaged/released.toml
+	@if diff -q $(G30)/power_sources_damaged/released.toml signoff/btbc.power.toml; then \
+	    echo "the feed-point comparison passed the released offsets"; exit 1; fi
+	@if python3 scripts/power_sources.py $(G30)/1_floorplan.def --feed VDD 10 30 \
+	        --out $(G30)/power_sources_damaged/one.toml 2> $(G30)/power_sources_damaged/one.log; then \
+	    echo "the feed-point generator took a list without VSS"; exit 1; fi
+	@cat $(G30)/power_sources_damaged/one.log
+	@echo "the feed-point comparison and the generator refused the damaged inputs, as they must"
