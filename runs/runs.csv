@@ -131,3 +131,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-compact-derivative,21c12a0+,flow,,,,,,,,timing-classes called with BUILD_DIR=build/btbc_1g and no RTL_DIR: synthesis rebuilt from the frozen RTL and the floorplan stopped (no macro bank[0].bank.tag_memory.memory_low); twice; the second stopped an 850 MHz sign-off run, which was made again; grade.mk binds the folder to its sources
 2026-12-22-release-3.0,8cbfb9a+,checks,,,,,,,,damaged inputs: bench-bound-checks-3.0-damaged stopped by the one-hot hit check; floorplan-check-3.0-damaged 8 macros not 12 and 44.17% under 48.0%; power-sources-3.0-damaged differs and refuses a list without VSS
 2026-12-22-compact-derivative,846b7fb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the handoff and proof runs: ci 23 passed 0 failed in 927 s
+2026-12-22-release-3.0,0ce3dbc,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 25 passed 0 failed in 683 s (686 s with the installs)
