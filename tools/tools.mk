@@ -24,6 +24,10 @@ PNR_CASE_PORTS  = -case_ports
 # The global router's tables of track use by layer, taken from its log
 PNR_CONGESTION  = sed -n '/Final congestion report/,/Total wirelength/p'
 
+# The router's tightest area line in that table: box in um, fill in
+# percent and share of the die above full
+PNR_TIGHTEST    = Tightest area \(([0-9.]+), ([0-9.]+)\) \(([0-9.]+), ([0-9.]+)\) um: ([0-9.]+)% .*; ([0-9.]+)% of the die is above 100%
+
 # Warnings of the timer that mean an SDC line matched nothing
 PNR_UNMATCHED   = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 
