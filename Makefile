@@ -79,7 +79,7 @@ export BUILD_DIR := $(B)
 export REPORT_DIR LOG_DIR LAYOUT_DIR
 
 # Settings of the grade that every layout stage depends on
-GRADE_FILES     = $(if $(GRADE_SETTINGS),$(sort $(wildcard $(GRADE_SETTINGS)/*)))
+GRADE_FILES     = $(if $(GRADE_SETTINGS),$(sort $(wildcard $(addsuffix /*,$(GRADE_SETTINGS)))))
 GRADE_STAMP     = $(CLOCK_PERIOD_PS) $(LAYOUT_VT) $(SETUP_CELLS)
 
 # ------------------------------------------------------------------
@@ -107,7 +107,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final rebuild checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged power-sources power-sources-bad own-checks \
+        signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged access-table access-table-damaged power-sources power-sources-bad own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
         clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs split-proofs congestion-pictures
@@ -132,7 +132,7 @@ include $(foreach release,$(ECO_RELEASES),eco/$(release)/eco.mk)
 
 # Faster grades, each a release built by the full flow from the newest
 # ECO release's sources with settings of its own
-GRADE_RELEASES  = 2.0 3.0
+GRADE_RELEASES  = 2.0 3.0 3.1
 include $(foreach release,$(GRADE_RELEASES),eco/$(release)/eco.mk)
 
 # Releases that build no layout: the 850 MHz grade signed off on the
@@ -416,6 +416,53 @@ $(CONGESTION_MAPS) &: $(L)/7_groute.odb flow/congestion_picture.tcl
 	    PICTURE_MAPS="{} $(L)/congestion_all.png M4 $(L)/congestion_m4.png" \
 	    $(PICTURE_TOOL) flow/congestion_picture.tcl > $(L)/logs/congestion_picture.log 2>&1
 
+# Use per gcell and layer from the guides of the flow's own global route,
+# over all layers and on the layer of highest use. The layout is only
+# read, so the target has no prerequisite that could rebuild it.
+# CONGESTION_MAP_OUT=runs/NAME also copies the pictures to runs/NAME_all.png
+# and runs/NAME_LAYER.png.
+CONGESTION_MAP      = $(B)/congestion_map
+CONGESTION_MAP_RUN  = $(PYTHON_EXE) scripts/congestion_map.py --tightest '$(PNR_TIGHTEST)'
+CONGESTION_MAP_GOOD = --grid $(CONGESTION_MAP)/grid.txt --guides $(CONGESTION_MAP)/groute.guide \
+                      --usage $(REPORT_DIR)/7_groute_usage.rpt
+
+.PHONY: congestion-map congestion-map-damaged
+
+congestion-map:
+	@test -f $(B)/7_groute.odb || { echo "$(B)/7_groute.odb is missing"; exit 1; }
+	@rm -rf $(CONGESTION_MAP) && mkdir -p $(CONGESTION_MAP)
+	@env CONGESTION_DATABASE=$(B)/7_groute.odb CONGESTION_OUT=$(CONGESTION_MAP) \
+	    $(PNR_RUN) flow/congestion_map.tcl > $(CONGESTION_MAP)/export.log 2>&1 || \
+	    { tail -20 $(CONGESTION_MAP)/export.log; echo "export of $(B)/7_groute.odb failed"; exit 1; }
+	$(CONGESTION_MAP_RUN) $(CONGESTION_MAP_GOOD) --name $(notdir $(B)) --out $(CONGESTION_MAP)
+	$(if $(CONGESTION_MAP_OUT),for picture in $(CONGESTION_MAP)/congestion_*.png; do \
+	    cp $$picture $(CONGESTION_MAP_OUT)_$${picture##*/congestion_}; done)
+
+# Passes only when the map refuses a guide file cut short, one with an
+# unparsable line, a grid without the M6 tracks, a usage table without
+# the tightest area line and a missing guide file, and names each
+CONGESTION_BAD      = $(B)/congestion_map_damaged
+
+define congestion_damaged
+	@if $(CONGESTION_MAP_RUN) $(2) --name damaged --out $(CONGESTION_BAD)/$(1) > $(CONGESTION_BAD)/$(1).log 2>&1; then \
+	    cat $(CONGESTION_BAD)/$(1).log; echo "the congestion map passed the damaged input $(1)"; exit 1; fi
+	@grep -q '$(3)' $(CONGESTION_BAD)/$(1).log || { cat $(CONGESTION_BAD)/$(1).log; echo "missed: $(3)"; exit 1; }
+	@cat $(CONGESTION_BAD)/$(1).log
+endef
+
+congestion-map-damaged: congestion-map
+	@rm -rf $(CONGESTION_BAD) && mkdir -p $(CONGESTION_BAD)
+	sed '2000,$$d' $(CONGESTION_MAP)/groute.guide > $(CONGESTION_BAD)/cut.guide
+	sed '0,/^\([0-9]*\) /s//\1x /' $(CONGESTION_MAP)/groute.guide > $(CONGESTION_BAD)/unparsable.guide
+	sed '/^tracks *M6 /d' $(CONGESTION_MAP)/grid.txt > $(CONGESTION_BAD)/grid.txt
+	sed '/Tightest area/d' $(REPORT_DIR)/7_groute_usage.rpt > $(CONGESTION_BAD)/usage.rpt
+	$(call congestion_damaged,cut,$(subst $(CONGESTION_MAP)/groute.guide,$(CONGESTION_BAD)/cut.guide,$(CONGESTION_MAP_GOOD)),cut.guide: .*net)
+	$(call congestion_damaged,unparsable,$(subst $(CONGESTION_MAP)/groute.guide,$(CONGESTION_BAD)/unparsable.guide,$(CONGESTION_MAP_GOOD)),unparsable.guide:[0-9]*: not an integer)
+	$(call congestion_damaged,tracks,$(subst $(CONGESTION_MAP)/grid.txt,$(CONGESTION_BAD)/grid.txt,$(CONGESTION_MAP_GOOD)),grid.txt: no Y tracks for M6)
+	$(call congestion_damaged,tightest,$(subst $(REPORT_DIR)/7_groute_usage.rpt,$(CONGESTION_BAD)/usage.rpt,$(CONGESTION_MAP_GOOD)),usage.rpt: no tightest area line)
+	$(call congestion_damaged,missing,$(subst $(CONGESTION_MAP)/groute.guide,$(CONGESTION_BAD)/missing.guide,$(CONGESTION_MAP_GOOD)),missing.guide: missing)
+	@echo "the congestion map refused every damaged input, as it must"
+
 # The README's floorplan of the newest grade's layout, without wires.
 # Spare cells named in the file given by SPARE_USED_LIST count as used;
 # without it, a spare counts as used once its output drives a load.
@@ -629,6 +676,40 @@ NEWEST_SOURCE   = $(SOURCE_$(NEWEST_CONFIG))
 bench-bound-checks-newest: $(DESIGN_$(NEWEST_CONFIG))
 	cd $(NEWEST_SOURCE) && BENCH_OUT=$(abspath $(NEWEST_SOURCE)/../tb_bound_checks) PENDING=$(CURDIR)/signoff/pending \
 	    $(SIM) tb/run_bench.sh --simulator
+
+# Macro clock edges by macro and cause on the workload and a random run at
+# 1 GHz, with the access count bound in. The derivative's patched copy is
+# taken unless RTL_DIR names the rtl folder of another source tree.
+ACCESS_RTL      = $(if $(filter file,$(origin RTL_DIR)),build/btbc_1g/src/rtl,$(RTL_DIR))
+ACCESS_NAME    ?= $(notdir $(patsubst %/src/rtl,%,$(ACCESS_RTL)))
+ACCESS_OUT      = build/access/$(ACCESS_NAME)
+ACCESS_WORKLOAD = $(ACCESS_OUT)/logs/test-workload_period_ns-1.000.log
+ACCESS_RANDOM   = $(ACCESS_OUT)/logs/test-random_seed-1_period_ns-1.000.log
+
+access-table:
+	$(SIM) scripts/access_run.sh $(ACCESS_RTL) $(ACCESS_OUT) '+test=workload +period_ns=1.000' '+test=random +seed=1 +period_ns=1.000'
+	python3 scripts/access_table.py --rtl $(ACCESS_RTL) --out $(ACCESS_OUT)/access_table.rst \
+	    --run workload=$(ACCESS_WORKLOAD) --run random=$(ACCESS_RANDOM)
+
+# Passes only when the table refuses a workload log cut short in its table,
+# one with an unparsable row, a random log that ends in BENCH FAIL and a
+# missing log, and names each
+ACCESS_BAD      = $(ACCESS_OUT)/damaged
+
+access-table-damaged: access-table
+	@rm -rf $(ACCESS_BAD) && mkdir -p $(ACCESS_BAD)
+	sed '/^ACCESS macro bank1_slot2 /,$$d' $(ACCESS_WORKLOAD) > $(ACCESS_BAD)/cut.log
+	sed 's/^\(ACCESS macro bank0_slot1 [0-9]*\) [0-9.]*/\1 x/' $(ACCESS_WORKLOAD) > $(ACCESS_BAD)/unparsable.log
+	sed 's/^BENCH PASS$$/BENCH FAIL/' $(ACCESS_RANDOM) > $(ACCESS_BAD)/failed.log
+	@if python3 scripts/access_table.py --out $(ACCESS_BAD)/access_table.rst --run cut=$(ACCESS_BAD)/cut.log \
+	        --run unparsable=$(ACCESS_BAD)/unparsable.log --run failed=$(ACCESS_BAD)/failed.log \
+	        --run missing=$(ACCESS_BAD)/missing.log > $(ACCESS_BAD)/table.log 2>&1; then \
+	    cat $(ACCESS_BAD)/table.log; echo "the access table passed damaged logs"; exit 1; fi
+	@for fault in 'cut.log: no ACCESS end line' 'unparsable.log:[0-9]*: unparsed ACCESS line' \
+	        'failed.log: BENCH FAIL' 'missing.log: missing'; do \
+	    grep -q "$$fault" $(ACCESS_BAD)/table.log || { cat $(ACCESS_BAD)/table.log; echo "missed: $$fault"; exit 1; }; done
+	@grep FAIL $(ACCESS_BAD)/table.log
+	@echo "the access table refused the damaged logs, as it must"
 
 scan-shift-test:
 	$(SIM) python3 checks/scan_shift.py --self-test --work $(B)/scan_shift_test
@@ -852,7 +933,7 @@ include flow/handoff.mk
 # Hand-off views of the newest release of each grade, each built with its
 # grade's settings: release 1.4 for 850 MHz and 2.1 for 1 GHz. make
 # handoff-RELEASE builds those of one release from 1.3 on, or of release 1.2.
-HANDOFF_RELEASES = $(MASK_RELEASES) $(filter-out 3.0,$(GRADE_RELEASES)) $(BENCH_RELEASES)
+HANDOFF_RELEASES = $(MASK_RELEASES) $(filter-out 3.0 3.1,$(GRADE_RELEASES)) $(BENCH_RELEASES)
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_RELEASES) $(NEWEST_RELEASE))
 

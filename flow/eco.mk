@@ -25,6 +25,23 @@ define eco_stage
 endef
 
 # ------------------------------------------------------------------
+# Bench of a patched copy
+# ------------------------------------------------------------------
+
+# Every run of the design description of the copy in folder $(1) in the
+# simulator with the bound checks compiled in, at 1.000 and 1.176 ns
+define bench_bound_checks
+	@runs=$$(python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in \
+	        json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)/src/design.json) && test -n "$$runs" || \
+	    { echo "no bench runs in $(1)/src/design.json"; exit 1; }; \
+	for period in 1.000 1.176; do for run in $$runs; do \
+	    echo "== $$run at $$period ns"; \
+	    (cd $(1)/src && BENCH_OUT=$(abspath $(1))/tb_bound_checks_$$period PENDING=$(CURDIR)/signoff/pending \
+	        SIM_RUN="$(SIM_RUN)" tb/run_bench.sh --simulator $$(echo $$run | tr , ' ') +period_ns=$$period) || exit 1; \
+	done; done
+endef
+
+# ------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------
 

@@ -9,7 +9,8 @@
 # from the outer edge inwards slot 0, slot 1, tag low, tag high, slot 2
 # and slot 3, in pairs whose pin edges face a channel between them. The
 # outline is the largest core of the given aspect, in whole rows and
-# sites, whose starting utilization is still at least the target.
+# sites, whose starting utilization is still at least the target, or the
+# die that die_size names, which must still meet the target.
 
 import argparse
 import math
@@ -36,6 +37,23 @@ def outline(settings, logic_area, macro_area):
     site = read_settings.number(settings, "site_width")
     margin = read_settings.number(settings, "core_margin")
     used = logic_area + macro_area
+
+    # A release that must stand where an earlier one stood keeps its die
+    if "die_size" in settings:
+        die_width, die_height = (float(value) for value in read_settings.words(settings, "die_size"))
+        core_width = die_width - 2 * margin
+        core_height = die_height - 2 * margin
+        rows = round(core_height / row)
+        if abs(rows * row - core_height) > 1e-6 or abs(core_width / site - round(core_width / site)) > 1e-6:
+            raise SystemExit(f"die_size {die_width} x {die_height} um is not whole rows and sites inside the margin")
+        if used / (core_width * core_height) < utilization - 1e-12:
+            raise SystemExit(f"die_size {die_width} x {die_height} um starts at "
+                             f"{used / (core_width * core_height) * 100:.2f} %, under the {utilization * 100:.1f} % target")
+        return {
+            "die": (0.0, 0.0, die_width, die_height),
+            "core": (margin, margin, margin + core_width, margin + core_height),
+            "rows": rows,
+        }
 
     # Core height h with (aspect * (h + 2m) - 2m) * h = used / utilization,
     # then rows taken down to whole rows and the width down to whole sites
@@ -185,12 +203,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--stat", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    settings = read_settings.read(arguments.settings)
+    settings = read_settings.read(*arguments.settings)
     sizes = macro_sizes(arguments.lef)
     ports, instances = netlist_top(arguments.netlist, arguments.top)
     macros = [(master, name.replace("\\", "")) for master, name in instances if master in sizes]

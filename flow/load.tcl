@@ -33,13 +33,16 @@ set reports $::env(REPORT_DIR)
 # ------------------------------------------------------------------
 
 # A faster grade keeps the settings it changes in a folder of its own,
-# named by GRADE_SETTINGS and read after the common ones
+# named by GRADE_SETTINGS and read after the common ones. A derivative of
+# a grade names the grade's folder and then its own.
 proc read_grade_settings {} {
     if {![info exists ::env(GRADE_SETTINGS)] || $::env(GRADE_SETTINGS) eq ""} {
         return
     }
-    foreach file [lsort [glob -directory $::env(GRADE_SETTINGS) *.tcl]] {
-        uplevel #0 [list source $file]
+    foreach folder $::env(GRADE_SETTINGS) {
+        foreach file [lsort [glob -directory $folder *.tcl]] {
+            uplevel #0 [list source $file]
+        }
     }
 }
 

@@ -113,18 +113,10 @@ $(DERIVATIVE_PICTURE): $(G30)/final.odb flow/floorplan_picture.py
 
 # Every run of the design description in the simulator with the bound
 # checks compiled in, on the derivative's RTL at both grades' clocks
-BENCH_RUNS_3.0         = python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in \
-                             json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(G30)/src/design.json
-
 .PHONY: bench-bound-checks-3.0
 
 bench-bound-checks-3.0: $(G30)/design.json
-	@runs=$$($(BENCH_RUNS_3.0)) && test -n "$$runs" || { echo "no bench runs in $(G30)/src/design.json"; exit 1; }; \
-	for period in 1.000 1.176; do for run in $$runs; do \
-	    echo "== $$run at $$period ns"; \
-	    (cd $(G30)/src && BENCH_OUT=$(abspath $(G30))/tb_bound_checks_$$period PENDING=$(CURDIR)/signoff/pending \
-	        SIM_RUN="$(SIM_RUN)" tb/run_bench.sh --simulator $$(echo $$run | tr , ' ') +period_ns=$$period) || exit 1; \
-	done; done
+	$(call bench_bound_checks,$(G30))
 
 # ------------------------------------------------------------------
 # Seen to fail
