@@ -126,6 +126,22 @@ proc net_arrival {net_name} {
     return $arrivals
 }
 
+# A group is late once it arrives after the mean less its guard at either
+# corner. A grade may give the fast corner a guard of its own
+# (feed_fast_guard), because the placement estimate prices the feed chains
+# later against the registers there than the routed layout does.
+set feed_guards [dict create slow $feed_late_guard \
+    fast [expr {[info exists feed_fast_guard] ? $feed_fast_guard : $feed_late_guard}]]
+
+proc group_late {arrivals mean} {
+    foreach corner {slow fast} {
+        if {[dict get $arrivals $corner] > [dict get $mean $corner] - [dict get $::feed_guards $corner]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set groups {}
 foreach pin [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $macro_pins] {
     set x [lindex [$pin getAvgXY] 1]
@@ -182,11 +198,8 @@ while {1} {
     set mean [register_mean]
     set late 0
     dict for {index feed} $feeds {
-        set arrivals [net_arrival [dict get $feed net]]
-        foreach corner {slow fast} {
-            if {[dict get $arrivals $corner] > [dict get $mean $corner] - $feed_late_guard} {
-                set late 1
-            }
+        if {[group_late [net_arrival [dict get $feed net]] $mean]} {
+            set late 1
         }
     }
     if {!$late || $root_stages >= $feed_max_stages} {
@@ -217,9 +230,7 @@ dict for {index feed} $feeds {
             $source_x $source_y $clock_net $net]]
         spread_stages $stages $source_x $source_y [dict get $feed feed_x] [dict get $feed feed_y]
         estimate_parasitics -placement
-        set after [net_arrival [dict get $feed net]]
-        if {[dict get $after slow] > [dict get $mean slow] - $feed_late_guard
-            || [dict get $after fast] > [dict get $mean fast] - $feed_late_guard} {
+        if {[group_late [net_arrival [dict get $feed net]] $mean]} {
             # One stage too many: it goes again
             set head [lindex $stages 0]
             set stages [lrange $stages 1 end]
@@ -236,16 +247,38 @@ dict for {index feed} $feeds {
     # Finer delay: the head stage steps down in size while the macros stay
     # before the mean less the guard
     set head [lindex $stages 0]
-    foreach master $trim_buffers {
-        set previous [$head getMaster]
-        $head swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set after [net_arrival [dict get $feed net]]
-        if {[dict get $after slow] > [dict get $mean slow] - $feed_late_guard
-            || [dict get $after fast] > [dict get $mean fast] - $feed_late_guard} {
-            $head swapMaster $previous
+    if {[info exists feed_trim_best] && $feed_trim_best} {
+        # A grade may try every size instead and keep the one that brings
+        # the group latest while it is not late, because on the head's long
+        # wire the sizes do not order by delay (BUFx8 is slower than BUFx6f).
+        # The head loads the clock pin, which drives the register tree too,
+        # so the mean is taken again with each size.
+        set best [$head getMaster]
+        set mean [register_mean]
+        set best_offset [expr {[dict get [net_arrival [dict get $feed net]] slow] - [dict get $mean slow]}]
+        foreach master $trim_buffers {
+            $head swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            break
+            set arrivals [net_arrival [dict get $feed net]]
+            set now [register_mean]
+            if {![group_late $arrivals $now] && [dict get $arrivals slow] - [dict get $now slow] > $best_offset} {
+                set best [$head getMaster]
+                set best_offset [expr {[dict get $arrivals slow] - [dict get $now slow]}]
+            }
+        }
+        $head swapMaster $best
+        estimate_parasitics -placement
+        set mean [register_mean]
+    } else {
+        foreach master $trim_buffers {
+            set previous [$head getMaster]
+            $head swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            if {[group_late [net_arrival [dict get $feed net]] $mean]} {
+                $head swapMaster $previous
+                estimate_parasitics -placement
+                break
+            }
         }
     }
     dict set feeds $index stages $stages

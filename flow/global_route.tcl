@@ -39,33 +39,7 @@ proc reroute {script} {
 # each take one size step on a buffer of their clock path, nearest the
 # register first, kept only if that register moves toward the mean and the
 # register spread grows by no more than 0.05 ps.
-set size_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-
-proc register_offsets {} {
-    set times [sink_arrivals [clock_sinks registers] slow]
-    set mean [mean_arrival $times]
-    set offsets [dict create]
-    dict for {pin pair} $times {
-        dict set offsets $pin [expr {([lindex $pair 0] + [lindex $pair 1]) / 2 - $mean}]
-    }
-    return $offsets
-}
-
-proc extreme_register {offsets side} {
-    set found ""
-    dict for {pin value} $offsets {
-        if {$found eq "" || ($side eq "late" ? $value > $best : $value < $best)} {
-            set found $pin
-            set best $value
-        }
-    }
-    return [list $found $best]
-}
-
-proc register_spread {offsets} {
-    expr {[lindex [extreme_register $offsets late] 1] - [lindex [extreme_register $offsets early] 1]}
-}
+set size_ladder $buffer_ladder
 
 # Tree buffers on the clock path of a register pin, the register's first
 proc path_buffers {block pin_name} {
@@ -146,14 +120,6 @@ if {$tree_route_balance} {
 # feed_route_window before the mean at the slow corner, then a smaller
 # head, each kept only while the group stays feed_late_guard before the
 # mean at both corners.
-proc feed_offsets {index mean} {
-    set pins [behind_macro_gates [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]]
-    set offsets [dict create]
-    foreach corner {slow fast} {
-        dict set offsets $corner [expr {[mean_arrival [sink_arrivals $pins $corner]] - [dict get $mean $corner]}]
-    }
-    return $offsets
-}
 
 # A group is too late, or its head too weak once its output slew breaks
 # the limit, since repair would then size the head again
@@ -166,15 +132,6 @@ proc feed_late {offsets head} {
         }
     }
     expr {$weak || [dict get $offsets slow] > -$::feed_route_guard || [dict get $offsets fast] > -$::feed_route_guard}
-}
-
-proc feed_head {clock_net index} {
-    foreach pin [$clock_net getITerms] {
-        if {[string match "macro_feed_${index}_*" [[$pin getInst] getName]]} {
-            return [$pin getInst]
-        }
-    }
-    error "no head stage of macro feed $index on [$clock_net getName]"
 }
 
 set feed_log {}

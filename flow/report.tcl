@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# report.tcl  timing, clock tree and hold buffer reports
+# report.tcl  timing, clock tree and hold buffer reports, tree tuning
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -259,6 +259,155 @@ proc report_clock_tree {channel skew_limit gap_limit {hold_margin ""}} {
         lappend failures {*}$found
     }
     return $failures
+}
+
+# ------------------------------------------------------------------
+# Clock tree tuning
+# ------------------------------------------------------------------
+
+# Sizes that the tuning steps through, smallest first
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# Slow-corner midpoint of each register against their mean
+proc register_offsets {} {
+    set times [sink_arrivals [clock_sinks registers] slow]
+    set mean [mean_arrival $times]
+    set offsets [dict create]
+    dict for {pin pair} $times {
+        dict set offsets $pin [expr {([lindex $pair 0] + [lindex $pair 1]) / 2 - $mean}]
+    }
+    return $offsets
+}
+
+proc extreme_register {offsets side} {
+    set found ""
+    dict for {pin value} $offsets {
+        if {$found eq "" || ($side eq "late" ? $value > $best : $value < $best)} {
+            set found $pin
+            set best $value
+        }
+    }
+    return [list $found $best]
+}
+
+proc register_spread {offsets} {
+    expr {[lindex [extreme_register $offsets late] 1] - [lindex [extreme_register $offsets early] 1]}
+}
+
+# Spread with a share of the distance between the means of the latest and
+# the earliest registers, so that a move of one of several clusters at an
+# extreme counts too
+proc register_tails {offsets count} {
+    set sorted [lsort -real [dict values $offsets]]
+    set early [tcl::mathop::+ {*}[lrange $sorted 0 $count-1]]
+    set late [tcl::mathop::+ {*}[lrange $sorted end-[expr {$count - 1}] end]]
+    expr {[lindex $sorted end] - [lindex $sorted 0] + 0.25 * ($late - $early) / $count}
+}
+
+# Buffers and clock gates on the clock path of a register pin, the
+# register's first, below the root buffer of the tree, which times every
+# register alike
+proc clock_path_cells {block pin_name} {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 $slash-1]]
+    set net [[$inst findITerm [string range $pin_name $slash+1 end]] getNet]
+    set found {}
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        set above [net_driver $net]
+        if {$above eq "" || [string match clock_root* [$above getName]]} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[lsearch $::buffer_ladder $master] >= 0 || [lsearch $::gate_ladder $master] >= 0} {
+            lappend found $driver
+        }
+    }
+    return $found
+}
+
+# A cell with a pin on a trunk net, one with a non-default rule and several
+# loads, is left as it is after routing, because a trunk routed again can
+# take another shape
+proc on_trunk {cell} {
+    foreach pin [$cell getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [llength [$net getITerms]] > 2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Arrival of a macro feed group against the mean register arrival, by corner
+proc feed_offsets {index mean} {
+    set pins [behind_macro_gates [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]]
+    set offsets [dict create]
+    foreach corner {slow fast} {
+        dict set offsets $corner [expr {[mean_arrival [sink_arrivals $pins $corner]] - [dict get $mean $corner]}]
+    }
+    return $offsets
+}
+
+# Latest macro of a feed group against the mean register arrival, by corner
+proc feed_latest {index mean} {
+    set pins [behind_macro_gates [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]]
+    set latest [dict create]
+    foreach corner {slow fast} {
+        set midpoints [lmap times [dict values [sink_arrivals $pins $corner]] {
+            expr {([lindex $times 0] + [lindex $times 1]) / 2}}]
+        dict set latest $corner [expr {[tcl::mathfunc::max {*}$midpoints] - [dict get $mean $corner]}]
+    }
+    return $latest
+}
+
+# Score of a feed group, highest for the latest group whose latest macro
+# stays the guard before the mean at both corners, and below -1000 for a
+# late one
+proc feed_score {index mean guard} {
+    set latest [feed_latest $index $mean]
+    set slow [dict get $latest slow]
+    set fast [dict get $latest fast]
+    set score [expr {max($slow, $fast) > -$guard ? -1000 - max($slow, $fast) : $slow}]
+    return [list $score $slow $fast]
+}
+
+# Head stage of a macro feed, the one on the clock pin's net
+proc feed_head {clock_net index} {
+    foreach pin [$clock_net getITerms] {
+        if {[string match "macro_feed_${index}_*" [[$pin getInst] getName]]} {
+            return [$pin getInst]
+        }
+    }
+    error "no head stage of macro feed $index on [$clock_net getName]"
+}
+
+# Stages of a macro feed from its head to the feed buffer beside the gates
+proc feed_stages {clock_net index} {
+    set found {}
+    set stage [feed_head $clock_net $index]
+    while {1} {
+        lappend found $stage
+        set loads [lsearch -all -inline -not [[[$stage findITerm Y] getNet] getITerms] [$stage findITerm Y]]
+        if {[llength $loads] != 1 || ![string match macro_feed_* [[[lindex $loads 0] getInst] getName]]} {
+            break
+        }
+        set stage [[lindex $loads 0] getInst]
+    }
+    return $found
 }
 
 # ------------------------------------------------------------------

@@ -104,3 +104,18 @@ btbc_1g,setup_slack_ns,0.095234
 btbc_1g,synth_cells,17037
 btbc_1g,timed_endpoints,27066
 btbc_1g,wire_length_um,321261
+btbc_3_1_1g,bench_bubbles_per_taken_branch,1
+btbc_3_1_1g,bench_redirect_latency_cycles,4
+btbc_3_1_1g,bench_sequential_cycles_per_prediction,1
+btbc_3_1_1g,cell_area_um2,3904.76
+btbc_3_1_1g,core_area_um2,23680.4
+btbc_3_1_1g,die_area_um2,25315
+btbc_3_1_1g,excepted_endpoints,0
+btbc_3_1_1g,exceptions,2
+btbc_3_1_1g,hold_slack_ns,0.009401
+btbc_3_1_1g,period_ns,1
+btbc_3_1_1g,power_mw,45.2996
+btbc_3_1_1g,setup_slack_ns,0.08223
+btbc_3_1_1g,synth_cells,17449
+btbc_3_1_1g,timed_endpoints,27066
+btbc_3_1_1g,wire_length_um,311131

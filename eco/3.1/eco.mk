@@ -6,8 +6,8 @@
 # and the same files are signed off again at 850 MHz (btbc31)
 G31                    = build/btbc31_1g
 C31                    = build/btbc31
-RELEASE_3_1_SHA256     =
-RELEASE_3_1_GDS_DIGEST =
+RELEASE_3_1_SHA256     = 84ed72ccb59dc04fb404d8f77e098775dc985b863395474e5ac57acfcef3eb0c
+RELEASE_3_1_GDS_DIGEST = 7d34850ac4f69c2d4445c181e7628bd424390f62db477e8a7b267c5e62b5be74
 
 $(eval $(call release_config,3.1,btbc_3_1_1g,$(G31)))
 GRADE_3.1              = c31g
@@ -121,3 +121,22 @@ floorplan-die-3.1-damaged: grade-3.1
 	@grep 'under the 49.0 % target' $(FLOORPLAN_BAD_3.1)/run.log || \
 	    { cat $(FLOORPLAN_BAD_3.1)/run.log; echo "the floorplan failed for another reason"; exit 1; }
 	@echo "the floorplan refused the die under the start, as it must"
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+# Floorplan of release 3.1 without wires, every macro named, and the
+# congestion map of its own global route (make release-3.1-pictures)
+RELEASE_3_1_PICTURE    = runs/btbc31_floorplan.png
+
+.PHONY: release-3.1-pictures
+
+release-3.1-pictures: $(RELEASE_3_1_PICTURE)
+	cp $(G31)/placed.png runs/btbc31_placed.png
+	cp $(G31)/routed.png runs/btbc31_layout.png
+	$(G31_MAKE) congestion-map CONGESTION_MAP_OUT=runs/btbc31_congestion
+
+$(RELEASE_3_1_PICTURE): $(G31)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(G31)/final.def \
+	    --lef $(call VT_LEFS,LVT SLVT) $(MACRO_LEFS) --out $@
