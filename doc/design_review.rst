@@ -965,3 +965,106 @@ so no row records one (*Run record: compact derivative*, section 6).
        endpoint.
      - ``make hold-classes`` on release 3.0: 905 of 905 classed; ``make
        hold-classes-damaged`` still fails
+
+The plan of release 3.1 (*Jarnsaxa BTB: Specification*, section 20) was
+reviewed by reading, against the locked workload and the derivative's
+limits. Rows 71 and 72 answer its two findings and rows 73 to 75 the
+findings G to I of the review of release 3.0. Row 76 records the RTL
+timing change that the new enables made, and row 77 a fault of the
+access count that its first run on release 3.1 showed.
+
+.. list-table:: Findings of the power recovery review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 71
+     - The 5% target could not be met with the measures first planned.
+       Every update of the workload is built with its hit bit clear, so
+       the way-directed read saves nothing there, the BTB is off for only
+       about a cycle between its two configuration packets, and silent
+       writes alone give at most about 0.65 accesses a cycle (3.7%). The
+       saving was also priced at the average 2.9 pJ instead of the
+       2.69 pJ that gating removes.
+     - high
+     - A lookup read is withheld whenever its F1 will see the lookup
+       enable low, which covers the configuration walk with the loop
+       streaming; savings priced at 2.69 pJ (0.90 and 0.92 accesses a
+       cycle needed); the way-directed read kept and counted on the
+       random run.
+     - Access table by macro and cause before and after the change
+       (``make access-table``): 7.963 to 6.639 accesses a cycle on the
+       workload, 6.245 to 4.424 on the random run; 45.30 and 38.72 mW at
+       SS in the whole sign-off runs (48.92 and 41.80 mW in release 3.0)
+   * - 72
+     - The planned miter claimed that every register outside the macros
+       stays equal. With a lookup read withheld, F1 loads the F2 slot
+       fields from the row the macro still holds, and with a way-directed
+       read the engine can capture an unread macro's held row, so the
+       miter and the bank properties fail on the new RTL. The split
+       proof's reference had one write enable for both halves.
+     - high
+     - The releases compared at the block's ports, with invariants that
+       control registers and the free set's rows are equal and data
+       registers equal where their qualifier is set; the bank properties
+       restated under their use conditions; a reference with a write
+       enable for each half.
+     - ``make proof-ports`` (proved by k-induction); ``make
+       proof-ports-damaged``: a lookup read gated by the F0 enable, a
+       dropped tag-half write, a dropped slot write and a read of another
+       way's slot macro each end in a counterexample; the bank, engine,
+       split and read proofs on release 3.1's RTL (``make
+       mutant-proofs-3.1``)
+   * - 73
+     - G: the ``ir_placed_trial`` row blamed sign-off for refusing the
+       drop of a placed DEF, although its power check is documented as
+       the final netlist's power with extracted parasitics.
+     - low
+     - Row removed; the grid is judged on routed layouts, which the run
+       record says.
+     - ``signoff/pending`` without the row; drop of release 3.1 at SS in
+       both whole sign-off runs (2.09% and 1.78% on VDD)
+   * - 74
+     - H: release 3.0 kept only 3.6 ps of the 80 ps skew limit at SS. The
+       tree was tuned on estimates that price long clock wires 20 to 35%
+       above extraction, so long-hop macro feeds arrived 9 to 10 ps early
+       once routed, and the fast-corner guard held the macros 12 to 31 ps
+       before the mean and added a third root stage.
+     - medium
+     - Release 3.1's tree settings: the fast guard at the mean,
+       ``BUFx12f`` feed buffers, the best feed head size, and a retune
+       of the register tree and macro feeds on the extracted wires.
+     - Own skew check: 58.2 ps after the tree and 57.5, 42.7, 35.3 ps
+       routed at SS, TT, FF (76.4, 57.1, 47.9 ps in release 3.0);
+       releases 1.0, 2.0 and 3.0 rebuilt byte for byte with the changed
+       scripts
+   * - 75
+     - I: the congestion pictures came from the picture tool's own
+       re-route of the placed netlist, not from the flow's global route.
+     - low
+     - A map drawn from the guides of the flow's global route, with the
+       router's tightest area marked on it.
+     - ``make congestion-map`` on release 3.1 (no cell over its tracks,
+       ``runs/btbc31_congestion_all.png``); ``make
+       congestion-map-damaged`` refuses five damaged inputs
+   * - 76
+     - The silent-write compare adds a 64-bit compare of the new slot row
+       to the path into the slot macros' gate enables, and the lookup's
+       term a mux before each gate.
+     - low
+     - None needed: the enables still reach the gates in the same cycle.
+     - Timing classes at SS: gate enables 88.2 ps (120.0 ps in release
+       3.0), F2 to the macro inputs 118.2 ps, all paths 68.8 ps; sign-off
+       setup +82.2 ps at SS
+   * - 77
+     - The access count read one tag write request for both halves, so
+       a half written alone counted as an edge without a cause (310 on
+       the random run of release 3.1), and the table failed.
+     - low
+     - The count reads the write request of each half.
+     - ``make access-table`` on releases 3.0 and 3.1 with no edge
+       without a cause; ``make access-table-damaged``

@@ -473,7 +473,7 @@ from that of ``signoff/btb_1_3.toml`` (*Run record: 850 MHz grade on the
 masks of release 2.0*). The limits take power at SS, so leakage at TT
 comes from ``make leakage`` on each final layout, which gives 1.32 mW in
 both grades, 1.29 mW of it in the macros' typical view (*Jarnsaxa BTB:
-Release Notes*, section 4).
+Release Notes*, section 5).
 
 .. table:: Power and drop of each grade at SS
 
@@ -575,7 +575,7 @@ tail-call disable and sits on clock leaf net ``clknet_leaf_40_clk`` and scan
 chain 12. Its wiring changes only M1 to M4 and the vias V1 to V3, so a die
 of release 1.2 differs from one of release 1.1 in those seven masks alone,
 and M5 to M7 and V4 to V6 are shared (*Jarnsaxa BTB: Release Notes*,
-section 5). 529 spare cells are left, with 63 flops, and the 25 other groups
+section 6). 529 spare cells are left, with 63 flops, and the 25 other groups
 are whole. The own scan and clock checks leave out only spare flops whose
 clock is still tied.
 
@@ -709,3 +709,60 @@ The macro figure holds the Liberty power of the macros and the estimate
 added per macro (1.6 mW at 850 MHz and 1.89 mW at 1 GHz), so power and
 drop are estimates. The chip's budget must allow 2.23% on VDD and 1.04%
 on VSS for the block at 1 GHz.
+
+11 Release 3.1
+==============
+
+Release 3.1 is release 3.0 with fewer macro clock edges (*Jarnsaxa BTB:
+Specification*, section 20). It takes release 3.0's place in the SoC
+floorplan unchanged: the die, the core, the macros, every pin shape and
+its position, the feed points and the straps are those of section 10, and
+its LEF abstract gives every one of the 406 pin shapes at the same place
+as release 3.0's. The function and every port in every cycle are those of
+release 3.0. Both grades are one mask set (final DEF sha256 84ed72cc...),
+closed at 1 GHz and signed off again at 850 MHz.
+
+The views are built by ``make handoff-3.1`` into
+``build/btbc31_1g/handoff/`` (1 GHz) and ``build/btbc31/handoff/``
+(850 MHz). The GDS, the LEF, the netlist and the SPEF of the two grades
+are the same files. The constraint files differ in the period of ``clk``
+and in the name of the database in their heading, and the SS Liberty
+models differ in one table entry by 0.01 ps (97.93 against 97.92 ps),
+a rounding of the model writer. Both sets passed the hand-off check (644
+items each) and the guard measurement, whose largest difference is
+0.737 ps at SS (0.155 ps at TT, 0.365 ps at FF) against the 2 ps guard.
+The clock insertion and the mean clock-to-output of the timing models are
+listed below beside release 3.0's.
+
+=================================  ==============================  ==============================
+Figure                             Release 3.0                     Release 3.1
+=================================  ==============================  ==============================
+clock insertion, SS, TT, FF        236.4, 175.5, 143.1 ps          217.3, 162.1, 132.0 ps
+mean clock-to-output, SS, TT, FF   360.7, 259.2, 201.5 ps          350.3, 250.0, 193.4 ps
+skew inside the block, SS          76.4 ps                         57.5 ps
+=================================  ==============================  ==============================
+
+The register root of release 3.1 has two delay stages instead of three,
+so its clock insertion is 19.1 ps shorter at SS, and the core's clock
+tree must balance the block at the new figure when it replaces release
+3.0.
+
+Power and drop at SS on the workload are listed below, from the whole
+sign-off runs of both grades, with leakage at TT from ``make leakage`` on
+the final layout.
+
+=========================  ===============  ===============
+Figure                     850 MHz          1 GHz
+=========================  ===============  ===============
+power on the workload      38.72 mW         45.30 mW
+of which the macros        36.03 mW         42.19 mW
+leakage at SS              1.90 mW          1.90 mW
+leakage at TT              1.58 mW          1.58 mW
+VDD drop                   1.78%, 11.2 mV   2.09%, 13.2 mV
+VSS drop                   0.81%, 5.1 mV    0.95%, 6.0 mV
+=========================  ===============  ===============
+
+As in release 3.0, the macro figure holds the macros' Liberty power and
+the estimate added per macro, so power and drop are estimates. The
+workload's power falls with the macro accesses, so a fetch stream with
+fewer discarded lookups and fewer repeated updates saves less.

@@ -250,7 +250,10 @@ bits [32w+31:32w] of the row. Release 3.0 keeps the same row in two 256 x 64
 macros, bits [63:0] (ways 0 and 1) in one and bits [127:64] (ways 2 and 3)
 in the other, read and written together, so the row and every behaviour
 at the ports are unchanged (*Jarnsaxa BTB: Specification*, section 19.2).
-Release 3.0 differs from releases 2.1 and 1.4 at no port.
+Release 3.0 differs from releases 2.1 and 1.4 at no port. Release 3.1
+clocks a macro only for the reads and writes that change a row or feed a
+result (*Jarnsaxa BTB: Specification*, section 20), and differs from
+release 3.0 at no port in any cycle, which is proved.
 
 .. table:: Tag of one way
 

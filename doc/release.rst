@@ -6,7 +6,59 @@
 Jarnsaxa BTB: Release Notes
 =======================================
 
-1 Release 3.0
+1 Release 3.1
+=============
+
+Release 3.1 is release 3.0 with less macro power. A macro is clocked only
+for the reads whose rows are used and the writes that change its row: a
+lookup read whose F1 will see the lookup enable low clocks no macro, a
+tag half or slot row that an update would leave as it is is not written,
+and an update with its hit bit set reads the slot macro of its own way
+alone. The function, the ports and every cycle at them, the pins and
+their positions, the die, the band floorplan, the feed points and the
+straps are those of release 3.0, so release 3.1 takes release 3.0's place
+in an SoC unchanged. The RTL changes, so it is a new mask set. The
+release is described in *Jarnsaxa BTB: Specification*, section 20, and
+its integration in *Jarnsaxa BTB: Integration Notes*, section 11.
+
+``make release-3.1`` applies ``eco/3.1/rtl.patch`` after release 3.0's
+patches, runs the whole flow with ``GRADE=c31g`` (release 3.0's settings
+and then ``flow/settings_c31g``), and holds the final DEF to sha256
+84ed72cc... and the GDS to digest 7d34850a.... It builds release 3.0 too,
+whose final DEF the 1 GHz configuration holds the outline and pins to,
+and copies the final files to ``build/btbc31`` beside the sources whose
+design description gives ``clk`` at 1.176 ns. ``signoff/btbc_3_1_1g.toml``
+signs off the 1 GHz grade and ``signoff/btbc_3_1.toml`` the 850 MHz grade
+with the netlist, the clock tree and the ports held to the 1 GHz final
+netlist.
+
+The figures of both grades are listed below from the whole sign-off runs
+with ``--record`` on the final DEF of af4371f, beside release 3.0's.
+
+.. table:: Figures of release 3.1
+
+   ==================================  ==============  ==============  ===============
+   Figure                              1 GHz           850 MHz         Source
+   ==================================  ==============  ==============  ===============
+   setup slack, func, SS               +82.2 ps        +258.2 ps       sign-off
+   hold slack, func, FF                +9.4 ps         +9.4 ps         sign-off
+   power on the workload, SS           45.30 mW        38.72 mW        sign-off
+   against release 3.0                 48.92 mW        41.80 mW        sign-off
+   static drop, VDD and VSS, SS        2.09%, 0.95%    1.78%, 0.81%    sign-off
+   starting utilization                48.23%          48.23%          floorplan
+   clock skew, SS, TT, FF              57.5, 42.7,     57.5, 42.7,     own check
+                                       35.3 ps         35.3 ps
+   macro accesses a cycle, workload    6.64 (7.96)     6.64 (7.96)     access table
+   ==================================  ==============  ==============  ===============
+
+Each whole run gave SIGNOFF PASS with 29 checks. Both grades draw 7.4%
+less than release 3.0, against the 5% target. The ports of release 3.1
+are proved equal to release 3.0's in every cycle from reset (``make
+proof-ports``), and each measure has a property that fails on a copy
+without it (``make proof-measures``). The hand-off views of both grades
+are built by ``make handoff-3.1``.
+
+2 Release 3.0
 =============
 
 Release 3.0 is the compact derivative, the same block in a smaller die
@@ -81,7 +133,7 @@ release 3.0 run*). The 1 GHz ``--release`` run needs release 2.0's final
 DEF, whose pin order it holds, and ``make release-3.0`` builds it after
 600160a.
 
-2 Releases 2.1 and 1.4
+3 Releases 2.1 and 1.4
 ======================
 
 Releases 2.1 and 1.4 are releases 2.0 and 1.3 signed off again with a
@@ -166,7 +218,7 @@ the bank proofs' mutants from mutated RTL copies. The proofs passed again
 on the frozen RTL and on the patched copies of both releases, and no
 sign-off run depends on them.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is the 850 MHz grade built on the layout of release 2.0,
@@ -264,7 +316,7 @@ passed every own check, and built the hand-off views of releases 1.3 and
 2.0 (*Run record: release 1.3 run*). The starting utilization (44.2%) and
 the ``enable_edge`` bench run stay listed, as in release 2.0 (section 10).
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the 1 GHz grade of the block. It has the function of release
@@ -457,7 +509,7 @@ both. The static drop of the grade is within the limit on both rails, with
 0.03 points of margin on VSS, and M6 is 0.23 points under its 25% share, so
 the grid cannot grow further on M6.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 adds the tail-call disable, configuration field
@@ -562,7 +614,7 @@ all lines and branches covered and 30 of 30 and 19 of 20 mutants caught.
 The hand-off views of release 1.2 replace those of release 1.1 one for one
 (*Jarnsaxa BTB: Integration Notes*, section 2).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 adds the conditional-branch enable, configuration field
@@ -609,7 +661,7 @@ The stand-alone constraints are now one file per mode and corner, each no
 kinder than sign-off at its corner (*Jarnsaxa BTB: Integration Notes*,
 section 2.2). The spare groups are described in section 8 of the same notes.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit af43d81, the routed ``btb`` block at ``RAS_DEPTH`` 40,

@@ -1810,3 +1810,353 @@ covers it.
 
 The mutant draws and their survivors are given in *Run record: mutant
 draws on the compact derivative*.
+
+20 Release 3.1, macro power recovery
+====================================
+
+20.1 Release
+------------
+
+Release 3.1 is release 3.0 with fewer macro clock edges. A macro is no
+longer clocked for a lookup read whose result F1 discards, for a write
+that would leave its row as it is, or, in an update that names its way,
+for the slot row of another way. The function, the ports and every cycle
+at them, the pins, the die, the band floorplan, the feed points and the
+straps are those of release 3.0, so the SoC places release 3.1 where
+release 3.0 stood. The RTL changes, so release 3.1 is a new mask set,
+closed by the whole flow at 1.000 ns and signed off again on the same
+files at 1176 ps, as release 3.0 is. The main figures are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Core clock                      1 GHz (``signoff/btbc_3_1_1g.toml``) and
+                                850 MHz (``signoff/btbc_3_1.toml``) on the
+                                same layout
+Sources                         release 3.0's with ``eco/3.1/rtl.patch``
+Build                           ``make release-3.1``, layout in
+                                ``build/btbc31_1g/``, 850 MHz copy in
+                                ``build/btbc31/``, settings
+                                ``flow/settings_c1g`` then
+                                ``flow/settings_c31g`` (``GRADE=c31g``)
+Synthesized size                17,461 cells (17,049 in release 3.0), 6,189
+                                registers, LVT only
+Outline                         release 3.0's die, 297.648 x 85.050 um
+Utilization at the floorplan    48.23% (2,994.9 um2 of cells)
+==============================  ==============================================
+
+20.2 Macro accesses
+-------------------
+
+Each macro edge of the sign-off workload at 1.000 ns and of the ``random``
+run (seed 1) was counted by macro and cause before the RTL changed, by a
+monitor bound beside the testbench (``make access-table``). Release 3.0's
+counts are listed below, in edges of all twelve macros a cycle. A lookup
+read or an engine read clocks the six macros of its bank, an update write
+the two tag halves and the written slot macro, and a walk write the two
+tag halves of its bank.
+
+==========================================  ========  ========
+Cause, release 3.0                          Workload  Random
+==========================================  ========  ========
+lookup read, lookup enable high in F1       4.725     2.715
+lookup read, lookup enable low in F1        0.798     1.391
+engine read, hit bit clear                  1.265     0.985
+engine read, hit bit set                    0         0.449
+update write of a tag half                  0.422     0.305
+update write of a slot macro                0.211     0.152
+walk write                                  0.533     0.246
+in reset or after the last edge             0.008     0.002
+all (cycles)                                7.963     6.245
+                                            (3,855)   (12,505)
+of the update writes, rows left unchanged   0.542     0.206
+==========================================  ========  ========
+
+The clocked share of the cycles on the workload was 80.5% for the tag
+macros, 67.2% for slot 0 and 56.6% for slots 1 to 3, as in section 19.3.
+At 2.69 pJ for each cycle in which a macro is not clocked, one access a
+cycle is worth 2.69 mW at 1 GHz and 2.29 mW at 850 MHz, so the 5% target
+(46.5 and 39.7 mW) needs about 0.90 and 0.92 accesses a cycle less. The
+three measures below were estimated from the table first.
+
+================================  ==========  ==========  ====================
+Measure                           Workload    Random      Workload at 1 GHz,
+                                  (a cycle)   (a cycle)   850 MHz (estimate)
+================================  ==========  ==========  ====================
+no discarded lookup read          0.798       1.391       2.15, 1.83 mW
+no silent write                   0.542       0.206       1.46, 1.24 mW
+way-directed engine read          0           0.225       0, 0 mW
+all                               1.341       1.822       3.61, 3.07 mW
+================================  ==========  ==========  ====================
+
+The configuration walk of the workload runs with the loop streaming, and
+every lookup then reads for nothing, which is most of the first measure.
+Silent writes are mostly updates of a branch that is already held, whose
+tag row and slot row do not change (the recently-used bits are already
+set and the counter is saturated). Every update of the workload is built
+with its hit bit clear, so the third measure saves nothing there and is
+counted on the random run.
+
+20.3 Measures
+-------------
+
+Each measure changes only macro chip enables and write enables and the
+logic that makes them. The bank grants are unchanged: a lookup still holds
+its bank in its cycle, selects the macro address and masks the engine's
+write there, so the walk and the update engine keep their timing, and the
+loop stays at two cycles.
+
+Discarded lookup read. F1 takes a hit only while the lookup enable
+(``btb_enable`` and no walk running) is high in F1's cycle. The update
+engine gives each bank the value that the enable takes at the next edge if
+the lookup takes that bank (``lookup_enable_next``), from registers alone:
+the BTB enable that a configuration packet taken at this edge would load,
+and the walk state, in which the lookup's own bank cannot advance at this
+edge and the other bank ends its walk there if it writes its last set. A
+reset or a packet that starts a walk gives 0. The bank clocks its macros
+for the lookup only when that value is 1 (``lookup_used``). The late bank
+choice of F0 meets it only at the macro enables. A read gated by the F0
+value of the enable would leave F1 with rows that no edge read when the
+enable rises, because a configuration packet loads the BTB enable at edge
+t + 2 and a walk starts at the edge after its packet is taken.
+
+Silent write. In its write cycle the engine compares each half of the new
+tag row with the half it read, and the new slot row with the slot row it
+read, and writes only what differs. The slot row read is that of the
+written way only when the block was found, so the first write of an
+allocation is always made. Walk writes are always made. A skipped write
+leaves the macro's row as it was, which is the row the write would have
+stored.
+
+Way-directed engine read. An update with its hit bit set may write only
+the way that predicted it (section 6), so its read clocks both tag halves
+and that way's slot macro alone. The way and the hit bit come from the
+queue head when the read is made at the edge that takes the packet, and
+from the working registers while the engine waits in ``READ``.
+
+The tag memory wrapper takes a chip enable and a write enable for each
+half (``chip_enable[1:0]``, ``write_enable[1:0]``), so a write may leave a
+half alone.
+
+20.4 Measured accesses
+----------------------
+
+The same monitor on release 3.1's RTL gave the figures below. No edge was
+left without a cause.
+
+==========================================  ================  ================
+Figure                                      Workload          Random
+==========================================  ================  ================
+accesses a cycle, release 3.0               7.963             6.245
+accesses a cycle, release 3.1               6.639             4.424
+saved a cycle                               1.324             1.822
+lookup reads with the enable low in F1      0                 0
+update writes left unchanged                0.017             0
+engine reads, hit bit set, edges a read     3                 3
+==========================================  ================  ================
+
+The 0.017 of the workload are 64 first writes of an allocation into slot
+0 that store the row the way already held, since a walk clears the tag
+rows and not the slot rows and the workload allocates the same branches
+again after its configuration walk. The clocked share of the cycles on the
+workload is now 65.1% for the tag macros, 51.8% for slot 0 and 50.0% for
+slots 1 to 3.
+
+20.5 Layout
+-----------
+
+The floorplan is release 3.0's (section 19.4 to 19.6). The floorplan script
+keeps release 3.0's die (``die_size`` of ``flow/settings_c31g``) and
+refuses it when the start would fall under the 48% target, which it does
+for 49% (``make floorplan-die-3.1-damaged``). The synthesized cell area of
+2,994.9 um2 (2,948.5 um2 in release 3.0) gives 48.23%. The macros, the
+pins and their positions, the feed points and the straps are unchanged,
+and the 1 GHz configuration holds the outline, the pins and their order to
+release 3.0's final DEF (``[frozen]``). The placed and routed layout is in
+``runs/btbc31_placed.png`` and ``runs/btbc31_layout.png``.
+
+The congestion map is now drawn from the guides of the flow's own global
+route (``make congestion-map``, ``runs/btbc31_congestion_all.png`` and
+``runs/btbc31_congestion_m6.png``), not from a route of the picture tool.
+A net counts once on each global routing cell edge that its guides cross
+in the layer's direction, against the tracks that cross the cell clear of
+macros and power shapes. No cell is over its tracks on any layer, and the
+demand per layer is within 4% of the router's own table. The busiest
+windows of 4 x 4 cells lie in the strip just below the band near bank 0's
+slot 3, at 63% over all layers. The router's tightest area lies over bank
+1's high tag macro, where only M5 to M7 are free and M6 reads 86%. M6 is
+the busiest layer, with 99% of its cells at 80% or less.
+
+20.6 Clock
+----------
+
+Release 3.0's routed skew of 76.4 ps at SS ran from bank 1's outer slot
+macros (earliest, 217.5 ps) to the gated return and retire stack entries
+east of the centre (latest, 293.8 ps). The tree is tuned on estimates that
+price long clock wires higher than extraction does: the wire capacitance
+on global routes reads 20 to 35% above the extracted figure, and the hop
+from a gate to its macro pin was estimated at 74.5 ps and routed at
+61.3 ps. Chains with long hops, the outer macro feeds and the west
+register branch, therefore arrived 9 to 10 ps earlier once routed, while
+the short-wire stack branches stayed where they were and became the
+latest. About 42 ps of the 76.4 ps is the early and late derate, about
+17% of the insertion delay, so every stage of insertion also costs skew.
+After the tree the macros sat 12 to 31 ps before the mean at SS, because
+the fast-corner guard held them early at FF, where the estimate makes the
+feeds look slow, and the same guard added a third root stage for two
+groups that were within 1 ps of it.
+
+Release 3.1 removes these causes with settings of its own
+(``flow/settings_c31g/cts.tcl``). The fast-corner guard is the mean itself,
+the feed buffer is a ``BUFx12f``, and the head of each feed takes the size
+that brings its group latest while still before the mean, so the register
+root needs two delay stages instead of three. After routing, the flow
+sizes the clock buffers and gates once more on the extracted wires: the
+register tree is balanced by resizing cells on the paths of the extreme
+registers (trunk nets of several loads are left alone, since a rerouted
+trunk changes shape), and each macro feed is resized until its latest
+macro is 3 ps before the mean at both corners. Resizing keeps the wires,
+so the result holds after the wires are routed again, within about 2 ps.
+The figures below are from the own skew check.
+
+==============================  ========================  ========================
+Figure                          Release 3.0               Release 3.1
+==============================  ========================  ========================
+root delay                      3 stages                  2 stages
+skew after the tree, SS/TT/FF   78.3, 52.0, 39.0 ps       58.2, 39.5, 32.9 ps
+skew routed, SS/TT/FF           76.4, 57.1, 47.9 ps       57.5, 42.7, 35.3 ps
+macros against the mean, SS     -22.6 to -2.2 ps          -11.7 to -1.7 ps
+macros against the mean, FF     -17.6 to -2.4 ps          -6.7 to -2.4 ps
+port registers off the mean     9.7 ps                    8.4 ps (sign-off)
+hold buffers                    905 (60 at macro inputs)  939 (7 at macro inputs)
+==============================  ========================  ========================
+
+The flow's settings for release 3.1 are read after release 3.0's, and every
+change to the shared scripts is off unless a grade's settings turn it on,
+so releases 1.0 to 3.0 rebuild byte for byte.
+
+20.7 Timing
+-----------
+
+The worst slack of each path class on the final layouts of both releases
+is listed below (``make timing-classes``, the flow's timer with extracted
+parasitics, run on both on the same day). Paths through the macros rest on
+their typical-only view and are estimates.
+
+=================================  =============  =============  ===========
+Class                              Release 3.0    Release 3.1    Hold, FF
+                                   setup, SS      setup, SS      (3.1)
+=================================  =============  =============  ===========
+F1, macro to way select            109.2          87.0           169.0
+F2, next fetch to macro inputs     138.6          118.2          26.3
+F2, next fetch to macro gates      120.0          88.2           153.7
+in-flight ID                       88.0           74.8           41.4
+north inputs                       133.7          129.3          43.3
+north outputs                      237.7          260.8          36.8
+south inputs                       93.7           91.0           11.7
+south outputs                      145.1          131.6          45.5
+all paths                          88.0           68.8           9.4
+=================================  =============  =============  ===========
+
+The new enable terms reach the macro gates in the same cycle as before.
+The worst gate-enable path now starts at the engine's working address and
+runs through the slot match, the new slot row and its 64-bit compare with
+the row read to a slot macro's gate, with 88.2 ps left. The lookup's term
+meets the late bank choice only in the last mux before the gate. The
+flow's worst path is a return stack register (68.8 ps). The other classes
+moved with the new tree. The setup repair after the tree stops once every
+path has its 10 ps margin, so where a path lands above that margin
+changes with the tree, and a run of release 3.0's RTL with the new tree
+settings also lost about 10 ps on its worst path. Sign-off gives +82.2 ps of setup slack at SS, so SS
+setup would just be met at a period of about 918 ps, and +9.4 ps of hold
+at FF. No SLVT cell was needed.
+
+20.8 Power
+----------
+
+Power at SS on the workload is listed below by group, from the whole
+sign-off runs of both releases (``--record``), in mW.
+
+=========================  ==========  ==========  ==========  ==========
+Group                      3.0, 1 GHz  3.1, 1 GHz  3.0, 850    3.1, 850
+=========================  ==========  ==========  ==========  ==========
+macros                     45.77       42.19       39.07       36.03
+clock tree and gates       1.12        1.08        0.96        0.92
+registers                  1.18        1.18        1.02        1.03
+logic                      0.85        0.85        0.75        0.75
+total                      48.92       45.30       41.80       38.72
+internal power, all cells  23.15       19.57       19.68       16.65
+leakage, all cells         1.90        1.90        1.90        1.90
+=========================  ==========  ==========  ==========  ==========
+
+The macro figure holds each macro's Liberty power and the fixed estimate
+added to it (1.89 mW at 1 GHz and 1.6 mW at 850 MHz for each of twelve),
+so only the Liberty part can change, and the fall of the internal power
+is that part. The saving of 3.62 mW at 1 GHz is the 1.324 accesses a
+cycle of section 20.4 at 2.69 pJ (3.56 mW) and 0.04 mW less clock power.
+Release 3.1 draws 7.4% less than release 3.0 at both clocks, against the
+5% target. The static drop at SS is 2.09% on VDD and 0.95% on VSS at
+1 GHz, and 1.78% and 0.81% at 850 MHz, with the worst nodes of section
+19.6.
+
+20.9 Verification
+-----------------
+
+The locked testbench of releases 3.0, 2.1 and 1.4 runs unchanged. Sign-off
+runs it on the RTL and the netlists at 1.000 ns and at 1176 ps, and
+``make bench-bound-checks-3.1`` runs every bench run with the bound
+checks compiled in, on release 3.1's RTL at both clocks (24 of 24
+passed). The proofs below apply to release 3.1, and each fails on damaged
+copies of its RTL.
+
+- Every output of the block equals release 3.0's in every cycle from
+  reset, by a miter of the two RTLs at the block's ports with one-set
+  macro models, proved by k-induction (``make proof-ports``). Its
+  invariants hold the control registers and the free set's macro rows
+  equal, and each data register equal where its valid, hit or found
+  qualifier is set. It fails on a lookup read gated by the F0 value of
+  the enable, on a tag-half write and a slot write dropped when the rows
+  differ, and on a read of another way's slot macro when ``found`` can be
+  set (``make proof-ports-damaged``). Both copies start from one power-up
+  state with the internal reset asserted and the update engine idle.
+- Each measure holds, by properties that fail on a copy with the measure
+  turned off or wrong (``make proof-measures``, ``make
+  proof-measures-damaged``): no macro of a bank is clocked for a lookup
+  whose F1 sees the lookup enable low, no update writes a tag half or a
+  found slot row with the row it holds, and an engine read for an update
+  with the hit bit set clocks no slot macro of another way.
+- The bank properties of section 19.9 hold under their use conditions: F1
+  rows only while the lookup enable is high, compare-cycle rows only of
+  the macros that were clocked, and the captured slot row only where
+  ``found`` can be set (``make mutant-proofs-3.1``). The split tag memory
+  is compared with a reference that has a write enable for each half, and
+  the read-after-enabled-edge proof covers the rows that each reader now
+  uses.
+
+The default draw and the draw of ``--seed 2`` on release 3.1's RTL caught
+28 of 30 and 18 of 20, and 29 of 30 and 20 of 20 (all and control), with
+359 of 359 lines and 200 of 200 branches covered. Their survivors are
+listed below. Each is answered by a proof, since the testbench is locked.
+
+========  ====================================================  ===========================
+Mutant    Change                                                Proof
+========  ====================================================  ===========================
+24        bank 1's engine read request without ``take &         ``make proof-ports-mutants``:
+          head_reads``, so the engine reads bank 1 in idle      no output changes
+          cycles
+26        bit 28 of the row read inverted in a tag half's       ``make proof-ports-mutants``:
+          change compare                                        no output changes
+99        the other bank's last walk set taken as reached in    ``make proof-ports-mutants``:
+          the next lookup enable                                no output changes
+100       a return stack checkpoint written at every edge       ``make mutant-proofs-3.1``
+23        the way-select term of way 2 without the lower ways   ``make mutant-proofs-3.1``
+          (``--seed 2``)                                        (bank proof ``tags``)
+========  ====================================================  ===========================
+
+Mutant 26 writes a half that would not change, which costs power only,
+and drops a write only when the new half differs from the row read in
+that tag bit alone, which no update produces: a hit keeps the way's tag,
+and a miss that replaces a recently used way also changes another way's
+not-recent bit. Mutants 24 and 99 clock macros for reads whose rows no
+reader takes. The draws and their survivors are given in *Run record:
+macro power recovery*.

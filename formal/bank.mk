@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# bank.mk  proofs of one hit per set and typed slots
+# bank.mk  proofs of one hit, typed slots and power measures
 # ------------------------------------------------------------------
 
 RTL_DIR            ?= rtl
@@ -30,3 +30,24 @@ proof-bank-engine:
 # Without the lemma the copies must end in a counterexample
 proof-bank-engine-damaged:
 	$(BANK_PROOF) --engine --damaged --rtl $(RTL_DIR) --work $(BANK_PROOF_DIR)/engine_damaged
+
+.PHONY: proof-measures proof-measures-damaged
+
+# Release 3.1's power measures in the bank harness. Without RTL_DIR on
+# the command line they take 3.1's patched copy, which they make first.
+MEASURES_DEFAULT_DIR = build/btbc31_1g/src/rtl
+MEASURES_RTL_DIR     = $(if $(filter command line environment,$(origin RTL_DIR)),$(RTL_DIR),$(MEASURES_DEFAULT_DIR))
+MEASURES_SOURCES     = $(if $(filter $(MEASURES_DEFAULT_DIR),$(MEASURES_RTL_DIR)),build/btbc31_1g/design.json)
+MEASURES_DIR         = build/formal/measures/$(subst /,_,$(patsubst %/,%,$(MEASURES_RTL_DIR)))
+
+# No lookup read that F1 discards, no write of an unchanged row and no
+# slot read of another way for an update with the hit bit set, by
+# k-induction. An RTL without the measures fails.
+proof-measures:
+	$(if $(MEASURES_SOURCES),$(MAKE) --no-print-directory $(MEASURES_SOURCES))
+	$(BANK_PROOF) --measures --rtl $(MEASURES_RTL_DIR) --work $(MEASURES_DIR)/proof
+
+# Each measure turned off or made wrong must end with a counterexample
+proof-measures-damaged:
+	$(if $(MEASURES_SOURCES),$(MAKE) --no-print-directory $(MEASURES_SOURCES))
+	$(BANK_PROOF) --measures --damaged --rtl $(MEASURES_RTL_DIR) --work $(MEASURES_DIR)/damaged

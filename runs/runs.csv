@@ -132,3 +132,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-release-3.0,8cbfb9a+,checks,,,,,,,,damaged inputs: bench-bound-checks-3.0-damaged stopped by the one-hot hit check; floorplan-check-3.0-damaged 8 macros not 12 and 44.17% under 48.0%; power-sources-3.0-damaged differs and refuses a list without VSS
 2026-12-22-compact-derivative,846b7fb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the handoff and proof runs: ci 23 passed 0 failed in 927 s
 2026-12-22-release-3.0,0ce3dbc,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 25 passed 0 failed in 683 s (686 s with the installs)
+2026-12-22-power-recovery,ce3a78c,access,,,,,,,,make access-table: workload at 1.000 ns 7.963 accesses a cycle on release 3.0 and 6.639 on release 3.1; random seed 1 6.245 and 4.424; no edge without a cause after the per-half tag write fix (310 before)
+2026-12-22-power-recovery,ce3a78c,signoff,94.1,0,9.4,0,0,25315,22007,first release 3.1 layout with release 3.0's clock settings: whole sign-off FAIL on record alone (build/signoff/s31_try1); 45.34 mW at 1 GHz and 38.75 mW at 850 MHz; skew 70.2 after the tree and 67.8 51.4 42.9 ps routed
+2026-12-22-power-recovery,ce3a78c+,cts,,,,,,,,clock runs on release 3.0's RTL in build/skew_a to skew_g: retune on extracted wires alone 68.4 ps routed; with fast guard at the mean and BUFx12f feeds 60.5 after the tree and 61.2 ps routed SS; hold buffers 905 to 1078
+2026-12-22-power-recovery,af4371f,signoff,82.2,0,9.4,0,0,25315,21926,btbc_3_1_1g SIGNOFF PASS 29 checks with --record; 45.30 mW; VDD 2.09% VSS 0.95% at SS; skew 58.2 after the tree and 57.5 42.7 35.3 ps routed SS TT FF; 939 hold buffers
+2026-12-22-power-recovery,af4371f,signoff,258.2,0,9.4,0,0,25315,21926,btbc_3_1 (850 MHz on the copied files) SIGNOFF PASS 29 checks with --record; 38.72 mW; VDD 1.78% VSS 0.81%; netlist tree and ports unchanged
+2026-12-22-power-recovery,af4371f,handoff,,,,,,,,make handoff-views of both grades of release 3.1: 644 items passed each; guard at most 0.737 ps SS; clock insertion 217.3 ps SS (236.4 in release 3.0)
+2026-12-22-power-recovery,ce3a78c,mutants,,,,,,,,draws on release 3.1 RTL: default 28 of 30 and 18 of 20 (survivors 24 26 99 100); --seed 2 29 of 30 and 20 of 20 (survivor 23); coverage 359 of 359 lines and 200 of 200 branches
+2026-12-22-power-recovery,95131ff,proof,,,,,,,,proof-ports proved by k-induction depth 1 in 170 s (Z3); 5 damaged copies fail at steps 3 to 8; proof-ports-mutants proves 24 99a 99b 26a 26b and its damaged run fails

@@ -14,7 +14,7 @@ GRADE_3.1              = c31g
 GRADE_btbc_3_1_1g      = c31g
 HOLD_BASE_$(G31)       = $(G31)
 RELEASE_CHECKS_btbc_3_1_1g = grade-3.1-checks release-3.1-damaged release-3.1-gds-damaged mutant-proofs-3.1 \
-                         floorplan-die-3.1-damaged access-table-3.1 access-table-damaged
+                         floorplan-die-3.1-damaged access-table-3.1 access-table-damaged bench-bound-checks-3.1
 
 # Release 3.0's sources with the new macro enables
 $(eval $(call eco_source,$(G31),eco/1.1 eco/1.2 eco/2.0 eco/3.0 eco/3.1))
@@ -78,9 +78,18 @@ release-3.1-copy-damaged: $(C31)/design.json
 # Proofs, accesses and hand-off
 # ------------------------------------------------------------------
 
+# Proofs of release 3.1 alone: its ports against release 3.0's and its
+# power measures (in CI), and the survivors of its draws
+RELEASE_3_1_PROOFS     = proof-ports proof-ports-damaged proof-measures proof-measures-damaged
+
+.PHONY: release-3.1-proofs
+
+release-3.1-proofs: $(G31)/design.json
+	$(MAKE) --no-print-directory -j 4 $(RELEASE_3_1_PROOFS)
+
 mutant-proofs-3.1: $(G31)/design.json
 	$(MAKE) --no-print-directory -j 4 $(MUTANT_PROOFS) $(MUTANT_PROOFS_DAMAGED) $(SPLIT_PROOFS) $(SPLIT_PROOFS_DAMAGED) \
-	    $(RELEASE_3_1_PROOFS) RTL_DIR=$(G31)/src/rtl
+	    $(RELEASE_3_1_PROOFS) proof-ports-mutants RTL_DIR=$(G31)/src/rtl
 
 # Macro accesses by cause on the workload and the random run
 access-table-3.1: $(G31)/design.json

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// btb_bank_proof.sv  one-hit and slot-type proofs of the banks
+// btb_bank_proof.sv  one-hit, slot-type and power measure proofs
 // ------------------------------------------------------------------
 module btb_bank_proof
   import btb_pkg::*;
@@ -46,7 +46,13 @@ module btb_bank_proof
   logic [1:0][SLOT_ROW_WIDTH-1:0]  bank_slot_row;
   logic [1:0][1:0]                 bank_slot_taken;
   logic [1:0]                      engine_read;
+`ifdef POWER_MEASURES
+  logic [1:0]                      lookup_enable_next;
+  logic [1:0][WAYS-1:0]            engine_slot_read;
+  logic [1:0][1:0]                 engine_tag_write;
+`else
   logic [1:0]                      engine_tag_write;
+`endif
   logic [1:0][WAYS-1:0]            engine_slot_write;
   logic [1:0][SET_WIDTH-1:0]       engine_set;
   logic [TAG_WIDTH-1:0]            engine_tag;
@@ -76,6 +82,13 @@ module btb_bank_proof
   logic [1:0]                      engine_compare;
   logic [1:0]                      compare_used;
 
+  // Rows that each reader uses
+  logic [1:0]                      lookup_rows_used;
+  logic [WAYS-1:0]                 compare_ways;
+  logic [1:0][WAYS-1:0]            slot_rows_kept;
+  logic                            write_slot_used;
+  logic                            compare_slot_used;
+
   // Mutated copies
   logic [1:0][WAYS-1:0]            copy_hit_vector;
   logic [1:0]                      copy_hit;
@@ -85,7 +98,13 @@ module btb_bank_proof
   logic [1:0][1:0]                 copy_slot_taken;
   logic                            copy_ready_next;
   logic [1:0]                      copy_engine_read;
+`ifdef POWER_MEASURES
+  logic [1:0]                      copy_lookup_enable_next;
+  logic [1:0][WAYS-1:0]            copy_engine_slot_read;
+  logic [1:0][1:0]                 copy_engine_tag_write;
+`else
   logic [1:0]                      copy_engine_tag_write;
+`endif
   logic [1:0][WAYS-1:0]            copy_engine_slot_write;
   logic [1:0][SET_WIDTH-1:0]       copy_engine_set;
   logic [TAG_WIDTH-1:0]            copy_engine_tag;
@@ -97,6 +116,21 @@ module btb_bank_proof
   logic                            other_write;
   logic                            after_other_write;
   logic                            engine_registers_equal;
+
+  // Power measures
+  logic                            edge_seen;
+  logic [1:0][5:0]                 parity_now;
+  logic [1:0][5:0]                 parity_before;
+  logic [1:0][5:0]                 clocked;
+  logic                            read_hit_bit;
+  logic [1:0]                      read_hit_way;
+  logic [1:0]                      directed_edge;
+  logic [1:0]                      directed_edge_way;
+  logic                            written;
+  logic                            written_bank;
+  logic [1:0]                      written_way;
+  logic [TAG_ROW_WIDTH-1:0]        written_tag_row;
+  logic [SLOT_ROW_WIDTH-1:0]       written_slot_row;
 
   // ----------------------------------------------------------------
   // Clock, reset and free inputs
@@ -158,10 +192,16 @@ module btb_bank_proof
       .scan_en           (1'b0),
 `endif
       .lookup_read       (bank_read[b]),
+`ifdef POWER_MEASURES
+      .lookup_used       (lookup_enable_next[b]),
+`endif
       .lookup_set        (bank_set),
       .lookup_tag        (bank_tag),
       .lookup_offset     (bank_offset),
       .engine_read       (engine_read[b]),
+`ifdef POWER_MEASURES
+      .engine_slot_read  (engine_slot_read[b]),
+`endif
       .engine_tag_write  (engine_tag_write[b]),
       .engine_slot_write (engine_slot_write[b]),
       .engine_set        (engine_set[b]),
@@ -191,6 +231,10 @@ module btb_bank_proof
     .bank_way          (bank_way),
     .bank_tag_row      (bank_tag_row),
     .bank_slot_row     (bank_slot_row),
+`ifdef POWER_MEASURES
+    .lookup_enable_next (lookup_enable_next),
+    .engine_slot_read  (engine_slot_read),
+`endif
     .engine_read       (engine_read),
     .engine_tag_write  (engine_tag_write),
     .engine_slot_write (engine_slot_write),
@@ -271,6 +315,34 @@ module btb_bank_proof
     assign compare_used[b] = (engine_compare[b] & working_kept)
                            | (lookup_compare[b] & (lookup_compare_set == symbolic_set) & lookup_enable);
   end
+
+  // Rows that the readers use. With the power measures a lookup that F1
+  // discards clocks no macro, and an update with the hit bit set reads
+  // only its way's slot macro, so the other macros hold older rows.
+`ifdef POWER_MEASURES
+  for (genvar b = 0; b < 2; b++) begin : reader
+    assign lookup_rows_used[b] = lookup_compare[b] & (lookup_compare_set == symbolic_set) & lookup_enable;
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : compare_way
+    assign compare_ways[w] = ~update.working_hit | (update.working_way == 2'(w));
+
+    for (genvar b = 0; b < 2; b++) begin : bank
+      assign slot_rows_kept[b][w] = (read_slot_row[b][w] == kept_slot_row[b][w]);
+    end
+  end
+
+  assign compare_slot_used = ~update.working_hit | (bank_way[working_bank] == update.working_way);
+  assign write_slot_used   = update.found | ~(|update.read_hit_vector);
+`else
+  for (genvar b = 0; b < 2; b++) begin : reader
+    assign lookup_rows_used[b] = lookup_compare[b] & (lookup_compare_set == symbolic_set);
+  end
+
+  assign compare_ways      = '1;
+  assign compare_slot_used = 1'b1;
+  assign write_slot_used   = 1'b1;
+`endif
 
   // ----------------------------------------------------------------
   // Start state
@@ -354,10 +426,16 @@ module btb_bank_proof
       .scan_en           (1'b0),
 `endif
       .lookup_read       (bank_read[b]),
+`ifdef POWER_MEASURES
+      .lookup_used       (lookup_enable_next[b]),
+`endif
       .lookup_set        (bank_set),
       .lookup_tag        (bank_tag),
       .lookup_offset     (bank_offset),
       .engine_read       (engine_read[b]),
+`ifdef POWER_MEASURES
+      .engine_slot_read  (engine_slot_read[b]),
+`endif
       .engine_tag_write  (engine_tag_write[b]),
       .engine_slot_write (engine_slot_write[b]),
       .engine_set        (engine_set[b]),
@@ -403,6 +481,10 @@ module btb_bank_proof
     .bank_way          (bank_way),
     .bank_tag_row      (bank_tag_row),
     .bank_slot_row     (bank_slot_row),
+`ifdef POWER_MEASURES
+    .lookup_enable_next (copy_lookup_enable_next),
+    .engine_slot_read  (copy_engine_slot_read),
+`endif
     .engine_read       (copy_engine_read),
     .engine_tag_write  (copy_engine_tag_write),
     .engine_slot_write (copy_engine_slot_write),
@@ -461,12 +543,19 @@ module btb_bank_proof
   // Properties
   // ----------------------------------------------------------------
 
+  // A damaged copy's run checks only the row invariant that it names
+`ifndef SEEN_TO_FAIL
+`define LOOKUP_ROWS_CHECK
+`define COMPARE_ROWS_CHECK
+`define WRITE_SLOT_ROW_CHECK
+`endif
+
   // Nothing is checked while the internal reset is asserted, because the
   // power-up state is then still in the registers.
   always_comb begin
     if (~internal_reset) begin
 `ifdef PROVE_SLOTS
-      if ((state == COMPARE) & working_kept) begin
+      if ((state == COMPARE) & working_kept & compare_slot_used) begin
 `ifndef MUTANT_ONLY
         slot_types: assert ((bank_slot_row[working_bank] == '0) | slots_typed(bank_slot_row[working_bank]));
 `endif
@@ -483,11 +572,15 @@ module btb_bank_proof
                                      & (copy_engine_slot_write == engine_slot_write)
                                      & (copy_engine_set == engine_set)
                                      & (copy_engine_tag == engine_tag)
-                                     & ((engine_tag_write == 2'b00) | (copy_engine_tag_row == engine_tag_row))
+                                     & ((engine_tag_write == '0) | (copy_engine_tag_row == engine_tag_row))
                                      & ((engine_slot_write == '0) | (copy_engine_slot_row == engine_slot_row))
                                      & (copy_btb_enable == btb_enable)
                                      & (copy_stack_enable == stack_enable)
                                      & (copy_walk_running == walk_running));
+`ifdef POWER_MEASURES
+        engine_copy_enables: assert ((copy_lookup_enable_next == lookup_enable_next)
+                                     & (copy_engine_slot_read == engine_slot_read));
+`endif
       end
 `endif
 `endif
@@ -496,14 +589,27 @@ module btb_bank_proof
       // Engine pipeline
       engine_after_walk: assert ((state == IDLE) | (&walk_done));
       engine_type: assert ((state == IDLE) | (update.working_type <= TYPE_TAIL_CALL));
-      if ((state == COMPARE) & working_kept) begin
-        compare_rows: assert ((read_tag_row[working_bank] == kept_tag_row[working_bank])
-                              & (read_slot_row[working_bank] == kept_slot_row[working_bank]));
-      end
       if ((state == WRITE) & working_kept) begin
         write_tag_row: assert (update.read_tag_row == kept_tag_row[working_bank]);
         write_hits: assert (update.read_hit_vector == row_hits(kept_tag_row[working_bank], engine_tag));
         write_way: assert (update.read_way == lowest_way(update.read_hit_vector));
+      end
+`endif
+
+`ifdef COMPARE_ROWS_CHECK
+      if ((state == COMPARE) & working_kept) begin
+`ifdef POWER_MEASURES
+        compare_rows: assert ((read_tag_row[working_bank] == kept_tag_row[working_bank])
+                              & (&(slot_rows_kept[working_bank] | ~compare_ways)));
+`else
+        compare_rows: assert ((read_tag_row[working_bank] == kept_tag_row[working_bank])
+                              & (read_slot_row[working_bank] == kept_slot_row[working_bank]));
+`endif
+      end
+`endif
+
+`ifdef WRITE_SLOT_ROW_CHECK
+      if ((state == WRITE) & working_kept & write_slot_used) begin
         write_slot_row: assert (update.read_slot_row == ((|update.read_hit_vector)
                                                          ? kept_slot_row[working_bank][update.read_way]
                                                          : '0));
@@ -527,10 +633,13 @@ module btb_bank_proof
 
 `ifndef SEEN_TO_FAIL
         engine_compare_state: assert (engine_compare[b] == ((state == COMPARE) & (working_bank == 1'(b))));
-        if (lookup_compare[b] & (lookup_compare_set == symbolic_set)) begin
+`endif
+`ifdef LOOKUP_ROWS_CHECK
+        if (lookup_rows_used[b]) begin
           lookup_rows: assert ((read_tag_row[b] == kept_tag_row[b]) & (read_slot_row[b] == kept_slot_row[b]));
         end
-
+`endif
+`ifndef SEEN_TO_FAIL
         // Kept rows once the walk has passed them
         if (walked[b]) begin
 `ifdef PROVE_TAGS
@@ -544,5 +653,117 @@ module btb_bank_proof
       end
     end
   end
+
+`ifdef PROVE_MEASURES
+  // ----------------------------------------------------------------
+  // Power measures
+  // ----------------------------------------------------------------
+
+  // The lookup pipeline reads one bank at most in each cycle
+  always_comb begin
+    assume (bank_read != 2'b11);
+  end
+
+  always_ff @(posedge clk) begin
+    edge_seen <= 1'b1;
+  end
+
+  always_comb begin
+    if (first_step) begin
+      assume (~edge_seen);
+    end
+  end
+
+  // Each macro model flips edge_parity at every edge of its clock pin,
+  // so a macro was clocked at the last edge of clk exactly when the
+  // parity differs from its value before that edge.
+  for (genvar b = 0; b < 2; b++) begin : macros
+    assign parity_now[b][0] = bank[b].bank.tag_memory.memory_low.edge_parity;
+    assign parity_now[b][1] = bank[b].bank.tag_memory.memory_high.edge_parity;
+
+    for (genvar w = 0; w < WAYS; w++) begin : slot
+      assign parity_now[b][2+w] = bank[b].bank.slot_memories[w].slot_memory.memory.edge_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parity_before <= parity_now;
+  end
+
+  assign clocked = parity_now ^ parity_before;
+
+  // Engine reads of an update with the hit bit set, taken at the head in
+  // IDLE and held in READ
+  assign read_hit_bit = (state == IDLE) ? update.head[PACKET_HIT] : update.working_hit;
+  assign read_hit_way = (state == IDLE) ? update.head[PACKET_WAY +: 2] : update.working_way;
+
+  always_ff @(posedge clk) begin
+    directed_edge     <= engine_read & ~bank_read & {2{read_hit_bit & ~internal_reset}};
+    directed_edge_way <= read_hit_way;
+  end
+
+  // Update writes of set S and the rows that the engine puts out
+  always_ff @(posedge clk) begin
+    written          <= ~internal_reset & (state == WRITE) & update.write_needed
+                      & ~bank_read[working_bank] & working_kept;
+    written_bank     <= working_bank;
+    written_way      <= update.write_way;
+    written_tag_row  <= engine_tag_row;
+    written_slot_row <= engine_slot_row;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : measure
+    always_comb begin
+      if (~internal_reset & edge_seen) begin
+        if (lookup_compare[b] & ~lookup_enable) begin
+          lookup_gated: assert (clocked[b] == '0);
+        end
+      end
+    end
+
+    for (genvar w = 0; w < WAYS; w++) begin : way
+      always_comb begin
+        if (~internal_reset & edge_seen & directed_edge[b] & (directed_edge_way != 2'(w))) begin
+          directed_read: assert (~clocked[b][2+w]);
+        end
+      end
+
+      // The first write of an allocation is made whatever the row held
+      always_comb begin
+        if (~internal_reset & walk_done[b] & update.found
+            & bank[b].bank.slot_memories[w].slot_memory.memory.ce_in
+            & bank[b].bank.slot_memories[w].slot_memory.memory.we_in
+            & (bank[b].bank.slot_memories[w].slot_memory.memory.addr_in == symbolic_set)) begin
+          slot_write_changes: assert (bank[b].bank.slot_memories[w].slot_memory.memory.wd_in
+                                      != kept_slot_row[b][w]);
+        end
+      end
+    end
+
+    // Walk writes clear every row, changed or not
+    always_comb begin
+      if (~internal_reset & walk_done[b]) begin
+        if (bank[b].bank.tag_memory.memory_low.ce_in & bank[b].bank.tag_memory.memory_low.we_in
+            & (bank[b].bank.tag_memory.memory_low.addr_in == symbolic_set)) begin
+          tag_low_write_changes: assert (bank[b].bank.tag_memory.memory_low.wd_in
+                                         != kept_tag_row[b][TAG_ROW_WIDTH/2-1:0]);
+        end
+        if (bank[b].bank.tag_memory.memory_high.ce_in & bank[b].bank.tag_memory.memory_high.we_in
+            & (bank[b].bank.tag_memory.memory_high.addr_in == symbolic_set)) begin
+          tag_high_write_changes: assert (bank[b].bank.tag_memory.memory_high.wd_in
+                                          != kept_tag_row[b][TAG_ROW_WIDTH-1:TAG_ROW_WIDTH/2]);
+        end
+      end
+    end
+  end
+
+  // A write that is left out must be one that would change nothing
+  always_comb begin
+    if (~internal_reset & edge_seen & written) begin
+      rows_written: assert ((kept_tag_row[written_bank] == written_tag_row)
+                            & (kept_slot_row[written_bank][written_way] == written_slot_row));
+    end
+  end
+`endif
 
 endmodule

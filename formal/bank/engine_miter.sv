@@ -40,7 +40,13 @@ module engine_miter
   // Engine
   logic                            ready_next;
   logic [1:0]                      engine_read;
+`ifdef POWER_MEASURES
+  logic [1:0]                      lookup_enable_next;
+  logic [1:0][WAYS-1:0]            engine_slot_read;
+  logic [1:0][1:0]                 engine_tag_write;
+`else
   logic [1:0]                      engine_tag_write;
+`endif
   logic [1:0][WAYS-1:0]            engine_slot_write;
   logic [1:0][SET_WIDTH-1:0]       engine_set;
   logic [TAG_WIDTH-1:0]            engine_tag;
@@ -55,7 +61,13 @@ module engine_miter
   // Mutated copy
   logic                            copy_ready_next;
   logic [1:0]                      copy_engine_read;
+`ifdef POWER_MEASURES
+  logic [1:0]                      copy_lookup_enable_next;
+  logic [1:0][WAYS-1:0]            copy_engine_slot_read;
+  logic [1:0][1:0]                 copy_engine_tag_write;
+`else
   logic [1:0]                      copy_engine_tag_write;
+`endif
   logic [1:0][WAYS-1:0]            copy_engine_slot_write;
   logic [1:0][SET_WIDTH-1:0]       copy_engine_set;
   logic [TAG_WIDTH-1:0]            copy_engine_tag;
@@ -65,6 +77,8 @@ module engine_miter
   logic                            copy_stack_enable;
   logic                            copy_walk_running;
   logic                            engine_registers_equal;
+  logic                            compare_slot_used;
+  logic                            write_slot_used;
 
   // ----------------------------------------------------------------
   // Clock, reset and free inputs
@@ -131,6 +145,10 @@ module engine_miter
     .bank_way          (bank_way),
     .bank_tag_row      (bank_tag_row),
     .bank_slot_row     (bank_slot_row),
+`ifdef POWER_MEASURES
+    .lookup_enable_next (lookup_enable_next),
+    .engine_slot_read  (engine_slot_read),
+`endif
     .engine_read       (engine_read),
     .engine_tag_write  (engine_tag_write),
     .engine_slot_write (engine_slot_write),
@@ -156,6 +174,10 @@ module engine_miter
     .bank_way          (bank_way),
     .bank_tag_row      (bank_tag_row),
     .bank_slot_row     (bank_slot_row),
+`ifdef POWER_MEASURES
+    .lookup_enable_next (copy_lookup_enable_next),
+    .engine_slot_read  (copy_engine_slot_read),
+`endif
     .engine_read       (copy_engine_read),
     .engine_tag_write  (copy_engine_tag_write),
     .engine_slot_write (copy_engine_slot_write),
@@ -224,10 +246,20 @@ module engine_miter
 
   // The slots_design proof shows, with no copy in its harness, that the
   // slot row of the compare cycle is zero or typed for set S, so for
-  // every set. Here it is an assumption on the free bank results.
+  // every set. Here it is an assumption on the free bank results. With
+  // the power measures it holds where found can be set, since an update
+  // with the hit bit set reads only its own way's slot macro.
+`ifdef POWER_MEASURES
+  assign compare_slot_used = ~update.working_hit | (bank_way[working_bank] == update.working_way);
+  assign write_slot_used   = ~update.working_hit | (update.read_way == update.working_way);
+`else
+  assign compare_slot_used = 1'b1;
+  assign write_slot_used   = 1'b1;
+`endif
+
 `ifndef WITHOUT_LEMMA
   always_comb begin
-    if (~internal_reset & (state == COMPARE)) begin
+    if (~internal_reset & (state == COMPARE) & compare_slot_used) begin
       assume ((bank_slot_row[working_bank] == '0) | slots_typed(bank_slot_row[working_bank]));
     end
   end
@@ -247,16 +279,20 @@ module engine_miter
                                    & (copy_engine_slot_write == engine_slot_write)
                                    & (copy_engine_set == engine_set)
                                    & (copy_engine_tag == engine_tag)
-                                   & ((engine_tag_write == 2'b00) | (copy_engine_tag_row == engine_tag_row))
+                                   & ((engine_tag_write == '0) | (copy_engine_tag_row == engine_tag_row))
                                    & ((engine_slot_write == '0) | (copy_engine_slot_row == engine_slot_row))
                                    & (copy_btb_enable == btb_enable)
                                    & (copy_stack_enable == stack_enable)
                                    & (copy_walk_running == walk_running));
+`ifdef POWER_MEASURES
+      engine_copy_enables: assert ((copy_lookup_enable_next == lookup_enable_next)
+                                   & (copy_engine_slot_read == engine_slot_read));
+`endif
     end
 
 `ifndef WITHOUT_LEMMA
     // Induction invariant: the row that WRITE uses came from a compare
-    if (~internal_reset & (state == WRITE)) begin
+    if (~internal_reset & (state == WRITE) & write_slot_used) begin
       write_row_typed: assert ((update.read_slot_row == '0) | slots_typed(update.read_slot_row));
     end
 `endif

@@ -12,6 +12,7 @@ module fakeram_256x64 (
 
   logic [7:0]  kept_set;
   logic [63:0] kept_row;
+  logic        edge_parity;
   (* anyseq *)
   logic [63:0] other_data;
 
@@ -31,6 +32,11 @@ module fakeram_256x64 (
     if (ce_in & we_in & (addr_in == kept_set)) begin
       kept_row <= wd_in;
     end
+  end
+
+  // Edges that reach the clock pin
+  always_ff @(posedge clk) begin
+    edge_parity <= ~edge_parity;
   end
 
 endmodule

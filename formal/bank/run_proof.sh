@@ -3,7 +3,7 @@
 # run_proof.sh  bank proofs on an RTL folder or damaged copies
 # ------------------------------------------------------------------
 #
-# Usage: formal/bank/run_proof.sh [--engine] [--damaged] [--rtl DIR] [--work DIR]
+# Usage: formal/bank/run_proof.sh [--engine | --measures] [--damaged] [--rtl DIR] [--work DIR]
 
 set -euo pipefail
 
@@ -12,13 +12,15 @@ rtl=rtl
 work=build/formal/bank
 damaged=0
 engine=0
+measures=0
 while [ $# -gt 0 ]; do
   case $1 in
-    --engine)  engine=1 ;;
-    --damaged) damaged=1 ;;
-    --rtl)     rtl=$2; shift ;;
-    --work)    work=$2; shift ;;
-    *)         echo "unknown argument $1" >&2; exit 2 ;;
+    --engine)   engine=1 ;;
+    --measures) measures=1 ;;
+    --damaged)  damaged=1 ;;
+    --rtl)      rtl=$2; shift ;;
+    --work)     work=$2; shift ;;
+    *)          echo "unknown argument $1" >&2; exit 2 ;;
   esac
   shift
 done
@@ -57,6 +59,9 @@ stage() {
     cp "$rtl/sram_tag.sv" "$rtl/sram_slot.sv" "$folder/"
     echo '`define GATED_MACROS' > "$folder/macro_settings.svh"
   fi
+  if grep -q "lookup_used" "$rtl/btb_bank.sv"; then
+    echo '`define POWER_MEASURES' >> "$folder/macro_settings.svh"
+  fi
 }
 
 # Writes a copy of a staged file with each given text replaced. Every
@@ -79,10 +84,34 @@ open(target, "w").write(text)
 EOF
 }
 
-# Damages one line of the staged btb_update.sv
+# Damages the staged btb_update.sv, one text for another
 damage() {
   local folder=$1
-  replace "$folder/rtl/btb_update.sv" "$folder/rtl/btb_update.sv" "$2" "$3"
+  shift
+  replace "$folder/rtl/btb_update.sv" "$folder/rtl/btb_update.sv" "$@"
+}
+
+# Damages the staged btb_bank.sv
+damage_bank() {
+  local folder=$1
+  shift
+  replace "$folder/rtl/btb_bank.sv" "$folder/rtl/btb_bank.sv" "$@"
+}
+
+# Release 3.1 copies whose readers get held rows. The lookup read is
+# gated by the lookup enable of F0, not the value that F1 will see.
+damage_early_gate() {
+  damage "$1" \
+    "assign lookup_enable_next[b] = ~reset & ~walk_start & btb_enable_next & walk_done[b]
+                                 & (walk_done[1-b] | (walk_set[1-b] == '1));" \
+    "assign lookup_enable_next[b] = btb_enable & ~walk_running;"
+}
+
+# An update with the hit bit set reads the slot macros of the other ways
+damage_other_way() {
+  damage "$1" \
+    "assign engine_slot_read[b][w]  = engine_read[b] & (~directed_hit | (directed_way == 2'(w)));" \
+    "assign engine_slot_read[b][w]  = engine_read[b] & (~directed_hit | (directed_way != 2'(w)));"
 }
 
 # Mutated copies of the staged bank and engine, under their own module
@@ -115,6 +144,19 @@ launch() {
   mkdir -p "$folder/$task"
   cp -r "$folder/rtl" "$folder/bank.sby" "$folder/engine.sby" "$folder"/*.sv "$folder"/*.svh "$folder/$task/"
   ( cd "$folder/$task" && timeout 1800 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
+}
+
+# Launches queued runs of one process each, four at a time, in the
+# given order. Each run is a folder and task.
+launch_queue() {
+  local run
+  for run in "$@"; do
+    while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+      wait -n || true
+    done
+    launch "${run% *}" "${run#* }"
+  done
+  wait
 }
 
 # Judges the status of a finished task. expected is PROVED, PASS (bounded
@@ -167,6 +209,102 @@ judge() {
       ;;
   esac
 }
+
+# ------------------------------------------------------------------
+# Power measures
+# ------------------------------------------------------------------
+power_measures=0
+if grep -q "lookup_used" "$rtl/btb_bank.sv" 2> /dev/null; then
+  power_measures=1
+fi
+
+if [ "$measures" -eq 1 ] && [ "$power_measures" -eq 0 ]; then
+  echo "FAIL  $rtl/btb_bank.sv has no power measures (no lookup_used)"
+  exit 1
+fi
+
+# Each measure holds, and a write left out would not have changed a row
+if [ "$measures" -eq 1 ] && [ "$damaged" -eq 0 ]; then
+  stage "$work"
+  mutate "$work"
+  launch "$work" measures
+  wait
+  judge "$work" measures PROVED
+  echo "proof-measures: $((1 - failed)) passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
+
+# Each measure turned off, or made wrong, must end with a counterexample
+if [ "$measures" -eq 1 ]; then
+  # Every lookup clocks the bank's macros, as in release 3.0
+  stage "$work/lookup_off"
+  damage_bank "$work/lookup_off" \
+    "assign tag_enable[h] = lookup_read ? lookup_used :" "assign tag_enable[h] = lookup_read ? 1'b1 :" \
+    "assign slot_enable[w] = lookup_read ? lookup_used :" "assign slot_enable[w] = lookup_read ? 1'b1 :"
+
+  stage "$work/early_gate"
+  damage_early_gate "$work/early_gate"
+
+  # Every update write writes both tag halves, or the slot row
+  stage "$work/tag_silent"
+  damage "$work/tag_silent" \
+    "assign tag_changed[h] = (new_tag_row[TAG_ROW_WIDTH/2*h +: TAG_ROW_WIDTH/2]
+                             != read_tag_row[TAG_ROW_WIDTH/2*h +: TAG_ROW_WIDTH/2]);" \
+    "assign tag_changed[h] = 1'b1;"
+
+  stage "$work/slot_silent"
+  damage "$work/slot_silent" \
+    "assign slot_changed = ~found | (new_slot_row != read_slot_row);" \
+    "assign slot_changed = 1'b1;"
+
+  # Writes dropped although the rows differ: a tag half is compared in
+  # its first way's tag bits alone, a slot row without the low slot's
+  # counter
+  stage "$work/tag_dropped"
+  damage "$work/tag_dropped" \
+    "assign tag_changed[h] = (new_tag_row[TAG_ROW_WIDTH/2*h +: TAG_ROW_WIDTH/2]
+                             != read_tag_row[TAG_ROW_WIDTH/2*h +: TAG_ROW_WIDTH/2]);" \
+    "assign tag_changed[h] = (new_tag_row[TAG_ROW_WIDTH/2*h +: TAG_WIDTH]
+                             != read_tag_row[TAG_ROW_WIDTH/2*h +: TAG_WIDTH]);"
+
+  stage "$work/slot_dropped"
+  damage "$work/slot_dropped" \
+    "assign slot_changed = ~found | (new_slot_row != read_slot_row);" \
+    "assign slot_changed = ~found | (new_slot_row[SLOT_ROW_WIDTH-1:2] != read_slot_row[SLOT_ROW_WIDTH-1:2]);"
+
+  # Every engine read clocks all four slot macros
+  stage "$work/directed_off"
+  damage "$work/directed_off" \
+    "assign engine_slot_read[b][w]  = engine_read[b] & (~directed_hit | (directed_way == 2'(w)));" \
+    "assign engine_slot_read[b][w]  = engine_read[b];"
+
+  stage "$work/other_way"
+  damage_other_way "$work/other_way"
+
+  stage "$work/clean"
+  for folder in lookup_off early_gate tag_silent slot_silent tag_dropped slot_dropped directed_off other_way clean; do
+    mutate "$work/$folder"
+  done
+
+  launch_queue "$work/slot_dropped measures_damaged" "$work/slot_silent measures_damaged" \
+    "$work/tag_silent measures_damaged" "$work/clean measures_clean" "$work/tag_dropped measures_damaged" \
+    "$work/lookup_off measures_damaged" "$work/early_gate measures_damaged" \
+    "$work/directed_off measures_damaged" "$work/other_way measures_damaged"
+
+  judge "$work/lookup_off" measures_damaged FAIL lookup_gated
+  judge "$work/early_gate" measures_damaged FAIL lookup_gated
+  judge "$work/tag_silent" measures_damaged FAIL tag_low_write_changes tag_high_write_changes
+  judge "$work/slot_silent" measures_damaged FAIL slot_write_changes
+  judge "$work/tag_dropped" measures_damaged FAIL rows_written
+  judge "$work/slot_dropped" measures_damaged FAIL rows_written
+  judge "$work/directed_off" measures_damaged FAIL directed_read
+  judge "$work/other_way" measures_damaged FAIL directed_read
+  judge "$work/clean" measures_clean PASS
+  echo "proof-measures-damaged: $((9 - failed)) passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
 
 # ------------------------------------------------------------------
 # Engine copy without the resynchronization
@@ -257,6 +395,31 @@ judge "$work/slots" slots_damaged FAIL slot_types engine_copy_outputs engine_cop
 judge "$work/slots" slots_mutant_damaged FAIL engine_copy_outputs engine_copy_registers
 judge "$work/clean" tags_clean PASS
 judge "$work/clean" slots_clean PASS
+runs=6
 
-echo "proof-bank-damaged: $((6 - failed)) passed, $failed failed"
+# With the power measures the row invariants hold under their use
+# conditions. Each must fail where a reader is given a row that no
+# enabled edge read: F1 after a lookup gated by the enable of F0, and
+# the engine after an update with the hit bit set read other ways.
+if [ "$power_measures" -eq 1 ]; then
+  stage "$work/early_gate"
+  damage_early_gate "$work/early_gate"
+  mutate "$work/early_gate"
+
+  stage "$work/other_way"
+  damage_other_way "$work/other_way"
+  mutate "$work/other_way"
+
+  launch_queue "$work/other_way slots_design_damaged" "$work/other_way write_slot_row_damaged" \
+    "$work/clean rows_clean" "$work/other_way compare_rows_damaged" "$work/early_gate lookup_rows_damaged"
+
+  judge "$work/early_gate" lookup_rows_damaged FAIL lookup_rows
+  judge "$work/other_way" compare_rows_damaged FAIL compare_rows
+  judge "$work/other_way" write_slot_row_damaged FAIL write_slot_row
+  judge "$work/other_way" slots_design_damaged FAIL slot_types
+  judge "$work/clean" rows_clean PASS
+  runs=11
+fi
+
+echo "proof-bank-damaged: $((runs - failed)) passed, $failed failed"
 test "$failed" -eq 0

@@ -56,6 +56,7 @@ module gated_read (
   // Readers and macros of each bank
   logic [1:0]              lookup_reads;
   logic [1:0]              engine_reads;
+  logic [MACROS-1:0]       engine_macros;
   logic [1:0][MACROS-1:0]  parity_now;
   logic [1:0][MACROS-1:0]  parity_before;
   logic [1:0][MACROS-1:0]  enabled_edge;
@@ -183,9 +184,27 @@ module gated_read (
   // The F2 registers load the bank results only in F1 of a lookup, and
   // the engine's row registers only in its compare cycle, so these are
   // the only cycles in which any macro's read data reaches a register.
+  // With the power measures F1 uses the rows only while the lookup
+  // enable is high, and the engine uses the slot row only where found
+  // can be set, which with the hit bit set is in the update's own way.
   for (genvar b = 0; b < 2; b++) begin : reader
+`ifdef POWER_MEASURES
+    assign lookup_reads[b] = block.lookup.f1_valid & (block.lookup.f1_bank == 1'(b)) & block.lookup.lookup_enable;
+`else
     assign lookup_reads[b] = block.lookup.f1_valid & (block.lookup.f1_bank == 1'(b));
+`endif
     assign engine_reads[b] = (block.update.state == COMPARE) & (block.update.working_bank == 1'(b));
+  end
+
+  // Tag halves and the slot macros of the ways that the compare uses
+  assign engine_macros[1:0] = 2'b11;
+
+  for (genvar w = 0; w < 4; w++) begin : compare_way
+`ifdef POWER_MEASURES
+    assign engine_macros[2+w] = ~block.update.working_hit | (block.update.working_way == 2'(w));
+`else
+    assign engine_macros[2+w] = 1'b1;
+`endif
   end
 
   // ----------------------------------------------------------------
@@ -220,7 +239,7 @@ module gated_read (
     always_comb begin
       if (clocked) begin
         lookup_fresh: assert (~lookup_reads[b] | (&fresh[b]));
-        engine_fresh: assert (~engine_reads[b] | (&fresh[b]));
+        engine_fresh: assert (~engine_reads[b] | ((fresh[b] & engine_macros) == engine_macros));
       end
     end
   end

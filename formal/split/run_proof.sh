@@ -75,7 +75,9 @@ PY
 
 # The derivative's tag wrapper and clock gate wrapper, and release 2.0's
 # tag wrapper under a name of its own. The kit's clock gate cell and the
-# macros are models.
+# macros are models. Where each half has its own enables (release 3.1),
+# the reference takes a write enable per half as a write mask of its
+# 256x128 macro, which either chip enable enables.
 stage_split() {
   local folder=$1
   rm -rf "$folder"
@@ -86,11 +88,36 @@ stage_split() {
     echo "FAIL  $rtl/sram_tag.sv holds no split tag row"
     exit 1
   fi
-  replace "$reference/sram_tag.sv" "$folder/rtl/sram_tag_reference.sv" \
-    "module sram_tag (" "module sram_tag_reference (" \
-    "fakeram_256x128 memory (" "fakeram_256x128 memory ("
+  if half_enables; then
+    replace "$reference/sram_tag.sv" "$folder/rtl/sram_tag_reference.sv" \
+      "module sram_tag (" "module sram_tag_reference (" \
+      "  input  logic         chip_enable,
+  input  logic         write_enable," \
+      "  input  logic [1:0]   chip_enable,
+  input  logic [1:0]   write_enable," \
+      "fakeram_256x128 memory (" "fakeram_256x128_halves memory (" \
+      ".ce_in   (chip_enable)," ".ce_in   (|chip_enable)," \
+      ".we_in   (write_enable)," ".we_in   (write_enable & chip_enable),"
+    echo '`define TAG_ENABLES 2' > "$folder/split_settings.svh"
+  else
+    replace "$reference/sram_tag.sv" "$folder/rtl/sram_tag_reference.sv" \
+      "module sram_tag (" "module sram_tag_reference (" \
+      "fakeram_256x128 memory (" "fakeram_256x128 memory ("
+    : > "$folder/split_settings.svh"
+  fi
   cp formal/split/split.sby formal/split/tag_miter.sv formal/split/icg_cell.sv \
-     formal/split/fakeram_256x64.sv formal/split/fakeram_256x128.sv "$folder/"
+     formal/split/fakeram_256x64.sv formal/split/fakeram_256x128.sv \
+     formal/split/fakeram_256x128_halves.sv "$folder/"
+}
+
+# Release 3.1's tag wrapper takes a chip and write enable per half, and
+# its bank the power measures
+half_enables() {
+  grep -q "input  logic \[1:0\]   chip_enable," "$rtl/sram_tag.sv"
+}
+
+power_measures() {
+  grep -q "lookup_used" "$rtl/btb_bank.sv"
 }
 
 # The whole block with the kit's clock gate cell and the macros as models
@@ -104,6 +131,10 @@ stage_gated_read() {
   done
   cp formal/split/gated_read.sby formal/split/gated_read.sv formal/split/icg_cell.sv \
      formal/split/fakeram_256x64.sv "$folder/"
+  : > "$folder/release_settings.svh"
+  if power_measures; then
+    echo '`define POWER_MEASURES' > "$folder/release_settings.svh"
+  fi
 }
 
 # Starts one task in the background, in a folder of its own
@@ -172,6 +203,40 @@ fi
 # ------------------------------------------------------------------
 # Damaged copies of the split tag memory
 # ------------------------------------------------------------------
+if [ "$proof" = split ] && half_enables; then
+  # The high macro is written with the low half of the row
+  stage_split "$work/data"
+  replace "$work/data/rtl/sram_tag.sv" "$work/data/rtl/sram_tag.sv" \
+    ".wd_in   (write_data[127:64])," ".wd_in   (write_data[63:0]),"
+
+  # The low macro is never written
+  stage_split "$work/write"
+  replace "$work/write/rtl/sram_tag.sv" "$work/write/rtl/sram_tag.sv" \
+    ".we_in   (write_enable[0])," ".we_in   (1'b0),"
+
+  # The high macro's clock gate opens only for writes
+  stage_split "$work/gate"
+  replace "$work/gate/rtl/sram_tag.sv" "$work/gate/rtl/sram_tag.sv" \
+    ".enable      (chip_enable[1])," ".enable      (chip_enable[1] & write_enable[1]),"
+
+  # The high macro takes the low half's write enable, which a reference
+  # with one write enable for the row would not tell apart
+  stage_split "$work/half"
+  replace "$work/half/rtl/sram_tag.sv" "$work/half/rtl/sram_tag.sv" \
+    ".we_in   (write_enable[1])," ".we_in   (write_enable[0]),"
+
+  launch "$work/data" damaged
+  launch "$work/write" damaged
+  launch "$work/gate" damaged
+  launch "$work/half" damaged
+  wait
+  judge "$work/data" damaged FAIL split_rows split_read
+  judge "$work/write" damaged FAIL split_rows split_read
+  judge "$work/gate" damaged FAIL split_read
+  judge "$work/half" damaged FAIL split_rows split_read
+  finish
+fi
+
 if [ "$proof" = split ]; then
   # The high macro is written with the low half of the row
   stage_split "$work/data"
@@ -222,9 +287,15 @@ replace "$work/engine/rtl/btb_update.sv" "$work/engine/rtl/btb_update.sv" \
 
 # A lookup read leaves the slot macros' clock gates closed
 stage_gated_read "$work/enable"
-replace "$work/enable/rtl/btb_bank.sv" "$work/enable/rtl/btb_bank.sv" \
-  ".chip_enable  (lookup_read | engine_read | engine_slot_write[w])," \
-  ".chip_enable  (engine_read | engine_slot_write[w]),"
+if power_measures; then
+  replace "$work/enable/rtl/btb_bank.sv" "$work/enable/rtl/btb_bank.sv" \
+    "assign slot_enable[w] = lookup_read ? lookup_used : (engine_slot_read[w] | engine_slot_write[w]);" \
+    "assign slot_enable[w] = engine_slot_read[w] | engine_slot_write[w];"
+else
+  replace "$work/enable/rtl/btb_bank.sv" "$work/enable/rtl/btb_bank.sv" \
+    ".chip_enable  (lookup_read | engine_read | engine_slot_write[w])," \
+    ".chip_enable  (engine_read | engine_slot_write[w]),"
+fi
 
 # F1 takes its results from the bank that the lookup did not read
 stage_gated_read "$work/bank"
@@ -232,11 +303,44 @@ replace "$work/bank/rtl/btb_lookup.sv" "$work/bank/rtl/btb_lookup.sv" \
   "assign f1_bank       = f1_address[3];" \
   "assign f1_bank       = ~f1_address[3];"
 
+# With the power measures F1 takes rows only while the lookup enable is
+# high, which it is not during the walk after reset, so the lookup copies
+# are searched from the end of the walk too
+lookup_task=damaged
+if power_measures; then
+  lookup_task=damaged_walk
+fi
+
 launch "$work/engine" damaged_walk
-launch "$work/enable" damaged
-launch "$work/bank" damaged
+launch "$work/enable" "$lookup_task"
+launch "$work/bank" "$lookup_task"
+
+# Further with the power measures: the lookup read is gated by the
+# lookup enable of F0, so F1 takes held rows when the enable rises, and
+# an update with the hit bit set reads the slot macros of the other ways
+if power_measures; then
+  stage_gated_read "$work/early_gate"
+  replace "$work/early_gate/rtl/btb_update.sv" "$work/early_gate/rtl/btb_update.sv" \
+    "assign lookup_enable_next[b] = ~reset & ~walk_start & btb_enable_next & walk_done[b]
+                                 & (walk_done[1-b] | (walk_set[1-b] == '1));" \
+    "assign lookup_enable_next[b] = btb_enable & ~walk_running;"
+
+  stage_gated_read "$work/other_way"
+  replace "$work/other_way/rtl/btb_update.sv" "$work/other_way/rtl/btb_update.sv" \
+    "assign engine_slot_read[b][w]  = engine_read[b] & (~directed_hit | (directed_way == 2'(w)));" \
+    "assign engine_slot_read[b][w]  = engine_read[b] & (~directed_hit | (directed_way != 2'(w)));"
+
+  wait -n || true
+  launch "$work/early_gate" damaged_walk
+  wait -n || true
+  launch "$work/other_way" damaged_walk
+fi
 wait
 judge "$work/engine" damaged_walk FAIL engine_fresh
-judge "$work/enable" damaged FAIL lookup_fresh
-judge "$work/bank" damaged FAIL lookup_fresh
+judge "$work/enable" "$lookup_task" FAIL lookup_fresh
+judge "$work/bank" "$lookup_task" FAIL lookup_fresh
+if power_measures; then
+  judge "$work/early_gate" damaged_walk FAIL lookup_fresh
+  judge "$work/other_way" damaged_walk FAIL engine_fresh
+fi
 finish

@@ -1,32 +1,38 @@
 // ------------------------------------------------------------------
 // tag_miter.sv  split tag memory against the single tag macro
 // ------------------------------------------------------------------
+
+// Release 3.1 gives each half its own chip and write enable
+`ifndef TAG_ENABLES
+`define TAG_ENABLES 1
+`endif
+
 module tag_miter (
-  input logic         chip_enable_free,
-  input logic         write_enable_free,
-  input logic [7:0]   address_free,
-  input logic [127:0] write_data_free
+  input logic [`TAG_ENABLES-1:0] chip_enable_free,
+  input logic [`TAG_ENABLES-1:0] write_enable_free,
+  input logic [7:0]              address_free,
+  input logic [127:0]            write_data_free
 );
 
   // Clock and inputs
-  (* gclk *) logic global_clock;
-  logic            clk = 1'b0;
-  logic            first_step = 1'b1;
-  logic            chip_enable;
-  logic            write_enable;
-  logic [7:0]      address;
-  logic [127:0]    write_data;
-  logic [7:0]      symbolic_set;
+  (* gclk *) logic         global_clock;
+  logic                    clk = 1'b0;
+  logic                    first_step = 1'b1;
+  logic [`TAG_ENABLES-1:0] chip_enable;
+  logic [`TAG_ENABLES-1:0] write_enable;
+  logic [7:0]              address;
+  logic [127:0]            write_data;
+  logic [7:0]              symbolic_set;
 
   // Results
-  logic [127:0]    split_data;
-  logic [127:0]    single_data;
-  logic [127:0]    split_row;
-  logic [127:0]    single_row;
-  logic            enabled_edge;
-  logic [7:0]      edge_address;
-  logic [127:0]    data_before;
-  logic            clocked;
+  logic [127:0]            split_data;
+  logic [127:0]            single_data;
+  logic [127:0]            split_row;
+  logic [127:0]            single_row;
+  logic [`TAG_ENABLES-1:0] enabled_edge;
+  logic [7:0]              edge_address;
+  logic [127:0]            data_before;
+  logic                    clocked;
 
   // ----------------------------------------------------------------
   // Clock and free inputs
@@ -107,13 +113,21 @@ module tag_miter (
   // ----------------------------------------------------------------
   always_comb begin
     split_rows: assert (split_row == single_row);
-    if (clocked & enabled_edge & (edge_address == symbolic_set)) begin
-      split_read: assert (split_data == single_data);
-    end
+  end
 
-    // The gates hold the split macros' outputs at a disabled edge
-    if (clocked & ~enabled_edge) begin
-      split_hold: assert (split_data == data_before);
+  // Each half is read and held by its own enable, where there are two
+  for (genvar h = 0; h < 2; h++) begin : half
+    localparam int ENABLE = (`TAG_ENABLES == 2) ? h : 0;
+
+    always_comb begin
+      if (clocked & enabled_edge[ENABLE] & (edge_address == symbolic_set)) begin
+        split_read: assert (split_data[64*h +: 64] == single_data[64*h +: 64]);
+      end
+
+      // The gates hold the split macros' outputs at a disabled edge
+      if (clocked & ~enabled_edge[ENABLE]) begin
+        split_hold: assert (split_data[64*h +: 64] == data_before[64*h +: 64]);
+      end
     end
   end
 
