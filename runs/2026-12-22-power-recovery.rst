@@ -170,8 +170,30 @@ the settings of run G the final layout gives:
    slow  port registers off mean     8.2 ps (limit 50.0, 404 registers)
 
 The hold buffers rose from 905 to 939, and those at macro inputs fell
-from 60 to 7. Releases 1.0, 2.0 and 3.0 rebuilt with the changed scripts
-in scratch folders gave their released DEFs byte for byte.
+from 60 to 7 (``make hold-classes``), as listed below by class.
+
+.. table:: Hold buffers by class, all repair stages
+
+   =====  =====  ======================================  ===========  ===========
+   Class  Mode   Path                                    Release 3.0  Release 3.1
+   =====  =====  ======================================  ===========  ===========
+   a      shift  Q to SI across clock gating groups      14           14
+   b      shift  Q to SI within one clock gating group   16           42
+   c      func   into or out of a macro                  60           7
+   d      func   from an input port or to an output      695          839
+                 port
+   d      shift  from scan_in or to scan_out             27           17
+   e      func   register to register                    93           20
+   all                                                   905          939
+   =====  =====  ======================================  ===========  ===========
+
+The port classes take 144 more buffers and the register-to-register
+class 73 fewer. The cause of that shift was not traced. In the clock runs
+on release 3.0's RTL the buffers added by the new settings came from the
+hold repair at global route, mostly at the return stack entries.
+
+Releases 1.0, 2.0 and 3.0 rebuilt with the changed scripts in scratch
+folders gave their released DEFs byte for byte.
 
 6 Timing and power
 ==================

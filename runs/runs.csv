@@ -140,3 +140,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-power-recovery,af4371f,handoff,,,,,,,,make handoff-views of both grades of release 3.1: 644 items passed each; guard at most 0.737 ps SS; clock insertion 217.3 ps SS (236.4 in release 3.0)
 2026-12-22-power-recovery,ce3a78c,mutants,,,,,,,,draws on release 3.1 RTL: default 28 of 30 and 18 of 20 (survivors 24 26 99 100); --seed 2 29 of 30 and 20 of 20 (survivor 23); coverage 359 of 359 lines and 200 of 200 branches
 2026-12-22-power-recovery,95131ff,proof,,,,,,,,proof-ports proved by k-induction depth 1 in 170 s (Z3); 5 damaged copies fail at steps 3 to 8; proof-ports-mutants proves 24 99a 99b 26a 26b and its damaged run fails
+2026-12-22-power-recovery,dcb7346,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run of 3.1: ci 27 passed 0 failed in 1220 s
