@@ -188,9 +188,52 @@ from 60 to 7 (``make hold-classes``), as listed below by class.
    =====  =====  ======================================  ===========  ===========
 
 The port classes take 144 more buffers and the register-to-register
-class 73 fewer. The cause of that shift was not traced. In the clock runs
-on release 3.0's RTL the buffers added by the new settings came from the
-hold repair at global route, mostly at the return stack entries.
+class 73 fewer. By stage, release 3.1's hold repair after the tree adds
+659 port buffers (543 in release 3.0) and the repair at global route 174
+(73), while the scripted ECO stage adds 14 buffers in all, against 141.
+The register-to-register class follows the skew: the late spread of the
+registers at FF is 16.4 ps, against 30.0 ps in release 3.0.
+
+The port classes follow the clock of the port registers. The port budgets
+count from the mean register clock arrival with a minimum input delay of
+0, so a port register clocked after the mean needs that much more data
+delay on each bit. ``make port-arrivals-3.1`` lists each input group's
+registers against the mean, from the clock skew check's sink arrivals on
+the final layouts of both releases, beside the group's port hold buffers
+from ``make hold-classes`` (``flow/port_registers.tcl`` and
+``scripts/port_arrivals.py``; ``make port-arrivals-3.1-damaged`` fails it
+on a copy of the arrivals without one port register and on a hold report
+with one line cut short). It was run after the release on the layouts of
+a clean checkout of dcb7346, which ``make signoff`` had rebuilt byte for
+byte. The groups that gained most are listed below, with the median early
+arrival at FF less the mean of all 6,189 registers (136.4 ps in release
+3.0, 126.1 ps in release 3.1).
+
+.. table:: Port registers' clock at FF against the mean, and port hold buffers
+
+   ===============  ===========  ===========  ============  ============
+   Input group      3.0 median   3.1 median   3.0 buffers   3.1 buffers
+   ===============  ===========  ===========  ============  ============
+   update_target    -7.3 ps      -2.9 ps      43            105
+   redirect_return  -2.4 ps      +2.1 ps      154           198
+   update_pc        -3.7 ps      +0.3 ps      119           153
+   redirect_target  -3.0 ps      +2.0 ps      161           187
+   retire_return    -1.0 ps      +0.4 ps      170           140
+   ===============  ===========  ===========  ============  ============
+
+The south port registers stand 4.0 to 5.0 ps later against the mean at
+FF in release 3.1 in the four groups that gained. Their 184 registers
+took 166 more port buffers, more than the 144 added in all; the retire
+return group, 1.4 ps later at its median, took 30 fewer, and the other
+groups together 8 more. At FF the mean itself fell by 10.3 ps and these port registers' own
+arrival by about 6 ps, so they now stand after the mean or nearer it.
+Where in the tree that difference arises was not traced further. The
+clock runs on release 3.0's RTL with the same clock settings also took
+more hold buffers (1,078 in run G against 905), which points to the
+clock settings rather than the RTL change; that is an inference from
+those runs, not a separate run. In those runs the buffers added by the
+new settings came from the hold repair at global route, mostly at the
+return stack entries.
 
 Releases 1.0, 2.0 and 3.0 rebuilt with the changed scripts in scratch
 folders gave their released DEFs byte for byte.

@@ -101,6 +101,59 @@ handoff-3.1: release-3.1
 	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(C31) GRADE=c31g_at_850
 
 # ------------------------------------------------------------------
+# Port hold buffers against the port registers' clock
+# ------------------------------------------------------------------
+
+# The port budgets count from the mean register clock arrival, with a
+# minimum input delay of 0, so a port register clocked after the mean
+# needs more data delay to meet hold. This lists the early clock arrival
+# of each port group's registers against the mean, with the group's port
+# hold buffers, in releases 3.0 and 3.1 (Run record: macro power recovery,
+# section 5)
+PORT_ARRIVALS_3.1      = build/port_arrivals_3.1
+PORT_ARRIVALS_LAYOUTS  = --layout 3.0 $(PORT_ARRIVALS_3.1)/ends_3.0.txt $(G30)/clock_skew $(G30)/reports/final_hold_classes.rpt \
+                         --layout 3.1 $(PORT_ARRIVALS_3.1)/ends_3.1.txt $(G31)/clock_skew $(G31)/reports/final_hold_classes.rpt
+PORT_ARRIVALS_BAD      = $(PORT_ARRIVALS_3.1)/damaged
+
+.PHONY: port-arrivals-3.1 port-arrivals-3.1-damaged
+
+port-arrivals-3.1: release-3.1
+	@rm -rf $(PORT_ARRIVALS_3.1) && mkdir -p $(PORT_ARRIVALS_3.1)
+	$(G30_MAKE) LAYOUT_DIR=$(G30) clock-skew hold-classes
+	$(G31_MAKE) LAYOUT_DIR=$(G31) clock-skew hold-classes
+	@for release in 3.0 3.1; do \
+	    layout=$$(test $$release = 3.0 && echo $(G30) || echo $(G31)); \
+	    env PORT_DATABASE=$$layout/final.odb PORT_REPORT=$(PORT_ARRIVALS_3.1)/ends_$$release.txt PORT_CLOCK=clk \
+	        $(PNR_RUN) flow/port_registers.tcl > $(PORT_ARRIVALS_3.1)/ends_$$release.log 2>&1 || \
+	        { tail -20 $(PORT_ARRIVALS_3.1)/ends_$$release.log; echo "port ends of $$layout failed"; exit 1; }; \
+	done
+	python3 scripts/port_arrivals.py $(PORT_ARRIVALS_LAYOUTS) > $(PORT_ARRIVALS_3.1)/report.txt || \
+	    { cat $(PORT_ARRIVALS_3.1)/report.txt; exit 1; }
+	@cat $(PORT_ARRIVALS_3.1)/report.txt
+
+# Passes only when the comparison fails on a copy of release 3.1's
+# arrivals without the first update_target register, and on a copy of its
+# hold class report with one buffer line cut short
+port-arrivals-3.1-damaged: port-arrivals-3.1
+	@rm -rf $(PORT_ARRIVALS_BAD) && mkdir -p $(PORT_ARRIVALS_BAD)/clock_skew
+	register=$$(awk '$$1 ~ /^update_target/ { print $$2; exit }' $(PORT_ARRIVALS_3.1)/ends_3.1.txt | sed 's/\\//g'); \
+	    test -n "$$register" && for file in $(G31)/clock_skew/arrivals_*.txt; do \
+	        awk -v r="$$register/" 'index($$NF, r) != 1' $$file > $(PORT_ARRIVALS_BAD)/clock_skew/$${file##*/}; done
+	sed '0,/ slack \(.*\) ps$$/s// slack \1/' $(G31)/reports/final_hold_classes.rpt > $(PORT_ARRIVALS_BAD)/hold.rpt
+	@for case in arrivals hold; do \
+	    if test $$case = arrivals; then bad="$(subst $(G31)/clock_skew,$(PORT_ARRIVALS_BAD)/clock_skew,$(PORT_ARRIVALS_LAYOUTS))"; \
+	        fault='has no ff arrival'; \
+	    else bad="$(subst $(G31)/reports/final_hold_classes.rpt,$(PORT_ARRIVALS_BAD)/hold.rpt,$(PORT_ARRIVALS_LAYOUTS))"; \
+	        fault='not a hold buffer line'; fi; \
+	    if python3 scripts/port_arrivals.py $$bad > $(PORT_ARRIVALS_BAD)/$$case.log; then \
+	        cat $(PORT_ARRIVALS_BAD)/$$case.log; echo "port arrivals passed the damaged $$case"; exit 1; fi; \
+	    grep -q "$$fault" $(PORT_ARRIVALS_BAD)/$$case.log || \
+	        { cat $(PORT_ARRIVALS_BAD)/$$case.log; echo "port arrivals failed for another reason"; exit 1; }; \
+	    cat $(PORT_ARRIVALS_BAD)/$$case.log; \
+	done
+	@echo "port arrivals failed on both damaged inputs, as they must"
+
+# ------------------------------------------------------------------
 # Bench with the bound checks
 # ------------------------------------------------------------------
 
