@@ -122,16 +122,16 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-compact-derivative,cb486ef,handoff,,,,,,,,make handoff-3.0: both grades 644 items passed; guard at most 0.874 ps TT; views byte for byte equal but the six constraint files
 2026-12-22-derivative-draws,f02e90c+,mutants,,,,,,,,derivative draws default 30/30 19/20 (100); seed 2 29/30 20/20 (21); seed 1 30/30 20/20; release 2.0 copy seed 1 30/30 20/20; coverage 353/353 lines 190/190 branches
 2026-12-22-derivative-draws,21c12a0,mutants,,,,,,,,derivative draws seed 3 30/30 20/20; seed 4 30/30 19/20 (107)
-2026-12-22-compact-derivative,35b5d78,proof,,,,,,,,proof-split and proof-gated-read proved by k-induction; damaged copies fail at steps 1 and 5 to 7; proof-bank-engine proved on four RTL copies, damaged fails at step 7
+2026-12-22-compact-derivative,35b5d78,proof,,,,,,,,"proof-split and proof-gated-read proved by k-induction; damaged copies fail at steps 1 and 5 to 7; proof-bank-engine proved on four RTL copies, damaged fails at step 7"
 2026-12-22-compact-derivative,a869644,signoff,,,,,,,,--only power ir on the placed DEF of the derivative (own --out): ERROR on both checks: extraction found no routed net; listed as tool: row ir_placed_trial
 2026-12-22-release-3.0,600160a,signoff,,,,,,,,clean checkout: signoff run btbc_1g.toml --release straight after make release-3.0: ERROR frozen: frozen.start: there is no file build/btb_1g/final.def (release 2.0 not yet built); btbc.toml --release SIGNOFF PASS 30 passed in 12.4 min; make release-3.0 now builds release 2.0 as well
-2026-12-22-release-3.0,fb719a9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 923 s (927 s with the installs)
+2026-12-22-release-3.0,fb719a9,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 923 s (927 s with the installs)"
 2026-12-22-release-3.0,600160a,release,95.2,0,8.6,0,0,25315,21475,clean checkout: btbc.toml --release PASS 30 (12.4 min); make signoff exit 0 in 82 min (every released DEF byte for byte; 2.1 1.4 3.0x2 PASS; 1.0-1.2 OPEN on VSS drop); make handoff-3.0 exit 0 (3.9 min); btbc_1g.toml --release after make signoff PASS 30 (10.4 min)
-2026-12-22-release-3.0,b4becd0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 650 s (653 s with the installs)
-2026-12-22-compact-derivative,21c12a0+,flow,,,,,,,,timing-classes called with BUILD_DIR=build/btbc_1g and no RTL_DIR: synthesis rebuilt from the frozen RTL and the floorplan stopped (no macro bank[0].bank.tag_memory.memory_low); twice; the second stopped an 850 MHz sign-off run, which was made again; grade.mk binds the folder to its sources
+2026-12-22-release-3.0,b4becd0,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: ci 24 passed 0 failed in 650 s (653 s with the installs)"
+2026-12-22-compact-derivative,21c12a0+,flow,,,,,,,,"timing-classes called with BUILD_DIR=build/btbc_1g and no RTL_DIR: synthesis rebuilt from the frozen RTL and the floorplan stopped (no macro bank[0].bank.tag_memory.memory_low); twice; the second stopped an 850 MHz sign-off run, which was made again; grade.mk binds the folder to its sources"
 2026-12-22-release-3.0,8cbfb9a+,checks,,,,,,,,damaged inputs: bench-bound-checks-3.0-damaged stopped by the one-hot hit check; floorplan-check-3.0-damaged 8 macros not 12 and 44.17% under 48.0%; power-sources-3.0-damaged differs and refuses a list without VSS
 2026-12-22-compact-derivative,846b7fb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the handoff and proof runs: ci 23 passed 0 failed in 927 s
-2026-12-22-release-3.0,0ce3dbc,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone on the machine: ci 25 passed 0 failed in 683 s (686 s with the installs)
+2026-12-22-release-3.0,0ce3dbc,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: ci 25 passed 0 failed in 683 s (686 s with the installs)"
 2026-12-22-power-recovery,ce3a78c,access,,,,,,,,make access-table: workload at 1.000 ns 7.963 accesses a cycle on release 3.0 and 6.639 on release 3.1; random seed 1 6.245 and 4.424; no edge without a cause after the per-half tag write fix (310 before)
 2026-12-22-power-recovery,ce3a78c,signoff,94.1,0,9.4,0,0,25315,22007,first release 3.1 layout with release 3.0's clock settings: whole sign-off FAIL on record alone (build/signoff/s31_try1); 45.34 mW at 1 GHz and 38.75 mW at 850 MHz; skew 70.2 after the tree and 67.8 51.4 42.9 ps routed
 2026-12-22-power-recovery,ce3a78c+,cts,,,,,,,,clock runs on release 3.0's RTL in build/skew_a to skew_g: retune on extracted wires alone 68.4 ps routed; with fast guard at the mean and BUFx12f feeds 60.5 after the tree and 61.2 ps routed SS; hold buffers 905 to 1078
@@ -141,3 +141,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-power-recovery,ce3a78c,mutants,,,,,,,,draws on release 3.1 RTL: default 28 of 30 and 18 of 20 (survivors 24 26 99 100); --seed 2 29 of 30 and 20 of 20 (survivor 23); coverage 359 of 359 lines and 200 of 200 branches
 2026-12-22-power-recovery,95131ff,proof,,,,,,,,proof-ports proved by k-induction depth 1 in 170 s (Z3); 5 damaged copies fail at steps 3 to 8; proof-ports-mutants proves 24 99a 99b 26a 26b and its damaged run fails
 2026-12-22-power-recovery,dcb7346,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run of 3.1: ci 27 passed 0 failed in 1220 s
+2026-12-22-power-recovery,26d328a,trace,,,,,,,,make port-arrivals-3.1 on the final layouts of 3.0 and 3.1 rebuilt from dcb7346: port registers of update_target redirect_return update_pc redirect_target 4.0 to 5.0 ps later against the mean at FF; their port hold buffers 477 to 643; port-arrivals-3.1-damaged fails on both damaged inputs
