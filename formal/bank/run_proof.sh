@@ -139,11 +139,16 @@ mutate() {
 # tasks in one folder share a status database. A proof runs its base
 # case and induction step as two processes. The engine miter's tasks
 # are in engine.sby.
+# The outer limit lies above the longest task limit of bank.sby: the
+# clean tag run has 2400 s, since on the frozen RTL it reached depth 19 in
+# about 100 s and then stayed over 800 s at depth 20 on the machine of the
+# release 3.1 run, where 900 s ran out. A run that reaches its limit
+# still fails.
 launch() {
   local folder=$1 task=$2 script=${3:-bank}
   mkdir -p "$folder/$task"
   cp -r "$folder/rtl" "$folder/bank.sby" "$folder/engine.sby" "$folder"/*.sv "$folder"/*.svh "$folder/$task/"
-  ( cd "$folder/$task" && timeout 1800 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
+  ( cd "$folder/$task" && timeout 3000 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
 }
 
 # Launches queued runs of one process each, four at a time, in the
