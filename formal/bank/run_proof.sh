@@ -139,11 +139,11 @@ mutate() {
 # tasks in one folder share a status database. A proof runs its base
 # case and induction step as two processes. The engine miter's tasks
 # are in engine.sby.
-# The outer limit lies above the longest task limit of bank.sby: the
-# clean tag run has 2400 s, since on the frozen RTL it reached depth 19 in
-# about 100 s and then stayed over 800 s at depth 20 on the machine of the
-# release 3.1 run, where 900 s ran out. A run that reaches its limit
-# still fails.
+# The outer limit lies above the task limits of 2400 s. On the machine of
+# the release 3.1 run, with two sets of proofs side by side, the tag proof
+# of release 3.0's RTL (143 s before) and the clean tag run of the frozen
+# RTL (at depth 20 after about 100 s) ran out of the earlier 900 s. A run
+# that reaches its limit still fails.
 launch() {
   local folder=$1 task=$2 script=${3:-bank}
   mkdir -p "$folder/$task"

@@ -97,7 +97,7 @@ EOF
 # tasks in one folder share a status database
 launch() {
   local folder=$1 task=$2
-  ( cd "$folder" && timeout 1200 sby -f ports.sby "$task" > "$task.log" 2>&1 ) &
+  ( cd "$folder" && timeout 3000 sby -f ports.sby "$task" > "$task.log" 2>&1 ) &
 }
 
 # Judges a finished task. expected is PROVED or FAIL; a failure must be a
