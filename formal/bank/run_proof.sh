@@ -139,16 +139,18 @@ mutate() {
 # tasks in one folder share a status database. A proof runs its base
 # case and induction step as two processes. The engine miter's tasks
 # are in engine.sby.
-# The outer limit lies above the task limits of 2400 s. On the machine of
-# the release 3.1 run, with two sets of proofs side by side, the tag proof
-# of release 3.0's RTL (143 s before) and the clean tag run of the frozen
-# RTL (at depth 20 after about 100 s) ran out of the earlier 900 s. A run
-# that reaches its limit still fails.
+# The outer limit lies above the task limits of bank.sby. On the machine
+# of the release 3.1 run the tag proof of release 3.0's RTL (143 s before)
+# and the clean tag run of the frozen RTL ran out of the earlier 900 s.
+# Run alone there, the first passed in 795 s, and the clean tag run passed
+# depth 19 after 94 s and depth 20 after about 1,900 s, 2,104 s in all, so
+# it has 90 minutes and the other runs 40. A run that reaches its limit
+# still fails.
 launch() {
   local folder=$1 task=$2 script=${3:-bank}
   mkdir -p "$folder/$task"
   cp -r "$folder/rtl" "$folder/bank.sby" "$folder/engine.sby" "$folder"/*.sv "$folder"/*.svh "$folder/$task/"
-  ( cd "$folder/$task" && timeout 3000 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
+  ( cd "$folder/$task" && timeout 6000 sby -f "$script.sby" "$task" > "../$task.log" 2>&1 ) &
 }
 
 # Launches queued runs of one process each, four at a time, in the
