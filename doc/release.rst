@@ -58,6 +58,18 @@ proof-ports``), and each measure has a property that fails on a copy
 without it (``make proof-measures``). The hand-off views of both grades
 are built by ``make handoff-3.1``.
 
+Release 3.1 is commit dcb7346. From a clean checkout of it with an empty
+``HOME``, both ``--release`` runs gave SIGNOFF PASS with 30 checks and
+``make handoff-3.1`` built and checked the views of both grades.
+A second ``make signoff`` of dcb7346, run on a new machine because the
+first run's last steps were lost with its machine, rebuilt every
+released DEF byte for byte and gave SIGNOFF PASS for releases 3.0 and
+3.1 in both grades and for releases 2.0 and 1.3, and SIGNOFF OPEN for
+releases 1.0 to 1.2 on the listed VSS drop at SS alone. Three proof runs
+ran out of their 900 s limit there, on a machine that takes longer for
+them; 5214308 gives them 40 minutes (*Run record: release 3.1 run*,
+section 3).
+
 2 Release 3.0
 =============
 
