@@ -105,5 +105,5 @@ Commit 5214308 gives the bank, engine and port proofs a limit of 40
 minutes, and 3313be3 gives the clean tag run 90 minutes. A run that
 reaches its limit still fails. In a CI run of 5214308 on a clean clone
 with an empty ``HOME``, the clean tag run of the frozen RTL passed in
-1,670 s within the 40 minutes it then had, and the rest of
-``mutant-proofs`` passed.
+1,670 s within the 40 minutes it then had and the port proof in 925 s,
+and ``.ci/run`` gave ``ci: 27 passed, 0 failed`` in 3,930 s.

@@ -142,3 +142,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-power-recovery,95131ff,proof,,,,,,,,proof-ports proved by k-induction depth 1 in 170 s (Z3); 5 damaged copies fail at steps 3 to 8; proof-ports-mutants proves 24 99a 99b 26a 26b and its damaged run fails
 2026-12-22-power-recovery,dcb7346,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run of 3.1: ci 27 passed 0 failed in 1220 s
 2026-12-22-power-recovery,26d328a,trace,,,,,,,,make port-arrivals-3.1 on the final layouts of 3.0 and 3.1 rebuilt from dcb7346: port registers of update_target redirect_return update_pc redirect_target 4.0 to 5.0 ps later against the mean at FF; their port hold buffers 477 to 643; port-arrivals-3.1-damaged fails on both damaged inputs
+2026-12-22-release-3.1,dcb7346,release,82.2,0,9.4,0,0,25315,21926,"clean checkout: make release-3.1 exit 0 (149 s); btbc_3_1_1g.toml and btbc_3_1.toml --release PASS 30 each; make handoff-3.1 exit 0 (644 items each); make signoff second run on a new machine exit 2 in 4.9 h: every released DEF byte for byte, 2.0 1.3 3.0x2 3.1x2 PASS, 1.0-1.2 OPEN on VSS drop; three proof runs out of 900 s (tags of 3.0 RTL, proof-ports, clean tag run of frozen RTL)"
+2026-12-22-release-3.1,5214308,proof,,,,,,,,"reruns on the new machine: proof-ports 818 s alone; proof-bank on 3.0 RTL tags 795 s slots 405 s; clean tag run of frozen RTL 2104 s alone and 1670 s in CI of 5214308; limits 40 min (5214308) and 90 min for the clean tag run (3313be3)"
+2026-12-22-release-3.1,5214308,ci,,,,,,,,".ci/run on a clean clone with an empty HOME on the new machine, beside single proof runs: ci 27 passed 0 failed in 3930 s; proof-ports 925 s, clean tag run of the frozen RTL 1670 s"
