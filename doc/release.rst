@@ -67,8 +67,9 @@ released DEF byte for byte and gave SIGNOFF PASS for releases 3.0 and
 3.1 in both grades and for releases 2.0 and 1.3, and SIGNOFF OPEN for
 releases 1.0 to 1.2 on the listed VSS drop at SS alone. Three proof runs
 ran out of their 900 s limit there, on a machine that takes longer for
-them; 5214308 gives them 40 minutes (*Run record: release 3.1 run*,
-section 3).
+them; 5214308 gives them 40 minutes and 3313be3 the clean tag run of
+the frozen RTL 90 minutes, and a run that reaches its limit still fails
+(*Run record: release 3.1 run*, section 3).
 
 2 Release 3.0
 =============
