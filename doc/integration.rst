@@ -516,7 +516,9 @@ its redirect is accepted, and drop every prediction whose ``fetch_epoch``
 differs. A redirect must name a block that fetch has received, and must set
 ``redirect_keep`` to 1 when that block will still retire and to 0 when it
 is discarded. Retires must come in program order and never before the same
-block's redirect.
+block's redirect. Fetch must not hold ``fetch_ready`` low waiting for a
+redirect to be accepted, because a redirect waits until the old-epoch
+prediction has been taken.
 
 8 Spare cells
 =============

@@ -214,9 +214,9 @@ the old epoch. A redirect is therefore accepted at most once every three
 cycles, and a one-bit epoch never aliases.
 
 After reset no lookup starts until the first redirect is accepted. At that
-point no block is in flight, so ``redirect_id``, ``redirect_action`` and
-``redirect_keep`` name nothing; the stack is loaded from the empty retire-side
-stack and the action is applied as for any redirect.
+point no block is in flight. ``redirect_id`` names nothing. The stack is
+loaded from the empty retire-side stack, and the action is applied unless
+``redirect_keep`` is 0, as for any redirect.
 
 A block's retire never comes before its own redirect. A redirect that names
 a block that is not in flight while other blocks are is outside this
@@ -228,8 +228,9 @@ specification.
 Blocks retire in program order, one per transfer. ``retire_id`` is the oldest
 block in flight. An accepted retire applies ``retire_action`` with
 ``retire_return`` to the retire-side stack and frees the ID. ``retire_ready``
-is low only during reset. A retire with no block in flight updates the
-retire-side stack and frees nothing.
+is low only during reset. A retire sent with no block in flight updates the
+retire-side stack. It frees a block that leaves the lookup pipeline at the
+retire's edge, and otherwise nothing.
 
 3.5 Update link
 ---------------
@@ -342,9 +343,10 @@ epoch.
 
 Each branch update is a read-modify-write of one set. The engine reads the
 set's tag row and the slot rows of the bank ``update_pc[3]`` at set
-``update_pc[11:4]``, compares the tag as a lookup does, writes back the tag
-row and at most one slot row, and leaves the other slot macros unchanged. The
-macros have no write mask, so whole rows are written.
+``update_pc[11:4]``, compares the tag as a lookup does, whatever the BTB
+enable, writes back the tag row and at most one slot row, and leaves the
+other slot macros unchanged. The macros have no write mask, so whole rows
+are written.
 
 The engine uses a bank only in a cycle in which no lookup uses it. Without
 redirects a lookup uses one bank at most two cycles in a row, so the engine
@@ -364,18 +366,21 @@ The update rule, with offset ``o = update_pc[2:0]``:
    becomes ``update_type`` and, when taken, its target becomes
    ``update_target[23:0]``. A conditional's counter moves up when taken and
    down when not, saturating at 3 and 0; other types get counter 3. An update
-   of type 0 removes the slot, and slot 1 moves down to slot 0 if needed.
+   of type 0 only removes a slot, and slot 1 moves down to slot 0 if needed.
+   With no slot at ``o``, also with no way found, it writes nothing.
 4. In the way found, with no slot at ``o``, a taken branch is inserted in
-   offset order. When both slots are used, the new branch takes the place of
-   slot 1 and the pair is put in offset order. A not-taken branch is not
-   inserted.
+   offset order (a conditional starts at counter 2). When both slots are
+   used, the new branch takes the place of slot 1 and the pair is put in
+   offset order. A not-taken branch is not inserted.
 5. With no way found and the branch taken, a victim is chosen: the lowest
    invalid way, else the lowest way whose nru bit is 1, else way 0. Its tag
    is written valid with the branch's tag, and its slot row holds the branch
    alone in slot 0 (a conditional starts at counter 2). A not-taken branch
    with no way found writes nothing.
-6. Whenever a way is written, its nru bit becomes 0; if that leaves no valid
-   way of the set with nru 1, the nru bits of the other ways become 1.
+6. A way is written when a slot of it is updated, removed or inserted, or
+   when it is allocated. Whenever a way is written, its nru bit becomes 0;
+   if that leaves no valid way of the set with nru 1, the nru bits of the
+   other ways become 1.
 
 An update of a reserved type (6 or 7) is dropped.
 
@@ -394,10 +399,13 @@ faster is held off.
 
 The walk writes a zero tag row into all 256 sets of both banks, using bank
 cycles that lookups leave free. It runs after every reset and when a
-configuration packet asks for it. Lookups made while it runs miss. Queue
-entries behind the packet that started it wait until it ends. With no
-lookups running it takes 256 to 260 cycles; while sequential lookups stream,
-each bank is free every other cycle and the walk takes about 512 cycles.
+configuration packet asks for it. Lookups made while it runs miss. The walk
+bit takes effect at the same lookup as the settings (section 6.4). A
+configuration packet leaves the queue when it takes effect, so eight packets
+can wait behind a walk. Queue entries wait until a walk ends, also the walk
+after reset. With no lookups running it takes 256 to 260 cycles; while
+sequential lookups stream, each bank is free every other cycle and the walk
+takes about 512 cycles.
 
 6.4 Configuration packet
 ------------------------
@@ -411,8 +419,11 @@ payload fields are ignored.
    Field                  Reset value          Effect
    =====================  ===================  ==========================================
    ``update_target[0]``   1                    BTB enable; 0 makes every lookup miss
-   ``update_target[1]``   1                    stack enable; 0 stops speculative pushes
-                                               and pops, and returns use the slot target
+   ``update_target[1]``   1                    stack enable; 0 stops the pushes and pops
+                                               of predicted branches, and returns use
+                                               the slot target. A redirect still
+                                               restores the stack and applies its
+                                               action.
    ``update_target[2]``   (walk after reset)   1 starts an invalidation walk
    ``update_target[3]``   1                    conditional-branch enable; 0 predicts
                                                every conditional slot not taken
@@ -427,9 +438,11 @@ running, a packet is at the head from the edge *t* at which it is accepted.
 The lookups that start in the cycles after edge *t* + 2 and later use its
 settings, and the lookup that starts in the cycle after edge *t* uses the
 previous ones (the lookup of a redirect accepted at edge *t* starts in the
-cycle after *t*). The lookup that starts in the cycle after edge *t* + 1 can
-use either, and firmware must not rely on which. Branch updates are applied whatever the enables
-are, so conditional counters go on training while the conditional-branch
+cycle after *t*). A new stack enable already applies to that lookup,
+because the stack enable is read one stage later than the other settings.
+The lookup that starts in the cycle after edge *t* + 1 can use either, and
+firmware must not rely on which. Branch updates are applied whatever the
+enables are, so conditional counters go on training while the conditional-branch
 enable is 0.
 
 With the conditional-branch enable at 0, a conditional slot is treated as a

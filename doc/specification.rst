@@ -317,7 +317,9 @@ after edge *t* with the previous settings, the lookup that starts after edge
 the settings registers load at edge *t* + 2 and are read in F1, so the
 lookup that starts after edge *t* + 1 already uses the new settings. This
 holds for the BTB enable since release 1.0, for the conditional-branch
-enable and for the tail-call disable alike. The ``enable_edge`` run still
+enable and for the tail-call disable alike. The stack enable is read in F2,
+so the lookup that starts after edge *t* already uses a new stack enable.
+The ``enable_edge`` run still
 requires the previous settings there and stays a listed miss (section 16.1).
 
 8 Clocks, reset, modes and scan
