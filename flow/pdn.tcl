@@ -27,6 +27,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions
 # ------------------------------------------------------------------
 
+# Feed points follow the chip's pattern (settings/pdn.tcl): the VSS points
+# lie at vss_feed_offset from the VDD points. Only release 3.0, which keeps
+# its masks, names VSS points off the pattern (vss_feed_off_pattern).
+if {[info exists vss_feed] || [info exists vss_feed_y]} {
+    error "the settings place VSS feed points of their own; they follow from vdd_feed and the pattern"
+}
+if {[info exists vss_feed_off_pattern]} {
+    lassign $vss_feed_off_pattern vss_feed vss_feed_y
+    puts "feed points VSS: ($vss_feed, $vss_feed_y) off the chip's pattern"
+} else {
+    set vss_feed   [expr {$vdd_feed + [lindex $vss_feed_offset 0]}]
+    set vss_feed_y [expr {$vdd_feed_y + [lindex $vss_feed_offset 1]}]
+}
+
 # M7 straps sit on the feed points: VSS every m7_pitch from vss_feed and VDD
 # half a pitch away, so both 40 um feed grids land on a strap of their net.
 # M6 straps of each net run through its feed rows in the same way.
@@ -36,12 +50,6 @@ if {fmod($feed_pitch, $m7_pitch) != 0 || $feed_gap != $m7_pitch / 2} {
 }
 if {fmod($feed_pitch, $m6_vss_pitch) != 0 || fmod($feed_pitch, $m6_vdd_pitch) != 0} {
     error "M6 pitches $m6_vss_pitch and $m6_vdd_pitch do not put the feed rows on straps"
-}
-# A layout may put its feed rows at other offsets than its feed columns
-foreach net {vdd vss} {
-    if {![info exists ${net}_feed_y]} {
-        set ${net}_feed_y [set ${net}_feed]
-    }
 }
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -111,8 +119,11 @@ foreach {net origin origin_y} [list VDD $vdd_feed $vdd_feed_y VSS $vss_feed $vss
         }
     }
     set points 0
-    for {set x $origin} {$x < [lindex $core_box 2]} {set x [expr {$x + $feed_pitch}]} {
-        for {set y $origin_y} {$y < [lindex $core_box 3]} {set y [expr {$y + $feed_pitch}]} {
+    # Every point of the net's lattice, from its first place on the die
+    set first_x [expr {$origin - $feed_pitch * floor($origin / $feed_pitch)}]
+    set first_y [expr {$origin_y - $feed_pitch * floor($origin_y / $feed_pitch)}]
+    for {set x $first_x} {$x < [lindex $core_box 2]} {set x [expr {$x + $feed_pitch}]} {
+        for {set y $first_y} {$y < [lindex $core_box 3]} {set y [expr {$y + $feed_pitch}]} {
             if {$x <= [lindex $core_box 0] || $y <= [lindex $core_box 1]} {
                 continue
             }

@@ -9,8 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-PITCH = 40.0
-FIRST = {"VDD": 20.0, "VSS": 40.0}
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import read_settings
+
+NETS = ("VDD", "VSS")
 LAYER = "M7"
 
 UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
@@ -85,20 +87,47 @@ def outline(text, sizes):
     return die_box, core_box
 
 
-def feed_points(die_box, core_box, first=None):
-    """Points of each net from its first (x, y) offset on the die, PITCH apart."""
+def first_points(paths):
+    """Pitch and the (x, y) of a point of each net from the die origin, as the
+    grid settings give them: the VDD point, and the VSS point at the chip
+    pattern's offset from it, or release 3.0's points off the pattern."""
+    values = read_settings.read(*paths)
+    try:
+        pitch = read_settings.number(values, "feed_pitch")
+        vdd = (read_settings.number(values, "vdd_feed"), read_settings.number(values, "vdd_feed_y"))
+        if "vss_feed" in values or "vss_feed_y" in values:
+            raise DefError("the settings place VSS feed points of their own")
+        if "vss_feed_off_pattern" in values:
+            vss = tuple(float(value) for value in read_settings.words(values, "vss_feed_off_pattern"))
+        else:
+            offset = [float(value) for value in read_settings.words(values, "vss_feed_offset")]
+            if len(offset) != 2:
+                raise DefError(f"vss_feed_offset holds {len(offset)} values, not 2")
+            vss = (vdd[0] + offset[0], vdd[1] + offset[1])
+    except KeyError as error:
+        raise DefError(f"the settings give no {error.args[0]}")
+    except ValueError as error:
+        raise DefError(f"a feed setting is not a number: {error}")
+    if pitch <= 0 or len(vss) != 2:
+        raise DefError(f"pitch {pitch} and VSS point {vss} cannot place the points")
+    return pitch, {"VDD": vdd, "VSS": vss}
+
+
+def feed_points(die_box, core_box, pitch, first):
+    """Every point of each net's lattice inside the core, pitch apart, from
+    the lowest place on the die of its first point."""
     left, bottom, right, top = core_box
     points = {}
-    for net, offset in (first or {net: (value, value) for net, value in FIRST.items()}).items():
+    for net, offset in first.items():
         found = []
-        y = die_box[1] + offset[1]
+        y = die_box[1] + offset[1] % pitch
         while y <= top:
-            x = die_box[0] + offset[0]
+            x = die_box[0] + offset[0] % pitch
             while x <= right:
                 if x >= left and y >= bottom:
                     found.append((x, y))
-                x += PITCH
-            y += PITCH
+                x += pitch
+            y += pitch
         points[net] = found
     return points
 
@@ -124,21 +153,16 @@ def main():
     parser.add_argument("def_file", help="floorplan DEF, with its rows and placed macros")
     parser.add_argument("--lef", nargs="+", help=f"LEFs of the macros (default: {MACRO_LEFS})")
     parser.add_argument("--out", help="file to write (default: print)")
-    parser.add_argument("--feed", nargs=3, action="append", metavar=("NET", "X", "Y"),
-                        help="first point of NET in um from the die origin (default: "
-                             + ", ".join(f"{net} {value:g} {value:g}" for net, value in FIRST.items()) + ")")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="grid settings files with the feed pattern and the VDD point, a later one "
+                             "replacing an earlier one's values")
     parser.add_argument("--name", default="btb.power.toml", help="file name in the written header")
     args = parser.parse_args()
-    first = None
-    if args.feed:
-        first = {net: (float(x), float(y)) for net, x, y in args.feed}
-        if sorted(first) != sorted(FIRST):
-            print(f"power_sources: --feed must name each of {', '.join(FIRST)} once", file=sys.stderr)
-            return 1
     try:
+        pitch, first = first_points(args.settings)
         lef_files = args.lef or sorted(glob.glob(MACRO_LEFS))
         die_box, core_box = outline(Path(args.def_file).read_text(), block_sizes(lef_files))
-        points = feed_points(die_box, core_box, first)
+        points = feed_points(die_box, core_box, pitch, first)
         empty = [net for net, found in points.items() if not found]
         if empty:
             raise DefError(f"no {' or '.join(empty)} point lies inside the core")

@@ -2,7 +2,7 @@
 # btbc_3_1.toml  sign-off of release 3.1 at 850 MHz on the 1 GHz masks
 # ------------------------------------------------------------------
 
-include = ["signoff/btbc.limits.toml", "signoff/btbc.power.toml", "signoff/btb.common.toml"]
+include = ["signoff/btbc.limits.toml", "signoff/btbc31.power.toml", "signoff/btb.common.toml"]
 
 # Release 3.1's sources without the 1 GHz clock, as make writes them
 # beside the patched copy, with clk at 1.176 ns, so that every bench run

@@ -2,7 +2,7 @@
 # btbc_3_1_1g.toml  sign-off of release 3.1 at 1 GHz
 # ------------------------------------------------------------------
 
-include = ["signoff/btbc_1g.limits.toml", "signoff/btbc.power.toml", "signoff/btb.common.toml"]
+include = ["signoff/btbc_1g.limits.toml", "signoff/btbc31.power.toml", "signoff/btb.common.toml"]
 
 # Release 3.1's design.json as make writes it beside the patched copy,
 # with paths from the project's root and clk at 1.000 ns (see btb_1_1.toml)

@@ -153,17 +153,18 @@ floorplan-check-3.0-damaged: release-2.0
 	@grep '^FAIL' $(G30)/floorplan_damaged/check.log | grep -v keep-out
 	@echo "the floorplan check failed release 2.0's layout as the derivative, as it must"
 
-# Passes only when the feed points written at the released offsets differ
-# from the derivative's committed points, and a feed list without VSS is
-# refused
+# Passes only when the feed points written from the common grid settings
+# alone (the points of the released outline) differ from the derivative's
+# committed points, and settings without the feed pattern are refused
 power-sources-3.0-damaged: grade-3.0
 	@mkdir -p $(G30)/power_sources_damaged
-	python3 scripts/power_sources.py $(G30)/1_floorplan.def --feed VDD 20 20 --feed VSS 40 40 --name btbc.power.toml \
+	python3 scripts/power_sources.py $(G30)/1_floorplan.def --settings $(SETTINGS)/pdn.tcl --name btbc.power.toml \
 	    --out $(G30)/power_sources_damaged/released.toml
 	@if diff -q $(G30)/power_sources_damaged/released.toml signoff/btbc.power.toml; then \
-	    echo "the feed-point comparison passed the released offsets"; exit 1; fi
-	@if python3 scripts/power_sources.py $(G30)/1_floorplan.def --feed VDD 10 30 \
+	    echo "the feed-point comparison passed the released outline's points"; exit 1; fi
+	grep -v '^set vss_feed_offset ' $(SETTINGS)/pdn.tcl > $(G30)/power_sources_damaged/no_pattern.tcl
+	@if python3 scripts/power_sources.py $(G30)/1_floorplan.def --settings $(G30)/power_sources_damaged/no_pattern.tcl \
 	        --out $(G30)/power_sources_damaged/one.toml 2> $(G30)/power_sources_damaged/one.log; then \
-	    echo "the feed-point generator took a list without VSS"; exit 1; fi
+	    echo "the feed-point generator took settings without the feed pattern"; exit 1; fi
 	@cat $(G30)/power_sources_damaged/one.log
 	@echo "the feed-point comparison and the generator refused the damaged inputs, as they must"

@@ -6,8 +6,8 @@
 # and the same files are signed off again at 850 MHz (btbc31)
 G31                    = build/btbc31_1g
 C31                    = build/btbc31
-RELEASE_3_1_SHA256     = 84ed72ccb59dc04fb404d8f77e098775dc985b863395474e5ac57acfcef3eb0c
-RELEASE_3_1_GDS_DIGEST = 7d34850ac4f69c2d4445c181e7628bd424390f62db477e8a7b267c5e62b5be74
+RELEASE_3_1_SHA256     = 7376be618d001d7c68bb08b267a41f3d9b7b4674c059d1cb015e9fe12ca3b341
+RELEASE_3_1_GDS_DIGEST = 635c8809cf71e59bde383ddf04d6d2653b1d505323b7860831532f70d95f8a5d
 
 $(eval $(call release_config,3.1,btbc_3_1_1g,$(G31)))
 GRADE_3.1              = c31g
@@ -36,7 +36,7 @@ $(eval $(call eco_source,$(C31),eco/1.1 eco/1.2 eco/3.0 eco/3.1))
 
 G31_MAKE               = $(MAKE) --no-print-directory GRADE=c31g BUILD_DIR=$(G31) RTL_DIR=$(G31)/src/rtl THREADS=8
 
-.PHONY: release-3.1 grade-3.1 grade-3.1-checks release-3.1-copy-damaged mutant-proofs-3.1 handoff-3.1
+.PHONY: release-3.1 grade-3.1 grade-3.1-checks release-3.1-copy-damaged mutant-proofs-3.1 handoff-3.1 feed-pattern-3.1
 
 grade-3.1: $(G31)/design.json
 	$(G31_MAKE) rebuild
@@ -55,7 +55,12 @@ release-3.1: grade-3.1 release-3.0 $(C31)/design.json
 
 # Checks of the release's netlist and floorplan
 grade-3.1-checks: $(G31)/design.json
-	$(G31_MAKE) equiv floorplan-check reset-x power-sources
+	$(G31_MAKE) equiv floorplan-check reset-x power-sources feed-pattern
+
+# The grid of release 3.1 through the grid stage, its sign-off feed points
+# on the chip's pattern and on its M7 straps (in CI)
+feed-pattern-3.1: $(G31)/design.json
+	$(G31_MAKE) feed-pattern
 
 # Passes only when the copy check fails on a scratch copy of the 850 MHz
 # grade with one RTL line and the final netlist changed, and names both

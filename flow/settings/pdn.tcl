@@ -23,9 +23,17 @@ set vdd_row_straps      {1.2}
 
 set m7_width            0.544
 set m7_pitch            8.0
+
+# The chip's feed pattern, the one input that every layout takes its feed
+# points from (Integration Notes, section 6): VDD and VSS points on M7 on
+# a 40 um pitch, every VSS point at (+20, +20) um from a VDD point. A
+# layout chooses where its VDD points fall in its die (vdd_feed and
+# vdd_feed_y, from the die origin), and its VSS points follow from the
+# pattern; no settings file places VSS points of its own.
 set feed_pitch          40.0
+set vss_feed_offset     {20.0 20.0}
 set vdd_feed            20.0
-set vss_feed            40.0
+set vdd_feed_y          20.0
 
 # The kit's DRC deck holds M5 to 480 nm, though the LEF allows up to 0.984
 set macro_m5_width      0.408

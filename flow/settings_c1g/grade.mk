@@ -3,7 +3,10 @@
 # ------------------------------------------------------------------
 
 CLOCK_PERIOD_PS    = 1000
-GRADE_SETTINGS     = flow/settings_c1g
+
+# Release 3.0 keeps its masks, whose VSS feed points lie off the chip's
+# pattern (flow/settings_c30_feeds)
+GRADE_SETTINGS     = flow/settings_c1g flow/settings_c30_feeds
 
 # As the 1 GHz grade: synthesis maps to LVT alone, and SLVT is taken only
 # by setup repair, on the paths that miss the period
@@ -21,9 +24,8 @@ FLOORPLAN_SETTINGS = flow/settings_c1g/floorplan.tcl
 # Clock pins that the skew checks count among the macros
 MACRO_SINKS        = 12
 
-# Feed points of the grid (pdn.tcl of this folder), as sign-off is given them
+# Feed points of the grid, as sign-off is given them
 POWER_SOURCES      = signoff/btbc.power.toml
-POWER_FEEDS        = --feed VDD 10 30 --feed VSS 6 34
 
 # The derivative's build folder always takes the derivative's sources
 ifeq ($(patsubst %/,%,$(BUILD_DIR)),build/btbc_1g)

@@ -6,16 +6,14 @@
 set m6_width            0.608
 set m7_width            0.608
 
-# Feed points on the chip's 40 um pitch. Along the long axis VDD lies at
-# 10 um and VSS at 6 um from the die origin, so that both nets have a
-# point within 6 um of each end of the band (x = 6 to 290 um of a die
-# about 294 um long). Across it VDD lies at 30 and VSS at 34 um, so that
-# each net has one feed row through the strip below the band and one
-# through the band.
+# VDD points of the chip's pattern at x = 10 + 40i and y = 30 + 40j um from
+# the die origin, so VSS points at x = 30 + 40i and y = 10 + 40j. Along
+# the band (x = 6 to 290 um) VDD has a point within 4 um of each end and
+# VSS one within 24 um. Across it each net has one feed row through the
+# strip below the band (VSS at 10, VDD at 30 um) and one through the band
+# (VSS at 50, VDD at 70 um), 20 um from the other net's rows.
 set vdd_feed            10.0
-set vss_feed            6.0
 set vdd_feed_y          30.0
-set vss_feed_y          34.0
 
 # Straps beside the feed rows of each net, within 25% of the M6 tracks of
 # a core of about 80 um

@@ -9,6 +9,9 @@ include flow/settings_c1g/grade.mk
 GRADE_SETTINGS     = flow/settings_c1g flow/settings_c31g
 FLOORPLAN_SETTINGS = flow/settings_c1g/floorplan.tcl flow/settings_c31g/floorplan.tcl
 
+# Feed points on the chip's pattern, as sign-off is given them
+POWER_SOURCES      = signoff/btbc31.power.toml
+
 # The build folder of release 3.1 always takes its own sources
 ifeq ($(patsubst %/,%,$(BUILD_DIR)),build/btbc31_1g)
 RTL_DIR            = build/btbc31_1g/src/rtl
