@@ -895,6 +895,8 @@ so no row records one (*Run record: compact derivative*, section 6).
      - Feed points on the 40 um pitch at VDD (10, 30) and VSS (6, 34) um
        from the die origin, so that both nets are fed within 6 um of both
        band ends; four VSS straps beside each VSS row instead of five.
+       These VSS points are off the chip's feed pattern; release 3.1
+       takes the pattern (row 78).
      - Strap shares 21.55% of M6 and 19.90% of M7 tracks; drop at SS on
        the trial layout before the floorplan was frozen and on the final
        one: VDD 2.23%, VSS 1.04% at 1 GHz, VDD 1.90%, VSS 0.89% at
@@ -998,7 +1000,7 @@ access count that its first run on release 3.1 showed.
        random run.
      - Access table by macro and cause before and after the change
        (``make access-table``): 7.963 to 6.639 accesses a cycle on the
-       workload, 6.245 to 4.424 on the random run; 45.30 and 38.72 mW at
+       workload, 6.245 to 4.424 on the random run; 45.34 and 38.75 mW at
        SS in the whole sign-off runs (48.92 and 41.80 mW in release 3.0)
    * - 72
      - The planned miter claimed that every register outside the macros
@@ -1027,7 +1029,7 @@ access count that its first run on release 3.1 showed.
      - Row removed; the grid is judged on routed layouts, which the run
        record says.
      - ``signoff/pending`` without the row; drop of release 3.1 at SS in
-       both whole sign-off runs (2.09% and 1.78% on VDD)
+       both whole sign-off runs (1.59% and 1.35% on VDD)
    * - 74
      - H: release 3.0 kept only 3.6 ps of the 80 ps skew limit at SS. The
        tree was tuned on estimates that price long clock wires 20 to 35%
@@ -1038,7 +1040,7 @@ access count that its first run on release 3.1 showed.
      - Release 3.1's tree settings: the fast guard at the mean,
        ``BUFx12f`` feed buffers, the best feed head size, and a retune
        of the register tree and macro feeds on the extracted wires.
-     - Own skew check: 58.2 ps after the tree and 57.5, 42.7, 35.3 ps
+     - Own skew check: 57.7 ps after the tree and 61.0, 44.0, 38.4 ps
        routed at SS, TT, FF (76.4, 57.1, 47.9 ps in release 3.0);
        releases 1.0, 2.0 and 3.0 rebuilt byte for byte with the changed
        scripts
@@ -1057,9 +1059,9 @@ access count that its first run on release 3.1 showed.
        term a mux before each gate.
      - low
      - None needed: the enables still reach the gates in the same cycle.
-     - Timing classes at SS: gate enables 88.2 ps (120.0 ps in release
-       3.0), F2 to the macro inputs 118.2 ps, all paths 68.8 ps; sign-off
-       setup +82.2 ps at SS
+     - Timing classes at SS: gate enables 88.8 ps (120.0 ps in release
+       3.0), F2 to the macro inputs 108.5 ps, all paths 76.3 ps; sign-off
+       setup +87.5 ps at SS
    * - 77
      - The access count read one tag write request for both halves, so
        a half written alone counted as an edge without a cause (310 on
@@ -1068,3 +1070,25 @@ access count that its first run on release 3.1 showed.
      - The count reads the write request of each half.
      - ``make access-table`` on releases 3.0 and 3.1 with no edge
        without a cause; ``make access-table-damaged``
+   * - 78
+     - The chip feeds every mask set at points of one pattern, VSS
+       (+20, +20) um from VDD on a 40 um pitch, the pattern of releases
+       1.0 to 2.1. Releases 3.0 and 3.1 had VSS (-4, +4) um from VDD, so
+       placed with its VDD points on the chip's, release 3.1 met no chip
+       VSS point, and its drop was signed off from points the chip does
+       not have. Nothing held a layout to the pattern. In the same grids
+       the VDD strap 1.2 um above each VDD row overlapped a VSS strap
+       0.4 um away and was left out by the grid generator.
+     - high
+     - The pattern held once in the common grid settings, a grade giving
+       only its VDD point; the grid stage and the feed-point generator
+       derive VSS and refuse settings with VSS points of their own;
+       release 3.1 laid out again with VSS at (30 + 40i, 10 + 40j) um and
+       its M6 row straps beside its own rows; release 3.0 keeps its masks
+       with its points named as off the pattern.
+     - ``make feed-pattern`` (frozen design) and ``make
+       feed-pattern-3.1`` in CI; before the change the check failed on
+       release 3.1 with 30 faults; ``make feed-pattern-damaged`` refuses
+       release 3.0's points, points moved off their straps and a missing
+       point; drop of release 3.1 at SS 1.59% on VDD and 1.57% on VSS
+       at 1 GHz in the whole sign-off run

@@ -443,11 +443,21 @@ which release 1.3 holds a copy.
 6 Power
 =======
 
-VDD and VSS are fed at M7 points on the chip's 40 um pitch: VDD at
-(20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um from the block's
-origin. Every such point inside the core lies on an M7 strap of its net, so
-the chip's grid connects by vias from above M7 or by abutting M7 straps. The
-block needs 0.7 V at TT (0.63 V at SS) at these points. In releases 1.0 to
+The chip feeds the block at M7 points of one feed pattern, which is an
+input to every mask set of the block: VDD and VSS points on a 40 um pitch
+in both axes, with every VSS point at (+20, +20) um from a VDD point. A
+release chooses where its VDD points fall in its die, and its VSS points
+follow from the pattern; the SoC chooses only where it places the block.
+The flow takes the pattern from one place, the common grid settings, and
+``make feed-pattern`` refuses sign-off feed points that are off it, lie
+outside the core or lie on no M7 strap of their net. Releases 1.0 to 2.1,
+1.3 and 1.4 have VDD at (20 + 40i, 20 + 40j) um and VSS at
+(40 + 40i, 40 + 40j) um from the block's origin, and release 3.1 the
+points of section 11. Release 3.0's VSS points are off the pattern
+(section 10). Every feed point inside the core lies on an M7 strap of its
+net, so the chip's grid connects by vias from above M7 or by abutting M7
+straps. The block needs 0.7 V at TT (0.63 V at SS) at these points. In
+releases 1.0 to
 1.2 the straps take 19.22% of the M6 and 17.59% of the M7 tracks. Release
 2.0 has a grid of its own, with M6 and M7 straps 0.608 um wide instead of
 0.544 um, a second VDD strap beside each VDD row, a fifth VSS strap beside
@@ -658,9 +668,12 @@ south  294    15.660 to 282.876       0.912
 
 ``clk`` lies at x = 148.812 um of the south edge.
 
-The feed points keep the chip's 40 um pitch with offsets of their own, so
-that both nets are fed at both ends of the band. The SoC places the block
-on its grid so that these points meet its own M7 or above:
+Release 3.0's feed points are off the chip's feed pattern (section 6):
+its VSS points lie (-4, +4) um from its VDD points, not (+20, +20) um, so
+a chip with the pattern cannot feed both nets at these points. Release
+3.1, which replaces it, has its points on the pattern (section 11), and
+release 3.0 keeps its masks. Its drop below was signed off from these
+points:
 
 ======  ==========================  ==========================
 Net     x from the die origin (um)  y from the die origin (um)
@@ -717,35 +730,50 @@ on VSS for the block at 1 GHz.
 
 Release 3.1 is release 3.0 with fewer macro clock edges (*Jarnsaxa BTB:
 Specification*, section 20). It takes release 3.0's place in the SoC
-floorplan unchanged: the die, the core, the macros, every pin shape and
-its position, the feed points and the straps are those of section 10, and
-its LEF abstract gives every one of the 406 pin shapes at the same place
-as release 3.0's. The function and every port in every cycle are those of
-release 3.0. Both grades are one mask set (final DEF sha256 84ed72cc...),
-closed at 1 GHz and signed off again at 850 MHz.
+floorplan: the die, the core, the macros and every pin shape and its
+position are those of section 10, and its LEF abstract gives every one of
+the 406 pin shapes at the same place as release 3.0's. The function and
+every port in every cycle are those of release 3.0. Both grades are one
+mask set (final DEF sha256 7376be61...), closed at 1 GHz and signed off
+again at 850 MHz.
+
+Its feed points lie on the chip's feed pattern (section 6). The VDD
+points are release 3.0's and the VSS points lie (+20, +20) um from them,
+so the SoC that placed release 3.0 with its VDD points on the chip's VDD
+points places release 3.1 at the same spot and meets both nets:
+
+======  ==========================  ==========================
+Net     x from the die origin (um)  y from the die origin (um)
+======  ==========================  ==========================
+VDD     10 + 40 i, 10 to 290        30 + 40 j, 30 and 70
+VSS     30 + 40 i, 30 to 270        10 + 40 j, 10 and 50
+======  ==========================  ==========================
+
+Each point lies on an M7 strap of its net. The M6 straps beside the feed
+rows follow each net's rows, so the grid differs from release 3.0's in M6
+and the vias to it, and the GDS and the LEF's supply shapes are new.
 
 The views are built by ``make handoff-3.1`` into
 ``build/btbc31_1g/handoff/`` (1 GHz) and ``build/btbc31/handoff/``
-(850 MHz). The GDS, the LEF, the netlist and the SPEF of the two grades
-are the same files. The constraint files differ in the period of ``clk``
-and in the name of the database in their heading, and the SS Liberty
-models differ in one table entry by 0.01 ps (97.93 against 97.92 ps),
-a rounding of the model writer. Both sets passed the hand-off check (644
-items each) and the guard measurement, whose largest difference is
-0.737 ps at SS (0.155 ps at TT, 0.365 ps at FF) against the 2 ps guard.
+(850 MHz). The GDS, the LEF, the netlist, the Liberty models and the
+SPEF of the two grades are the same files. The constraint files differ in
+the period of ``clk`` and in the name of the database in their heading.
+Both sets passed the hand-off check (644 items each) and the guard
+measurement, whose largest difference is 0.549 ps at SS (0.321 ps at TT,
+0.019 ps at FF) against the 2 ps guard.
 The clock insertion and the mean clock-to-output of the timing models are
 listed below beside release 3.0's.
 
 =================================  ==============================  ==============================
 Figure                             Release 3.0                     Release 3.1
 =================================  ==============================  ==============================
-clock insertion, SS, TT, FF        236.4, 175.5, 143.1 ps          217.3, 162.1, 132.0 ps
-mean clock-to-output, SS, TT, FF   360.7, 259.2, 201.5 ps          350.3, 250.0, 193.4 ps
-skew inside the block, SS          76.4 ps                         57.5 ps
+clock insertion, SS, TT, FF        236.4, 175.5, 143.1 ps          213.4, 159.6, 130.9 ps
+mean clock-to-output, SS, TT, FF   360.7, 259.2, 201.5 ps          340.8, 247.5, 194.8 ps
+skew inside the block, SS          76.4 ps                         61.0 ps
 =================================  ==============================  ==============================
 
 The register root of release 3.1 has two delay stages instead of three,
-so its clock insertion is 19.1 ps shorter at SS, and the core's clock
+so its clock insertion is 23.0 ps shorter at SS, and the core's clock
 tree must balance the block at the new figure when it replaces release
 3.0.
 
@@ -756,15 +784,18 @@ the final layout.
 =========================  ===============  ===============
 Figure                     850 MHz          1 GHz
 =========================  ===============  ===============
-power on the workload      38.72 mW         45.30 mW
-of which the macros        36.03 mW         42.19 mW
-leakage at SS              1.90 mW          1.90 mW
+power on the workload      38.75 mW         45.34 mW
+of which the macros        36.02 mW         42.19 mW
+leakage at SS              1.88 mW          1.88 mW
 leakage at TT              1.58 mW          1.58 mW
-VDD drop                   1.78%, 11.2 mV   2.09%, 13.2 mV
-VSS drop                   0.81%, 5.1 mV    0.95%, 6.0 mV
+VDD drop                   1.35%, 8.5 mV    1.59%, 10.0 mV
+VSS drop                   1.34%, 8.5 mV    1.57%, 9.9 mV
 =========================  ===============  ===============
 
 As in release 3.0, the macro figure holds the macros' Liberty power and
-the estimate added per macro, so power and drop are estimates. The
+the estimate added per macro, so power and drop are estimates. The drop
+is taken with ideal supplies at the points of the table above, so the
+chip's budget must allow 1.59% on VDD and 1.57% on VSS for the block at
+1 GHz with its supplies at those points. The
 workload's power falls with the macro accesses, so a fetch stream with
 fewer discarded lookups and fewer repeated updates saves less.

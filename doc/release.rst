@@ -15,16 +15,20 @@ lookup read whose F1 will see the lookup enable low clocks no macro, a
 tag half or slot row that an update would leave as it is is not written,
 and an update with its hit bit set reads the slot macro of its own way
 alone. The function, the ports and every cycle at them, the pins and
-their positions, the die, the band floorplan, the feed points and the
-straps are those of release 3.0, so release 3.1 takes release 3.0's place
-in an SoC unchanged. The RTL changes, so it is a new mask set. The
+their positions, the die and the band floorplan are those of release 3.0,
+so release 3.1 takes release 3.0's place in an SoC. Its feed points lie on
+the chip's feed pattern, VSS (+20, +20) um from VDD on a 40 um pitch: VDD
+at (10 + 40i, 30 + 40j) um, where release 3.0's lie, and VSS at
+(30 + 40i, 10 + 40j) um, where release 3.0 has its VSS points at
+(6 + 40i, 34 + 40j) um, off the pattern. The M6 straps beside the feed
+rows follow the rows. The RTL changes, so it is a new mask set. The
 release is described in *Jarnsaxa BTB: Specification*, section 20, and
 its integration in *Jarnsaxa BTB: Integration Notes*, section 11.
 
 ``make release-3.1`` applies ``eco/3.1/rtl.patch`` after release 3.0's
 patches, runs the whole flow with ``GRADE=c31g`` (release 3.0's settings
 and then ``flow/settings_c31g``), and holds the final DEF to sha256
-84ed72cc... and the GDS to digest 7d34850a.... It builds release 3.0 too,
+7376be61... and the GDS to digest 635c8809.... It builds release 3.0 too,
 whose final DEF the 1 GHz configuration holds the outline and pins to,
 and copies the final files to ``build/btbc31`` beside the sources whose
 design description gives ``clk`` at 1.176 ns. ``signoff/btbc_3_1_1g.toml``
@@ -33,43 +37,35 @@ with the netlist, the clock tree and the ports held to the 1 GHz final
 netlist.
 
 The figures of both grades are listed below from the whole sign-off runs
-with ``--record`` on the final DEF of af4371f, beside release 3.0's.
+with ``--record`` on the final DEF of e4abee4, beside release 3.0's.
 
 .. table:: Figures of release 3.1
 
    ==================================  ==============  ==============  ===============
    Figure                              1 GHz           850 MHz         Source
    ==================================  ==============  ==============  ===============
-   setup slack, func, SS               +82.2 ps        +258.2 ps       sign-off
-   hold slack, func, FF                +9.4 ps         +9.4 ps         sign-off
-   power on the workload, SS           45.30 mW        38.72 mW        sign-off
+   setup slack, func, SS               +87.5 ps        +263.5 ps       sign-off
+   hold slack, func, FF                +6.4 ps         +6.4 ps         sign-off
+   power on the workload, SS           45.34 mW        38.75 mW        sign-off
    against release 3.0                 48.92 mW        41.80 mW        sign-off
-   static drop, VDD and VSS, SS        2.09%, 0.95%    1.78%, 0.81%    sign-off
+   static drop, VDD and VSS, SS        1.59%, 1.57%    1.35%, 1.34%    sign-off
    starting utilization                48.23%          48.23%          floorplan
-   clock skew, SS, TT, FF              57.5, 42.7,     57.5, 42.7,     own check
-                                       35.3 ps         35.3 ps
+   clock skew, SS, TT, FF              61.0, 44.0,     61.0, 44.0,     own check
+                                       38.4 ps         38.4 ps
    macro accesses a cycle, workload    6.64 (7.96)     6.64 (7.96)     access table
    ==================================  ==============  ==============  ===============
 
-Each whole run gave SIGNOFF PASS with 29 checks. Both grades draw 7.4%
+Each whole run gave SIGNOFF PASS with 29 checks. Both grades draw 7.3%
 less than release 3.0, against the 5% target. The ports of release 3.1
 are proved equal to release 3.0's in every cycle from reset (``make
 proof-ports``), and each measure has a property that fails on a copy
 without it (``make proof-measures``). The hand-off views of both grades
 are built by ``make handoff-3.1``.
 
-Release 3.1 is commit dcb7346. From a clean checkout of it with an empty
-``HOME``, both ``--release`` runs gave SIGNOFF PASS with 30 checks and
-``make handoff-3.1`` built and checked the views of both grades.
-A second ``make signoff`` of dcb7346, run on a new machine because the
-first run's last steps were lost with its machine, rebuilt every
-released DEF byte for byte and gave SIGNOFF PASS for releases 3.0 and
-3.1 in both grades and for releases 2.0 and 1.3, and SIGNOFF OPEN for
-releases 1.0 to 1.2 on the listed VSS drop at SS alone. Three proof runs
-ran out of their 900 s limit there, on a machine that takes longer for
-them; 5214308 gives them 40 minutes and 3313be3 the clean tag run of
-the frozen RTL 90 minutes, and a run that reaches its limit still fails
-(*Run record: release 3.1 run*, section 3).
+Release 3.1's layout is that of e4abee4, the commit that puts its feed
+points on the chip's pattern. Its RTL, testbench and proofs are those of
+dcb7346, whose proofs, mutant draws and access table stand for it
+(*Run record: feed points on the chip's pattern*).
 
 2 Release 3.0
 =============
@@ -90,7 +86,10 @@ release 3.0 is sold at either grade. The derivative is described in
 The derivative does not replace releases 2.1 and 1.4 in an SoC that holds
 their outline, since the outline, the pin positions, the feed points and
 the macro list differ. The pin names, edges and order are the same, so
-the fetch and back-end buses reach it in the same order.
+the fetch and back-end buses reach it in the same order. Its VSS feed
+points lie (-4, +4) um from its VDD points, off the chip's feed pattern,
+and its drop is signed off from those points. Release 3.1, which replaces
+it, has its points on the pattern; release 3.0 keeps its masks.
 
 ``make release-3.0`` applies ``eco/2.0/design.patch`` and
 ``eco/3.0/rtl.patch`` after the patches of releases 1.1 and 1.2, runs the

@@ -641,9 +641,11 @@ and on the final layout every macro clocked at least 4.8 ps before the mean
 =============
 
 The grid uses M1 and M2 followpins on the rows, M5 vertical straps, M6
-horizontal straps and M7 vertical straps. Power arrives at M7 feed points on
-the chip's 40 um pitch, offset so that each point falls on a crossing of an
-M6 and an M7 strap of its net inside the core. The points are listed below,
+horizontal straps and M7 vertical straps. Power arrives at M7 feed points of
+the chip's feed pattern, VSS (+20, +20) um from VDD on a 40 um pitch, which
+every mask set takes (*Jarnsaxa BTB: Integration Notes*, section 6), offset
+so that each point falls on a crossing of an M6 and an M7 strap of its net
+inside the core. The points are listed below,
 with *i* and *j* counting from 0 and the coordinates measured from the die
 origin.
 
@@ -1688,13 +1690,16 @@ slack at SS (section 19.8).
 19.6 Power grid
 ---------------
 
-The grid is that of section 18.5 with its own feed points and straps. The
-feed points keep the chip's 40 um pitch. At the released offsets the VDD
-points at x = 300 um would fall outside a die 297.6 um long and leave the
-east slot columns 17 to 34 um from VDD. The derivative's points lie at the
-offsets below from the die origin, so that both nets have a point within
-6 um of each end of the band, and one feed row of each net runs through
-the strip and one through the band.
+The grid is that of section 18.5 with its own feed points and straps. At
+the released points the VDD points at x = 300 um would fall outside a die
+297.6 um long and leave the east slot columns 17 to 34 um from VDD.
+Release 3.0's points lie at the offsets below from the die origin, so
+that both nets have a point within 6 um of each end of the band, and one
+feed row of each net runs through the strip and one through the band.
+Its VSS points lie (-4, +4) um from its VDD points, which is off the
+chip's feed pattern (*Jarnsaxa BTB: Integration Notes*, section 6), so
+release 3.0 keeps its masks with these points and release 3.1 takes the
+pattern (section 20.5).
 
 ======  ===================  ====================  ==========
 Net     x (um)               y (um)                Points
@@ -1704,10 +1709,13 @@ VSS     6 + 40 i, to 286     34 + 40 j: 34, 74     16
 ======  ===================  ====================  ==========
 
 ``signoff/btbc.power.toml`` gives sign-off exactly these points, and is
-written from the floorplan by ``scripts/power_sources.py`` with the same
-offsets (``make GRADE=c1g BUILD_DIR=build/btbc_1g power-sources`` compares
-them). The M6 straps are those of section 18.5 less one VSS strap beside
-each VSS feed row, so that they take 21.55% of the M6 tracks of the 80.73
+written from the floorplan by ``scripts/power_sources.py`` from the grid
+settings (``make GRADE=c1g BUILD_DIR=build/btbc_1g power-sources``
+compares them). The M6 straps are those of section 18.5 less one VSS
+strap beside each VSS feed row. The VDD strap planned 1.2 um above each
+VDD feed row would overlap the VSS strap 2.4 um below the VSS feed row
+4 um above it, and the grid generator leaves it out, so each VDD feed row
+has two straps. The M6 straps take 21.55% of the M6 tracks of the 80.73
 um core, and the M7 straps take 19.90%. The macro grid keeps the M5
 straps of section 13 at 1.5 um pitch. The grid was planned for the
 power that sign-off computes with the gated macro clocks, and the first
@@ -1823,9 +1831,10 @@ Release 3.1 is release 3.0 with fewer macro clock edges. A macro is no
 longer clocked for a lookup read whose result F1 discards, for a write
 that would leave its row as it is, or, in an update that names its way,
 for the slot row of another way. The function, the ports and every cycle
-at them, the pins, the die, the band floorplan, the feed points and the
-straps are those of release 3.0, so the SoC places release 3.1 where
-release 3.0 stood. The RTL changes, so release 3.1 is a new mask set,
+at them, the pins, the die and the band floorplan are those of release
+3.0, so the SoC places release 3.1 where release 3.0 stood. Its feed
+points follow the chip's feed pattern (section 20.5), which release 3.0's
+do not. The RTL changes, so release 3.1 is a new mask set,
 closed by the whole flow at 1.000 ns and signed off again on the same
 files at 1176 ps, as release 3.0 is. The main figures are listed below.
 
@@ -1841,6 +1850,8 @@ Build                           ``make release-3.1``, layout in
                                 ``build/btbc31/``, settings
                                 ``flow/settings_c1g`` then
                                 ``flow/settings_c31g`` (``GRADE=c31g``)
+Feed points                     chip's pattern, VDD at (10 + 40i, 30 + 40j)
+                                um, VSS at (30 + 40i, 10 + 40j) um
 Synthesized size                17,461 cells (17,049 in release 3.0), 6,189
                                 registers, LVT only
 Outline                         release 3.0's die, 297.648 x 85.050 um
@@ -1972,10 +1983,48 @@ keeps release 3.0's die (``die_size`` of ``flow/settings_c31g``) and
 refuses it when the start would fall under the 48% target, which it does
 for 49% (``make floorplan-die-3.1-damaged``). The synthesized cell area of
 2,994.9 um2 (2,948.5 um2 in release 3.0) gives 48.23%. The macros, the
-pins and their positions, the feed points and the straps are unchanged,
-and the 1 GHz configuration holds the outline, the pins and their order to
-release 3.0's final DEF (``[frozen]``). The placed and routed layout is in
+pins and their positions are unchanged, and the 1 GHz configuration holds
+the outline, the pins and their order to release 3.0's final DEF
+(``[frozen]``). The placed and routed layout is in
 ``runs/btbc31_placed.png`` and ``runs/btbc31_layout.png``.
+
+The grid is release 3.0's (section 19.6) but for its feed points and the
+M6 straps beside them. The chip feeds every mask set at points of one
+pattern, VSS (+20, +20) um from VDD on a 40 um pitch (*Jarnsaxa BTB:
+Integration Notes*, section 6), which the common grid settings hold; a
+grade gives only its VDD point. Release 3.1 keeps release 3.0's VDD
+points, so its VSS points lie at the offsets below. Along the band VDD
+has a point within 4 um of each end and VSS one within 24 um, and each
+net has one feed row through the strip below the band and one through the
+band, 20 um from the other net's rows.
+
+======  ===================  ====================  ==========
+Net     x (um)               y (um)                Points
+======  ===================  ====================  ==========
+VDD     10 + 40 i, to 290    30 + 40 j: 30, 70     16
+VSS     30 + 40 i, to 270    10 + 40 j: 10, 50     14
+======  ===================  ====================  ==========
+
+The M7 straps are release 3.0's, since VSS and VDD straps alternate every
+4 um and both nets' points fall on a strap of their own net. The M6 straps
+beside each feed row move with the rows. With the rows of the two nets
+20 um apart, every VDD row has the three straps that the settings ask for
+(two in release 3.0), and the M6 straps take 23.41% of the M6 tracks.
+``signoff/btbc31.power.toml`` gives sign-off these points, written from
+the grid settings, and ``make feed-pattern-3.1`` (in CI) checks that they
+lie on the pattern, inside the core and on an M7 strap of their net. The
+drop at SS is listed below (``signoff/btbc_3_1_1g.toml``, 1 GHz).
+
+======  =======  ==========================================  ==========================
+Net     Drop     Worst node                                  Nearest feed point
+======  =======  ==========================================  ==========================
+VDD     1.59%    bank 0 slot 1 macro at (37.24, 61.97) um    (50, 70), 20.8 um apart
+VSS     1.57%    bank 0 slot 0 macro at (12.52, 61.58) um    (30, 50), 29.1 um apart
+======  =======  ==========================================  ==========================
+
+The distances are Manhattan. Both worst nodes lie inside a macro at the
+west end of the band, the VDD node between its net's two feed rows and
+the VSS node 11.6 um above the upper VSS row.
 
 The congestion map is now drawn from the guides of the flow's own global
 route (``make congestion-map``, ``runs/btbc31_congestion_all.png`` and
@@ -1985,9 +2034,9 @@ in the layer's direction, against the tracks that cross the cell clear of
 macros and power shapes. No cell is over its tracks on any layer, and the
 demand per layer is within 4% of the router's own table. The busiest
 windows of 4 x 4 cells lie in the strip just below the band near bank 0's
-slot 3, at 63% over all layers. The router's tightest area lies over bank
-1's high tag macro, where only M5 to M7 are free and M6 reads 86%. M6 is
-the busiest layer, with 99% of its cells at 80% or less.
+slot 3, at 62% over all layers. The router's tightest area lies over bank
+1's high tag macro, where only M5 to M7 are free and M6 reads 81%. M6 is
+the busiest layer, with 99% of its cells at 89% or less.
 
 20.6 Clock
 ----------
@@ -2017,20 +2066,22 @@ sizes the clock buffers and gates once more on the extracted wires: the
 register tree is balanced by resizing cells on the paths of the extreme
 registers (trunk nets of several loads are left alone, since a rerouted
 trunk changes shape), and each macro feed is resized until its latest
-macro is 3 ps before the mean at both corners. Resizing keeps the wires,
-so the result holds after the wires are routed again, within about 2 ps.
+macro is 3 ps before the mean at both corners or no size brings it
+nearer (3.1 to 3.9 ps before it at SS on the final layout). Resizing keeps
+the wires, so the result holds after the wires are routed again, within
+about 3 ps.
 The figures below are from the own skew check.
 
 ==============================  ========================  ========================
 Figure                          Release 3.0               Release 3.1
 ==============================  ========================  ========================
 root delay                      3 stages                  2 stages
-skew after the tree, SS/TT/FF   78.3, 52.0, 39.0 ps       58.2, 39.5, 32.9 ps
-skew routed, SS/TT/FF           76.4, 57.1, 47.9 ps       57.5, 42.7, 35.3 ps
-macros against the mean, SS     -22.6 to -2.2 ps          -11.7 to -1.7 ps
-macros against the mean, FF     -17.6 to -2.4 ps          -6.7 to -2.4 ps
-port registers off the mean     9.7 ps                    8.4 ps (sign-off)
-hold buffers                    905 (60 at macro inputs)  939 (7 at macro inputs)
+skew after the tree, SS/TT/FF   78.3, 52.0, 39.0 ps       57.7, 41.6, 34.6 ps
+skew routed, SS/TT/FF           76.4, 57.1, 47.9 ps       61.0, 44.0, 38.4 ps
+macros against the mean, SS     -22.6 to -2.2 ps          -9.9 to -6.3 ps
+macros against the mean, FF     -17.6 to -2.4 ps          -12.7 to -5.0 ps
+port registers off the mean     9.7 ps                    5.3 ps (sign-off)
+hold buffers                    905 (60 at macro inputs)  1,038 (13 at macro inputs)
 ==============================  ========================  ========================
 
 The flow's settings for release 3.1 are read after release 3.0's, and every
@@ -2049,57 +2100,57 @@ their typical-only view and are estimates.
 Class                              Release 3.0    Release 3.1    Hold, FF
                                    setup, SS      setup, SS      (3.1)
 =================================  =============  =============  ===========
-F1, macro to way select            109.2          87.0           169.0
-F2, next fetch to macro inputs     138.6          118.2          26.3
-F2, next fetch to macro gates      120.0          88.2           153.7
-in-flight ID                       88.0           74.8           41.4
-north inputs                       133.7          129.3          43.3
-north outputs                      237.7          260.8          36.8
-south inputs                       93.7           91.0           11.7
-south outputs                      145.1          131.6          45.5
-all paths                          88.0           68.8           9.4
+F1, macro to way select            109.2          104.1          171.4
+F2, next fetch to macro inputs     138.6          108.5          25.1
+F2, next fetch to macro gates      120.0          88.8           138.4
+in-flight ID                       88.0           76.3           54.2
+north inputs                       133.7          127.8          26.7
+north outputs                      237.7          268.5          40.8
+south inputs                       93.7           100.3          15.3
+south outputs                      145.1          130.0          48.9
+all paths                          88.0           76.3           5.7
 =================================  =============  =============  ===========
 
 The new enable terms reach the macro gates in the same cycle as before.
-The worst gate-enable path now starts at the engine's working address and
+The deepest gate-enable logic starts at the engine's working address and
 runs through the slot match, the new slot row and its 64-bit compare with
-the row read to a slot macro's gate, with 88.2 ps left. The lookup's term
-meets the late bank choice only in the last mux before the gate. The
-flow's worst path is a return stack register (68.8 ps). The other classes
-moved with the new tree. The setup repair after the tree stops once every
-path has its 10 ps margin, so where a path lands above that margin
-changes with the tree, and a run of release 3.0's RTL with the new tree
-settings also lost about 10 ps on its worst path. Sign-off gives +82.2 ps of setup slack at SS, so SS
-setup would just be met at a period of about 918 ps, and +9.4 ps of hold
-at FF. No SLVT cell was needed.
+the row read to a slot macro's gate; the class has 88.8 ps left. The
+lookup's term meets the late bank choice only in the last mux before the
+gate. The flow's worst path runs from the in-flight count to the next
+block ID (76.3 ps), as in release 3.0. The other classes moved with the
+new tree. The setup repair after the tree stops once every path has its
+10 ps margin, so where a path lands above that margin changes with the
+tree, and a run of release 3.0's RTL with the new tree settings also lost
+about 10 ps on its worst path. Sign-off gives +87.5 ps of setup slack at
+SS, so SS setup would just be met at a period of about 913 ps, and
++6.4 ps of hold at FF. No SLVT cell was needed.
 
 20.8 Power
 ----------
 
-Power at SS on the workload is listed below by group, from the whole
-sign-off runs of both releases (``--record``), in mW.
+Power at SS on the workload is listed below, from the whole sign-off
+runs of both releases (``--record``), in mW. The other cells are the
+total less the macros.
 
 =========================  ==========  ==========  ==========  ==========
 Group                      3.0, 1 GHz  3.1, 1 GHz  3.0, 850    3.1, 850
 =========================  ==========  ==========  ==========  ==========
-macros                     45.77       42.19       39.07       36.03
-clock tree and gates       1.12        1.08        0.96        0.92
-registers                  1.18        1.18        1.02        1.03
-logic                      0.85        0.85        0.75        0.75
-total                      48.92       45.30       41.80       38.72
-internal power, all cells  23.15       19.57       19.68       16.65
-leakage, all cells         1.90        1.90        1.90        1.90
+macros                     45.77       42.19       39.07       36.02
+other cells                3.15        3.15        2.73        2.73
+total                      48.92       45.34       41.80       38.75
+internal power, all cells  23.15       19.61       19.68       16.67
+leakage, all cells         1.90        1.91        1.90        1.91
 =========================  ==========  ==========  ==========  ==========
 
 The macro figure holds each macro's Liberty power and the fixed estimate
 added to it (1.89 mW at 1 GHz and 1.6 mW at 850 MHz for each of twelve),
 so only the Liberty part can change, and the fall of the internal power
-is that part. The saving of 3.62 mW at 1 GHz is the 1.324 accesses a
-cycle of section 20.4 at 2.69 pJ (3.56 mW) and 0.04 mW less clock power.
-Release 3.1 draws 7.4% less than release 3.0 at both clocks, against the
-5% target. The static drop at SS is 2.09% on VDD and 0.95% on VSS at
-1 GHz, and 1.78% and 0.81% at 850 MHz, with the worst nodes of section
-19.6.
+is that part. The saving of 3.58 mW at 1 GHz lies in the macros: the
+1.324 accesses a cycle of section 20.4 at 2.69 pJ (3.56 mW). The other
+cells draw 3.15 mW in both releases. Release 3.1 draws 7.3% less than
+release 3.0 at both clocks, against the 5% target. The static drop at SS
+is 1.59% on VDD and 1.57% on VSS at 1 GHz, and 1.35% and 1.34% at
+850 MHz, with the worst nodes of section 20.5.
 
 20.9 Verification
 -----------------

@@ -145,3 +145,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-release-3.1,dcb7346,release,82.2,0,9.4,0,0,25315,21926,"clean checkout: make release-3.1 exit 0 (149 s); btbc_3_1_1g.toml and btbc_3_1.toml --release PASS 30 each; make handoff-3.1 exit 0 (644 items each); make signoff second run on a new machine exit 2 in 4.9 h: every released DEF byte for byte, 2.0 1.3 3.0x2 3.1x2 PASS, 1.0-1.2 OPEN on VSS drop; three proof runs out of 900 s (tags of 3.0 RTL, proof-ports, clean tag run of frozen RTL)"
 2026-12-22-release-3.1,5214308,proof,,,,,,,,"reruns on the new machine: proof-ports 818 s alone; proof-bank on 3.0 RTL tags 795 s slots 405 s; clean tag run of frozen RTL 2104 s alone and 1670 s in CI of 5214308; limits 40 min (5214308) and 90 min for the clean tag run (3313be3)"
 2026-12-22-release-3.1,5214308,ci,,,,,,,,".ci/run on a clean clone with an empty HOME on the new machine, beside single proof runs: ci 27 passed 0 failed in 3930 s; proof-ports 925 s, clean tag run of the frozen RTL 1670 s"
+2026-12-23-feed-pattern,dcb7346,check,,,,,,,,"checks/feed_pattern.py on release 3.1 as released (grid of make release-3.1 at dcb7346, signoff/btbc.power.toml): FAIL 30 faults, 16 VSS points (36, 4) um off the VDD lattice and 14 pattern points not sources; release 2.0's grid and points PASS"
+2026-12-23-feed-pattern,f5fd42f+,ir,,,,,,,,"signoff --only power,ir at 1 GHz: A dcb7346's layout with points VDD (10, 30) VSS (30, 10) VDD 2.09% VSS 2.43%; B1 new grid, same points, row straps beside each net's rows VDD 1.59% VSS 1.57%; B2 VDD (10, 14) VSS (30, 34) VDD 1.76% VSS 1.28%; dcb7346's grid lacks the VDD strap 1.2 um above each VDD row (overlaps a VSS strap), B1 and B2 have it"
+2026-12-23-feed-pattern,e4abee4,signoff,87.5,0,6.4,0,0,25315,21973,btbc_3_1_1g SIGNOFF PASS 29 checks with --record; 45.34 mW; VDD 1.59% VSS 1.57% at SS from the points on the chip's pattern; final DEF 7376be61 GDS 635c8809; skew 57.7 after the tree and 61.0 44.0 38.4 ps routed SS TT FF; 1038 hold buffers
+2026-12-23-feed-pattern,e4abee4,signoff,263.5,0,6.4,0,0,25315,21973,btbc_3_1 (850 MHz on the copied files) SIGNOFF PASS 29 checks with --record; 38.75 mW; VDD 1.35% VSS 1.34%
+2026-12-23-feed-pattern,e4abee4,checks,,,,,,,,"grade-3.1-checks with feed-pattern, release-3.1-damaged, gds-damaged, floorplan-die-3.1-damaged, gds-layers, scan-shift, clock-skew, hold-classes and damaged runs passed; handoff-3.1 644 items each, guard 0.549 ps SS; release-1.0 and release-3.0 rebuilt 1.0 2.0 3.0 byte for byte"

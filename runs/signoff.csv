@@ -107,30 +107,30 @@ btbc_1g,wire_length_um,321261
 btbc_3_1,bench_bubbles_per_taken_branch,1
 btbc_3_1,bench_redirect_latency_cycles,4
 btbc_3_1,bench_sequential_cycles_per_prediction,1
-btbc_3_1,cell_area_um2,3904.76
+btbc_3_1,cell_area_um2,3940.76
 btbc_3_1,core_area_um2,23680.4
 btbc_3_1,die_area_um2,25315
 btbc_3_1,excepted_endpoints,0
 btbc_3_1,exceptions,2
-btbc_3_1,hold_slack_ns,0.009401
+btbc_3_1,hold_slack_ns,0.00639
 btbc_3_1,period_ns,1.176
-btbc_3_1,power_mw,38.7184
-btbc_3_1,setup_slack_ns,0.25823
+btbc_3_1,power_mw,38.7521
+btbc_3_1,setup_slack_ns,0.26346
 btbc_3_1,synth_cells,17449
 btbc_3_1,timed_endpoints,27066
-btbc_3_1,wire_length_um,311131
+btbc_3_1,wire_length_um,309573
 btbc_3_1_1g,bench_bubbles_per_taken_branch,1
 btbc_3_1_1g,bench_redirect_latency_cycles,4
 btbc_3_1_1g,bench_sequential_cycles_per_prediction,1
-btbc_3_1_1g,cell_area_um2,3904.76
+btbc_3_1_1g,cell_area_um2,3940.76
 btbc_3_1_1g,core_area_um2,23680.4
 btbc_3_1_1g,die_area_um2,25315
 btbc_3_1_1g,excepted_endpoints,0
 btbc_3_1_1g,exceptions,2
-btbc_3_1_1g,hold_slack_ns,0.009401
+btbc_3_1_1g,hold_slack_ns,0.00639
 btbc_3_1_1g,period_ns,1
-btbc_3_1_1g,power_mw,45.2996
-btbc_3_1_1g,setup_slack_ns,0.08223
+btbc_3_1_1g,power_mw,45.3376
+btbc_3_1_1g,setup_slack_ns,0.08746
 btbc_3_1_1g,synth_cells,17449
 btbc_3_1_1g,timed_endpoints,27066
-btbc_3_1_1g,wire_length_um,311131
+btbc_3_1_1g,wire_length_um,309573
