@@ -62,10 +62,14 @@ proof-ports``), and each measure has a property that fails on a copy
 without it (``make proof-measures``). The hand-off views of both grades
 are built by ``make handoff-3.1``.
 
-Release 3.1's layout is that of e4abee4, the commit that puts its feed
-points on the chip's pattern. Its RTL, testbench and proofs are those of
-dcb7346, whose proofs, mutant draws and access table stand for it
-(*Run record: feed points on the chip's pattern*).
+Release 3.1 is commit b9c0158, whose layout is that of e4abee4, the
+commit that puts its feed points on the chip's pattern. Its RTL,
+testbench and proofs are those of dcb7346, whose proofs, mutant draws and
+access table stand for it. From a clean checkout of b9c0158 with an empty
+``HOME``, ``make release-3.1`` rebuilt the layout to its released DEF and
+GDS digest, both ``--release`` runs gave SIGNOFF PASS with 30 checks and
+``make handoff-3.1`` built and checked the views of both grades (*Run
+record: feed points on the chip's pattern*).
 
 2 Release 3.0
 =============

@@ -216,7 +216,42 @@ whose points and grid are on the pattern, and ``make
 feed-pattern-damaged``, ``make power-sources-bad`` and ``make
 dry-run-test`` passed.
 
-7 Not run
+7 Release run and CI
+====================
+
+Release 3.1 is commit b9c0158. It was cloned into two new folders beside
+the locked limits, each with ``build/`` a link to an empty cache folder,
+and with an empty ``HOME`` and ``TMPDIR=/tmp`` the release commands ran in
+one and ``.ci/run`` in the other, side by side.
+
+.. code-block:: sh
+
+   make release-3.1
+   signoff run signoff/btbc_3_1_1g.toml --release --out build/signoff/btbc_3_1_1g_release -j 4
+   signoff run signoff/btbc_3_1.toml --release --out build/signoff/btbc_3_1_release -j 4   # beside the first
+   make handoff-3.1
+
+.. table:: Release run of release 3.1 on the chip's pattern
+
+   ============================================  ====  ========  ==================================================
+   Command                                       Exit  Time      Result
+   ============================================  ====  ========  ==================================================
+   ``make release-3.1``                          0     536 s     releases 2.0 and 3.0 built byte for byte, release
+                                                                 3.1's final DEF sha256 7376be61... and GDS digest
+                                                                 635c8809...; 850 MHz copy byte for byte, sources
+                                                                 equal but for ``clk``
+   ``signoff run btbc_3_1_1g.toml --release``    0     33 min    SIGNOFF PASS, 30 passed, release bars applied
+   ``signoff run btbc_3_1.toml --release``       0     33 min    SIGNOFF PASS, 30 passed, release bars applied
+   ``make handoff-3.1``                          0     12.5 min  views of both grades, 644 items each passed,
+                                                                 guard at most 0.549 ps (SS)
+   ``.ci/run``                                   0     3,222 s   ``ci: 28 passed, 0 failed`` (``ci took 3212 s``)
+   ============================================  ====  ========  ==================================================
+
+Both ``--release`` runs gave the figures of the record runs: setup
++87.5 ps at 1 GHz and +263.5 ps at 850 MHz at SS, hold +6.4 ps at FF,
+45.34 and 38.75 mW, and 17,449 cells in sign-off's count.
+
+8 Not run
 =========
 
 The whole ``make signoff`` was not run on e4abee4; of what it runs, the

@@ -150,3 +150,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-feed-pattern,e4abee4,signoff,87.5,0,6.4,0,0,25315,21973,btbc_3_1_1g SIGNOFF PASS 29 checks with --record; 45.34 mW; VDD 1.59% VSS 1.57% at SS from the points on the chip's pattern; final DEF 7376be61 GDS 635c8809; skew 57.7 after the tree and 61.0 44.0 38.4 ps routed SS TT FF; 1038 hold buffers
 2026-12-23-feed-pattern,e4abee4,signoff,263.5,0,6.4,0,0,25315,21973,btbc_3_1 (850 MHz on the copied files) SIGNOFF PASS 29 checks with --record; 38.75 mW; VDD 1.35% VSS 1.34%
 2026-12-23-feed-pattern,e4abee4,checks,,,,,,,,"grade-3.1-checks with feed-pattern, release-3.1-damaged, gds-damaged, floorplan-die-3.1-damaged, gds-layers, scan-shift, clock-skew, hold-classes and damaged runs passed; handoff-3.1 644 items each, guard 0.549 ps SS; release-1.0 and release-3.0 rebuilt 1.0 2.0 3.0 byte for byte"
+2026-12-23-feed-pattern,b9c0158,release,87.5,0,6.4,0,0,25315,21973,"clean checkout: make release-3.1 exit 0 (536 s, releases 2.0 3.0 3.1 byte for byte); btbc_3_1_1g.toml and btbc_3_1.toml --release SIGNOFF PASS 30 each (33 min side by side); make handoff-3.1 exit 0 (644 items each, guard 0.549 ps SS)"
+2026-12-23-feed-pattern,b9c0158,ci,,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run: ci 28 passed 0 failed in 3212 s (3222 s with installs)"
