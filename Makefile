@@ -107,7 +107,7 @@ endef
 
 .PHONY: all synth floorplan pdn scan global stitch place cts groute route eco chains gds pictures final rebuild checks ci ci-flow equiv early synth-counts \
         floorplan-check floorplan-check-bad platform clean FORCE signoff stack-test model-test checks-test \
-        signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged access-table access-table-damaged power-sources power-sources-bad feed-pattern feed-pattern-damaged own-checks \
+        signoff-validate signoff-function signoff-function-newest signoff-function-grades bench-bound-checks bench-bound-checks-newest bench-bound-checks-damaged access-table access-table-damaged power-sources power-sources-bad feed-pattern feed-pattern-damaged pdn-straps-damaged own-checks \
         reset-x reset-x-damaged scan-shift-test \
         scan-shift scan-shift-damaged clock-skew clock-skew-damaged gds-layers hold-classes hold-classes-damaged timing-classes leakage \
         clock-tree-damaged signoff-run dry-run-test dry-run-test-damaged mutant-proofs split-proofs congestion-pictures
@@ -553,7 +553,7 @@ floorplan-check-bad: $(B)/5_place.odb
 
 # The flow through placement with its checks, then the proof of the placed
 # netlist against the RTL; the placed DEF is left for the early sign-off.
-CI_FLOW_STEPS = checks floorplan-check floorplan-check-bad equiv feed-pattern feed-pattern-damaged
+CI_FLOW_STEPS = checks floorplan-check floorplan-check-bad equiv feed-pattern feed-pattern-damaged pdn-straps-damaged
 
 ci-flow:
 	@start=$$(date +%s); passed=0; failed=0; \
@@ -662,6 +662,23 @@ power-sources-bad: $(B)/1_floorplan.odb
 	    echo "feed-point generator took settings with VSS points of their own"; exit 1; fi
 	@grep 'VSS feed points of their own' $(B)/power_sources_bad/own_vss.log
 	@echo "feed-point generator refused the floorplan without rows and the own VSS points, as it must"
+
+# Passes only when the grid stage stops on a floorplan whose settings ask
+# for a VDD row strap 19.6 um above each VDD row, where it would overlap the
+# VSS strap of the VSS row 0.4 um away, so the grid generator leaves it out
+PDN_BAD         = $(B)/pdn_damaged
+
+pdn-straps-damaged: $(B)/1_floorplan.odb
+	@rm -rf $(PDN_BAD) && mkdir -p $(PDN_BAD)/settings $(PDN_BAD)/reports $(PDN_BAD)/logs
+	cp $(B)/1_floorplan.odb $(PDN_BAD)/1_floorplan.odb
+	{ cat $(wildcard $(addsuffix /pdn.tcl,$(GRADE_SETTINGS))) /dev/null; \
+	  echo 'set vdd_row_straps {1.2 19.6}'; } > $(PDN_BAD)/settings/pdn.tcl
+	@if env BUILD_DIR=$(PDN_BAD) REPORT_DIR=$(PDN_BAD)/reports LOG_DIR=$(PDN_BAD)/logs \
+	        GRADE_SETTINGS="$(GRADE_SETTINGS) $(PDN_BAD)/settings" $(PNR_RUN) flow/pdn.tcl > $(PDN_BAD)/pdn.log 2>&1; then \
+	    tail -5 $(PDN_BAD)/pdn.log; echo "the grid stage passed a row strap left out"; exit 1; fi
+	@grep 'row straps left out by the grid generator: VDD 39.60' $(PDN_BAD)/pdn.log || \
+	    { tail -5 $(PDN_BAD)/pdn.log; echo "missed: the VDD strap at 39.6 um"; exit 1; }
+	@echo "the grid stage stopped on the row strap left out, as it must"
 
 # The sign-off feed points lie on the chip's feed pattern, inside the core
 # and on an M7 strap of their net in the grid (Integration Notes, section 6)

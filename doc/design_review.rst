@@ -1085,10 +1085,13 @@ access count that its first run on release 3.1 showed.
        derive VSS and refuse settings with VSS points of their own;
        release 3.1 laid out again with VSS at (30 + 40i, 10 + 40j) um and
        its M6 row straps beside its own rows; release 3.0 keeps its masks
-       with its points named as off the pattern.
+       with its points named as off the pattern; the grid stage stops on a
+       row strap that the generator left out, unless the settings list it
+       (release 3.0's two).
      - ``make feed-pattern`` (frozen design) and ``make
        feed-pattern-3.1`` in CI; before the change the check failed on
        release 3.1 with 30 faults; ``make feed-pattern-damaged`` refuses
        release 3.0's points, points moved off their straps and a missing
-       point; drop of release 3.1 at SS 1.59% on VDD and 1.57% on VSS
-       at 1 GHz in the whole sign-off run
+       point; ``make pdn-straps-damaged`` stops the grid stage on a row
+       strap left out; drop of release 3.1 at SS 1.59% on VDD and 1.57% on
+       VSS at 1 GHz in the whole sign-off run

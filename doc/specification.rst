@@ -1715,7 +1715,9 @@ compares them). The M6 straps are those of section 18.5 less one VSS
 strap beside each VSS feed row. The VDD strap planned 1.2 um above each
 VDD feed row would overlap the VSS strap 2.4 um below the VSS feed row
 4 um above it, and the grid generator leaves it out, so each VDD feed row
-has two straps. The M6 straps take 21.55% of the M6 tracks of the 80.73
+has two straps. Release 3.0's settings list the two straps as left out
+(``row_straps_left_out``), and the grid stage stops on any other row
+strap that is missing. The M6 straps take 21.55% of the M6 tracks of the 80.73
 um core, and the M7 straps take 19.90%. The macro grid keeps the M5
 straps of section 13 at 1.5 um pitch. The grid was planned for the
 power that sign-off computes with the gated macro clocks, and the first

@@ -150,5 +150,45 @@ if {$missed} {
     error "$missed feed points lie on no M7 strap of their net"
 }
 
+# The grid generator leaves out a strap that would overlap one of the other
+# net, without an error. Every M6 strap that the settings ask for beside a
+# feed row must be built, except those that a release's settings list as
+# left out (row_straps_left_out, release 3.0's masks alone).
+set core_top [ord::dbu_to_microns [$core yMax]]
+set left_out {}
+foreach {net feed deltas} [list VSS $vss_feed_y $vss_row_straps VDD $vdd_feed_y $vdd_row_straps] {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    set asked 0
+    foreach delta $deltas {
+        set offset [expr {fmod($feed + $delta - $core_y0, $feed_pitch)}]
+        for {set y [expr {$core_y0 + $offset}]} {$y < $core_top} {set y [expr {$y + $feed_pitch}]} {
+            incr asked
+            if {[lsearch -exact $centres [ord::microns_to_dbu $y]] < 0} {
+                lappend left_out [list $net [format %.2f $y]]
+            }
+        }
+    }
+    puts "row straps $net: $asked asked beside the feed rows"
+}
+set listed {}
+if {[info exists row_straps_left_out]} {
+    foreach {net y} $row_straps_left_out {
+        lappend listed [list $net [format %.2f $y]]
+    }
+}
+if {[lsort $left_out] ne [lsort $listed]} {
+    error "row straps left out by the grid generator: [join $left_out {, }]; listed in the settings: [join $listed {, }]"
+}
+if {[llength $left_out]} {
+    puts "row straps left out, as the settings list: [join $left_out {, }]"
+}
+
 write_db $build/2_pdn.odb
 write_def $build/2_pdn.def

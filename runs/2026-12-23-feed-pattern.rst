@@ -251,7 +251,23 @@ Both ``--release`` runs gave the figures of the record runs: setup
 +87.5 ps at 1 GHz and +263.5 ps at 850 MHz at SS, hold +6.4 ps at FF,
 45.34 and 38.75 mW, and 17,449 cells in sign-off's count.
 
-8 Not run
+8 Row straps in the grid stage
+==============================
+
+The commit after the release run makes the grid stage check its row
+straps. After the grid is built, ``flow/pdn.tcl`` looks for an M6 strap of
+each net at every place that the settings ask for beside a feed row, and
+stops when one is missing and the settings do not list it in
+``row_straps_left_out``. Only ``flow/settings_c30_feeds`` lists any:
+release 3.0's VDD straps at 31.2 and 71.2 um. ``make
+pdn-straps-damaged`` (in ``ci-flow``) passes only when the stage stops on
+the frozen floorplan with a VDD row strap asked for 19.6 um above each
+VDD row, on the VSS strap of the VSS row 0.4 um away; it stopped naming
+the straps at 39.60 and 79.60 um. ``make release-1.0`` and ``make
+release-3.1`` then rebuilt releases 1.0, 2.0, 3.0 and 3.1 byte for byte,
+with every asked row strap built (release 3.0: all but its two listed).
+
+9 Not run
 =========
 
 The whole ``make signoff`` was not run on e4abee4; of what it runs, the
