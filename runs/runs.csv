@@ -153,3 +153,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-feed-pattern,b9c0158,release,87.5,0,6.4,0,0,25315,21973,"clean checkout: make release-3.1 exit 0 (536 s, releases 2.0 3.0 3.1 byte for byte); btbc_3_1_1g.toml and btbc_3_1.toml --release SIGNOFF PASS 30 each (33 min side by side); make handoff-3.1 exit 0 (644 items each, guard 0.549 ps SS)"
 2026-12-23-feed-pattern,b9c0158,ci,,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run: ci 28 passed 0 failed in 3212 s (3222 s with installs)"
 2026-12-23-feed-pattern,6bc1798+,pdn,,,,,,,,"grid stage checks its row straps: make pdn-straps-damaged stops on the frozen floorplan with a VDD row strap at +19.6 um (left out at 39.60 and 79.60 um); make release-1.0 release-3.1 rebuilt 1.0 2.0 3.0 3.1 byte for byte, release 3.0 with its two listed VDD straps left out"
+2026-12-23-feed-pattern,94de7c4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 2813 s; beside it make release-1.0 release-3.1 on another clean clone rebuilt 1.0 2.0 3.0 3.1 byte for byte (571 s)"
