@@ -665,7 +665,8 @@ power-sources-bad: $(B)/1_floorplan.odb
 
 # Passes only when the grid stage stops on a floorplan whose settings ask
 # for a VDD row strap 19.6 um above each VDD row, where it would overlap the
-# VSS strap of the VSS row 0.4 um away, so the grid generator leaves it out
+# VSS strap of the VSS row 0.4 um away, so the grid generator leaves it out,
+# and on settings that place VSS feed points of their own
 PDN_BAD         = $(B)/pdn_damaged
 
 pdn-straps-damaged: $(B)/1_floorplan.odb
@@ -678,7 +679,14 @@ pdn-straps-damaged: $(B)/1_floorplan.odb
 	    tail -5 $(PDN_BAD)/pdn.log; echo "the grid stage passed a row strap left out"; exit 1; fi
 	@grep 'row straps left out by the grid generator: VDD 39.60' $(PDN_BAD)/pdn.log || \
 	    { tail -5 $(PDN_BAD)/pdn.log; echo "missed: the VDD strap at 39.6 um"; exit 1; }
-	@echo "the grid stage stopped on the row strap left out, as it must"
+	{ cat $(wildcard $(addsuffix /pdn.tcl,$(GRADE_SETTINGS))) /dev/null; \
+	  echo 'set vss_feed 6.0'; } > $(PDN_BAD)/settings/pdn.tcl
+	@if env BUILD_DIR=$(PDN_BAD) REPORT_DIR=$(PDN_BAD)/reports LOG_DIR=$(PDN_BAD)/logs \
+	        GRADE_SETTINGS="$(GRADE_SETTINGS) $(PDN_BAD)/settings" $(PNR_RUN) flow/pdn.tcl > $(PDN_BAD)/own_vss.log 2>&1; then \
+	    tail -5 $(PDN_BAD)/own_vss.log; echo "the grid stage took VSS points of the settings' own"; exit 1; fi
+	@grep 'the settings place VSS feed points of their own' $(PDN_BAD)/own_vss.log || \
+	    { tail -5 $(PDN_BAD)/own_vss.log; echo "missed: the VSS points of the settings' own"; exit 1; }
+	@echo "the grid stage stopped on the row strap left out and on the own VSS points, as it must"
 
 # The sign-off feed points lie on the chip's feed pattern, inside the core
 # and on an M7 strap of their net in the grid (Integration Notes, section 6)
@@ -956,7 +964,9 @@ synth-counts:
 # depends on the count.
 RELEASE_1_0_SHA256 = 4786e59bb7637d3c4d87005b80b5193f10ed84535a9f0f91528dc728bb63dcee
 
-release-1.0:
+# Each release's layout runs in a sub-make of its own, so the platform is
+# derived here first and never by two sub-makes of a parallel make at once
+release-1.0: $(TECH_LEF)
 	$(MAKE) --no-print-directory rebuild BUILD_DIR=$(FROZEN) THREADS=8
 	echo "$(RELEASE_1_0_SHA256)  $(FROZEN)/final.def" | sha256sum --check
 

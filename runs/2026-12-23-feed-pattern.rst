@@ -271,8 +271,25 @@ This commit is 94de7c4. From a clean clone of it with an empty ``HOME``,
 byte for byte in 571 s, and beside them ``.ci/run`` gave ``ci: 28
 passed, 0 failed`` (``ci took 2813 s``).
 
-9 Not run
-=========
+9 Parallel make and the platform
+================================
+
+The first ``make -j3 release-3.1`` on this machine, with an empty
+``build/``, failed: the sub-makes of releases 2.0, 3.0 and 3.1 each
+derived the M1-to-M7 platform at once, and the copies collided
+(``derive_stack: [Errno 17] File exists`` and ``No rule to make target
+'build/platform/asap7_m7/lef/fakeram_256x64.lef'``). After ``make
+platform`` alone the same command passed. The commit after ab4d73e makes
+``release-1.0`` and ``grade-2.0``, ``grade-3.0`` and ``grade-3.1`` depend
+on the platform's tech LEF, so the top-level make derives it once before
+the sub-makes start; from an empty platform folder ``make -j3
+release-3.1`` then derived it once and rebuilt releases 2.0, 3.0 and 3.1
+byte for byte. The same commit adds to ``make pdn-straps-damaged`` a run
+of the grid stage with settings that set ``vss_feed``, which stopped with
+``the settings place VSS feed points of their own``.
+
+10 Not run
+==========
 
 The whole ``make signoff`` was not run on e4abee4; of what it runs, the
 per-release checks of release 3.1 above, the rebuilds of releases 1.0,

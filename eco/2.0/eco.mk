@@ -23,7 +23,7 @@ G20_MAKE           = $(MAKE) --no-print-directory GRADE=1g BUILD_DIR=$(G20) RTL_
 
 .PHONY: release-2.0 grade-2.0 grade-2.0-checks
 
-grade-2.0: $(G20)/design.json
+grade-2.0: $(G20)/design.json $(TECH_LEF)
 	$(G20_MAKE) rebuild
 
 release-2.0: grade-2.0

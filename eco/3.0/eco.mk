@@ -43,7 +43,7 @@ C30_COPY_CHECK         = python3 checks/release_copy.py --files $(C30_FILES) --c
 
 .PHONY: release-3.0 grade-3.0 grade-3.0-checks release-3.0-copy-damaged mutant-proofs-3.0 handoff-3.0
 
-grade-3.0: $(G30)/design.json
+grade-3.0: $(G30)/design.json $(TECH_LEF)
 	$(G30_MAKE) rebuild
 
 # The 1 GHz configuration holds the pin order to release 2.0's final DEF,

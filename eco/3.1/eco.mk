@@ -38,7 +38,7 @@ G31_MAKE               = $(MAKE) --no-print-directory GRADE=c31g BUILD_DIR=$(G31
 
 .PHONY: release-3.1 grade-3.1 grade-3.1-checks release-3.1-copy-damaged mutant-proofs-3.1 handoff-3.1 feed-pattern-3.1
 
-grade-3.1: $(G31)/design.json
+grade-3.1: $(G31)/design.json $(TECH_LEF)
 	$(G31_MAKE) rebuild
 
 # The 1 GHz configuration holds the outline and pins to release 3.0's
