@@ -155,3 +155,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-feed-pattern,6bc1798+,pdn,,,,,,,,"grid stage checks its row straps: make pdn-straps-damaged stops on the frozen floorplan with a VDD row strap at +19.6 um (left out at 39.60 and 79.60 um); make release-1.0 release-3.1 rebuilt 1.0 2.0 3.0 3.1 byte for byte, release 3.0 with its two listed VDD straps left out"
 2026-12-23-feed-pattern,94de7c4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 2813 s; beside it make release-1.0 release-3.1 on another clean clone rebuilt 1.0 2.0 3.0 3.1 byte for byte (571 s)"
 2026-12-23-feed-pattern,f5fd42f,release,,,,,,,,"FAILED: make -j3 release-3.1 with an empty build/: three sub-makes derived the platform at once (derive_stack: [Errno 17] File exists; no rule for fakeram_256x64.lef); passed after make platform alone; fixed after ab4d73e by a tech LEF prerequisite on release-1.0 and grade-2.0/3.0/3.1 (make -j3 release-3.1 from an empty platform: one derivation, 2.0 3.0 3.1 byte for byte)"
+2026-12-23-feed-pattern,b76873b,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 2646 s (2653 s with installs); pdn-straps-damaged stopped on the strap left out and on the own VSS points"
