@@ -320,7 +320,8 @@ holds for the BTB enable since release 1.0, for the conditional-branch
 enable and for the tail-call disable alike. The stack enable is read in F2,
 so the lookup that starts after edge *t* already uses a new stack enable.
 The ``enable_edge`` run still
-requires the previous settings there and stays a listed miss (section 16.1).
+requires the previous settings for the lookup that starts after edge *t* + 1
+and stays a listed miss (section 16.1).
 
 8 Clocks, reset, modes and scan
 ===============================
@@ -643,7 +644,8 @@ and on the final layout every macro clocked at least 4.8 ps before the mean
 The grid uses M1 and M2 followpins on the rows, M5 vertical straps, M6
 horizontal straps and M7 vertical straps. Power arrives at M7 feed points of
 the chip's feed pattern, VSS (+20, +20) um from VDD on a 40 um pitch, which
-every mask set takes (*Jarnsaxa BTB: Integration Notes*, section 6), offset
+every mask set but release 3.0's takes (section 19.6; *Jarnsaxa BTB:
+Integration Notes*, section 6), offset
 so that each point falls on a crossing of an M6 and an M7 strap of its net
 inside the core. The points are listed below,
 with *i* and *j* counting from 0 and the coordinates measured from the die
