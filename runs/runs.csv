@@ -156,3 +156,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-feed-pattern,94de7c4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 2813 s; beside it make release-1.0 release-3.1 on another clean clone rebuilt 1.0 2.0 3.0 3.1 byte for byte (571 s)"
 2026-12-23-feed-pattern,f5fd42f,release,,,,,,,,"FAILED: make -j3 release-3.1 with an empty build/: three sub-makes derived the platform at once (derive_stack: [Errno 17] File exists; no rule for fakeram_256x64.lef); passed after make platform alone; fixed after ab4d73e by a tech LEF prerequisite on release-1.0 and grade-2.0/3.0/3.1 (make -j3 release-3.1 from an empty platform: one derivation, 2.0 3.0 3.1 byte for byte)"
 2026-12-23-feed-pattern,b76873b,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 2646 s (2653 s with installs); pdn-straps-damaged stopped on the strap left out and on the own VSS points"
+2026-12-23-specification-sentences,2f06b53,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: ci 28 passed 0 failed in 3204 s (3212 s with installs); the commit changes two sentences of the Specification only"
